@@ -1,0 +1,184 @@
+Design review
+=============
+
+Lombok-TRS steers TLS records from a 200 Gb/s receive port to four crypto lanes
+and releases descriptors in dispatch order. Its plan was checked against the
+requirements by working concrete cases through it: area and pins against the
+floorplan, timing budgets across boundaries and corners, the clock, reset and
+power plans, and the design's own hazards. Each row below is a fault that a
+concrete case shows, with the fix that the specification now carries and the
+run that covers it. Rows 1 to 12 come from the review of the first plan, and
+rows 13 to 16 from a second reading of the fixed plan.
+
+Bench runs are named as in the plan. The messages model and the pipeline
+model are the two Murphi models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Eight flows send 1,460-byte segments of 16 KB records. With a 128-bit
+       write port per lane, a 46-beat segment takes 92 cycles to enter its
+       lane, so the input runs at 15.9 bytes/ns (127 Gb/s), half the target.
+       A deeper queue does not help.
+     - serious
+     - Lanes are paired on a pool of four 64x64 macros. A lane writes a
+       256-bit entry a core cycle into its own half and reads 128-bit words,
+       with an arbiter for each macro pair on the crypto side. A 1,460-byte
+       segment now leaves a backlog of 876 of the lane's 1,024 bytes.
+     - long, workload
+   * - 2
+     - Flow F sends 64-byte segments at sequence 1,000 and 1,064 back to
+       back. The second reaches its TCP check while the first is still in the
+       scanner stages, which were not forwarding sources, so F goes out of
+       sync. Data right behind an install fails the same way.
+     - serious
+     - Every stage from the TCP check to the bank write forwards, matched on
+       flow. The expected sequence merges at the TCP check, the boundary
+       state at the loop input, lane and record sequence at steer.
+       Configuration acts at the loop stage.
+     - pipeline model, forwarding, workload
+   * - 3
+     - A segment ends after a header's type and version bytes. They go to
+       lane 1 with lane_sor, but the state between records keeps no lane, so
+       the rest of the record goes to lane 3 and lane 1 holds an open record
+       for good.
+     - serious
+     - The lane is chosen at the first header byte and kept between records
+       with the header bytes seen and the length high byte (13 of 32 bits).
+       A jump, retire or bad header aborts the record once any header byte
+       has gone out.
+     - split_headers, jump_retire, messages model
+   * - 4
+     - With 92 bits of sideband per staged word, 64 words and four lanes need
+       23,552 scan flops (8,585 um2), more than the whole cell estimate, and
+       64:1 read selects on top.
+     - serious
+     - Only the byte count and flags are kept per entry. Flow, record
+       sequence and tag go through small FIFOs per fragment, record start and
+       record end, counted in the lane's credit. The cell estimate is rebuilt
+       from flop counts and the hold buffers at SRAM inputs.
+     - trial placement run (cells and area by unit), backpressure
+   * - 5
+     - A flow goes out of sync at 1,000,000, and a re-arm for 1,001,800
+       arrives when 1,010,000 is expected. Pass-through lasts until the
+       32-bit sequence wraps, and then ciphertext is parsed as a header.
+     - serious
+     - Sequences are compared in serial arithmetic with a 2^31 window. A
+       re-arm behind the expected sequence is refused, and the response
+       carries the expected sequence. A re-arm that a segment start has
+       passed is cancelled, and that segment passes through with its own
+       reason.
+     - rearm, messages model
+   * - 6
+     - A core reset alone clears the tag pointers, but the lanes keep their
+       open records and unreturned completions. A stale completion for tag
+       100 then marks a new record done before it is decrypted.
+     - serious
+     - Either reset clears the whole block. lane_flush is high through the
+       reset and for a fixed time after it, and the lanes drop open records
+       and unreturned completions while it is high. A completion for a tag
+       that is not outstanding on its lane is dropped and counted.
+     - reset_core, reset_crypto, reset_both, messages model
+   * - 7
+     - A header with length 40,000 wraps to 7,232 in 15 bits, so the flow
+       stays in sync with every later boundary wrong. A 40,000-byte
+       pass-through segment reports 7,232 bytes.
+     - serious
+     - A length above 2^14 + 2,048 is a bad header like a bad type or
+       version. The flow goes out of sync and the descriptor gives the
+       reason. Lengths in the tag entry and the descriptor are 16 bits.
+     - malformed
+   * - 8
+     - M6 and M8 both run horizontally, so the M8 and M9 mesh reaches M6 only
+       through M7, and a third of those connections would fall in the M7
+       channels that the abstract shows open to the top level.
+     - serious
+     - M7 straps join M6 to M8 only in the unreserved two thirds. The channel
+       blockages exist before the grid is built, the M6 to M8 connection gets
+       a cut pitch, the abstract is written from the real M7 shapes, and the
+       floorplan check fails on any supply shape in a channel.
+     - floorplan check (seen to fail once on a bad input), trial placement
+       run
+   * - 9
+     - With every SRAM input and output registered, the latency list came to
+       11 cycles against the cap of 10.
+     - minor
+     - The header precompute runs on the beat alongside the context read,
+       which gives 10 stages.
+     - workload (latency check on every segment)
+   * - 10
+     - The loop index is itself carried in the loop, so the loop selects one
+       of 32 candidate offsets, not one of 4.
+     - minor
+     - The loop is budgeted as the subtract, the compare, a one-hot 32:1
+       select and the 4:1 case select, with the candidates computed ahead of
+       it.
+     - trial placement run (loop path at the slow corner)
+   * - 11
+     - A jump right after a fragment was flushed leaves an abort word with no
+       bytes, while lane_bytes allowed only 1 to 16.
+     - minor
+     - lane_bytes is 0 on an abort word and nowhere else.
+     - jump_retire
+   * - 12
+     - A fragment defined as a record's part of one beat would flush a
+       partial word at every beat.
+     - minor
+     - A fragment is a record's bytes within one segment.
+     - workload (word count)
+   * - 13
+     - Segment A of flow 5 has its context write waiting, other flows
+       follow, then segment B of flow 5. B's read wins the bank at edge n,
+       so A's write lands at n+1 and leaves the write buffer. B merges its
+       expected sequence, boundary state, lane and record sequence over the
+       next three cycles, but A is no longer a forwarding source, so B is
+       put out of sync or parsed with stale state. Back-to-back segments of
+       one flow never reach this window.
+     - serious
+     - A written context stays a forwarding source after it lands in the
+       bank, until every read issued before that write has passed steer (at
+       least three cycles).
+     - pipeline model, forwarding
+   * - 14
+     - Flow 7 has a record open on lane 2 when its sequence jumps, and the
+       abort word carries tag 17. If the lane returns no completion for an
+       abort, release stops at tag 17, the tags run out and seg_ready stays
+       low. If the block marks tag 17 done itself and the lane does complete
+       it, the late completion can hit tag 17 reused on lane 2 and release a
+       record before it is decrypted.
+     - serious
+     - Every lane_eor that a lane accepts, aborted records and pass-through
+       units included, gets exactly one completion, and the block releases
+       those tags only on it.
+     - messages model, jump_retire, backpressure
+   * - 15
+     - Four flows send 1,460-byte segments in turn with 16 KB records open on
+       lanes 0 to 3. Flow 0 starts a new record mid-segment, and choice by
+       most credit sends it to lane 1, which flow 1 uses. Both flows then
+       feed lane 1 for about ten rounds. A round of 184 beats takes about 240
+       cycles, 770 beats per 1,000 cycles (196 Gb/s).
+     - serious
+     - Lanes are ranked by open records first, then by free staging space,
+       then by index.
+     - long
+   * - 16
+     - Only crypto_rst_n is asserted while the core domain runs. The pin
+       reaches core flops as a synchronous reset straight from an
+       asynchronous source, so one edge can clear some flops, miss others and
+       leave some metastable, and desc_valid can rise over partly cleared
+       state. Static timing does not see it, and RTL simulation resets every
+       flop on one edge.
+     - serious
+     - Each pin is synchronized into both domains, for assertion as well as
+       release. Each domain's internal reset is the OR of the two, registered
+       once more and timed as an ordinary path. The minimum reset length
+       counts the added cycles.
+     - reset_core, reset_crypto, reset_both, trial placement run (reset
+       paths timed)

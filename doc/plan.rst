@@ -1,0 +1,658 @@
+Lombok-TRS plan
+===============
+
+Lombok-TRS steers TLS records from one 200 Gb/s receive port to four crypto
+lanes and returns one descriptor per record to the storage protocol engine, in
+the order in which the records ended. It is one flat block, ``lombok_trs``, on
+ASAP7 at 1.0 GHz, with about 50,000 instances and 14 SRAM macros. What is seen
+at the ports is specified in the interface document. This plan is the rest of
+the specification: the units and their data flow, memories, clocking and
+reset, floorplan, and the sizes and margins derived from them.
+
+Data flow
+---------
+
+A segment beat enters at the west edge and is registered. Its flow selects one
+of four context banks (``seg_flow[1:0]``), and the flow's context is read while
+a precompute stage finds every candidate header offset in the beat. The
+context pipeline merges forwarded state, checks the TCP sequence and applies
+configuration operations. The scanner's one-cycle loop walks the record
+boundaries, and steer cuts the beat into pieces, picks a lane for each new
+record or unit and allocates tags. Each lane's packer packs its pieces into
+256-bit entries and writes them into its half of a dual-clock staging pool. On
+the crypto side each lane reads 128-bit words out of its pool to the lane
+ports. Completions come back through one flop FIFO per lane to the reorder
+tracker, which releases descriptors in tag order at the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - unit
+     - clock
+     - function
+   * - trs_seg_in
+     - core
+     - input skid register, configuration decode, bank select
+   * - trs_ctx_store
+     - core
+     - four context banks, a write buffer per bank, flop bitmaps for flow
+       valid, out of sync and pending re-arm (1,024 bits each)
+   * - trs_ctx_pipe
+     - core
+     - context read-update-write, forwarding, TCP check, install, retire,
+       re-arm
+   * - trs_scanner
+     - core
+     - header precompute and the boundary loop, up to two header starts per
+       beat, partial headers across beats and segments
+   * - trs_steer
+     - core
+     - fragments, lane choice, abort words, tag allocation. Every front-end
+       output to the lanes and the tracker comes from its flops.
+   * - trs_packer (4)
+     - core
+     - one 256-bit entry a cycle into the pool, partial entry flushed at each
+       fragment end, a queue of at least two entries counted in the lane's
+       credit
+   * - trs_stage_pool (2)
+     - both
+     - one per lane pair, four staging macros, Gray pointers per lane, flow,
+       record-sequence and tag FIFOs, read arbiter per macro pair
+   * - trs_cpl_fifo (4)
+     - both
+     - 8-entry asynchronous flop FIFO for completions
+   * - trs_reorder
+     - core
+     - tag ring, done and status bitmaps (512 entries), two tag macros,
+       in-order release, dropped-completion counter
+   * - trs_desc_out
+     - core
+     - descriptor format and output register
+   * - wrappers
+     - either
+     - trs_sram_ctx, trs_sram_stage, trs_sram_tag, trs_clock_gate, trs_sync,
+       trs_reset_sync
+
+Memories
+--------
+
+Every macro input is driven from a flop beside the macro and every macro
+output is registered at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 16 12 42
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+     - use
+   * - fakeram_256x128
+     - 4
+     - 16.72 x 84.0
+     - 5,618
+     - context banks, 256 flows each
+   * - fakeregfile_64x64
+     - 8
+     - 8.36 x 28.0
+     - 1,873
+     - staging, four per lane pair
+   * - fakeram7_256x32
+     - 2
+     - 8.36 x 42.0
+     - 702
+     - tag entries, even tags in one and odd tags in the other
+   * - total
+     - 14
+     -
+     - 8,193
+     -
+
+Flow context
+~~~~~~~~~~~~
+
+A context entry is 128 bits. Flow valid, out of sync and pending re-arm live in
+flop bitmaps, so reset, install and retire need no sweep of the banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - field
+     - bits
+     - content
+   * - expected sequence
+     - 32
+     - E, the TCP sequence of the flow's next byte
+   * - record sequence
+     - 64
+     - next TLS record sequence, or the pending re-arm's
+   * - state, inside a record
+     - 32
+     - bytes left (15), record length (15), lane (2)
+   * - state, between records
+     - 32
+     - bytes left of 0, header bytes seen (0 to 4), length high byte, lane.
+       13 bits are used.
+   * - state, out of sync
+     - 32
+     - the pending re-arm point R
+
+A record is at most 18,437 bytes with its header, so 15 bits hold any length.
+Content type and version are checked as their bytes pass and are not stored.
+
+Tag entry
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - field
+   * - 31:30
+     - kind (0 record, 1 pass-through unit, 2 configuration response)
+   * - 29:28
+     - reason, or the configuration result
+   * - 27:26
+     - lane, or the configuration opcode
+   * - 25:10
+     - length
+   * - 9:0
+     - flow
+
+Done and status are flops. A configuration response's expected sequence does
+not fit the entry and waits in a small flop queue beside the tracker. Even and
+odd tags sit in different macros, so a dispatch write and a release read
+usually hit different macros.
+
+Pipeline and latency
+--------------------
+
+A segment's first beat, accepted in cycle 0, reaches its first staging write
+(the macro's write enable high) in cycle 10 at most, with an idle pipeline and
+no back-pressure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - cycle
+     - stage
+     - unit
+   * - 1
+     - input register
+     - trs_seg_in
+   * - 2
+     - bank address flop (header precompute starts)
+     - trs_ctx_store
+   * - 3
+     - SRAM read
+     - trs_ctx_store
+   * - 4
+     - SRAM output flop
+     - trs_ctx_store
+   * - 5
+     - bank select, forwarding, TCP check
+     - trs_ctx_pipe
+   * - 6
+     - scanner loop, configuration operations
+     - trs_scanner
+   * - 7
+     - steer, piece presented to the packer in cycle 8
+     - trs_steer
+   * - 8
+     - pack rotate
+     - trs_packer
+   * - 9
+     - pack merge
+     - trs_packer
+   * - 10
+     - SRAM write
+     - trs_stage_pool
+
+The header precompute works on the beat alongside stages 2 to 5 and gives the
+loop its 32 candidate next-header offsets. The loop itself is a 16-bit
+subtract, a compare against the beat width, a one-hot 32:1 select of the
+candidate and a 4:1 select of the case.
+
+Forwarding
+~~~~~~~~~~
+
+64-byte segments arrive every two cycles, so a flow's next segment is read
+while the previous one is still in the pipeline. We forward as follows.
+
+- Every stage from the TCP check to the bank write is a forwarding source,
+  matched on flow.
+- The expected sequence (seq + len, known at the first beat) is merged at the
+  TCP check, the boundary state at the loop input, lane and record sequence at
+  steer.
+- Configuration operations act at the loop stage, so their writes are ordered
+  with the data's.
+- Reads win over writes at a bank. A write waits in its bank's write buffer and
+  is forwarded from there. If a write would be lost the input is held.
+- A written context stays a forwarding source after it lands in the bank,
+  until every read issued before that write has passed steer. That is at least
+  three cycles after the bank write, because a read's latest merge is at steer.
+
+Staging and lanes
+~~~~~~~~~~~~~~~~~
+
+Each lane owns half of its pool's address space, 32 entries of 256 bits
+(1,024 bytes), with its own Gray-coded pointers. Only one lane of a pair writes
+in a core cycle, so a beat that ends a record on one lane and starts the next
+on the other lane of the pair takes two cycles, which the packer queue absorbs.
+Per entry only the byte count and flags are kept in flops. Flow (per
+fragment), record sequence (per record start) and tag (per record end) go
+through small FIFOs beside the pool and count against the lane's credit.
+
+On the crypto side a lane reads the low 128 bits of an entry from macros 0
+and 1 and the high 128 bits from macros 2 and 3. An arbiter gives each macro
+pair to one lane a crypto cycle. A fragment starts a new entry, so its first
+word always comes from macros 0 and 1.
+
+Clocks
+------
+
+``core_clk`` (1.0 ns) runs everything up to the staging write port, the read
+side of the completion FIFOs, the tracker and the descriptor output.
+``crypto_clk`` (1.25 ns, asynchronous) runs the staging read side, the lane
+ports and the write side of the completion FIFOs. The crossings are:
+
+- the staging pointers (Gray, two-flop synchronizers),
+- staging data and sideband, qualified by those pointers,
+- the completion FIFO pointers (Gray) and their data, qualified the same way,
+- the reset pins, synchronized into both domains.
+
+Every crossing is bounded by ``set_max_delay 1.0 -ignore_clock_latency`` with
+``set_false_path -hold``, and each exception carries its reason in the SDC.
+Every register group with an enable sits behind ``trs_clock_gate``, with
+``scan_en`` as its test enable.
+
+Reset
+-----
+
+Each domain has a ``trs_reset_sync``. It synchronizes both reset pins with
+two-flop synchronizers, for assertion as well as release, ORs them and
+registers the result once more. That register drives the domain's flops as an
+ordinary synchronous reset, timed like any other path. Only flops whose value
+matters after reset are reset (control, valid bits, pointers). The crypto
+instance also holds ``lane_flush`` after its release. With ``scan_mode`` high
+the pins bypass the synchronizers.
+
+A domain's internal reset therefore changes at the third or fourth edge of its
+own clock after a pin changes, one edge later when the first flop samples the
+change late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - pins asserted
+     - core domain
+     - crypto domain
+   * - core_rst_n alone
+     - in reset 3 to 4 core edges after the pin
+     - in reset 3 to 4 crypto edges after the pin, lane_flush high
+   * - crypto_rst_n alone
+     - in reset 3 to 4 core edges after the pin
+     - in reset 3 to 4 crypto edges after the pin, lane_flush high
+   * - both
+     - in reset from the first pin until 3 to 4 core edges after the later
+       release
+     - in reset from the first pin until 3 to 4 crypto edges after the later
+       release, then lane_flush held
+
+Either pin clears the whole block, because the lanes and the core side share
+in-flight state (tags, staged words, completions) that neither can rebuild
+alone. The ports' behaviour is given in the interface document.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+We require each pin to stay low until the slower domain's internal reset has
+asserted. That takes up to four cycles of the slower clock (two synchronizer
+flops, the OR register and one late sample), so the minimum is 4 x 1.25 ns =
+5 ns at the nominal clocks. It gives the following.
+
+- Both domains catch the pulse. Each internal reset asserts no later than the
+  pin's release and ends more than two of its own cycles after it, so it lasts
+  at least two cycles, and the two overlap.
+- On assertion no domain acts on a half-reset partner. A domain clears its
+  pointers at least three of its cycles after the pin falls, and the change
+  reaches the other domain's logic at least two of that domain's cycles later.
+  The other domain is in
+  reset by then, because 3 x 1.0 ns is more than 2 x 1.25 ns and 3 x 1.25 ns is
+  more than 2 x 1.0 ns.
+- On release the synchronized pointer copies have no reset, so they may still
+  show the values from before the reset. The sender clears its pointer at most
+  five of its cycles after the pin falls, and the copy settles at most three
+  receiving cycles later. The receiver leaves reset more than two of its cycles
+  after the pin rises. At the 5 ns minimum the core side is then up to 2.25 ns
+  early for the completion pointers (6.25 + 3.0 - 5.0 - 2.0) and the crypto
+  side up to 1.25 ns early for the staging pointers (5.0 + 3.75 - 5.0 - 2.5).
+
+We close the last two gaps inside the domains rather than lengthen the reset.
+The crypto side reads no staging entry and accepts no completion while
+``lane_flush`` is high, and the core side takes no completion in the first
+four core cycles after its reset ends. The core side's staging credit may also
+read stale for a few cycles, but every lane is empty after a reset, so a stale
+count can only delay the first pieces. Functional flops reset synchronously,
+so both clocks must run during the reset.
+
+Throughput
+----------
+
+The input takes 32 bytes a core cycle, 256 Gb/s, against the port's 200 Gb/s.
+A lane drains one 16-byte word a crypto cycle, 12.8 bytes/ns (102 Gb/s), and
+writes one 32-byte entry a core cycle into its pool.
+
+The block sustains one beat per core cycle when segments and records are 64
+bytes or longer, the lanes are always ready and desc_ready is high. Beats with
+more than two header starts take extra cycles. The derivation follows.
+
+Short records
+~~~~~~~~~~~~~
+
+At 64-byte segments and records, 0.5 records arrive per ns. A record that
+straddles two segments is two fragments, and with their partial words that is
+five words (for example 49 and 15 bytes). The lanes must drain 2.5 words/ns.
+Four lanes drain 3.2 words/ns, a load of 78%.
+
+Every fragment starts a new entry, so its first word comes from macros 0
+and 1. In the five-word case that pair carries three of the five words.
+With records spread evenly over the two pools, each pool's low pair serves
+0.25 x 3 = 0.75 words/ns, which is 0.94 words per crypto cycle. The write side
+takes three entries per record in the same case, 0.75 entries per core cycle
+and pool. This is the smallest margin in the derivation, and the workload run
+measures it.
+
+Long records
+~~~~~~~~~~~~
+
+A record never uses more than one lane, so a single flow with long records
+moves at 12.8 bytes/ns and is held by seg_ready. A 1,460-byte segment inside
+one record arrives in 46 cycles and leaves 1,460 x (1 - 12.8/32) = 876 bytes in
+its lane's 1,024. The lane takes the next such segment without back-pressure
+only if its backlog is down to 148 bytes. One segment time (46 ns) drains 589
+bytes, which leaves 287, and two drain it all. The input therefore runs at full
+rate when no lane receives two of any three successive 1,460-byte segments.
+
+With 8 flows in turn and 16 KB records, the lane choice (fewest open records,
+then most free space, then lowest index) pairs flows f and f + 4 on one lane,
+four segments apart. The first four records each take an empty lane, and the
+next four each take the lane that has drained longest. When a flow's record
+ends and the next one starts, its old lane has the fewest open records, so the
+pairing holds. Choosing by credit
+alone put two neighbouring flows on one lane and gave about 770 beats per
+1,000 cycles.
+
+Lane count
+~~~~~~~~~~
+
+We keep ``LANES`` at 4. Three lanes drain 2.4 words/ns against the 2.5 that
+64-byte records need. Their 38.4 bytes/ns exceed the input's 32, but at 64-byte
+records a word carries 12.8 bytes on average. The staging pools also pair
+lanes, which needs an even count.
+
+Tags in flight
+~~~~~~~~~~~~~~
+
+A tag is held from a record's end until its descriptor is accepted, about the
+lane's latency. At 0.5 records/ns a lane latency of 200 to 500 ns keeps 100 to
+250 tags in flight, so the ring of 512 covers a lane latency of about 1 us.
+
+Floorplan
+---------
+
+The estimate is 7,500 um2 of cells and 8,190 um2 of macros, 15,690 um2 in all.
+At 52% starting utilization that is about 30,170 um2, and at 1.4:1 a core of
+about 205 x 146 um (29,930 um2, 52.4%). The cells then fill 34.5% of the area
+that the macros leave. The estimate is rebuilt from the first full synthesis,
+and the outline is fixed at RTL freeze.
+
+Macro pins are all on one edge, on M4, and the macros block M1 to M4 only.
+Macros stay in R0, MY, MX or R180 so that M4 reaches their pins, and sit flush
+with the core edge where they touch it, so that no row under 14 um is left
+without taps. Placement follows the data flow from west to east.
+
+- The west strip holds the segment input registers and configuration decode,
+  beside the ``seg_`` pins.
+- The context banks run along the north edge from the west, as two back-to-back
+  pairs (R0 with pins west, MY with pins east). With a 12 um channel at each
+  pin edge the row is 12 + 33.4 + 24 + 33.4 + 12 = 115 um wide and 84 um
+  tall. The context pipeline and scanner sit below and between the banks.
+- Steer is in the centre, with the packers east of it in one horizontal band
+  per lane, lane 0 at the north (36.5 um each).
+- The staging pools sit near the east edge, lanes 0 and 1 in the north half
+  and lanes 2 and 3 in the south half. Each pool is two columns of two macros
+  with their pin edges facing a channel of at least 10 um, which holds the
+  write and read registers (26.7 x 56 um in all). The lane port registers lie
+  between the pools and the east pins, and each completion FIFO beside its
+  lane.
+- The tag macros sit at the south edge near the ``desc_`` pins, with the
+  reorder logic in their pin channel.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 10 14 30
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - pitch needed
+   * - west
+     - ``seg_``
+     - 319
+     - M4
+     - 0.46 um (1 track in 9)
+   * - east
+     - ``lane_``, in lane order
+     - 941
+     - M4, M6
+     - 0.155 um
+   * - south
+     - ``desc_``
+     - 66
+     - M5
+     - 3.2 um of tracks in all
+   * - north
+     - clocks, resets, ``scan_``
+     - 38
+     - M5
+     - spread
+   * - total
+     -
+     - 1,364
+     -
+     -
+
+A lane has 235 pins (data 128, record sequence 64, flow 10, tag 9, completion
+tag 9, byte count 5, status 2 and eight single bits), and lane_flush adds one.
+The technology LEF gives M4 a pitch of 48 nm and M6 a pitch of 64 nm. On the
+146 um east edge the 941 pins need one pin every 0.155 um. Alternating the
+layers, each carries a pin every 0.31 um, which is 6.5 M4 tracks or 4.8 M6
+tracks. We use one M4 track in six (0.288 um) and one M6 track in four
+(0.256 um). A lane's 118 M4 pins then span 34.0 um and its 117 M6 pins 30.0 um,
+within its 36.5 um band, and five of six M4 tracks and three of four M6 tracks
+stay free for routing.
+
+Layers and the M7 channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals use M1 to M7. M7 is vertical with a 64 nm pitch, so the core width
+holds 3,203 M7 tracks, and 1,068 of them (a third, 68.3 um) are kept free for
+routing across the block. We reserve them as ten evenly spaced vertical
+channels of about 107 tracks (6.8 um), one every 20.5 um. The flow blocks the
+channels by script before the power grid is built, and the abstract is written
+from the real M7 shapes, so that the channels are open to the top level. The
+floorplan check fails on any supply shape in a channel.
+
+Power
+-----
+
+The grid uses M1 and M2 rails, M5 and M6 straps, short M7 straps in the
+unreserved two thirds only, and an M8 and M9 mesh with the supply pins on M9.
+M6 and M8 both run horizontally, so M7 straps join them, and only outside the
+channels.
+
+For IR analysis each 256x128 macro draws 6 mW and each other macro 2 mW at
+full rate, 44 mW for the 14 macros. The context banks put 24 mW of it in the
+north-west corner, so the straps over them are the first to check. Static drop
+must stay within 2% per rail, 14 mV at the 0.70 V typical supply. The block is
+one flat level and uses the whole 2%. Under a parent whose grid feeds these M9
+pins the two drops would add, and we would keep 1% for the block and leave 1%
+to the parent.
+
+Timing
+------
+
+Setup and hold are closed at SS (0.63 V, 100 C) with maximum RC, and hold
+also at FF (0.77 V, 0 C) with minimum RC. Cells and nets get 5% derates, early and late. The macros have
+only a typical view and get 10%, so their 218 ps clock to output is timed as
+240 ps. Both clocks have 30 ps setup uncertainty and 8 ps hold uncertainty.
+The shift mode runs both clocks at 10 ns.
+
+Every port is registered next to its pin, so the part of the period left inside
+covers one flop and the wire to the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 22 30
+
+   * - ports
+     - clock
+     - outside budget
+     - left inside
+   * - ``seg_`` inputs, seg_ready
+     - core_clk
+     - 400 ps
+     - 570 ps
+   * - ``lane_`` inputs and outputs
+     - crypto_clk
+     - 560 ps
+     - 660 ps
+   * - ``desc_`` outputs, desc_ready
+     - core_clk
+     - 550 ps
+     - 420 ps
+   * - ``scan_``
+     - both
+     - 20% of the period
+     - 80% of the period, less uncertainty
+
+Budgets are set through ``at_mean_arrival``, so they count from the mean clock
+arrival at the registers.
+
+Guard bands
+~~~~~~~~~~~
+
+Each stage repairs setup against its own band and saves a database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - stage
+     - band
+   * - placement
+     - 80 ps
+   * - clock tree
+     - 50 ps
+   * - global route
+     - 25 ps
+   * - detailed route
+     - none
+
+Extracted WNS must land within 25 ps of the global-route prediction. With the
+fitted layer RC, global-route delay must be within 5% of extracted delay on 90%
+of the 1,000 worst setup paths. Long paths are fixed in the RTL until placed
+timing at the slow corner, with scan flops, clock gates, OCV and uncertainty
+in, is within 5% of each period (worst setup slack -50 ps on core_clk and
+-62 ps on crypto_clk).
+
+Vt
+~~
+
+LVT is the main flavour, for flops, the clock tree and hold buffers. SLVT is
+left to setup repair alone and may reach at most 25% of instances. The
+don't-use list keeps it out of synthesis and hold repair, and each stage counts
+the SLVT share against the cap.
+
+Scan
+----
+
+Scan is full mux-D on SDFH flops. SDFH has no asynchronous reset, which is why
+functional flops reset synchronously, and it has only an inverted output, so
+the chains invert. The 16 chains are split by clock domain in proportion to
+each domain's flops and balanced in length within it. They are stitched by
+location after global placement, and no chain ends on a synchronizer's first
+flop. ``scan_en`` is the test enable of every clock gate, ``scan_mode``
+bypasses the reset synchronizers, and shift runs at 100 MHz.
+
+Models and testbench
+--------------------
+
+Two Murphi models check the flow state protocol before its RTL, at the
+smallest size at which requests collide.
+
+- The messages model covers segments, jumps, install, retire and re-arm,
+  records on lanes, completions and release. A message that a state does not
+  expect is an error.
+- The pipeline model covers the context read-update-write cycle by cycle, with
+  its banks, write buffers and every forwarding path above, and only the
+  stalls and bypasses stated here.
+
+Both check tag ownership, record sequence and byte counts, release order and
+deadlock. What each model leaves out, and what it found, is added here when
+the models have run.
+
+The testbench checks the ports against a reference model written from the
+interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - content
+   * - workload
+     - 64-byte segments and records at every record offset, 8 flows
+       interleaved and stretches of one flow, lanes and descriptors always
+       ready. Prints beats per 1,000 core cycles and gives the activity for
+       power. The latency check runs here.
+   * - long
+     - 1,460-byte segments carrying 16 KB records over 8 flows, with its rate
+   * - forwarding
+     - back-to-back segments of one flow, install then data at once, re-arm
+       right behind a segment, a flow's segment right after its write lands
+   * - split_headers
+     - headers split at each of their four inner points across segments
+   * - jump_retire
+     - jump and retire while a partial header or an open record is held,
+       a jump right after a fragment end
+   * - rearm
+     - re-arm behind the expected sequence, re-arm passed inside a segment
+   * - malformed
+     - every kind of bad header, a 40,000-byte pass-through segment
+   * - backpressure
+     - many short fragments that fill the lane FIFOs, back-pressure on lanes
+       and descriptors, all 512 tags in use
+   * - reset_core, reset_crypto, reset_both
+     - each reset alone and both together in mid-traffic, at the minimum
+       length, from a random start and in each cycle of a crossing transfer,
+       with lane models that hold completions, and an access in the first
+       cycle after each reset
+
+Measured figures
+----------------
+
+Cell counts by unit, area, utilization, placed timing and the SLVT share will
+be added here from the synthesis and placement runs recorded in runs/. Figures
+that rest on the typical-only macro models are marked as estimates there.
