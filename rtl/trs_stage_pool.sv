@@ -1,0 +1,546 @@
+// Staging pool of one lane pair, written on core_clk and drained to the lane ports on crypto_clk.
+module trs_stage_pool (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         crypto_clk,
+  input  logic         crypto_rst_n,
+  input  logic         scan_en,
+  input  logic         lane_flush,
+  // ENTRY WRITES (core_clk)
+  input  logic [1:0]   wr_valid,
+  input  logic [511:0] wr_data,
+  input  logic [17:0]  wr_flags,
+  output logic [1:0]   wr_grant,
+  output logic [11:0]  pool_used,
+  // SIDEBAND PUSHES (core_clk)
+  input  logic [1:0]   flow_push,
+  input  logic [19:0]  push_flow,
+  input  logic [1:0]   push_raw,
+  input  logic [1:0]   seq_push,
+  input  logic [127:0] push_seq,
+  input  logic [1:0]   tag_push,
+  input  logic [17:0]  push_tag,
+  output logic [1:0]   side_ok,
+  // LANE PORTS (crypto_clk)
+  output logic [1:0]   lane_valid,
+  input  logic [1:0]   lane_ready,
+  output logic [255:0] lane_data,
+  output logic [9:0]   lane_bytes,
+  output logic [19:0]  lane_flow,
+  output logic [1:0]   lane_sor,
+  output logic [1:0]   lane_eor,
+  output logic [1:0]   lane_raw,
+  output logic [1:0]   lane_abort,
+  output logic [127:0] lane_rec_seq,
+  output logic [17:0]  lane_tag
+);
+
+  localparam int SIDE = 8;
+  localparam int SKID = 3;
+
+  // MACRO PINS
+  logic [3:0]       write_enable;
+  logic [3:0][5:0]  write_address;
+  logic [3:0][63:0] write_word;
+  logic [3:0]       read_enable;
+  logic [3:0][5:0]  read_address;
+  logic [3:0][63:0] read_word;
+
+  for (genvar m = 0; m < 4; m++) begin : g_macro
+    trs_sram_stage stage (
+      .wclk (core_clk),
+      .wen  (write_enable[m]),
+      .waddr(write_address[m]),
+      .wdata(write_word[m]),
+      .rclk (crypto_clk),
+      .ren  (read_enable[m]),
+      .raddr(read_address[m]),
+      .rdata(read_word[m])
+    );
+  end
+
+  // WRITE ARBITER
+  // One lane writes a cycle, and the lane that lost the last conflict wins the next one.
+  logic [1:0] write_request;
+  logic       write_last;
+  logic       write_lane;
+  logic       write_any;
+  logic [5:0] write_ptr [2];
+
+  for (genvar l = 0; l < 2; l++) begin : g_request
+    assign write_request[l] = wr_valid[l] & ~pool_used[6*l + 5];
+  end
+
+  always_comb begin
+    if (write_request == 2'b11) begin
+      write_lane = ~write_last;
+    end else begin
+      write_lane = write_request[1];
+    end
+  end
+
+  assign write_any = write_request != 2'b00;
+  assign wr_grant[0] = write_any & ~write_lane;
+  assign wr_grant[1] = write_any & write_lane;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      write_last <= 1'b0;
+      write_enable <= '0;
+    end else begin
+      write_last <= write_any ? write_lane : write_last;
+      write_enable <= {4{write_any}};
+    end
+  end
+
+  logic write_clk;
+
+  trs_clock_gate write_gate (
+    .clk    (core_clk),
+    .en     (write_any),
+    .test_en(scan_en),
+    .gclk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    for (int m = 0; m < 4; m++) begin
+      write_address[m] <= {write_lane, write_ptr[write_lane][4:0]};
+      write_word[m] <= wr_data[256*write_lane + 64*m +: 64];
+    end
+  end
+
+  // PER LANE
+  logic [8:0]  entry_flags [2][32];
+  logic [10:0] flow_slot [2][SIDE];
+  logic [63:0] seq_slot [2][SIDE];
+  logic [8:0]  tag_slot [2][SIDE];
+  logic [1:0]  port_valid;
+  logic [1:0]  read_want;
+  logic [1:0]  read_half;
+  logic [1:0]  read_grant;
+  logic [5:0]  read_ptr [2];
+  logic [5:0]  read_gray [2];
+
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+
+    // ENTRY WRITE SIDE
+    logic       write_this;
+    logic [5:0] write_ptr_next;
+    logic [5:0] write_gray;
+    logic [5:0] read_gray_sync;
+    logic [5:0] read_ptr_seen;
+
+    assign write_this = wr_grant[l];
+    assign write_ptr_next = write_ptr[l] + 6'(write_this);
+
+    for (genvar e = 0; e < 32; e++) begin : g_flags
+      logic       flags_clk;
+      logic [8:0] flags;
+
+      trs_clock_gate flags_gate (
+        .clk    (core_clk),
+        .en     (write_this && write_ptr[l][4:0] == 5'(e)),
+        .test_en(scan_en),
+        .gclk   (flags_clk)
+      );
+
+      always_ff @(posedge flags_clk) begin
+        flags <= wr_flags[9*l +: 9];
+      end
+
+      assign entry_flags[l][e] = flags;
+    end
+
+    trs_sync #(.WIDTH(6)) read_sync (
+      .clk(core_clk),
+      .d  (read_gray[l]),
+      .q  (read_gray_sync)
+    );
+
+    for (genvar b = 0; b < 6; b++) begin : g_read_bin
+      assign read_ptr_seen[b] = ^read_gray_sync[5:b];
+    end
+
+    // The Gray pointer follows the binary one by a cycle, so it moves at the macro's write edge.
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        write_ptr[l] <= '0;
+        write_gray <= '0;
+        pool_used[6*l +: 6] <= '0;
+      end else begin
+        write_ptr[l] <= write_ptr_next;
+        write_gray <= write_ptr[l] ^ (write_ptr[l] >> 1);
+        pool_used[6*l +: 6] <= write_ptr_next - read_ptr_seen;
+      end
+    end
+
+    // SIDEBAND WRITE SIDE
+    logic [3:0] flow_wptr;
+    logic [3:0] seq_wptr;
+    logic [3:0] tag_wptr;
+    logic [3:0] flow_wptr_next;
+    logic [3:0] seq_wptr_next;
+    logic [3:0] tag_wptr_next;
+    logic [3:0] flow_rgray;
+    logic [3:0] seq_rgray;
+    logic [3:0] tag_rgray;
+    logic [3:0] flow_rgray_sync;
+    logic [3:0] seq_rgray_sync;
+    logic [3:0] tag_rgray_sync;
+    logic [3:0] flow_rptr_seen;
+    logic [3:0] seq_rptr_seen;
+    logic [3:0] tag_rptr_seen;
+    logic [3:0] flow_used;
+    logic [3:0] seq_used;
+    logic [3:0] tag_used;
+
+    assign flow_wptr_next = flow_wptr + 4'(flow_push[l]);
+    assign seq_wptr_next = seq_wptr + 4'(seq_push[l]);
+    assign tag_wptr_next = tag_wptr + 4'(tag_push[l]);
+
+    for (genvar s = 0; s < SIDE; s++) begin : g_side
+      logic        flow_clk;
+      logic        seq_clk;
+      logic        tag_clk;
+      logic [10:0] flow_entry;
+      logic [63:0] seq_entry;
+      logic [8:0]  tag_entry;
+
+      trs_clock_gate flow_gate (
+        .clk    (core_clk),
+        .en     (flow_push[l] && flow_wptr[2:0] == 3'(s)),
+        .test_en(scan_en),
+        .gclk   (flow_clk)
+      );
+
+      trs_clock_gate seq_gate (
+        .clk    (core_clk),
+        .en     (seq_push[l] && seq_wptr[2:0] == 3'(s)),
+        .test_en(scan_en),
+        .gclk   (seq_clk)
+      );
+
+      trs_clock_gate tag_gate (
+        .clk    (core_clk),
+        .en     (tag_push[l] && tag_wptr[2:0] == 3'(s)),
+        .test_en(scan_en),
+        .gclk   (tag_clk)
+      );
+
+      // Pass-through units carry record sequence 0.
+      always_ff @(posedge flow_clk) begin
+        flow_entry <= {push_raw[l], push_flow[10*l +: 10]};
+      end
+
+      always_ff @(posedge seq_clk) begin
+        seq_entry <= push_raw[l] ? 64'd0 : push_seq[64*l +: 64];
+      end
+
+      always_ff @(posedge tag_clk) begin
+        tag_entry <= push_tag[9*l +: 9];
+      end
+
+      assign flow_slot[l][s] = flow_entry;
+      assign seq_slot[l][s] = seq_entry;
+      assign tag_slot[l][s] = tag_entry;
+    end
+
+    trs_sync #(.WIDTH(12)) side_sync (
+      .clk(core_clk),
+      .d  ({flow_rgray, seq_rgray, tag_rgray}),
+      .q  ({flow_rgray_sync, seq_rgray_sync, tag_rgray_sync})
+    );
+
+    for (genvar b = 0; b < 4; b++) begin : g_side_bin
+      assign flow_rptr_seen[b] = ^flow_rgray_sync[3:b];
+      assign seq_rptr_seen[b] = ^seq_rgray_sync[3:b];
+      assign tag_rptr_seen[b] = ^tag_rgray_sync[3:b];
+    end
+
+    assign flow_used = flow_wptr_next - flow_rptr_seen;
+    assign seq_used = seq_wptr_next - seq_rptr_seen;
+    assign tag_used = tag_wptr_next - tag_rptr_seen;
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        flow_wptr <= '0;
+        seq_wptr <= '0;
+        tag_wptr <= '0;
+        side_ok[l] <= 1'b0;
+      end else begin
+        flow_wptr <= flow_wptr_next;
+        seq_wptr <= seq_wptr_next;
+        tag_wptr <= tag_wptr_next;
+        side_ok[l] <= flow_used <= 4'(SIDE - 2) && seq_used <= 4'(SIDE - 2) && tag_used <= 4'(SIDE - 2);
+      end
+    end
+
+    // READ ISSUE (crypto_clk)
+    logic [5:0] write_gray_sync;
+    logic [5:0] write_ptr_seen;
+    logic [8:0] head_flags;
+    logic       two_words;
+    logic       last_word;
+    logic [4:0] word_bytes;
+    logic [2:0] in_flight;
+    logic       issue_done;
+    logic [5:0] read_ptr_next;
+    logic       half_next;
+    logic       consume;
+
+    trs_sync #(.WIDTH(6)) write_sync (
+      .clk(crypto_clk),
+      .d  (write_gray),
+      .q  (write_gray_sync)
+    );
+
+    for (genvar b = 0; b < 6; b++) begin : g_write_bin
+      assign write_ptr_seen[b] = ^write_gray_sync[5:b];
+    end
+
+    // Entry flags: [8] abort, [7] eor, [6] sor, [5] last of fragment, [4:0] bytes - 1.
+    assign head_flags = entry_flags[l][read_ptr[l][4:0]];
+    assign two_words = head_flags[4] & ~head_flags[8];
+    assign last_word = read_half[l] | ~two_words;
+
+    always_comb begin
+      if (head_flags[8]) begin
+        word_bytes = 5'd0;
+      end else if (read_half[l]) begin
+        word_bytes = {1'b0, head_flags[3:0]} + 5'd1;
+      end else if (two_words) begin
+        word_bytes = 5'd16;
+      end else begin
+        word_bytes = head_flags[4:0] + 5'd1;
+      end
+    end
+
+    // Words wait while the lanes flush, since a lane would drop them.
+    assign read_want[l] = read_ptr[l] != write_ptr_seen && in_flight < 3'(SKID + 1) && !lane_flush;
+    assign issue_done = read_grant[l] & last_word;
+    assign read_ptr_next = read_ptr[l] + 6'(issue_done);
+    assign half_next = read_grant[l] ? ~last_word : read_half[l];
+    assign consume = port_valid[l] & lane_ready[l];
+
+    always_ff @(posedge crypto_clk) begin
+      if (!crypto_rst_n) begin
+        read_ptr[l] <= '0;
+        read_gray[l] <= '0;
+        read_half[l] <= 1'b0;
+        in_flight <= '0;
+      end else begin
+        read_ptr[l] <= read_ptr_next;
+        read_gray[l] <= read_ptr_next ^ (read_ptr_next >> 1);
+        read_half[l] <= half_next;
+        in_flight <= in_flight + 3'(read_grant[l]) - 3'(consume);
+      end
+    end
+
+    // READ PIPELINE
+    // Word flags: [8] last of fragment, [7] abort, [6] eor, [5] sor, [4:0] bytes.
+    logic [1:0] issued;
+    logic [1:0] issued_half;
+    logic [8:0] issued_flags [2];
+
+    always_ff @(posedge crypto_clk) begin
+      if (!crypto_rst_n) begin
+        issued <= '0;
+      end else begin
+        issued <= {issued[0], read_grant[l]};
+      end
+    end
+
+    always_ff @(posedge crypto_clk) begin
+      issued_half <= {issued_half[0], read_half[l]};
+      issued_flags[0] <= {head_flags[5] & last_word, head_flags[8] & last_word, head_flags[7] & last_word,
+                          head_flags[6] & ~read_half[l], word_bytes};
+      issued_flags[1] <= issued_flags[0];
+    end
+
+    // SKID AND PORT REGISTER
+    logic         arrive;
+    logic [136:0] arrival;
+    logic [1:0]   skid_head;
+    logic [1:0]   skid_tail;
+    logic [1:0]   skid_count;
+    logic         port_free;
+    logic         port_load;
+    logic         from_skid;
+    logic         skid_push;
+    logic         skid_pop;
+    logic [136:0] skid_slot [SKID];
+    logic [136:0] port_next;
+
+    assign arrive = issued[1];
+    assign arrival = {issued_flags[1], issued_half[1] ? {read_word[3], read_word[2]} : {read_word[1], read_word[0]}};
+    assign port_free = ~port_valid[l] | lane_ready[l];
+    assign from_skid = skid_count != 2'd0;
+    assign port_load = port_free & (from_skid | arrive);
+    assign skid_pop = port_free & from_skid;
+    assign skid_push = arrive & ~(port_free & ~from_skid);
+    assign port_next = from_skid ? skid_slot[skid_head] : arrival;
+
+    for (genvar s = 0; s < SKID; s++) begin : g_skid
+      logic         skid_clk;
+      logic [136:0] skid_entry;
+
+      trs_clock_gate skid_gate (
+        .clk    (crypto_clk),
+        .en     (skid_push && skid_tail == 2'(s)),
+        .test_en(scan_en),
+        .gclk   (skid_clk)
+      );
+
+      always_ff @(posedge skid_clk) begin
+        skid_entry <= arrival;
+      end
+
+      assign skid_slot[s] = skid_entry;
+    end
+
+    always_ff @(posedge crypto_clk) begin
+      if (!crypto_rst_n) begin
+        skid_head <= '0;
+        skid_tail <= '0;
+        skid_count <= '0;
+        port_valid[l] <= 1'b0;
+      end else begin
+        skid_head <= skid_pop ? ((skid_head == 2'(SKID - 1)) ? 2'd0 : skid_head + 2'd1) : skid_head;
+        skid_tail <= skid_push ? ((skid_tail == 2'(SKID - 1)) ? 2'd0 : skid_tail + 2'd1) : skid_tail;
+        skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
+        port_valid[l] <= port_free ? (from_skid | arrive) : 1'b1;
+      end
+    end
+
+    // SIDEBAND READ SIDE
+    logic [3:0] flow_rptr;
+    logic [3:0] seq_rptr;
+    logic [3:0] tag_rptr;
+    logic [3:0] flow_rptr_next;
+    logic [3:0] seq_rptr_next;
+    logic [3:0] tag_rptr_next;
+    logic       flow_pop;
+    logic       seq_pop;
+    logic       tag_pop;
+
+    assign flow_pop = port_load & port_next[136];
+    assign seq_pop = port_load & port_next[133];
+    assign tag_pop = port_load & port_next[134];
+    assign flow_rptr_next = flow_rptr + 4'(flow_pop);
+    assign seq_rptr_next = seq_rptr + 4'(seq_pop);
+    assign tag_rptr_next = tag_rptr + 4'(tag_pop);
+
+    always_ff @(posedge crypto_clk) begin
+      if (!crypto_rst_n) begin
+        flow_rptr <= '0;
+        seq_rptr <= '0;
+        tag_rptr <= '0;
+        flow_rgray <= '0;
+        seq_rgray <= '0;
+        tag_rgray <= '0;
+      end else begin
+        flow_rptr <= flow_rptr_next;
+        seq_rptr <= seq_rptr_next;
+        tag_rptr <= tag_rptr_next;
+        flow_rgray <= flow_rptr_next ^ (flow_rptr_next >> 1);
+        seq_rgray <= seq_rptr_next ^ (seq_rptr_next >> 1);
+        tag_rgray <= tag_rptr_next ^ (tag_rptr_next >> 1);
+      end
+    end
+
+    // LANE PORT REGISTERS
+    logic port_clk;
+    logic seq_port_clk;
+    logic tag_port_clk;
+
+    trs_clock_gate port_gate (
+      .clk    (crypto_clk),
+      .en     (port_load),
+      .test_en(scan_en),
+      .gclk   (port_clk)
+    );
+
+    trs_clock_gate seq_port_gate (
+      .clk    (crypto_clk),
+      .en     (seq_pop),
+      .test_en(scan_en),
+      .gclk   (seq_port_clk)
+    );
+
+    trs_clock_gate tag_port_gate (
+      .clk    (crypto_clk),
+      .en     (tag_pop),
+      .test_en(scan_en),
+      .gclk   (tag_port_clk)
+    );
+
+    logic [135:0] port_word;
+    logic [10:0]  port_flow;
+    logic [63:0]  port_seq;
+    logic [8:0]   port_tag;
+
+    always_ff @(posedge port_clk) begin
+      port_word <= port_next[135:0];
+      port_flow <= flow_slot[l][flow_rptr[2:0]];
+    end
+
+    always_ff @(posedge seq_port_clk) begin
+      port_seq <= seq_slot[l][seq_rptr[2:0]];
+    end
+
+    always_ff @(posedge tag_port_clk) begin
+      port_tag <= tag_slot[l][tag_rptr[2:0]];
+    end
+
+    // The port shows nothing from the first cycle of reset.
+    assign lane_valid[l] = port_valid[l] & crypto_rst_n;
+    assign lane_data[128*l +: 128] = port_word[127:0];
+    assign lane_bytes[5*l +: 5] = port_word[132:128];
+    assign lane_sor[l] = port_word[133];
+    assign lane_eor[l] = port_word[134];
+    assign lane_abort[l] = port_word[135];
+    assign lane_raw[l] = port_flow[10];
+    assign lane_flow[10*l +: 10] = port_flow[9:0];
+    assign lane_rec_seq[64*l +: 64] = port_seq;
+    assign lane_tag[9*l +: 9] = port_tag;
+  end
+
+  // READ ARBITERS
+  // Each macro pair serves one lane a cycle, and the lane that lost the last conflict wins the next one.
+  logic [1:0] pair_last;
+  logic [1:0] pair_lane;
+  logic [1:0] pair_any;
+
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    logic [1:0] request;
+
+    assign request[0] = read_want[0] & (read_half[0] == p[0]);
+    assign request[1] = read_want[1] & (read_half[1] == p[0]);
+    assign pair_any[p] = request != 2'b00;
+    assign pair_lane[p] = (request == 2'b11) ? ~pair_last[p] : request[1];
+  end
+
+  assign read_grant[0] = pair_any[read_half[0]] & ~pair_lane[read_half[0]];
+  assign read_grant[1] = pair_any[read_half[1]] & pair_lane[read_half[1]];
+
+  always_ff @(posedge crypto_clk) begin
+    if (!crypto_rst_n) begin
+      pair_last <= '0;
+      read_enable <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        pair_last[p] <= pair_any[p] ? pair_lane[p] : pair_last[p];
+        read_enable[2*p] <= pair_any[p];
+        read_enable[2*p + 1] <= pair_any[p];
+      end
+    end
+  end
+
+  always_ff @(posedge crypto_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      read_address[2*p] <= {pair_lane[p], read_ptr[pair_lane[p]][4:0]};
+      read_address[2*p + 1] <= {pair_lane[p], read_ptr[pair_lane[p]][4:0]};
+    end
+  end
+
+endmodule
