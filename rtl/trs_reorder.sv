@@ -47,15 +47,18 @@ module trs_reorder #(
   logic        odd_cfg;
   logic        write_even;
   logic        write_odd;
+  logic [1:0]  alloc_take;
   logic [7:0]  even_address;
   logic [7:0]  odd_address;
   logic [8:0]  tag_plus_one;
 
+  // Steer holds a request until it sees space, so a slot is taken only with al_space.
+  assign alloc_take = al_valid & {2{al_space}};
   assign slot_entry[0] = al_entry[31:0];
   assign slot_entry[1] = al_entry[63:32];
   assign slot_cfg[0] = al_entry[31:30] == 2'd2;
   assign slot_cfg[1] = al_entry[63:62] == 2'd2;
-  assign alloc_count = {1'b0, al_valid[0]} + {1'b0, al_valid[1]};
+  assign alloc_count = {1'b0, alloc_take[0]} + {1'b0, alloc_take[1]};
   assign alloc_ptr_next = alloc_ptr + 10'(alloc_count);
   assign tag_plus_one = alloc_ptr[8:0] + 9'd1;
 
@@ -64,8 +67,8 @@ module trs_reorder #(
   assign odd_entry = alloc_ptr[0] ? slot_entry[0] : slot_entry[1];
   assign even_cfg = alloc_ptr[0] ? slot_cfg[1] : slot_cfg[0];
   assign odd_cfg = alloc_ptr[0] ? slot_cfg[0] : slot_cfg[1];
-  assign write_even = alloc_ptr[0] ? al_valid[1] : al_valid[0];
-  assign write_odd = alloc_ptr[0] ? al_valid[0] : al_valid[1];
+  assign write_even = alloc_ptr[0] ? alloc_take[1] : alloc_take[0];
+  assign write_odd = alloc_ptr[0] ? alloc_take[0] : alloc_take[1];
   assign even_address = alloc_ptr[0] ? tag_plus_one[8:1] : alloc_ptr[8:1];
   assign odd_address = alloc_ptr[8:1];
 
@@ -313,7 +316,7 @@ module trs_reorder #(
   logic                cfg_push;
   logic                cfg_pop;
 
-  assign cfg_push = (al_valid[0] & slot_cfg[0]) | (al_valid[1] & slot_cfg[1]);
+  assign cfg_push = (alloc_take[0] & slot_cfg[0]) | (alloc_take[1] & slot_cfg[1]);
   assign cfg_pop = rel_valid & (rel_entry[31:30] == 2'd2);
   assign cfg_wptr_next = cfg_wptr + (CFG_BITS+1)'(cfg_push);
   assign cfg_rptr_next = cfg_rptr + (CFG_BITS+1)'(cfg_pop);
@@ -397,7 +400,6 @@ module trs_reorder #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (al_valid != 2'b10);
-      assert (!(al_valid != 2'b00 && !al_space));
     end
   end
 

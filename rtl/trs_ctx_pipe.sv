@@ -1,0 +1,743 @@
+// Context read, forwarding merge, TCP sequence check and configuration operations.
+module trs_ctx_pipe (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           scan_en,
+  // BEAT FROM THE INPUT REGISTER
+  input  logic           beat_valid,
+  output logic           beat_take,
+  input  logic           beat_first,
+  input  logic           beat_last,
+  input  logic           beat_cfg,
+  input  logic [9:0]     beat_flow,
+  input  logic [1:0]     beat_bank,
+  input  logic [7:0]     beat_index,
+  input  logic [31:0]    beat_seq,
+  input  logic [15:0]    beat_len,
+  input  logic [15:0]    beat_offset,
+  input  logic [5:0]     beat_bytes,
+  input  logic [1:0]     cfg_op,
+  input  logic [31:0]    cfg_seq,
+  input  logic [63:0]    cfg_rec_seq,
+  // CONTEXT STORE
+  output logic           front_move,
+  output logic           plan_read,
+  output logic [1:0]     plan_bank,
+  output logic [7:0]     plan_index,
+  output logic           plan_busy,
+  output logic [1:0]     plan_busy_bank,
+  input  logic [3:0]     read_fire,
+  input  logic [511:0]   read_data,
+  output logic [9:0]     map_flow,
+  input  logic           map_valid,
+  input  logic           map_oos,
+  output logic [9:0]     look_next_flow,
+  input  logic           look_hit,
+  input  logic [173:0]   look_context,
+  output logic           pin_a_valid,
+  output logic [9:0]     pin_a_flow,
+  output logic           pin_b_valid,
+  output logic [9:0]     pin_b_flow,
+  // STAGE LOADS FOR THE SCANNER
+  input  logic           hold_out,      // steer or write buffer holds the whole front end
+  output logic           load_a,
+  output logic           load_b,
+  output logic           load_c,
+  output logic           load_d,
+  output logic           load_e,
+  // LOOP STAGE
+  input  logic           scan_multi,    // the beat in the loop stage may need more than one pass
+  output logic           pass_active,
+  output logic           d_last,
+  output logic           d_cfg,
+  output logic [9:0]     d_flow,
+  output logic [15:0]    d_len,
+  output logic [15:0]    d_offset,
+  output logic [5:0]     d_bytes,
+  output logic [15:0]    st_left,
+  output logic [14:0]    st_tot,
+  output logic [2:0]     st_hdr,
+  output logic [7:0]     st_lenhi,
+  output logic           st_raw,
+  output logic           st_pre,
+  output logic           st_fresh,
+  output logic           st_fopen,
+  output logic [1:0]     st_rreason,
+  output logic [15:0]    st_unit,
+  output logic [4:0]     st_start,
+  output logic           dc_rawseg,     // whole segment is one pass-through unit
+  output logic [1:0]     dc_rreason,
+  output logic           dc_rearm,      // re-arm point lies in this segment
+  output logic [15:0]    dc_off,
+  output logic           dc_abort,      // close the open record with an abort word
+  output logic [1:0]     dc_abreason,
+  input  logic [15:0]    nx_left,
+  input  logic [14:0]    nx_tot,
+  input  logic [2:0]     nx_hdr,
+  input  logic [7:0]     nx_lenhi,
+  input  logic           nx_raw,
+  input  logic           nx_pre,
+  input  logic           nx_fresh,
+  input  logic           nx_fopen,
+  input  logic [1:0]     nx_rreason,
+  input  logic [15:0]    nx_unit,
+  input  logic [4:0]     nx_start,
+  input  logic           nx_again,
+  input  logic           scan_bad,
+  // TO STEER
+  output logic           e_again,
+  output logic           e_store,
+  output logic [173:0]   e_context,     // loop-side fields after the pass; lane and record sequence unused
+  output logic [1:0]     e_car_lane,
+  output logic [63:0]    e_car_rec_seq,
+  output logic [1:0]     e_cfg_op,
+  output logic [1:0]     e_cfg_result,
+  output logic [31:0]    e_cfg_exp,
+  output logic           e_set_rec_seq,
+  output logic [63:0]    e_cfg_rec_seq
+);
+
+  // FRONT PIPELINE CONTROL
+  logic hold_replay;
+  logic a_valid;
+  logic a_read;
+  logic a_go;
+  logic a_free;
+  logic b_valid;
+  logic b_read;
+  logic c_valid;
+  logic c_read;
+  logic d_firstpass;
+  logic ls_again;
+  logic d_valid;
+  logic d_first;
+
+  assign front_move = ~hold_out & ~hold_replay;
+
+  // SRAM read stage beat
+  logic        b_first;
+  logic        b_last;
+  logic        b_cfg;
+  logic [9:0]  b_flow;
+  logic [31:0] b_seq;
+  logic [15:0] b_len;
+  logic [15:0] b_offset;
+  logic [5:0]  b_bytes;
+  logic [1:0]  b_op;
+  logic [31:0] b_cfg_seq;
+  logic [63:0] b_cfg_rec_seq;
+  logic [31:0] b_seq_end;
+  logic        b_gclk;
+
+  // address stage beat
+  logic        a_first;
+  logic        a_last;
+  logic        a_cfg;
+  logic [9:0]  a_flow;
+  logic [31:0] a_seq;
+  logic [15:0] a_len;
+  logic [15:0] a_offset;
+  logic [5:0]  a_bytes;
+  logic [1:0]  a_op;
+  logic [31:0] a_cfg_seq;
+  logic [63:0] a_cfg_rec_seq;
+
+  assign a_go = ~a_read | read_fire[a_flow[1:0]];
+  assign a_free = ~a_valid | (front_move & a_go);
+  assign beat_take = a_free;
+  assign load_a = beat_valid & a_free;
+  assign load_b = front_move & a_valid & a_go;
+  assign load_c = front_move;
+  assign load_d = front_move;
+  assign load_e = ~hold_out;
+
+  // read planning for the next cycle
+  always_comb begin
+    if (load_a) begin
+      plan_read = beat_first;
+      plan_bank = beat_bank;
+      plan_index = beat_index;
+    end else begin
+      plan_read = a_valid & a_read & ~a_free;
+      plan_bank = a_flow[1:0];
+      plan_index = a_flow[9:2];
+    end
+    if (front_move) begin
+      plan_busy = a_valid & a_read & a_go;
+      plan_busy_bank = a_flow[1:0];
+    end else begin
+      plan_busy = b_valid & b_read;
+      plan_busy_bank = b_flow[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+      a_read <= 1'b0;
+      b_valid <= 1'b0;
+      c_valid <= 1'b0;
+      d_valid <= 1'b0;
+    end else begin
+      if (load_a) begin
+        a_valid <= 1'b1;
+        a_read <= beat_first;
+      end else if (a_free) begin
+        a_valid <= 1'b0;
+        a_read <= 1'b0;
+      end
+      if (front_move) begin
+        b_valid <= a_valid & a_go;
+        c_valid <= b_valid;
+        d_valid <= c_valid;
+      end
+    end
+  end
+
+  logic a_gclk;
+  trs_clock_gate a_gate (.clk(clk), .en(load_a), .test_en(scan_en), .gclk(a_gclk));
+
+  always_ff @(posedge a_gclk) begin
+    a_first <= beat_first;
+    a_last <= beat_last;
+    a_cfg <= beat_cfg;
+    a_flow <= beat_flow;
+    a_seq <= beat_seq;
+    a_len <= beat_len;
+    a_offset <= beat_offset;
+    a_bytes <= beat_bytes;
+    a_op <= cfg_op;
+    a_cfg_seq <= cfg_seq;
+    a_cfg_rec_seq <= cfg_rec_seq;
+  end
+
+  // SRAM READ STAGE
+
+  trs_clock_gate b_gate (.clk(clk), .en(load_b), .test_en(scan_en), .gclk(b_gclk));
+
+  always_ff @(posedge b_gclk) begin
+    b_read <= a_read;
+    b_first <= a_first;
+    b_last <= a_last;
+    b_cfg <= a_cfg;
+    b_flow <= a_flow;
+    b_seq <= a_seq;
+    b_len <= a_len;
+    b_offset <= a_offset;
+    b_bytes <= a_bytes;
+    b_op <= a_op;
+    b_cfg_seq <= a_cfg_seq;
+    b_cfg_rec_seq <= a_cfg_rec_seq;
+    b_seq_end <= a_seq + {16'd0, a_len};
+  end
+
+  assign map_flow = b_flow;
+
+  // OUTPUT FLOP STAGE
+  logic        c_first;
+  logic        c_last;
+  logic        c_cfg;
+  logic [9:0]  c_flow;
+  logic [31:0] c_seq;
+  logic [15:0] c_len;
+  logic [15:0] c_offset;
+  logic [5:0]  c_bytes;
+  logic [1:0]  c_op;
+  logic [31:0] c_cfg_seq;
+  logic [63:0] c_cfg_rec_seq;
+  logic [31:0] c_seq_end;
+  logic        c_map_valid;
+  logic        c_map_oos;
+  logic        c_gclk;
+
+  trs_clock_gate c_gate (.clk(clk), .en(load_c & b_valid), .test_en(scan_en), .gclk(c_gclk));
+
+  always_ff @(posedge c_gclk) begin
+    c_read <= b_read;
+    c_first <= b_first;
+    c_last <= b_last;
+    c_cfg <= b_cfg;
+    c_flow <= b_flow;
+    c_seq <= b_seq;
+    c_len <= b_len;
+    c_offset <= b_offset;
+    c_bytes <= b_bytes;
+    c_op <= b_op;
+    c_cfg_seq <= b_cfg_seq;
+    c_cfg_rec_seq <= b_cfg_rec_seq;
+    c_seq_end <= b_seq_end;
+    c_map_valid <= map_valid;
+    c_map_oos <= map_oos;
+  end
+
+  // Beats whose read went before a buffered write keep that entry alive until they merge.
+  assign pin_a_valid = b_valid & b_read;
+  assign pin_a_flow = b_flow;
+  assign pin_b_valid = c_valid & c_read;
+  assign pin_b_flow = c_flow;
+  assign look_next_flow = (front_move & b_valid) ? b_flow : c_flow;
+
+  // LOOP STAGE REGISTER
+  logic [31:0]  d_seq_end;
+  logic [1:0]   d_op;
+  logic [31:0]  d_cfg_seq;
+  logic [63:0]  d_cfg_rec_seq;
+  logic         d_sel_x;
+  logic         d_eq_x;
+  logic         d_eq_y;
+  logic         d_behind_x;
+  logic         d_behind_y;
+  logic [15:0]  d_off_x;
+  logic [15:0]  d_off_y;
+  logic         d_inside_x;
+  logic         d_inside_y;
+  logic         d_car_inst;
+  logic         d_car_oos;
+  logic         d_car_pend;
+  logic [31:0]  d_car_exp;
+  logic [31:0]  d_car_ra;
+  logic [14:0]  d_car_left;
+  logic [14:0]  d_car_tot;
+  logic [2:0]   d_car_hdr;
+  logic [7:0]   d_car_lenhi;
+  logic [1:0]   d_car_lane;
+  logic [63:0]  d_car_rec_seq;
+  logic         d_rearm_flag;
+  logic         d_gclk;
+
+  // LOOP STATE REGISTER
+  // It holds the state after the most recent pass through the loop stage, of any flow.
+  logic        ls_valid;
+  logic [9:0]  ls_flow;
+  logic        ls_inst;
+  logic        ls_oos;
+  logic        ls_pend;
+  logic [31:0] ls_exp;
+  logic [31:0] ls_ra;
+  logic [15:0] ls_left;
+  logic [14:0] ls_tot;
+  logic [2:0]  ls_hdr;
+  logic [7:0]  ls_lenhi;
+  logic        ls_raw;
+  logic        ls_pre;
+  logic        ls_fresh;
+  logic        ls_fopen;
+  logic [1:0]  ls_rreason;
+  logic [15:0] ls_unit;
+  logic [4:0]  ls_start;
+  logic        ls_store;
+
+  // merged state and decisions of the pass in the loop stage
+  logic        use_ls;
+  logic        data_start;
+  logic [1:0]  cfg_result;
+  logic        cfg_install;
+  logic        cfg_rearm;
+  logic        st_inst;
+  logic        st_oos;
+  logic        st_pend;
+  logic [31:0] st_exp;
+  logic [31:0] st_ra;
+
+  // next loop state, sequence part (shallow, also used by the merge below)
+  logic        nx_inst;
+  logic        nx_oos_base;
+  logic        nx_pend;
+  logic [31:0] nx_exp;
+  logic [31:0] nx_ra;
+  logic        ls_load;
+
+  // FORWARDING MERGE AND SEQUENCE COMPARES
+  // X is the pass in the loop stage now, which the loop register holds when this beat
+  // reaches the loop. Y is the youngest older source: the loop register, the write
+  // buffer, or the bank read with the bitmaps.
+  logic        x_valid;
+  logic [9:0]  x_flow;
+  logic        x_pend;
+  logic        sel_x;
+
+  assign x_valid = ls_load | ls_valid;
+  assign x_flow = ls_load ? d_flow : ls_flow;
+  assign x_pend = ls_load ? nx_pend : ls_pend;
+  assign sel_x = x_valid & (x_flow == c_flow);
+
+  // bank read decode
+  logic [127:0] sram_word;
+  logic [31:0]  sram_exp;
+  logic [63:0]  sram_rec_seq;
+  logic [31:0]  sram_state;
+  logic [31:0]  sram_ra;
+  logic [173:0] sram_context;
+
+  assign sram_word = read_data[c_flow[1:0]*128 +: 128];
+  assign sram_exp = sram_word[127:96];
+  assign sram_rec_seq = sram_word[95:32];
+  assign sram_state = sram_word[31:0];
+  assign sram_ra = sram_exp + {1'b0, sram_state[30:0]};
+
+  always_comb begin
+    sram_context = '0;
+    sram_context[173] = c_map_valid;
+    sram_context[172] = c_map_oos;
+    sram_context[170:139] = sram_exp;
+    sram_context[106:43] = sram_rec_seq;
+    sram_context[1:0] = sram_state[1:0];
+    if (c_map_oos) begin
+      sram_context[171] = sram_state[31];
+      sram_context[138:107] = sram_ra;
+    end else begin
+      sram_context[42:28] = sram_state[31:17];
+      sram_context[27:13] = sram_state[16:2];
+      sram_context[12:10] = sram_state[16:14];
+      sram_context[9:2] = sram_state[13:6];
+    end
+  end
+
+  // loop register as a bundle
+  logic [173:0] ls_context;
+
+  always_comb begin
+    ls_context = '0;
+    ls_context[173] = ls_inst;
+    ls_context[172] = ls_oos;
+    ls_context[171] = ls_pend;
+    ls_context[170:139] = ls_exp;
+    ls_context[138:107] = ls_ra;
+    ls_context[42:28] = ls_left[14:0];
+    ls_context[27:13] = ls_tot;
+    ls_context[12:10] = ls_hdr;
+    ls_context[9:2] = ls_lenhi;
+  end
+
+  logic         y_from_ls;
+  logic [173:0] y_context;
+
+  assign y_from_ls = ls_valid & (ls_flow == c_flow);
+
+  always_comb begin
+    if (y_from_ls) begin
+      y_context = ls_context;
+    end else if (look_hit) begin
+      y_context = look_context;
+    end else begin
+      y_context = sram_context;
+    end
+  end
+
+  // Differences are computed per source and the results merged, to keep the adders
+  // off the merge path. Data beats need R - seq, configuration packets cfg_seq - E.
+  logic [31:0] diff_x;
+  logic [31:0] diff_l;
+  logic [31:0] diff_h;
+  logic [31:0] diff_s;
+  logic [31:0] diff_y;
+  logic        eq_x;
+  logic        eq_y;
+
+  // For X both the value the pass keeps and the one it may set are compared, and the
+  // pass's own decision picks the result.
+  logic        x_take_car;
+  logic [31:0] x_exp_keep;
+  logic [31:0] x_exp_new;
+  logic [31:0] x_ra_keep;
+  logic        x_exp_set;
+  logic        x_ra_set;
+  logic [31:0] diff_x_keep;
+  logic [31:0] diff_x_new;
+
+  assign x_take_car = ls_load & ~use_ls;
+  assign x_exp_keep = x_take_car ? d_car_exp : ls_exp;
+  assign x_exp_new = d_cfg ? d_cfg_seq : d_seq_end;
+  assign x_ra_keep = x_take_car ? d_car_ra : ls_ra;
+  assign x_exp_set = ls_load & ((data_start & st_inst) | cfg_install);
+  assign x_ra_set = ls_load & cfg_rearm;
+  assign diff_x_keep = c_cfg ? (c_cfg_seq - x_exp_keep) : (x_ra_keep - c_seq);
+  assign diff_x_new = c_cfg ? (c_cfg_seq - x_exp_new) : (d_cfg_seq - c_seq);
+  assign diff_x = (c_cfg ? x_exp_set : x_ra_set) ? diff_x_new : diff_x_keep;
+  assign diff_l = c_cfg ? (c_cfg_seq - ls_exp) : (ls_ra - c_seq);
+  assign diff_h = c_cfg ? (c_cfg_seq - look_context[170:139]) : (look_context[138:107] - c_seq);
+  assign diff_s = c_cfg ? (c_cfg_seq - sram_exp) : (sram_exp + {1'b0, sram_state[30:0]} - c_seq);
+  assign eq_x = x_exp_set ? (c_seq == x_exp_new) : (c_seq == x_exp_keep);
+
+  always_comb begin
+    if (y_from_ls) begin
+      diff_y = diff_l;
+      eq_y = (c_seq == ls_exp);
+    end else if (look_hit) begin
+      diff_y = diff_h;
+      eq_y = (c_seq == look_context[170:139]);
+    end else begin
+      diff_y = diff_s;
+      eq_y = (c_seq == sram_exp);
+    end
+  end
+
+  logic inside_x;
+  logic inside_y;
+
+  assign inside_x = ~diff_x[31] & (diff_x[30:16] == 15'd0) & (diff_x[15:0] < c_len);
+  assign inside_y = ~diff_y[31] & (diff_y[30:16] == 15'd0) & (diff_y[15:0] < c_len);
+
+  trs_clock_gate d_gate (.clk(clk), .en(load_d & c_valid), .test_en(scan_en), .gclk(d_gclk));
+
+  always_ff @(posedge d_gclk) begin
+    d_first <= c_first;
+    d_last <= c_last;
+    d_cfg <= c_cfg;
+    d_flow <= c_flow;
+    d_len <= c_len;
+    d_offset <= c_offset;
+    d_bytes <= c_bytes;
+    d_seq_end <= c_seq_end;
+    d_op <= c_op;
+    d_cfg_seq <= c_cfg_seq;
+    d_cfg_rec_seq <= c_cfg_rec_seq;
+    d_sel_x <= sel_x;
+    d_eq_x <= eq_x;
+    d_eq_y <= eq_y;
+    d_behind_x <= diff_x[31];
+    d_behind_y <= diff_y[31];
+    d_off_x <= diff_x[15:0];
+    d_off_y <= diff_y[15:0];
+    d_inside_x <= inside_x;
+    d_inside_y <= inside_y;
+    d_car_inst <= y_context[173];
+    d_car_oos <= y_context[172];
+    d_car_pend <= y_context[171];
+    d_car_exp <= y_context[170:139];
+    d_car_ra <= y_context[138:107];
+    d_car_left <= y_context[42:28];
+    d_car_tot <= y_context[27:13];
+    d_car_hdr <= y_context[12:10];
+    d_car_lenhi <= y_context[9:2];
+    d_car_lane <= look_hit ? look_context[1:0] : sram_context[1:0];
+    d_car_rec_seq <= look_hit ? look_context[106:43] : sram_context[106:43];
+    d_rearm_flag <= c_first & ~c_cfg & ((inside_x & x_pend) | (inside_y & y_context[171]));
+  end
+
+  // PASS CONTROL
+  // A beat that may need a second pass holds the loop stage; the pass after the last
+  // active one is idle and lets the beat go.
+  assign pass_active = d_valid & (d_firstpass | ls_again);
+  assign hold_replay = d_valid & (scan_multi | d_rearm_flag) & (d_firstpass | ls_again);
+  assign ls_load = pass_active & ~hold_out;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d_firstpass <= 1'b0;
+    end else if (front_move) begin
+      d_firstpass <= c_valid;
+    end else if (ls_load) begin
+      d_firstpass <= 1'b0;
+    end
+  end
+
+  // MERGED STATE AT THE LOOP INPUT
+  logic        dc_start;
+
+  assign use_ls = d_sel_x | ~d_firstpass;
+  assign dc_start = d_first & d_firstpass;
+
+  always_comb begin
+    if (use_ls) begin
+      st_inst = ls_inst;
+      st_oos = ls_oos;
+      st_pend = ls_pend;
+      st_exp = ls_exp;
+      st_ra = ls_ra;
+      st_left = ls_left;
+      st_tot = ls_tot;
+      st_hdr = ls_hdr;
+      st_lenhi = ls_lenhi;
+    end else begin
+      st_inst = d_car_inst;
+      st_oos = d_car_oos;
+      st_pend = d_car_pend;
+      st_exp = d_car_exp;
+      st_ra = d_car_ra;
+      st_left = {1'b0, d_car_left};
+      st_tot = d_car_tot;
+      st_hdr = d_car_hdr;
+      st_lenhi = d_car_lenhi;
+    end
+    // segment progress starts afresh with every segment
+    if (dc_start) begin
+      st_raw = 1'b0;
+      st_pre = 1'b0;
+      st_fresh = 1'b0;
+      st_fopen = 1'b0;
+      st_rreason = 2'd0;
+      st_unit = 16'd0;
+      st_start = 5'd0;
+    end else begin
+      st_raw = ls_raw;
+      st_pre = ls_pre;
+      st_fresh = ls_fresh;
+      st_fopen = ls_fopen;
+      st_rreason = ls_rreason;
+      st_unit = ls_unit;
+      st_start = ls_start;
+    end
+  end
+
+  // SEGMENT CLASS
+  logic        seq_eq;
+  logic        seq_behind;
+  logic        ra_inside;
+  logic        ra_passed;
+  logic        open_record;
+  logic        cfg_start;
+
+  assign seq_eq = d_sel_x ? d_eq_x : d_eq_y;
+  assign seq_behind = d_sel_x ? d_behind_x : d_behind_y;
+  assign ra_inside = d_sel_x ? d_inside_x : d_inside_y;
+  assign ra_passed = seq_behind;
+  assign open_record = ~st_oos & ((st_hdr != 3'd0) | (st_left != 16'd0));
+  assign data_start = dc_start & ~d_cfg;
+  assign cfg_start = dc_start & d_cfg;
+  assign dc_off = d_sel_x ? d_off_x : d_off_y;
+
+  always_comb begin
+    dc_rawseg = 1'b0;
+    dc_rreason = 2'd0;
+    dc_rearm = 1'b0;
+    dc_abort = 1'b0;
+    dc_abreason = 2'd0;
+    if (data_start) begin
+      if (!st_inst) begin
+        dc_rawseg = 1'b1;
+        dc_rreason = 2'd1;
+      end else if (!st_oos) begin
+        if (!seq_eq) begin
+          dc_rawseg = 1'b1;
+          dc_abort = open_record;
+          dc_abreason = 2'd1;
+        end
+      end else if (st_pend && ra_inside) begin
+        dc_rearm = 1'b1;
+      end else if (st_pend && ra_passed) begin
+        dc_rawseg = 1'b1;
+        dc_rreason = 2'd2;
+      end else begin
+        dc_rawseg = 1'b1;
+      end
+    end
+    if (cfg_start && d_op == 2'd2 && st_inst) begin
+      dc_abort = open_record;
+      dc_abreason = 2'd3;
+    end
+  end
+
+  // SEQ-SIDE NEXT STATE AND CONFIGURATION RESULTS
+
+  always_comb begin
+    nx_inst = st_inst;
+    nx_oos_base = st_oos;
+    nx_pend = st_pend;
+    nx_exp = st_exp;
+    nx_ra = st_ra;
+    cfg_result = 2'd0;
+    cfg_install = 1'b0;
+    cfg_rearm = 1'b0;
+    if (data_start && st_inst) begin
+      nx_exp = d_seq_end;
+      if (!st_oos) begin
+        nx_oos_base = ~seq_eq;
+      end else if (st_pend && ra_inside) begin
+        nx_oos_base = 1'b0;
+        nx_pend = 1'b0;
+      end else if (st_pend && ra_passed) begin
+        nx_pend = 1'b0;
+      end
+    end
+    if (cfg_start) begin
+      case (d_op)
+        2'd1: begin
+          if (st_inst) begin
+            cfg_result = 2'd1;
+          end else begin
+            cfg_install = 1'b1;
+            nx_inst = 1'b1;
+            nx_oos_base = 1'b0;
+            nx_pend = 1'b0;
+            nx_exp = d_cfg_seq;
+          end
+        end
+        2'd2: begin
+          if (st_inst) begin
+            nx_inst = 1'b0;
+          end else begin
+            cfg_result = 2'd2;
+          end
+        end
+        2'd3: begin
+          if (!st_inst) begin
+            cfg_result = 2'd2;
+          end else if (!st_oos || seq_behind) begin
+            cfg_result = 2'd1;
+          end else begin
+            cfg_rearm = 1'b1;
+            nx_pend = 1'b1;
+            nx_ra = d_cfg_seq;
+          end
+        end
+        default: cfg_result = 2'd3;
+      endcase
+    end
+  end
+
+  // LOOP REGISTER UPDATE
+  logic ls_gclk;
+  logic e_gclk;
+
+  trs_clock_gate ls_gate (.clk(clk), .en(ls_load), .test_en(scan_en), .gclk(ls_gclk));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ls_valid <= 1'b0;
+      ls_again <= 1'b0;
+    end else if (ls_load) begin
+      ls_valid <= 1'b1;
+      ls_again <= nx_again;
+    end
+  end
+
+  always_ff @(posedge ls_gclk) begin
+    ls_flow <= d_flow;
+    ls_inst <= nx_inst;
+    ls_oos <= nx_oos_base | scan_bad;
+    ls_pend <= nx_pend;
+    ls_exp <= nx_exp;
+    ls_ra <= nx_ra;
+    ls_left <= cfg_install ? 16'd0 : nx_left;
+    ls_tot <= nx_tot;
+    ls_hdr <= cfg_install ? 3'd0 : nx_hdr;
+    ls_lenhi <= nx_lenhi;
+    ls_raw <= nx_raw;
+    ls_pre <= nx_pre;
+    ls_fresh <= nx_fresh;
+    ls_fopen <= nx_fopen;
+    ls_rreason <= nx_rreason;
+    ls_unit <= nx_unit;
+    ls_start <= nx_start;
+    ls_store <= dc_start ? (d_cfg | st_inst) : ls_store;
+  end
+
+  // side information of the pass for steer
+  trs_clock_gate e_gate (.clk(clk), .en(ls_load), .test_en(scan_en), .gclk(e_gclk));
+
+  always_ff @(posedge e_gclk) begin
+    e_car_lane <= d_car_lane;
+    e_car_rec_seq <= d_car_rec_seq;
+    e_cfg_op <= d_op;
+    e_cfg_result <= cfg_result;
+    e_cfg_exp <= nx_inst ? nx_exp : 32'd0;
+    e_set_rec_seq <= cfg_install | cfg_rearm;
+    e_cfg_rec_seq <= d_cfg_rec_seq;
+  end
+
+  assign e_again = ls_again;
+  assign e_store = ls_store;
+  assign e_context = ls_context;
+
+endmodule
