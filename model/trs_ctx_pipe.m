@@ -63,7 +63,7 @@ var
   loop_stalls_left: 0..LOOP_STALLS;
   running: array [5..7] of write_t;        -- context of the segment's previous beat after each merge stage
 
--- HELPERS
+-- FUNCTIONS
 function bank_of(f: flow_t): bank_t;
 begin
   return f % BANKS;

@@ -142,7 +142,7 @@ var
   observer: array [flow_t] of observer_t;
   dropped: boolean;
 
--- HELPERS
+-- FUNCTIONS
 function in_flight(): 0..TAGS;
 begin
   return (allocated + 2*TAGS - released) % (2*TAGS);

@@ -1,0 +1,97 @@
+THREADS ?= 8
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+DESIGN := lombok_trs
+OUT := $(BUILD)/$(DESIGN)
+PLATFORM_TCL := $(BUILD)/platform/platform.tcl
+NETLIST := $(BUILD)/synth/$(DESIGN).synth.v
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_FILES := $(KIT)/config.mk $(KIT)/lef $(KIT)/lib/NLDM
+
+# A step reruns only when the content of its inputs or its command changed.
+export STAMPS := $(BUILD)/stamps
+STEP := bash flow/step.sh
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS)
+
+.PHONY: all platform synth sdc floorplan scan pdn place model bench early fpcheck ci signoff clean
+
+all: place
+
+# TECHNOLOGY SET-UP
+platform:
+	@$(STEP) platform $(BUILD)/platform.log "$(PLATFORM_TCL)" \
+	  "flow/tech flow/block constraints $(KIT_FILES)" \
+	  tclsh flow/tech/setup.tcl $(BUILD)/platform
+
+# SYNTHESIS
+synth: platform
+	@$(STEP) synth $(BUILD)/synth/synth.log "$(NETLIST)" \
+	  "rtl flow/synth/config.mk flow/synth/clock_gate.tcl flow/synth/clock_gate.v flow/synth/run.sh \
+	   flow/tech/dont_use.txt $(KIT_FILES)" \
+	  env BUILD=$(BUILD) THREADS=$(THREADS) bash flow/synth/run.sh
+	@$(STEP) cells $(BUILD)/synth/cells.log "$(BUILD)/synth/cells_by_unit.txt" \
+	  "flow/synth/cell_report.tcl $(NETLIST) $(BUILD)/platform" \
+	  env PLATFORM_TCL=$(PLATFORM_TCL) NETLIST=$(NETLIST) REPORT=$(BUILD)/synth/cells_by_unit.txt \
+	  $(OPENROAD) flow/synth/cell_report.tcl
+	@sed -n '/^SLVT share/,$$p' $(BUILD)/synth/cells_by_unit.txt
+
+sdc: synth
+	@$(STEP) sdc $(BUILD)/synth/sdc.log "" \
+	  "constraints flow/synth/check_sdc.tcl flow/synth/check_sdc.sh $(NETLIST) $(BUILD)/platform" \
+	  env PLATFORM_TCL=$(PLATFORM_TCL) NETLIST=$(NETLIST) REPORT_DIR=$(BUILD)/synth bash flow/synth/check_sdc.sh
+
+# STAGES
+# Each stage reads IN and writes OUT, a log and a report folder in $(OUT).
+STAGE_INPUTS := $(filter-out flow/scripts/fpcheck%,$(wildcard flow/scripts/*)) constraints $(BUILD)/platform
+
+define stage
+	@$(STEP) $(1) $(OUT)/$(1).log "$(OUT)/$(4)" "$(STAGE_INPUTS) $(3)" \
+	  env IN=$(3) OUT=$(OUT)/$(4) REPORT_DIR=$(OUT)/reports/$(1) PLATFORM_TCL=$(PLATFORM_TCL) \
+	  $(OPENROAD) flow/scripts/$(2).tcl
+endef
+
+floorplan: synth
+	$(call stage,floorplan,floorplan,$(NETLIST),2_floorplan.odb)
+
+scan: floorplan
+	$(call stage,scan,scan_swap,$(OUT)/2_floorplan.odb,2_scan.odb)
+
+pdn: scan
+	$(call stage,pdn,pdn,$(OUT)/2_scan.odb,2_pdn.odb)
+
+place: pdn
+	$(call stage,place,place,$(OUT)/2_pdn.odb,3_place.odb)
+
+# CHECKS
+model:
+	bash model/run.sh
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff_bench
+
+early: place
+	$(SIGNOFF) --early $(OUT)/3_place.odb --out $(BUILD)/signoff_early
+
+fpcheck: place
+	env IN=$(OUT)/3_place.odb REPORT_DIR=$(OUT)/reports/fpcheck PLATFORM_TCL=$(PLATFORM_TCL) \
+	  $(OPENROAD) flow/scripts/fpcheck.tcl
+
+ci: bench sdc place early fpcheck
+
+# SIGN-OFF
+# Clock tree, routing and the final views have no stage yet, so this runs the
+# flow as far as it goes, then the whole sign-off, and fails while any is missing.
+LATER_STAGES := cts route final
+
+signoff: place early fpcheck
+	@status=0; $(SIGNOFF) --out $(BUILD)/signoff || status=1; \
+	for stage in $(LATER_STAGES); do \
+	  if [ ! -f flow/scripts/$$stage.tcl ]; then echo "signoff: no $$stage stage yet"; status=1; fi; \
+	done; exit $$status
+
+clean:
+	rm -rf $(STAMPS) $(BUILD)/platform $(BUILD)/platform.log $(BUILD)/synth $(OUT) \
+	  $(BUILD)/signoff $(BUILD)/signoff_bench $(BUILD)/signoff_early
