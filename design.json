@@ -21,25 +21,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "crypto_clk", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "crypto_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "crypto_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "crypto_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lombok_trs_tb",
-    "files": ["model/trs_ref_pkg.sv", "tb/lombok_trs_tb.sv"],
+    "files": [
+      "model/trs_ref_pkg.sv",
+      "tb/lombok_trs_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=long",
+      "+test=forward",
+      "+test=headers",
+      "+test=abort",
+      "+test=rearm",
+      "+test=malformed",
+      "+test=pressure",
+      "+test=reset_core +seed=1",
+      "+test=reset_crypto +seed=2",
+      "+test=reset_both +seed=3",
+      "+test=reset_mixed +seed=4"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/trs_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/synth/config.mk", "sdc": ["constraints/lombok_trs.func.sdc"]},
-  "goal": {"figure": "bench_beats_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/synth/config.mk",
+    "sdc": [
+      "constraints/lombok_trs.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

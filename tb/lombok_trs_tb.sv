@@ -1,0 +1,2333 @@
+package trs_tb_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import trs_ref_pkg::*;
+
+  int fail_count = 0;
+  int fail_limit = 1;
+
+  function automatic void bench_fail(string message);
+    if (fail_count < fail_limit + 4) begin
+      $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
+    end
+    fail_count++;
+    if (fail_count >= fail_limit) begin
+      $finish;
+    end
+  endfunction
+
+  // RANDOM NUMBERS (xorshift64*, own state so that runs repeat exactly)
+  class trs_rng;
+    bit [63:0] state;
+
+    function new(bit [63:0] seed);
+      state = seed ^ 64'h9E37_79B9_7F4A_7C15;
+      if (state == 0) begin
+        state = 64'd1;
+      end
+      void'(next());
+      void'(next());
+    endfunction
+
+    function bit [63:0] next();
+      state ^= state >> 12;
+      state ^= state << 25;
+      state ^= state >> 27;
+      return state * 64'h2545_F491_4F6C_DD1D;
+    endfunction
+
+    function int below(int n);
+      bit [63:0] r;
+      if (n <= 1) begin
+        return 0;
+      end
+      r = next();
+      return int'(r[62:31] % 32'(n));
+    endfunction
+
+    function int range(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+
+    function byte unsigned random_byte();
+      bit [63:0] r;
+      r = next();
+      return r[40:33];
+    endfunction
+  endclass
+
+  // SEGMENT BUILDERS
+  function automatic trs_segment data_segment(bit [9:0] flow, bit [31:0] seq, const ref byte unsigned bytes[$],
+                                              input trs_rng rng);
+    trs_segment s;
+    s = new();
+    s.cfg = 1'b0;
+    s.flow = flow;
+    s.seq = seq;
+    s.len = 16'(bytes.size());
+    s.beats = (bytes.size() + BEAT_BYTES - 1) / BEAT_BYTES;
+    s.gap = 0;
+    s.dropped_low = 0;
+    s.accepted = 1'b0;
+    foreach (bytes[i]) begin
+      s.data.push_back(bytes[i]);
+    end
+    while (s.data.size() < s.beats * BEAT_BYTES) begin
+      s.data.push_back(rng.random_byte());
+    end
+    return s;
+  endfunction
+
+  function automatic trs_segment config_segment(bit [9:0] flow, byte unsigned opcode, bit [31:0] seq,
+                                                bit [63:0] rec_seq, trs_rng rng, int beats = 1);
+    trs_segment s;
+    s = new();
+    s.cfg = 1'b1;
+    s.flow = flow;
+    s.seq = rng.next();
+    s.len = 16'(rng.range(1, 65535));
+    s.beats = beats;
+    s.gap = 0;
+    s.dropped_low = 0;
+    s.accepted = 1'b0;
+    for (int i = 0; i < beats * BEAT_BYTES; i++) begin
+      s.data.push_back(rng.random_byte());
+    end
+    s.data[0] = opcode;
+    for (int i = 0; i < 4; i++) begin
+      s.data[4 + i] = seq[8 * i +: 8];
+    end
+    for (int i = 0; i < 8; i++) begin
+      s.data[8 + i] = rec_seq[8 * i +: 8];
+    end
+    return s;
+  endfunction
+
+  function automatic void push_header(ref byte unsigned bytes[$], input byte unsigned content_type, bit [15:0] version,
+                                      bit [15:0] length);
+    bytes.push_back(content_type);
+    bytes.push_back(version[15:8]);
+    bytes.push_back(version[7:0]);
+    bytes.push_back(length[15:8]);
+    bytes.push_back(length[7:0]);
+  endfunction
+
+  // FLOW SENDER: a TCP byte stream of TLS records
+  class trs_sender;
+    bit [9:0]       flow;
+    bit [31:0]      seq;              // TCP sequence of stream[0]
+    longint         position;         // stream offset of stream[0]
+    byte unsigned   stream[$];
+    longint         header_positions[$];
+    bit [63:0]      header_records[$];
+    bit [63:0]      next_record;
+    int             body_min;
+    int             body_max;
+    int             long_percent;     // share of records drawn from long_min..long_max
+    int             long_min;
+    int             long_max;
+    trs_rng         rng;
+
+    function new(bit [9:0] flow_id, bit [31:0] start_seq, bit [63:0] first_record, trs_rng generator);
+      flow = flow_id;
+      seq = start_seq;
+      position = 0;
+      next_record = first_record;
+      body_min = 59;
+      body_max = 59;
+      long_percent = 0;
+      long_min = 59;
+      long_max = 59;
+      rng = generator;
+    endfunction
+
+    function void add_record(int body, byte unsigned content_type = 8'd23, bit [15:0] version = 16'h0303,
+                             int length = -1);
+      header_positions.push_back(position + stream.size());
+      header_records.push_back(next_record);
+      next_record++;
+      push_header(stream, content_type, version, 16'((length < 0) ? body : length));
+      for (int i = 0; i < body; i++) begin
+        stream.push_back(rng.random_byte());
+      end
+    endfunction
+
+    function void add_random_record();
+      int body;
+      if (long_percent > 0 && rng.chance(long_percent)) begin
+        body = rng.range(long_min, long_max);
+      end else begin
+        body = rng.range(body_min, body_max);
+      end
+      add_record(body, byte'(rng.range(20, 24)));
+    endfunction
+
+    function void ensure(int count);
+      while (stream.size() < count) begin
+        add_random_record();
+      end
+    endfunction
+
+    function void drop(int count);
+      ensure(count);
+      for (int i = 0; i < count; i++) begin
+        void'(stream.pop_front());
+      end
+      position += count;
+      seq += 32'(count);
+      while (header_positions.size() > 0 && header_positions[0] < position) begin
+        void'(header_positions.pop_front());
+        void'(header_records.pop_front());
+      end
+    endfunction
+
+    function trs_segment take(int count);
+      byte unsigned bytes[$];
+      trs_segment s;
+      ensure(count);
+      for (int i = 0; i < count; i++) begin
+        bytes.push_back(stream[i]);
+      end
+      s = data_segment(flow, seq, bytes, rng);
+      drop(count);
+      return s;
+    endfunction
+
+    // Bytes until the next record header, 0 when one starts at the front.
+    function int to_next_header();
+      if (header_positions.size() == 0) begin
+        return stream.size();
+      end
+      return int'(header_positions[0] - position);
+    endfunction
+
+    // Header at least min_ahead bytes ahead: its sequence and record number.
+    function bit header_ahead(int min_ahead, output bit [31:0] header_seq, output bit [63:0] record);
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        foreach (header_positions[i]) begin
+          if (header_positions[i] - position >= min_ahead) begin
+            header_seq = seq + 32'(header_positions[i] - position);
+            record = header_records[i];
+            return 1'b1;
+          end
+        end
+        add_random_record();
+      end
+      return 1'b0;
+    endfunction
+  endclass
+
+  // OPEN UNIT ON ONE LANE AND FLOW
+  class trs_lane_buffer;
+    bit           open;
+    int           sizes[$];
+    byte unsigned bytes[$];
+    bit           raw;
+    bit [63:0]    rec_seq;
+
+    function new();
+      open = 1'b0;
+    endfunction
+  endclass
+
+  // SCOREBOARD
+  class trs_scoreboard;
+    trs_model       model;
+    int             epoch;
+    int             desc_count;
+    trs_lane_buffer buffers[int];
+    trs_unit        outstanding[4][int];
+    realtime        bogus_times[$];
+    int             bogus_sent;
+    int             words;
+    int             units;
+    int             completions;
+    int             descriptors;
+    int             lane_units[4];
+    int             max_outstanding;
+
+    function new();
+      epoch = 0;
+      words = 0;
+      units = 0;
+      completions = 0;
+      descriptors = 0;
+      max_outstanding = 0;
+      foreach (lane_units[i]) lane_units[i] = 0;
+      start_epoch();
+    endfunction
+
+    function void start_epoch();
+      model = new();
+      desc_count = 0;
+      buffers.delete();
+      foreach (outstanding[l]) outstanding[l].delete();
+      bogus_times.delete();
+      bogus_sent = 0;
+      epoch++;
+    endfunction
+
+    function int in_flight();
+      int total;
+      total = 0;
+      foreach (outstanding[l]) total += outstanding[l].num();
+      return total;
+    endfunction
+
+    function int bogus_before(realtime limit);
+      int count;
+      count = 0;
+      foreach (bogus_times[i]) begin
+        if (bogus_times[i] <= limit) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    function void bogus(realtime now);
+      bogus_times.push_back(now);
+      bogus_sent++;
+    endfunction
+
+    // LANE WORDS
+    function trs_unit word(int lane, bit [9:0] flow, int count, const ref byte unsigned data[16], input bit sor, bit eor,
+                           bit raw, bit abort_flag, bit [63:0] rec_seq, bit [8:0] tag);
+      trs_lane_buffer b;
+      int key;
+      key = lane * FLOW_COUNT + int'(flow);
+      if (!buffers.exists(key)) begin
+        buffers[key] = new();
+      end
+      b = buffers[key];
+      words++;
+      if (count > WORD_BYTES) begin
+        bench_fail($sformatf("lane %0d flow %0d: lane_bytes %0d above 16", lane, flow, count));
+      end
+      if (count == 0 && !(eor && abort_flag)) begin
+        bench_fail($sformatf("lane %0d flow %0d: lane_bytes 0 on a word that is not an abort word", lane, flow));
+      end
+      if (abort_flag && !eor) begin
+        bench_fail($sformatf("lane %0d flow %0d: lane_abort without lane_eor", lane, flow));
+      end
+      if (sor) begin
+        if (b.open) begin
+          bench_fail($sformatf("lane %0d flow %0d: lane_sor while a unit of the flow is open on the lane", lane, flow));
+        end
+        b.open = 1'b1;
+        b.sizes.delete();
+        b.bytes.delete();
+        b.raw = raw;
+        b.rec_seq = rec_seq;
+      end else if (!b.open) begin
+        bench_fail($sformatf("lane %0d flow %0d: word without lane_sor and no unit open (bytes %0d eor %0d raw %0d)",
+                             lane, flow, count, eor, raw));
+      end
+      if (raw != b.raw) begin
+        bench_fail($sformatf("lane %0d flow %0d: lane_raw changes inside a unit", lane, flow));
+      end
+      b.sizes.push_back(count);
+      for (int i = 0; i < count && i < WORD_BYTES; i++) begin
+        b.bytes.push_back(data[i]);
+      end
+      if (!eor) begin
+        return null;
+      end
+      b.open = 1'b0;
+      return finish_unit(lane, flow, b, abort_flag, tag);
+    endfunction
+
+    function trs_unit finish_unit(int lane, bit [9:0] flow, trs_lane_buffer b, bit abort_flag, bit [8:0] tag);
+      trs_unit u;
+      int sizes[$];
+      if (model.tag_units[tag].size() == 0) begin
+        bench_fail($sformatf("lane %0d flow %0d: lane_eor with tag %0d, which the model has not allocated to a unit (%0d bytes in %0d words, raw %0d abort %0d, rec_seq %0d; model flow state: %s)",
+                             lane, flow, tag, b.bytes.size(), b.sizes.size(), b.raw, abort_flag, b.rec_seq,
+                             model.flow_state(flow)));
+        return null;
+      end
+      u = model.tag_units[tag][0];
+      if (u.flow != flow) begin
+        bench_fail($sformatf("lane %0d: tag %0d ends a unit of flow %0d, model expects %s", lane, tag, flow,
+                             u.describe()));
+        return null;
+      end
+      u.word_sizes(sizes);
+      if (sizes.size() != b.sizes.size()) begin
+        bench_fail($sformatf("lane %0d: %s arrived as %0d words, expected %0d (received sizes %p, expected %p)",
+                             lane, u.describe(), b.sizes.size(), sizes.size(), b.sizes, sizes));
+        return null;
+      end
+      foreach (sizes[i]) begin
+        if (sizes[i] != b.sizes[i]) begin
+          bench_fail($sformatf("lane %0d: %s word %0d has %0d bytes, expected %0d (received %p, expected %p)",
+                               lane, u.describe(), i, b.sizes[i], sizes[i], b.sizes, sizes));
+          return null;
+        end
+      end
+      foreach (u.bytes[i]) begin
+        if (u.bytes[i] != b.bytes[i]) begin
+          bench_fail($sformatf("lane %0d: %s byte %0d is %02x, expected %02x", lane, u.describe(), i, b.bytes[i],
+                               u.bytes[i]));
+          return null;
+        end
+      end
+      if (b.raw != u.raw || abort_flag != u.abort) begin
+        bench_fail($sformatf("lane %0d: %s arrived with raw %0d abort %0d", lane, u.describe(), b.raw, abort_flag));
+        return null;
+      end
+      if (b.rec_seq != u.rec_seq) begin
+        bench_fail($sformatf("lane %0d: %s arrived with rec_seq %0d", lane, u.describe(), b.rec_seq));
+        return null;
+      end
+      foreach (outstanding[l]) begin
+        if (outstanding[l].exists(int'(tag))) begin
+          bench_fail($sformatf("lane %0d: tag %0d reused while outstanding on lane %0d", lane, tag, l));
+        end
+      end
+      if (desc_count < u.index - (TAG_COUNT - 1)) begin
+        bench_fail($sformatf("lane %0d: tag %0d of descriptor %0d in use before descriptor %0d was accepted", lane,
+                             tag, u.index, u.index - TAG_COUNT));
+      end
+      void'(model.tag_units[tag].pop_front());
+      u.arrived = 1'b1;
+      u.lane = lane;
+      outstanding[lane][int'(tag)] = u;
+      units++;
+      lane_units[lane]++;
+      if (in_flight() > max_outstanding) begin
+        max_outstanding = in_flight();
+      end
+      return u;
+    endfunction
+
+    // COMPLETIONS
+    function void complete(int lane, bit [8:0] tag, bit [1:0] status);
+      trs_unit u;
+      if (!outstanding[lane].exists(int'(tag))) begin
+        bench_fail($sformatf("lane %0d: bench completion for tag %0d that is not outstanding", lane, tag));
+        return;
+      end
+      u = outstanding[lane][int'(tag)];
+      u.completed = 1'b1;
+      u.status = status;
+      outstanding[lane].delete(int'(tag));
+      completions++;
+    endfunction
+
+    // DESCRIPTORS
+    function void descriptor(bit [63:0] data);
+      trs_desc d;
+      bit [63:0] expected;
+      if (desc_count >= model.descs.size()) begin
+        bench_fail($sformatf("descriptor %016x beyond the %0d expected", data, model.descs.size()));
+        return;
+      end
+      d = model.descs[desc_count];
+      if (d.kind == KIND_CONFIG) begin
+        int dropped_high;
+        expected = d.value(0, 2'd0, data[47:32]);
+        dropped_high = (bogus_sent > 65535) ? 65535 : bogus_sent;
+        if (int'(data[47:32]) < d.segment.dropped_low || int'(data[47:32]) > dropped_high) begin
+          bench_fail($sformatf("descriptor %0d: dropped-completion count %0d outside %0d..%0d", desc_count,
+                               data[47:32], d.segment.dropped_low, dropped_high));
+        end
+      end else begin
+        if (!d.unit.arrived) begin
+          bench_fail($sformatf("descriptor %0d (%016x) released before the last word of %s reached a lane",
+                               desc_count, data, d.unit.describe()));
+          return;
+        end
+        if (!d.unit.completed) begin
+          bench_fail($sformatf("descriptor %0d (%016x) released before the completion of %s", desc_count, data,
+                               d.unit.describe()));
+          return;
+        end
+        expected = d.value(d.unit.lane, d.unit.status, 16'd0);
+      end
+      if (data !== expected) begin
+        bench_fail($sformatf("descriptor %0d is %016x, expected %016x (%s)", desc_count, data, expected,
+                             (d.unit != null) ? d.unit.describe() : $sformatf("configuration flow %0d", d.flow)));
+      end
+      desc_count++;
+      descriptors++;
+    endfunction
+
+    function bit drained();
+      return desc_count == model.descs.size();
+    endfunction
+
+    function void check_drained(string where);
+      if (desc_count != model.descs.size()) begin
+        bench_fail($sformatf("%s: %0d of %0d descriptors accepted", where, desc_count, model.descs.size()));
+      end
+      // A record still open in the model has sent every steered byte; anything else must be closed.
+      foreach (buffers[key]) begin
+        if (buffers[key].open) begin
+          trs_unit u;
+          int sizes[$];
+          u = model.flows[key % FLOW_COUNT].record;
+          if (u == null || u.raw) begin
+            bench_fail($sformatf("%s: unit still open on lane %0d flow %0d", where, key / FLOW_COUNT,
+                                 key % FLOW_COUNT));
+            continue;
+          end
+          u.word_sizes(sizes);
+          if (sizes != buffers[key].sizes || u.bytes != buffers[key].bytes || buffers[key].rec_seq != u.rec_seq) begin
+            bench_fail($sformatf("%s: open %s arrived on lane %0d as %0d words %p, expected %p", where, u.describe(),
+                                 key / FLOW_COUNT, buffers[key].sizes.size(), buffers[key].sizes, sizes));
+          end
+        end
+      end
+      foreach (model.flows[f]) begin
+        if (model.flows[f].record != null) begin
+          bit found;
+          found = 1'b0;
+          for (int l = 0; l < 4; l++) begin
+            if (buffers.exists(l * FLOW_COUNT + f) && buffers[l * FLOW_COUNT + f].open) begin
+              found = 1'b1;
+            end
+          end
+          if (!found) begin
+            bench_fail($sformatf("%s: open %s has no words on any lane", where, model.flows[f].record.describe()));
+          end
+        end
+      end
+      foreach (outstanding[l]) begin
+        if (outstanding[l].num() != 0) begin
+          bench_fail($sformatf("%s: lane %0d has %0d completions outstanding", where, l, outstanding[l].num()));
+        end
+      end
+      foreach (model.tag_units[t]) begin
+        if (model.tag_units[t].size() != 0) begin
+          bench_fail($sformatf("%s: %s never reached a lane", where, model.tag_units[t][0].describe()));
+          break;
+        end
+      end
+    endfunction
+  endclass
+
+endpackage
+
+module lombok_trs_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import trs_ref_pkg::*;
+  import trs_tb_pkg::*;
+
+  localparam int LANES = 4;
+
+  // DUT PORTS
+  logic                 core_clk = 1'b0;
+  logic                 crypto_clk = 1'b0;
+  logic                 core_rst_n = 1'b0;
+  logic                 crypto_rst_n = 1'b0;
+  logic                 seg_valid = 1'b0;
+  logic                 seg_ready;
+  logic [255:0]         seg_data = '0;
+  logic                 seg_sop = 1'b0;
+  logic                 seg_eop = 1'b0;
+  logic [9:0]           seg_flow = '0;
+  logic [31:0]          seg_seq = '0;
+  logic [15:0]          seg_len = '0;
+  logic                 seg_cfg = 1'b0;
+  logic [LANES-1:0]     lane_valid;
+  logic [LANES-1:0]     lane_ready = '0;
+  logic [LANES*128-1:0] lane_data;
+  logic [LANES*5-1:0]   lane_bytes;
+  logic [LANES*10-1:0]  lane_flow;
+  logic [LANES-1:0]     lane_sor;
+  logic [LANES-1:0]     lane_eor;
+  logic [LANES-1:0]     lane_raw;
+  logic [LANES-1:0]     lane_abort;
+  logic [LANES*64-1:0]  lane_rec_seq;
+  logic [LANES*9-1:0]   lane_tag;
+  logic [LANES-1:0]     lane_cpl_valid = '0;
+  logic [LANES-1:0]     lane_cpl_ready;
+  logic [LANES*9-1:0]   lane_cpl_tag = '0;
+  logic [LANES*2-1:0]   lane_cpl_status = '0;
+  logic                 lane_flush;
+  logic                 desc_valid;
+  logic                 desc_ready = 1'b0;
+  logic [63:0]          desc_data;
+  logic                 scan_en = 1'b0;
+  logic                 scan_mode = 1'b0;
+  logic [15:0]          scan_in = '0;
+  logic [15:0]          scan_out;
+
+  // INPUTS
+  // The bench computes its inputs at the clock edge and applies them a little later, as a flop
+  // would, so that no flop of the block (gated clocks included) sees a new value at the edge
+  // that launches it.
+  localparam real INPUT_SKEW = 0.1;
+
+  logic                 seg_valid_next = 1'b0;
+  logic [255:0]         seg_data_next = '0;
+  logic                 seg_sop_next = 1'b0;
+  logic                 seg_eop_next = 1'b0;
+  logic [9:0]           seg_flow_next = '0;
+  logic [31:0]          seg_seq_next = '0;
+  logic [15:0]          seg_len_next = '0;
+  logic                 seg_cfg_next = 1'b0;
+  logic                 desc_ready_next = 1'b0;
+  logic [LANES-1:0]     lane_ready_next = '0;
+  logic [LANES-1:0]     lane_cpl_valid_next = '0;
+  logic [LANES*9-1:0]   lane_cpl_tag_next = '0;
+  logic [LANES*2-1:0]   lane_cpl_status_next = '0;
+
+  always @(posedge core_clk) begin
+    #(INPUT_SKEW);
+    seg_valid = seg_valid_next;
+    seg_data = seg_data_next;
+    seg_sop = seg_sop_next;
+    seg_eop = seg_eop_next;
+    seg_flow = seg_flow_next;
+    seg_seq = seg_seq_next;
+    seg_len = seg_len_next;
+    seg_cfg = seg_cfg_next;
+    desc_ready = desc_ready_next;
+  end
+
+  always @(posedge crypto_clk) begin
+    #(INPUT_SKEW);
+    lane_ready = lane_ready_next;
+    lane_cpl_valid = lane_cpl_valid_next;
+    lane_cpl_tag = lane_cpl_tag_next;
+    lane_cpl_status = lane_cpl_status_next;
+  end
+
+  lombok_trs dut (
+    .core_clk       (core_clk),
+    .crypto_clk     (crypto_clk),
+    .core_rst_n     (core_rst_n),
+    .crypto_rst_n   (crypto_rst_n),
+    .seg_valid      (seg_valid),
+    .seg_ready      (seg_ready),
+    .seg_data       (seg_data),
+    .seg_sop        (seg_sop),
+    .seg_eop        (seg_eop),
+    .seg_flow       (seg_flow),
+    .seg_seq        (seg_seq),
+    .seg_len        (seg_len),
+    .seg_cfg        (seg_cfg),
+    .lane_valid     (lane_valid),
+    .lane_ready     (lane_ready),
+    .lane_data      (lane_data),
+    .lane_bytes     (lane_bytes),
+    .lane_flow      (lane_flow),
+    .lane_sor       (lane_sor),
+    .lane_eor       (lane_eor),
+    .lane_raw       (lane_raw),
+    .lane_abort     (lane_abort),
+    .lane_rec_seq   (lane_rec_seq),
+    .lane_tag       (lane_tag),
+    .lane_cpl_valid (lane_cpl_valid),
+    .lane_cpl_ready (lane_cpl_ready),
+    .lane_cpl_tag   (lane_cpl_tag),
+    .lane_cpl_status(lane_cpl_status),
+    .lane_flush     (lane_flush),
+    .desc_valid     (desc_valid),
+    .desc_ready     (desc_ready),
+    .desc_data      (desc_data),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // SETTINGS
+  string   test_name = "workload";
+  bit      trace = 1'b0;
+  int      seed = 1;
+  real     core_period = 1.0;
+  real     crypto_period = 1.25;
+  real     reset_minimum = 5.0;
+  real     time_limit = 300000.0;   // ns of simulated time before the run is cut off
+  real     watchdog_ns = 20000.0;   // no transfer for this long while work is outstanding
+
+  trs_rng        rng = new(64'd1);
+  trs_scoreboard sb = new();
+  trs_sender     senders[int];
+
+  // CLOCKS
+  initial begin
+    real value;
+    if ($value$plusargs("period_ns=%f", value)) begin
+      core_period = value;
+    end
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // Crypto edges are offset so that they never coincide with core edges.
+  initial begin
+    #(0.13);
+    forever begin
+      #(crypto_period / 2.0);
+      crypto_clk = ~crypto_clk;
+    end
+  end
+
+  // RESET WINDOWS
+  // Outputs are judged only where the synchronized reset is sure to be asserted: from the
+  // fifth edge after a pin falls until the third edge after both pins are high again.
+  wire     pins_low = !core_rst_n || !crypto_rst_n;
+  int      core_fall_edges = 0;
+  int      core_rise_edges = 0;
+  bit      core_prev_low = 1'b0;
+  bit      core_in_reset = 1'b0;
+  bit      core_started = 1'b0;
+  bit      core_quiet = 1'b0;
+  int      crypto_fall_edges = 0;
+  int      crypto_rise_edges = 0;
+  bit      crypto_prev_low = 1'b0;
+  bit      crypto_in_reset = 1'b0;
+  bit      crypto_started = 1'b0;
+  bit      crypto_quiet = 1'b0;
+  int      resets_done = 0;
+  int      flush_rises = 0;
+  bit      flush_prev = 1'b0;
+  int      held_at_reset = 0;
+
+  // DRIVER STATE
+  trs_segment seg_queue[$];
+  trs_segment seg_current = null;
+  int      beat_index = 0;
+  int      idle_left = 0;
+  bit      junk_presented = 1'b0;
+  bit      junk_during_reset = 1'b1;
+  int      valid_idle_percent = 0;
+  longint  core_cycle = 0;
+  longint  beats_accepted = 0;
+  longint  segments_accepted = 0;
+  bit      measuring = 1'b0;
+  longint  measure_valid_cycles = 0;
+  longint  measure_beats = 0;
+  event    sop_accepted;
+  realtime last_progress = 0.0;
+  bit      watchdog_pause = 1'b0;
+  longint  stall_cycles = 0;       // seg_valid high and seg_ready low
+  longint  stalls_same_flow = 0;   // first beat of a segment of the previous segment's flow
+  longint  stalls_other_flow = 0;
+  longint  stalls_later = 0;
+  int      last_flow = -1;
+
+  // DESCRIPTOR SINK STATE
+  int      desc_ready_percent = 100;
+  int      desc_stall_percent = 0;
+  int      desc_stall_min = 10;
+  int      desc_stall_max = 100;
+  int      desc_stall_left = 0;
+  bit      desc_block = 1'b0;
+  bit      desc_hold_prev = 1'b0;
+  logic [63:0] desc_data_prev = '0;
+
+  // LANE MODEL STATE
+  typedef struct {
+    bit [8:0] tag;
+    bit [1:0] status;
+    longint   due;
+    bit       bogus;
+  } completion_t;
+
+  completion_t cpl_pending[LANES][$];
+  completion_t cpl_script[LANES][$];
+  completion_t cpl_current[LANES];
+  bit          cpl_busy[LANES];
+  bit          cpl_hold = 1'b0;
+  bit          lane_hold[LANES];
+  int          cpl_delay_min = 4;
+  int          cpl_delay_max = 40;
+  int          lane_ready_percent[LANES];
+  int          lane_stall_percent = 0;
+  int          lane_stall_min = 4;
+  int          lane_stall_max = 40;
+  int          lane_stall_left[LANES];
+  longint      crypto_cycle = 0;
+  int          lanes_idle = 0;
+  int          same_cycle_completions = 0;
+  bit          lane_hold_prev[LANES];
+  logic [127:0] lane_data_prev[LANES];
+  logic [108:0] lane_side_prev[LANES];
+
+  initial begin
+    for (int k = 0; k < LANES; k++) begin
+      cpl_busy[k] = 1'b0;
+      lane_hold[k] = 1'b0;
+      lane_ready_percent[k] = 100;
+      lane_stall_left[k] = 0;
+      lane_hold_prev[k] = 1'b0;
+      lane_data_prev[k] = '0;
+      lane_side_prev[k] = '0;
+    end
+  end
+
+  function automatic logic [108:0] lane_side(int k);
+    return {lane_bytes[k*5 +: 5], lane_flow[k*10 +: 10], lane_sor[k], lane_eor[k], lane_raw[k], lane_abort[k],
+            lane_rec_seq[k*64 +: 64], lane_tag[k*9 +: 9], 17'd0};
+  endfunction
+
+  // CORE DOMAIN: reset window, driver, descriptor sink
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (pins_low && !core_prev_low) begin
+      core_fall_edges = 1;
+    end else begin
+      core_fall_edges++;
+    end
+    if (pins_low) begin
+      core_rise_edges = 0;
+    end else begin
+      core_rise_edges++;
+    end
+    core_prev_low = pins_low;
+    core_in_reset = (core_fall_edges >= 5) && (core_rise_edges <= 3);
+    if (core_in_reset) begin
+      core_started = 1'b1;
+    end
+    core_quiet = core_started && !pins_low && (core_rise_edges > 6);
+
+    // RESET AND X CHECKS
+    if (core_in_reset) begin
+      if (seg_ready !== 1'b0) begin
+        bench_fail("seg_ready not low while the core domain is in reset");
+      end
+      if (desc_valid !== 1'b0) begin
+        bench_fail("desc_valid not low while the core domain is in reset");
+      end
+    end else if (core_started) begin
+      if ($isunknown(seg_ready) || $isunknown(desc_valid)) begin
+        bench_fail("seg_ready or desc_valid unknown after reset");
+      end
+    end
+
+    // SEGMENT TRANSFER
+    if (core_started && seg_valid && seg_ready) begin
+      last_progress = $realtime;
+      if (!junk_presented && seg_current != null) begin
+        if (beat_index == 0) begin
+          if (trace) begin
+            $display("TRACE %0.3f ns: %s", $realtime, sb.model.describe_segment(seg_current));
+          end
+          seg_current.accepted = 1'b1;
+          segments_accepted++;
+          if (seg_current.cfg) begin
+            seg_current.dropped_low = sb.bogus_before($realtime - 100.0);
+          end
+          ->sop_accepted;
+        end
+        beats_accepted++;
+        beat_index++;
+        if (beat_index == seg_current.beats) begin
+          last_flow = seg_current.flow;
+          seg_current = null;
+        end
+      end
+    end
+    if (core_started && seg_valid && !seg_ready && !pins_low) begin
+      stall_cycles++;
+    end
+    if (measuring) begin
+      if (seg_valid) begin
+        measure_valid_cycles++;
+      end
+      if (seg_valid && !seg_ready && seg_current != null) begin
+        if (beat_index != 0) begin
+          stalls_later++;
+        end else if (seg_current.flow == last_flow) begin
+          stalls_same_flow++;
+        end else begin
+          stalls_other_flow++;
+        end
+      end
+      if (seg_valid && seg_ready) begin
+        measure_beats++;
+      end
+    end
+
+    // NEXT BEAT
+    // While a reset pin is low the open segment runs to its end, then whole single-beat junk
+    // segments follow. Whatever the block takes before its reset acts must be lost.
+    if (pins_low) begin
+      seg_queue.delete();
+      idle_left = 0;
+    end
+    if (pins_low && seg_current != null && !(seg_valid && !seg_ready && !junk_presented)) begin
+      logic [255:0] beat;
+      for (int i = 0; i < BEAT_BYTES; i++) begin
+        beat[8*i +: 8] = seg_current.data[beat_index * BEAT_BYTES + i];
+      end
+      junk_presented = 1'b0;
+      seg_valid_next = 1'b1;
+      seg_data_next = beat;
+      seg_sop_next = (beat_index == 0);
+      seg_eop_next = (beat_index == seg_current.beats - 1);
+    end else if (pins_low && seg_current == null) begin
+      junk_presented = 1'b1;
+      seg_valid_next = junk_during_reset;
+      seg_sop_next = 1'b1;
+      seg_eop_next = 1'b1;
+      seg_cfg_next = 1'b0;
+      seg_flow_next = 10'(rng.below(FLOW_COUNT));
+      seg_seq_next = rng.next();
+      seg_len_next = 16'd32;
+      seg_data_next = {rng.next(), rng.next(), rng.next(), rng.next()};
+    end else if (!pins_low && !(seg_valid && !seg_ready && !junk_presented)) begin
+      junk_presented = 1'b0;
+      if (seg_current == null && seg_queue.size() > 0) begin
+        seg_current = seg_queue.pop_front();
+        beat_index = 0;
+        idle_left = seg_current.gap;
+      end
+      if (seg_current == null || idle_left > 0 || (valid_idle_percent > 0 && rng.chance(valid_idle_percent))) begin
+        if (idle_left > 0) begin
+          idle_left--;
+        end
+        seg_valid_next = 1'b0;
+      end else begin
+        logic [255:0] beat;
+        for (int i = 0; i < BEAT_BYTES; i++) begin
+          beat[8*i +: 8] = seg_current.data[beat_index * BEAT_BYTES + i];
+        end
+        seg_valid_next = 1'b1;
+        seg_data_next = beat;
+        seg_sop_next = (beat_index == 0);
+        seg_eop_next = (beat_index == seg_current.beats - 1);
+        seg_flow_next = seg_current.flow;
+        seg_seq_next = seg_current.seq;
+        seg_len_next = seg_current.len;
+        seg_cfg_next = seg_current.cfg;
+      end
+    end
+
+    // DESCRIPTORS
+    if (core_started && desc_valid && desc_ready) begin
+      if (trace) begin
+        $display("TRACE %0.3f ns: descriptor %0d %016x", $realtime, sb.desc_count, desc_data);
+      end
+      last_progress = $realtime;
+      sb.descriptor(desc_data);
+    end
+    if (desc_hold_prev && core_quiet) begin
+      if (desc_valid !== 1'b1 || desc_data !== desc_data_prev) begin
+        bench_fail($sformatf("descriptor changed while valid and not ready (%016x to %016x, valid %b)", desc_data_prev,
+                             desc_data, desc_valid));
+      end
+    end
+    desc_hold_prev = core_quiet && desc_valid && !desc_ready;
+    desc_data_prev = desc_data;
+    if (desc_block) begin
+      desc_ready_next = 1'b0;
+    end else if (desc_stall_left > 0) begin
+      desc_stall_left--;
+      desc_ready_next = 1'b0;
+    end else if (desc_stall_percent > 0 && rng.chance(desc_stall_percent)) begin
+      desc_stall_left = rng.range(desc_stall_min, desc_stall_max);
+      desc_ready_next = 1'b0;
+    end else begin
+      desc_ready_next = rng.chance(desc_ready_percent);
+    end
+  end
+
+  // WATCHDOG
+  always @(posedge core_clk) begin
+    if ($realtime > time_limit) begin
+      bench_fail($sformatf("watchdog: run not finished after %0.0f ns", time_limit));
+    end
+    if (core_quiet && !watchdog_pause && work_outstanding() && ($realtime - last_progress > watchdog_ns)) begin
+      bench_fail($sformatf("watchdog: no transfer for %0.0f ns (queue %0d, descriptors %0d of %0d, in flight %0d)",
+                           watchdog_ns, seg_queue.size(), sb.desc_count, sb.model.descs.size(), sb.in_flight()));
+      last_progress = $realtime;
+    end
+  end
+
+  function automatic bit work_outstanding();
+    return seg_queue.size() > 0 || seg_current != null || !sb.drained();
+  endfunction
+
+  // CRYPTO DOMAIN: lane models
+  always @(posedge crypto_clk) begin
+    int presented;
+    crypto_cycle++;
+    if (pins_low && !crypto_prev_low) begin
+      crypto_fall_edges = 1;
+    end else begin
+      crypto_fall_edges++;
+    end
+    if (pins_low) begin
+      crypto_rise_edges = 0;
+    end else begin
+      crypto_rise_edges++;
+    end
+    crypto_prev_low = pins_low;
+    crypto_in_reset = (crypto_fall_edges >= 5) && (crypto_rise_edges <= 3);
+    if (crypto_in_reset) begin
+      crypto_started = 1'b1;
+    end
+    crypto_quiet = crypto_started && !pins_low && (crypto_rise_edges > 6);
+
+    // RESET, FLUSH AND X CHECKS
+    if (crypto_in_reset) begin
+      if (lane_valid !== '0) begin
+        bench_fail($sformatf("lane_valid %b not low while the crypto domain is in reset", lane_valid));
+      end
+      if (lane_cpl_ready !== '0) begin
+        bench_fail($sformatf("lane_cpl_ready %b not low while the crypto domain is in reset", lane_cpl_ready));
+      end
+    end
+    if (crypto_started) begin
+      if ($isunknown(lane_valid) || $isunknown(lane_cpl_ready) || $isunknown(lane_flush)) begin
+        bench_fail("lane_valid, lane_cpl_ready or lane_flush unknown after reset");
+      end
+      if (crypto_fall_edges >= 5 && crypto_rise_edges <= 17 && lane_flush !== 1'b1) begin
+        bench_fail($sformatf("lane_flush low %0d crypto cycles after the reset pins rose", crypto_rise_edges));
+      end
+      if (crypto_rise_edges >= 24 && lane_flush !== 1'b0) begin
+        bench_fail($sformatf("lane_flush still high %0d crypto cycles after the reset pins rose", crypto_rise_edges));
+      end
+    end
+    // Lanes drop what they take while lane_flush is high, so no word may be offered then (checked
+    // from its second cycle, since it rises together with the crypto reset).
+    if (crypto_started && flush_prev && lane_flush === 1'b1 && lane_valid !== '0) begin
+      bench_fail($sformatf("lane_valid %b high while lane_flush is high", lane_valid));
+    end
+    if (lane_flush === 1'b1 && !flush_prev) begin
+      flush_rises++;
+    end
+    flush_prev = (lane_flush === 1'b1);
+
+    presented = 0;
+    for (int k = 0; k < LANES; k++) begin
+      // WORDS
+      if (crypto_started && lane_valid[k] && lane_ready[k]) begin
+        byte unsigned data[16];
+        trs_unit unit;
+        last_progress = $realtime;
+        for (int j = 0; j < 16; j++) begin
+          data[j] = lane_data[k*128 + 8*j +: 8];
+        end
+        if (trace) begin
+          $display("TRACE %0.3f ns: lane %0d word flow %0d bytes %0d sor %0b eor %0b raw %0b abort %0b tag %0d",
+                   $realtime, k, lane_flow[k*10 +: 10], lane_bytes[k*5 +: 5], lane_sor[k], lane_eor[k], lane_raw[k],
+                   lane_abort[k], lane_tag[k*9 +: 9]);
+        end
+        unit = sb.word(k, lane_flow[k*10 +: 10], int'(lane_bytes[k*5 +: 5]), data, lane_sor[k], lane_eor[k],
+                       lane_raw[k], lane_abort[k], lane_rec_seq[k*64 +: 64], lane_tag[k*9 +: 9]);
+        if (lane_eor[k] && unit != null) begin
+          completion_t c;
+          c.tag = lane_tag[k*9 +: 9];
+          c.status = 2'(rng.below(4));
+          c.due = crypto_cycle + longint'(rng.range(cpl_delay_min, cpl_delay_max));
+          c.bogus = 1'b0;
+          cpl_pending[k].push_back(c);
+        end
+      end
+      if (lane_hold_prev[k] && crypto_quiet) begin
+        if (lane_valid[k] !== 1'b1 || lane_data[k*128 +: 128] !== lane_data_prev[k] || lane_side(k) !== lane_side_prev[k]) begin
+          bench_fail($sformatf("lane %0d word changed while valid and not ready", k));
+        end
+      end
+      lane_hold_prev[k] = crypto_quiet && lane_valid[k] && !lane_ready[k];
+      lane_data_prev[k] = lane_data[k*128 +: 128];
+      lane_side_prev[k] = lane_side(k);
+
+      // COMPLETION HANDSHAKE
+      if (crypto_started && lane_cpl_valid[k] && lane_cpl_ready[k] && cpl_busy[k]) begin
+        last_progress = $realtime;
+        if (cpl_current[k].bogus) begin
+          sb.bogus($realtime);
+        end else begin
+          sb.complete(k, cpl_current[k].tag, cpl_current[k].status);
+        end
+        cpl_busy[k] = 1'b0;
+        presented++;
+      end
+
+      // FLUSH, OR NEXT COMPLETION AND READY
+      if (lane_flush === 1'b1) begin
+        cpl_pending[k].delete();
+        cpl_script[k].delete();
+        cpl_busy[k] = 1'b0;
+        lane_cpl_valid_next[k] = 1'b0;
+        lane_ready_next[k] = 1'b0;
+      end else begin
+        if (!cpl_busy[k]) begin
+          choose_completion(k);
+        end
+        lane_cpl_valid_next[k] = cpl_busy[k];
+        lane_cpl_tag_next[k*9 +: 9] = cpl_current[k].tag;
+        lane_cpl_status_next[k*2 +: 2] = cpl_current[k].status;
+        if (lane_stall_left[k] > 0) begin
+          lane_stall_left[k]--;
+          lane_ready_next[k] = 1'b0;
+        end else if (lane_stall_percent > 0 && rng.chance(lane_stall_percent)) begin
+          lane_stall_left[k] = rng.range(lane_stall_min, lane_stall_max);
+          lane_ready_next[k] = 1'b0;
+        end else begin
+          lane_ready_next[k] = rng.chance(lane_ready_percent[k]);
+        end
+      end
+    end
+    if (presented > 1) begin
+      same_cycle_completions++;
+    end
+    lanes_idle = (lane_valid == '0) ? lanes_idle + 1 : 0;
+  end
+
+  // Scripted completions go first, in order; otherwise a random due one, so lanes finish out of order.
+  function automatic void choose_completion(int k);
+    if (cpl_script[k].size() > 0) begin
+      completion_t c;
+      c = cpl_script[k][0];
+      if (c.bogus) begin
+        cpl_current[k] = c;
+        cpl_busy[k] = 1'b1;
+        void'(cpl_script[k].pop_front());
+        return;
+      end
+      foreach (cpl_pending[k][i]) begin
+        if (cpl_pending[k][i].tag == c.tag) begin
+          cpl_current[k] = cpl_pending[k][i];
+          cpl_busy[k] = 1'b1;
+          cpl_pending[k].delete(i);
+          void'(cpl_script[k].pop_front());
+          return;
+        end
+      end
+      return;
+    end
+    if (cpl_hold || lane_hold[k]) begin
+      return;
+    end
+    begin
+      int due[$];
+      foreach (cpl_pending[k][i]) begin
+        if (cpl_pending[k][i].due <= crypto_cycle) begin
+          due.push_back(i);
+        end
+      end
+      if (due.size() > 0) begin
+        int pick;
+        pick = due[rng.below(due.size())];
+        cpl_current[k] = cpl_pending[k][pick];
+        cpl_busy[k] = 1'b1;
+        cpl_pending[k].delete(pick);
+      end
+    end
+  endfunction
+
+  function automatic int completions_waiting();
+    int total;
+    total = 0;
+    for (int k = 0; k < LANES; k++) begin
+      total += cpl_pending[k].size() + cpl_script[k].size() + int'(cpl_busy[k]);
+    end
+    return total;
+  endfunction
+
+  // SENDING
+  function automatic void send(trs_segment s);
+    if (!s.cfg && (s.len == 0 || s.beats != (int'(s.len) + BEAT_BYTES - 1) / BEAT_BYTES)) begin
+      bench_fail($sformatf("bench error: data segment of flow %0d with length %0d", s.flow, s.len));
+    end
+    sb.model.process(s);
+    seg_queue.push_back(s);
+  endfunction
+
+  task automatic throttle(int depth = 8);
+    while (seg_queue.size() >= depth) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic send_paced(trs_segment s, int depth = 8);
+    throttle(depth);
+    send(s);
+  endtask
+
+  task automatic wait_sent();
+    while (seg_queue.size() > 0 || seg_current != null) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic drain(string where, real limit_ns = 100000.0);
+    realtime start;
+    start = $realtime;
+    while (work_outstanding() || completions_waiting() > 0 || lanes_idle < 40) begin
+      @(posedge core_clk);
+      if ($realtime - start > limit_ns) begin
+        bench_fail($sformatf("%s: not drained after %0.0f ns (queue %0d, descriptors %0d of %0d, in flight %0d, waiting %0d)",
+                             where, limit_ns, seg_queue.size(), sb.desc_count, sb.model.descs.size(), sb.in_flight(),
+                             completions_waiting()));
+        return;
+      end
+    end
+    sb.check_drained(where);
+  endtask
+
+  function automatic trs_segment cfg(bit [9:0] flow, byte unsigned opcode, bit [31:0] seq = 0, bit [63:0] rec = 0,
+                                     int gap = 0, int beats = 1);
+    trs_segment s;
+    s = config_segment(flow, opcode, seq, rec, rng, beats);
+    s.gap = gap;
+    return s;
+  endfunction
+
+  function automatic trs_segment bytes_segment(bit [9:0] flow, bit [31:0] seq, const ref byte unsigned bytes[$],
+                                               input int gap = 0);
+    trs_segment s;
+    s = data_segment(flow, seq, bytes, rng);
+    s.gap = gap;
+    return s;
+  endfunction
+
+  function automatic trs_sender sender(int flow);
+    if (!senders.exists(flow)) begin
+      senders[flow] = new(10'(flow), rng.next(), {rng.next()}, rng);
+    end
+    return senders[flow];
+  endfunction
+
+  // Install a flow at its sender's next record header.
+  function automatic void install(int flow, int gap = 0);
+    trs_sender f;
+    f = sender(flow);
+    f.drop(f.to_next_header());
+    f.ensure(5);
+    send(cfg(10'(flow), OP_INSTALL, f.seq, f.header_records[0], gap));
+  endfunction
+
+  function automatic trs_segment take(int flow, int count, int gap = 0);
+    trs_segment s;
+    s = sender(flow).take(count);
+    s.gap = gap;
+    return s;
+  endfunction
+
+  function automatic void good_record(ref byte unsigned bytes[$], input int total, byte unsigned content_type = 8'd23);
+    push_header(bytes, content_type, 16'h0303, 16'(total - 5));
+    for (int i = 0; i < total - 5; i++) begin
+      bytes.push_back(rng.random_byte());
+    end
+  endfunction
+
+  // Header with one defect: 0 type low, 1 type high, 2 version high byte, 3 version low byte,
+  // 4 length 18,433, 5 length 40,000.
+  function automatic void bad_header(ref byte unsigned bytes[$], input int defect);
+    case (defect)
+      0: push_header(bytes, 8'd19, 16'h0303, 16'd20);
+      1: push_header(bytes, 8'd25, 16'h0303, 16'd20);
+      2: push_header(bytes, 8'd23, 16'h0203, 16'd20);
+      3: push_header(bytes, 8'd22, 16'h0301, 16'd20);
+      4: push_header(bytes, 8'd23, 16'h0303, 16'd18433);
+      default: push_header(bytes, 8'd21, 16'h0303, 16'd40000);
+    endcase
+  endfunction
+
+  function automatic int defect_position(int defect);
+    case (defect)
+      0, 1: return 0;
+      2: return 1;
+      3: return 2;
+      4: return 4;
+      default: return 3;
+    endcase
+  endfunction
+
+  function automatic void random_bytes(ref byte unsigned bytes[$], input int count);
+    for (int i = 0; i < count; i++) begin
+      bytes.push_back(rng.random_byte());
+    end
+  endfunction
+
+  // RESETS
+  bit traffic_stop = 1'b0;
+  bit traffic_running = 1'b0;
+
+  task automatic pulse_reset(bit core, bit crypto, real length, real stagger = 0.0);
+    if (trace) begin
+      $display("TRACE %0.3f ns: reset pins fall (core %0b crypto %0b), %0d completions held by lanes", $realtime, core,
+               crypto, completions_waiting());
+    end
+    held_at_reset += completions_waiting();
+    if (core) begin
+      core_rst_n = 1'b0;
+    end
+    if (stagger > 0.0) begin
+      #(stagger);
+    end
+    if (crypto) begin
+      crypto_rst_n = 1'b0;
+    end
+    #(length);
+    core_rst_n = 1'b1;
+    if (stagger > 0.0) begin
+      #(stagger);
+    end
+    crypto_rst_n = 1'b1;
+    seg_current = null;
+    resets_done++;
+    if (trace) begin
+      $display("TRACE %0.3f ns: reset pins rise", $realtime);
+    end
+    sb.start_epoch();
+    foreach (senders[f]) begin
+      senders[f].drop(rng.range(0, 200));
+    end
+  endtask
+
+  // RANDOM TRAFFIC over traffic_flows, with every kind of event
+  int random_install_percent = 3;
+  int random_error_percent = 4;
+  int traffic_flows[$];
+
+  function automatic void random_event(int max_length);
+    int flow;
+    int pick;
+    trs_sender f;
+    flow = traffic_flows[rng.below(traffic_flows.size())];
+    f = sender(flow);
+    pick = rng.below(100);
+    if (pick < random_install_percent) begin
+      install(flow);
+    end else if (pick < random_install_percent + random_error_percent) begin
+      case (rng.below(8))
+        0: send(cfg(10'(flow), OP_RETIRE));
+        1: begin
+          f.drop(rng.range(1, 3000));
+          send(take(flow, rng.range(1, max_length)));
+        end
+        2, 3: begin
+          bit [31:0] header_seq;
+          bit [63:0] record;
+          if (f.header_ahead(rng.range(0, 400), header_seq, record)) begin
+            send(cfg(10'(flow), OP_REARM, header_seq, record));
+          end
+        end
+        4: begin
+          f.ensure(rng.range(1, 100));
+          f.add_record(rng.range(0, 40), byte'(rng.range(18, 26)), rng.chance(80) ? 16'h0303 : 16'h0302,
+                       rng.chance(50) ? 18433 : -1);
+        end
+        5: send(cfg(10'(flow), byte'(rng.chance(50) ? 0 : rng.range(4, 255))));
+        6: send(cfg(10'(flow), OP_INSTALL, rng.next(), {rng.next()}));
+        default: begin
+          bit [31:0] header_seq;
+          bit [63:0] record;
+          if (f.header_ahead(0, header_seq, record)) begin
+            send(cfg(10'(flow), OP_REARM, header_seq - 32'(rng.range(1, 100)), record));
+          end
+        end
+      endcase
+    end else begin
+      send(take(flow, rng.chance(5) ? 1460 : rng.range(1, max_length)));
+    end
+  endfunction
+
+  task automatic random_traffic(int segments, int max_length = 200, bit background = 1'b0);
+    if (background) begin
+      traffic_running = 1'b1;
+    end
+    for (int i = 0; i < segments; i++) begin
+      throttle(6);
+      if ((background && traffic_stop) || pins_low) begin
+        break;
+      end
+      random_event(max_length);
+    end
+    if (background) begin
+      traffic_running = 1'b0;
+    end
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int offsets[64];
+    int offsets_seen;
+    int flow_list[8];
+    int next_flow;
+    int stretch_left;
+    int stretch_flow;
+    int warm_cycles;
+    int measure_cycles;
+    int total_cycles;
+    longint start_cycle;
+    real start_ns;
+    foreach (offsets[i]) offsets[i] = 0;
+    flow_list = '{3, 12, 21, 30, 64, 77, 515, 1022};
+    warm_cycles = 600;
+    measure_cycles = 4000;
+    void'($value$plusargs("measure=%d", measure_cycles));
+    total_cycles = warm_cycles + measure_cycles;
+    foreach (flow_list[i]) begin
+      trs_sender f;
+      f = sender(flow_list[i]);
+      f.body_min = 59;
+      f.body_max = 59;
+      f.ensure(1);
+      f.stream.delete();
+      f.header_positions.delete();
+      f.header_records.delete();
+      f.add_record(59 + 8 * i + 1);
+      install(flow_list[i]);
+    end
+    next_flow = 0;
+    stretch_left = 0;
+    stretch_flow = 0;
+    start_cycle = core_cycle;
+    while (core_cycle - start_cycle < longint'(total_cycles)) begin
+      int flow;
+      trs_sender f;
+      throttle(12);
+      if (!measuring && core_cycle - start_cycle >= longint'(warm_cycles)) begin
+        measuring = 1'b1;
+        start_ns = $realtime;
+      end
+      if (stretch_left > 0) begin
+        flow = stretch_flow;
+        stretch_left--;
+      end else if (rng.chance(15)) begin
+        stretch_flow = flow_list[rng.below(8)];
+        stretch_left = rng.range(2, 6) - 1;
+        flow = stretch_flow;
+      end else begin
+        flow = flow_list[next_flow];
+        next_flow = (next_flow + 1) % 8;
+      end
+      f = sender(flow);
+      // every 12th record of a flow is 9 bytes longer, so record offsets walk through all 64
+      while (f.stream.size() < 64) begin
+        if (f.next_record % 12 == 0) begin
+          f.add_record(59 + 9);
+        end else begin
+          f.add_record(59);
+        end
+      end
+      foreach (f.header_positions[i]) begin
+        if (f.header_positions[i] - f.position < 64) begin
+          int offset;
+          offset = int'(f.header_positions[i] - f.position);
+          if (offsets[offset] == 0) begin
+            offsets_seen++;
+          end
+          offsets[offset]++;
+        end
+      end
+      send(take(flow, 64));
+    end
+    measuring = 1'b0;
+    $display("FIGURE beats_per_kcycle %0d", int'(measure_beats * 1000 / measure_valid_cycles));
+    $display("FIGURE workload_start_ns %0d", int'(start_ns));
+    $display("FIGURE workload_end_ns %0d", int'($realtime));
+    $display("NOTE workload: %0d beats in %0d cycles with seg_valid high, record offsets covered %0d of 64",
+             measure_beats, measure_valid_cycles, offsets_seen);
+    $display("NOTE workload: stalls on a first beat of the same flow %0d, of another flow %0d, on later beats %0d",
+             stalls_same_flow, stalls_other_flow, stalls_later);
+    if (offsets_seen != 64) begin
+      bench_fail($sformatf("workload covered %0d of 64 record offsets", offsets_seen));
+    end
+    drain("workload");
+  endtask
+
+  task automatic test_long();
+    int eight[8];
+    int four[4];
+    int segment_count;
+    longint beats0;
+    longint cycles0;
+    eight = '{100, 201, 302, 403, 504, 605, 706, 807};
+    four = '{900, 901, 902, 903};
+    segment_count = 96;
+    void'($value$plusargs("segments=%d", segment_count));
+    foreach (eight[i]) begin
+      sender(eight[i]).body_min = 16379;
+      sender(eight[i]).body_max = 16379;
+      install(eight[i]);
+    end
+    foreach (four[i]) begin
+      sender(four[i]).body_min = 16379;
+      sender(four[i]).body_max = 16379;
+      install(four[i]);
+    end
+    // stagger the eight flows so that their records end at different times
+    foreach (eight[i]) begin
+      send(take(eight[i], 1460 * (i + 1) / 2));
+    end
+    wait_sent();
+    measuring = 1'b1;
+    for (int n = 0; n < segment_count; n++) begin
+      send_paced(take(eight[n % 8], 1460), 6);
+    end
+    wait_sent();
+    beats0 = measure_beats;
+    cycles0 = measure_valid_cycles;
+    $display("FIGURE long8_beats_per_kcycle %0d", int'(measure_beats * 1000 / measure_valid_cycles));
+    for (int n = 0; n < segment_count; n++) begin
+      send_paced(take(four[n % 4], 1460), 6);
+    end
+    wait_sent();
+    measuring = 1'b0;
+    $display("FIGURE long4_beats_per_kcycle %0d", int'((measure_beats - beats0) * 1000 / (measure_valid_cycles - cycles0)));
+    $display("FIGURE long_beats_per_kcycle %0d", int'(measure_beats * 1000 / measure_valid_cycles));
+    $display("NOTE long: %0d beats in %0d cycles with seg_valid high, units per lane %p", measure_beats,
+             measure_valid_cycles, sb.lane_units);
+    $display("NOTE long: stalls on a first beat of the same flow %0d, of another flow %0d, on later beats %0d",
+             stalls_same_flow, stalls_other_flow, stalls_later);
+    drain("long");
+  endtask
+
+  task automatic test_forward();
+    int same_bank[4];
+    int other_bank[4];
+    same_bank = '{1, 9, 13, 17};
+    other_bank = '{2, 3, 4, 6};
+
+    // first access long after the reset
+    wait_cycles(300);
+    foreach (same_bank[i]) install(same_bank[i]);
+    foreach (other_bank[i]) install(other_bank[i]);
+
+    // install immediately followed by data, then back-to-back segments of the flow
+    for (int v = 0; v < 6; v++) begin
+      int flow;
+      flow = 5 + 64 * v;
+      sender(flow).body_min = 0;
+      sender(flow).body_max = 120;
+      install(flow);
+      send(take(flow, (v == 0) ? 64 : rng.range(1, 64)));
+      for (int n = 0; n < 12; n++) begin
+        int lengths[6];
+        lengths = '{1, 32, 64, 17, 96, 5};
+        send(take(flow, lengths[rng.below(6)]));
+      end
+      wait_sent();
+    end
+
+    // install, then data on an idle pipeline, one beat at a time
+    for (int v = 0; v < 4; v++) begin
+      int flow;
+      flow = 40 + v;
+      sender(flow).body_min = 0;
+      sender(flow).body_max = 40;
+      install(flow);
+      wait_sent();
+      wait_cycles(60);
+      for (int n = 0; n < 3; n++) begin
+        send(take(flow, rng.range(1, 32)));
+        wait_sent();
+        wait_cycles(60);
+      end
+    end
+
+    // long idle periods around an install and a one-beat record
+    for (int v = 0; v < 3; v++) begin
+      int flow;
+      byte unsigned bytes[$];
+      flow = 48 + 5 * v;
+      wait_sent();
+      wait_cycles(400);
+      send(cfg(10'(flow), OP_INSTALL, 32'd7000, 64'd3));
+      wait_sent();
+      wait_cycles(400);
+      good_record(bytes, 12 + 5 * v);
+      send(bytes_segment(10'(flow), 32'd7000, bytes));
+      wait_sent();
+      wait_cycles(400);
+      bytes.delete();
+      good_record(bytes, 40);
+      send(bytes_segment(10'(flow), 32'd7000 + 32'(12 + 5 * v), bytes));
+    end
+
+    // re-arm right behind a segment, data right behind the re-arm
+    for (int v = 0; v < 8; v++) begin
+      int flow;
+      bit [31:0] header_seq;
+      bit [63:0] record;
+      trs_sender f;
+      flow = 400 + 4 * v;
+      f = sender(flow);
+      f.body_min = 10;
+      f.body_max = 90;
+      install(flow);
+      send(take(flow, 40));
+      f.drop(rng.range(1, 100));
+      send(take(flow, 30));
+      void'(f.header_ahead((v % 2 == 0) ? 21 : 0, header_seq, record));
+      if (v % 2 == 0) begin
+        send(take(flow, 20));
+        send(cfg(10'(flow), OP_REARM, header_seq, record));
+        send(take(flow, int'(header_seq - f.seq) + rng.range(1, 80)));
+      end else begin
+        f.drop(int'(header_seq - f.seq));
+        send(cfg(10'(flow), OP_REARM, header_seq, record));
+        send(take(flow, rng.range(1, 90)));
+      end
+      send(take(flow, 64));
+      wait_sent();
+    end
+
+    // configuration right behind data of the same flow
+    for (int v = 0; v < 8; v++) begin
+      int flow;
+      trs_sender f;
+      flow = 600 + v;
+      f = sender(flow);
+      f.body_min = 20;
+      f.body_max = 200;
+      install(flow);
+      send(take(flow, f.to_next_header() + 3 + v % 3 * 20));
+      case (v % 4)
+        0: send(cfg(10'(flow), OP_RETIRE));
+        1: send(cfg(10'(flow), OP_INSTALL, rng.next(), 0));
+        2: send(cfg(10'(flow), 8'd9));
+        default: send(cfg(10'(flow), OP_REARM, f.seq, 0));
+      endcase
+      if (v % 4 == 0) begin
+        install(flow);
+      end
+      send(take(flow, rng.range(1, 70)));
+      f.drop(5);
+      send(take(flow, 10));
+      send(cfg(10'(flow), OP_REARM, f.seq + 32'd100, 0));
+      send(cfg(10'(flow), OP_RETIRE));
+      wait_sent();
+    end
+
+    // segment A of flow 5, others, then B of flow 5 a few cycles after A
+    install(5);
+    sender(5).body_min = 3;
+    sender(5).body_max = 60;
+    for (int round = 0; round < 3; round++) begin
+      for (int gap = 1; gap <= 12; gap++) begin
+        trs_sender f;
+        int length;
+        f = sender(5);
+        f.ensure(200);
+        while (f.to_next_header() > 27) begin
+          send(take(5, f.to_next_header() - rng.range(0, 20)));
+        end
+        case ((gap + round) % 3)
+          0: length = f.to_next_header() + 1 + gap % 4;
+          1: length = rng.range(f.to_next_header() + 5 > 32 ? 32 : f.to_next_header() + 5, 32);
+          default: length = f.to_next_header();
+        endcase
+        if (length < 1) begin
+          length = 1 + gap % 4;
+        end
+        wait_sent();
+        wait_cycles(20);
+        send(take(5, length));
+        for (int n = 1; n < gap; n++) begin
+          case (round)
+            0: send(take(same_bank[n % 4], rng.range(1, 32)));
+            1: send(take(other_bank[n % 4], rng.range(1, 32)));
+            default: send(take((n % 2 == 0) ? same_bank[n % 4] : other_bank[n % 4], rng.range(1, 32)));
+          endcase
+        end
+        send(take(5, rng.range(1, 32)));
+        send(take(5, rng.range(1, 64)));
+        wait_sent();
+      end
+    end
+
+    // the same gaps with idle cycles in place of other flows
+    for (int gap = 1; gap <= 12; gap++) begin
+      trs_sender f;
+      f = sender(5);
+      wait_sent();
+      wait_cycles(20);
+      send(take(5, (f.to_next_header() % 32) + 2));
+      send(take(5, rng.range(1, 32), gap - 1));
+      wait_sent();
+    end
+    drain("forward");
+  endtask
+
+  task automatic test_headers();
+    int flows[8];
+    flows = '{100, 101, 102, 103, 228, 357, 486, 615};
+    foreach (flows[i]) begin
+      sender(flows[i]).body_min = 0;
+      sender(flows[i]).body_max = 70;
+      install(flows[i]);
+    end
+
+    // header split across segments after 1 to 4 bytes, and across beats inside a segment
+    for (int rep = 0; rep < 4; rep++) begin
+      for (int k = 1; k <= 4; k++) begin
+        int flow;
+        trs_sender f;
+        int d;
+        flow = flows[(rep * 4 + k) % 8];
+        f = sender(flow);
+        send(take(flow, f.to_next_header() + k));
+        send(take(flow, rng.range(1, 100)));
+        while (f.to_next_header() < 32 - k) begin
+          send(take(flow, f.to_next_header() + 1));
+        end
+        d = f.to_next_header();
+        if (d > 32 - k) begin
+          send(take(flow, d - (32 - k)));
+        end
+        send(take(flow, 64 + rng.range(0, 40)));
+      end
+    end
+
+    // headers delivered one and two bytes per segment
+    for (int n = 0; n < 6; n++) begin
+      int flow;
+      trs_sender f;
+      flow = flows[n];
+      f = sender(flow);
+      if (f.to_next_header() > 0) begin
+        send(take(flow, f.to_next_header()));
+      end
+      for (int b = 0; b < 5; b += 1 + n % 2) begin
+        send(take(flow, 1 + n % 2));
+      end
+      send(take(flow, rng.range(1, 50)));
+    end
+    wait_sent();
+
+    // two and more headers in one beat
+    foreach (flows[i]) begin
+      sender(flows[i]).body_min = (i < 4) ? 0 : 8;
+      sender(flows[i]).body_max = (i < 4) ? 26 : 12;
+    end
+    for (int n = 0; n < 400; n++) begin
+      int flow;
+      flow = flows[rng.below(8)];
+      send_paced(take(flow, rng.chance(50) ? rng.range(1, 64) : rng.range(64, 160)));
+    end
+
+    // length-0 records only: six headers in a beat
+    sender(flows[0]).body_min = 0;
+    sender(flows[0]).body_max = 0;
+    for (int n = 0; n < 40; n++) begin
+      send_paced(take(flows[0], rng.range(28, 96)));
+    end
+    drain("headers");
+    if (sb.model.split_segment[1] == 0 || sb.model.split_segment[2] == 0 || sb.model.split_segment[3] == 0 ||
+        sb.model.split_segment[4] == 0 || sb.model.split_beat[1] == 0 || sb.model.split_beat[2] == 0 ||
+        sb.model.split_beat[3] == 0 || sb.model.split_beat[4] == 0 || sb.model.beat_headers[2] == 0 ||
+        sb.model.beat_headers[3] == 0) begin
+      bench_fail($sformatf("headers: cases not reached: %s", sb.model.coverage()));
+    end
+  endtask
+
+  task automatic test_abort();
+    int flow;
+    // jump and retire while 1 to 4 header bytes are held, and while a record is open
+    for (int k = 0; k <= 5; k++) begin
+      for (int action = 0; action < 4; action++) begin
+        trs_sender f;
+        flow = 200 + k * 8 + action;
+        f = sender(flow);
+        f.body_min = 10;
+        f.body_max = 150;
+        install(flow);
+        send(take(flow, rng.range(1, 100)));
+        if (k == 0) begin
+          if (f.to_next_header() > 0) begin
+            send(take(flow, f.to_next_header()));
+          end
+        end else if (k <= 4) begin
+          send(take(flow, f.to_next_header() + k));
+        end else begin
+          send(take(flow, f.to_next_header() + 5 + rng.range(1, 5)));
+        end
+        if (action % 2 == 1) begin
+          send(take(300 + action, rng.range(1, 40)));
+        end
+        if (action < 2) begin
+          f.drop(rng.range(1, 50));
+          send(take(flow, rng.range(1, 80)));
+          send(take(flow, rng.range(1, 80)));
+        end else begin
+          send(cfg(10'(flow), OP_RETIRE));
+          send(take(flow, rng.range(1, 80)));
+          install(flow);
+          send(take(flow, rng.range(1, 80)));
+        end
+      end
+      wait_sent();
+    end
+
+    // jump right after a fragment end, the abort word going out with nothing else of its record
+    for (int n = 0; n < 8; n++) begin
+      trs_sender f;
+      flow = 260 + n;
+      f = sender(flow);
+      f.body_min = 40;
+      f.body_max = 100;
+      install(flow);
+      send(take(flow, f.to_next_header() + 20));
+      f.drop(7);
+      send(take(flow, 32 * (n % 3) + 1));
+    end
+
+    // jump on the first segment after install, and retire on an idle flow
+    for (int n = 0; n < 4; n++) begin
+      trs_sender f;
+      flow = 280 + n;
+      f = sender(flow);
+      install(flow);
+      f.drop(1);
+      send(take(flow, 50));
+      send(cfg(10'(flow), OP_RETIRE));
+      install(flow);
+      send(take(flow, rng.range(1, 30)));
+      send(cfg(10'(flow), OP_RETIRE));
+    end
+    drain("abort");
+    if (sb.model.record_reasons[RECORD_JUMP] < 16 || sb.model.record_reasons[RECORD_RETIRE] < 12 ||
+        sb.model.empty_aborts < 28) begin
+      bench_fail($sformatf("abort: cases not reached: %s", sb.model.coverage()));
+    end
+  endtask
+
+  task automatic test_rearm();
+    trs_sender f;
+    bit [31:0] header_seq;
+    bit [63:0] record;
+    int flow;
+
+    for (int round = 0; round < 2; round++) begin
+      // start near the wrap of the sequence on the second round
+      flow = 700 + round * 20;
+      f = sender(flow);
+      f.body_min = 20;
+      f.body_max = 120;
+      if (round == 1) begin
+        f.seq = 32'hFFFF_FF00;
+      end
+      install(flow);
+      send(take(flow, 300));
+      f.drop(50);
+      send(take(flow, 60));
+
+      // behind the expected sequence: refused
+      send(cfg(10'(flow), OP_REARM, f.seq - 32'd1, 64'd5));
+      send(cfg(10'(flow), OP_REARM, f.seq - 32'h8000_0000, 64'd5));
+      send(cfg(10'(flow), OP_REARM, f.seq - 32'd500, 64'd5));
+
+      // reached at a segment start
+      void'(f.header_ahead(1, header_seq, record));
+      send(cfg(10'(flow), OP_REARM, header_seq, record));
+      send(take(flow, int'(header_seq - f.seq)));
+      send(take(flow, 100));
+      send(take(flow, 50));
+
+      // reached inside a segment, the segment before R not reaching it
+      f.drop(33);
+      send(take(flow, 40));
+      void'(f.header_ahead(70, header_seq, record));
+      send(cfg(10'(flow), OP_REARM, header_seq - 32'd10, record + 64'd100));
+      send(cfg(10'(flow), OP_REARM, header_seq, record));
+      send(take(flow, 30));
+      send(take(flow, int'(header_seq - f.seq) + 50));
+      send(take(flow, 100));
+
+      // passed by a segment start, then plain pass-through
+      f.drop(9);
+      send(take(flow, 20));
+      void'(f.header_ahead(30, header_seq, record));
+      send(cfg(10'(flow), OP_REARM, header_seq, record));
+      f.drop(int'(header_seq - f.seq) + 1);
+      send(take(flow, 40));
+      send(take(flow, 40));
+
+      // at exactly the expected sequence, and at the last byte of a segment
+      f.drop(f.to_next_header());
+      send(cfg(10'(flow), OP_REARM, f.seq, f.header_records[0]));
+      send(take(flow, 30));
+      f.drop(3);
+      send(take(flow, 10));
+      void'(f.header_ahead(20, header_seq, record));
+      send(cfg(10'(flow), OP_REARM, header_seq, record));
+      send(take(flow, int'(header_seq - f.seq) + 1));
+      send(take(flow, 80));
+
+      // in sync: refused; install of an installed flow: refused
+      send(cfg(10'(flow), OP_REARM, f.seq + 32'd10, 64'd1));
+      send(cfg(10'(flow), OP_INSTALL, f.seq, 64'd1));
+
+      // re-arm after a bad header, reached inside a segment whose sequence jumped
+      f.ensure(f.stream.size() + 10);
+      f.add_record(20, 8'd30);
+      send(take(flow, f.stream.size()));
+      send(take(flow, 10));
+      f.drop(100);
+      void'(f.header_ahead(10, header_seq, record));
+      send(cfg(10'(flow), OP_REARM, header_seq, record));
+      f.drop(3);
+      send(take(flow, int'(header_seq - f.seq) + 40));
+      send(take(flow, 50));
+      wait_sent();
+    end
+
+    // flows not installed, unknown opcodes, multi-beat configuration packets
+    send(cfg(10'd990, OP_REARM, 32'd0, 64'd0));
+    send(cfg(10'd990, OP_RETIRE));
+    send(cfg(10'd990, 8'd0));
+    send(cfg(10'd990, 8'd4, 32'd0, 64'd0, 0, 3));
+    send(cfg(10'd990, 8'd255));
+    send(cfg(10'(700), 8'd128));
+    send(cfg(10'd991, OP_INSTALL, 32'd1000, 64'd9, 0, 2));
+    send(cfg(10'd991, OP_INSTALL, 32'd1000, 64'd9, 0, 3));
+    send(cfg(10'd991, OP_REARM, 32'd1000, 64'd9, 0, 2));
+    begin
+      byte unsigned bytes[$];
+      good_record(bytes, 40);
+      send(bytes_segment(10'd991, 32'd1000, bytes));
+    end
+    send(cfg(10'd991, OP_RETIRE, 32'd0, 64'd0, 0, 2));
+    send(cfg(10'd991, OP_RETIRE));
+    drain("rearm");
+    if (sb.model.rearm_inside < 4 || sb.model.rearm_at_start < 2 || sb.model.pass_reasons[PASS_REARM_PASSED] < 2 ||
+        sb.model.config_results[3][RESULT_REFUSED] < 8 || sb.model.config_results[0][RESULT_UNKNOWN] < 4) begin
+      bench_fail($sformatf("rearm: cases not reached: %s", sb.model.coverage()));
+    end
+  endtask
+
+  task automatic test_malformed();
+    int flow;
+    flow = 800;
+    for (int defect = 0; defect < 6; defect++) begin
+      for (int place = 0; place < 6; place++) begin
+        byte unsigned bytes[$];
+        byte unsigned rest[$];
+        bit [31:0] seq;
+        int split;
+        bit [63:0] record;
+        flow++;
+        seq = rng.next();
+        record = {rng.next()};
+        send(cfg(10'(flow), OP_INSTALL, seq, record));
+        split = 1 + place % 4;
+        if (defect == 5 && split > 3) begin
+          split = 3;
+        end
+        if (split > defect_position(defect)) begin
+          split = defect_position(defect);
+        end
+        case (place)
+          0: begin
+            // whole header in one beat after a short record
+            good_record(bytes, 11);
+            bad_header(bytes, defect);
+            random_bytes(bytes, 20);
+          end
+          1: begin
+            // header starting a beat of a multi-beat segment
+            good_record(bytes, 32);
+            bad_header(bytes, defect);
+            random_bytes(bytes, 40);
+          end
+          2, 3: begin
+            // header across the beat boundary inside the segment, bad byte in the later beat
+            good_record(bytes, 32 - split);
+            bad_header(bytes, defect);
+            random_bytes(bytes, 30);
+          end
+          default: begin
+            // header across segments, bad byte in the next segment
+            good_record(bytes, 40 + place);
+            bad_header(rest, defect);
+            for (int i = 0; i < split; i++) begin
+              bytes.push_back(rest.pop_front());
+            end
+            random_bytes(rest, 50);
+          end
+        endcase
+        if (place >= 2 && place <= 3 && split == 0) begin
+          bytes.delete();
+          good_record(bytes, 30);
+          bad_header(bytes, defect);
+          random_bytes(bytes, 30);
+        end
+        send(bytes_segment(10'(flow), seq, bytes));
+        seq += 32'(bytes.size());
+        if (rest.size() > 0) begin
+          send(bytes_segment(10'(flow), seq, rest));
+          seq += 32'(rest.size());
+        end
+
+        // recover with a re-arm at the next segment start
+        send(cfg(10'(flow), OP_REARM, seq, record + 64'd50));
+        bytes.delete();
+        good_record(bytes, (place == 0 && defect % 4 == 0) ? 18432 + 5 : 60);
+        good_record(bytes, 7);
+        send(bytes_segment(10'(flow), seq, bytes));
+        if (place == 5) begin
+          send(cfg(10'(flow), OP_RETIRE));
+        end
+      end
+      wait_sent();
+    end
+
+    // a second header in the beat is bad, after one that ended there
+    for (int n = 0; n < 4; n++) begin
+      byte unsigned bytes[$];
+      flow++;
+      send(cfg(10'(flow), OP_INSTALL, 32'd5000, 64'd1));
+      good_record(bytes, 6 + n);
+      good_record(bytes, 8);
+      bad_header(bytes, n);
+      random_bytes(bytes, 3);
+      send(bytes_segment(10'(flow), 32'd5000, bytes));
+    end
+
+    // long pass-through segments
+    begin
+      byte unsigned bytes[$];
+      random_bytes(bytes, 40000);
+      send(bytes_segment(10'd1000, 32'd77, bytes));
+      random_bytes(bytes, 25535);
+      send(cfg(10'd1001, OP_INSTALL, 32'd0, 64'd0));
+      send(bytes_segment(10'd1001, 32'd12345, bytes));
+    end
+    drain("malformed");
+    if (sb.model.record_reasons[RECORD_BAD_HEADER] < 12 || sb.model.pass_reasons[PASS_BAD_HEADER] < 36 ||
+        sb.model.max_pass_length < 65535) begin
+      bench_fail($sformatf("malformed: cases not reached: %s", sb.model.coverage()));
+    end
+  endtask
+
+  task automatic test_pressure();
+    int flows[32];
+    int tags_full;
+    foreach (flows[i]) begin
+      flows[i] = 32 * i + i % 4;
+      sender(flows[i]).body_min = 0;
+      sender(flows[i]).body_max = 60;
+      install(flows[i]);
+    end
+
+    // many short fragments against slow lanes and descriptors
+    lane_ready_percent = '{30, 50, 70, 40};
+    desc_ready_percent = 60;
+    cpl_delay_min = 1;
+    cpl_delay_max = 200;
+    for (int n = 0; n < 800; n++) begin
+      send_paced(take(flows[rng.below(32)], rng.range(1, 24)));
+    end
+    lane_ready_percent = '{100, 100, 100, 100};
+    lane_stall_percent = 2;
+    desc_stall_percent = 2;
+    for (int n = 0; n < 400; n++) begin
+      send_paced(take(flows[rng.below(32)], rng.range(1, 90)));
+    end
+    drain("pressure fragments");
+    lane_stall_percent = 0;
+    desc_stall_percent = 0;
+    desc_ready_percent = 100;
+
+    // all 512 tags held by lanes: the input must stall, then recover
+    cpl_hold = 1'b1;
+    watchdog_pause = 1'b1;
+    foreach (flows[i]) begin
+      sender(flows[i]).body_min = 0;
+      sender(flows[i]).body_max = 0;
+    end
+    for (int n = 0; n < 200; n++) begin
+      send(take(flows[n % 32], 5 * rng.range(3, 6)));
+    end
+    begin
+      realtime start;
+      int last;
+      int steady;
+      start = $realtime;
+      last = -1;
+      steady = 0;
+      while (steady < 300 && $realtime - start < 20000.0) begin
+        @(posedge core_clk);
+        steady = (sb.in_flight() == last) ? steady + 1 : 0;
+        last = sb.in_flight();
+      end
+      tags_full = sb.in_flight();
+      if (tags_full < TAG_COUNT - 3) begin
+        bench_fail($sformatf("pressure: %0d tags in flight with completions held, expected about 512", tags_full));
+      end
+    end
+    begin
+      longint stalled;
+      stalled = stall_cycles;
+      wait_cycles(400);
+      if (stall_cycles - stalled < 390 || (seg_queue.size() == 0 && seg_current == null)) begin
+        bench_fail($sformatf("pressure: input not stalled with all tags in use (%0d stalled cycles)",
+                             stall_cycles - stalled));
+      end
+      if (sb.in_flight() != tags_full) begin
+        bench_fail($sformatf("pressure: %0d tags in flight after the stall, %0d before", sb.in_flight(), tags_full));
+      end
+    end
+    cpl_delay_min = 0;
+    cpl_delay_max = 0;
+    cpl_hold = 1'b0;
+    watchdog_pause = 1'b0;
+    drain("pressure tags");
+
+    // descriptors held: tags fill behind the output
+    desc_block = 1'b1;
+    watchdog_pause = 1'b1;
+    for (int n = 0; n < 200; n++) begin
+      send(take(flows[n % 32], 5 * rng.range(3, 6)));
+    end
+    wait_cycles(3000);
+    if (seg_queue.size() == 0 && seg_current == null) begin
+      bench_fail("pressure: input not stalled with descriptors held");
+    end
+    desc_block = 1'b0;
+    watchdog_pause = 1'b0;
+    drain("pressure descriptors");
+
+    // completions for tags that are not outstanding
+    cpl_delay_min = 1;
+    cpl_delay_max = 20;
+    begin
+      completion_t c;
+      int lane;
+      int tag;
+      int keys[$];
+      // not allocated, on every lane in the same cycle
+      for (int k = 0; k < LANES; k++) begin
+        c.tag = 9'((sb.model.next_index + 50 + k) % TAG_COUNT);
+        c.status = 2'd0;
+        c.bogus = 1'b1;
+        c.due = 0;
+        cpl_script[k].push_back(c);
+      end
+      wait_cycles(100);
+
+      // wrong lane, repeated, and a configuration response's tag, with an older record held
+      lane_hold = '{1'b1, 1'b1, 1'b1, 1'b1};
+      watchdog_pause = 1'b1;
+      for (int n = 0; n < 16; n++) begin
+        send(take(flows[n], 10));
+      end
+      wait_sent();
+      wait_cycles(100);
+      for (int k = 0; k < LANES; k++) begin
+        keys.delete();
+        foreach (sb.outstanding[k][t]) keys.push_back(t);
+        if (keys.size() > 0) begin
+          c.tag = 9'(keys[0]);
+          c.bogus = 1'b1;
+          cpl_script[(k + 1) % LANES].push_back(c);
+        end
+      end
+      lane = -1;
+      for (int k = 0; k < LANES && lane < 0; k++) begin
+        keys.delete();
+        foreach (sb.outstanding[k][t]) keys.push_back(t);
+        if (keys.size() >= 2) begin
+          lane = k;
+          tag = keys[keys.size() - 1];
+        end
+      end
+      if (lane >= 0) begin
+        c.tag = 9'(tag);
+        c.bogus = 1'b0;
+        cpl_script[lane].push_back(c);
+        c.bogus = 1'b1;
+        cpl_script[lane].push_back(c);
+      end else begin
+        bench_fail("pressure: no lane with two held completions for the repeat case");
+      end
+      send(cfg(10'd3, 8'd77));
+      wait_sent();
+      wait_cycles(20);
+      c.tag = 9'((sb.model.next_index - 1) % TAG_COUNT);
+      c.bogus = 1'b1;
+      cpl_script[2].push_back(c);
+      wait_cycles(200);
+      lane_hold = '{1'b0, 1'b0, 1'b0, 1'b0};
+      watchdog_pause = 1'b0;
+      drain("pressure bogus");
+      send(cfg(10'd3, 8'd78));
+      drain("pressure count");
+      if (sb.bogus_sent < 7) begin
+        bench_fail($sformatf("pressure: only %0d completions for tags not outstanding were sent", sb.bogus_sent));
+      end
+    end
+
+    // random traffic of every kind, random ready on both sides
+    lane_ready_percent = '{60, 90, 40, 75};
+    desc_ready_percent = 70;
+    lane_stall_percent = 1;
+    valid_idle_percent = 10;
+    for (int i = 0; i < 32; i++) begin
+      sender(flows[i]).body_min = 0;
+      sender(flows[i]).body_max = 300;
+    end
+    traffic_flows.delete();
+    foreach (flows[i]) traffic_flows.push_back(flows[i]);
+    for (int i = 0; i < 8; i++) begin
+      traffic_flows.push_back(1000 + i);
+    end
+    random_traffic(1000, 300);
+    drain("pressure random");
+    $display("NOTE pressure: %0d completions came from several lanes in one cycle, %0d tags in use at the stall",
+             same_cycle_completions, tags_full);
+    if (same_cycle_completions == 0) begin
+      bench_fail("pressure: no cycle with completions from several lanes");
+    end
+  endtask
+
+  // Resets of the given kind (0 core, 1 crypto, 2 both, 3 mixed), each at the minimum length and
+  // started at a swept offset from a segment's first beat.
+  task automatic test_reset(int kind);
+    int count;
+    count = 24;
+    void'($value$plusargs("resets=%d", count));
+    cpl_delay_min = 20;
+    cpl_delay_max = 300;
+    for (int n = 0; n < count; n++) begin
+      real offset;
+      real length;
+      bit core;
+      bit crypto;
+      real stagger;
+      int traffic;
+      // install and data from the first cycle after the previous reset
+      traffic_flows.delete();
+      for (int i = 0; i < 8; i++) begin
+        sender(16 * i + n % 16).body_min = 0;
+        sender(16 * i + n % 16).body_max = 100;
+        install(16 * i + n % 16);
+        send(take(16 * i + n % 16, rng.range(1, 64)));
+        traffic_flows.push_back(16 * i + n % 16);
+      end
+      traffic_flows.push_back(1023 - n % 16);
+      lane_ready_percent = '{100, 100, 100, 100};
+      desc_ready_percent = 100;
+      if (n % 3 == 1) begin
+        lane_ready_percent = '{70, 40, 90, 60};
+        desc_ready_percent = 50;
+      end
+      random_traffic(rng.range(10, 60), 150);
+      drain($sformatf("reset %0d", n));
+
+      // random state, then the reset in mid-traffic
+      while (traffic_running) begin
+        @(posedge core_clk);
+      end
+      traffic_stop = 1'b0;
+      fork
+        random_traffic(100000, 150, 1'b1);
+      join_none
+      wait_cycles(rng.range(50, 400));
+      @(sop_accepted);
+      offset = 0.07 + 1.3 * real'(n);
+      length = reset_minimum;
+      stagger = 0.0;
+      core = (kind == 0) || (kind == 2);
+      crypto = (kind == 1) || (kind == 2);
+      if (kind == 3) begin
+        core = (n % 3) != 1;
+        crypto = (n % 3) != 0;
+        offset = 0.07 + 0.1 * real'(rng.below(300));
+        length = reset_minimum + real'(rng.below(4) * 10);
+        if (n % 4 == 3) begin
+          core = 1'b1;
+          crypto = 1'b1;
+          stagger = 2.0;
+        end
+        cpl_hold = (n % 5 == 2);
+        desc_block = (n % 5 == 4);
+      end
+      #(offset);
+      traffic_stop = 1'b1;
+      pulse_reset(core, crypto, length, stagger);
+      cpl_hold = 1'b0;
+      desc_block = 1'b0;
+    end
+    for (int i = 0; i < 8; i++) begin
+      install(16 * i);
+      send(take(16 * i, 64));
+    end
+    traffic_flows.delete();
+    for (int i = 0; i < 8; i++) begin
+      traffic_flows.push_back(16 * i);
+    end
+    random_traffic(200, 150);
+    drain("reset end");
+    $display("NOTE reset: %0d resets, lane_flush rose %0d times, %0d completions held by lanes at reset", resets_done,
+             flush_rises, held_at_reset);
+    if (flush_rises < resets_done + 1) begin
+      bench_fail($sformatf("lane_flush rose %0d times for %0d resets", flush_rises, resets_done + 1));
+    end
+    if (held_at_reset == 0) begin
+      bench_fail("no completion was held by a lane at a reset");
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", fail_limit));
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+    end
+    rng = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
+    foreach (test_name[i]) begin
+      void'(rng.next());
+      rng.state ^= 64'(test_name[i]) << (8 * (i % 8));
+    end
+    reset_minimum = 4.0 * ((core_period > crypto_period) ? core_period : crypto_period);
+
+    // power-on reset, both pins
+    #(20.0);
+    core_rst_n = 1'b1;
+    crypto_rst_n = 1'b1;
+    sb.start_epoch();
+    last_progress = $realtime;
+    while (!core_started || !crypto_started || core_rise_edges < 2) begin
+      @(posedge core_clk);
+    end
+
+    case (test_name)
+      "workload": test_workload();
+      "long": test_long();
+      "forward": test_forward();
+      "headers": test_headers();
+      "abort": test_abort();
+      "rearm": test_rearm();
+      "malformed": test_malformed();
+      "pressure": test_pressure();
+      "reset_core": test_reset(0);
+      "reset_crypto": test_reset(1);
+      "reset_both": test_reset(2);
+      "reset_mixed": test_reset(3);
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("NOTE %s: %0d segments, %0d beats, %0d words, %0d units, %0d completions, %0d descriptors, %0d resets",
+             test_name, segments_accepted, beats_accepted, sb.words, sb.units, sb.completions, sb.descriptors,
+             resets_done);
+    $display("NOTE %s coverage: %s", test_name, sb.model.coverage());
+    $display("FIGURE cycles %0d", core_cycle);
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
