@@ -101,6 +101,7 @@ module lombok_trs #(
   logic [SLOTS-1:0]       write_valid;
   logic [SLOTS*256-1:0]   write_data;
   logic [SLOTS*9-1:0]     write_flags;
+  logic [SLOTS*3-1:0]     write_backlog;
   logic [SLOTS-1:0]       write_grant;
   logic [SLOTS*6-1:0]     pool_used;
   logic [SLOTS-1:0]       flow_push;
@@ -147,6 +148,7 @@ module lombok_trs #(
         .wr_valid (write_valid[k]),
         .wr_data  (write_data[256*k +: 256]),
         .wr_flags (write_flags[9*k +: 9]),
+        .wr_backlog(write_backlog[3*k +: 3]),
         .wr_grant (write_grant[k]),
         .pool_used(pool_used[6*k +: 6])
       );
@@ -170,6 +172,7 @@ module lombok_trs #(
       assign write_valid[k] = 1'b0;
       assign write_data[256*k +: 256] = '0;
       assign write_flags[9*k +: 9] = '0;
+      assign write_backlog[3*k +: 3] = '0;
       assign flow_push[k] = 1'b0;
       assign seq_push[k] = 1'b0;
       assign tag_push[k] = 1'b0;
@@ -193,6 +196,7 @@ module lombok_trs #(
       .wr_valid    (write_valid[2*p +: 2]),
       .wr_data     (write_data[512*p +: 512]),
       .wr_flags    (write_flags[18*p +: 18]),
+      .wr_backlog  (write_backlog[6*p +: 6]),
       .wr_grant    (write_grant[2*p +: 2]),
       .pool_used   (pool_used[12*p +: 12]),
       .flow_push   (flow_push[2*p +: 2]),

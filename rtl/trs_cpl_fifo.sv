@@ -94,7 +94,19 @@ module trs_cpl_fifo (
   assign write_ptr_seen[1] = ^write_gray_sync[3:1];
   assign write_ptr_seen[0] = ^write_gray_sync[3:0];
 
-  assign out_valid = read_ptr != write_ptr_seen;
+  // The write pointer copy has no reset and can still show its value from before a reset,
+  // so nothing is taken in the first four cycles after the core reset ends.
+  logic [2:0] settle;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      settle <= 3'd4;
+    end else begin
+      settle <= settle - 3'(settle != 3'd0);
+    end
+  end
+
+  assign out_valid = (read_ptr != write_ptr_seen) & (settle == 3'd0);
   assign {out_status, out_tag} = storage[read_ptr[2:0]];
   assign read_ptr_next = read_ptr + 4'(out_pop & out_valid);
 

@@ -367,6 +367,7 @@ module trs_ctx_pipe (
   logic [63:0]  sram_rec_seq;
   logic [31:0]  sram_state;
   logic [31:0]  sram_ra;
+  logic         sram_in_body;
   logic [173:0] sram_context;
 
   assign sram_word = read_data[c_flow[1:0]*128 +: 128];
@@ -374,7 +375,10 @@ module trs_ctx_pipe (
   assign sram_rec_seq = sram_word[95:32];
   assign sram_state = sram_word[31:0];
   assign sram_ra = sram_exp + {1'b0, sram_state[30:0]};
+  assign sram_in_body = sram_state[31:17] != 15'd0;
 
+  // The middle field holds the record length inside a body and the partial header
+  // between records, so only one of the two is taken from it.
   always_comb begin
     sram_context = '0;
     sram_context[173] = c_map_valid;
@@ -385,9 +389,10 @@ module trs_ctx_pipe (
     if (c_map_oos) begin
       sram_context[171] = sram_state[31];
       sram_context[138:107] = sram_ra;
-    end else begin
+    end else if (sram_in_body) begin
       sram_context[42:28] = sram_state[31:17];
       sram_context[27:13] = sram_state[16:2];
+    end else begin
       sram_context[12:10] = sram_state[16:14];
       sram_context[9:2] = sram_state[13:6];
     end

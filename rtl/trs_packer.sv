@@ -26,6 +26,7 @@ module trs_packer #(
   output logic         wr_valid,
   output logic [255:0] wr_data,
   output logic [8:0]   wr_flags,   // abort, eor, sor, last of fragment, bytes - 1
+  output logic [2:0]   wr_backlog, // entries waiting for the pool, merge stage included
   input  logic         wr_grant,
   input  logic [5:0]   pool_used
 );
@@ -245,6 +246,7 @@ module trs_packer #(
   end
 
   assign wr_valid = ~queue_empty | have_a;
+  assign wr_backlog = 3'(queued) + 3'(have_a) + 3'(have_b);
   assign {wr_flags, wr_data} = queue_empty ? {a_flags, a_data} : slot[head];
 
   // CREDIT

@@ -157,14 +157,23 @@ module trs_seg_in (
     skid_cfg <= seg_cfg;
   end
 
-  // run_done drops beats between the last counted byte and seg_eop
   always_ff @(posedge run_gclk) begin
     run_flow <= beat_flow;
     run_seq <= beat_seq;
     run_len <= beat_len;
     run_cfg <= beat_cfg;
     run_offset <= beat_offset + 16'd32;
-    run_done <= drop | beat_last;
+  end
+
+  // run_done drops beats between the last counted byte and seg_eop. It starts set, so that
+  // a beat without seg_sop that arrives right after a reset, whose segment start was lost
+  // with the reset, is dropped too.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_done <= 1'b1;
+    end else if (hold_consume) begin
+      run_done <= drop | beat_last;
+    end
   end
 
 endmodule

@@ -10,6 +10,7 @@ module trs_stage_pool (
   input  logic [1:0]   wr_valid,
   input  logic [511:0] wr_data,
   input  logic [17:0]  wr_flags,
+  input  logic [5:0]   wr_backlog,
   output logic [1:0]   wr_grant,
   output logic [11:0]  pool_used,
   // SIDEBAND PUSHES (core_clk)
@@ -36,6 +37,7 @@ module trs_stage_pool (
 );
 
   localparam int SIDE = 8;
+  localparam int FLOW_SIDE = 16;   // one entry per fragment, so it fills first with short fragments
   localparam int SKID = 3;
 
   // MACRO PINS
@@ -60,7 +62,8 @@ module trs_stage_pool (
   end
 
   // WRITE ARBITER
-  // One lane writes a cycle, and the lane that lost the last conflict wins the next one.
+  // One lane writes a cycle. The lane with more entries waiting goes first, so that neither
+  // runs out of credit while the other has slack, and equal backlogs alternate.
   logic [1:0] write_request;
   logic       write_last;
   logic       write_lane;
@@ -72,10 +75,12 @@ module trs_stage_pool (
   end
 
   always_comb begin
-    if (write_request == 2'b11) begin
-      write_lane = ~write_last;
-    end else begin
+    if (write_request != 2'b11) begin
       write_lane = write_request[1];
+    end else if (wr_backlog[5:3] != wr_backlog[2:0]) begin
+      write_lane = wr_backlog[5:3] > wr_backlog[2:0];
+    end else begin
+      write_lane = ~write_last;
     end
   end
 
@@ -93,6 +98,30 @@ module trs_stage_pool (
     end
   end
 
+  // Each lane's words alternate between the two macro pairs in the order they are read, so
+  // an entry starts on the pair after its predecessor's last word, and the two lanes start
+  // on opposite pairs. Both lanes then read a word every cycle without meeting on a pair,
+  // even though many entries have only one word.
+  logic [1:0]   write_pair;      // pair of the next entry's first word, per lane
+  logic [255:0] write_entry;
+  logic         write_one_word;
+  logic         write_swap;
+  logic [255:0] write_placed;
+
+  assign write_entry = wr_data[256*write_lane +: 256];
+  assign write_one_word = wr_flags[9*write_lane + 8] | ~wr_flags[9*write_lane + 4];
+  assign write_swap = write_pair[write_lane];
+  assign write_placed = write_swap ? {write_entry[127:0], write_entry[255:128]} : write_entry;
+
+  // an abort or at most 16 bytes is one word, else two
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      write_pair <= 2'b10;
+    end else if (write_any) begin
+      write_pair[write_lane] <= write_pair[write_lane] ^ write_one_word;
+    end
+  end
+
   logic write_clk;
 
   trs_clock_gate write_gate (
@@ -105,18 +134,19 @@ module trs_stage_pool (
   always_ff @(posedge write_clk) begin
     for (int m = 0; m < 4; m++) begin
       write_address[m] <= {write_lane, write_ptr[write_lane][4:0]};
-      write_word[m] <= wr_data[256*write_lane + 64*m +: 64];
+      write_word[m] <= write_placed[64*m +: 64];
     end
   end
 
   // PER LANE
   logic [8:0]  entry_flags [2][32];
-  logic [10:0] flow_slot [2][SIDE];
+  logic [10:0] flow_slot [2][FLOW_SIDE];
   logic [63:0] seq_slot [2][SIDE];
   logic [8:0]  tag_slot [2][SIDE];
   logic [1:0]  port_valid;
   logic [1:0]  read_want;
   logic [1:0]  read_half;
+  logic [1:0]  read_pair;    // macro pair that holds the lane's next word
   logic [1:0]  read_grant;
   logic [5:0]  read_ptr [2];
   logic [5:0]  read_gray [2];
@@ -175,43 +205,52 @@ module trs_stage_pool (
     end
 
     // SIDEBAND WRITE SIDE
-    logic [3:0] flow_wptr;
+    logic [4:0] flow_wptr;
     logic [3:0] seq_wptr;
     logic [3:0] tag_wptr;
-    logic [3:0] flow_wptr_next;
+    logic [4:0] flow_wptr_next;
     logic [3:0] seq_wptr_next;
     logic [3:0] tag_wptr_next;
-    logic [3:0] flow_rgray;
+    logic [4:0] flow_rgray;
     logic [3:0] seq_rgray;
     logic [3:0] tag_rgray;
-    logic [3:0] flow_rgray_sync;
+    logic [4:0] flow_rgray_sync;
     logic [3:0] seq_rgray_sync;
     logic [3:0] tag_rgray_sync;
-    logic [3:0] flow_rptr_seen;
+    logic [4:0] flow_rptr_seen;
     logic [3:0] seq_rptr_seen;
     logic [3:0] tag_rptr_seen;
-    logic [3:0] flow_used;
+    logic [4:0] flow_used;
     logic [3:0] seq_used;
     logic [3:0] tag_used;
 
-    assign flow_wptr_next = flow_wptr + 4'(flow_push[l]);
+    assign flow_wptr_next = flow_wptr + 5'(flow_push[l]);
     assign seq_wptr_next = seq_wptr + 4'(seq_push[l]);
     assign tag_wptr_next = tag_wptr + 4'(tag_push[l]);
 
-    for (genvar s = 0; s < SIDE; s++) begin : g_side
+    for (genvar s = 0; s < FLOW_SIDE; s++) begin : g_flow
       logic        flow_clk;
-      logic        seq_clk;
-      logic        tag_clk;
       logic [10:0] flow_entry;
-      logic [63:0] seq_entry;
-      logic [8:0]  tag_entry;
 
       trs_clock_gate flow_gate (
         .clk    (core_clk),
-        .en     (flow_push[l] && flow_wptr[2:0] == 3'(s)),
+        .en     (flow_push[l] && flow_wptr[3:0] == 4'(s)),
         .test_en(scan_en),
         .gclk   (flow_clk)
       );
+
+      always_ff @(posedge flow_clk) begin
+        flow_entry <= {push_raw[l], push_flow[10*l +: 10]};
+      end
+
+      assign flow_slot[l][s] = flow_entry;
+    end
+
+    for (genvar s = 0; s < SIDE; s++) begin : g_side
+      logic        seq_clk;
+      logic        tag_clk;
+      logic [63:0] seq_entry;
+      logic [8:0]  tag_entry;
 
       trs_clock_gate seq_gate (
         .clk    (core_clk),
@@ -228,10 +267,6 @@ module trs_stage_pool (
       );
 
       // Pass-through units carry record sequence 0.
-      always_ff @(posedge flow_clk) begin
-        flow_entry <= {push_raw[l], push_flow[10*l +: 10]};
-      end
-
       always_ff @(posedge seq_clk) begin
         seq_entry <= push_raw[l] ? 64'd0 : push_seq[64*l +: 64];
       end
@@ -240,19 +275,21 @@ module trs_stage_pool (
         tag_entry <= push_tag[9*l +: 9];
       end
 
-      assign flow_slot[l][s] = flow_entry;
       assign seq_slot[l][s] = seq_entry;
       assign tag_slot[l][s] = tag_entry;
     end
 
-    trs_sync #(.WIDTH(12)) side_sync (
+    trs_sync #(.WIDTH(13)) side_sync (
       .clk(core_clk),
       .d  ({flow_rgray, seq_rgray, tag_rgray}),
       .q  ({flow_rgray_sync, seq_rgray_sync, tag_rgray_sync})
     );
 
+    for (genvar b = 0; b < 5; b++) begin : g_flow_bin
+      assign flow_rptr_seen[b] = ^flow_rgray_sync[4:b];
+    end
+
     for (genvar b = 0; b < 4; b++) begin : g_side_bin
-      assign flow_rptr_seen[b] = ^flow_rgray_sync[3:b];
       assign seq_rptr_seen[b] = ^seq_rgray_sync[3:b];
       assign tag_rptr_seen[b] = ^tag_rgray_sync[3:b];
     end
@@ -271,7 +308,7 @@ module trs_stage_pool (
         flow_wptr <= flow_wptr_next;
         seq_wptr <= seq_wptr_next;
         tag_wptr <= tag_wptr_next;
-        side_ok[l] <= flow_used <= 4'(SIDE - 2) && seq_used <= 4'(SIDE - 2) && tag_used <= 4'(SIDE - 2);
+        side_ok[l] <= flow_used <= 5'(FLOW_SIDE - 2) && seq_used <= 4'(SIDE - 2) && tag_used <= 4'(SIDE - 2);
       end
     end
 
@@ -327,11 +364,13 @@ module trs_stage_pool (
         read_ptr[l] <= '0;
         read_gray[l] <= '0;
         read_half[l] <= 1'b0;
+        read_pair[l] <= 1'(l);
         in_flight <= '0;
       end else begin
         read_ptr[l] <= read_ptr_next;
         read_gray[l] <= read_ptr_next ^ (read_ptr_next >> 1);
         read_half[l] <= half_next;
+        read_pair[l] <= read_pair[l] ^ read_grant[l];
         in_flight <= in_flight + 3'(read_grant[l]) - 3'(consume);
       end
     end
@@ -339,7 +378,7 @@ module trs_stage_pool (
     // READ PIPELINE
     // Word flags: [8] last of fragment, [7] abort, [6] eor, [5] sor, [4:0] bytes.
     logic [1:0] issued;
-    logic [1:0] issued_half;
+    logic [1:0] issued_pair;
     logic [8:0] issued_flags [2];
 
     always_ff @(posedge crypto_clk) begin
@@ -351,7 +390,7 @@ module trs_stage_pool (
     end
 
     always_ff @(posedge crypto_clk) begin
-      issued_half <= {issued_half[0], read_half[l]};
+      issued_pair <= {issued_pair[0], read_pair[l]};
       issued_flags[0] <= {head_flags[5] & last_word, head_flags[8] & last_word, head_flags[7] & last_word,
                           head_flags[6] & ~read_half[l], word_bytes};
       issued_flags[1] <= issued_flags[0];
@@ -372,7 +411,7 @@ module trs_stage_pool (
     logic [136:0] port_next;
 
     assign arrive = issued[1];
-    assign arrival = {issued_flags[1], issued_half[1] ? {read_word[3], read_word[2]} : {read_word[1], read_word[0]}};
+    assign arrival = {issued_flags[1], issued_pair[1] ? {read_word[3], read_word[2]} : {read_word[1], read_word[0]}};
     assign port_free = ~port_valid[l] | lane_ready[l];
     assign from_skid = skid_count != 2'd0;
     assign port_load = port_free & (from_skid | arrive);
@@ -413,10 +452,10 @@ module trs_stage_pool (
     end
 
     // SIDEBAND READ SIDE
-    logic [3:0] flow_rptr;
+    logic [4:0] flow_rptr;
     logic [3:0] seq_rptr;
     logic [3:0] tag_rptr;
-    logic [3:0] flow_rptr_next;
+    logic [4:0] flow_rptr_next;
     logic [3:0] seq_rptr_next;
     logic [3:0] tag_rptr_next;
     logic       flow_pop;
@@ -426,7 +465,7 @@ module trs_stage_pool (
     assign flow_pop = port_load & port_next[136];
     assign seq_pop = port_load & port_next[133];
     assign tag_pop = port_load & port_next[134];
-    assign flow_rptr_next = flow_rptr + 4'(flow_pop);
+    assign flow_rptr_next = flow_rptr + 5'(flow_pop);
     assign seq_rptr_next = seq_rptr + 4'(seq_pop);
     assign tag_rptr_next = tag_rptr + 4'(tag_pop);
 
@@ -481,7 +520,7 @@ module trs_stage_pool (
 
     always_ff @(posedge port_clk) begin
       port_word <= port_next[135:0];
-      port_flow <= flow_slot[l][flow_rptr[2:0]];
+      port_flow <= flow_slot[l][flow_rptr[3:0]];
     end
 
     always_ff @(posedge seq_port_clk) begin
@@ -514,14 +553,14 @@ module trs_stage_pool (
   for (genvar p = 0; p < 2; p++) begin : g_pair
     logic [1:0] request;
 
-    assign request[0] = read_want[0] & (read_half[0] == p[0]);
-    assign request[1] = read_want[1] & (read_half[1] == p[0]);
+    assign request[0] = read_want[0] & (read_pair[0] == p[0]);
+    assign request[1] = read_want[1] & (read_pair[1] == p[0]);
     assign pair_any[p] = request != 2'b00;
     assign pair_lane[p] = (request == 2'b11) ? ~pair_last[p] : request[1];
   end
 
-  assign read_grant[0] = pair_any[read_half[0]] & ~pair_lane[read_half[0]];
-  assign read_grant[1] = pair_any[read_half[1]] & pair_lane[read_half[1]];
+  assign read_grant[0] = pair_any[read_pair[0]] & ~pair_lane[read_pair[0]];
+  assign read_grant[1] = pair_any[read_pair[1]] & pair_lane[read_pair[1]];
 
   always_ff @(posedge crypto_clk) begin
     if (!crypto_rst_n) begin

@@ -108,13 +108,17 @@ module trs_steer #(
   // with lanes that have space this cycle ahead of those that do not.
   logic [10:0]      open_count [LANES];
   logic [LANES-1:0] fixed;
-  logic [17:0]      lane_key [LANES];
+  logic [18:0]      lane_key [LANES];
   logic [1:0]       lane_rank [LANES];
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       fixed[k] = (e_ab_valid | (e_pc_valid[0] & ~e_pc_sor[0])) & (merged_lane == k[1:0]);
-      lane_key[k] = {~pk_space[k], open_count[k], ~pk_free[k*6 +: 6]};
+    end
+    // A record that starts where another ends avoids the ending lane's pool partner,
+    // because the two lanes of a pair share one staging write port.
+    for (int k = 0; k < LANES; k++) begin
+      lane_key[k] = {~pk_space[k], open_count[k], ~pk_free[k*6 +: 6], fixed[k ^ 1]};
     end
     for (int i = 0; i < LANES; i++) begin
       lane_rank[i] = 2'd0;
