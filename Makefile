@@ -16,7 +16,7 @@ STEP := bash flow/step.sh
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
-.PHONY: all platform synth sdc floorplan scan pdn place model bench early fpcheck ci signoff clean
+.PHONY: all platform synth sdc floorplan scan pdn gplace place model bench latency early fpcheck ci signoff clean
 
 all: place
 
@@ -62,24 +62,36 @@ scan: floorplan
 pdn: scan
 	$(call stage,pdn,pdn,$(OUT)/2_scan.odb,2_pdn.odb)
 
-place: pdn
-	$(call stage,place,place,$(OUT)/2_pdn.odb,3_place.odb)
+gplace: pdn
+	$(call stage,gplace,global_place,$(OUT)/2_pdn.odb,3_1_gplace.odb)
+
+place: gplace
+	$(call stage,place,place,$(OUT)/3_1_gplace.odb,3_place.odb)
 
 # CHECKS
 model:
 	bash model/run.sh
 
 bench:
-	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff_bench
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff_bench
 
-early: place
-	$(SIGNOFF) --early $(OUT)/3_place.odb --out $(BUILD)/signoff_early
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-fpcheck: place
-	env IN=$(OUT)/3_place.odb REPORT_DIR=$(OUT)/reports/fpcheck PLATFORM_TCL=$(PLATFORM_TCL) \
+latency:
+	mkdir -p $(BUILD)/latency
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --top-module latency_tb -Mdir $(BUILD)/latency -o latency_sim \
+	  sim/*.sv $(RTL_FILES) tests/latency/latency_tb.sv > $(BUILD)/latency/build.log 2>&1
+	$(BUILD)/latency/latency_sim
+
+early: gplace
+	$(SIGNOFF) --early $(OUT)/3_1_gplace.odb --out $(BUILD)/signoff_early
+
+fpcheck: gplace
+	env IN=$(OUT)/3_1_gplace.odb REPORT_DIR=$(OUT)/reports/fpcheck PLATFORM_TCL=$(PLATFORM_TCL) \
 	  $(OPENROAD) flow/scripts/fpcheck.tcl
 
-ci: bench sdc place early fpcheck
+ci: bench latency sdc gplace early fpcheck
 
 # SIGN-OFF
 # Clock tree, routing and the final views have no stage yet, so this runs the

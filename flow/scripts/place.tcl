@@ -1,0 +1,95 @@
+source [file join [file dirname [info script]] stage_common.tcl]
+
+load_stage slow
+source $::layer_rc_script
+read_sdc $::sdc(func)
+set_dont_use $::dont_use
+set_routing_layers -signal $::routing_layers(signal) -clock $::routing_layers(clock)
+set_global_routing_layer_adjustment $::routing_layers(signal) 0.25
+
+set block [ord::get_db_block]
+set start [clock seconds]
+proc elapsed { } {
+  global start
+  return [format "%.1f min" [expr { ([clock seconds] - $start) / 60.0 }]]
+}
+set domains [register_domains]
+
+# REPAIR
+buffer_ports
+repair_design
+detailed_placement
+estimate_parasitics -placement
+# Setup against the placement guard band, in the session's time unit
+set margin [sta::time_sta_ui [expr { $::guard_band(place) * 1e-9 }]]
+repair_timing -setup -setup_margin $margin -repair_tns 100
+puts "PLACE repair done after [elapsed]"
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+puts "PLACE detailed placement done after [elapsed]"
+
+# REPORTS
+# Clocks are still ideal, with no latency at any register or macro.
+set timing [open [report_path place_timing.rpt] w]
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set paths [find_timing_paths -path_group $clock_name -path_delay max -group_path_count 1]
+  set slack [expr { [llength $paths] ? [get_property [lindex $paths 0] slack] : "none" }]
+  foreach channel [list stdout $timing] {
+    puts $channel [format "PLACE worst setup slack %-10s %s ps (slow corner, ideal clocks)" $clock_name $slack]
+  }
+}
+close $timing
+report_tns
+report_wns
+
+# Twenty worst paths over all groups
+set worst [lrange [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -sort_by_slack] 0 19]
+set timing [open [report_path place_timing.rpt] a]
+foreach path $worst {
+  puts $timing [format "%10.1f  %-50s %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $timing
+sta::redirect_file_begin [report_path place_paths.rpt]
+sta::report_path_ends $worst
+sta::redirect_file_end
+
+report_design_area
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] ne "CORE" } {
+    continue
+  }
+  incr cells
+  foreach pattern $::slvt_cells {
+    if { [string match $pattern [$master getName]] } {
+      incr slvt
+      break
+    }
+  }
+}
+puts [format "PLACE SLVT %d of %d cells (%.1f%%, cap %.0f%%)" $slvt $cells \
+  [expr { 100.0 * $slvt / $cells }] [expr { 100 * $::slvt_cap }]]
+
+set flop_colors [dict create]
+dict for { name clock } $domains {
+  dict set flop_colors $name $clock
+}
+write_layout_png [report_path place.png] 640 $flop_colors
+
+write_db $::env(OUT)
+
+# CONGESTION
+# A short global route over the saved placement; its guides are not kept. The
+# clock nets have no tree yet, so nets of high fanout are left out.
+global_route -congestion_iterations 5 -allow_congestion -skip_large_fanout_nets 500 -verbose \
+  -congestion_report_file [report_path place_congestion.rpt]
+puts "PLACE congestion estimate done after [elapsed]"

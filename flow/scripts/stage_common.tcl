@@ -1,0 +1,284 @@
+source $::env(PLATFORM_TCL)
+
+file mkdir $::env(REPORT_DIR)
+
+if { ![info exists ::routing_layers(signal)] } {
+  set ::routing_layers(signal) M2-M7
+  set ::routing_layers(clock) M4-M7
+}
+if { ![info exists ::slvt_cells] } {
+  set ::slvt_cells *_ASAP7_75t_SL
+  set ::slvt_cap 0.25
+}
+
+proc report_path { name } {
+  return [file join $::env(REPORT_DIR) $name]
+}
+
+proc read_libraries { corner } {
+  foreach file $::lib_files($corner) {
+    read_liberty $file
+  }
+}
+
+proc load_stage { { corner slow } } {
+  read_db $::env(IN)
+  read_libraries $corner
+}
+
+proc um { value } {
+  return [expr { $value / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+proc dbu { value } {
+  return [expr { round($value * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+proc macros_of { master_name } {
+  set by_name [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq $master_name } {
+      dict set by_name [$inst getName] $inst
+    }
+  }
+  set found {}
+  foreach name [lsort -dictionary [dict keys $by_name]] {
+    lappend found [dict get $by_name $name]
+  }
+  return $found
+}
+
+# M7 CHANNELS
+# The M7 obstructions, as {x0 x1} in dbu from west to east
+proc m7_channels { } {
+  set channels {}
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    if { [[$box getTechLayer] getName] eq "M7" } {
+      lappend channels [list [$box xMin] [$box xMax]]
+    }
+  }
+  return [lsort -integer -index 0 $channels]
+}
+
+# FLOPS AND CLOCK DOMAINS
+proc is_scan_flop { inst } {
+  return [regexp {^SDF[HL]x[0-9]+_ASAP7_75t_} [[$inst getMaster] getName]]
+}
+
+proc is_plain_flop { inst } {
+  return [regexp {^DFF(H|L|ASRH)Q} [[$inst getMaster] getName]]
+}
+
+# Register name, as the database spells it, to clock name
+proc register_domains { } {
+  set domains [dict create]
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    foreach cell [all_registers -clock $clock_name -cells -edge_triggered] {
+      dict set domains [[sta::sta_to_db_inst $cell] getName] $clock_name
+    }
+  }
+  return $domains
+}
+
+# Asynchronous inputs
+proc asynchronous_port_names { } {
+  set names {}
+  foreach port [get_ports -quiet *rst*] {
+    lappend names [[sta::sta_to_db_port $port] getName]
+  }
+  return $names
+}
+
+# A register is taken as a synchronizer's first stage when the fan-in cone of its
+# D pin, within a few levels of logic, reaches a register of another clock or an
+# asynchronous port. The test errs on the safe side, so a register that merely
+# captures crossing data is marked too.
+proc is_sync_first_stage { inst domains async_ports { depth 4 } } {
+  set own [dict get $domains [$inst getName]]
+  set d_pin [$inst findITerm D]
+  if { $d_pin eq "NULL" } {
+    return 0
+  }
+  set frontier [list [$d_pin getNet]]
+  set seen [dict create]
+  for { set level 0 } { $level < $depth && [llength $frontier] > 0 } { incr level } {
+    set next {}
+    foreach net $frontier {
+      if { $net eq "NULL" || [dict exists $seen [$net getName]] } {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach bterm [$net getBTerms] {
+        if { [$bterm getIoType] eq "INPUT" && [$bterm getName] in $async_ports } {
+          return 1
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isOutputSignal] } {
+          continue
+        }
+        set driver [$iterm getInst]
+        set name [$driver getName]
+        if { [dict exists $domains $name] } {
+          if { [dict get $domains $name] ne $own } {
+            return 1
+          }
+          continue
+        }
+        if { [[$driver getMaster] isBlock] } {
+          continue
+        }
+        foreach input [$driver getITerms] {
+          if { [$input isInputSignal] } {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return 0
+}
+
+proc mark_sync_first_stage { inst } {
+  set property [odb::dbBoolProperty_find $inst sync_first_stage]
+  if { $property eq "NULL" } {
+    odb::dbBoolProperty_create $inst sync_first_stage 1
+  }
+}
+
+proc is_marked_sync_first_stage { inst } {
+  return [expr { [odb::dbBoolProperty_find $inst sync_first_stage] ne "NULL" }]
+}
+
+# BLOCK PROPERTIES
+proc set_block_figure { name value } {
+  set block [ord::get_db_block]
+  set property [odb::dbDoubleProperty_find $block $name]
+  if { $property eq "NULL" } {
+    odb::dbDoubleProperty_create $block $name $value
+  } else {
+    $property setValue $value
+  }
+}
+
+proc block_figure { name } {
+  set property [odb::dbDoubleProperty_find [ord::get_db_block] $name]
+  if { $property eq "NULL" } {
+    return ""
+  }
+  return [$property getValue]
+}
+
+# LAYOUT PICTURE
+# Drawn from the database without the GUI, which fails to save images here:
+# core, M7 channels, cells, flops by clock, macros with their pin edge, ports.
+proc png_chunk { type data } {
+  set body $type$data
+  return [binary format I [string length $data]]$body[binary format I [zlib crc32 $body]]
+}
+
+proc paint { canvas_name x0 y0 x1 y1 color } {
+  upvar $canvas_name canvas
+  set color [lsearch -exact $canvas(colors) $color]
+  set width $canvas(width)
+  set height $canvas(height)
+  set px0 [expr { max(0, int(($x0 - $canvas(x)) * $canvas(scale))) }]
+  set px1 [expr { min($width - 1, max($px0, int(ceil(($x1 - $canvas(x)) * $canvas(scale))) - 1)) }]
+  set py0 [expr { max(0, $height - int(ceil(($y1 - $canvas(y)) * $canvas(scale)))) }]
+  set py1 [expr { min($height - 1, max($py0, $height - 1 - int(($y0 - $canvas(y)) * $canvas(scale)))) }]
+  for { set y $py0 } { $y <= $py1 } { incr y } {
+    for { set x $px0 } { $x <= $px1 } { incr x } {
+      lset canvas(pixels) [expr { $y * $width + $x }] $color
+    }
+  }
+}
+
+proc write_layout_png { file width { flop_colors {} } } {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set palette {
+    background {255 255 255} core {236 236 236} channel {250 214 214} cell {150 150 150}
+    core_clk {40 90 200} crypto_clk {230 120 20} flop {80 80 80} macro {40 40 60}
+    pin_edge {220 30 30} port {0 150 60}
+  }
+  set canvas(colors) [dict keys $palette]
+  set canvas(width) $width
+  set canvas(scale) [expr { double($width) / [$die dx] }]
+  set canvas(height) [expr { int(ceil([$die dy] * $canvas(scale))) }]
+  set canvas(x) [$die xMin]
+  set canvas(y) [$die yMin]
+  set canvas(pixels) [lrepeat [expr { $width * $canvas(height) }] 0]
+
+  set core [$block getCoreArea]
+  paint canvas [$core xMin] [$core yMin] [$core xMax] [$core yMax] core
+  foreach channel [m7_channels] {
+    paint canvas [lindex $channel 0] [$die yMin] [lindex $channel 1] [$die yMax] channel
+  }
+  set macros {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] } {
+      lappend macros $inst
+      continue
+    }
+    if { [$master getType] ne "CORE" || ![$inst isPlaced] } {
+      continue
+    }
+    set color cell
+    if { [dict exists $flop_colors [$inst getName]] } {
+      set color [dict get $flop_colors [$inst getName]]
+    }
+    set box [$inst getBBox]
+    paint canvas [$box xMin] [$box yMin] [$box xMax] [$box yMax] $color
+  }
+  set pixel [expr { 1.0 / $canvas(scale) }]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    paint canvas [$box xMin] [$box yMin] [$box xMax] [$box yMax] macro
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getSigType] eq "SIGNAL" } {
+        set pin [$iterm getBBox]
+        lappend pins [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+      }
+    }
+    set x0 [lindex [lsort -real -index 0 $pins] 0 0]
+    set y0 [lindex [lsort -real -index 1 $pins] 0 1]
+    set x1 [lindex [lsort -real -index 2 $pins] end 2]
+    set y1 [lindex [lsort -real -index 3 $pins] end 3]
+    paint canvas $x0 $y0 [expr { max($x1, $x0 + 2 * $pixel) }] [expr { max($y1, $y0 + 2 * $pixel) }] pin_edge
+  }
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      paint canvas [expr { $x - $pixel }] [expr { $y - $pixel }] [expr { $x + $pixel }] [expr { $y + $pixel }] port
+    }
+  }
+
+  set rgb {}
+  foreach color $canvas(colors) {
+    lappend rgb [dict get $palette $color]
+  }
+  set raw ""
+  for { set y 0 } { $y < $canvas(height) } { incr y } {
+    set row [list 0]
+    foreach index [lrange $canvas(pixels) [expr { $y * $width }] [expr { ($y + 1) * $width - 1 }]] {
+      lappend row {*}[lindex $rgb $index]
+    }
+    append raw [binary format c* $row]
+  }
+  set out [open $file wb]
+  puts -nonewline $out [binary format H* 89504e470d0a1a0a]
+  puts -nonewline $out [png_chunk IHDR [binary format IIccccc $width $canvas(height) 8 2 0 0 0]]
+  puts -nonewline $out [png_chunk IDAT [zlib compress $raw 9]]
+  puts -nonewline $out [png_chunk IEND ""]
+  close $out
+}
