@@ -265,6 +265,8 @@ Segment input
   at seg_eop.
 - seg_ready is low while the core domain is in reset and may otherwise drop at
   any cycle for back-pressure.
+- A beat without seg_sop while no segment is open (the rest of a segment that a
+  reset cut) is accepted and dropped, up to the next seg_sop.
 
 Sequence numbers are compared in serial arithmetic everywhere. For 32-bit values
 a and b, b is at or ahead of a when (b - a) mod 2^32 < 2^31, and behind a
@@ -547,7 +549,8 @@ Completion status
      - reserved, passed to the descriptor unchanged
 
 Each lane has an 8-entry completion FIFO. lane_cpl_ready is low while that FIFO
-is full, while the crypto domain is in reset and while lane_flush is high.
+is full and while the crypto domain is in reset. It can be high while
+lane_flush is high after a reset, but a lane returns no completion then.
 
 A completion whose tag is not outstanding on its lane is dropped and counted.
 That covers a tag that is not allocated, one that is already done, one held by
@@ -695,7 +698,7 @@ and its effect in a domain is lost with the reset.
    * - lane_valid
      - low while the crypto internal reset is asserted or lane_flush is high
    * - lane_cpl_ready
-     - low while the crypto internal reset is asserted or lane_flush is high
+     - low while the crypto internal reset is asserted
    * - lane_flush
      - high while the crypto internal reset is asserted and for 16 crypto_clk
        cycles after its release

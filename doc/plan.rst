@@ -246,12 +246,16 @@ in a core cycle, so a beat that ends a record on one lane and starts the next
 on the other lane of the pair takes two cycles, which the packer queue absorbs.
 Per entry only the byte count and flags are kept in flops. Flow (per
 fragment), record sequence (per record start) and tag (per record end) go
-through small FIFOs beside the pool and count against the lane's credit.
+through small FIFOs beside the pool (16 entries for flow, 8 for record
+sequence and 8 for tag) and count against the lane's credit.
 
-On the crypto side a lane reads the low 128 bits of an entry from macros 0
-and 1 and the high 128 bits from macros 2 and 3. An arbiter gives each macro
-pair to one lane a crypto cycle. A fragment starts a new entry, so its first
-word always comes from macros 0 and 1.
+On the crypto side a lane reads one 128-bit word a cycle from one macro pair
+(macros 0 and 1, or macros 2 and 3). The write side places each entry's first
+word in the pair that the lane's previous word did not use, so a lane's words
+alternate between the pairs in read order, and the two lanes of a pool start on
+opposite pairs. An arbiter gives each macro pair to one lane a crypto cycle.
+On the write side, when both lanes of a pair have an entry waiting, the lane
+with more entries queued writes first.
 
 Clocks
 ------
@@ -361,13 +365,15 @@ straddles two segments is two fragments, and with their partial words that is
 five words (for example 49 and 15 bytes). The lanes must drain 2.5 words/ns.
 Four lanes drain 3.2 words/ns, a load of 78%.
 
-Every fragment starts a new entry, so its first word comes from macros 0
-and 1. In the five-word case that pair carries three of the five words.
-With records spread evenly over the two pools, each pool's low pair serves
-0.25 x 3 = 0.75 words/ns, which is 0.94 words per crypto cycle. The write side
-takes three entries per record in the same case, 0.75 entries per core cycle
-and pool. This is the smallest margin in the derivation, and the workload run
-measures it.
+Every fragment starts a new entry. Because a lane's words alternate between
+the two macro pairs, each pair carries about half of the 2.5 words/ns, well
+inside its one word per crypto cycle. The write side takes three entries per
+record in the five-word case, 0.75 entries per core cycle and pool, against
+one write a core cycle. This is the smallest margin in the derivation: a flow
+whose consecutive records land on the two lanes of one pair loads that pair's
+write port with up to 1.5 entries a cycle for a while, which the four-entry
+packer queue does not always absorb. The workload run measures the result
+(969 beats per 1,000 cycles at commit f1f4d91, a miss against 1,000).
 
 Long records
 ~~~~~~~~~~~~
