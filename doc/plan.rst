@@ -413,11 +413,20 @@ lane's latency. At 0.5 records/ns a lane latency of 200 to 500 ns keeps 100 to
 Floorplan
 ---------
 
-The estimate is 7,500 um2 of cells and 8,190 um2 of macros, 15,690 um2 in all.
-At 52% starting utilization that is about 30,170 um2, and at 1.4:1 a core of
-about 205 x 146 um (29,930 um2, 52.4%). The cells then fill 34.5% of the area
-that the macros leave. The estimate is rebuilt from the first full synthesis,
-and the outline is fixed at RTL freeze.
+The first estimate was 7,500 um2 of cells and 8,190 um2 of macros, which at
+52% and 1.4:1 gave a core of about 205 x 146 um. The first full synthesis
+(runs/001_trial_synthesis.rst) replaced it: 145,989 cells in 19,225 um2, with
+28,867 flops. With the macros that is 27,418 um2, and at 52% starting
+utilization and 1.4:1 the floorplan stage sizes the core from the netlist at
+about 269 x 193 um (about 51,800 um2). The scan flop swap adds about 2,000 um2,
+so placement starts at about 56%. The outline is fixed at RTL freeze from the
+frozen netlist.
+
+The estimate was low because the flops dominate. The 256-bit beat is carried
+through seven front-end stages, the context store holds three 1,024-bit flow
+bitmaps and a flop next to every bank pin, the packers queue four 256-bit
+entries each, the pools keep sideband FIFOs and lane port registers, and the
+tracker keeps done, status and lane flops for each of the 512 tags.
 
 Macro pins are all on one edge, on M4, and the macros block M1 to M4 only.
 Macros stay in R0, MY, MX or R180 so that M4 reaches their pins, and sit flush
@@ -659,6 +668,31 @@ interface document.
 Measured figures
 ----------------
 
-Cell counts by unit, area, utilization, placed timing and the SLVT share will
-be added here from the synthesis and placement runs recorded in runs/. Figures
-that rest on the typical-only macro models are marked as estimates there.
+The figures below come from the runs recorded in the runs folder. Timing
+figures rest on the macros' typical-only models and are estimates in that
+respect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - cells, flops, clock gates
+     - 145,989, 28,867, 970
+     - trial synthesis, commit 68c5104
+   * - cell area
+     - 19,225 um2 (8,193 um2 of macros)
+     - trial synthesis, commit 68c5104
+   * - worst setup slack at synthesis, core_clk
+     - -479 ps (ideal clocks, no wires)
+     - trial synthesis, commit 68c5104
+   * - core and utilization
+     - 1.40:1, 52.0% at the floorplan, 56.4% after the scan swap
+     - CI run of commit 68c5104
+   * - placed worst setup slack after repair_design
+     - -2,618 ps core_clk, -277 ps crypto_clk
+     - trial placement, commit 68c5104
+   * - SLVT share
+     - 0% after synthesis
+     - trial synthesis, commit 68c5104
