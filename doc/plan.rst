@@ -690,9 +690,9 @@ respect.
    * - core and utilization
      - 1.40:1, 52.0% at the floorplan, 56.4% after the scan swap
      - CI run of commit 68c5104
-   * - placed worst setup slack after repair_design
-     - -2,618 ps core_clk, -277 ps crypto_clk
-     - trial placement, commit 68c5104
+   * - placed worst setup slack after setup repair
+     - -482 ps core_clk, -274 ps crypto_clk
+     - trial placement, netlist of commit 68c5104
    * - SLVT share
      - 0% after synthesis
      - trial synthesis, commit 68c5104

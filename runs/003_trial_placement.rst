@@ -1,22 +1,45 @@
 Trial placement
 ===============
 
-Run: the legalized global placement of the clean CI run at commit 68c5104
-(runs/002_global_placement_mode.rst), then, in a separate session on that
-database, buffer_ports and repair_design with scan_en and scan_mode held at 0,
-and timing with placement parasitics at the slow corner, ideal clocks, 5% OCV
-and 30 ps setup uncertainty. The placement stage's own repair_timing pass was
-started as well but had not finished an iteration when this record was
-written, so no figure after repair_timing is reported.
+Runs: the placement stage (``make place``, 4 threads) on the netlist of
+commit 68c5104 (RTL of commit f1f4d91), with the flow of that commit plus the
+change that holds scan_en and scan_mode at 0 during setup repair (committed
+with this record). Timing is at the slow corner with placement parasitics,
+ideal clocks, 5% OCV and 30 ps setup uncertainty. A second session on the
+legalized global placement of the clean CI run of commit 68c5104 ran only
+repair_design, to see the paths before setup repair.
 
-Result after repair_design::
+.. list-table::
+   :header-rows: 1
 
-    wns max -2617.89
-    tns max -4740353.50
-    WORST core_clk -2617.891602
-    WORST crypto_clk -277.247498
+   * - step
+     - core_clk WNS (ps)
+     - crypto_clk WNS (ps)
+     - TNS (ns)
+   * - after repair_design
+     - -2,618
+     - -277
+     - -4,740
+   * - after repair_timing and detailed placement
+     - -482
+     - -274
+     - -1,190
 
-Failing endpoints by start and end unit (worst slack in ps):
+Other figures of the placement run: 722 s for the stage, 148,141 cells at 57%
+utilization, SLVT 1,983 cells (1.3%), and a global route over the placement
+with no overflow (33% of the routing resources used)::
+
+    PLACE worst setup slack core_clk   -482.325073 ps (slow corner, ideal clocks)
+    PLACE worst setup slack crypto_clk -273.511597 ps (slow corner, ideal clocks)
+    PLACE SLVT 1983 of 148141 cells (1.3%, cap 25%)
+    Total          6395734       2108170           32.96%             0 /  0 /  0
+
+Setup repair first faced 27,133 violating endpoints led by the scan-enable
+pins of the flops, timed at 1 GHz, because the flow's SDC leaves scan_en and
+scan_mode free. The stage now holds both at 0 for setup repair and frees them
+only while repair_design builds the scan-enable buffer tree.
+
+Failing endpoints after repair_design, by start and end unit (worst slack in ps):
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +89,7 @@ Failing endpoints by start and end unit (worst slack in ps):
      - 1
      - -277
 
-The worst path, shortened::
+The worst path after repair_design, shortened::
 
     core_reset/reset_n_q/QN            60     60
     core_reset/_18_/Y  (fanout 53)    240    313
@@ -76,6 +99,10 @@ The worst path, shortened::
     u_ctx_pipe/_06856_/Y (fanout 14)  158   1963   the context pipeline stalls
     u_ctx_store/...                         3458   write-buffer data select
     slack (VIOLATED)                       -2618
+
+After repair_timing the worst paths are the loop stage
+(u_ctx_pipe/d_sel_x to u_ctx_pipe/e_again, -482 ps) and the same reset and
+stall cone into the context store's write data (-446 to -464 ps).
 
 Cause. Two RTL structures set the slack, not the placement:
 

@@ -46,13 +46,13 @@ produce the figure.
      - 24,029 placed with inflation
    * - 003 placement with repair
      - 68c5104
-     - repair_design after legalized global placement
-     - -2,618 (core_clk), -277 (crypto_clk)
-     - -4,740
+     - detailed placement after repair_timing
+     - -482 (core_clk), -274 (crypto_clk)
+     - -1,190
      - -
+     - 0 (trial global route)
      - -
-     - -
-     - see 002
+     - 57% utilization
 
 The records:
 
@@ -60,7 +60,7 @@ The records:
 - 002_global_placement_mode.rst
 - 003_trial_placement.rst
 
-layout_gplace.png is the legalized global placement of commit 68c5104 (the
-clean CI run): context banks along the north edge of the west half, staging
-pools at the east edge, tag macros at the south edge, the M7 channels as
-pale vertical bands.
+layout_place.png is the placed database of run 003: context banks along the
+north edge of the west half, staging pools at the east edge, tag macros at the
+south edge, core_clk flops in blue, crypto_clk flops in orange, and the M7
+channels as pale vertical bands.

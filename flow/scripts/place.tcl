@@ -16,8 +16,13 @@ proc elapsed { } {
 set domains [register_domains]
 
 # REPAIR
+# Placement closes setup in functional mode. Shift runs at a tenth of the clock
+# rate, so scan_en and scan_mode are held at 0, whatever the platform leaves
+# free, except while repair_design builds the scan enable's buffer tree.
 buffer_ports
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 estimate_parasitics -placement
 # Setup against the placement guard band, in the session's time unit

@@ -9,10 +9,11 @@ order. It is one flat block (`lombok_trs`) on ASAP7 with 14 SRAM macros, a
 SystemVerilog, synthesis runs through OpenROAD-flow-scripts, and the physical
 stages from floorplan on are our own Tcl scripts.
 
-![legalized global placement](runs/layout_gplace.png)
+![placed layout](runs/layout_place.png)
 
-The picture is the legalized global placement of commit 68c5104, from the
-clean CI run (runs/002_global_placement_mode.rst).
+The picture is the placed database of runs/003_trial_placement.rst (netlist of
+commit 68c5104): core_clk flops in blue, crypto_clk flops in orange, the M7
+channels as pale bands.
 
 **Status: not signed off.** The block is at the trial-netlist stage: the RTL
 is complete at full size and passes its testbench, and the flow runs through
@@ -30,8 +31,8 @@ rate on the 64-byte workload is below one beat per cycle.
 | bench runs | all pass | 12 of 12 | signoff `--only lock,design,bench`, CI run of commit 68c5104 |
 | mutants | 26 of 30, 14 of 20 control | pass with 8 survivors | signoff `--only mutants`, CI run of commit 68c5104 |
 | size | about 50,000 instances (limit 150,000 logic cells) | 145,989 cells, 133,033 without buffers and ties | runs/001_trial_synthesis.rst, commit 68c5104 |
-| core_clk setup, placed, slow corner | -50 ps or better at this stage | -2,618 ps after repair_design (miss) | runs/003_trial_placement.rst, commit 68c5104 |
-| crypto_clk setup, placed, slow corner | -62 ps or better at this stage | -277 ps after repair_design (miss) | runs/003_trial_placement.rst, commit 68c5104 |
+| core_clk setup, placed, slow corner | -50 ps or better at this stage | -482 ps (miss) | runs/003_trial_placement.rst, commit 68c5104 |
+| crypto_clk setup, placed, slow corner | -62 ps or better at this stage | -274 ps (miss) | runs/003_trial_placement.rst, commit 68c5104 |
 | SLVT share | at most 25% of instances | 0% after synthesis | runs/001_trial_synthesis.rst, commit 68c5104 |
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (floorplan check) | CI run of commit 68c5104 |
 | static IR drop | 2% per rail | not run | |
@@ -46,11 +47,11 @@ rate on the 64-byte workload is below one beat per cycle.
   about 4,200 flops, and neither reaches 1,000.
 - The synthesized design is 2.8 times the planned instance count. The plan's
   cell estimate is rebuilt from the synthesized units in doc/plan.rst.
-- Placed timing misses both periods by far: -2,618 ps on core_clk and -277 ps
-  on crypto_clk after repair_design. The causes are in the RTL (synchronized
-  resets ANDed into signals that cross units, and a stall decision that
-  crosses three units in one cycle), see runs/003_trial_placement.rst.
-- The placement stage's repair_timing has not completed on this netlist.
+- Placed timing misses both periods: -482 ps on core_clk and -274 ps on
+  crypto_clk after setup repair. The causes are in the RTL (the context
+  pipeline's loop stage, synchronized resets ANDed into signals that cross
+  units, and a stall decision that crosses three units in one cycle), see
+  runs/003_trial_placement.rst.
 - The mutant run passes its bars but leaves eight survivors, which need better
   tests.
 
