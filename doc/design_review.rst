@@ -43,7 +43,7 @@ model are the two Murphi models.
        flow. The expected sequence merges at the TCP check, the boundary
        state at the loop input, lane and record sequence at steer.
        Configuration acts at the loop stage.
-     - pipeline model, forwarding, workload
+     - pipeline model, forward, workload
    * - 3
      - A segment ends after a header's type and version bytes. They go to
        lane 1 with lane_sor, but the state between records keeps no lane, so
@@ -54,7 +54,7 @@ model are the two Murphi models.
        with the header bytes seen and the length high byte (13 of 32 bits).
        A jump, retire or bad header aborts the record once any header byte
        has gone out.
-     - split_headers, jump_retire, messages model
+     - headers, abort, messages model
    * - 4
      - With 92 bits of sideband per staged word, 64 words and four lanes need
        23,552 scan flops (8,585 um2), more than the whole cell estimate, and
@@ -64,7 +64,7 @@ model are the two Murphi models.
        sequence and tag go through small FIFOs per fragment, record start and
        record end, counted in the lane's credit. The cell estimate is rebuilt
        from flop counts and the hold buffers at SRAM inputs.
-     - trial placement run (cells and area by unit), backpressure
+     - trial placement run (cells and area by unit), pressure
    * - 5
      - A flow goes out of sync at 1,000,000, and a re-arm for 1,001,800
        arrives when 1,010,000 is expected. Pass-through lasts until the
@@ -126,7 +126,7 @@ model are the two Murphi models.
        bytes, while lane_bytes allowed only 1 to 16.
      - minor
      - lane_bytes is 0 on an abort word and nowhere else.
-     - jump_retire
+     - abort
    * - 12
      - A fragment defined as a record's part of one beat would flush a
        partial word at every beat.
@@ -145,7 +145,7 @@ model are the two Murphi models.
      - A written context stays a forwarding source after it lands in the
        bank, until every read issued before that write has passed steer (at
        least three cycles).
-     - pipeline model, forwarding
+     - pipeline model, forward
    * - 14
      - Flow 7 has a record open on lane 2 when its sequence jumps, and the
        abort word carries tag 17. If the lane returns no completion for an
@@ -157,7 +157,7 @@ model are the two Murphi models.
      - Every lane_eor that a lane accepts, aborted records and pass-through
        units included, gets exactly one completion, and the block releases
        those tags only on it.
-     - messages model, jump_retire, backpressure
+     - messages model, abort, pressure
    * - 15
      - Four flows send 1,460-byte segments in turn with 16 KB records open on
        lanes 0 to 3. Flow 0 starts a new record mid-segment, and choice by

@@ -641,29 +641,33 @@ interface document.
      - 64-byte segments and records at every record offset, 8 flows
        interleaved and stretches of one flow, lanes and descriptors always
        ready. Prints beats per 1,000 core cycles and gives the activity for
-       power. The latency check runs here.
+       power.
    * - long
      - 1,460-byte segments carrying 16 KB records over 8 flows, with its rate
-   * - forwarding
+   * - forward
      - back-to-back segments of one flow, install then data at once, re-arm
        right behind a segment, a flow's segment right after its write lands
-   * - split_headers
+   * - headers
      - headers split at each of their four inner points across segments
-   * - jump_retire
+   * - abort
      - jump and retire while a partial header or an open record is held,
        a jump right after a fragment end
    * - rearm
      - re-arm behind the expected sequence, re-arm passed inside a segment
    * - malformed
      - every kind of bad header, a 40,000-byte pass-through segment
-   * - backpressure
+   * - pressure
      - many short fragments that fill the lane FIFOs, back-pressure on lanes
        and descriptors, all 512 tags in use
-   * - reset_core, reset_crypto, reset_both
+   * - reset_core, reset_crypto, reset_both, reset_mixed
      - each reset alone and both together in mid-traffic, at the minimum
        length, from a random start and in each cycle of a crossing transfer,
        with lane models that hold completions, and an access in the first
        cycle after each reset
+
+The latency limit is checked by a separate bench (tests/latency), which reads
+the staging macros' write enables inside the design and fails when a segment's
+first write comes later than cycle 10.
 
 Measured figures
 ----------------
