@@ -73,6 +73,13 @@ check (flow/scripts/fpcheck.tcl). Other targets:
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `make signoff` | the whole flow and the whole sign-off run (not complete yet) |
 
+The project's own checks, each seen to fail once on a bad input:
+
+| check | what it holds | seen failing on |
+|---|---|---|
+| tests/latency (`make latency`) | a segment's first staging write in cycle 10 at the latest | the same bench with a limit of 9 cycles |
+| flow/scripts/fpcheck.tcl (`make fpcheck`) | utilization, aspect, macro orientation and keep-outs, taps, pin sides, scan chains, routing layers, M7 channels free of supply | a copy of the placed database with a context bank turned to R90, and one with a VDD strap in an M7 channel |
+
 build/ is a scratch folder; every result is rebuilt from committed files.
 A stage reruns when the content of its inputs changes.
 
