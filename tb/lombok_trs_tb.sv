@@ -707,6 +707,7 @@ module lombok_trs_tb;
   bit      junk_presented = 1'b0;
   bit      junk_during_reset = 1'b1;
   int      valid_idle_percent = 0;
+  bit      later_junk = 1'b0;      // other segment fields on beats after the first
   longint  core_cycle = 0;
   longint  beats_accepted = 0;
   longint  segments_accepted = 0;
@@ -907,6 +908,13 @@ module lombok_trs_tb;
         seg_seq_next = seg_current.seq;
         seg_len_next = seg_current.len;
         seg_cfg_next = seg_current.cfg;
+        // the segment fields are read on the first beat only
+        if (later_junk && beat_index != 0 && rng.chance(70)) begin
+          seg_flow_next = 10'(rng.below(FLOW_COUNT));
+          seg_seq_next = rng.next();
+          seg_len_next = 16'(rng.next());
+          seg_cfg_next = rng.chance(50);
+        end
       end
     end
 
@@ -1355,6 +1363,97 @@ module lombok_trs_tb;
     end
   endtask
 
+  // BITMAP ROWS
+  // A flow of every row of the valid and out-of-sync bitmaps is installed, used, put out of
+  // sync, re-armed, retired and used again, each step only after the write buffer has let its
+  // context go, so that the banks and bitmaps answer.
+  task automatic settle();
+    byte unsigned bytes[$];
+    wait_sent();
+    random_bytes(bytes, 20);
+    send(bytes_segment(10'd1023, rng.next(), bytes));
+    send(bytes_segment(10'd1022, rng.next(), bytes));
+    wait_sent();
+    wait_cycles(40);
+  endtask
+
+  task automatic bitmap_rows(int column);
+    for (int r = 0; r < 32; r++) begin
+      int flow;
+      trs_sender f;
+      bit [31:0] header_seq;
+      bit [63:0] record;
+      flow = 32 * r + (column + 7 * r) % 32;
+      f = sender(flow);
+      f.body_min = 0;
+      f.body_max = 40;
+      send(take(flow, rng.range(1, 40)));
+      settle();
+      install(flow);
+      settle();
+      send(take(flow, rng.range(1, 40)));
+      settle();
+      install(flow);
+      settle();
+      f.drop(rng.range(1, 20));
+      send(take(flow, rng.range(1, 40)));
+      settle();
+      send(take(flow, rng.range(1, 40)));
+      settle();
+      void'(f.header_ahead(rng.range(0, 30), header_seq, record));
+      send(cfg(10'(flow), OP_REARM, header_seq, record));
+      settle();
+      send(take(flow, int'(header_seq - f.seq) + rng.range(1, 40)));
+      settle();
+      send(take(flow, rng.range(1, 40)));
+      settle();
+      send(cfg(10'(flow), OP_REARM, f.seq, 64'd1));
+      settle();
+      send(cfg(10'(flow), OP_RETIRE));
+      settle();
+      send(take(flow, rng.range(1, 40)));
+      settle();
+      send(cfg(10'(flow), OP_RETIRE));
+      settle();
+      install(flow);
+      settle();
+      send(take(flow, rng.range(1, 40)));
+    end
+    settle();
+  endtask
+
+  // RATE
+  // From an idle block, a long segment of a retired flow whose dropped re-arm point lies
+  // inside it goes at one beat a cycle.
+  task automatic rate_check();
+    longint stalled;
+    trs_sender f;
+    bit [31:0] header_seq;
+    bit [63:0] record;
+    int flow;
+    flow = 777;
+    f = sender(flow);
+    f.body_min = 20;
+    f.body_max = 60;
+    install(flow);
+    send(take(flow, 50));
+    f.drop(10);
+    send(take(flow, 30));
+    f.ensure(400);
+    void'(f.header_ahead(200, header_seq, record));
+    send(cfg(10'(flow), OP_REARM, header_seq, record));
+    send(cfg(10'(flow), OP_RETIRE));
+    drain("rate retire");
+    stalled = stall_cycles;
+    send(take(flow, 640));
+    wait_sent();
+    if (stall_cycles - stalled > 6) begin
+      bench_fail($sformatf("rate: %0d stalled cycles for a 20-beat segment of a retired flow",
+                           stall_cycles - stalled));
+    end
+    wait_cycles(60);
+  endtask
+
   // TESTS
   task automatic test_workload();
     int offsets[64];
@@ -1655,11 +1754,13 @@ module lombok_trs_tb;
       send(take(5, rng.range(1, 32), gap - 1));
       wait_sent();
     end
+    rate_check();
     drain("forward");
   endtask
 
   task automatic test_headers();
     int flows[8];
+    later_junk = 1'b1;
     flows = '{100, 101, 102, 103, 228, 357, 486, 615};
     foreach (flows[i]) begin
       sender(flows[i]).body_min = 0;
@@ -1806,6 +1907,7 @@ module lombok_trs_tb;
     bit [31:0] header_seq;
     bit [63:0] record;
     int flow;
+    later_junk = 1'b1;
 
     for (int round = 0; round < 2; round++) begin
       // start near the wrap of the sequence on the second round
@@ -1898,6 +2000,7 @@ module lombok_trs_tb;
     end
     send(cfg(10'd991, OP_RETIRE, 32'd0, 64'd0, 0, 2));
     send(cfg(10'd991, OP_RETIRE));
+    bitmap_rows(3);
     drain("rearm");
     if (sb.model.rearm_inside < 4 || sb.model.rearm_at_start < 2 || sb.model.pass_reasons[PASS_REARM_PASSED] < 2 ||
         sb.model.config_results[3][RESULT_REFUSED] < 8 || sb.model.config_results[0][RESULT_UNKNOWN] < 4) begin
@@ -1907,6 +2010,7 @@ module lombok_trs_tb;
 
   task automatic test_malformed();
     int flow;
+    later_junk = 1'b1;
     flow = 800;
     for (int defect = 0; defect < 6; defect++) begin
       for (int place = 0; place < 6; place++) begin
@@ -2205,6 +2309,7 @@ module lombok_trs_tb;
       bit crypto;
       real stagger;
       int traffic;
+      int row_flow;
       // install and data from the first cycle after the previous reset
       traffic_flows.delete();
       for (int i = 0; i < 8; i++) begin
@@ -2215,6 +2320,19 @@ module lombok_trs_tb;
         traffic_flows.push_back(16 * i + n % 16);
       end
       traffic_flows.push_back(1023 - n % 16);
+      // a flow of another bitmap row each time, not installed after the reset
+      row_flow = 32 * ((11 * n) % 32) + (5 * n) % 32;
+      if (n > 0) begin
+        send(take(32 * ((11 * (n - 1)) % 32) + (5 * (n - 1)) % 32, rng.range(1, 40)));
+        send(cfg(10'(32 * ((11 * (n - 1)) % 32) + (5 * (n - 1)) % 32), OP_REARM, 32'd0, 64'd0));
+      end
+      settle();
+      sender(row_flow).body_min = 0;
+      sender(row_flow).body_max = 100;
+      install(row_flow);
+      settle();
+      send(take(row_flow, rng.range(1, 40)));
+      traffic_flows.push_back(row_flow);
       lane_ready_percent = '{100, 100, 100, 100};
       desc_ready_percent = 100;
       if (n % 3 == 1) begin
