@@ -29,7 +29,7 @@ rate on the 64-byte workload is below one beat per cycle.
 | sustained input rate, 1,460-byte segments, 16 KB records | 1,000 beats per 1,000 cycles | 997 (miss) | bench run `long`, commit f1f4d91 |
 | arrival to first staging write | at most 10 core cycles | 10 | tests/latency, commit f1f4d91 |
 | bench runs | all pass | 12 of 12 | signoff `--only lock,design,bench`, CI run of commit 68c5104 |
-| mutants | 26 of 30, 14 of 20 control | pass with 8 survivors | signoff `--only mutants`, CI run of commit 68c5104 |
+| mutants | 26 of 30, 14 of 20 control | pass with 6 survivors | signoff `--only mutants` on commit d285ab0 with the strengthened bench |
 | size | about 50,000 instances (limit 150,000 logic cells) | 145,989 cells, 133,033 without buffers and ties | runs/001_trial_synthesis.rst, commit 68c5104 |
 | core_clk setup, placed, slow corner | -50 ps or better at this stage | -482 ps (miss) | runs/003_trial_placement.rst, commit 68c5104 |
 | crypto_clk setup, placed, slow corner | -62 ps or better at this stage | -274 ps (miss) | runs/003_trial_placement.rst, commit 68c5104 |
@@ -52,8 +52,11 @@ rate on the 64-byte workload is below one beat per cycle.
   pipeline's loop stage, synchronized resets ANDed into signals that cross
   units, and a stall decision that crosses three units in one cycle), see
   runs/003_trial_placement.rst.
-- The mutant run passes its bars but leaves eight survivors, which need better
-  tests.
+- The mutant run passes its bars but leaves six survivors (19, 27, 93, 94, 102,
+  107 of the default draw). 94 and 107 look unobservable by argument (a
+  write enable stuck high rewrites the last address with its own data; a
+  branch that needs an in-sync flow with a pending re-arm), which no tool has
+  proved; the other four need better tests.
 
 ## Building and testing
 
