@@ -82,7 +82,7 @@ FIFOs and lane port registers, and the per-tag done, status and lane flops of
 the reorder tracker. None of these can go without losing function or rate.
 
 Decision. LANES stays at 4 and no function is cut. The outline is sized from
-this netlist (runs/002_floorplan.rst), and the plan's cell estimate is
+this netlist (the floorplan stage of the CI run of commit 68c5104), and the plan's cell estimate is
 rebuilt from these units. The logic-cell count without buffers and ties
 (133,033) lies under the 1.5 times allowance over the planned 100,000 cells.
 
