@@ -45,10 +45,12 @@ sdc: synth
 
 # STAGES
 # Each stage reads IN and writes OUT, a log and a report folder in $(OUT).
-STAGE_INPUTS := $(filter-out flow/scripts/fpcheck%,$(wildcard flow/scripts/*)) constraints $(BUILD)/platform
+# A stage's inputs are its own script, the shared set-up, the constraints, the
+# run-time platform and its input database, so a new later stage reruns nothing.
+STAGE_INPUTS = flow/scripts/$(1).tcl flow/scripts/stage_common.tcl constraints $(BUILD)/platform
 
 define stage
-	@$(STEP) $(1) $(OUT)/$(1).log "$(OUT)/$(4)" "$(STAGE_INPUTS) $(3)" \
+	@$(STEP) $(1) $(OUT)/$(1).log "$(OUT)/$(4)" "$(call STAGE_INPUTS,$(2)) $(3)" \
 	  env IN=$(3) OUT=$(OUT)/$(4) REPORT_DIR=$(OUT)/reports/$(1) PLATFORM_TCL=$(PLATFORM_TCL) \
 	  $(OPENROAD) flow/scripts/$(2).tcl
 endef

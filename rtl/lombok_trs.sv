@@ -311,12 +311,11 @@ module lombok_trs #(
   logic [31:0]  cfg_seq;
   logic [63:0]  cfg_rec_seq;
   logic         front_move;
-  logic         plan_read;
-  logic [1:0]   plan_bank;
-  logic [7:0]   plan_index;
-  logic         plan_busy;
-  logic [1:0]   plan_busy_bank;
-  logic [3:0]   read_fire;
+  logic [3:0]   plan_move_read;
+  logic [7:0]   plan_move_index;
+  logic [3:0]   plan_hold_read;
+  logic [7:0]   plan_hold_index;
+  logic [3:0]   read_pending;
   logic [511:0] read_data;
   logic [9:0]   map_flow;
   logic         map_valid;
@@ -442,12 +441,11 @@ module lombok_trs #(
     .rst_n         (core_reset_n),
     .scan_en       (scan_en),
     .front_move    (front_move),
-    .plan_read     (plan_read),
-    .plan_bank     (plan_bank),
-    .plan_index    (plan_index),
-    .plan_busy     (plan_busy),
-    .plan_busy_bank(plan_busy_bank),
-    .read_fire     (read_fire),
+    .plan_move_read (plan_move_read),
+    .plan_move_index(plan_move_index),
+    .plan_hold_read (plan_hold_read),
+    .plan_hold_index(plan_hold_index),
+    .read_pending   (read_pending),
     .read_data     (read_data),
     .map_flow      (map_flow),
     .map_valid     (map_valid),
@@ -485,12 +483,11 @@ module lombok_trs #(
     .cfg_seq       (cfg_seq),
     .cfg_rec_seq   (cfg_rec_seq),
     .front_move    (front_move),
-    .plan_read     (plan_read),
-    .plan_bank     (plan_bank),
-    .plan_index    (plan_index),
-    .plan_busy     (plan_busy),
-    .plan_busy_bank(plan_busy_bank),
-    .read_fire     (read_fire),
+    .plan_move_read (plan_move_read),
+    .plan_move_index(plan_move_index),
+    .plan_hold_read (plan_hold_read),
+    .plan_hold_index(plan_hold_index),
+    .read_pending   (read_pending),
     .read_data     (read_data),
     .map_flow      (map_flow),
     .map_valid     (map_valid),

@@ -18,6 +18,20 @@ module trs_cpl_fifo (
   input  logic       scan_en
 );
 
+  // UNIT RESET
+  // The unit registers its own copy of the domain reset, so that no reset net
+  // spans the block and every unit leaves reset in the same cycle.
+  logic core_reset_n;
+  logic crypto_reset_n;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_rst_n;
+  end
+
+  always_ff @(posedge crypto_clk) begin
+    crypto_reset_n <= crypto_rst_n;
+  end
+
   localparam int DEPTH = 8;
 
   logic [10:0] storage [DEPTH];
@@ -69,7 +83,7 @@ module trs_cpl_fifo (
 
   // Ready drops one entry early, because it comes from a register.
   always_ff @(posedge crypto_clk) begin
-    if (!crypto_rst_n) begin
+    if (!crypto_reset_n) begin
       write_ptr <= '0;
       write_gray <= '0;
       ready_q <= 1'b0;
@@ -80,7 +94,7 @@ module trs_cpl_fifo (
     end
   end
 
-  assign cpl_ready = ready_q & crypto_rst_n;
+  assign cpl_ready = ready_q & crypto_reset_n;
 
   // READ SIDE
   trs_sync #(.WIDTH(4)) write_sync (
@@ -99,7 +113,7 @@ module trs_cpl_fifo (
   logic [2:0] settle;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_reset_n) begin
       settle <= 3'd4;
     end else begin
       settle <= settle - 3'(settle != 3'd0);
@@ -111,7 +125,7 @@ module trs_cpl_fifo (
   assign read_ptr_next = read_ptr + 4'(out_pop & out_valid);
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_reset_n) begin
       read_ptr <= '0;
       read_gray <= '0;
     end else begin

@@ -21,12 +21,11 @@ module trs_ctx_pipe (
   input  logic [63:0]    cfg_rec_seq,
   // CONTEXT STORE
   output logic           front_move,
-  output logic           plan_read,
-  output logic [1:0]     plan_bank,
-  output logic [7:0]     plan_index,
-  output logic           plan_busy,
-  output logic [1:0]     plan_busy_bank,
-  input  logic [3:0]     read_fire,
+  output logic [3:0]     plan_move_read, // banks to read next cycle if the front end moves now
+  output logic [7:0]     plan_move_index,
+  output logic [3:0]     plan_hold_read, // banks to read next cycle if it holds
+  output logic [7:0]     plan_hold_index,
+  input  logic [3:0]     read_pending,
   input  logic [511:0]   read_data,
   output logic [9:0]     map_flow,
   input  logic           map_valid,
@@ -97,6 +96,15 @@ module trs_ctx_pipe (
   output logic [63:0]    e_cfg_rec_seq
 );
 
+  // UNIT RESET
+  // The unit registers its own copy of the domain reset, so that no reset net
+  // spans the block and every unit leaves reset in the same cycle.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // FRONT PIPELINE CONTROL
   logic hold_replay;
   logic a_valid;
@@ -142,7 +150,7 @@ module trs_ctx_pipe (
   logic [31:0] a_cfg_seq;
   logic [63:0] a_cfg_rec_seq;
 
-  assign a_go = ~a_read | read_fire[a_flow[1:0]];
+  assign a_go = ~a_read | read_pending[a_flow[1:0]];
   assign a_free = ~a_valid | (front_move & a_go);
   assign beat_take = a_free;
   assign load_a = beat_valid & a_free;
@@ -152,27 +160,38 @@ module trs_ctx_pipe (
   assign load_e = ~hold_out;
 
   // read planning for the next cycle
+  // The plan is formed for both outcomes of this cycle's move, and the store picks one,
+  // so that the hold decision reaches the bank ports through a single select.
+  logic       move_load_a;
+  logic       move_read;
+  logic [1:0] move_bank;
+  logic       move_busy;
+  logic       hold_load_a;
+  logic       hold_read;
+  logic [1:0] hold_bank;
+  logic       hold_busy;
+
+  assign move_load_a = beat_valid & (~a_valid | a_go);
+  assign move_read = move_load_a ? beat_first : (a_valid & a_read & ~a_go);
+  assign move_bank = move_load_a ? beat_bank : a_flow[1:0];
+  assign plan_move_index = move_load_a ? beat_index : a_flow[9:2];
+  assign move_busy = a_valid & a_read & a_go;
+
+  assign hold_load_a = beat_valid & ~a_valid;
+  assign hold_read = hold_load_a ? beat_first : (a_valid & a_read);
+  assign hold_bank = hold_load_a ? beat_bank : a_flow[1:0];
+  assign plan_hold_index = hold_load_a ? beat_index : a_flow[9:2];
+  assign hold_busy = b_valid & b_read;
+
   always_comb begin
-    if (load_a) begin
-      plan_read = beat_first;
-      plan_bank = beat_bank;
-      plan_index = beat_index;
-    end else begin
-      plan_read = a_valid & a_read & ~a_free;
-      plan_bank = a_flow[1:0];
-      plan_index = a_flow[9:2];
-    end
-    if (front_move) begin
-      plan_busy = a_valid & a_read & a_go;
-      plan_busy_bank = a_flow[1:0];
-    end else begin
-      plan_busy = b_valid & b_read;
-      plan_busy_bank = b_flow[1:0];
+    for (int b = 0; b < 4; b++) begin
+      plan_move_read[b] = move_read & (move_bank == b[1:0]) & ~(move_busy & (a_flow[1:0] == b[1:0]));
+      plan_hold_read[b] = hold_read & (hold_bank == b[1:0]) & ~(hold_busy & (b_flow[1:0] == b[1:0]));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       a_valid <= 1'b0;
       a_read <= 1'b0;
       b_valid <= 1'b0;
@@ -351,15 +370,6 @@ module trs_ctx_pipe (
   // X is the pass in the loop stage now, which the loop register holds when this beat
   // reaches the loop. Y is the youngest older source: the loop register, the write
   // buffer, or the bank read with the bitmaps.
-  logic        x_valid;
-  logic [9:0]  x_flow;
-  logic        x_pend;
-  logic        sel_x;
-
-  assign x_valid = ls_load | ls_valid;
-  assign x_flow = ls_load ? d_flow : ls_flow;
-  assign x_pend = ls_load ? nx_pend : ls_pend;
-  assign sel_x = x_valid & (x_flow == c_flow);
 
   // bank read decode
   logic [127:0] sram_word;
@@ -419,6 +429,11 @@ module trs_ctx_pipe (
 
   assign y_from_ls = ls_valid & (ls_flow == c_flow);
 
+  // the loop stage's own pass wins when it loads this cycle
+  logic        sel_x;
+
+  assign sel_x = ls_load ? (d_flow == c_flow) : y_from_ls;
+
   always_comb begin
     if (y_from_ls) begin
       y_context = ls_context;
@@ -435,53 +450,80 @@ module trs_ctx_pipe (
   logic [31:0] diff_l;
   logic [31:0] diff_h;
   logic [31:0] diff_s;
+  logic [31:0] diff_s_cfg;
+  logic [31:0] diff_s_data;
   logic [31:0] diff_y;
   logic        eq_x;
   logic        eq_y;
 
-  // For X both the value the pass keeps and the one it may set are compared, and the
-  // pass's own decision picks the result.
-  logic        x_take_car;
-  logic [31:0] x_exp_keep;
+  // X is the pass in the loop stage if it loads this cycle, else the loop register.
+  // Every difference is formed from flops, and the pass's decisions and the load only
+  // select among the results.
   logic [31:0] x_exp_new;
-  logic [31:0] x_ra_keep;
   logic        x_exp_set;
   logic        x_ra_set;
-  logic [31:0] diff_x_keep;
-  logic [31:0] diff_x_new;
+  logic        x_set;
+  logic [31:0] diff_c;
+  logic [31:0] diff_n;
+  logic [31:0] diff_p;
+  logic        eq_p;
+  logic        inside_l;
+  logic        inside_c;
+  logic        inside_n;
+  logic        inside_p;
+  logic        x_pend;
 
-  assign x_take_car = ls_load & ~use_ls;
-  assign x_exp_keep = x_take_car ? d_car_exp : ls_exp;
   assign x_exp_new = d_cfg ? d_cfg_seq : d_seq_end;
-  assign x_ra_keep = x_take_car ? d_car_ra : ls_ra;
-  assign x_exp_set = ls_load & ((data_start & st_inst) | cfg_install);
-  assign x_ra_set = ls_load & cfg_rearm;
-  assign diff_x_keep = c_cfg ? (c_cfg_seq - x_exp_keep) : (x_ra_keep - c_seq);
-  assign diff_x_new = c_cfg ? (c_cfg_seq - x_exp_new) : (d_cfg_seq - c_seq);
-  assign diff_x = (c_cfg ? x_exp_set : x_ra_set) ? diff_x_new : diff_x_keep;
+  assign x_exp_set = (data_start & st_inst) | cfg_install;
+  assign x_ra_set = cfg_rearm;
+  assign x_set = c_cfg ? x_exp_set : x_ra_set;
   assign diff_l = c_cfg ? (c_cfg_seq - ls_exp) : (ls_ra - c_seq);
+  assign diff_c = c_cfg ? (c_cfg_seq - d_car_exp) : (d_car_ra - c_seq);
+  assign diff_n = c_cfg ? (c_cfg_seq - x_exp_new) : (d_cfg_seq - c_seq);
   assign diff_h = c_cfg ? (c_cfg_seq - look_context[170:139]) : (look_context[138:107] - c_seq);
-  assign diff_s = c_cfg ? (c_cfg_seq - sram_exp) : (sram_exp + {1'b0, sram_state[30:0]} - c_seq);
-  assign eq_x = x_exp_set ? (c_seq == x_exp_new) : (c_seq == x_exp_keep);
+  assign diff_s_cfg = c_cfg_seq - sram_exp;
+  assign diff_s_data = sram_exp + {1'b0, sram_state[30:0]} - c_seq;
+  assign diff_s = ({32{c_cfg}} & diff_s_cfg) | ({32{~c_cfg}} & diff_s_data);
+  assign diff_p = ({32{x_set}} & diff_n) | ({32{~x_set & use_ls}} & diff_l) | ({32{~x_set & ~use_ls}} & diff_c);
+  assign diff_x = ({32{ls_load}} & diff_p) | ({32{~ls_load}} & diff_l);
 
-  always_comb begin
-    if (y_from_ls) begin
-      diff_y = diff_l;
-      eq_y = (c_seq == ls_exp);
-    end else if (look_hit) begin
-      diff_y = diff_h;
-      eq_y = (c_seq == look_context[170:139]);
-    end else begin
-      diff_y = diff_s;
-      eq_y = (c_seq == sram_exp);
-    end
-  end
+  // The compares are selected as AND-OR terms, so that synthesis keeps one per source
+  // instead of sharing one behind the select.
+  logic eq_l;
+  logic eq_c;
+  logic eq_n;
 
-  logic inside_x;
-  logic inside_y;
+  assign eq_l = (c_seq == ls_exp);
+  assign eq_c = (c_seq == d_car_exp);
+  assign eq_n = (c_seq == x_exp_new);
+  assign eq_p = (x_exp_set & eq_n) | (~x_exp_set & use_ls & eq_l) | (~x_exp_set & ~use_ls & eq_c);
+  assign eq_x = (ls_load & eq_p) | (~ls_load & eq_l);
 
-  assign inside_x = ~diff_x[31] & (diff_x[30:16] == 15'd0) & (diff_x[15:0] < c_len);
-  assign inside_y = ~diff_y[31] & (diff_y[30:16] == 15'd0) & (diff_y[15:0] < c_len);
+  assign inside_l = ~diff_l[31] & (diff_l[30:16] == 15'd0) & (diff_l[15:0] < c_len);
+  assign inside_c = ~diff_c[31] & (diff_c[30:16] == 15'd0) & (diff_c[15:0] < c_len);
+  assign inside_n = ~diff_n[31] & (diff_n[30:16] == 15'd0) & (diff_n[15:0] < c_len);
+  assign inside_p = (x_set & inside_n) | (~x_set & use_ls & inside_l) | (~x_set & ~use_ls & inside_c);
+  assign inside_x = (ls_load & inside_p) | (~ls_load & inside_l);
+  assign x_pend = ls_load ? nx_pend : ls_pend;
+
+  // Y is selected the same way, from results formed per source.
+  logic [2:0] y_pick;
+  logic       eq_h;
+  logic       eq_s;
+  logic       inside_h;
+  logic       inside_s;
+  logic       inside_y;
+
+  assign y_pick[0] = y_from_ls;
+  assign y_pick[1] = ~y_from_ls & look_hit;
+  assign y_pick[2] = ~y_from_ls & ~look_hit;
+  assign eq_h = (c_seq == look_context[170:139]);
+  assign eq_s = (c_seq == sram_exp);
+  assign inside_h = ~diff_h[31] & (diff_h[30:16] == 15'd0) & (diff_h[15:0] < c_len);
+  assign inside_s = ~diff_s[31] & (diff_s[30:16] == 15'd0) & (diff_s[15:0] < c_len);
+  assign diff_y = ({32{y_pick[0]}} & diff_l) | ({32{y_pick[1]}} & diff_h) | ({32{y_pick[2]}} & diff_s);
+  assign eq_y = (y_pick[0] & eq_l) | (y_pick[1] & eq_h) | (y_pick[2] & eq_s);
+  assign inside_y = (y_pick[0] & inside_l) | (y_pick[1] & inside_h) | (y_pick[2] & inside_s);
 
   trs_clock_gate d_gate (.clk(clk), .en(load_d & c_valid), .test_en(scan_en), .gclk(d_gclk));
 
@@ -528,7 +570,7 @@ module trs_ctx_pipe (
   assign ls_load = pass_active & ~hold_out;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       d_firstpass <= 1'b0;
     end else if (front_move) begin
       d_firstpass <= c_valid;
@@ -537,10 +579,21 @@ module trs_ctx_pipe (
     end
   end
 
+  // The loop input select is kept in a flop of its own, equal to d_sel_x | ~d_firstpass,
+  // so that the loop starts from a register.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      use_ls <= 1'b1;
+    end else if (front_move) begin
+      use_ls <= ~c_valid | sel_x;
+    end else if (ls_load) begin
+      use_ls <= 1'b1;
+    end
+  end
+
   // MERGED STATE AT THE LOOP INPUT
   logic        dc_start;
 
-  assign use_ls = d_sel_x | ~d_firstpass;
   assign dc_start = d_first & d_firstpass;
 
   always_comb begin
@@ -698,7 +751,7 @@ module trs_ctx_pipe (
   trs_clock_gate ls_gate (.clk(clk), .en(ls_load), .test_en(scan_en), .gclk(ls_gclk));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ls_valid <= 1'b0;
       ls_again <= 1'b0;
     end else if (ls_load) begin

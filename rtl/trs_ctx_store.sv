@@ -7,12 +7,11 @@ module trs_ctx_store #(
   input  logic           scan_en,
   // READ PLANNING
   input  logic           front_move,    // the front pipeline advances this cycle
-  input  logic           plan_read,     // the address stage still needs its read next cycle
-  input  logic [1:0]     plan_bank,
-  input  logic [7:0]     plan_index,
-  input  logic           plan_busy,     // next cycle the read stage holds an unconsumed read
-  input  logic [1:0]     plan_busy_bank,
-  output logic [3:0]     read_fire,
+  input  logic [3:0]     plan_move_read, // banks the front end reads next cycle if it moves now
+  input  logic [7:0]     plan_move_index,
+  input  logic [3:0]     plan_hold_read, // the same if it holds
+  input  logic [7:0]     plan_hold_index,
+  output logic [3:0]     read_pending,   // a read issued last cycle waits for the front end
   output logic [511:0]   read_data,     // output flop of bank b at [b*128 +: 128]
   // BITMAPS
   input  logic [9:0]     map_flow,
@@ -33,6 +32,15 @@ module trs_ctx_store #(
   input  logic [9:0]     pin_b_flow,
   output logic           buffer_full
 );
+
+  // UNIT RESET
+  // The unit registers its own copy of the domain reset, so that no reset net
+  // spans the block and every unit leaves reset in the same cycle.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // Context bundle: [173] installed, [172] out of sync, [171] re-arm pending,
   // [170:139] expected sequence, [138:107] re-arm point, [106:43] record sequence,
@@ -67,11 +75,9 @@ module trs_ctx_store #(
 
   // READ AND WRITE PLANNING
   logic [3:0]        read_next;
+  logic [7:0]        plan_index;
   logic [3:0]        bank_dirty;
   logic [DEPTH-1:0]  write_pick;
-  logic              write_seen;
-  logic [1:0]        write_bank;
-  logic [7:0]        write_index;
   logic [3:0]        write_next;
 
   always_comb begin
@@ -85,9 +91,11 @@ module trs_ctx_store #(
 
   // A read waits one cycle behind a held front end when its bank has buffered writes,
   // so that a stall for a full buffer always drains.
+  assign plan_index = front_move ? plan_move_index : plan_hold_index;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      read_next[b] = plan_read & (plan_bank == b[1:0]) & ~(plan_busy & (plan_busy_bank == b[1:0])) & ~(~front_move & bank_dirty[b]);
+      read_next[b] = front_move ? plan_move_read[b] : (plan_hold_read[b] & ~bank_dirty[b]);
     end
   end
 
@@ -113,35 +121,73 @@ module trs_ctx_store #(
     end
   end
 
-  logic [127:0] write_word;
-  logic         write_valid_bit;
-  logic         write_oos_bit;
+  // Each bank's candidate is its lowest dirty entry, found from flops alone, so the
+  // write data and address do not wait for the read plan. The plan only decides
+  // which candidate goes, the lowest entry among banks that are not read.
+  logic [DEPTH-1:0] entry_ready;
+  logic [DEPTH-1:0] bank_pick [4];
+  logic [3:0]       bank_has;
+  logic [3:0]       bank_before [4];
+  logic [127:0]     bank_word [4];
+  logic [7:0]       bank_index [4];
+  logic [3:0]       bank_valid_bit;
+  logic [3:0]       bank_oos_bit;
+  logic [3:0]       bank_free;
 
   always_comb begin
-    write_seen = 1'b0;
-    write_bank = '0;
-    write_index = '0;
-    write_word = '0;
-    write_valid_bit = 1'b0;
-    write_oos_bit = 1'b0;
     for (int e = 0; e < DEPTH; e++) begin
-      write_pick[e] = 1'b0;
-      if (!write_seen && entry_valid[e] && entry_dirty[e] && !read_next[entry_flow[e][1:0]]) begin
-        write_pick[e] = 1'b1;
-        write_seen = 1'b1;
-      end
-    end
-    for (int e = 0; e < DEPTH; e++) begin
-      if (write_pick[e]) begin
-        write_bank = write_bank | entry_flow[e][1:0];
-        write_index = write_index | entry_flow[e][9:2];
-        write_word = write_word | entry_word[e];
-        write_valid_bit = write_valid_bit | entry_context[e][173];
-        write_oos_bit = write_oos_bit | entry_context[e][172];
-      end
+      entry_ready[e] = entry_valid[e] & entry_dirty[e];
     end
     for (int b = 0; b < 4; b++) begin
-      write_next[b] = write_seen & (write_bank == b[1:0]);
+      logic seen;
+      seen = 1'b0;
+      bank_word[b] = '0;
+      bank_index[b] = '0;
+      bank_valid_bit[b] = 1'b0;
+      bank_oos_bit[b] = 1'b0;
+      for (int e = 0; e < DEPTH; e++) begin
+        bank_pick[b][e] = entry_ready[e] & (entry_flow[e][1:0] == b[1:0]) & ~seen;
+        seen = seen | (entry_ready[e] & (entry_flow[e][1:0] == b[1:0]));
+        if (bank_pick[b][e]) begin
+          bank_word[b] = bank_word[b] | entry_word[e];
+          bank_index[b] = bank_index[b] | entry_flow[e][9:2];
+          bank_valid_bit[b] = bank_valid_bit[b] | entry_context[e][173];
+          bank_oos_bit[b] = bank_oos_bit[b] | entry_context[e][172];
+        end
+      end
+      bank_has[b] = seen;
+    end
+    // bank_before[c][b]: the candidate of bank c sits below the candidate of bank b
+    for (int c = 0; c < 4; c++) begin
+      for (int b = 0; b < 4; b++) begin
+        logic lower;
+        lower = 1'b0;
+        bank_before[c][b] = 1'b0;
+        for (int e = 0; e < DEPTH; e++) begin
+          bank_before[c][b] = bank_before[c][b] | (bank_pick[b][e] & lower);
+          lower = lower | bank_pick[c][e];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_free[b] = bank_has[b] & ~read_next[b];
+    end
+    for (int b = 0; b < 4; b++) begin
+      write_next[b] = bank_free[b];
+      for (int c = 0; c < 4; c++) begin
+        if (c != b && bank_before[c][b] && bank_free[c]) begin
+          write_next[b] = 1'b0;
+        end
+      end
+    end
+    for (int e = 0; e < DEPTH; e++) begin
+      write_pick[e] = 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        write_pick[e] = write_pick[e] | (write_next[b] & bank_pick[b][e]);
+      end
     end
   end
 
@@ -161,7 +207,7 @@ module trs_ctx_store #(
   logic [DEPTH-1:0] look_match;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       entry_valid <= '0;
       entry_dirty <= '0;
       entry_busy <= '0;
@@ -208,9 +254,13 @@ module trs_ctx_store #(
   logic [3:0]   read_q;
   logic [3:0]   write_q;
   logic [3:0]   fired_q;
+  logic [3:0]   read_fire;
+  logic [7:0]   write_address [4];
+  logic [3:0]   write_set_valid;
+  logic [3:0]   write_set_oos;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       read_q <= '0;
       write_q <= '0;
       fired_q <= '0;
@@ -222,6 +272,7 @@ module trs_ctx_store #(
   end
 
   assign read_fire = read_q & {4{front_move}};
+  assign read_pending = read_q;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic         address_gclk;
@@ -230,6 +281,8 @@ module trs_ctx_store #(
     logic         rdata_gclk;
     logic [7:0]   address_q;
     logic [127:0] wdata_q;
+    logic         set_valid_q;
+    logic         set_oos_q;
     logic [127:0] rdata;
     logic [127:0] rdata_q;
 
@@ -241,12 +294,18 @@ module trs_ctx_store #(
     trs_clock_gate macro_gate (.clk(clk), .en(write_q[b] | read_fire[b]), .test_en(scan_en), .gclk(macro_gclk));
 
     always_ff @(posedge address_gclk) begin
-      address_q <= read_next[b] ? plan_index : write_index;
+      address_q <= read_next[b] ? plan_index : bank_index[b];
     end
 
     always_ff @(posedge wdata_gclk) begin
-      wdata_q <= write_word;
+      wdata_q <= bank_word[b];
+      set_valid_q <= bank_valid_bit[b];
+      set_oos_q <= bank_oos_bit[b];
     end
+
+    assign write_address[b] = address_q;
+    assign write_set_valid[b] = set_valid_q;
+    assign write_set_oos[b] = set_oos_q;
 
     trs_sram_ctx bank (
       .clk  (macro_gclk),
@@ -265,28 +324,27 @@ module trs_ctx_store #(
   end
 
   // BITMAPS
-  logic         map_write_q;
-  logic [9:0]   map_flow_q;
-  logic         map_set_valid_q;
-  logic         map_set_oos_q;
+  // The bitmap write follows the bank write by one cycle and takes its flow from the
+  // bank's address and write flops, so it needs no decision of its own.
+  logic          map_write;
+  logic [9:0]    map_flow_w;
+  logic          map_set_valid;
+  logic          map_set_oos;
   logic [1023:0] valid_map;
   logic [1023:0] oos_map;
-  logic         map_gclk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      map_write_q <= 1'b0;
-    end else begin
-      map_write_q <= write_seen;
+  always_comb begin
+    map_write = |write_q;
+    map_flow_w = '0;
+    map_set_valid = 1'b0;
+    map_set_oos = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      if (write_q[b]) begin
+        map_flow_w = map_flow_w | {write_address[b], b[1:0]};
+        map_set_valid = map_set_valid | write_set_valid[b];
+        map_set_oos = map_set_oos | write_set_oos[b];
+      end
     end
-  end
-
-  trs_clock_gate map_gate (.clk(clk), .en(write_seen), .test_en(scan_en), .gclk(map_gclk));
-
-  always_ff @(posedge map_gclk) begin
-    map_flow_q <= {write_index, write_bank};
-    map_set_valid_q <= write_valid_bit;
-    map_set_oos_q <= write_oos_bit;
   end
 
   // rows of 32 flows, each behind its own gate
@@ -295,9 +353,9 @@ module trs_ctx_store #(
     logic valid_gclk;
     logic oos_gclk;
 
-    assign row_write = map_write_q & (map_flow_q[9:5] == r[4:0]);
+    assign row_write = map_write & (map_flow_w[9:5] == r[4:0]);
 
-    trs_clock_gate valid_gate (.clk(clk), .en(row_write | ~rst_n), .test_en(scan_en), .gclk(valid_gclk));
+    trs_clock_gate valid_gate (.clk(clk), .en(row_write | ~reset_n), .test_en(scan_en), .gclk(valid_gclk));
     trs_clock_gate oos_gate (.clk(clk), .en(row_write), .test_en(scan_en), .gclk(oos_gclk));
 
     logic [31:0] valid_row;
@@ -305,18 +363,18 @@ module trs_ctx_store #(
 
     always_ff @(posedge valid_gclk) begin
       for (int c = 0; c < 32; c++) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
           valid_row[c] <= 1'b0;
-        end else if (map_flow_q[4:0] == c[4:0]) begin
-          valid_row[c] <= map_set_valid_q;
+        end else if (map_flow_w[4:0] == c[4:0]) begin
+          valid_row[c] <= map_set_valid;
         end
       end
     end
 
     always_ff @(posedge oos_gclk) begin
       for (int c = 0; c < 32; c++) begin
-        if (map_flow_q[4:0] == c[4:0]) begin
-          oos_row[c] <= map_set_oos_q;
+        if (map_flow_w[4:0] == c[4:0]) begin
+          oos_row[c] <= map_set_oos;
         end
       end
     end

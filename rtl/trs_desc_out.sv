@@ -19,6 +19,15 @@ module trs_desc_out #(
   output logic [63:0] desc_data
 );
 
+  // UNIT RESET
+  // The unit registers its own copy of the domain reset, so that no reset net
+  // spans the block and every unit leaves reset in the same cycle.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int SKID = DEPTH - 1;
   localparam int SKID_BITS = $clog2(SKID);
 
@@ -77,7 +86,7 @@ module trs_desc_out #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       skid_head <= '0;
       skid_tail <= '0;
       skid_count <= '0;
@@ -102,7 +111,7 @@ module trs_desc_out #(
   end
 
   // The port shows nothing from the first cycle of reset.
-  assign desc_valid = valid_q & rst_n;
+  assign desc_valid = valid_q & reset_n;
   assign accepted = desc_valid & desc_ready;
 
 endmodule

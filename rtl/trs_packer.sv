@@ -31,6 +31,15 @@ module trs_packer #(
   input  logic [5:0]   pool_used
 );
 
+  // UNIT RESET
+  // The unit registers its own copy of the domain reset, so that no reset net
+  // spans the block and every unit leaves reset in the same cycle.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int QUEUE_BITS = $clog2(QUEUE);
   localparam int COUNT_BITS = $clog2(QUEUE + 3);
   localparam int CAPACITY = 32 + QUEUE;
@@ -105,7 +114,7 @@ module trs_packer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       fill <= '0;
       fill_nonzero <= 1'b0;
       fill_needed <= 6'd32;
@@ -150,7 +159,7 @@ module trs_packer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       have_a <= 1'b0;
       have_b <= 1'b0;
       partial_load <= 1'b0;
@@ -234,7 +243,7 @@ module trs_packer #(
   assign queued_next = queued + (QUEUE_BITS+1)'(push_a) + (QUEUE_BITS+1)'(push_b) - (QUEUE_BITS+1)'(pop);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       head <= '0;
       tail <= '0;
       queued <= '0;
@@ -259,7 +268,7 @@ module trs_packer #(
   assign free_next = 6'(CAPACITY) - 6'(queued) - 6'(have_a) - 6'(have_b) - pool_used;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       space_q <= 1'b0;
     end else begin
       space_q <= side_ok & (held_next <= COUNT_BITS'(QUEUE - 2));
@@ -270,11 +279,11 @@ module trs_packer #(
     pk_free <= free_next;
   end
 
-  assign pk_space = space_q & rst_n;
+  assign pk_space = space_q;
 
   // An abort piece carries no bytes.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_n) begin
       assert (!(take && pk_abort && pk_count != 6'd0));
     end
   end

@@ -28,6 +28,15 @@ module trs_reorder #(
   input  logic               desc_accepted
 );
 
+  // UNIT RESET
+  // The unit registers its own copy of the domain reset, so that no reset net
+  // spans the block and every unit leaves reset in the same cycle.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int CFG_BITS = $clog2(CFG_DEPTH);
 
@@ -99,7 +108,7 @@ module trs_reorder #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       pick_next <= '0;
       check_valid <= 1'b0;
     end else begin
@@ -135,7 +144,7 @@ module trs_reorder #(
                     ~(update_valid & (update_tag == check_tag));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       update_valid <= 1'b0;
       update_drop <= 1'b0;
     end else begin
@@ -191,7 +200,7 @@ module trs_reorder #(
   logic [15:0] dropped;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       dropped <= '0;
     end else begin
       dropped <= dropped + 16'(update_drop & (dropped != 16'hffff));
@@ -205,12 +214,15 @@ module trs_reorder #(
   logic [9:0] issue_ptr_next;
   logic [9:0] issue_ptr_plus_one;
   logic [9:0] free_ptr_next;
+  logic [9:0] free_ptr_plus_one;
 
   assign issue_blocked = issue_ptr[0] ? write_odd : write_even;
   assign issue = (issue_ptr != alloc_ptr) & tag_done[issue_ptr[8:0]] & ~issue_blocked &
                  (10'(issue_ptr - free_ptr) < 10'(OUT_DEPTH));
   assign issue_ptr_next = issue ? issue_ptr_plus_one : issue_ptr;
-  assign free_ptr_next = free_ptr + 10'(desc_accepted);
+  // The descriptor handshake arrives late from the port, so it only selects.
+  assign free_ptr_plus_one = free_ptr + 10'd1;
+  assign free_ptr_next = desc_accepted ? free_ptr_plus_one : free_ptr;
 
   // TAG MACROS
   logic [1:0]       macro_ce;
@@ -235,7 +247,7 @@ module trs_reorder #(
     logic data_clk;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         macro_ce[m] <= 1'b0;
         macro_we[m] <= 1'b0;
       end else begin
@@ -276,7 +288,7 @@ module trs_reorder #(
   logic        entry_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       read_valid <= '0;
       rel_valid <= 1'b0;
     end else begin
@@ -345,12 +357,16 @@ module trs_reorder #(
   // Space is decided from the registered counts compared against each possible change, so
   // the allocation inputs only steer the final select.
   logic [9:0]        in_use_next;
+  logic [9:0]        in_use_grown;
+  logic [9:0]        in_use_shrunk;
   logic [CFG_BITS:0] cfg_used;
   logic              space_q;
   logic              tags_ok;
   logic              cfg_ok;
 
-  assign in_use_next = in_use + 10'(alloc_count) - 10'(desc_accepted);
+  assign in_use_grown = in_use + 10'(alloc_count);
+  assign in_use_shrunk = in_use_grown - 10'd1;
+  assign in_use_next = desc_accepted ? in_use_shrunk : in_use_grown;
   assign cfg_used = cfg_wptr - cfg_rptr;
 
   always_comb begin
@@ -373,7 +389,7 @@ module trs_reorder #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       alloc_ptr <= '0;
       issue_ptr <= '0;
       issue_ptr_plus_one <= 10'd1;
@@ -394,11 +410,11 @@ module trs_reorder #(
     end
   end
 
-  assign al_space = space_q & rst_n;
+  assign al_space = space_q;
 
   // Slot 1 is only used together with slot 0.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_n) begin
       assert (al_valid != 2'b10);
     end
   end

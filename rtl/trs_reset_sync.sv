@@ -15,7 +15,6 @@ module trs_reset_sync #(
   logic [1:0]            local_sync;
   logic [1:0]            remote_sync;
   logic                  reset_any;
-  logic                  reset_n_q;
   logic                  hold_q;
   logic [COUNT_BITS-1:0] hold_count;
 
@@ -28,11 +27,6 @@ module trs_reset_sync #(
 
   assign reset_any = ~local_sync[1] | ~remote_sync[1];
 
-  // DOMAIN RESET
-  always_ff @(posedge clk) begin
-    reset_n_q <= ~reset_any;
-  end
-
   // HOLD STRETCH
   always_ff @(posedge clk) begin
     if (reset_any) begin
@@ -44,8 +38,11 @@ module trs_reset_sync #(
     end
   end
 
-  // Scan mode takes the pins straight, so the tester controls reset without the synchronizers.
-  assign rst_n = scan_mode ? (local_rst_n & remote_rst_n) : reset_n_q;
+  // DOMAIN RESET
+  // Each unit registers this once more in its own flop, so that no single flop drives
+  // the whole domain. Scan mode takes the pins straight, so the tester controls reset
+  // without the synchronizers.
+  assign rst_n = scan_mode ? (local_rst_n & remote_rst_n) : ~reset_any;
   assign hold = hold_q;
 
 endmodule

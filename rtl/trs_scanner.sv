@@ -73,6 +73,15 @@ module trs_scanner (
   output logic [5:0]     e_pc_reason    // slot s at [s*2 +: 2], with eor
 );
 
+  // UNIT RESET
+  // The unit registers its own copy of the domain reset, so that no reset net
+  // spans the block and every unit leaves reset in the same cycle.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // HEADER ENTRY KINDS
   localparam logic [1:0] PART = 2'd0;
   localparam logic [1:0] BAD = 2'd1;
@@ -115,7 +124,10 @@ module trs_scanner (
   // Entry t describes a header starting at beat offset t - 4. Entries 0 to 3 continue a
   // header whose first 4 to 1 bytes came earlier; entry 0 assumes a zero length high
   // byte. Bytes before the beat were checked when they passed.
-  function automatic logic [31:0] header_entry(input logic [255:0] data, input logic [5:0] bytes, input int start);
+  // Bit 32 tells that a record ending in the beat ends exactly at its last byte. It is
+  // compared against the length from the beat, not against the computed stop, so that it
+  // adds no depth to the table.
+  function automatic logic [32:0] header_entry(input logic [255:0] data, input logic [5:0] bytes, input int start);
     logic [7:0]  hb [5];
     logic [4:0]  have;
     logic        bad;
@@ -125,6 +137,8 @@ module trs_scanner (
     logic [5:0]  seen;
     logic [1:0]  kind;
     logic [14:0] value;
+    int          target;
+    logic        at_end;
     for (int p = 0; p < 5; p++) begin
       if (start + p < 0 || start + p > 31) begin
         hb[p] = 8'd0;
@@ -163,7 +177,9 @@ module trs_scanner (
       kind = SPANS;
       value = left[14:0];
     end
-    return {kind, value, length[14:0] + 15'd5};
+    target = int'(bytes) - start - 5;
+    at_end = (target >= 0) && (length == 16'(target));
+    return {at_end, kind, value, length[14:0] + 15'd5};
   endfunction
 
   // pair check: a record that ends in the beat followed by another that ends
@@ -176,7 +192,7 @@ module trs_scanner (
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      logic [31:0] entry;
+      logic [32:0] entry;
       entry = header_entry(b_data, b_bytes, i);
       b_ends_inside[i] = (i < int'(b_bytes)) && (entry[31:30] == ENDS) && (entry[20:15] < b_bytes);
       b_closes[i] = (i < int'(b_bytes)) && ((entry[31:30] == ENDS) || (entry[31:30] == BAD && b_last));
@@ -193,7 +209,7 @@ module trs_scanner (
   end
 
   logic        c_multi;
-  logic [31:0] c_table [36];
+  logic [32:0] c_table [36];
 
   always_comb begin
     c_multi = 1'b0;
@@ -205,7 +221,7 @@ module trs_scanner (
     end
   end
 
-  logic [31:0] table_q [36];
+  logic [32:0] table_q [36];
 
   always_ff @(posedge d_gclk) begin
     d_data <= c_data;
@@ -220,18 +236,19 @@ module trs_scanner (
   logic [4:0]  s;
   logic        enter_cont;
   logic [15:0] left_rest;
-  logic [31:0] x_entry;
+  logic [32:0] x_entry;
   logic        hi_path;
   logic [15:0] hi_length;
   logic        hi_bad;
   logic [15:0] hi_left;
   logic [14:0] hi_tot;
   logic [4:0]  h1;
-  logic [31:0] b_entry;
+  logic [32:0] b_entry;
   logic [4:0]  h2;
-  logic [31:0] c_entry;
+  logic [32:0] c_entry;
   logic [14:0] ab_carried;
   logic [15:0] seg_rest;
+  logic [10:0] seg_rest_hi_less;
 
   assign n = d_bytes;
   assign s = st_start;
@@ -244,6 +261,15 @@ module trs_scanner (
   assign hi_tot = hi_length[14:0] + 15'd5;
   assign ab_carried = (st_hdr != 3'd0) ? {12'd0, st_hdr} : (st_tot - st_left[14:0]);
   assign seg_rest = d_len - d_offset;
+  assign seg_rest_hi_less = seg_rest[15:5] - 11'd1;
+
+  // Bytes of the segment from a header in this beat on. Only the low five bits are
+  // subtracted in the loop, and the borrow picks the upper part formed ahead.
+  function automatic logic [15:0] rest_from(input logic [15:0] rest, input logic [10:0] hi_less, input logic [4:0] start);
+    logic [5:0] low;
+    low = {1'b0, rest[4:0]} - {1'b0, start};
+    return {low[5] ? hi_less : rest[15:5], low[4:0]};
+  endfunction
 
   always_comb begin
     case (st_hdr)
@@ -256,17 +282,62 @@ module trs_scanner (
 
   assign h1 = (st_hdr == 3'd0) ? st_left[4:0] : x_entry[19:15];
 
-  // The two header selects are one-hot AND-OR trees over the 32 entries.
+  // The two header selects are one-hot AND-OR trees over the 32 entries. Their select
+  // lines come from decoded stops, so neither waits for an encoded offset.
+  logic [31:0] left_hot;
+  logic [31:0] x_hot [4];
+  logic [31:0] stop_hot [32];
+  logic [31:0] h1_hot;
+  logic [31:0] h2_hot;
+  logic [2:0]  next_flags [32];
+  logic [2:0]  c_flags;
+
   always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      left_hot[i] = st_left[4:0] == i[4:0];
+      for (int k = 0; k < 4; k++) begin
+        x_hot[k][i] = table_q[k][19:15] == i[4:0];
+      end
+      for (int j = 0; j < 32; j++) begin
+        stop_hot[j][i] = table_q[j+4][19:15] == i[4:0];
+      end
+    end
+    case (st_hdr)
+      3'd0: h1_hot = left_hot;
+      3'd1: h1_hot = x_hot[3];
+      3'd2: h1_hot = x_hot[2];
+      3'd3: h1_hot = x_hot[1];
+      default: h1_hot = x_hot[0];
+    endcase
+    h2_hot = '0;
+    for (int j = 0; j < 32; j++) begin
+      if (h1_hot[j]) begin
+        h2_hot = h2_hot | stop_hot[j];
+      end
+    end
+    // kind and end flag of the header after each entry's record, so that the pass
+    // decisions take the second header's kind in one select, beside the first's
+    for (int j = 0; j < 32; j++) begin
+      next_flags[j] = '0;
+      for (int i = 0; i < 32; i++) begin
+        if (stop_hot[j][i]) begin
+          next_flags[j] = next_flags[j] | table_q[i+4][32:30];
+        end
+      end
+    end
+    c_flags = '0;
+    for (int j = 0; j < 32; j++) begin
+      if (h1_hot[j]) begin
+        c_flags = c_flags | next_flags[j];
+      end
+    end
     b_entry = '0;
     c_entry = '0;
     for (int i = 0; i < 32; i++) begin
-      if (h1 == i[4:0]) begin
+      if (h1_hot[i]) begin
         b_entry = b_entry | table_q[i+4];
       end
-    end
-    for (int i = 0; i < 32; i++) begin
-      if (h2 == i[4:0]) begin
+      if (h2_hot[i]) begin
         c_entry = c_entry | table_q[i+4];
       end
     end
@@ -429,7 +500,7 @@ module trs_scanner (
       a_closes = pc_valid[0] & pc_eor[0];
 
       // FIRST NEW HEADER
-      if (!scan_bad && !nx_raw && ((st_hdr == 3'd0 && !enter_cont) || (st_hdr != 3'd0 && !hi_path && x_entry[31:30] == ENDS && x_entry[20:15] != n))) begin
+      if (!scan_bad && !nx_raw && ((st_hdr == 3'd0 && !enter_cont) || (st_hdr != 3'd0 && !hi_path && x_entry[31:30] == ENDS && !x_entry[32]))) begin
         pc_valid[1] = 1'b1;
         pc_first[1] = h1;
         pc_sor[1] = 1'b1;
@@ -443,7 +514,7 @@ module trs_scanner (
         end else if (b_entry[31:30] == BAD) begin
           pc_raw[1] = 1'b1;
           pc_eor[1] = d_last;
-          pc_len[1] = seg_rest - {11'd0, h1};
+          pc_len[1] = rest_from(seg_rest, seg_rest_hi_less, h1);
           pc_reason[1] = 2'd3;
           scan_bad = 1'b1;
           nx_raw = 1'b1;
@@ -458,8 +529,8 @@ module trs_scanner (
           pc_eor[1] = 1'b1;
           pc_len[1] = {1'b0, b_entry[14:0]};
           // SECOND NEW HEADER
-          if (b_entry[20:15] != n) begin
-            if (a_closes && (c_entry[31:30] == ENDS || (c_entry[31:30] == BAD && d_last))) begin
+          if (!b_entry[32]) begin
+            if (a_closes && (c_flags[1:0] == ENDS || (c_flags[1:0] == BAD && d_last))) begin
               // three records would close in this pass: stop at the second header
               nx_left = {11'd0, h2};
               nx_start = h2;
@@ -469,20 +540,20 @@ module trs_scanner (
               pc_first[2] = h2;
               pc_sor[2] = 1'b1;
               pc_sof[2] = 1'b1;
-              if (c_entry[31:30] == PART) begin
+              if (c_flags[1:0] == PART) begin
                 nx_hdr = c_entry[25:23];
                 nx_lenhi = c_entry[22:15];
                 nx_fopen = 1'b1;
-              end else if (c_entry[31:30] == BAD) begin
+              end else if (c_flags[1:0] == BAD) begin
                 pc_raw[2] = 1'b1;
                 pc_eor[2] = d_last;
-                pc_len[2] = seg_rest - {11'd0, h2};
+                pc_len[2] = rest_from(seg_rest, seg_rest_hi_less, h2);
                 pc_reason[2] = 2'd3;
                 scan_bad = 1'b1;
                 nx_raw = 1'b1;
                 nx_rreason = 2'd3;
                 nx_unit = {d_offset[15:5], h2};
-              end else if (c_entry[31:30] == SPANS) begin
+              end else if (c_flags[1:0] == SPANS) begin
                 nx_left = {1'b0, c_entry[29:15]};
                 nx_tot = c_entry[14:0];
                 nx_fopen = 1'b1;
@@ -490,7 +561,7 @@ module trs_scanner (
                 pc_end[2] = c_entry[20:15];
                 pc_eor[2] = 1'b1;
                 pc_len[2] = {1'b0, c_entry[14:0]};
-                if (c_entry[20:15] != n) begin
+                if (!c_flags[2]) begin
                   nx_left = {10'd0, c_entry[20:15]};
                   nx_start = c_entry[19:15];
                   nx_again = 1'b1;
@@ -510,7 +581,7 @@ module trs_scanner (
   trs_clock_gate e_gate (.clk(clk), .en(load_e & pass_active), .test_en(scan_en), .gclk(e_gclk));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       e_valid <= 1'b0;
     end else if (load_e) begin
       e_valid <= pass_active;

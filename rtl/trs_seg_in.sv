@@ -32,6 +32,15 @@ module trs_seg_in (
   output logic [63:0]  cfg_rec_seq
 );
 
+  // UNIT RESET
+  // The unit registers its own copy of the domain reset, so that no reset net
+  // spans the block and every unit leaves reset in the same cycle.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // INPUT AND SKID REGISTERS
   logic         hold_valid;
   logic         hold_ready;
@@ -118,7 +127,7 @@ module trs_seg_in (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       hold_valid <= 1'b0;
       skid_valid <= 1'b0;
       hold_ready <= 1'b0;
@@ -169,7 +178,7 @@ module trs_seg_in (
   // a beat without seg_sop that arrives right after a reset, whose segment start was lost
   // with the reset, is dropped too.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       run_done <= 1'b1;
     end else if (hold_consume) begin
       run_done <= drop | beat_last;

@@ -36,6 +36,20 @@ module trs_stage_pool (
   output logic [17:0]  lane_tag
 );
 
+  // UNIT RESET
+  // The unit registers its own copy of the domain reset, so that no reset net
+  // spans the block and every unit leaves reset in the same cycle.
+  logic core_reset_n;
+  logic crypto_reset_n;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_rst_n;
+  end
+
+  always_ff @(posedge crypto_clk) begin
+    crypto_reset_n <= crypto_rst_n;
+  end
+
   localparam int SIDE = 8;
   localparam int FLOW_SIDE = 16;   // one entry per fragment, so it fills first with short fragments
   localparam int SKID = 3;
@@ -89,7 +103,7 @@ module trs_stage_pool (
   assign wr_grant[1] = write_any & write_lane;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_reset_n) begin
       write_last <= 1'b0;
       write_enable <= '0;
     end else begin
@@ -115,7 +129,7 @@ module trs_stage_pool (
 
   // an abort or at most 16 bytes is one word, else two
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_reset_n) begin
       write_pair <= 2'b10;
     end else if (write_any) begin
       write_pair[write_lane] <= write_pair[write_lane] ^ write_one_word;
@@ -193,7 +207,7 @@ module trs_stage_pool (
 
     // The Gray pointer follows the binary one by a cycle, so it moves at the macro's write edge.
     always_ff @(posedge core_clk) begin
-      if (!core_rst_n) begin
+      if (!core_reset_n) begin
         write_ptr[l] <= '0;
         write_gray <= '0;
         pool_used[6*l +: 6] <= '0;
@@ -299,7 +313,7 @@ module trs_stage_pool (
     assign tag_used = tag_wptr_next - tag_rptr_seen;
 
     always_ff @(posedge core_clk) begin
-      if (!core_rst_n) begin
+      if (!core_reset_n) begin
         flow_wptr <= '0;
         seq_wptr <= '0;
         tag_wptr <= '0;
@@ -360,7 +374,7 @@ module trs_stage_pool (
     assign consume = port_valid[l] & lane_ready[l];
 
     always_ff @(posedge crypto_clk) begin
-      if (!crypto_rst_n) begin
+      if (!crypto_reset_n) begin
         read_ptr[l] <= '0;
         read_gray[l] <= '0;
         read_half[l] <= 1'b0;
@@ -382,7 +396,7 @@ module trs_stage_pool (
     logic [8:0] issued_flags [2];
 
     always_ff @(posedge crypto_clk) begin
-      if (!crypto_rst_n) begin
+      if (!crypto_reset_n) begin
         issued <= '0;
       end else begin
         issued <= {issued[0], read_grant[l]};
@@ -438,7 +452,7 @@ module trs_stage_pool (
     end
 
     always_ff @(posedge crypto_clk) begin
-      if (!crypto_rst_n) begin
+      if (!crypto_reset_n) begin
         skid_head <= '0;
         skid_tail <= '0;
         skid_count <= '0;
@@ -470,7 +484,7 @@ module trs_stage_pool (
     assign tag_rptr_next = tag_rptr + 4'(tag_pop);
 
     always_ff @(posedge crypto_clk) begin
-      if (!crypto_rst_n) begin
+      if (!crypto_reset_n) begin
         flow_rptr <= '0;
         seq_rptr <= '0;
         tag_rptr <= '0;
@@ -532,7 +546,7 @@ module trs_stage_pool (
     end
 
     // The port shows nothing from the first cycle of reset.
-    assign lane_valid[l] = port_valid[l] & crypto_rst_n;
+    assign lane_valid[l] = port_valid[l] & crypto_reset_n;
     assign lane_data[128*l +: 128] = port_word[127:0];
     assign lane_bytes[5*l +: 5] = port_word[132:128];
     assign lane_sor[l] = port_word[133];
@@ -563,7 +577,7 @@ module trs_stage_pool (
   assign read_grant[1] = pair_any[read_pair[1]] & pair_lane[read_pair[1]];
 
   always_ff @(posedge crypto_clk) begin
-    if (!crypto_rst_n) begin
+    if (!crypto_reset_n) begin
       pair_last <= '0;
       read_enable <= '0;
     end else begin

@@ -66,6 +66,15 @@ module trs_steer #(
   input  logic                 al_space
 );
 
+  // UNIT RESET
+  // The unit registers its own copy of the domain reset, so that no reset net
+  // spans the block and every unit leaves reset in the same cycle.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Pieces of a pass: index 0 is the abort word, 1 to 3 are scanner slots 0 to 2.
   localparam int PIECES = 4;
 
@@ -295,7 +304,7 @@ module trs_steer #(
   assign step = move & e_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       f_valid <= 1'b0;
       al_valid <= 2'b00;
       recent_valid[0] <= 1'b0;
@@ -374,7 +383,7 @@ module trs_steer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       pk_valid <= '0;
     end else if (move) begin
       pk_valid <= lane_hit;
