@@ -674,8 +674,9 @@ Each reset pin is synchronized into both clock domains, and each domain's
 internal reset is the OR of the two. Asserting either pin therefore resets the
 whole block, alone or together with the other, and the outcome is the same in
 all three cases. A domain's internal reset changes at the third or fourth edge
-of that domain's clock after the pin does (two synchronizer flops and a
-register, and one more edge when the first flop samples the change late), on
+of that domain's clock after the pin does (two synchronizer flops and each
+unit's own reset register, and one more edge when the first flop samples the
+change late), on
 assertion and on release alike. With both pins low it lasts until the later of
 the two releases has passed.
 
@@ -710,7 +711,8 @@ for words that it accepted after that.
 Each reset pin must be held low for at least four cycles of the slower clock
 (5 ns at the nominal periods). Functional flops reset synchronously, so both
 clocks must run for that time. The plan derives this length. With scan_mode
-high the pins bypass the synchronizers and drive the internal resets directly.
+high the pins bypass the synchronizers and reach the units' reset registers
+directly, so the internal resets follow the pins by one edge.
 
 In the first cycle after a domain's reset ends its ports work normally, and
 for the lane ports that is the first cycle after lane_flush falls. seg_ready

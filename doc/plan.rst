@@ -279,12 +279,15 @@ Reset
 -----
 
 Each domain has a ``trs_reset_sync``. It synchronizes both reset pins with
-two-flop synchronizers, for assertion as well as release, ORs them and
-registers the result once more. That register drives the domain's flops as an
-ordinary synchronous reset, timed like any other path. Only flops whose value
-matters after reset are reset (control, valid bits, pointers). The crypto
-instance also holds ``lane_flush`` after its release. With ``scan_mode`` high
-the pins bypass the synchronizers.
+two-flop synchronizers, for assertion as well as release, and ORs them. Each
+unit registers that result once more in a reset flop of its own, which drives
+the unit's flops as an ordinary synchronous reset, timed like any other path.
+No single flop then drives the whole domain, and the reset reaches no signal
+that crosses between units. Only flops whose value matters after reset are
+reset (control, valid bits, pointers). The crypto instance also holds
+``lane_flush`` after its release. With ``scan_mode`` high the pins bypass the
+synchronizers and reach the units' reset flops directly, so in scan mode a unit
+enters and leaves reset one edge after the pins.
 
 A domain's internal reset therefore changes at the third or fourth edge of its
 own clock after a pin changes, one edge later when the first flop samples the

@@ -6,10 +6,7 @@ export DESIGN_NAME = lombok_trs
 export PLATFORM = asap7
 export VERILOG_FILES = $(sort $(wildcard $(REPO)/rtl/*.sv))
 export SDC_FILE = $(REPO)/constraints/lombok_trs.func.sdc
-# ABC maps each kept module alone, with its inputs arriving at time zero, so
-# a path that crosses units gets only part of the period: the target is set
-# below the period to make ABC map those parts for delay.
-export ABC_CLOCK_PERIOD_IN_PS = 500
+export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # MACROS
 # The fakeregfile has no layout, so its GDS cell is allowed to be empty.
