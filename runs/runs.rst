@@ -53,12 +53,22 @@ produce the figure.
      - 0 (trial global route)
      - -
      - 57% utilization
+   * - 004 placement after the first RTL timing pass
+     - 830ec8f
+     - detailed placement after repair_timing
+     - -164 (core_clk), +138 (crypto_clk)
+     - -252
+     - -
+     - 2,762 (trial global route)
+     - -
+     - 20,305 after synthesis, 57% utilization
 
 The records:
 
 - 001_trial_synthesis.rst
 - 002_global_placement_mode.rst
 - 003_trial_placement.rst
+- 004_timing_pass_placement.rst
 
 layout_place.png is the placed database of run 003: context banks along the
 north edge of the west half, staging pools at the east edge, tag macros at the
