@@ -241,21 +241,23 @@ Staging and lanes
 ~~~~~~~~~~~~~~~~~
 
 Each lane owns half of its pool's address space, 32 entries of 256 bits
-(1,024 bytes), with its own Gray-coded pointers. Only one lane of a pair writes
-in a core cycle, so a beat that ends a record on one lane and starts the next
-on the other lane of the pair takes two cycles, which the packer queue absorbs.
-Per entry only the byte count and flags are kept in flops. Flow (per
+(1,024 bytes), with its own Gray-coded pointers. Each macro pair takes one
+128-bit word a core cycle. Two lanes whose next words lie on different pairs
+write together, a lane writing alone puts both words of an entry in at once,
+and when both lanes want one pair the lane with more entries waiting goes
+first (equal backlogs alternate). A packer takes a piece while its queue and
+merge stage hold at most four entries; the merge stage holds while the queue
+is full. Per entry only the byte count and flags are kept in flops. Flow (per
 fragment), record sequence (per record start) and tag (per record end) go
 through small FIFOs beside the pool (16 entries for flow, 8 for record
-sequence and 8 for tag) and count against the lane's credit.
+sequence and 8 for tag) and count against the lane's credit. A FIFO's space
+check counts this cycle's push, so one slot is kept in reserve.
 
 On the crypto side a lane reads one 128-bit word a cycle from one macro pair
 (macros 0 and 1, or macros 2 and 3). The write side places each entry's first
 word in the pair that the lane's previous word did not use, so a lane's words
 alternate between the pairs in read order, and the two lanes of a pool start on
 opposite pairs. An arbiter gives each macro pair to one lane a crypto cycle.
-On the write side, when both lanes of a pair have an entry waiting, the lane
-with more entries queued writes first.
 
 Clocks
 ------
@@ -371,12 +373,14 @@ Four lanes drain 3.2 words/ns, a load of 78%.
 Every fragment starts a new entry. Because a lane's words alternate between
 the two macro pairs, each pair carries about half of the 2.5 words/ns, well
 inside its one word per crypto cycle. The write side takes three entries per
-record in the five-word case, 0.75 entries per core cycle and pool, against
-one write a core cycle. This is the smallest margin in the derivation: a flow
-whose consecutive records land on the two lanes of one pair loads that pair's
-write port with up to 1.5 entries a cycle for a while, which the four-entry
-packer queue does not always absorb. The workload run measures the result
-(969 beats per 1,000 cycles at commit f1f4d91, a miss against 1,000).
+record in the five-word case, 2.5 words per core cycle and pool at worst,
+against two words a core cycle (one per macro pair). This is the smallest
+margin in the derivation. At a record boundary the lane that just closed one of
+the flow's records has the fewest open records, so a run of one flow's
+segments alternates between the two lanes of one pool, and that pool's write
+side is then short for a while. The four-entry packer queues absorb most of
+it. The workload run measures the result (bench run ``workload``, recorded in
+the README with its commit).
 
 Long records
 ~~~~~~~~~~~~
@@ -438,10 +442,15 @@ without taps. Placement follows the data flow from west to east.
 
 - The west strip holds the segment input registers and configuration decode,
   beside the ``seg_`` pins.
-- The context banks run along the north edge from the west, as two back-to-back
-  pairs (R0 with pins west, MY with pins east). With a 12 um channel at each
-  pin edge the row is 12 + 33.4 + 24 + 33.4 + 12 = 115 um wide and 84 um
-  tall. The context pipeline and scanner sit below and between the banks.
+- The context banks run along the north edge from the west core edge, as two
+  pairs (MY with pins east, then R0 with pins west), each pair facing its own
+  24 um pin channel that opens south to the logic. The row is
+  2 x (16.7 + 24 + 16.7) = 115 um wide and 84 um tall, with a 12 um strip
+  east of it. Only M6 runs east-west over a bank, so no pin channel may send
+  its nets east over another pair: the first layout, with one channel between
+  the pairs, overflowed there (the placement record after the first RTL
+  timing pass). The context pipeline and scanner sit below the banks, and the
+  ``seg_`` pins stop below them.
 - Steer is in the centre, with the packers east of it in one horizontal band
   per lane, lane 0 at the north (36.5 um each).
 - The staging pools sit near the east edge, lanes 0 and 1 in the north half

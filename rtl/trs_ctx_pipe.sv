@@ -135,6 +135,7 @@ module trs_ctx_pipe (
   logic [31:0] b_cfg_seq;
   logic [63:0] b_cfg_rec_seq;
   logic [31:0] b_seq_end;
+  logic        b_wrap;
   logic        b_gclk;
 
   // address stage beat
@@ -247,7 +248,7 @@ module trs_ctx_pipe (
     b_op <= a_op;
     b_cfg_seq <= a_cfg_seq;
     b_cfg_rec_seq <= a_cfg_rec_seq;
-    b_seq_end <= a_seq + {16'd0, a_len};
+    {b_wrap, b_seq_end} <= {1'b0, a_seq} + {17'd0, a_len};
   end
 
   assign map_flow = b_flow;
@@ -265,6 +266,8 @@ module trs_ctx_pipe (
   logic [31:0] c_cfg_seq;
   logic [63:0] c_cfg_rec_seq;
   logic [31:0] c_seq_end;
+  logic        c_wrap;        // the segment's sequence range wraps through zero
+  logic [3:0]  c_bank;        // one-hot bank of c_flow
   logic        c_map_valid;
   logic        c_map_oos;
   logic        c_gclk;
@@ -285,6 +288,8 @@ module trs_ctx_pipe (
     c_cfg_seq <= b_cfg_seq;
     c_cfg_rec_seq <= b_cfg_rec_seq;
     c_seq_end <= b_seq_end;
+    c_wrap <= b_wrap;
+    c_bank <= 4'b0001 << b_flow[1:0];
     c_map_valid <= map_valid;
     c_map_oos <= map_oos;
   end
@@ -301,24 +306,12 @@ module trs_ctx_pipe (
   logic [1:0]   d_op;
   logic [31:0]  d_cfg_seq;
   logic [63:0]  d_cfg_rec_seq;
-  logic         d_sel_x;
-  logic         d_eq_x;
-  logic         d_eq_y;
-  logic         d_behind_x;
-  logic         d_behind_y;
-  logic [15:0]  d_off_x;
-  logic [15:0]  d_off_y;
-  logic         d_inside_x;
-  logic         d_inside_y;
-  logic         d_car_inst;
-  logic         d_car_oos;
-  logic         d_car_pend;
+  logic         d_seq_eq;
+  logic         d_seq_behind;
+  logic [15:0]  d_off;
+  logic         d_ra_inside;
   logic [31:0]  d_car_exp;
   logic [31:0]  d_car_ra;
-  logic [14:0]  d_car_left;
-  logic [14:0]  d_car_tot;
-  logic [2:0]   d_car_hdr;
-  logic [7:0]   d_car_lenhi;
   logic [1:0]   d_car_lane;
   logic [63:0]  d_car_rec_seq;
   logic         d_rearm_flag;
@@ -366,6 +359,17 @@ module trs_ctx_pipe (
   logic [31:0] nx_ra;
   logic        ls_load;
 
+  // loop register input, also the pass result for the loop input registers
+  logic        ls_in_inst;
+  logic        ls_in_oos;
+  logic        ls_in_pend;
+  logic [31:0] ls_in_exp;
+  logic [31:0] ls_in_ra;
+  logic [15:0] ls_in_left;
+  logic [14:0] ls_in_tot;
+  logic [2:0]  ls_in_hdr;
+  logic [7:0]  ls_in_lenhi;
+
   // FORWARDING MERGE AND SEQUENCE COMPARES
   // X is the pass in the loop stage now, which the loop register holds when this beat
   // reaches the loop. Y is the youngest older source: the loop register, the write
@@ -380,7 +384,13 @@ module trs_ctx_pipe (
   logic         sram_in_body;
   logic [173:0] sram_context;
 
-  assign sram_word = read_data[c_flow[1:0]*128 +: 128];
+  always_comb begin
+    sram_word = '0;
+    for (int b = 0; b < 4; b++) begin
+      sram_word = sram_word | ({128{c_bank[b]}} & read_data[b*128 +: 128]);
+    end
+  end
+
   assign sram_exp = sram_word[127:96];
   assign sram_rec_seq = sram_word[95:32];
   assign sram_state = sram_word[31:0];
@@ -444,6 +454,57 @@ module trs_ctx_pipe (
     end
   end
 
+  // RE-ARM WINDOW
+  // A point R lies in the segment when it falls in [seq, seq + len) modulo 2^32.
+  // Both ends are compared at once, so no subtract runs ahead of a compare.
+  function automatic logic in_range(input logic [31:0] point, input logic [31:0] low, input logic [31:0] high, input logic wrap);
+    logic above;
+    logic below;
+    above = point >= low;
+    below = point < high;
+    return wrap ? (above | below) : (above & below);
+  endfunction
+
+  // x + y + z + 1 through one carry-save level, so that a single carry chain remains
+  function automatic logic [33:0] sum3(input logic [33:0] x, input logic [33:0] y, input logic [33:0] z);
+    logic [33:0] half;
+    logic [33:0] carry;
+    half = x ^ y ^ z;
+    carry = (x & y) | (x & z) | (y & z);
+    return half + {carry[32:0], 1'b1};
+  endfunction
+
+  // BANK READ COMPARES
+  // The bank read gives R as E plus an offset. Each bank's word is compared on its own
+  // and only the results pass the bank select, so the 128-bit select stays off these
+  // paths. Each end of the range is compared against the three-term sum over 34 bits,
+  // and the carry of E plus the offset tells which copy of the end the reduced R meets.
+  logic [3:0]  bank_inside;
+  logic [3:0]  bank_behind;
+  logic [15:0] bank_off [4];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [31:0] exp_b;
+      logic [30:0] off_b;
+      logic [32:0] sum_b;
+      logic [33:0] low_b;
+      logic [33:0] high_b;
+      logic        above_b;
+      logic        past_b;
+      exp_b = read_data[b*128+96 +: 32];
+      off_b = read_data[b*128 +: 31];
+      sum_b = {1'b0, exp_b} + {2'b00, off_b};
+      low_b = sum3({2'b00, exp_b}, {3'b000, off_b}, {2'b11, ~c_seq});
+      high_b = sum3({2'b00, exp_b}, {3'b000, off_b}, {2'b11, ~c_seq_end});
+      above_b = ~low_b[33] & (~sum_b[32] | low_b[32]);
+      past_b = ~high_b[33] & (~sum_b[32] | high_b[32]);
+      bank_inside[b] = c_wrap ? (above_b | ~past_b) : (above_b & ~past_b);
+      bank_behind[b] = low_b[31];
+      bank_off[b] = low_b[15:0];
+    end
+  end
+
   // Differences are computed per source and the results merged, to keep the adders
   // off the merge path. Data beats need R - seq, configuration packets cfg_seq - E.
   logic [31:0] diff_x;
@@ -451,7 +512,6 @@ module trs_ctx_pipe (
   logic [31:0] diff_h;
   logic [31:0] diff_s;
   logic [31:0] diff_s_cfg;
-  logic [31:0] diff_s_data;
   logic [31:0] diff_y;
   logic        eq_x;
   logic        eq_y;
@@ -471,6 +531,7 @@ module trs_ctx_pipe (
   logic        inside_c;
   logic        inside_n;
   logic        inside_p;
+  logic        inside_x;
   logic        x_pend;
 
   assign x_exp_new = d_cfg ? d_cfg_seq : d_seq_end;
@@ -482,8 +543,18 @@ module trs_ctx_pipe (
   assign diff_n = c_cfg ? (c_cfg_seq - x_exp_new) : (d_cfg_seq - c_seq);
   assign diff_h = c_cfg ? (c_cfg_seq - look_context[170:139]) : (look_context[138:107] - c_seq);
   assign diff_s_cfg = c_cfg_seq - sram_exp;
-  assign diff_s_data = sram_exp + {1'b0, sram_state[30:0]} - c_seq;
-  assign diff_s = ({32{c_cfg}} & diff_s_cfg) | ({32{~c_cfg}} & diff_s_data);
+
+  // only the sign and the low half are used, and the offset only for data beats
+  always_comb begin
+    diff_s = '0;
+    for (int b = 0; b < 4; b++) begin
+      diff_s[31] = diff_s[31] | (c_bank[b] & bank_behind[b]);
+      diff_s[15:0] = diff_s[15:0] | ({16{c_bank[b]}} & bank_off[b]);
+    end
+    if (c_cfg) begin
+      diff_s[31] = diff_s_cfg[31];
+    end
+  end
   assign diff_p = ({32{x_set}} & diff_n) | ({32{~x_set & use_ls}} & diff_l) | ({32{~x_set & ~use_ls}} & diff_c);
   assign diff_x = ({32{ls_load}} & diff_p) | ({32{~ls_load}} & diff_l);
 
@@ -499,9 +570,9 @@ module trs_ctx_pipe (
   assign eq_p = (x_exp_set & eq_n) | (~x_exp_set & use_ls & eq_l) | (~x_exp_set & ~use_ls & eq_c);
   assign eq_x = (ls_load & eq_p) | (~ls_load & eq_l);
 
-  assign inside_l = ~diff_l[31] & (diff_l[30:16] == 15'd0) & (diff_l[15:0] < c_len);
-  assign inside_c = ~diff_c[31] & (diff_c[30:16] == 15'd0) & (diff_c[15:0] < c_len);
-  assign inside_n = ~diff_n[31] & (diff_n[30:16] == 15'd0) & (diff_n[15:0] < c_len);
+  assign inside_l = in_range(ls_ra, c_seq, c_seq_end, c_wrap);
+  assign inside_c = in_range(d_car_ra, c_seq, c_seq_end, c_wrap);
+  assign inside_n = in_range(d_cfg_seq, c_seq, c_seq_end, c_wrap);
   assign inside_p = (x_set & inside_n) | (~x_set & use_ls & inside_l) | (~x_set & ~use_ls & inside_c);
   assign inside_x = (ls_load & inside_p) | (~ls_load & inside_l);
   assign x_pend = ls_load ? nx_pend : ls_pend;
@@ -519,8 +590,8 @@ module trs_ctx_pipe (
   assign y_pick[2] = ~y_from_ls & ~look_hit;
   assign eq_h = (c_seq == look_context[170:139]);
   assign eq_s = (c_seq == sram_exp);
-  assign inside_h = ~diff_h[31] & (diff_h[30:16] == 15'd0) & (diff_h[15:0] < c_len);
-  assign inside_s = ~diff_s[31] & (diff_s[30:16] == 15'd0) & (diff_s[15:0] < c_len);
+  assign inside_h = in_range(look_context[138:107], c_seq, c_seq_end, c_wrap);
+  assign inside_s = |(c_bank & bank_inside);
   assign diff_y = ({32{y_pick[0]}} & diff_l) | ({32{y_pick[1]}} & diff_h) | ({32{y_pick[2]}} & diff_s);
   assign eq_y = (y_pick[0] & eq_l) | (y_pick[1] & eq_h) | (y_pick[2] & eq_s);
   assign inside_y = (y_pick[0] & inside_l) | (y_pick[1] & inside_h) | (y_pick[2] & inside_s);
@@ -539,24 +610,12 @@ module trs_ctx_pipe (
     d_op <= c_op;
     d_cfg_seq <= c_cfg_seq;
     d_cfg_rec_seq <= c_cfg_rec_seq;
-    d_sel_x <= sel_x;
-    d_eq_x <= eq_x;
-    d_eq_y <= eq_y;
-    d_behind_x <= diff_x[31];
-    d_behind_y <= diff_y[31];
-    d_off_x <= diff_x[15:0];
-    d_off_y <= diff_y[15:0];
-    d_inside_x <= inside_x;
-    d_inside_y <= inside_y;
-    d_car_inst <= y_context[173];
-    d_car_oos <= y_context[172];
-    d_car_pend <= y_context[171];
+    d_seq_eq <= sel_x ? eq_x : eq_y;
+    d_seq_behind <= sel_x ? diff_x[31] : diff_y[31];
+    d_off <= sel_x ? diff_x[15:0] : diff_y[15:0];
+    d_ra_inside <= sel_x ? inside_x : inside_y;
     d_car_exp <= y_context[170:139];
     d_car_ra <= y_context[138:107];
-    d_car_left <= y_context[42:28];
-    d_car_tot <= y_context[27:13];
-    d_car_hdr <= y_context[12:10];
-    d_car_lenhi <= y_context[9:2];
     d_car_lane <= look_hit ? look_context[1:0] : sram_context[1:0];
     d_car_rec_seq <= look_hit ? look_context[106:43] : sram_context[106:43];
     d_rearm_flag <= c_first & ~c_cfg & ((inside_x & x_pend) | (inside_y & y_context[171]));
@@ -579,8 +638,9 @@ module trs_ctx_pipe (
     end
   end
 
-  // The loop input select is kept in a flop of its own, equal to d_sel_x | ~d_firstpass,
-  // so that the loop starts from a register.
+  // The select between the loop register and the carried context is kept in a flop of
+  // its own, set when the pass or an empty stage is the source, for the compares
+  // against the pass.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       use_ls <= 1'b1;
@@ -592,50 +652,51 @@ module trs_ctx_pipe (
   end
 
   // MERGED STATE AT THE LOOP INPUT
+  // The loop starts from registers. Their source (this pass, the loop register or the
+  // context from the TCP check) is picked ahead of the edge, so that the merge select
+  // sits behind the loop and not in front of it.
   logic        dc_start;
+  logic        st_from_check;
+  logic        st_from_pass;
+  logic        st_restart;
+  logic        st_gclk;
 
   assign dc_start = d_first & d_firstpass;
+  assign st_from_check = front_move & c_valid & ~sel_x;
+  assign st_from_pass = ls_load & (~front_move | ~c_valid | sel_x);
+  assign st_restart = front_move & c_valid & c_first;
 
-  always_comb begin
-    if (use_ls) begin
-      st_inst = ls_inst;
-      st_oos = ls_oos;
-      st_pend = ls_pend;
-      st_exp = ls_exp;
-      st_ra = ls_ra;
-      st_left = ls_left;
-      st_tot = ls_tot;
-      st_hdr = ls_hdr;
-      st_lenhi = ls_lenhi;
-    end else begin
-      st_inst = d_car_inst;
-      st_oos = d_car_oos;
-      st_pend = d_car_pend;
-      st_exp = d_car_exp;
-      st_ra = d_car_ra;
-      st_left = {1'b0, d_car_left};
-      st_tot = d_car_tot;
-      st_hdr = d_car_hdr;
-      st_lenhi = d_car_lenhi;
-    end
+  trs_clock_gate st_gate (.clk(clk), .en(front_move | ls_load), .test_en(scan_en), .gclk(st_gclk));
+
+  // The loop results come last in the cycle, so every select here is one AND-OR level.
+  logic        st_take_pass;
+  logic        st_keep;
+  logic        st_take_progress;
+  logic        st_keep_progress;
+
+  assign st_take_pass = st_from_pass & ~cfg_install;
+  assign st_keep = ~st_from_check & ~st_from_pass;
+  assign st_take_progress = ~st_restart & ls_load;
+  assign st_keep_progress = ~st_restart & ~ls_load;
+
+  always_ff @(posedge st_gclk) begin
+    st_left <= ({16{st_from_check}} & {1'b0, y_context[42:28]}) | ({16{st_take_pass}} & nx_left) | ({16{st_keep}} & ls_left);
+    st_tot <= ({15{st_from_check}} & y_context[27:13]) | ({15{st_from_pass}} & nx_tot) | ({15{st_keep}} & ls_tot);
+    st_hdr <= ({3{st_from_check}} & y_context[12:10]) | ({3{st_take_pass}} & nx_hdr) | ({3{st_keep}} & ls_hdr);
+    st_lenhi <= ({8{st_from_check}} & y_context[9:2]) | ({8{st_from_pass}} & nx_lenhi) | ({8{st_keep}} & ls_lenhi);
+    st_inst <= (st_from_check & y_context[173]) | (st_from_pass & ls_in_inst) | (st_keep & ls_inst);
+    st_oos <= (st_from_check & y_context[172]) | (st_from_pass & ls_in_oos) | (st_keep & ls_oos);
+    st_pend <= (st_from_check & y_context[171]) | (st_from_pass & ls_in_pend) | (st_keep & ls_pend);
+    st_exp <= ({32{st_from_check}} & y_context[170:139]) | ({32{st_from_pass}} & ls_in_exp) | ({32{st_keep}} & ls_exp);
+    st_ra <= ({32{st_from_check}} & y_context[138:107]) | ({32{st_from_pass}} & ls_in_ra) | ({32{st_keep}} & ls_ra);
     // segment progress starts afresh with every segment
-    if (dc_start) begin
-      st_raw = 1'b0;
-      st_pre = 1'b0;
-      st_fresh = 1'b0;
-      st_fopen = 1'b0;
-      st_rreason = 2'd0;
-      st_unit = 16'd0;
-      st_start = 5'd0;
-    end else begin
-      st_raw = ls_raw;
-      st_pre = ls_pre;
-      st_fresh = ls_fresh;
-      st_fopen = ls_fopen;
-      st_rreason = ls_rreason;
-      st_unit = ls_unit;
-      st_start = ls_start;
-    end
+    st_raw <= (st_take_progress & nx_raw) | (st_keep_progress & ls_raw);
+    st_pre <= (st_take_progress & nx_pre) | (st_keep_progress & ls_pre);
+    st_fresh <= (st_take_progress & nx_fresh) | (st_keep_progress & ls_fresh);
+    st_fopen <= (st_take_progress & nx_fopen) | (st_keep_progress & ls_fopen);
+    st_rreason <= ({2{st_take_progress}} & nx_rreason) | ({2{st_keep_progress}} & ls_rreason);
+    st_unit <= ({16{st_take_progress}} & nx_unit) | ({16{st_keep_progress}} & ls_unit);
+    st_start <= ({5{st_take_progress}} & nx_start) | ({5{st_keep_progress}} & ls_start);
   end
 
   // SEGMENT CLASS
@@ -646,14 +707,14 @@ module trs_ctx_pipe (
   logic        open_record;
   logic        cfg_start;
 
-  assign seq_eq = d_sel_x ? d_eq_x : d_eq_y;
-  assign seq_behind = d_sel_x ? d_behind_x : d_behind_y;
-  assign ra_inside = d_sel_x ? d_inside_x : d_inside_y;
+  assign seq_eq = d_seq_eq;
+  assign seq_behind = d_seq_behind;
+  assign ra_inside = d_ra_inside;
   assign ra_passed = seq_behind;
   assign open_record = ~st_oos & ((st_hdr != 3'd0) | (st_left != 16'd0));
   assign data_start = dc_start & ~d_cfg;
   assign cfg_start = dc_start & d_cfg;
-  assign dc_off = d_sel_x ? d_off_x : d_off_y;
+  assign dc_off = d_off;
 
   always_comb begin
     dc_rawseg = 1'b0;
@@ -760,17 +821,27 @@ module trs_ctx_pipe (
     end
   end
 
+  assign ls_in_inst = nx_inst;
+  assign ls_in_oos = nx_oos_base | scan_bad;
+  assign ls_in_pend = nx_pend;
+  assign ls_in_exp = nx_exp;
+  assign ls_in_ra = nx_ra;
+  assign ls_in_left = cfg_install ? 16'd0 : nx_left;
+  assign ls_in_tot = nx_tot;
+  assign ls_in_hdr = cfg_install ? 3'd0 : nx_hdr;
+  assign ls_in_lenhi = nx_lenhi;
+
   always_ff @(posedge ls_gclk) begin
     ls_flow <= d_flow;
-    ls_inst <= nx_inst;
-    ls_oos <= nx_oos_base | scan_bad;
-    ls_pend <= nx_pend;
-    ls_exp <= nx_exp;
-    ls_ra <= nx_ra;
-    ls_left <= cfg_install ? 16'd0 : nx_left;
-    ls_tot <= nx_tot;
-    ls_hdr <= cfg_install ? 3'd0 : nx_hdr;
-    ls_lenhi <= nx_lenhi;
+    ls_inst <= ls_in_inst;
+    ls_oos <= ls_in_oos;
+    ls_pend <= ls_in_pend;
+    ls_exp <= ls_in_exp;
+    ls_ra <= ls_in_ra;
+    ls_left <= ls_in_left;
+    ls_tot <= ls_in_tot;
+    ls_hdr <= ls_in_hdr;
+    ls_lenhi <= ls_in_lenhi;
     ls_raw <= nx_raw;
     ls_pre <= nx_pre;
     ls_fresh <= nx_fresh;

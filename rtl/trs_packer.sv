@@ -21,13 +21,13 @@ module trs_packer #(
   output logic         flow_push,
   output logic         seq_push,
   output logic         tag_push,
-  input  logic         side_ok,    // every sideband FIFO has two free slots
+  input  logic         side_ok,    // every sideband FIFO has room for a piece taken next cycle
   // POOL WRITE
   output logic         wr_valid,
   output logic [255:0] wr_data,
   output logic [8:0]   wr_flags,   // abort, eor, sor, last of fragment, bytes - 1
   output logic [2:0]   wr_backlog, // entries waiting for the pool, merge stage included
-  input  logic         wr_grant,
+  input  logic         wr_grant,   // the head entry is in the pool
   input  logic [5:0]   pool_used
 );
 
@@ -68,7 +68,6 @@ module trs_packer #(
   logic [31:0]  mask_next;
   logic [8:0]   a_flags_next;
   logic [8:0]   b_flags_next;
-  logic [1:0]   emit_count;
 
   assign take = pk_valid & pk_space;
   assign flush = pk_eof | pk_eor | pk_abort;
@@ -86,7 +85,6 @@ module trs_packer #(
   assign emit_a = take & (closing | over | flush);
   assign emit_b = take & (closing ? (pk_count[5] | flush) : (over & flush & ~exact));
   assign end_on_a = ~closing & flush & ~(over & ~exact);
-  assign emit_count = {1'b0, emit_a} + {1'b0, emit_b};
 
   assign fill_next = flush ? 5'd0 : total[4:0];
   assign pending_sor_next = (fill_next != 5'd0) & (closing ? pk_sor : (~over & (pending_sor | pk_sor)));
@@ -156,26 +154,25 @@ module trs_packer #(
 
   always_ff @(posedge rotated_clk) begin
     rotated <= rotated_next;
+    mask <= mask_next;
+    a_from_partial <= closing;
+    partial_from_rotated <= closing | over;
+    a_flags <= a_flags_next;
+    b_flags <= b_flags_next;
   end
 
+  // While its first entry waits, the merge stage holds, and so does the partial entry that
+  // the entry was made from.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       have_a <= 1'b0;
       have_b <= 1'b0;
       partial_load <= 1'b0;
     end else begin
-      have_a <= emit_a;
-      have_b <= emit_b;
-      partial_load <= take & (fill_next != 5'd0);
+      have_a <= emit_a | a_wait;
+      have_b <= emit_b | b_wait;
+      partial_load <= (take & (fill_next != 5'd0)) | (partial_load & a_wait);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    mask <= mask_next;
-    a_from_partial <= closing;
-    partial_from_rotated <= closing | over;
-    a_flags <= a_flags_next;
-    b_flags <= b_flags_next;
   end
 
   always_comb begin
@@ -188,7 +185,7 @@ module trs_packer #(
 
   trs_clock_gate partial_gate (
     .clk    (clk),
-    .en     (partial_load),
+    .en     (partial_load & ~a_wait),
     .test_en(scan_en),
     .gclk   (partial_clk)
   );
@@ -203,26 +200,56 @@ module trs_packer #(
   logic [QUEUE_BITS:0]   queued;
   logic [QUEUE_BITS:0]   queued_next;
   logic                  queue_empty;
-  logic                  bypass;
+  logic                  queue_full;
   logic                  push_a;
   logic                  push_b;
+  logic                  queue_room;
+  logic                  a_wait;
+  logic                  b_wait;
   logic                  pop;
+  logic                  room_pop;     // room for the second entry if the pool takes one now
+  logic                  room_stay;    // room for it if not
+  logic [QUEUE_BITS:0]   queued_pop;
+  logic [QUEUE_BITS:0]   queued_stay;
+  logic [QUEUE_BITS-1:0] tail_pop;
+  logic [QUEUE_BITS-1:0] tail_stay;
   logic [QUEUE_BITS-1:0] tail_b;
   logic [264:0]          slot [QUEUE];
 
+  // An entry that goes from the merge stage straight to the pool is still written into its
+  // slot and popped in the same cycle, so that the slot data never waits for the grant.
+  // Entries of the merge stage wait there while the queue is full, and the credit keeps the
+  // lane from taking a piece until they have gone in.
   assign queue_empty = queued == '0;
-  assign bypass = wr_grant & queue_empty;
-  assign pop = wr_grant & ~queue_empty;
-  assign push_a = have_a & ~bypass;
-  assign push_b = have_b;
-  assign tail_b = tail + QUEUE_BITS'(push_a);
+  assign queue_full = queued == (QUEUE_BITS+1)'(QUEUE);
+  assign pop = wr_grant;
+
+  // The grant comes late from the pool, so the counts are worked out for both outcomes and
+  // the grant only selects.
+  assign room_pop = queued + (QUEUE_BITS+1)'(have_a) <= (QUEUE_BITS+1)'(QUEUE);
+  assign room_stay = (have_a & ~queue_full) ? queued < (QUEUE_BITS+1)'(QUEUE - 1)
+                                             : queued < (QUEUE_BITS+1)'(QUEUE);
+  assign queued_pop = queued + (QUEUE_BITS+1)'(have_a) + (QUEUE_BITS+1)'(have_b & room_pop) - 1'b1;
+  assign queued_stay = queued + (QUEUE_BITS+1)'(have_a & ~queue_full) + (QUEUE_BITS+1)'(have_b & room_stay);
+  assign tail_pop = tail + QUEUE_BITS'(have_a) + QUEUE_BITS'(have_b & room_pop);
+  assign tail_stay = tail + QUEUE_BITS'(have_a & ~queue_full) + QUEUE_BITS'(have_b & room_stay);
+
+  assign a_wait = have_a & queue_full & ~pop;
+  assign push_a = have_a & ~a_wait;
+  assign queue_room = pop ? room_pop : room_stay;
+  assign push_b = have_b & queue_room;
+  assign b_wait = have_b & ~queue_room;
+  assign queued_next = pop ? queued_pop : queued_stay;
+  assign tail_b = tail + QUEUE_BITS'(have_a);
 
   for (genvar i = 0; i < QUEUE; i++) begin : g_slot
     logic         slot_clk;
+    logic         take_a;
     logic         write_a;
     logic         write_b;
     logic [264:0] entry;
 
+    assign take_a = have_a && tail == QUEUE_BITS'(i);
     assign write_a = push_a && tail == QUEUE_BITS'(i);
     assign write_b = push_b && tail_b == QUEUE_BITS'(i);
 
@@ -234,57 +261,79 @@ module trs_packer #(
     );
 
     always_ff @(posedge slot_clk) begin
-      entry <= write_a ? {a_flags, a_data} : {b_flags, rotated};
+      entry <= take_a ? {a_flags, a_data} : {b_flags, rotated};
     end
 
     assign slot[i] = entry;
   end
 
-  assign queued_next = queued + (QUEUE_BITS+1)'(push_a) + (QUEUE_BITS+1)'(push_b) - (QUEUE_BITS+1)'(pop);
+  // The data select has its own one-hot head and empty flag, so that the select of the flag
+  // bits, which the pool's grant waits for, stays lightly loaded.
+  logic [QUEUE-1:0] head_hot;
+  logic             data_empty;
+  logic [255:0]     head_data;
+
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < QUEUE; i++) begin
+      head_data = head_data | (slot[i][255:0] & {256{head_hot[i]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head <= '0;
       tail <= '0;
       queued <= '0;
+      head_hot <= QUEUE'(1);
+      data_empty <= 1'b1;
     end else begin
       head <= head + QUEUE_BITS'(pop);
-      tail <= tail_b + QUEUE_BITS'(push_b);
+      tail <= pop ? tail_pop : tail_stay;
       queued <= queued_next;
+      head_hot <= pop ? {head_hot[QUEUE-2:0], head_hot[QUEUE-1]} : head_hot;
+      data_empty <= queued_next == '0;
     end
   end
 
   assign wr_valid = ~queue_empty | have_a;
   assign wr_backlog = 3'(queued) + 3'(have_a) + 3'(have_b);
-  assign {wr_flags, wr_data} = queue_empty ? {a_flags, a_data} : slot[head];
+  assign wr_flags = queue_empty ? a_flags : slot[head][264:256];
+  assign wr_data = data_empty ? a_data : head_data;
 
   // CREDIT
-  // The merge stage's entries count as queued, so a piece taken now fits even if the pool
-  // takes nothing for the next two cycles.
-  logic [COUNT_BITS-1:0] held_next;
-  logic [5:0]            free_next;
+  // The merge stage's entries count as queued. A piece is taken only while the queue and the
+  // merge stage hold at most QUEUE entries, so the merge stage is free for it even if the pool
+  // takes nothing, and its entries wait there until the queue has room.
+  logic [COUNT_BITS-1:0] held_pop;
+  logic [COUNT_BITS-1:0] held_stay;
+  logic [6:0]            free_next;
 
-  assign held_next = COUNT_BITS'(queued_next) + COUNT_BITS'(emit_count);
-  assign free_next = 6'(CAPACITY) - 6'(queued) - 6'(have_a) - 6'(have_b) - pool_used;
+  assign held_pop = COUNT_BITS'(queued_pop) + COUNT_BITS'(emit_a) +
+                    COUNT_BITS'(emit_b | (have_b & ~room_pop));
+  assign held_stay = COUNT_BITS'(queued_stay) + COUNT_BITS'(emit_a | (have_a & queue_full)) +
+                     COUNT_BITS'(emit_b | (have_b & ~room_stay));
+  assign free_next = 7'(CAPACITY) - 7'(queued) - 7'(have_a) - 7'(have_b) - 7'(pool_used);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       space_q <= 1'b0;
     end else begin
-      space_q <= side_ok & (held_next <= COUNT_BITS'(QUEUE - 2));
+      space_q <= side_ok & (pop ? held_pop <= COUNT_BITS'(QUEUE) : held_stay <= COUNT_BITS'(QUEUE));
     end
   end
 
   always_ff @(posedge clk) begin
-    pk_free <= free_next;
+    pk_free <= free_next[6] ? 6'd0 : free_next[5:0];
   end
 
   assign pk_space = space_q;
 
-  // An abort piece carries no bytes.
+  // An abort piece carries no bytes, and no piece comes while the merge stage waits.
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (!(take && pk_abort && pk_count != 6'd0));
+      assert (!(take && (a_wait || b_wait)));
     end
   end
 

@@ -213,16 +213,11 @@ module trs_reorder #(
   logic       issue;
   logic [9:0] issue_ptr_next;
   logic [9:0] issue_ptr_plus_one;
-  logic [9:0] free_ptr_next;
-  logic [9:0] free_ptr_plus_one;
 
   assign issue_blocked = issue_ptr[0] ? write_odd : write_even;
   assign issue = (issue_ptr != alloc_ptr) & tag_done[issue_ptr[8:0]] & ~issue_blocked &
                  (10'(issue_ptr - free_ptr) < 10'(OUT_DEPTH));
   assign issue_ptr_next = issue ? issue_ptr_plus_one : issue_ptr;
-  // The descriptor handshake arrives late from the port, so it only selects.
-  assign free_ptr_plus_one = free_ptr + 10'd1;
-  assign free_ptr_next = desc_accepted ? free_ptr_plus_one : free_ptr;
 
   // TAG MACROS
   logic [1:0]       macro_ce;
@@ -356,29 +351,34 @@ module trs_reorder #(
   // POINTERS AND SPACE
   // Space is decided from the registered counts compared against each possible change, so
   // the allocation inputs only steer the final select.
-  logic [9:0]        in_use_next;
   logic [9:0]        in_use_grown;
-  logic [9:0]        in_use_shrunk;
   logic [CFG_BITS:0] cfg_used;
   logic              space_q;
   logic              tags_ok;
   logic              cfg_ok;
 
+  // The descriptor handshake arrives late from the port, so the free pointer and the ring
+  // count take it from a flop a cycle later. Both sums are registered, and the flop only
+  // selects between them, so the counts in each cycle are the same as without the delay.
+  logic       accepted_q;
+  logic [9:0] free_base;           // free pointer without the last cycle's acceptance
+  logic [9:0] free_base_plus_one;
+  logic [9:0] in_use_base;         // ring count without the last cycle's acceptance
+  logic [9:0] in_use_base_minus_one;
+
+  assign free_ptr = accepted_q ? free_base_plus_one : free_base;
+  assign in_use = accepted_q ? in_use_base_minus_one : in_use_base;
   assign in_use_grown = in_use + 10'(alloc_count);
-  assign in_use_shrunk = in_use_grown - 10'd1;
-  assign in_use_next = desc_accepted ? in_use_shrunk : in_use_grown;
   assign cfg_used = cfg_wptr - cfg_rptr;
 
-  always_comb begin
-    case ({alloc_count, desc_accepted})
-      3'b001:  tags_ok = in_use <= 10'd511;
-      3'b000:  tags_ok = in_use <= 10'd510;
-      3'b011:  tags_ok = in_use <= 10'd510;
-      3'b010:  tags_ok = in_use <= 10'd509;
-      3'b101:  tags_ok = in_use <= 10'd509;
-      default: tags_ok = in_use <= 10'd508;
-    endcase
-  end
+  // Two tags must be free next cycle: in_use_base - accepted_q + alloc_count - desc_accepted
+  // at most 510. The base count is compared with 508 to 511 a cycle early, and the late
+  // handshake picks one of the registered results.
+  logic [4:0] base_within;     // base count at most 508 + i; never above 512
+  logic [2:0] within_pick;
+
+  assign within_pick = 3'd2 + 3'(accepted_q) - 3'(alloc_count);
+  assign tags_ok = desc_accepted ? base_within[within_pick + 3'd1] : base_within[within_pick];
 
   always_comb begin
     case ({cfg_push, cfg_pop})
@@ -393,8 +393,12 @@ module trs_reorder #(
       alloc_ptr <= '0;
       issue_ptr <= '0;
       issue_ptr_plus_one <= 10'd1;
-      free_ptr <= '0;
-      in_use <= '0;
+      accepted_q <= 1'b0;
+      free_base <= '0;
+      free_base_plus_one <= 10'd1;
+      in_use_base <= '0;
+      in_use_base_minus_one <= '1;
+      base_within <= '1;
       cfg_wptr <= '0;
       cfg_rptr <= '0;
       space_q <= 1'b0;
@@ -402,8 +406,13 @@ module trs_reorder #(
       alloc_ptr <= alloc_ptr_next;
       issue_ptr <= issue_ptr_next;
       issue_ptr_plus_one <= issue ? issue_ptr_plus_one + 10'd1 : issue_ptr_plus_one;
-      free_ptr <= free_ptr_next;
-      in_use <= in_use_next;
+      accepted_q <= desc_accepted;
+      free_base <= free_ptr;
+      free_base_plus_one <= free_ptr + 10'd1;
+      in_use_base <= in_use_grown;
+      in_use_base_minus_one <= in_use_grown - 10'd1;
+      base_within <= {1'b1, in_use_grown <= 10'd511, in_use_grown <= 10'd510, in_use_grown <= 10'd509,
+                      in_use_grown <= 10'd508};
       cfg_wptr <= cfg_wptr_next;
       cfg_rptr <= cfg_rptr_next;
       space_q <= tags_ok & cfg_ok;

@@ -290,7 +290,17 @@ module trs_scanner (
   logic [31:0] h1_hot;
   logic [31:0] h2_hot;
   logic [2:0]  next_flags [32];
-  logic [2:0]  c_flags;
+  logic [31:0] entry_part;
+  logic [31:0] entry_bad;
+  logic [31:0] entry_spans;
+  logic [31:0] entry_ends;
+  logic [31:0] entry_chain;
+  logic [31:0] next_part;
+  logic [31:0] next_bad;
+  logic [31:0] next_spans;
+  logic [31:0] next_ends;
+  logic [31:0] next_again;
+  logic [31:0] next_closes;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -302,13 +312,7 @@ module trs_scanner (
         stop_hot[j][i] = table_q[j+4][19:15] == i[4:0];
       end
     end
-    case (st_hdr)
-      3'd0: h1_hot = left_hot;
-      3'd1: h1_hot = x_hot[3];
-      3'd2: h1_hot = x_hot[2];
-      3'd3: h1_hot = x_hot[1];
-      default: h1_hot = x_hot[0];
-    endcase
+    h1_hot = ({32{st_hdr == 3'd0}} & left_hot) | ({32{st_hdr == 3'd1}} & x_hot[3]) | ({32{st_hdr == 3'd2}} & x_hot[2]) | ({32{st_hdr == 3'd3}} & x_hot[1]) | ({32{st_hdr[2]}} & x_hot[0]);
     h2_hot = '0;
     for (int j = 0; j < 32; j++) begin
       if (h1_hot[j]) begin
@@ -325,11 +329,19 @@ module trs_scanner (
         end
       end
     end
-    c_flags = '0;
+    // kinds of each entry and of the header after it, as vectors over the entries
     for (int j = 0; j < 32; j++) begin
-      if (h1_hot[j]) begin
-        c_flags = c_flags | next_flags[j];
-      end
+      entry_part[j] = table_q[j+4][31:30] == PART;
+      entry_bad[j] = table_q[j+4][31:30] == BAD;
+      entry_spans[j] = table_q[j+4][31:30] == SPANS;
+      entry_ends[j] = table_q[j+4][31:30] == ENDS;
+      entry_chain[j] = entry_ends[j] & ~table_q[j+4][32];
+      next_part[j] = next_flags[j][1:0] == PART;
+      next_bad[j] = next_flags[j][1:0] == BAD;
+      next_spans[j] = next_flags[j][1:0] == SPANS;
+      next_ends[j] = next_flags[j][1:0] == ENDS;
+      next_again[j] = next_ends[j] & ~next_flags[j][2];
+      next_closes[j] = next_ends[j] | (next_bad[j] & d_last);
     end
     b_entry = '0;
     c_entry = '0;
@@ -345,6 +357,27 @@ module trs_scanner (
 
   assign h2 = b_entry[19:15];
 
+  // Bytes of the segment from the second header on. The low part is formed ahead for
+  // the stop of every entry and taken by the one-hot first header.
+  logic [4:0]  rest_low [32];
+  logic [31:0] rest_borrow;
+  logic [4:0]  rest_second_low;
+  logic        rest_second_borrow;
+  logic [15:0] rest_second;
+
+  always_comb begin
+    rest_second_low = '0;
+    for (int j = 0; j < 32; j++) begin
+      logic [5:0] low;
+      low = {1'b0, seg_rest[4:0]} - {1'b0, table_q[j+4][19:15]};
+      rest_low[j] = low[4:0];
+      rest_borrow[j] = low[5];
+      rest_second_low = rest_second_low | ({5{h1_hot[j]}} & rest_low[j]);
+    end
+    rest_second_borrow = |(h1_hot & rest_borrow);
+    rest_second = {rest_second_borrow ? seg_rest_hi_less : seg_rest[15:5], rest_second_low};
+  end
+
   // pieces of the pass
   logic [2:0]  pc_valid;
   logic [4:0]  pc_first [3];
@@ -358,7 +391,21 @@ module trs_scanner (
   logic        ab_valid;
   logic [1:0]  ab_reason;
   logic [15:0] ab_len;
-  logic        a_closes;
+  logic        new_header;
+  logic        first_closes;
+  logic [31:0] link_stop;
+  logic [31:0] link_second;
+  logic        first_ends;
+  logic        ends_c;
+  logic        again_b;
+  logic        again_c;
+  logic        second;
+  logic        part_b;
+  logic        part_c;
+  logic        bad_b;
+  logic        bad_c;
+  logic        spans_b;
+  logic        spans_c;
 
   always_comb begin
     pc_valid = '0;
@@ -375,7 +422,7 @@ module trs_scanner (
     ab_valid = 1'b0;
     ab_reason = dc_abreason;
     ab_len = {1'b0, ab_carried};
-    a_closes = 1'b0;
+    new_header = 1'b0;
     scan_bad = 1'b0;
     nx_left = st_left;
     nx_tot = st_tot;
@@ -497,81 +544,74 @@ module trs_scanner (
           nx_left = 16'd0;
         end
       end
-      a_closes = pc_valid[0] & pc_eor[0];
 
       // FIRST NEW HEADER
-      if (!scan_bad && !nx_raw && ((st_hdr == 3'd0 && !enter_cont) || (st_hdr != 3'd0 && !hi_path && x_entry[31:30] == ENDS && !x_entry[32]))) begin
-        pc_valid[1] = 1'b1;
-        pc_first[1] = h1;
-        pc_sor[1] = 1'b1;
-        pc_sof[1] = 1'b1;
-        nx_hdr = 3'd0;
-        nx_left = 16'd0;
-        if (b_entry[31:30] == PART) begin
-          nx_hdr = b_entry[25:23];
-          nx_lenhi = b_entry[22:15];
-          nx_fopen = 1'b1;
-        end else if (b_entry[31:30] == BAD) begin
-          pc_raw[1] = 1'b1;
-          pc_eor[1] = d_last;
-          pc_len[1] = rest_from(seg_rest, seg_rest_hi_less, h1);
-          pc_reason[1] = 2'd3;
-          scan_bad = 1'b1;
-          nx_raw = 1'b1;
-          nx_rreason = 2'd3;
-          nx_unit = {d_offset[15:5], h1};
-        end else if (b_entry[31:30] == SPANS) begin
-          nx_left = {1'b0, b_entry[29:15]};
-          nx_tot = b_entry[14:0];
-          nx_fopen = 1'b1;
-        end else begin
-          pc_end[1] = b_entry[20:15];
-          pc_eor[1] = 1'b1;
-          pc_len[1] = {1'b0, b_entry[14:0]};
-          // SECOND NEW HEADER
-          if (!b_entry[32]) begin
-            if (a_closes && (c_flags[1:0] == ENDS || (c_flags[1:0] == BAD && d_last))) begin
-              // three records would close in this pass: stop at the second header
-              nx_left = {11'd0, h2};
-              nx_start = h2;
-              nx_again = 1'b1;
-            end else begin
-              pc_valid[2] = 1'b1;
-              pc_first[2] = h2;
-              pc_sor[2] = 1'b1;
-              pc_sof[2] = 1'b1;
-              if (c_flags[1:0] == PART) begin
-                nx_hdr = c_entry[25:23];
-                nx_lenhi = c_entry[22:15];
-                nx_fopen = 1'b1;
-              end else if (c_flags[1:0] == BAD) begin
-                pc_raw[2] = 1'b1;
-                pc_eor[2] = d_last;
-                pc_len[2] = rest_from(seg_rest, seg_rest_hi_less, h2);
-                pc_reason[2] = 2'd3;
-                scan_bad = 1'b1;
-                nx_raw = 1'b1;
-                nx_rreason = 2'd3;
-                nx_unit = {d_offset[15:5], h2};
-              end else if (c_flags[1:0] == SPANS) begin
-                nx_left = {1'b0, c_entry[29:15]};
-                nx_tot = c_entry[14:0];
-                nx_fopen = 1'b1;
-              end else begin
-                pc_end[2] = c_entry[20:15];
-                pc_eor[2] = 1'b1;
-                pc_len[2] = {1'b0, c_entry[14:0]};
-                if (!c_flags[2]) begin
-                  nx_left = {10'd0, c_entry[20:15]};
-                  nx_start = c_entry[19:15];
-                  nx_again = 1'b1;
-                end
-              end
-            end
-          end
-        end
-      end
+      // Both cases exclude the bad-header branch above, so its flags are not waited for.
+      new_header = (st_hdr == 3'd0 && !enter_cont) || (st_hdr != 3'd0 && !hi_path && x_entry[31:30] == ENDS && !x_entry[32]);
     end
+
+    // NEW HEADERS
+    // The cases of the two new headers are merged as parallel terms rather than nested
+    // selects. Each case is formed per entry ahead of the header select, so that it
+    // comes out of the select ready to gate the entries taken late in the pass.
+
+    // Under a new header the current record closes in this pass unless it ends exactly
+    // at the start offset, which is known without the entry cases above.
+    first_closes = (st_hdr != 3'd0) | (st_left[4:0] != s);
+    link_stop = {32{first_closes}} & next_closes;
+    link_second = entry_chain & ~link_stop;
+    part_b = new_header & |(h1_hot & entry_part);
+    bad_b = new_header & |(h1_hot & entry_bad);
+    spans_b = new_header & |(h1_hot & entry_spans);
+    first_ends = new_header & |(h1_hot & entry_ends);
+    // three records would close in this pass: stop at the second header
+    again_b = new_header & |(h1_hot & entry_chain & link_stop);
+    second = new_header & |(h1_hot & link_second);
+    part_c = new_header & |(h1_hot & link_second & next_part);
+    bad_c = new_header & |(h1_hot & link_second & next_bad);
+    spans_c = new_header & |(h1_hot & link_second & next_spans);
+    ends_c = new_header & |(h1_hot & link_second & next_ends);
+    again_c = new_header & |(h1_hot & link_second & next_again);
+
+    if (new_header) begin
+      nx_left = ({16{spans_b}} & {1'b0, b_entry[29:15]}) | ({16{again_b}} & {11'd0, h2}) | ({16{spans_c}} & {1'b0, c_entry[29:15]}) | ({16{again_c}} & {10'd0, c_entry[20:15]});
+      nx_hdr = ({3{part_b}} & b_entry[25:23]) | ({3{part_c}} & c_entry[25:23]);
+    end
+    if (spans_b | spans_c) begin
+      nx_tot = ({15{spans_b}} & b_entry[14:0]) | ({15{spans_c}} & c_entry[14:0]);
+    end
+    if (part_b | part_c) begin
+      nx_lenhi = ({8{part_b}} & b_entry[22:15]) | ({8{part_c}} & c_entry[22:15]);
+    end
+    if (bad_b | bad_c) begin
+      nx_rreason = 2'd3;
+      nx_unit = {d_offset[15:5], bad_b ? h1 : h2};
+    end
+    nx_fopen = nx_fopen | part_b | spans_b | part_c | spans_c;
+    nx_raw = nx_raw | bad_b | bad_c;
+    scan_bad = scan_bad | bad_b | bad_c;
+    nx_start = ({5{again_b}} & h2) | ({5{again_c}} & c_entry[19:15]);
+    nx_again = nx_again | again_b | again_c;
+
+    // pieces of the new headers
+    pc_valid[1] = new_header;
+    pc_first[1] = {5{new_header}} & h1;
+    pc_sor[1] = new_header;
+    pc_sof[1] = new_header;
+    pc_raw[1] = bad_b;
+    pc_eor[1] = (bad_b & d_last) | first_ends;
+    pc_len[1] = bad_b ? rest_from(seg_rest, seg_rest_hi_less, h1) : ({16{first_ends}} & {1'b0, b_entry[14:0]});
+    pc_reason[1] = {2{bad_b}};
+    pc_end[1] = first_ends ? b_entry[20:15] : n;
+    pc_valid[2] = second;
+    pc_first[2] = {5{second}} & h2;
+    pc_sor[2] = second;
+    pc_sof[2] = second;
+    pc_raw[2] = bad_c;
+    pc_eor[2] = (bad_c & d_last) | ends_c;
+    pc_len[2] = bad_c ? rest_second : ({16{ends_c}} & {1'b0, c_entry[14:0]});
+    pc_reason[2] = {2{bad_c}};
+    pc_end[2] = ends_c ? c_entry[20:15] : n;
   end
 
 

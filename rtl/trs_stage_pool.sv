@@ -76,79 +76,106 @@ module trs_stage_pool (
   end
 
   // WRITE ARBITER
-  // One lane writes a cycle. The lane with more entries waiting goes first, so that neither
-  // runs out of credit while the other has slack, and equal backlogs alternate.
+  // Each macro pair takes one word a cycle. A lane's words go to the pairs in turn, so two
+  // lanes whose next words lie on different pairs both write, and a lane that writes alone
+  // puts both words of its entry in at once. When both lanes want the same pair, the lane
+  // with more entries waiting goes first, so that neither runs out of credit while the
+  // other has slack, and equal backlogs alternate.
   logic [1:0] write_request;
+  logic [1:0] write_pair;      // pair of the lane's next word
+  logic [1:0] write_half;      // first word of a two-word entry already written
+  logic [1:0] write_two;       // two words of the head entry still to go
+  logic       write_clash;
+  logic       write_first;     // lane that goes first when both want one pair
   logic       write_last;
-  logic       write_lane;
-  logic       write_any;
+  logic [1:0] write_start;     // lane writes its next word
+  logic [1:0] write_both;      // lane writes both words of its entry
+  logic [1:0] pool_full;
   logic [5:0] write_ptr [2];
 
+  // an abort or at most 16 bytes is one word, else two
   for (genvar l = 0; l < 2; l++) begin : g_request
-    assign write_request[l] = wr_valid[l] & ~pool_used[6*l + 5];
+    assign write_request[l] = wr_valid[l] & ~pool_full[l];
+    assign write_two[l] = ~write_half[l] & wr_flags[9*l + 4] & ~wr_flags[9*l + 8];
   end
+
+  assign write_clash = (write_request == 2'b11) & (write_pair[0] == write_pair[1]);
 
   always_comb begin
-    if (write_request != 2'b11) begin
-      write_lane = write_request[1];
-    end else if (wr_backlog[5:3] != wr_backlog[2:0]) begin
-      write_lane = wr_backlog[5:3] > wr_backlog[2:0];
+    if (wr_backlog[5:3] != wr_backlog[2:0]) begin
+      write_first = wr_backlog[5:3] > wr_backlog[2:0];
     end else begin
-      write_lane = ~write_last;
+      write_first = ~write_last;
     end
   end
 
-  assign write_any = write_request != 2'b00;
-  assign wr_grant[0] = write_any & ~write_lane;
-  assign wr_grant[1] = write_any & write_lane;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      write_last <= 1'b0;
-      write_enable <= '0;
-    end else begin
-      write_last <= write_any ? write_lane : write_last;
-      write_enable <= {4{write_any}};
-    end
-  end
+  assign write_start[0] = write_request[0] & ~(write_clash & write_first);
+  assign write_start[1] = write_request[1] & ~(write_clash & ~write_first);
+  assign write_both[0] = write_start[0] & write_two[0] & ~write_start[1];
+  assign write_both[1] = write_start[1] & write_two[1] & ~write_start[0];
+  assign wr_grant = write_start & (~write_two | write_both);
 
   // Each lane's words alternate between the two macro pairs in the order they are read, so
   // an entry starts on the pair after its predecessor's last word, and the two lanes start
   // on opposite pairs. Both lanes then read a word every cycle without meeting on a pair,
   // even though many entries have only one word.
-  logic [1:0]   write_pair;      // pair of the next entry's first word, per lane
-  logic [255:0] write_entry;
-  logic         write_one_word;
-  logic         write_swap;
-  logic [255:0] write_placed;
-
-  assign write_entry = wr_data[256*write_lane +: 256];
-  assign write_one_word = wr_flags[9*write_lane + 8] | ~wr_flags[9*write_lane + 4];
-  assign write_swap = write_pair[write_lane];
-  assign write_placed = write_swap ? {write_entry[127:0], write_entry[255:128]} : write_entry;
-
-  // an abort or at most 16 bytes is one word, else two
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
+      write_last <= 1'b0;
       write_pair <= 2'b10;
-    end else if (write_any) begin
-      write_pair[write_lane] <= write_pair[write_lane] ^ write_one_word;
+      write_half <= 2'b00;
+    end else begin
+      write_last <= write_clash ? write_first : write_last;
+      for (int l = 0; l < 2; l++) begin
+        if (write_start[l]) begin
+          write_pair[l] <= write_pair[l] ^ ~write_both[l];
+          write_half[l] <= write_two[l] & ~write_both[l];
+        end
+      end
     end
   end
 
-  logic write_clk;
+  // MACRO PAIR WRITES
+  // Pair p takes the word of the lane whose next word lies on p, or the second word of a
+  // lane that writes both. The second word of an entry is its high half.
+  for (genvar p = 0; p < 2; p++) begin : g_write
+    logic         hit_low;     // lane 0 writes on this pair
+    logic         hit_high;    // lane 1 writes on this pair
+    logic         lane;
+    logic         enable;
+    logic         second;
+    logic [255:0] entry;
+    logic         pair_clk;
 
-  trs_clock_gate write_gate (
-    .clk    (core_clk),
-    .en     (write_any),
-    .test_en(scan_en),
-    .gclk   (write_clk)
-  );
+    assign hit_low = write_start[0] & ((write_pair[0] == p[0]) | write_both[0]);
+    assign hit_high = write_start[1] & ((write_pair[1] == p[0]) | write_both[1]);
+    assign lane = hit_high;
+    assign enable = hit_low | hit_high;
+    assign second = write_half[lane] | (write_pair[lane] != p[0]);
+    assign entry = wr_data[256*lane +: 256];
 
-  always_ff @(posedge write_clk) begin
-    for (int m = 0; m < 4; m++) begin
-      write_address[m] <= {write_lane, write_ptr[write_lane][4:0]};
-      write_word[m] <= write_placed[64*m +: 64];
+    always_ff @(posedge core_clk) begin
+      if (!core_reset_n) begin
+        write_enable[2*p] <= 1'b0;
+        write_enable[2*p + 1] <= 1'b0;
+      end else begin
+        write_enable[2*p] <= enable;
+        write_enable[2*p + 1] <= enable;
+      end
+    end
+
+    trs_clock_gate pair_gate (
+      .clk    (core_clk),
+      .en     (enable),
+      .test_en(scan_en),
+      .gclk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      write_address[2*p] <= {lane, write_ptr[lane][4:0]};
+      write_address[2*p + 1] <= {lane, write_ptr[lane][4:0]};
+      write_word[2*p] <= second ? entry[191:128] : entry[63:0];
+      write_word[2*p + 1] <= second ? entry[255:192] : entry[127:64];
     end
   end
 
@@ -205,16 +232,22 @@ module trs_stage_pool (
       assign read_ptr_seen[b] = ^read_gray_sync[5:b];
     end
 
+    logic [5:0] used_next;
+
+    assign used_next = write_ptr_next - read_ptr_seen;
+
     // The Gray pointer follows the binary one by a cycle, so it moves at the macro's write edge.
     always_ff @(posedge core_clk) begin
       if (!core_reset_n) begin
         write_ptr[l] <= '0;
         write_gray <= '0;
+        pool_full[l] <= 1'b0;
         pool_used[6*l +: 6] <= '0;
       end else begin
         write_ptr[l] <= write_ptr_next;
         write_gray <= write_ptr[l] ^ (write_ptr[l] >> 1);
-        pool_used[6*l +: 6] <= write_ptr_next - read_ptr_seen;
+        pool_full[l] <= used_next[5];
+        pool_used[6*l +: 6] <= used_next;
       end
     end
 
@@ -308,21 +341,21 @@ module trs_stage_pool (
       assign tag_rptr_seen[b] = ^tag_rgray_sync[3:b];
     end
 
+    // A piece taken next cycle pushes at most one entry into each FIFO.
     assign flow_used = flow_wptr_next - flow_rptr_seen;
     assign seq_used = seq_wptr_next - seq_rptr_seen;
     assign tag_used = tag_wptr_next - tag_rptr_seen;
+    assign side_ok[l] = flow_used < 5'(FLOW_SIDE) && seq_used < 4'(SIDE) && tag_used < 4'(SIDE);
 
     always_ff @(posedge core_clk) begin
       if (!core_reset_n) begin
         flow_wptr <= '0;
         seq_wptr <= '0;
         tag_wptr <= '0;
-        side_ok[l] <= 1'b0;
       end else begin
         flow_wptr <= flow_wptr_next;
         seq_wptr <= seq_wptr_next;
         tag_wptr <= tag_wptr_next;
-        side_ok[l] <= flow_used <= 5'(FLOW_SIDE - 2) && seq_used <= 4'(SIDE - 2) && tag_used <= 4'(SIDE - 2);
       end
     end
 

@@ -89,6 +89,12 @@ module trs_steer #(
   assign insert_want = e_valid & e_last & ~e_again & e_store;
   assign hold_out = s8_block | (f_valid & al_pending & ~al_space) | (insert_want & buffer_full);
 
+  logic move;
+  logic step;
+
+  assign move = ~hold_out;
+  assign step = move & e_valid;
+
   // MERGE OF LANE AND RECORD SEQUENCE
   // The two most recently steered passes are younger than anything the context
   // pipeline could see when this beat merged.
@@ -96,44 +102,297 @@ module trs_steer #(
   logic [9:0]  recent_flow [2];
   logic [1:0]  recent_lane [2];
   logic [63:0] recent_rec_seq [2];
+  logic [2:0]  merge_pick;
   logic [1:0]  merged_lane;
-  logic [63:0] merged_rec_seq;
+  logic [LANES-1:0] merged_hot;
+
+  assign merge_pick[0] = recent_valid[0] & (recent_flow[0] == e_flow);
+  assign merge_pick[1] = ~merge_pick[0] & recent_valid[1] & (recent_flow[1] == e_flow);
+  assign merge_pick[2] = ~merge_pick[0] & ~merge_pick[1];
+
+  // the lane is also kept one-hot, decoded from flops ahead of the flow compare
+  always_comb begin
+    merged_lane = '0;
+    merged_hot = '0;
+    for (int s = 0; s < 3; s++) begin
+      logic [1:0] lane;
+      lane = (s == 2) ? e_car_lane : recent_lane[s];
+      if (merge_pick[s]) begin
+        merged_lane = merged_lane | lane;
+      end
+      for (int k = 0; k < LANES; k++) begin
+        if (merge_pick[s] && lane == k[1:0]) begin
+          merged_hot[k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // RECORD SEQUENCE
+  // The upper part is incremented a byte at a time, each byte taking its carry
+  // from the all-ones flags of the bytes below, so that no carry ripples through
+  // 56 bits.
+  function automatic logic [55:0] plus_one(input logic [55:0] value);
+    logic [6:0]  full;
+    logic [6:0]  carry;
+    logic [55:0] result;
+    for (int b = 0; b < 7; b++) begin
+      full[b] = &value[8*b +: 8];
+    end
+    for (int b = 0; b < 7; b++) begin
+      carry[b] = 1'b1;
+      for (int c = 0; c < b; c++) begin
+        carry[b] = carry[b] & full[c];
+      end
+    end
+    for (int b = 0; b < 7; b++) begin
+      result[8*b +: 8] = carry[b] ? value[8*b +: 8] + 8'd1 : value[8*b +: 8];
+    end
+    plus_one = result;
+  endfunction
+
+  // The pieces only need the merged sequence here, because their own steps are
+  // added behind the steer registers. The sequence written back, the merged one
+  // plus the records started, is formed for every source from flops and picked
+  // once the flow compare is done.
+  logic [63:0] seq_source [3];
+  logic [63:0] seq_base;
+  logic [63:0] seq_after;
+  logic [1:0]  seq_started;
+
+  assign seq_source[0] = recent_rec_seq[0];
+  assign seq_source[1] = recent_rec_seq[1];
+  assign seq_source[2] = e_car_rec_seq;
+
+  logic [2:0] seq_take_up;
+  logic [2:0] seq_take_same;
+  logic       seq_take_cfg;
 
   always_comb begin
-    if (recent_valid[0] && recent_flow[0] == e_flow) begin
-      merged_lane = recent_lane[0];
-      merged_rec_seq = recent_rec_seq[0];
-    end else if (recent_valid[1] && recent_flow[1] == e_flow) begin
-      merged_lane = recent_lane[1];
-      merged_rec_seq = recent_rec_seq[1];
-    end else begin
-      merged_lane = e_car_lane;
-      merged_rec_seq = e_car_rec_seq;
+    seq_started = '0;
+    for (int p = 0; p < 3; p++) begin
+      seq_started = seq_started + {1'b0, e_pc_valid[p] & e_pc_sor[p] & ~e_pc_raw[p]};
+    end
+    seq_take_cfg = e_cfg & e_set_rec_seq;
+    seq_base = '0;
+    seq_after = seq_take_cfg ? e_cfg_rec_seq : 64'd0;
+    for (int s = 0; s < 3; s++) begin
+      logic [7:0] low;
+      logic       carry;
+      low = seq_source[s][7:0] + {6'd0, seq_started};
+      // the low byte overflows when it is at least 256 less the records started
+      carry = ((seq_started == 2'd1) & (&seq_source[s][7:0])) |
+              ((seq_started == 2'd2) & (&seq_source[s][7:1])) |
+              ((seq_started == 2'd3) & (&seq_source[s][7:2]) & (|seq_source[s][1:0]));
+      seq_take_up[s] = ~seq_take_cfg & merge_pick[s] & carry;
+      seq_take_same[s] = ~seq_take_cfg & merge_pick[s] & ~carry;
+      if (merge_pick[s]) begin
+        seq_base = seq_base | seq_source[s];
+      end
+      if (!seq_take_cfg && merge_pick[s]) begin
+        seq_after[7:0] = seq_after[7:0] | low;
+      end
+      seq_after[63:8] = seq_after[63:8] | ({56{seq_take_up[s]}} & plus_one(seq_source[s][63:8])) | ({56{seq_take_same[s]}} & seq_source[s][63:8]);
+    end
+  end
+
+  // OPEN RECORDS PER LANE
+  // Only differences of the per-lane counts matter to the ranking, so each pair of
+  // lanes j < i keeps one. The pass held in the steer registers is added a cycle
+  // late. Its closes of records that were already open sit on the merged lane and
+  // are folded into the pair flags when it steers, and what it opened and left
+  // open is one bit per lane, so the ranking below starts from flops alone.
+  logic signed [11:0] open_diff [LANES][LANES];  // open records of j minus i, before the held pass
+  logic signed [5:0]  open_near [LANES][LANES];  // open_diff clamped to 12
+  logic [LANES-1:0]   pair_below [LANES];        // open_diff less the held pass's closes, below 0
+  logic [LANES-1:0]   pair_zero [LANES];         // the same, equal to 0
+  logic [LANES-1:0]   pair_plus [LANES];         // the same, equal to +1
+  logic [LANES-1:0]   pair_minus [LANES];        // the same, equal to -1
+  logic [LANES-1:0]   held_open;
+  logic [2:0]         held_close [LANES];
+
+  // closes of this pass that are not its own new records, all on the merged lane
+  logic [2:0] close_count;
+
+  always_comb begin
+    close_count = {2'd0, e_ab_valid};
+    for (int p = 0; p < 3; p++) begin
+      close_count = close_count + {2'd0, e_pc_valid[p] & ~e_pc_sor[p] & e_pc_eor[p]};
+    end
+  end
+
+  // open records relative to lane j, ahead of i
+  logic [LANES-1:0] open_less [LANES];
+  logic [LANES-1:0] open_same [LANES];
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      for (int i = 0; i < LANES; i++) begin
+        open_less[i][j] = 1'b0;
+        open_same[i][j] = 1'b0;
+      end
+    end
+    for (int j = 0; j < LANES; j++) begin
+      for (int i = j + 1; i < LANES; i++) begin
+        logic less;
+        logic same;
+        if (held_open[j] && !held_open[i]) begin
+          less = pair_below[i][j] & ~pair_minus[i][j];
+          same = pair_minus[i][j];
+        end else if (held_open[i] && !held_open[j]) begin
+          less = pair_below[i][j] | pair_zero[i][j];
+          same = pair_plus[i][j];
+        end else begin
+          less = pair_below[i][j];
+          same = pair_zero[i][j];
+        end
+        open_less[i][j] = less;
+        open_same[i][j] = same;
+        open_less[j][i] = ~less & ~same;
+        open_same[j][i] = same;
+      end
+    end
+  end
+
+  // next pair state: the held pass joins open_diff, this pass's closes join the flags
+  // The flags come from a copy of the difference clamped to 12, which is exact
+  // here because one pass moves a difference by at most 9, and keeps the
+  // arithmetic on this path to six bits.
+  logic signed [11:0] diff_next [LANES][LANES];
+  logic signed [5:0]  near_next [LANES][LANES];
+  logic [LANES-1:0]   below_next [LANES];
+  logic [LANES-1:0]   zero_next [LANES];
+  logic [LANES-1:0]   plus_next [LANES];
+  logic [LANES-1:0]   minus_next [LANES];
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      for (int i = 0; i < LANES; i++) begin
+        diff_next[j][i] = '0;
+        near_next[j][i] = '0;
+        below_next[i][j] = 1'b0;
+        zero_next[i][j] = 1'b0;
+        plus_next[i][j] = 1'b0;
+        minus_next[i][j] = 1'b0;
+      end
+    end
+    for (int j = 0; j < LANES; j++) begin
+      for (int i = j + 1; i < LANES; i++) begin
+        logic signed [5:0]  held_step;
+        logic signed [5:0]  flag_base [3];
+        logic [2:0]         flag_below;
+        logic [2:0]         flag_zero;
+        logic [2:0]         flag_plus;
+        logic [2:0]         flag_minus;
+        logic [2:0]         pick;
+        held_step = 6'(held_open[j]) - 6'(held_open[i]) - 6'(held_close[j]) + 6'(held_close[i]);
+        diff_next[j][i] = open_diff[j][i] + {{6{held_step[5]}}, held_step};
+        if (diff_next[j][i] > 12'sd12) begin
+          near_next[j][i] = 6'sd12;
+        end else if (diff_next[j][i] < -12'sd12) begin
+          near_next[j][i] = -6'sd12;
+        end else begin
+          near_next[j][i] = diff_next[j][i][5:0];
+        end
+        // this pass closes on neither lane, on lane i, or on lane j
+        flag_base[0] = open_near[j][i] + held_step;
+        flag_base[1] = open_near[j][i] + held_step + 6'(close_count);
+        flag_base[2] = open_near[j][i] + held_step - 6'(close_count);
+        for (int v = 0; v < 3; v++) begin
+          flag_below[v] = flag_base[v] < 6'sd0;
+          flag_zero[v] = flag_base[v] == 6'sd0;
+          flag_plus[v] = flag_base[v] == 6'sd1;
+          flag_minus[v] = flag_base[v] == -6'sd1;
+        end
+        pick[1] = step & merged_hot[i];
+        pick[2] = step & merged_hot[j];
+        pick[0] = ~pick[1] & ~pick[2];
+        below_next[i][j] = |(pick & flag_below);
+        zero_next[i][j] = |(pick & flag_zero);
+        plus_next[i][j] = |(pick & flag_plus);
+        minus_next[i][j] = |(pick & flag_minus);
+      end
     end
   end
 
   // LANE RANKING
   // Fewest open records first, then most free staging entries, then the lowest index,
-  // with lanes that have space this cycle ahead of those that do not.
-  logic [10:0]      open_count [LANES];
-  logic [LANES-1:0] fixed;
-  logic [18:0]      lane_key [LANES];
-  logic [1:0]       lane_rank [LANES];
+  // with lanes that have space this cycle ahead of those that do not. A record that
+  // starts where another ends avoids the ending lane's pool partner, because the two
+  // lanes of a pair share one staging write port. The order is formed for every lane
+  // that a continuing piece can hold, and for none, and picked late by the merged lane.
+  localparam int CASES = LANES + 1;
+
+  logic [LANES-1:0] head_less [LANES];   // j ranks before i on space, open records and free space
+  logic [LANES-1:0] head_same [LANES];
+  logic [LANES-1:0] order_hot [CASES][3];
+  logic [1:0]       order_lane [CASES][3];
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      for (int i = 0; i < LANES; i++) begin
+        logic              space_less;
+        logic              space_same;
+        space_less = pk_space[j] & ~pk_space[i];
+        space_same = pk_space[j] == pk_space[i];
+        head_less[i][j] = space_less | (space_same & (open_less[i][j] | (open_same[i][j] & (pk_free[j*6 +: 6] > pk_free[i*6 +: 6]))));
+        head_same[i][j] = space_same & open_same[i][j] & (pk_free[j*6 +: 6] == pk_free[i*6 +: 6]);
+      end
+    end
+    for (int c = 0; c < CASES; c++) begin
+      logic [LANES-1:0] fixed;
+      logic [1:0]       rank [LANES];
+      for (int k = 0; k < LANES; k++) begin
+        fixed[k] = (c == k);
+      end
+      for (int i = 0; i < LANES; i++) begin
+        rank[i] = 2'd0;
+        for (int j = 0; j < LANES; j++) begin
+          logic ahead;
+          ahead = head_less[i][j] | (head_same[i][j] & ((~fixed[j ^ 1] & fixed[i ^ 1]) | ((fixed[j ^ 1] == fixed[i ^ 1]) & (j < i))));
+          if (j != i && !fixed[j] && ahead) begin
+            rank[i] = rank[i] + 2'd1;
+          end
+        end
+      end
+      // with fewer free lanes than new pieces, the extra ones stay on the held lane
+      for (int o = 0; o < 3; o++) begin
+        order_lane[c][o] = '0;
+        for (int k = 0; k < LANES; k++) begin
+          order_hot[c][o][k] = !fixed[k] && rank[k] == o[1:0];
+        end
+        if (LANES < 4 && order_hot[c][o] == '0) begin
+          order_hot[c][o] = fixed;
+        end
+        for (int k = 0; k < LANES; k++) begin
+          if (order_hot[c][o][k]) begin
+            order_lane[c][o] = order_lane[c][o] | k[1:0];
+          end
+        end
+      end
+    end
+  end
+
+  // late pick of the order by the lane that a continuing piece holds
+  logic             fixed_any;
+  logic [CASES-1:0] case_pick;
+  logic [LANES-1:0] chosen_hot [3];
+  logic [1:0]       chosen_lane [3];
+
+  assign fixed_any = e_ab_valid | (e_pc_valid[0] & ~e_pc_sor[0]);
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      fixed[k] = (e_ab_valid | (e_pc_valid[0] & ~e_pc_sor[0])) & (merged_lane == k[1:0]);
+      case_pick[k] = fixed_any & merged_hot[k];
     end
-    // A record that starts where another ends avoids the ending lane's pool partner,
-    // because the two lanes of a pair share one staging write port.
-    for (int k = 0; k < LANES; k++) begin
-      lane_key[k] = {~pk_space[k], open_count[k], ~pk_free[k*6 +: 6], fixed[k ^ 1]};
-    end
-    for (int i = 0; i < LANES; i++) begin
-      lane_rank[i] = 2'd0;
-      for (int j = 0; j < LANES; j++) begin
-        if (j != i && !fixed[j] && (lane_key[j] < lane_key[i] || (lane_key[j] == lane_key[i] && j < i))) begin
-          lane_rank[i] = lane_rank[i] + 2'd1;
+    case_pick[LANES] = ~fixed_any;
+    for (int o = 0; o < 3; o++) begin
+      chosen_hot[o] = '0;
+      chosen_lane[o] = '0;
+      for (int c = 0; c < CASES; c++) begin
+        if (case_pick[c]) begin
+          chosen_hot[o] = chosen_hot[o] | order_hot[c][o];
+          chosen_lane[o] = chosen_lane[o] | order_lane[c][o];
         end
       end
     end
@@ -142,6 +401,7 @@ module trs_steer #(
   // PIECE ASSEMBLY
   logic [PIECES-1:0] pc_valid;
   logic [1:0]        pc_lane [PIECES];
+  logic [LANES-1:0]  pc_hot [PIECES];
   logic [4:0]        pc_first [PIECES];
   logic [5:0]        pc_count [PIECES];
   logic [PIECES-1:0] pc_sof;
@@ -150,11 +410,11 @@ module trs_steer #(
   logic [PIECES-1:0] pc_eor;
   logic [PIECES-1:0] pc_abort;
   logic [PIECES-1:0] pc_raw;
-  logic [63:0]       pc_rec_seq [PIECES];
+  logic [1:0]        pc_seq_step [PIECES];
+  logic [PIECES-1:0] pc_seq_zero;
   logic [PIECES-1:0] pc_slot;
   logic [1:0]        new_order;
   logic [1:0]        record_order;
-  logic [63:0]       rec_seq_step [4];
   logic [63:0]       next_rec_seq;
   logic [1:0]        lane_out;
   logic [31:0]       entry [PIECES+1];
@@ -162,18 +422,13 @@ module trs_steer #(
   logic [1:0]        al_next_valid;
   logic [63:0]       al_next_entry;
   logic              slot_used;
-
-  // record sequences for up to three record starts in a pass
-  always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      rec_seq_step[r] = merged_rec_seq + 64'(r);
-    end
-  end
+  logic              open_seen;
 
   always_comb begin
     // abort word
     pc_valid[0] = e_ab_valid;
     pc_lane[0] = merged_lane;
+    pc_hot[0] = merged_hot;
     pc_first[0] = 5'd0;
     pc_count[0] = 6'd0;
     pc_sof[0] = e_ab_sof;
@@ -182,23 +437,21 @@ module trs_steer #(
     pc_eor[0] = 1'b1;
     pc_abort[0] = 1'b1;
     pc_raw[0] = 1'b0;
-    pc_rec_seq[0] = '0;
+    pc_seq_step[0] = '0;
+    pc_seq_zero[0] = 1'b1;
     entry_valid[0] = e_ab_valid;
     entry[0] = {2'd0, e_ab_reason, merged_lane, e_ab_len, e_flow};
 
     // byte pieces, new ones take lanes in rank order
     new_order = 2'd0;
     record_order = 2'd0;
-    lane_out = merged_lane;
     for (int p = 0; p < 3; p++) begin
       pc_valid[p+1] = e_pc_valid[p];
       pc_lane[p+1] = merged_lane;
+      pc_hot[p+1] = merged_hot;
       if (e_pc_sor[p]) begin
-        for (int k = 0; k < LANES; k++) begin
-          if (!fixed[k] && lane_rank[k] == new_order) begin
-            pc_lane[p+1] = k[1:0];
-          end
-        end
+        pc_lane[p+1] = chosen_lane[new_order];
+        pc_hot[p+1] = chosen_hot[new_order];
       end
       if (e_pc_valid[p] && e_pc_sor[p]) begin
         new_order = new_order + 2'd1;
@@ -211,61 +464,71 @@ module trs_steer #(
       pc_eor[p+1] = e_pc_eor[p];
       pc_abort[p+1] = 1'b0;
       pc_raw[p+1] = e_pc_raw[p];
-      pc_rec_seq[p+1] = e_pc_raw[p] ? 64'd0 : rec_seq_step[record_order];
+      pc_seq_step[p+1] = record_order;
+      pc_seq_zero[p+1] = e_pc_raw[p];
       if (e_pc_valid[p] && e_pc_sor[p] && !e_pc_raw[p]) begin
         record_order = record_order + 2'd1;
-      end
-      if (e_pc_valid[p] && !e_pc_eor[p]) begin
-        lane_out = pc_lane[p+1];
       end
       entry_valid[p+1] = e_pc_valid[p] & e_pc_eor[p];
       entry[p+1] = {1'b0, e_pc_raw[p], e_pc_reason[p*2 +: 2], pc_lane[p+1], e_pc_len[p*16 +: 16], e_flow};
     end
-    next_rec_seq = rec_seq_step[record_order];
-    if (e_cfg && e_set_rec_seq) begin
-      next_rec_seq = e_cfg_rec_seq;
-    end
+    next_rec_seq = seq_after;
 
     // configuration response
     entry_valid[4] = e_cfg;
     entry[4] = {2'd2, e_cfg_result, e_cfg_op, 16'd0, e_flow};
 
-    // at most two allocations, in stream order
+    // the lane that stays open: the last piece without an end, else the merged one
+    lane_out = '0;
+    open_seen = 1'b0;
+    for (int p = 2; p >= 0; p--) begin
+      if (e_pc_valid[p] && !e_pc_eor[p] && !open_seen) begin
+        lane_out = lane_out | pc_lane[p+1];
+      end
+      open_seen = open_seen | (e_pc_valid[p] & ~e_pc_eor[p]);
+    end
+    if (!open_seen) begin
+      lane_out = merged_lane;
+    end
+
+    // at most two allocations, in stream order: slot 0 takes the first entry and
+    // slot 1 the last of the others, picked from the valid bits alone
     al_next_valid = 2'b00;
     al_next_entry = '0;
     slot_used = 1'b0;
     pc_slot = '0;
     for (int q = 0; q <= PIECES; q++) begin
+      logic later;
+      later = 1'b0;
+      for (int r = q + 1; r <= PIECES; r++) begin
+        later = later | entry_valid[r];
+      end
+      if (entry_valid[q] && !slot_used) begin
+        al_next_entry[31:0] = al_next_entry[31:0] | entry[q];
+      end
+      if (entry_valid[q] && slot_used && !later) begin
+        al_next_entry[63:32] = al_next_entry[63:32] | entry[q];
+      end
       if (entry_valid[q]) begin
-        if (!slot_used) begin
-          al_next_valid[0] = 1'b1;
-          al_next_entry[31:0] = entry[q];
-        end else begin
-          al_next_valid[1] = 1'b1;
-          al_next_entry[63:32] = entry[q];
-        end
         if (q < PIECES) begin
           pc_slot[q] = slot_used;
         end
+        al_next_valid[slot_used] = 1'b1;
         slot_used = 1'b1;
       end
     end
   end
 
-  // open records per lane, one signed step per lane and pass
-  logic [10:0] open_next [LANES];
+  // lanes on which this pass opens a record that stays open; new pieces of one
+  // pass always go to different lanes, so one bit per lane is enough
+  logic [LANES-1:0] held_open_next;
 
   always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      logic [2:0] opened;
-      logic [2:0] closed;
-      opened = '0;
-      closed = '0;
-      for (int q = 0; q < PIECES; q++) begin
-        opened = opened + {2'd0, pc_valid[q] & pc_sor[q] & (pc_lane[q] == k[1:0])};
-        closed = closed + {2'd0, pc_valid[q] & pc_eor[q] & (pc_lane[q] == k[1:0])};
+    held_open_next = '0;
+    for (int p = 1; p < PIECES; p++) begin
+      if (pc_valid[p] && pc_sor[p] && !pc_eor[p]) begin
+        held_open_next = held_open_next | pc_hot[p];
       end
-      open_next[k] = open_count[k] + {{8{1'b0}}, opened} - {{8{1'b0}}, closed};
     end
   end
 
@@ -280,8 +543,6 @@ module trs_steer #(
   end
 
   // STEER REGISTERS
-  logic              move;
-  logic              step;
   logic [9:0]        f_flow;
   logic [255:0]      f_data;
   logic [PIECES-1:0] f_pc_valid;
@@ -294,14 +555,13 @@ module trs_steer #(
   logic [PIECES-1:0] f_pc_eor;
   logic [PIECES-1:0] f_pc_abort;
   logic [PIECES-1:0] f_pc_raw;
-  logic [63:0]       f_pc_rec_seq [PIECES];
+  logic [63:0]       f_seq_base;
+  logic [1:0]        f_pc_seq_step [PIECES];
+  logic [PIECES-1:0] f_pc_seq_zero;
   logic [PIECES-1:0] f_pc_slot;
   logic [8:0]        f_tag;
   logic              f_gclk;
   logic              tag_gclk;
-
-  assign move = ~hold_out;
-  assign step = move & e_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -309,8 +569,17 @@ module trs_steer #(
       al_valid <= 2'b00;
       recent_valid[0] <= 1'b0;
       recent_valid[1] <= 1'b0;
+      held_open <= '0;
       for (int k = 0; k < LANES; k++) begin
-        open_count[k] <= '0;
+        held_close[k] <= '0;
+        for (int i = 0; i < LANES; i++) begin
+          open_diff[k][i] <= '0;
+          open_near[k][i] <= '0;
+          pair_below[k][i] <= 1'b0;
+          pair_zero[k][i] <= 1'b1;
+          pair_plus[k][i] <= 1'b0;
+          pair_minus[k][i] <= 1'b0;
+        end
       end
     end else begin
       if (move) begin
@@ -322,8 +591,17 @@ module trs_steer #(
       if (step) begin
         recent_valid[0] <= 1'b1;
         recent_valid[1] <= recent_valid[0];
-        for (int k = 0; k < LANES; k++) begin
-          open_count[k] <= open_next[k];
+      end
+      for (int k = 0; k < LANES; k++) begin
+        held_open[k] <= step & held_open_next[k];
+        held_close[k] <= (step & merged_hot[k]) ? close_count : 3'd0;
+        for (int i = 0; i < LANES; i++) begin
+          open_diff[k][i] <= diff_next[k][i];
+          open_near[k][i] <= near_next[k][i];
+          pair_below[i][k] <= below_next[i][k];
+          pair_zero[i][k] <= zero_next[i][k];
+          pair_plus[i][k] <= plus_next[i][k];
+          pair_minus[i][k] <= minus_next[i][k];
         end
       end
     end
@@ -349,11 +627,13 @@ module trs_steer #(
     f_pc_abort <= pc_abort;
     f_pc_raw <= pc_raw;
     f_pc_slot <= pc_slot;
+    f_pc_seq_zero <= pc_seq_zero;
+    f_seq_base <= seq_base;
     for (int q = 0; q < PIECES; q++) begin
       f_pc_lane[q] <= pc_lane[q];
       f_pc_first[q] <= pc_first[q];
       f_pc_count[q] <= pc_count[q];
-      f_pc_rec_seq[q] <= pc_rec_seq[q];
+      f_pc_seq_step[q] <= pc_seq_step[q];
     end
     al_entry <= al_next_entry;
     al_cfg_seq <= e_cfg_exp;
@@ -406,6 +686,23 @@ module trs_steer #(
   logic [63:0] lane_rec_seq [LANES];
   logic        lane_slot [LANES];
 
+  // record sequences of the pass's record starts, the merged one plus 0 to 2
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      logic [1:0] lane_step;
+      logic       lane_numbered;
+      lane_step = '0;
+      lane_numbered = 1'b0;
+      for (int q = 0; q < PIECES; q++) begin
+        if (f_pc_valid[q] && f_pc_lane[q] == k[1:0] && !f_pc_seq_zero[q]) begin
+          lane_step = lane_step | f_pc_seq_step[q];
+          lane_numbered = 1'b1;
+        end
+      end
+      lane_rec_seq[k] = lane_numbered ? f_seq_base + {62'd0, lane_step} : 64'd0;
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       lane_first[k] = '0;
@@ -416,7 +713,6 @@ module trs_steer #(
       lane_eor[k] = 1'b0;
       lane_abort[k] = 1'b0;
       lane_raw[k] = 1'b0;
-      lane_rec_seq[k] = '0;
       lane_slot[k] = 1'b0;
       for (int q = 0; q < PIECES; q++) begin
         if (f_pc_valid[q] && f_pc_lane[q] == k[1:0]) begin
@@ -428,7 +724,6 @@ module trs_steer #(
           lane_eor[k] = lane_eor[k] | f_pc_eor[q];
           lane_abort[k] = lane_abort[k] | f_pc_abort[q];
           lane_raw[k] = lane_raw[k] | f_pc_raw[q];
-          lane_rec_seq[k] = lane_rec_seq[k] | f_pc_rec_seq[q];
           lane_slot[k] = lane_slot[k] | f_pc_slot[q];
         end
       end
