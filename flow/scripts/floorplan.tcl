@@ -141,23 +141,25 @@ proc macro_size { inst } {
 set min_row_channel 14.0
 set halo 2.0
 
-# Context banks: two back-to-back pairs on the north edge of the west half
+# Context banks: two pairs on the north edge of the west half, each pair facing
+# its own pin channel, which opens south to the logic. Only M6 runs east-west
+# over a bank, so a channel between two pairs sent its nets over the eastern
+# pair and overflowed there.
 set banks [macros_of fakeram_256x128]
 if { [llength $banks] != 4 } {
   utl::error FLW 1 "Expected 4 context banks, found [llength $banks]."
 }
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
-set ctx_west_channel 17.0
-set ctx_middle_channel 24.0
+set ctx_channel 24.0
 set ctx_east_channel 12.0
 set bank_y [expr { $core_y1 - $bank_height }]
-set x [expr { $core_x0 + $ctx_west_channel }]
+set x $core_x0
 foreach { west_bank east_bank } $banks {
-  place_at $west_bank $x $bank_y R0 down
-  place_at $east_bank [expr { $x + $bank_width }] $bank_y MY down
-  set x [expr { $x + 2 * $bank_width + $ctx_middle_channel }]
+  place_at $west_bank $x $bank_y MY down
+  place_at $east_bank [expr { $x + $bank_width + $ctx_channel }] $bank_y R0 down
+  set x [expr { $x + 2 * $bank_width + $ctx_channel }]
 }
-set ctx_x1 [expr { $x - $ctx_middle_channel }]
+set ctx_x1 $x
 
 # Staging pools
 # Which pool feeds which lanes is read from the netlist, by following each
@@ -368,8 +370,9 @@ for { set lane 0 } { $lane < $lane_count } { incr lane } {
   }
 }
 
-# Segment input, descriptors, then clocks, resets and scan east of the banks
-spread_pins [port_names seg_*] west $core_y0 $core_y1 {M4 M6}
+# Segment input below the banks, descriptors, then clocks, resets and scan east
+# of the banks
+spread_pins [port_names seg_*] west $core_y0 [expr { $bank_y - $halo }] {M4 M6}
 spread_pins [port_names desc_*] south [expr { $reorder_x0 - 10 }] [expr { $reorder_x1 + 10 }] {M5}
 
 set north_names {}
@@ -485,11 +488,8 @@ proc facing_channel { west_macro east_macro } {
     [$east xMin] [expr { max([$west yMax], [$east yMax]) }]
 }
 
-set first_bank [[lindex $banks 0] getBBox]
-set last_bank [[lindex $banks 3] getBBox]
-channel_blockage [dbu $core_x0] [$first_bank yMin] [$first_bank xMin] [$first_bank yMax]
-facing_channel [lindex $banks 1] [lindex $banks 2]
-channel_blockage [$last_bank xMax] [$last_bank yMin] [expr { [$last_bank xMax] + [dbu $ctx_east_channel] }] [$last_bank yMax]
+facing_channel [lindex $banks 0] [lindex $banks 1]
+facing_channel [lindex $banks 2] [lindex $banks 3]
 foreach pool [list $north_pool $south_pool] {
   facing_channel [lindex $pool 0] [lindex $pool 1]
   facing_channel [lindex $pool 2] [lindex $pool 3]

@@ -19,15 +19,6 @@ proc elapsed { } {
 set uniform_density [gpl::get_global_placement_uniform_density]
 set density [expr { max(0.60, $uniform_density + 0.10) }]
 puts [format "PLACE uniform density %.3f, target density %.3f" $uniform_density $density]
-# The scanner's byte-select muxes need more tracks per cell than the rest, and
-# its area overflowed horizontal tracks at the trial global route while the
-# rest of the core had room. Its cells are padded by a site on each side.
-set padded_cells [get_cells -quiet u_scanner/*]
-if { [llength $padded_cells] == 0 } {
-  error "no scanner cells to pad"
-}
-set_placement_padding -instances $padded_cells -left 1 -right 1
-puts "PLACE padded [llength $padded_cells] scanner cells by one site a side"
 # Timing-driven mode took 44 minutes at 143,000 cells against 8 without it, and
 # the slack is still set by the RTL, so repair after placement does the timing.
 global_placement -routability_driven -density $density
