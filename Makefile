@@ -95,6 +95,10 @@ fpcheck: gplace
 
 ci: bench latency sdc gplace early fpcheck
 
+# OWN CHECKS
+# What signoff does not measure, one target each (checks/checks.mk).
+include checks/checks.mk
+
 # SIGN-OFF
 # Clock tree, routing and the final views have no stage yet, so this runs the
 # flow as far as it goes, then the whole sign-off, and fails while any is missing.

@@ -1,0 +1,250 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+repo=$(cd "$(dirname "$0")/.." && pwd)
+cd "$repo"
+threads=${THREADS:-3}
+work=$BUILD/checks/selftest
+out=$BUILD/lombok_trs
+rm -rf "$work"
+mkdir -p "$work"
+expected=0
+wrong=0
+not_run=0
+
+# A check passes its self-test when it prints FAIL and exits non-zero.
+expect_failure() {
+  local check=$1
+  local input=$2
+  shift 2
+  local log=$work/$check.$((expected + wrong)).log
+  "$@" > "$log" 2>&1
+  local status=$?
+  local output
+  output=$(grep -E '^(PASS|FAIL) ' "$log" | tail -n 1)
+  if [[ "$output" == FAIL* ]] && [ "$status" -ne 0 ]; then
+    expected=$((expected + 1))
+    echo "SELFTEST $check failed as expected on $input: $output"
+  else
+    wrong=$((wrong + 1))
+    echo "SELFTEST $check did not fail on $input (exit $status): $output"
+  fi
+}
+
+skip() {
+  not_run=$((not_run + 1))
+  echo "SELFTEST $1 not run: $2"
+}
+
+# BAD DATABASES
+cat > "$work/mutate.tcl" <<'EOF'
+read_db $::env(IN)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+switch $::env(MUTATION) {
+  scan_enable {
+    set tie_net ""
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] getType] eq "CORE_TIELOW" } {
+        foreach iterm [$inst getITerms] {
+          if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+            set tie_net [$iterm getNet]
+          }
+        }
+      }
+    }
+    set flops {}
+    foreach inst [$block getInsts] {
+      if { [string match SDFH* [[$inst getMaster] getName]] } {
+        lappend flops [$inst getName]
+      }
+    }
+    set flops [lsort -dictionary $flops]
+    set victim [$block findInst [lindex $flops [expr { [llength $flops] / 2 }]]]
+    set pin [$victim findITerm SE]
+    $pin disconnect
+    $pin connect $tie_net
+    puts "MUTATED scan enable of [$victim getName] tied low by [$tie_net getName]"
+  }
+  slvt {
+    set count 0
+    set swapped 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if { [$master getType] ne "CORE" || ![string match *_ASAP7_75t_L [$master getName]] } {
+        continue
+      }
+      incr count
+      if { $count % 3 } {
+        continue
+      }
+      set twin [[ord::get_db] findMaster [regsub {_L$} [$master getName] _SL]]
+      if { $twin ne "NULL" && [$inst swapMaster $twin] } {
+        incr swapped
+      }
+    }
+    puts "MUTATED $swapped cells swapped to SLVT"
+  }
+  thin_floorplan {
+    set count 0
+    set removed 0
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] getType] ne "CORE" } {
+        continue
+      }
+      incr count
+      if { $count % 10 == 0 } {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    puts "MUTATED $removed cells removed"
+  }
+  pin_side {
+    set bterm [$block findBTerm seg_valid]
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set width [expr { [$box xMax] - [$box xMin] }]
+    set height [expr { [$box yMax] - [$box yMin] }]
+    set die [$block getDieArea]
+    set y [expr { ([$die yMin] + [$die yMax]) / 2 }]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [expr { [$die xMax] - $height }] $y [$die xMax] [expr { $y + $width }]
+    $bpin setPlacementStatus PLACED
+    puts "MUTATED seg_valid moved to the east edge"
+  }
+  channel_wire {
+    set channel ""
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if { [[$box getTechLayer] getName] eq "M7" } {
+        set channel $box
+        break
+      }
+    }
+    set net [$block findNet seg_valid]
+    set x [expr { ([$channel xMin] + [$channel xMax]) / 2 }]
+    set y [expr { ([$channel yMin] + [$channel yMax]) / 2 }]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath [$tech findLayer M7] ROUTED
+    $encoder addPoint $x $y
+    $encoder addPoint $x [expr { $y + 4000 }]
+    $encoder end
+    puts "MUTATED an M7 wire of [$net getName] in the channel at x [$channel xMin]"
+  }
+}
+write_db $::env(OUT)
+EOF
+
+mutate() {
+  env IN="$1" OUT="$2" MUTATION="$3" openroad -no_init -exit -threads "$threads" "$work/mutate.tcl" \
+    > "$2.log" 2>&1 && grep '^MUTATED' "$2.log"
+}
+
+# SCAN SHIFT: one flop's scan enable tied low, so it captures its D pin in shift
+if mutate "$PLACED_DB" "$work/scan_enable.odb" scan_enable; then
+  expect_failure scan_shift "$work/scan_enable.odb" bash checks/scan_shift.sh "$work/scan_enable.odb" "$work/scan_shift"
+else
+  skip scan_shift "the bad database could not be made, see $work/scan_enable.odb.log"
+fi
+
+# RESET: one input of the cell that drives desc_valid left floating
+python3 - "$NETLIST" "$work/floating.v" <<'EOF'
+import re
+import sys
+
+lines = open(sys.argv[1]).read().split("\n")
+end = next(i for i, line in enumerate(lines) if re.search(r"\.Y\(desc_valid\)", line))
+start = max(i for i in range(end) if re.match(r"^\s*\S+_ASAP7_75t_\w+ ", lines[i]))
+first = next(i for i in range(start, end) if re.search(r"\.[A-Z][A-Z0-9]*\(", lines[i]))
+lines[first] = re.sub(r"\((.*?)\)", "(selftest_floating)", lines[first], count=1)
+open(sys.argv[2], "w").write("\n".join(lines))
+print(f"MUTATED line {first + 1}: {lines[first].strip()}")
+EOF
+expect_failure reset_x "$work/floating.v" bash checks/reset_x.sh "$work/floating.v" "$work/reset_x"
+
+# SLVT SHARE: every third LVT logic cell swapped to its SLVT twin
+if mutate "$PLACED_DB" "$work/slvt.odb" slvt; then
+  expect_failure slvt_share "$work/slvt.odb" env IN="$work/slvt.odb" openroad -no_init -exit checks/slvt_share.tcl
+else
+  skip slvt_share "the bad database could not be made"
+fi
+
+# UTILIZATION: a floorplan with every tenth cell removed
+if mutate "$out/2_floorplan.odb" "$work/thin_floorplan.odb" thin_floorplan; then
+  expect_failure utilization "$work/thin_floorplan.odb" \
+    env IN="$PLACED_DB" FLOORPLAN="$work/thin_floorplan.odb" openroad -no_init -exit checks/utilization.tcl
+else
+  skip utilization "the bad database could not be made"
+fi
+
+# PINS AND CHANNELS: a segment pin on the east edge, and a signal wire in a channel
+if mutate "$PLACED_DB" "$work/pin_side.odb" pin_side; then
+  expect_failure pins_channels "$work/pin_side.odb" bash checks/pins_channels.sh "$work/pin_side.odb" "$work/pins_side"
+else
+  skip pins_channels "the bad database could not be made"
+fi
+if mutate "$PLACED_DB" "$work/channel_wire.odb" channel_wire; then
+  expect_failure pins_channels "$work/channel_wire.odb" \
+    bash checks/pins_channels.sh "$work/channel_wire.odb" "$work/pins_wire"
+else
+  skip pins_channels "the bad database could not be made"
+fi
+
+# CLOCK SLEW: functional constraints with a 60 ps clock-path limit, on a
+# database whose clocks have no tree yet
+mkdir -p "$work/sdc"
+cp constraints/*.sdc "$work/sdc/"
+echo 'set_max_transition -clock_path 60 [all_clocks]' >> "$work/sdc/lombok_trs.func.sdc"
+expect_failure clock_slew "$work/sdc/lombok_trs.func.sdc" \
+  env SDC_DIR="$work/sdc" bash checks/clock_slew.sh "$PLACED_DB" "$work/clock_slew"
+
+# GUARD BANDS: stage reports with CTS 10 ps inside its band, and one unparsed line
+for case in good band unparsed; do
+  reports=$work/bands_$case
+  mkdir -p "$reports/place" "$reports/cts" "$reports/groute" "$reports/eco"
+  printf '%s\n' "PLACE worst setup slack core_clk   95.0 ps (slow corner, ideal clocks)" \
+    "PLACE worst setup slack crypto_clk 120.0 ps (slow corner, ideal clocks)" > "$reports/place/place_timing.rpt"
+  for entry in "CTS 60.0 70.0 cts/cts_timing.rpt" "GRT 30.0 40.0 groute/grt_timing.rpt" \
+    "ECO before 5.0 12.0 eco/eco_before.rpt"; do
+    read -r -a fields <<< "$entry"
+    file=${fields[-1]}
+    crypto=${fields[-2]}
+    core=${fields[-3]}
+    tag=${fields[*]:0:${#fields[@]}-3}
+    printf '%s\n' "$tag core_clk   setup WNS $core ps, TNS 0.0 ns over 0 endpoints (slow); hold WNS 4.0 ps (fast)" \
+      "$tag crypto_clk setup WNS $crypto ps, TNS 0.0 ns over 0 endpoints (slow); hold WNS 6.0 ps (fast)" \
+      "$tag max slew violations 0" > "$reports/$file"
+  done
+done
+sed -i 's/core_clk   setup WNS 60.0/core_clk   setup WNS 40.0/' "$work/bands_band/cts/cts_timing.rpt"
+sed -i 's/core_clk   setup WNS 30.0 ps/core_clk   setup WNS none ps/' "$work/bands_unparsed/groute/grt_timing.rpt"
+good=$(python3 checks/guard_bands.py flow/block/guard_bands.tcl "$work/bands_good")
+echo "SELFTEST guard_bands on good reports: $good"
+[[ "$good" == PASS* ]] || wrong=$((wrong + 1))
+expect_failure guard_bands "$work/bands_band (CTS core_clk 40 ps)" \
+  python3 checks/guard_bands.py flow/block/guard_bands.tcl "$work/bands_band"
+expect_failure guard_bands "$work/bands_unparsed (GRT slack 'none')" \
+  python3 checks/guard_bands.py flow/block/guard_bands.tcl "$work/bands_unparsed"
+
+# RC AND WNS CORRELATION: the global-route estimate with every layer's RC doubled
+if [ -f "$out/5_1_grt.odb" ] && [ -f "$out/5_route.odb" ]; then
+  awk '/^set_(layer|wire)_rc/ && !/-via/ {
+         for (i = 1; i <= NF; i++) if ($i == "-resistance" || $i == "-capacitance") $(i + 1) = 2 * $(i + 1)
+       } { print }' flow/block/layer_rc.tcl > "$work/layer_rc_doubled.tcl"
+  sed "s#^set ::layer_rc_script .*#set ::layer_rc_script $work/layer_rc_doubled.tcl#" "$PLATFORM_TCL" \
+    > "$work/platform_doubled.tcl"
+  expect_failure rc_correlation "$work/layer_rc_doubled.tcl" env PLATFORM_TCL="$work/platform_doubled.tcl" \
+    bash checks/rc_correlation.sh "$out/5_1_grt.odb" "$out/5_route.odb" "$work/rc_correlation"
+  expect_failure wns_correlation "$work/layer_rc_doubled.tcl" env PLATFORM_TCL="$work/platform_doubled.tcl" \
+    bash checks/wns_correlation.sh "$out/5_1_grt.odb" "$out/5_route.odb" "$work/wns_correlation"
+else
+  skip rc_correlation "no global-route and routed databases in $out"
+  skip wns_correlation "no global-route and routed databases in $out"
+fi
+
+echo "selftest: $expected failed as expected, $wrong did not, $not_run not run"
+[ $wrong -eq 0 ] && [ $not_run -eq 0 ]
