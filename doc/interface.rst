@@ -577,6 +577,10 @@ that tag is done, so descriptors leave in tag order. A tag slot is reused only
 after its descriptor has been accepted. At most 512 tags are in flight, and the
 input is held (seg_ready low) rather than exceed that. Because a beat can end
 two records, the input may also be held while one or two slots are still free.
+Configuration responses wait for their descriptor in an 8-entry queue, and the
+input is also held while that queue is full, so a run of configuration packets
+behind a record whose completion is slow can hold the input with only a few
+tags in flight.
 
 desc_data holds while desc_valid is high and desc_ready low.
 

@@ -665,9 +665,15 @@ interface document.
      - jump and retire while a partial header or an open record is held,
        a jump right after a fragment end
    * - rearm
-     - re-arm behind the expected sequence, re-arm passed inside a segment
+     - re-arm behind the expected sequence, re-arm passed inside a segment,
+       and a sweep of all 1,024 flows through not installed, in sync and out
+       of sync (neighbouring flows and flows 32 apart always differ), each
+       probed by a re-arm in three orders
    * - malformed
-     - every kind of bad header, a 40,000-byte pass-through segment
+     - every kind of bad header, bad-header units of 73 to 33,000 bytes
+       (every length bit from 5 to 15 both set and clear) with the bad byte
+       at a beat's start, in its second header or in a full last beat, and a
+       40,000-byte pass-through segment
    * - pressure
      - many short fragments that fill the lane FIFOs, back-pressure on lanes
        and descriptors, all 512 tags in use
@@ -675,7 +681,9 @@ interface document.
      - each reset alone and both together in mid-traffic, at the minimum
        length, from a random start and in each cycle of a crossing transfer,
        with lane models that hold completions, and an access in the first
-       cycle after each reset
+       cycle after each reset; each run ends by installing every flow,
+       resetting at the minimum length and probing every flow as not
+       installed
 
 The latency limit is checked by a separate bench (tests/latency), which reads
 the staging macros' write enables inside the design and fails when a segment's

@@ -1422,6 +1422,117 @@ module lombok_trs_tb;
     settle();
   endtask
 
+  // FLOW TABLE SWEEP
+  // Every flow is put into one of three states, so that flows next to each other in number
+  // and flows 32 apart differ: 0 not installed, 1 in sync, 2 out of sync. A re-arm ahead of
+  // the expected sequence then tells each flow's state by its result (2, 1 or 0). Each phase
+  // shifts the states and probes in another order.
+  function automatic int sweep_state(int flow, int phase);
+    return (flow % 32 + flow / 32 + phase) % 3;
+  endfunction
+
+  function automatic int sweep_flow(int n, int phase);
+    case (phase)
+      1: return 32 * (n % 32) + n / 32;
+      2: return FLOW_COUNT - 1 - n;
+      default: return n;
+    endcase
+  endfunction
+
+  task automatic quiet(int cycles = 60);
+    wait_sent();
+    wait_cycles(cycles);
+  endtask
+
+  task automatic probe_flow(int flow);
+    send_paced(cfg(10'(flow), OP_REARM, sb.model.flows[flow].expected + 32'd64, 64'(flow)), 64);
+  endtask
+
+  task automatic flow_table_sweep();
+    int results[3];
+    results[0] = sb.model.config_results[3][RESULT_DONE];
+    results[1] = sb.model.config_results[3][RESULT_REFUSED];
+    results[2] = sb.model.config_results[3][RESULT_NOT_INSTALLED];
+    for (int phase = 0; phase < 3; phase++) begin
+      // every flow retired, then the installed ones installed afresh
+      for (int flow = 0; flow < FLOW_COUNT; flow++) begin
+        send_paced(cfg(10'(flow), OP_RETIRE), 64);
+      end
+      quiet();
+      for (int flow = 0; flow < FLOW_COUNT; flow++) begin
+        if (sweep_state(flow, phase) != 0) begin
+          send_paced(cfg(10'(flow), OP_INSTALL, rng.next(), {rng.next()}), 64);
+        end
+      end
+      quiet();
+
+      // a 5-byte record keeps a flow in sync, a jump puts it out of sync
+      for (int flow = 0; flow < FLOW_COUNT; flow++) begin
+        byte unsigned bytes[$];
+        bit [31:0] expected;
+        expected = sb.model.flows[flow].expected;
+        if (sweep_state(flow, phase) == 1) begin
+          push_header(bytes, 8'd23, 16'h0303, 16'd0);
+          send_paced(bytes_segment(10'(flow), expected, bytes), 64);
+        end else if (sweep_state(flow, phase) == 2) begin
+          random_bytes(bytes, 1 + flow % 8);
+          send_paced(bytes_segment(10'(flow), expected + 32'd1000, bytes), 64);
+        end
+      end
+      quiet();
+
+      for (int n = 0; n < FLOW_COUNT; n++) begin
+        probe_flow(sweep_flow(n, phase));
+      end
+      quiet();
+    end
+    results[0] = sb.model.config_results[3][RESULT_DONE] - results[0];
+    results[1] = sb.model.config_results[3][RESULT_REFUSED] - results[1];
+    results[2] = sb.model.config_results[3][RESULT_NOT_INSTALLED] - results[2];
+    if (results[0] < FLOW_COUNT || results[1] < FLOW_COUNT || results[2] < FLOW_COUNT) begin
+      bench_fail($sformatf("flow table sweep: re-arm results done/refused/not installed %0d/%0d/%0d",
+                           results[0], results[1], results[2]));
+    end
+  endtask
+
+  // Every flow installed before a reset answers as not installed after it: a re-arm, a data
+  // segment, or an install and a retire, by flow number.
+  task automatic reset_sweep(bit core, bit crypto);
+    int counted;
+    // Lanes answer at once here, because configuration responses queue behind an unfinished
+    // record and would hold the input.
+    cpl_delay_min = 1;
+    cpl_delay_max = 8;
+    for (int flow = 0; flow < FLOW_COUNT; flow++) begin
+      if (!sb.model.flows[flow].installed) begin
+        send_paced(cfg(10'(flow), OP_INSTALL, rng.next(), {rng.next()}), 64);
+      end
+    end
+    drain("reset sweep install");
+    pulse_reset(core, crypto, reset_minimum);
+    counted = sb.model.pass_reasons[PASS_NOT_INSTALLED] + sb.model.config_results[3][RESULT_NOT_INSTALLED] +
+             sb.model.config_results[1][RESULT_DONE];
+    for (int flow = 0; flow < FLOW_COUNT; flow++) begin
+      case (flow % 3)
+        0: send_paced(cfg(10'(flow), OP_REARM, rng.next(), 64'd0), 64);
+        1: begin
+          byte unsigned bytes[$];
+          good_record(bytes, 5 + flow % 40);
+          send_paced(bytes_segment(10'(flow), rng.next(), bytes), 64);
+        end
+        default: begin
+          send_paced(cfg(10'(flow), OP_INSTALL, rng.next(), {rng.next()}), 64);
+          send_paced(cfg(10'(flow), OP_RETIRE), 64);
+        end
+      endcase
+    end
+    drain("reset sweep");
+    if (sb.model.pass_reasons[PASS_NOT_INSTALLED] + sb.model.config_results[3][RESULT_NOT_INSTALLED] +
+        sb.model.config_results[1][RESULT_DONE] - counted != FLOW_COUNT) begin
+      bench_fail("reset sweep: not every flow was found not installed by the model");
+    end
+  endtask
+
   // RATE
   // From an idle block, a long segment of a retired flow whose dropped re-arm point lies
   // inside it goes at one beat a cycle.
@@ -2001,6 +2112,7 @@ module lombok_trs_tb;
     send(cfg(10'd991, OP_RETIRE, 32'd0, 64'd0, 0, 2));
     send(cfg(10'd991, OP_RETIRE));
     bitmap_rows(3);
+    flow_table_sweep();
     drain("rearm");
     if (sb.model.rearm_inside < 4 || sb.model.rearm_at_start < 2 || sb.model.pass_reasons[PASS_REARM_PASSED] < 2 ||
         sb.model.config_results[3][RESULT_REFUSED] < 8 || sb.model.config_results[0][RESULT_UNKNOWN] < 4) begin
@@ -2105,6 +2217,66 @@ module lombok_trs_tb;
       random_bytes(bytes, 25535);
       send(cfg(10'd1001, OP_INSTALL, 32'd0, 64'd0));
       send(bytes_segment(10'd1001, 32'd12345, bytes));
+    end
+
+    // bad headers ahead of units of many lengths, so that every bit of a unit's length is
+    // one in some unit and zero in another: a header that opened two bytes before the beat
+    // that fails it (place 0), a bad first header of a beat (1), a bad second header (2)
+    for (int place = 0; place < 3; place++) begin
+      int unit_lengths[$];
+      unit_lengths = '{73, 100, 165, 300, 600, 1100, 2100, 4200, 8300};
+      if (place == 0) begin
+        unit_lengths.push_back(16500);
+        unit_lengths.push_back(33000);
+      end
+      foreach (unit_lengths[n]) begin
+        byte unsigned bytes[$];
+        int unit_start;
+        int defect;
+        bit [31:0] seq;
+        flow++;
+        seq = rng.next();
+        send(cfg(10'(flow), OP_INSTALL, seq, {rng.next()}));
+        case (place)
+          0: begin
+            good_record(bytes, 62);
+            unit_start = 64;
+            defect = 3 + n % 3;
+          end
+          1: begin
+            good_record(bytes, 40);
+            unit_start = 40;
+            defect = n % 6;
+          end
+          default: begin
+            good_record(bytes, 35);
+            good_record(bytes, 8);
+            unit_start = 43;
+            defect = n % 6;
+          end
+        endcase
+        bad_header(bytes, defect);
+        random_bytes(bytes, unit_start + unit_lengths[n] + (13 * n + 7 * place) % 32 - bytes.size());
+        send_paced(bytes_segment(10'(flow), seq, bytes), 4);
+      end
+    end
+
+    // the same three places with the bad byte in a full last beat
+    for (int place = 0; place < 3; place++) begin
+      byte unsigned bytes[$];
+      flow++;
+      send(cfg(10'(flow), OP_INSTALL, 32'd900, 64'd4));
+      case (place)
+        0: good_record(bytes, 30);
+        1: good_record(bytes, 40);
+        default: begin
+          good_record(bytes, 35);
+          good_record(bytes, 8);
+        end
+      endcase
+      bad_header(bytes, (place == 0) ? 3 : place);
+      random_bytes(bytes, 64 - bytes.size());
+      send(bytes_segment(10'(flow), 32'd900, bytes));
     end
     drain("malformed");
     if (sb.model.record_reasons[RECORD_BAD_HEADER] < 12 || sb.model.pass_reasons[PASS_BAD_HEADER] < 36 ||
@@ -2376,6 +2548,10 @@ module lombok_trs_tb;
       cpl_hold = 1'b0;
       desc_block = 1'b0;
     end
+    while (traffic_running) begin
+      @(posedge core_clk);
+    end
+    reset_sweep(kind != 1, kind != 0);
     for (int i = 0; i < 8; i++) begin
       install(16 * i);
       send(take(16 * i, 64));
