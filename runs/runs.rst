@@ -62,6 +62,15 @@ produce the figure.
      - 2,762 (trial global route)
      - -
      - 20,305 after synthesis, 57% utilization
+   * - 005 placement after the second RTL timing pass
+     - efda31e, floorplan of 5e88d1f
+     - detailed placement after repair_timing
+     - +1.5 (core_clk), +193 (crypto_clk)
+     - 0
+     - -
+     - 4,307 (trial global route)
+     - -
+     - 20,633 after synthesis, 57% utilization
 
 The records:
 
@@ -69,6 +78,7 @@ The records:
 - 002_global_placement_mode.rst
 - 003_trial_placement.rst
 - 004_timing_pass_placement.rst
+- 005_timing_pass_2_placement.rst
 
 layout_place.png is the placed database of run 003: context banks along the
 north edge of the west half, staging pools at the east edge, tag macros at the
