@@ -426,8 +426,10 @@ The first estimate was 7,500 um2 of cells and 8,190 um2 of macros, which at
 28,867 flops. With the macros that is 27,418 um2, and at 52% starting
 utilization and 1.4:1 the floorplan stage sizes the core from the netlist at
 about 269 x 193 um (about 51,800 um2). The scan flop swap adds about 2,000 um2,
-so placement starts at about 56%. The outline is fixed at RTL freeze from the
-frozen netlist.
+so placement starts at about 56%. After the two RTL timing passes the netlist
+of commit efda31e has 157,436 cells in 20,633 um2 with 29,034 flops, and the
+core is 278.6 x 199.0 um. The outline is fixed at RTL freeze from the frozen
+netlist.
 
 The estimate was low because the flops dominate. The 256-bit beat is carried
 through seven front-end stages, the context store holds three 1,024-bit flow
@@ -703,20 +705,22 @@ respect.
      - value
      - run
    * - cells, flops, clock gates
-     - 145,989, 28,867, 970
-     - trial synthesis, commit 68c5104
+     - 157,436, 29,034, 972
+     - synthesis of commit efda31e (placement record after the second RTL
+       timing pass)
    * - cell area
-     - 19,225 um2 (8,193 um2 of macros)
-     - trial synthesis, commit 68c5104
-   * - worst setup slack at synthesis, core_clk
-     - -479 ps (ideal clocks, no wires)
-     - trial synthesis, commit 68c5104
+     - 20,633 um2 (8,193 um2 of macros)
+     - synthesis of commit efda31e
+   * - logic-only worst core_clk arrival (buffers rebuilt, no wires)
+     - 889 ps, against 1,166 ps at commit 830ec8f
+     - synthesis of commit efda31e
    * - core and utilization
-     - 1.40:1, 52.0% at the floorplan, 56.4% after the scan swap
-     - CI run of commit 68c5104
+     - 278.6 x 199.0 um (1.40:1), 52.0% at the floorplan, 55.8% after the
+       scan swap, 57% after placement
+     - placement record after the second RTL timing pass
    * - placed worst setup slack after setup repair
-     - -482 ps core_clk, -274 ps crypto_clk
-     - trial placement, netlist of commit 68c5104
+     - +1.5 ps core_clk, +193 ps crypto_clk (ideal clocks)
+     - placement record after the second RTL timing pass, commit efda31e
    * - SLVT share
-     - 0% after synthesis
-     - trial synthesis, commit 68c5104
+     - 1.9% of the cells after placement
+     - placement record after the second RTL timing pass, commit efda31e
