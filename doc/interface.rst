@@ -516,7 +516,10 @@ Lane choice
 The lane is chosen when a record's first header byte, or a unit's first byte,
 is sent. Among the lanes that can take a piece in that cycle, the block takes
 the one with the fewest open records and units, then the one with the most free
-staging space, then the lowest index. The record or unit stays on that lane.
+staging space, then, when another piece of the same beat continues on a lane,
+a lane outside that lane's staging pool (lanes 0 and 1 share one pool, lanes 2
+and 3 the other), then the lowest index. The record or unit stays on that
+lane.
 Free space depends on the lanes' drain and on the clock crossing, so the
 testbench does not predict the lane. It checks that every record and unit uses
 one lane and that the descriptor's lane field names it.
