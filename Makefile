@@ -16,7 +16,8 @@ STEP := bash flow/step.sh
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
-.PHONY: all platform synth sdc floorplan scan pdn gplace place model bench latency early fpcheck ci signoff clean
+.PHONY: all platform synth sdc floorplan scan pdn gplace place cts groute droute eco final views model bench latency early \
+  fpcheck ci signoff clean
 
 all: place
 
@@ -70,6 +71,69 @@ gplace: pdn
 place: gplace
 	$(call stage,place,place,$(OUT)/3_1_gplace.odb,3_place.odb)
 
+# The stages after placement read the kit's extraction rules or the shared
+# corner set-up as well, each as its fifth argument.
+RCX_RULES := $(KIT)/rcx_patterns.rules
+ROUTE_COMMON := flow/scripts/route_common.tcl
+
+define late_stage
+	@$(STEP) $(1) $(OUT)/$(1).log "$(OUT)/$(4)" "$(call STAGE_INPUTS,$(2)) $(3) $(5)" \
+	  env IN=$(3) OUT=$(OUT)/$(4) REPORT_DIR=$(OUT)/reports/$(1) PLATFORM_TCL=$(PLATFORM_TCL) RCX_RULES=$(RCX_RULES) \
+	  $(OPENROAD) flow/scripts/$(2).tcl
+endef
+
+cts: place
+	$(call late_stage,cts,cts,$(OUT)/3_place.odb,4_cts.odb,$(ROUTE_COMMON))
+
+groute: cts
+	$(call late_stage,groute,groute,$(OUT)/4_cts.odb,5_1_grt.odb,$(ROUTE_COMMON))
+
+droute: groute
+	$(call late_stage,droute,droute,$(OUT)/5_1_grt.odb,5_2_route.odb,$(ROUTE_COMMON))
+
+eco: droute
+	$(call late_stage,extract,extract,$(OUT)/5_2_route.odb,5_2_route.spef,$(RCX_RULES))
+	$(call late_stage,eco,eco,$(OUT)/5_2_route.odb,5_3_eco.odb,$(ROUTE_COMMON) $(RCX_RULES) $(OUT)/5_2_route.spef)
+
+# FILL AND GDS
+# The kit's fake SRAMs have no layout, so their cells stay empty in the GDS.
+PYTHON_EXE ?= python3
+KIT_GDS := $(wildcard $(KIT)/gds/asap7sc7p5t_28_L_*.gds $(KIT)/gds/asap7sc7p5t_28_SL_*.gds)
+KIT_LYT := $(KIT)/KLayout/asap7.lyt
+
+final: eco
+	$(call late_stage,fill,final,$(OUT)/5_3_eco.odb,6_final.odb)
+	@$(STEP) gds $(OUT)/gds.log "$(OUT)/6_final.gds" \
+	  "flow/scripts/stream_gds.py $(OUT)/6_final.def $(BUILD)/platform $(KIT_GDS) $(KIT_LYT)" \
+	  $(PYTHON_EXE) flow/scripts/stream_gds.py --def $(OUT)/6_final.def --top $(DESIGN) \
+	  --tech $(KIT_LYT) --tech-lef $(BUILD)/platform/lef/asap7_tech_*.lef --lef $(BUILD)/platform/lef/*.lef \
+	  --gds $(KIT_GDS) --allow-empty 'fake.*' --copies $(OUT)/gds_kit --out $(OUT)/6_final.gds
+
+# HAND-OFF VIEWS
+# Liberty and SPEF a corner, then the SDC a mode, each in a session of its own
+VIEWS := $(OUT)/views
+
+define corner_views
+	@$(STEP) views_$(1) $(OUT)/views_$(1).log "$(VIEWS)/$(DESIGN)_$(1).lib $(VIEWS)/$(DESIGN)_$(1).spef" \
+	  "$(call STAGE_INPUTS,views_timing) $(OUT)/6_final.odb $(RCX_RULES)" \
+	  env IN=$(OUT)/6_final.odb OUT=$(VIEWS) REPORT_DIR=$(OUT)/reports/views CORNER=$(1) \
+	  PLATFORM_TCL=$(PLATFORM_TCL) RCX_RULES=$(RCX_RULES) $(OPENROAD) flow/scripts/views_timing.tcl
+endef
+
+define mode_views
+	@$(STEP) views_$(1) $(OUT)/views_$(1).log "$(VIEWS)/$(DESIGN).$(1).sdc $(2)" \
+	  "$(call STAGE_INPUTS,views) $(OUT)/6_final.odb $(VIEWS)/$(DESIGN)_slow.spef" \
+	  env IN=$(OUT)/6_final.odb OUT=$(VIEWS) REPORT_DIR=$(OUT)/reports/views MODE=$(1) \
+	  PLATFORM_TCL=$(PLATFORM_TCL) $(OPENROAD) flow/scripts/views.tcl
+endef
+
+views: final
+	$(call corner_views,slow)
+	$(call corner_views,typical)
+	$(call corner_views,fast)
+	$(call mode_views,func,$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef)
+	$(call mode_views,shift)
+
 # CHECKS
 model:
 	bash model/run.sh
@@ -100,15 +164,12 @@ ci: bench latency sdc gplace early fpcheck
 include checks/checks.mk
 
 # SIGN-OFF
-# Clock tree, routing and the final views have no stage yet, so this runs the
-# flow as far as it goes, then the whole sign-off, and fails while any is missing.
-LATER_STAGES := cts route final
-
-signoff: place early fpcheck
+# The whole sign-off run, then the project's own checks on the final database;
+# both run even when the first fails.
+signoff: views early fpcheck latency
 	@status=0; $(SIGNOFF) --out $(BUILD)/signoff || status=1; \
-	for stage in $(LATER_STAGES); do \
-	  if [ ! -f flow/scripts/$$stage.tcl ]; then echo "signoff: no $$stage stage yet"; status=1; fi; \
-	done; exit $$status
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(STAMPS) $(BUILD)/platform $(BUILD)/platform.log $(BUILD)/synth $(OUT) \

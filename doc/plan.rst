@@ -444,14 +444,17 @@ without taps. Placement follows the data flow from west to east.
 
 - The west strip holds the segment input registers and configuration decode,
   beside the ``seg_`` pins.
-- The context banks run along the north edge from the west core edge, as two
-  pairs (MY with pins east, then R0 with pins west), each pair facing its own
-  24 um pin channel that opens south to the logic. The row is
-  2 x (16.7 + 24 + 16.7) = 115 um wide and 84 um tall, with a 12 um strip
-  east of it. Only M6 runs east-west over a bank, so no pin channel may send
-  its nets east over another pair: the first layout, with one channel between
-  the pairs, overflowed there (the placement record after the first RTL
-  timing pass). The context pipeline and scanner sit below the banks, and the
+- The context banks run along the north edge from the west core edge. The
+  first pair (MY with pins east, then R0 with pins west) faces a 24 um pin
+  channel that opens south to the logic. The third bank (MY) faces a 24 um
+  channel against the back of the fourth, and the fourth (MY) faces east into
+  a 24 um channel beside the store's logic. The row is 4 x 16.7 + 3 x 24 =
+  139 um wide and 84 um tall. Only M6 runs east-west over a bank, so a pin
+  channel whose nets must cross banks to reach the store's logic overflows:
+  with one channel between the pairs the trial global route overflowed by
+  2,762, with both pairs facing inward by 4,307, and with the fourth bank
+  facing east by 1,476, all over the easternmost bank (the placement records
+  004 to 006). The context pipeline and scanner sit below the banks, and the
   ``seg_`` pins stop below them.
 - Steer is in the centre, with the packers east of it in one horizontal band
   per lane, lane 0 at the north (36.5 um each).

@@ -71,6 +71,24 @@ produce the figure.
      - 4,307 (trial global route)
      - -
      - 20,633 after synthesis, 57% utilization
+   * - 006 context bank channels, fourth bank facing east
+     - efda31e
+     - detailed placement after repair_timing
+     - +11.4 (core_clk), +176 (crypto_clk)
+     - 0
+     - -
+     - 1,476 (trial global route)
+     - -
+     - 57% utilization
+   * - 007 first clock tree, on the placement of run 004
+     - 830ec8f
+     - clock tree with setup and hold repair
+     - -231 (core_clk), +150 (crypto_clk)
+     - -52
+     - -119 ps (fast corner)
+     - -
+     - -
+     - 65% utilization, 25,224 hold buffers
 
 The records:
 
@@ -79,6 +97,8 @@ The records:
 - 003_trial_placement.rst
 - 004_timing_pass_placement.rst
 - 005_timing_pass_2_placement.rst
+- 006_bank_channels.rst
+- 007_first_clock_tree.rst
 
 layout_place.png is the placed database of run 003: context banks along the
 north edge of the west half, staging pools at the east edge, tag macros at the

@@ -141,10 +141,10 @@ proc macro_size { inst } {
 set min_row_channel 14.0
 set halo 2.0
 
-# Context banks: two pairs on the north edge of the west half, each pair facing
-# its own pin channel, which opens south to the logic. Only M6 runs east-west
-# over a bank, so a channel between two pairs sent its nets over the eastern
-# pair and overflowed there.
+# Context banks along the north edge from the west: the first pair faces a pin
+# channel of its own, which opens south to the logic. Only M6 runs east-west
+# over a bank, and the store's logic lies east of the row, so the eastern bank
+# faces east into a channel of its own and only the third bank's pins cross it.
 set banks [macros_of fakeram_256x128]
 if { [llength $banks] != 4 } {
   utl::error FLW 1 "Expected 4 context banks, found [llength $banks]."
@@ -153,13 +153,15 @@ lassign [macro_size [lindex $banks 0]] bank_width bank_height
 set ctx_channel 24.0
 set ctx_east_channel 12.0
 set bank_y [expr { $core_y1 - $bank_height }]
+lassign $banks bank0 bank1 bank2 bank3
 set x $core_x0
-foreach { west_bank east_bank } $banks {
-  place_at $west_bank $x $bank_y MY down
-  place_at $east_bank [expr { $x + $bank_width + $ctx_channel }] $bank_y R0 down
-  set x [expr { $x + 2 * $bank_width + $ctx_channel }]
-}
-set ctx_x1 $x
+place_at $bank0 $x $bank_y MY down
+place_at $bank1 [expr { $x + $bank_width + $ctx_channel }] $bank_y R0 down
+set x [expr { $x + 2 * $bank_width + $ctx_channel }]
+place_at $bank2 $x $bank_y MY down
+place_at $bank3 [expr { $x + $bank_width + $ctx_channel }] $bank_y MY down
+set x [expr { $x + 2 * $bank_width + $ctx_channel }]
+set ctx_x1 [expr { $x + $ctx_channel - $ctx_east_channel }]
 
 # Staging pools
 # Which pool feeds which lanes is read from the netlist, by following each
@@ -488,8 +490,11 @@ proc facing_channel { west_macro east_macro } {
     [$east xMin] [expr { max([$west yMax], [$east yMax]) }]
 }
 
-facing_channel [lindex $banks 0] [lindex $banks 1]
-facing_channel [lindex $banks 2] [lindex $banks 3]
+facing_channel $bank0 $bank1
+facing_channel $bank2 $bank3
+set east_bank [$bank3 getBBox]
+channel_blockage [$east_bank xMax] [$east_bank yMin] [expr { [$east_bank xMax] + [dbu $ctx_channel] }] \
+  [$east_bank yMax]
 foreach pool [list $north_pool $south_pool] {
   facing_channel [lindex $pool 0] [lindex $pool 1]
   facing_channel [lindex $pool 2] [lindex $pool 3]

@@ -1,0 +1,196 @@
+source [file join [file dirname [info script]] route_common.tcl]
+
+load_corners
+read_constraints 1
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# The extraction step's SPEF serves both corners, since the kit has one rule
+# set. Each corner reads it on its own, so hold at the fast corner sees it too.
+# Repair estimates the nets that it changes from placement: the routed
+# database's global routes no longer reach every pin (RSZ-0074).
+estimate_parasitics -placement
+foreach corner { slow fast } {
+  read_spef -corner $corner [file rootname $::env(IN)].spef
+}
+
+# MISSES
+proc count_misses { } {
+  hold_test_pins 1
+  set setup [llength [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]]
+  hold_test_pins 0
+  set hold [llength [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]]
+  set drv [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+  return [list $setup $hold $drv]
+}
+
+hold_test_pins 1
+report_stage_timing "ECO before" eco_before.rpt
+lassign [count_misses] setup_misses hold_misses drv_misses
+puts "ECO misses before: $setup_misses setup endpoints, $hold_misses hold endpoints, $drv_misses slew or load pins"
+
+# An ECO mends the last few misses. Setup misses past this count belong to the
+# RTL or an earlier stage, so the ECO leaves them and says so.
+set setup_limit 200
+set fix_setup [expr { $setup_misses > 0 && $setup_misses <= $setup_limit }]
+if { $setup_misses > $setup_limit } {
+  puts "ECO $setup_misses setup endpoints fail, more than the $setup_limit an ECO takes on: setup is left as it is"
+}
+
+if { !$fix_setup && $hold_misses == 0 && $drv_misses == 0 } {
+  puts "ECO nothing to fix"
+  write_db $::env(OUT)
+  puts "ECO done after [elapsed]"
+  exit
+}
+
+# SNAPSHOT
+# Masters, places and pins before the edits, to find the nets to route again
+proc snapshot { } {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getName]
+  }
+  return [lsort $pins]
+}
+set cells_before [snapshot]
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] ni { POWER GROUND } } {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# EDITS
+remove_fillers
+global_route -start_incremental
+if { $drv_misses > 0 } {
+  repair_design
+}
+if { $fix_setup } {
+  hold_test_pins 1
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "sizeup,swap"
+}
+if { $hold_misses > 0 } {
+  hold_test_pins 0
+  set_dont_use $::slvt_cells
+  repair_timing -hold -hold_margin 0 -allow_setup_violations
+  unset_dont_use $::slvt_cells
+  set_dont_use $::dont_use
+}
+puts "ECO edits done after [elapsed]"
+
+# Only new and resized cells move, unless they find no room that way.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+    && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set placed [expr { ![catch { detailed_placement }] }]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if { !$placed } {
+  puts "ECO the new and resized cells found no room between the others, so every cell may move"
+  detailed_placement
+}
+check_placement -verbose
+
+# Nets whose pins changed, or whose cells are new, resized or moved
+set touched [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] in { POWER GROUND } } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net] } {
+    dict set touched $name $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $cells_before $name] && [dict get $cells_before $name] eq
+    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni { POWER GROUND } } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for { name net } $touched {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file [report_path eco_congestion.rpt]
+puts "ECO incremental global route done after [elapsed]"
+
+# DETAILED ROUTE
+# The router can stop on a pin without an access point (DRT-1231) on a net that
+# the edits did not touch. That net's wires and its cell's nets go too, and the
+# route runs once more.
+set route_args [list -output_drc [report_path eco_drc.rpt] -verbose 1]
+if { [catch { detailed_route {*}$route_args } message] } {
+  puts "ECO detailed route stopped: $message"
+  set cleared 0
+  foreach { match inst_name } [regexp -all -inline {([^\s/]+(?:/[^\s/]+)*)/[A-Za-z0-9_]+} $message] {
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni { POWER GROUND } && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  if { $cleared == 0 } {
+    utl::error FLW 60 "The ECO route stopped and named no cell to clear."
+  }
+  puts "ECO cleared $cleared nets, routing again"
+  detailed_route {*}$route_args
+}
+puts "ECO detailed route done after [elapsed]"
+
+set channel [open [report_path eco_drc.rpt]]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+set_block_figure drt_violations $violations
+puts "ECO $violations router violations"
+
+write_db $::env(OUT)
+
+# REPORTS
+# Extraction drops the router's patches, so it follows the write.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [report_path eco_after.spef]
+foreach corner { slow fast } {
+  read_spef -corner $corner [report_path eco_after.spef]
+}
+hold_test_pins 1
+report_stage_timing "ECO after" eco_after.rpt
+report_worst_paths eco_paths.rpt
+lassign [count_misses] setup_misses hold_misses drv_misses
+puts "ECO misses after: $setup_misses setup endpoints, $hold_misses hold endpoints, $drv_misses slew or load pins"
+report_cells ECO
+puts "ECO done after [elapsed]"

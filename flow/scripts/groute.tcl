@@ -1,0 +1,81 @@
+source [file join [file dirname [info script]] route_common.tcl]
+
+load_corners
+read_constraints 1
+set block [ord::get_db_block]
+set_global_routing_layer_adjustment $::routing_layers(signal) 0.25
+
+# Overflowed tiles of the last route, from its congestion report
+proc overflow_tiles { report } {
+  if { ![file exists $report] } {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file [report_path congestion_first.rpt]
+puts "GRT first route done after [elapsed], [overflow_tiles [report_path congestion_first.rpt]] tiles overflowed"
+estimate_parasitics -global_routing
+hold_test_pins 1
+report_stage_timing "GRT before repair" grt_before_repair.rpt
+
+# REPAIR
+# The scan enable's tree is repaired with the test pins free.
+hold_test_pins 0
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file [report_path congestion_repair_design.rpt]
+estimate_parasitics -global_routing
+puts "GRT repair_design done after [elapsed]"
+
+# Without buffer removal and capped, as in the clock tree stage
+hold_test_pins 1
+repair_timing -setup -setup_margin [margin_ui $::guard_band(grt)] -repair_tns 100 -skip_buffer_removal \
+  -max_iterations 300
+hold_test_pins 0
+set_dont_use $::slvt_cells
+repair_timing -hold -hold_margin [margin_ui 0.010] -allow_setup_violations
+unset_dont_use $::slvt_cells
+set_dont_use $::dont_use
+puts "GRT repair_timing done after [elapsed], [rsz::hold_buffer_count] hold buffers"
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file [report_path congestion.rpt]
+check_placement -verbose
+puts "GRT incremental route done after [elapsed]"
+
+# ANTENNAS
+# ASAP7's technology LEF has no antenna rules, so this repairs only if a later
+# kit brings some.
+set antenna_nets [check_antennas -report_file [report_path antennas.rpt]]
+if { $antenna_nets > 0 } {
+  repair_antennas -iterations 5 -ratio_margin 30
+  set antenna_nets [check_antennas -report_file [report_path antennas.rpt]]
+}
+puts "GRT $antenna_nets nets break antenna rules"
+
+# REPORTS
+estimate_parasitics -global_routing
+hold_test_pins 1
+report_stage_timing GRT grt_timing.rpt
+report_worst_paths grt_paths.rpt
+hold_test_pins 0
+puts "GRT worst hold slack with the test pins free"
+report_worst_slack -min
+report_cells GRT
+
+set overflow [overflow_tiles [report_path congestion.rpt]]
+set_block_figure grt_overflow_tiles $overflow
+puts "GRT $overflow tiles overflowed"
+
+write_db $::env(OUT)
+puts "GRT done after [elapsed]"
