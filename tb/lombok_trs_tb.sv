@@ -251,6 +251,7 @@ package trs_tb_pkg;
     int             descriptors;
     int             lane_units[4];
     int             max_outstanding;
+    int             start_lane[int];   // lane of each flow's latest lane_sor word
 
     function new();
       epoch = 0;
@@ -307,6 +308,9 @@ package trs_tb_pkg;
       end
       b = buffers[key];
       words++;
+      if (sor) begin
+        start_lane[int'(flow)] = lane;
+      end
       if (count > WORD_BYTES) begin
         bench_fail($sformatf("lane %0d flow %0d: lane_bytes %0d above 16", lane, flow, count));
       end
@@ -2011,6 +2015,135 @@ module lombok_trs_tb;
         sb.model.empty_aborts < 28) begin
       bench_fail($sformatf("abort: cases not reached: %s", sb.model.coverage()));
     end
+    lane_choice_space();
+    lane_choice_full();
+    lane_choice_open();
+  endtask
+
+  // LANE CHOICE
+  // Lanes are held not ready, so that what each holds is known and stays put, and units and
+  // records of new flows are sent one at a time. The lane of each follows from the rule alone:
+  // fewest open records, then most free staging space, then the lowest index.
+  task automatic expect_lane(string where, int flow, int lane);
+    if (!sb.start_lane.exists(flow)) begin
+      bench_fail($sformatf("%s: no unit of flow %0d reached a lane", where, flow));
+    end else if (sb.start_lane[flow] != lane) begin
+      bench_fail($sformatf("%s: flow %0d started on lane %0d, expected lane %0d", where, flow, sb.start_lane[flow],
+                           lane));
+    end
+  endtask
+
+  task automatic hold_lanes(int percent);
+    for (int k = 0; k < LANES; k++) begin
+      lane_ready_percent[k] = percent;
+    end
+  endtask
+
+  function automatic void raw_unit(int flow, int beats);
+    byte unsigned bytes[$];
+    random_bytes(bytes, 32 * beats);
+    send(bytes_segment(10'(flow), rng.next(), bytes));
+  endfunction
+
+  // Free space decides between lanes with no open unit. Lane 0 holds one beat more than lane 1
+  // and lanes 2 and 3 hold more still, so the last unit goes to lane 1. The load steps through
+  // eight sizes, so that the free space of lane 0 takes eight successive values.
+  task automatic lane_choice_space();
+    for (int load = 4; load < 12; load++) begin
+      int flow;
+      flow = 400 + 5 * (load - 4);
+      hold_lanes(0);
+      raw_unit(flow, load);
+      quiet();
+      raw_unit(flow + 1, load - 1);
+      quiet();
+      raw_unit(flow + 2, load + 3);
+      quiet();
+      raw_unit(flow + 3, load + 3);
+      quiet();
+      raw_unit(flow + 4, 1);
+      quiet();
+      hold_lanes(100);
+      drain("lane choice by space");
+      expect_lane("lane choice by space", flow, 0);
+      expect_lane("lane choice by space", flow + 1, 1);
+      expect_lane("lane choice by space", flow + 2, 2);
+      expect_lane("lane choice by space", flow + 3, 3);
+      expect_lane("lane choice by space", flow + 4, 1);
+    end
+  endtask
+
+  // The same with full staging. Lanes 0, 2 and 3 take 1,152 bytes, more than the 1,024 that a
+  // lane stages, so some wait ahead of the staging buffer, and lane 1 takes one to four beats less.
+  task automatic lane_choice_full();
+    for (int less = 1; less <= 4; less++) begin
+      int flow;
+      flow = 440 + 5 * (less - 1);
+      hold_lanes(0);
+      raw_unit(flow, 36);
+      quiet();
+      raw_unit(flow + 1, 36 - less);
+      quiet();
+      raw_unit(flow + 2, 36);
+      quiet();
+      raw_unit(flow + 3, 36);
+      quiet();
+      raw_unit(flow + 4, 1);
+      quiet();
+      hold_lanes(100);
+      drain("lane choice with full pools");
+      expect_lane("lane choice with full pools", flow, 0);
+      expect_lane("lane choice with full pools", flow + 1, 1);
+      expect_lane("lane choice with full pools", flow + 2, 2);
+      expect_lane("lane choice with full pools", flow + 3, 3);
+      expect_lane("lane choice with full pools", flow + 4, 1);
+    end
+  endtask
+
+  // Open records decide. Lane 0 holds records A and E, lanes 1 to 3 hold B, C and D. B ends,
+  // then A ends right behind a long stretch of D that lane 3 takes slowly, so the pass that
+  // closes A waits in the pipeline. Lane 1 is then the only lane with no open record, and G
+  // takes it.
+  task automatic lane_choice_open();
+    int flows[6];
+    int bodies[6];
+    trs_sender f;
+    flows = '{470, 471, 472, 473, 474, 475};
+    bodies = '{99, 400, 2000, 4000, 2000, 59};
+    hold_lanes(0);
+    for (int i = 0; i < 6; i++) begin
+      f = sender(flows[i]);
+      f.body_min = bodies[i];
+      f.body_max = bodies[i];
+      install(flows[i]);
+    end
+    quiet();
+    send(take(flows[0], 64));
+    quiet();
+    for (int i = 1; i <= 3; i++) begin
+      send(take(flows[i], 320));
+      quiet();
+    end
+    send(take(flows[4], 64));
+    quiet();
+    send(take(flows[1], sender(flows[1]).to_next_header()));
+    quiet();
+    lane_ready_percent[3] = 10;
+    send(take(flows[3], 1400));
+    send(take(flows[0], sender(flows[0]).to_next_header()));
+    send(take(flows[5], 64));
+    quiet(400);
+    hold_lanes(100);
+    for (int i = 0; i < 6; i++) begin
+      send(cfg(10'(flows[i]), OP_RETIRE));
+    end
+    drain("lane choice by open records");
+    expect_lane("lane choice by open records", flows[0], 0);
+    expect_lane("lane choice by open records", flows[1], 1);
+    expect_lane("lane choice by open records", flows[2], 2);
+    expect_lane("lane choice by open records", flows[3], 3);
+    expect_lane("lane choice by open records", flows[4], 0);
+    expect_lane("lane choice by open records", flows[5], 1);
   endtask
 
   task automatic test_rearm();
