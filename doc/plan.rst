@@ -668,7 +668,10 @@ interface document.
      - headers split at each of their four inner points across segments
    * - abort
      - jump and retire while a partial header or an open record is held,
-       a jump right after a fragment end
+       a jump right after a fragment end, then the lane choice with lanes
+       held not ready: new flows sent one at a time against known free
+       space, full staging and open records, each lane predicted from the
+       rule
    * - rearm
      - re-arm behind the expected sequence, re-arm passed inside a segment,
        and a sweep of all 1,024 flows through not installed, in sync and out

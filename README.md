@@ -11,15 +11,18 @@ stages from floorplan on are our own Tcl scripts.
 
 ![placed layout](runs/layout_place.png)
 
-The picture is the placed database of runs/005_timing_pass_2_placement.rst
-(netlist of commit efda31e): core_clk flops in blue, crypto_clk flops in
-orange, macros dark with their pin edge in red, the M7 channels as pale bands.
+The picture is the placed database of runs/006_bank_channels.rst (netlist of
+commit efda31e, floorplan of commit d6ad838): core_clk flops in blue,
+crypto_clk flops in orange, macros dark with their pin edge in red, the M7
+channels as pale bands.
 
 **Status: not signed off.** The RTL is complete at full size and passes its
 testbench, and the flow runs through placement, where both clocks now meet
-the period at the slow corner. Clock tree, routing, GDS and the whole
-sign-off run are not built yet, and the trial global route over the
-placement overflows.
+the period at the slow corner with ideal clocks. The stages after placement
+are written; on this block only the clock tree has run (on an older
+netlist), and it loses 266 ps to skew. Routing, GDS and the whole sign-off
+run are not built yet, and the trial global route over the placement
+overflows.
 
 ## Targets and results
 
@@ -28,15 +31,16 @@ placement overflows.
 | sustained input rate, 64-byte segments and records | 1,000 beats per 1,000 cycles | 998 (miss) | bench run `workload`, commit efda31e |
 | sustained input rate, 1,460-byte segments, 16 KB records | 1,000 beats per 1,000 cycles | 998 (miss) | bench run `long`, commit efda31e |
 | arrival to first staging write | at most 10 core cycles | 10 | tests/latency, commit efda31e |
-| bench runs | all pass | 12 of 12 | signoff `--only lock,design,bench`, commit 59ba2fa |
-| mutants | 26 of 30, 14 of 20 control | 25 of 30 (miss), 17 of 20 | signoff `--only mutants`, commit 59ba2fa |
+| bench runs | all pass | 12 of 12 | signoff `--only lock,design,bench`, commit 29e34b1 |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 (2 more proved equivalent) | signoff `--only mutants`, commit 29e34b1 |
 | size | about 50,000 instances (limit 150,000 logic cells) | 157,436 cells, 143,035 without buffers and ties | synthesis of commit efda31e (runs/005) |
-| core_clk setup, placed, slow corner | -50 ps or better at this stage | +1.5 ps | runs/005_timing_pass_2_placement.rst, commit efda31e |
-| crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +193 ps | runs/005_timing_pass_2_placement.rst, commit efda31e |
-| placement guard band | 80 ps | +1.5 ps (miss) | runs/005, commit efda31e |
-| SLVT share | at most 25% of instances | 1.9% after placement | runs/005, commit efda31e |
-| outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (278.6 x 199.0 um core) | floorplan of runs/005 |
-| trial global route overflow | none before detailed routing | 4,307 (miss) | runs/005, commit efda31e |
+| core_clk setup, placed, slow corner | -50 ps or better at this stage | +11.4 ps | runs/006_bank_channels.rst, netlist of commit efda31e |
+| crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +176 ps | runs/006_bank_channels.rst, netlist of commit efda31e |
+| placement guard band | 80 ps | +11.4 ps (miss) | runs/006 |
+| clock tree guard band | 50 ps | -231 ps (miss) | runs/007_first_clock_tree.rst, netlist of commit 830ec8f |
+| SLVT share | at most 25% of instances | 2.1% after placement | runs/006 |
+| outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (278.6 x 199.0 um core) | floorplan of runs/005 and 006 |
+| trial global route overflow | none before detailed routing | 1,476 (miss) | runs/006 |
 | static IR drop | 2% per rail | not run | |
 | clock tree, routing, DRC, LVS | clean | not built | |
 
@@ -46,20 +50,35 @@ placement overflows.
   and 998 on the long-segment run. At a record boundary the lane that just
   closed one of the flow's records has the fewest open records, so a run of
   one flow's segments alternates between the two lanes of one pool and asks
-  about 2.5 words a cycle of a write side that takes 2. A lane choice that
-  avoided the partner lane gave 999 and 996.
-- The mutants check misses its bar by one on the current RTL (25 of 30
-  caught, 26 needed). The survivors are the lane-ranking bookkeeping in steer
-  (4, 20), the packer's free-entry count that ranks lanes (6), one staging
-  write offset (18) and a bit of the remaining segment length (27). 20 and 27
-  are argued unreachable (a register's reset value that no pass after a reset
-  can read; a length bit that is always clear in a segment's last beat); the
-  others need tests of the lane choice.
-- The trial global route over the placement overflows by 4,307, over the
-  easternmost context bank, where only M6 runs east-west and the store's nets
-  cross to its logic east of the bank row (runs/005).
-- Placement repair leaves 480 core_clk endpoints inside the 80 ps placement
-  band, worst the scanner loop into the context pipeline.
+  about 2.5 words a cycle of a write side that takes 2. Over seeds 1 to 8 the
+  workload run gives 995 to 1,000 (998 on the default seed). Three attempts
+  missed: an eight-entry packer queue (992 to 999, about 4,200 flops), staging
+  writes by word with the merge stage counted in the credit (998, taken), and
+  lane choices that avoid the partner lane (up to 999 on workload, with the
+  long run at 996 or lower).
+- The mutants check passes (27 of 30 over all modules, 15 of 20 in control
+  logic) after the bench gained directed lane-choice checks. The survivors are
+  argued, not proved, unobservable: 18 inverts an index bit that Verilator
+  drops as out of range, so the mutated netlist simulates the same; 20 is a
+  reset value of steer's recent-source valid bits that no pass after a reset
+  reads; 27 is a bit of the remaining segment length that is always clear in
+  a segment's last beat; control 94 rewrites the newest staging address with
+  its own data; 97 and 98 are reset values of steer's pair flags, which are
+  recomputed every cycle before any pass can use them; 105 stores the context
+  of a flow that is not installed, which an install overwrites; 111 needs an
+  in-sync flow with a pending re-arm, which no sequence produces.
+- The trial global route over the placement overflows by 1,476, over the
+  easternmost context bank, where only M6 runs east-west and the third bank's
+  nets cross it to the store's logic east of the bank row (runs/006). Thirty
+  congestion iterations on an earlier placement cut 2,320 to 221, not to 0.
+- Placement repair leaves 407 core_clk endpoints inside the 80 ps placement
+  band, worst the scanner loop into the context pipeline. A further RTL
+  change to that loop and to steer's sequence carry is on the branch
+  rtl-timing-round3, benched unit by unit but not together, not placed and
+  not run through mutants.
+- The clock tree builder put about 200 ps of skew between clock gates and
+  their registers (runs/007), which cost 266 ps of setup and 25,224 hold
+  buffers. The tree needs its own work before routing.
 - The synthesized design is 3.1 times the planned instance count. The plan's
   cell estimate is rebuilt from the synthesized units in doc/plan.rst.
 - With a random start (Verilator's +verilator+rand+reset), the assertions in
