@@ -520,9 +520,11 @@ staging space, then, when another piece of the same beat continues on a lane,
 a lane outside that lane's staging pool (lanes 0 and 1 share one pool, lanes 2
 and 3 the other), then the lowest index. The record or unit stays on that
 lane.
-Free space depends on the lanes' drain and on the clock crossing, so the
-testbench does not predict the lane. It checks that every record and unit uses
-one lane and that the descriptor's lane field names it.
+Free space depends on the lanes' drain and on the clock crossing, so in
+general traffic the testbench does not predict the lane. It checks that every
+record and unit uses one lane and that the descriptor's lane field names it,
+and it predicts the lane only where the lanes are held not ready, so that
+their open records and free space are fixed.
 
 Completions
 -----------
