@@ -96,14 +96,17 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/lombok_trs.toml --only lock,design,bench,mutants`,
 synthesis, floorplan, scan flop swap, power grid and global placement with scan
 stitching, `signoff run --early` on the placed database, and the floorplan
-check (flow/scripts/fpcheck.tcl). Other targets:
+check (flow/scripts/fpcheck.tcl). A clean clone of commit c6d31b5 passed all
+six steps in 42 minutes at 8 threads (bench and mutants 11 minutes, synthesis
+11, global placement 12, the early sign-off run 6). Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth` | ORFS synthesis at the slow corner into build/synth |
 | `make place` | floorplan, scan swap, power grid, placement with repair |
 | `make model` | the Murphi models (needs the Debian package rumur) |
-| `make signoff` | the whole flow and the whole sign-off run (not complete yet) |
+| `make cts`, `groute`, `droute`, `eco`, `final`, `views` | the stages after placement, each saving a database (only `cts` has run on this block) |
+| `make signoff` | the whole flow, the whole sign-off run and the own checks (not run yet) |
 
 The project's own checks, each seen to fail once on a bad input:
 
