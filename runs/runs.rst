@@ -89,6 +89,15 @@ produce the figure.
      - -
      - -
      - 65% utilization, 25,224 hold buffers
+   * - 008 clock tree on the current netlist
+     - efda31e, flow of c6d31b5
+     - clock tree with setup and hold repair
+     - -95.5 (core_clk), +134 (crypto_clk)
+     - -3.7
+     - -122 ps (fast corner)
+     - -
+     - -
+     - 190,580 cells, 25,355 hold buffers
 
 The records:
 
@@ -99,6 +108,7 @@ The records:
 - 005_timing_pass_2_placement.rst
 - 006_bank_channels.rst
 - 007_first_clock_tree.rst
+- 008_clock_tree_current.rst
 
 layout_place.png is the placed database of run 003: context banks along the
 north edge of the west half, staging pools at the east edge, tag macros at the

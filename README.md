@@ -19,8 +19,8 @@ channels as pale bands.
 **Status: not signed off.** The RTL is complete at full size and passes its
 testbench, and the flow runs through placement, where both clocks now meet
 the period at the slow corner with ideal clocks. The stages after placement
-are written; on this block only the clock tree has run (on an older
-netlist), and it loses 266 ps to skew. Routing, GDS and the whole sign-off
+are written; on this block only the clock tree has run, and it loses about
+200 ps to skew between clock gates and their registers. Routing, GDS and the whole sign-off
 run are not built yet, and the trial global route over the placement
 overflows.
 
@@ -37,7 +37,7 @@ overflows.
 | core_clk setup, placed, slow corner | -50 ps or better at this stage | +11.4 ps | runs/006_bank_channels.rst, netlist of commit efda31e |
 | crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +176 ps | runs/006_bank_channels.rst, netlist of commit efda31e |
 | placement guard band | 80 ps | +11.4 ps (miss) | runs/006 |
-| clock tree guard band | 50 ps | -231 ps (miss) | runs/007_first_clock_tree.rst, netlist of commit 830ec8f |
+| clock tree guard band | 50 ps | -95.5 ps (miss), hold -122 ps at the fast corner | runs/008_clock_tree_current.rst, netlist of commit efda31e |
 | SLVT share | at most 25% of instances | 2.1% after placement | runs/006 |
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (278.6 x 199.0 um core) | floorplan of runs/005 and 006 |
 | trial global route overflow | none before detailed routing | 1,476 (miss) | runs/006 |
@@ -76,9 +76,10 @@ overflows.
   change to that loop and to steer's sequence carry is on the branch
   rtl-timing-round3, benched unit by unit but not together, not placed and
   not run through mutants.
-- The clock tree builder put about 200 ps of skew between clock gates and
-  their registers (runs/007), which cost 266 ps of setup and 25,224 hold
-  buffers. The tree needs its own work before routing.
+- The clock tree builder puts about 200 ps of skew between clock gates and
+  their registers (runs/007 and 008). On the current netlist the tree stage
+  ends at -95.5 ps setup on core_clk and -122 ps hold at the fast corner,
+  with 25,355 hold buffers. The tree needs its own work before routing.
 - The synthesized design is 3.1 times the planned instance count. The plan's
   cell estimate is rebuilt from the synthesized units in doc/plan.rst.
 - With a random start (Verilator's +verilator+rand+reset), the assertions in
