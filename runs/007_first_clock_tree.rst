@@ -4,8 +4,9 @@ First clock tree
 Runs: ``make cts`` (flow/scripts/cts.tcl at 6 threads, in a scratch build) on
 the placed database of run 004 (netlist of commit 830ec8f, -164 ps on
 core_clk with ideal clocks). The script was changed after this run: it now
-bars SLVT until the tree is built and no longer passes -balance_levels. The
-global route on the tree was still running when this record was written.
+bars SLVT until the tree is built and no longer passes -balance_levels. A
+global route on this tree ended without a result, at its 15th of 30
+congestion iterations, when its session was stopped.
 
 .. list-table::
    :header-rows: 1
