@@ -42,7 +42,7 @@ overflows.
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (278.6 x 199.0 um core) | floorplan of runs/005 and 006 |
 | trial global route overflow | none before detailed routing | 1,476 (miss) | runs/006 |
 | static IR drop | 2% per rail | not run | |
-| clock tree, routing, DRC, LVS | clean | not built | |
+| routing, DRC, LVS | clean | not built | |
 
 ## Open items
 
