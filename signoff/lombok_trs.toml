@@ -1,9 +1,14 @@
 include = "signoff/lombok_trs.limits.toml"
 design = "design.json"
 
+# The final database by default; -D database=... checks an earlier stage's
+# database with the logic checks while the layout is being built.
+[vars]
+database = "build/lombok_trs/6_final.odb"
+
 [files]
 synth = "build/synth/lombok_trs.synth.v"
-odb = "build/lombok_trs/6_final.odb"
+odb = "$database"
 gds = "build/lombok_trs/6_final.gds"
 
 # MODES
