@@ -39,3 +39,38 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
+
+# CROSSINGS
+# Scan mode takes the reset pins past the synchronizers, so the reset scheme holds in func only.
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "crypto_rst_n"]
+reason = "each reset pin is asserted asynchronously and reaches each domain only through a two-flop synchronizer, for assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_pool[*].pool.g_lane[*].write_gray", "g_pool[*].pool.read_gray", "g_pool[*].pool.g_lane[*].flow_rgray", "g_pool[*].pool.g_lane[*].seq_rgray", "g_pool[*].pool.g_lane[*].tag_rgray"]
+reason = "Gray-coded staging entry pointers and sideband FIFO read pointers into two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_cpl[*].cpl_fifo.write_gray", "g_cpl[*].cpl_fifo.read_gray", "g_cpl[*].cpl_fifo.write_ptr", "g_cpl[*].cpl_fifo.read_ptr"]
+reason = "Gray-coded completion FIFO pointers into two-flop synchronizers. The top bit of a Gray pointer equals that of its binary pointer, so synthesis keeps one register for both."
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_pool[*].pool.g_lane[*].g_flags[*].flags", "g_pool[*].pool.g_lane[*].g_flow[*].flow_entry", "g_pool[*].pool.g_lane[*].g_side[*].seq_entry", "g_pool[*].pool.g_lane[*].g_side[*].tag_entry"]
+reason = "staging entry flags and the flow, record sequence and tag FIFO words are written before the entry's Gray write pointer moves, and read only after the synchronized copy of that pointer shows the entry"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_cpl[*].cpl_fifo.g_entry[*].entry"]
+reason = "completion FIFO words are written on the edge that moves the Gray write pointer, and read only after the synchronized copy of that pointer shows the word"
+
+# POWER
+# The window is the workload's measured stretch, after warm-up and before the drain.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
