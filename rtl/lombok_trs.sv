@@ -346,11 +346,8 @@ module lombok_trs #(
   logic [15:0]  d_offset;
   logic [5:0]   d_bytes;
   logic [15:0]  st_left;
-  logic [7:0]   st_left_lo;
-  logic [3:0]   st_left_hi;
   logic [14:0]  st_tot;
   logic [2:0]   st_hdr;
-  logic [4:0]   st_hdr_hot;
   logic [7:0]   st_lenhi;
   logic         st_raw;
   logic         st_pre;
@@ -366,11 +363,8 @@ module lombok_trs #(
   logic         dc_abort;
   logic [1:0]   dc_abreason;
   logic [15:0]  nx_left;
-  logic [7:0]   nx_left_lo;
-  logic [3:0]   nx_left_hi;
   logic [14:0]  nx_tot;
   logic [2:0]   nx_hdr;
-  logic [4:0]   nx_hdr_hot;
   logic [7:0]   nx_lenhi;
   logic         nx_raw;
   logic         nx_pre;
@@ -520,11 +514,8 @@ module lombok_trs #(
     .d_offset      (d_offset),
     .d_bytes       (d_bytes),
     .st_left       (st_left),
-    .st_left_lo    (st_left_lo),
-    .st_left_hi    (st_left_hi),
     .st_tot        (st_tot),
     .st_hdr        (st_hdr),
-    .st_hdr_hot    (st_hdr_hot),
     .st_lenhi      (st_lenhi),
     .st_raw        (st_raw),
     .st_pre        (st_pre),
@@ -540,11 +531,8 @@ module lombok_trs #(
     .dc_abort      (dc_abort),
     .dc_abreason   (dc_abreason),
     .nx_left       (nx_left),
-    .nx_left_lo    (nx_left_lo),
-    .nx_left_hi    (nx_left_hi),
     .nx_tot        (nx_tot),
     .nx_hdr        (nx_hdr),
-    .nx_hdr_hot    (nx_hdr_hot),
     .nx_lenhi      (nx_lenhi),
     .nx_raw        (nx_raw),
     .nx_pre        (nx_pre),
@@ -588,11 +576,8 @@ module lombok_trs #(
     .d_bytes    (d_bytes),
     .d_last     (d_last),
     .st_left    (st_left),
-    .st_left_lo (st_left_lo),
-    .st_left_hi (st_left_hi),
     .st_tot     (st_tot),
     .st_hdr     (st_hdr),
-    .st_hdr_hot (st_hdr_hot),
     .st_lenhi   (st_lenhi),
     .st_raw     (st_raw),
     .st_pre     (st_pre),
@@ -608,11 +593,8 @@ module lombok_trs #(
     .dc_abort   (dc_abort),
     .dc_abreason(dc_abreason),
     .nx_left    (nx_left),
-    .nx_left_lo (nx_left_lo),
-    .nx_left_hi (nx_left_hi),
     .nx_tot     (nx_tot),
     .nx_hdr     (nx_hdr),
-    .nx_hdr_hot (nx_hdr_hot),
     .nx_lenhi   (nx_lenhi),
     .nx_raw     (nx_raw),
     .nx_pre     (nx_pre),

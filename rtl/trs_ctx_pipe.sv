@@ -54,11 +54,8 @@ module trs_ctx_pipe (
   output logic [15:0]    d_offset,
   output logic [5:0]     d_bytes,
   output logic [15:0]    st_left,
-  output logic [7:0]     st_left_lo,    // st_left[2:0] decoded
-  output logic [3:0]     st_left_hi,    // st_left[4:3] decoded
   output logic [14:0]    st_tot,
   output logic [2:0]     st_hdr,
-  output logic [4:0]     st_hdr_hot,    // st_hdr as 0, 1, 2, 3 and 4 or more
   output logic [7:0]     st_lenhi,
   output logic           st_raw,
   output logic           st_pre,
@@ -74,11 +71,8 @@ module trs_ctx_pipe (
   output logic           dc_abort,      // close the open record with an abort word
   output logic [1:0]     dc_abreason,
   input  logic [15:0]    nx_left,
-  input  logic [7:0]     nx_left_lo,
-  input  logic [3:0]     nx_left_hi,
   input  logic [14:0]    nx_tot,
   input  logic [2:0]     nx_hdr,
-  input  logic [4:0]     nx_hdr_hot,
   input  logic [7:0]     nx_lenhi,
   input  logic           nx_raw,
   input  logic           nx_pre,
@@ -685,39 +679,10 @@ module trs_ctx_pipe (
   assign st_take_progress = ~st_restart & ls_load;
   assign st_keep_progress = ~st_restart & ~ls_load;
 
-  // The header count is also kept one-hot and the low bits of the left count
-  // predecoded, so that the loop starts without a decode.
-  logic [4:0] y_hdr_hot;
-  logic [4:0] ls_hdr_hot;
-  logic [7:0] y_left_lo;
-  logic [3:0] y_left_hi;
-  logic [7:0] ls_left_lo;
-  logic [3:0] ls_left_hi;
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      y_hdr_hot[k] = y_context[12:10] == k[2:0];
-      ls_hdr_hot[k] = ls_hdr == k[2:0];
-    end
-    y_hdr_hot[4] = y_context[12];
-    ls_hdr_hot[4] = ls_hdr[2];
-    for (int v = 0; v < 8; v++) begin
-      y_left_lo[v] = y_context[30:28] == v[2:0];
-      ls_left_lo[v] = ls_left[2:0] == v[2:0];
-    end
-    for (int v = 0; v < 4; v++) begin
-      y_left_hi[v] = y_context[32:31] == v[1:0];
-      ls_left_hi[v] = ls_left[4:3] == v[1:0];
-    end
-  end
-
   always_ff @(posedge st_gclk) begin
     st_left <= ({16{st_from_check}} & {1'b0, y_context[42:28]}) | ({16{st_take_pass}} & nx_left) | ({16{st_keep}} & ls_left);
     st_tot <= ({15{st_from_check}} & y_context[27:13]) | ({15{st_from_pass}} & nx_tot) | ({15{st_keep}} & ls_tot);
     st_hdr <= ({3{st_from_check}} & y_context[12:10]) | ({3{st_take_pass}} & nx_hdr) | ({3{st_keep}} & ls_hdr);
-    st_hdr_hot <= ({5{st_from_check}} & y_hdr_hot) | ({5{st_take_pass}} & nx_hdr_hot) | {4'd0, st_from_pass & cfg_install} | ({5{st_keep}} & ls_hdr_hot);
-    st_left_lo <= ({8{st_from_check}} & y_left_lo) | ({8{st_take_pass}} & nx_left_lo) | {7'd0, st_from_pass & cfg_install} | ({8{st_keep}} & ls_left_lo);
-    st_left_hi <= ({4{st_from_check}} & y_left_hi) | ({4{st_take_pass}} & nx_left_hi) | {3'd0, st_from_pass & cfg_install} | ({4{st_keep}} & ls_left_hi);
     st_lenhi <= ({8{st_from_check}} & y_context[9:2]) | ({8{st_from_pass}} & nx_lenhi) | ({8{st_keep}} & ls_lenhi);
     st_inst <= (st_from_check & y_context[173]) | (st_from_pass & ls_in_inst) | (st_keep & ls_inst);
     st_oos <= (st_from_check & y_context[172]) | (st_from_pass & ls_in_oos) | (st_keep & ls_oos);
@@ -898,14 +863,6 @@ module trs_ctx_pipe (
     e_cfg_exp <= nx_inst ? nx_exp : 32'd0;
     e_set_rec_seq <= cfg_install | cfg_rearm;
     e_cfg_rec_seq <= d_cfg_rec_seq;
-  end
-
-  // the decoded copies follow the loop state
-  always_ff @(posedge clk) begin
-    if (reset_n && d_valid) begin
-      assert (st_hdr_hot == {st_hdr[2], st_hdr == 3'd3, st_hdr == 3'd2, st_hdr == 3'd1, st_hdr == 3'd0});
-      assert (st_left_lo == 8'(1 << st_left[2:0]) && st_left_hi == 4'(1 << st_left[4:3]));
-    end
   end
 
   assign e_again = ls_again;

@@ -102,29 +102,22 @@ module trs_ctx_store #(
   // SRAM word: expected sequence, record sequence, state word. While out of sync the
   // state word keeps the pending flag and the re-arm point as an offset from the
   // expected sequence, which is below 2^31 for as long as the re-arm is pending.
-  // The state word is formed at insert, all but the lane, which steer decides late
-  // in its cycle, so each entry's word is ready in flops and the pick is only a select.
-  logic [31:0]  put_state;
-  logic [31:0]  entry_state [DEPTH];
+  // Each entry's word is formed in parallel so that the pick is only a select.
   logic [127:0] entry_word [DEPTH];
 
   always_comb begin
-    logic [30:0] offset;
-    logic [14:0] middle;
-    offset = put_context[137:107] - put_context[169:139];
-    middle = (put_context[42:28] != 15'd0) ? put_context[27:13] : {put_context[12:2], 4'd0};
-    if (put_context[172]) begin
-      put_state = {put_context[171], offset};
-    end else begin
-      put_state = {put_context[42:28], middle, 2'd0};
-    end
-  end
-
-  always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      logic [1:0] lane;
-      lane = entry_context[e][172] ? 2'd0 : entry_context[e][1:0];
-      entry_word[e] = {entry_context[e][170:139], entry_context[e][106:43], entry_state[e][31:2], entry_state[e][1:0] | lane};
+      logic [30:0] offset;
+      logic [14:0] middle;
+      logic [31:0] state;
+      offset = entry_context[e][137:107] - entry_context[e][169:139];
+      middle = (entry_context[e][42:28] != 15'd0) ? entry_context[e][27:13] : {entry_context[e][12:2], 4'd0};
+      if (entry_context[e][172]) begin
+        state = {entry_context[e][171], offset};
+      end else begin
+        state = {entry_context[e][42:28], middle, entry_context[e][1:0]};
+      end
+      entry_word[e] = {entry_context[e][170:139], entry_context[e][106:43], state};
     end
   end
 
@@ -245,19 +238,16 @@ module trs_ctx_store #(
     logic         entry_gclk;
     logic [9:0]   flow_q;
     logic [173:0] context_q;
-    logic [31:0]  state_q;
 
     trs_clock_gate entry_gate (.clk(clk), .en(put_slot[e]), .test_en(scan_en), .gclk(entry_gclk));
 
     always_ff @(posedge entry_gclk) begin
       flow_q <= put_flow;
       context_q <= put_context;
-      state_q <= put_state;
     end
 
     assign entry_flow[e] = flow_q;
     assign entry_context[e] = context_q;
-    assign entry_state[e] = state_q;
   end
 
   // BANK PORTS

@@ -22,11 +22,8 @@ module trs_scanner (
   input  logic [5:0]     d_bytes,
   input  logic           d_last,
   input  logic [15:0]    st_left,
-  input  logic [7:0]     st_left_lo,    // st_left[2:0] decoded
-  input  logic [3:0]     st_left_hi,    // st_left[4:3] decoded
   input  logic [14:0]    st_tot,
   input  logic [2:0]     st_hdr,
-  input  logic [4:0]     st_hdr_hot,    // st_hdr as 0, 1, 2, 3 and 4 or more
   input  logic [7:0]     st_lenhi,
   input  logic           st_raw,
   input  logic           st_pre,
@@ -42,11 +39,8 @@ module trs_scanner (
   input  logic           dc_abort,
   input  logic [1:0]     dc_abreason,
   output logic [15:0]    nx_left,
-  output logic [7:0]     nx_left_lo,
-  output logic [3:0]     nx_left_hi,
   output logic [14:0]    nx_tot,
   output logic [2:0]     nx_hdr,
-  output logic [4:0]     nx_hdr_hot,
   output logic [7:0]     nx_lenhi,
   output logic           nx_raw,
   output logic           nx_pre,
@@ -228,24 +222,12 @@ module trs_scanner (
   end
 
   logic [32:0] table_q [36];
-  logic [7:0]  x_lo [4];
-  logic [3:0]  x_hi [4];
 
-  // The stops of the entries that continue a header are also kept predecoded, since
-  // they start the first header select.
   always_ff @(posedge d_gclk) begin
     d_data <= c_data;
     scan_multi <= c_multi;
     for (int t = 0; t < 36; t++) begin
       table_q[t] <= c_table[t];
-    end
-    for (int k = 0; k < 4; k++) begin
-      for (int v = 0; v < 8; v++) begin
-        x_lo[k][v] <= c_table[k][17:15] == v[2:0];
-      end
-      for (int v = 0; v < 4; v++) begin
-        x_hi[k][v] <= c_table[k][19:18] == v[1:0];
-      end
     end
   end
 
@@ -272,12 +254,12 @@ module trs_scanner (
   assign s = st_start;
   assign enter_cont = (st_left >= {10'd0, n});
   assign left_rest = st_left - {10'd0, n};
-  assign hi_path = st_hdr_hot[4] & (st_lenhi != 8'd0);
+  assign hi_path = (st_hdr == 3'd4) & (st_lenhi != 8'd0);
   assign hi_length = {st_lenhi, d_data[7:0]};
   assign hi_bad = hi_length > 16'd18432;
   assign hi_left = hi_length + 16'd1 - {10'd0, n};
   assign hi_tot = hi_length[14:0] + 15'd5;
-  assign ab_carried = st_hdr_hot[0] ? (st_tot - st_left[14:0]) : {12'd0, st_hdr};
+  assign ab_carried = (st_hdr != 3'd0) ? {12'd0, st_hdr} : (st_tot - st_left[14:0]);
   assign seg_rest = d_len - d_offset;
   assign seg_rest_hi_less = seg_rest[15:5] - 11'd1;
 
@@ -289,10 +271,16 @@ module trs_scanner (
     return {low[5] ? hi_less : rest[15:5], low[4:0]};
   endfunction
 
-  // The entry that continues a partial header. It is zero between records, where it
-  // is not used, so that h1 needs no select.
-  assign x_entry = ({33{st_hdr_hot[1]}} & table_q[3]) | ({33{st_hdr_hot[2]}} & table_q[2]) | ({33{st_hdr_hot[3]}} & table_q[1]) | ({33{st_hdr_hot[4]}} & table_q[0]);
-  assign h1 = ({5{st_hdr_hot[0]}} & st_left[4:0]) | x_entry[19:15];
+  always_comb begin
+    case (st_hdr)
+      3'd1: x_entry = table_q[3];
+      3'd2: x_entry = table_q[2];
+      3'd3: x_entry = table_q[1];
+      default: x_entry = table_q[0];
+    endcase
+  end
+
+  assign h1 = (st_hdr == 3'd0) ? st_left[4:0] : x_entry[19:15];
 
   // The two header selects are one-hot AND-OR trees over the 32 entries. Their select
   // lines come from decoded stops, so neither waits for an encoded offset.
@@ -302,12 +290,6 @@ module trs_scanner (
   logic [31:0] h1_hot;
   logic [31:0] h2_hot;
   logic [2:0]  next_flags [32];
-  logic [3:0]  next_seen [32];
-  logic [3:0]  seen_hot [32];
-  logic [7:0]  entry_lo [32];
-  logic [3:0]  entry_hi [32];
-  logic [7:0]  b_lo;
-  logic [3:0]  b_hi;
   logic [31:0] entry_part;
   logic [31:0] entry_bad;
   logic [31:0] entry_spans;
@@ -322,45 +304,28 @@ module trs_scanner (
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      left_hot[i] = st_left_lo[i%8] & st_left_hi[i/8];
+      left_hot[i] = st_left[4:0] == i[4:0];
       for (int k = 0; k < 4; k++) begin
-        x_hot[k][i] = x_lo[k][i%8] & x_hi[k][i/8];
+        x_hot[k][i] = table_q[k][19:15] == i[4:0];
       end
       for (int j = 0; j < 32; j++) begin
         stop_hot[j][i] = table_q[j+4][19:15] == i[4:0];
       end
     end
-    h1_hot = ({32{st_hdr_hot[0]}} & left_hot) | ({32{st_hdr_hot[1]}} & x_hot[3]) | ({32{st_hdr_hot[2]}} & x_hot[2]) | ({32{st_hdr_hot[3]}} & x_hot[1]) | ({32{st_hdr_hot[4]}} & x_hot[0]);
-    // the second header starts at the first one's stop, taken predecoded
-    b_lo = '0;
-    b_hi = '0;
+    h1_hot = ({32{st_hdr == 3'd0}} & left_hot) | ({32{st_hdr == 3'd1}} & x_hot[3]) | ({32{st_hdr == 3'd2}} & x_hot[2]) | ({32{st_hdr == 3'd3}} & x_hot[1]) | ({32{st_hdr[2]}} & x_hot[0]);
+    h2_hot = '0;
     for (int j = 0; j < 32; j++) begin
-      for (int v = 0; v < 8; v++) begin
-        entry_lo[j][v] = table_q[j+4][17:15] == v[2:0];
+      if (h1_hot[j]) begin
+        h2_hot = h2_hot | stop_hot[j];
       end
-      for (int v = 0; v < 4; v++) begin
-        entry_hi[j][v] = table_q[j+4][19:18] == v[1:0];
-      end
-      b_lo = b_lo | ({8{h1_hot[j]}} & entry_lo[j]);
-      b_hi = b_hi | ({4{h1_hot[j]}} & entry_hi[j]);
-    end
-    for (int i = 0; i < 32; i++) begin
-      h2_hot[i] = b_lo[i%8] & b_hi[i/8];
     end
     // kind and end flag of the header after each entry's record, so that the pass
     // decisions take the second header's kind in one select, beside the first's
     for (int j = 0; j < 32; j++) begin
-      for (int k = 0; k < 4; k++) begin
-        seen_hot[j][k] = table_q[j+4][25:23] == 3'(k + 1);
-      end
-    end
-    for (int j = 0; j < 32; j++) begin
       next_flags[j] = '0;
-      next_seen[j] = '0;
       for (int i = 0; i < 32; i++) begin
         if (stop_hot[j][i]) begin
           next_flags[j] = next_flags[j] | table_q[i+4][32:30];
-          next_seen[j] = next_seen[j] | seen_hot[i];
         end
       end
     end
@@ -441,8 +406,6 @@ module trs_scanner (
   logic        bad_c;
   logic        spans_b;
   logic        spans_c;
-  logic [2:0]  hdr_kept;
-  logic [4:0]  left_kept;
 
   always_comb begin
     pc_valid = '0;
@@ -508,7 +471,7 @@ module trs_scanner (
     end else begin
       nx_fresh = 1'b0;
       // ENTRY: CONTINUATION OF THE CURRENT RECORD OR UNIT
-      if (st_hdr_hot[0]) begin
+      if (st_hdr == 3'd0) begin
         pc_first[0] = s;
         pc_raw[0] = st_pre;
         pc_sor[0] = st_fresh;
@@ -584,11 +547,8 @@ module trs_scanner (
 
       // FIRST NEW HEADER
       // Both cases exclude the bad-header branch above, so its flags are not waited for.
-      new_header = (st_hdr_hot[0] && !enter_cont) || (!st_hdr_hot[0] && !hi_path && x_entry[31:30] == ENDS && !x_entry[32]);
+      new_header = (st_hdr == 3'd0 && !enter_cont) || (st_hdr != 3'd0 && !hi_path && x_entry[31:30] == ENDS && !x_entry[32]);
     end
-
-    hdr_kept = nx_hdr;
-    left_kept = nx_left[4:0];
 
     // NEW HEADERS
     // The cases of the two new headers are merged as parallel terms rather than nested
@@ -597,7 +557,7 @@ module trs_scanner (
 
     // Under a new header the current record closes in this pass unless it ends exactly
     // at the start offset, which is known without the entry cases above.
-    first_closes = ~st_hdr_hot[0] | (st_left[4:0] != s);
+    first_closes = (st_hdr != 3'd0) | (st_left[4:0] != s);
     link_stop = {32{first_closes}} & next_closes;
     link_second = entry_chain & ~link_stop;
     part_b = new_header & |(h1_hot & entry_part);
@@ -654,80 +614,6 @@ module trs_scanner (
     pc_end[2] = ends_c ? c_entry[20:15] : n;
   end
 
-  // NEXT HEADER COUNT, ONE-HOT
-  // A new partial header takes its count through one-hot selects, the second one's
-  // formed per entry like the flags, so that no decode follows them. A partial header
-  // at an entry inside the beat has seen 1 to 4 bytes.
-  logic [3:0] b_seen_hot;
-  logic [3:0] c_seen_hot;
-  logic [4:0] kept_hot;
-
-  always_comb begin
-    b_seen_hot = '0;
-    c_seen_hot = '0;
-    for (int j = 0; j < 32; j++) begin
-      b_seen_hot = b_seen_hot | ({4{h1_hot[j]}} & seen_hot[j]);
-      c_seen_hot = c_seen_hot | ({4{h1_hot[j]}} & next_seen[j]);
-    end
-    for (int k = 0; k < 4; k++) begin
-      kept_hot[k] = hdr_kept == k[2:0];
-    end
-    kept_hot[4] = hdr_kept[2];
-    if (new_header) begin
-      nx_hdr_hot = {({4{part_b}} & b_seen_hot) | ({4{part_c}} & c_seen_hot), ~part_b & ~part_c};
-    end else begin
-      nx_hdr_hot = kept_hot;
-    end
-  end
-
-  // NEXT LEFT COUNT, PREDECODED
-  // The low five bits of the count are also passed decoded in two groups, for the first
-  // header select of the next pass. The new headers take theirs through the entry selects.
-  logic [7:0] c_lo;
-  logic [3:0] c_hi;
-  logic [7:0] kept_lo;
-  logic [3:0] kept_hi;
-  logic       take_b;
-  logic       take_c;
-
-  always_comb begin
-    c_lo = '0;
-    c_hi = '0;
-    for (int j = 0; j < 32; j++) begin
-      c_lo = c_lo | ({8{h2_hot[j]}} & entry_lo[j]);
-      c_hi = c_hi | ({4{h2_hot[j]}} & entry_hi[j]);
-    end
-    take_b = spans_b | again_b;
-    take_c = spans_c | again_c;
-    for (int v = 0; v < 8; v++) begin
-      kept_lo[v] = left_kept[2:0] == v[2:0];
-    end
-    for (int v = 0; v < 4; v++) begin
-      kept_hi[v] = left_kept[4:3] == v[1:0];
-    end
-    if (!new_header) begin
-      nx_left_lo = kept_lo;
-      nx_left_hi = kept_hi;
-    end else if (take_b) begin
-      nx_left_lo = b_lo;
-      nx_left_hi = b_hi;
-    end else if (take_c) begin
-      nx_left_lo = c_lo;
-      nx_left_hi = c_hi;
-    end else begin
-      nx_left_lo = 8'd1;
-      nx_left_hi = 4'd1;
-    end
-  end
-
-  // the predecoded continuation stops follow the table
-  always_ff @(posedge clk) begin
-    if (reset_n && pass_active) begin
-      for (int k = 0; k < 4; k++) begin
-        assert (x_lo[k] == 8'(1 << table_q[k][17:15]) && x_hi[k] == 4'(1 << table_q[k][19:18]));
-      end
-    end
-  end
 
   // PASS RESULT REGISTER
   logic e_gclk;

@@ -155,49 +155,14 @@ module trs_steer #(
   // added behind the steer registers. The sequence written back, the merged one
   // plus the records started, is formed for every source from flops and picked
   // once the flow compare is done.
-  // A recent source also keeps its upper part plus one, as a base with a flag per
-  // byte that is all ones and a step bit that is added in the next cycle. The
-  // carry out of the low byte then only selects and sets the step bit, and the
-  // step is added byte by byte from flops, so no carry ripples through 56 bits.
   logic [63:0] seq_source [3];
-  logic [55:0] seq_upper_one [3];
-  logic [6:0]  seq_one_full [3];
-  logic [55:0] recent_upper_base [2];
-  logic [6:0]  recent_base_full [2];
-  logic        recent_upper_step [2];
   logic [63:0] seq_base;
-  logic [55:0] seq_base_one;
   logic [63:0] seq_after;
-  logic [55:0] seq_after_base;
-  logic [6:0]  seq_after_full;
-  logic        seq_after_step;
   logic [1:0]  seq_started;
 
   assign seq_source[0] = recent_rec_seq[0];
   assign seq_source[1] = recent_rec_seq[1];
   assign seq_source[2] = e_car_rec_seq;
-
-  function automatic logic [6:0] byte_full(input logic [55:0] value);
-    for (int b = 0; b < 7; b++) begin
-      byte_full[b] = &value[8*b +: 8];
-    end
-  endfunction
-
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      logic carry;
-      carry = recent_upper_step[s];
-      for (int b = 0; b < 7; b++) begin
-        logic [7:0] part;
-        part = recent_upper_base[s][8*b +: 8];
-        seq_upper_one[s][8*b +: 8] = carry ? part + 8'd1 : part;
-        seq_one_full[s][b] = carry ? (part == 8'hfe) : recent_base_full[s][b];
-        carry = carry & recent_base_full[s][b];
-      end
-    end
-    seq_upper_one[2] = plus_one(e_car_rec_seq[63:8]);
-    seq_one_full[2] = byte_full(seq_upper_one[2]);
-  end
 
   logic [2:0] seq_take_up;
   logic [2:0] seq_take_same;
@@ -210,11 +175,7 @@ module trs_steer #(
     end
     seq_take_cfg = e_cfg & e_set_rec_seq;
     seq_base = '0;
-    seq_base_one = '0;
     seq_after = seq_take_cfg ? e_cfg_rec_seq : 64'd0;
-    seq_after_base = seq_take_cfg ? e_cfg_rec_seq[63:8] : 56'd0;
-    seq_after_full = seq_take_cfg ? byte_full(e_cfg_rec_seq[63:8]) : 7'd0;
-    seq_after_step = seq_take_cfg;
     for (int s = 0; s < 3; s++) begin
       logic [7:0] low;
       logic       carry;
@@ -227,15 +188,11 @@ module trs_steer #(
       seq_take_same[s] = ~seq_take_cfg & merge_pick[s] & ~carry;
       if (merge_pick[s]) begin
         seq_base = seq_base | seq_source[s];
-        seq_base_one = seq_base_one | seq_upper_one[s];
       end
       if (!seq_take_cfg && merge_pick[s]) begin
         seq_after[7:0] = seq_after[7:0] | low;
-        seq_after_base = seq_after_base | seq_upper_one[s];
-        seq_after_full = seq_after_full | seq_one_full[s];
       end
-      seq_after[63:8] = seq_after[63:8] | ({56{seq_take_up[s]}} & seq_upper_one[s]) | ({56{seq_take_same[s]}} & seq_source[s][63:8]);
-      seq_after_step = seq_after_step | seq_take_up[s];
+      seq_after[63:8] = seq_after[63:8] | ({56{seq_take_up[s]}} & plus_one(seq_source[s][63:8])) | ({56{seq_take_same[s]}} & seq_source[s][63:8]);
     end
   end
 
@@ -599,7 +556,6 @@ module trs_steer #(
   logic [PIECES-1:0] f_pc_abort;
   logic [PIECES-1:0] f_pc_raw;
   logic [63:0]       f_seq_base;
-  logic [55:0]       f_seq_base_one;
   logic [1:0]        f_pc_seq_step [PIECES];
   logic [PIECES-1:0] f_pc_seq_zero;
   logic [PIECES-1:0] f_pc_slot;
@@ -658,15 +614,9 @@ module trs_steer #(
     recent_flow[0] <= e_flow;
     recent_lane[0] <= lane_out;
     recent_rec_seq[0] <= next_rec_seq;
-    recent_upper_base[0] <= seq_after_base;
-    recent_base_full[0] <= seq_after_full;
-    recent_upper_step[0] <= seq_after_step;
     recent_flow[1] <= recent_flow[0];
     recent_lane[1] <= recent_lane[0];
     recent_rec_seq[1] <= recent_rec_seq[0];
-    recent_upper_base[1] <= recent_upper_base[0];
-    recent_base_full[1] <= recent_base_full[0];
-    recent_upper_step[1] <= recent_upper_step[0];
     f_flow <= e_flow;
     f_data <= e_data;
     f_pc_valid <= pc_valid;
@@ -679,7 +629,6 @@ module trs_steer #(
     f_pc_slot <= pc_slot;
     f_pc_seq_zero <= pc_seq_zero;
     f_seq_base <= seq_base;
-    f_seq_base_one <= seq_base_one;
     for (int q = 0; q < PIECES; q++) begin
       f_pc_lane[q] <= pc_lane[q];
       f_pc_first[q] <= pc_first[q];
@@ -737,14 +686,11 @@ module trs_steer #(
   logic [63:0] lane_rec_seq [LANES];
   logic        lane_slot [LANES];
 
-  // record sequences of the pass's record starts, the merged one plus 0 to 2, with
-  // the merged upper part plus one kept beside it for a carry out of the low byte
+  // record sequences of the pass's record starts, the merged one plus 0 to 2
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      logic [1:0]  lane_step;
-      logic        lane_numbered;
-      logic [8:0]  lane_low;
-      logic [55:0] lane_upper;
+      logic [1:0] lane_step;
+      logic       lane_numbered;
       lane_step = '0;
       lane_numbered = 1'b0;
       for (int q = 0; q < PIECES; q++) begin
@@ -753,9 +699,7 @@ module trs_steer #(
           lane_numbered = 1'b1;
         end
       end
-      lane_low = {1'b0, f_seq_base[7:0]} + {7'd0, lane_step};
-      lane_upper = lane_low[8] ? f_seq_base_one : f_seq_base[63:8];
-      lane_rec_seq[k] = lane_numbered ? {lane_upper, lane_low[7:0]} : 64'd0;
+      lane_rec_seq[k] = lane_numbered ? f_seq_base + {62'd0, lane_step} : 64'd0;
     end
   end
 
