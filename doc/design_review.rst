@@ -7,8 +7,10 @@ requirements by working concrete cases through it: area and pins against the
 floorplan, timing budgets across boundaries and corners, the clock, reset and
 power plans, and the design's own hazards. Each row below is a fault that a
 concrete case shows, with the fix that the specification now carries and the
-run that covers it. Rows 1 to 12 come from the review of the first plan, and
-rows 13 to 16 from a second reading of the fixed plan.
+run that covers it. Rows 1 to 12 come from the review of the first plan,
+rows 13 to 16 from a second reading of the fixed plan, and rows 17 to 23 from
+the review of the floorplan change that moved the second bank pair east
+against the north pool.
 
 Bench runs are named as in the plan. The messages model and the pipeline
 model are the two Murphi models.
@@ -182,3 +184,54 @@ model are the two Murphi models.
        counts the added cycles.
      - reset_core, reset_crypto, reset_both, trial placement run (reset
        paths timed)
+   * - 17
+     - The plan reserved 1,068 M7 tracks in ten channels over 205 um, a third
+       of the first estimate's core width. The frozen core is 278.6 um wide,
+       so that is 24.5% of its tracks, against the third that the
+       requirements ask for.
+     - serious
+     - The plan's figures were stale; the floorplan stage sizes the channels
+       from the die width. The plan now gives its log: 13 channels, 1,469 of
+       4,421 tracks (33.2%).
+     - floorplan log and floorplan check of runs/009
+   * - 18
+     - With the westernmost bank flush with the west core edge the seg_ pins
+       have about 115 um. 319 pins at the plan's 0.46 um on M4 need 147 um.
+     - moderate
+     - The pins alternate M4 and M6 at 0.354 um (0.71 um a layer) from 2.16
+       to 115.15 um; the plan's table now gives that.
+     - floorplan log and floorplan check of runs/009
+   * - 19
+     - The plan's packer bands of 36.5 um came from the first estimate's
+       146 um east edge; four of them cannot all lie below the bank row.
+     - moderate
+     - The floorplan fixes only each lane's pin band on the 199 um east edge
+       (about 49.7 um); the placer puts the packers. The plan says so.
+     - placement of runs/009
+   * - 20
+     - The plan cited one run for the reverted RTL round and for the new
+       bank row, with no placement of the frozen RTL on the new row.
+     - moderate
+     - runs/009 places the frozen netlist on the new row and records WNS,
+       overflow and utilization.
+     - runs/009
+   * - 21
+     - The east-edge pitch (0.155 um over 146 um) was that of the first
+       estimate.
+     - minor
+     - The plan gives the frozen edge's 0.212 um over 199 um from the
+       floorplan log.
+     - floorplan log of runs/009
+   * - 22
+     - The IR paragraph named the north-west corner as the densest macro
+       load, which the new row no longer puts there.
+     - minor
+     - The plan names the second bank pair with the north pool, 20 mW within
+       x 145 to 230 um.
+     - IR drop check of the first whole sign-off run
+   * - 23
+     - The measured-figures table read as if 20,633 um2 included the
+       macros.
+     - minor
+     - It now gives 20,632 um2 of cells plus 8,193 um2 of macros.
+     - synthesis of commit efda31e

@@ -272,6 +272,14 @@ ports and the write side of the completion FIFOs. The crossings are:
 - the completion FIFO pointers (Gray) and their data, qualified the same way,
 - the reset pins, synchronized into both domains.
 
+The sideband FIFOs of a lane (flow, record sequence, tag) have no write
+pointer synchronizer of their own: their words are written no later than the
+edge that moves the staging entry's Gray write pointer, and are read only after
+the synchronized copy of that pointer shows the entry. Their read pointers
+cross back through Gray synchronizers. Completion words are written on the
+edge that moves the completion FIFO's Gray write pointer. The sign-off
+configuration lists each of these schemes.
+
 Every crossing is bounded by ``set_max_delay 1.0 -ignore_clock_latency`` with
 ``set_false_path -hold``, and each exception carries its reason in the SDC.
 Every register group with an enable sits behind ``trs_clock_gate``, with
@@ -427,9 +435,17 @@ The first estimate was 7,500 um2 of cells and 8,190 um2 of macros, which at
 utilization and 1.4:1 the floorplan stage sizes the core from the netlist at
 about 269 x 193 um (about 51,800 um2). The scan flop swap adds about 2,000 um2,
 so placement starts at about 56%. After the two RTL timing passes the netlist
-of commit efda31e has 157,436 cells in 20,633 um2 with 29,034 flops, and the
-core is 278.6 x 199.0 um. The outline is fixed at RTL freeze from the frozen
-netlist.
+of commit efda31e has 157,436 cells in 20,632 um2 with 29,034 flops, and the
+core is 278.6 x 199.0 um.
+
+The RTL is frozen at commit f16e782, whose RTL equals that of commit efda31e
+(a third timing round placed 136 ps worse and was reverted, runs/009). The
+frozen netlist has 157,436 cells in 20,632 um2 and 8,193 um2 of macros, 28,825
+um2 in all; at 52% starting utilization and 1.4:1 that gives a core of
+278.586 x 198.990 um (55,437 um2) and, with 2.16 um of margin on each side, a
+die of 282.906 x 203.310 um (57,518 um2). The block data keep this outline
+from now on. From freeze on, an RTL change needs a reason from a report, a
+review finding or a failing test.
 
 The estimate was low because the flops dominate. The 256-bit beat is carried
 through seven front-end stages, the context store holds three 1,024-bit flow
@@ -444,20 +460,25 @@ without taps. Placement follows the data flow from west to east.
 
 - The west strip holds the segment input registers and configuration decode,
   beside the ``seg_`` pins.
-- The context banks run along the north edge from the west core edge. The
-  first pair (MY with pins east, then R0 with pins west) faces a 24 um pin
-  channel that opens south to the logic. The third bank (MY) faces a 24 um
-  channel against the back of the fourth, and the fourth (MY) faces east into
-  a 24 um channel beside the store's logic. The row is 4 x 16.7 + 3 x 24 =
-  139 um wide and 84 um tall. Only M6 runs east-west over a bank, so a pin
-  channel whose nets must cross banks to reach the store's logic overflows:
-  with one channel between the pairs the trial global route overflowed by
-  2,762, with both pairs facing inward by 4,307, and with the fourth bank
-  facing east by 1,476, all over the easternmost bank (the placement records
-  004 to 006). The context pipeline and scanner sit below the banks, and the
-  ``seg_`` pins stop below them.
-- Steer is in the centre, with the packers east of it in one horizontal band
-  per lane, lane 0 at the north (36.5 um each).
+- The context banks run along the north edge as two pairs, each facing a
+  shared 24 um pin channel that opens south to the logic: the first pair (MY
+  with pins east, then R0 with pins west) from the west core edge, the second
+  pair the same way, ending against the pinless back of the north staging
+  pool. The gap of about 88 um between the pairs is open and holds the
+  store's logic, which is thus never more than one bank away from a channel.
+  Only M6 runs east-west over a bank, and a channel whose nets must cross banks
+  to reach the store's logic overflows: with one channel between the pairs the
+  trial global route overflowed by 2,762, with both pairs facing inward and
+  the row in the west half by 4,307, and with the fourth bank facing east by
+  1,476, all over the easternmost bank, where the placer had put about 13,500
+  of the store's 20,450 cells in the free area east of the row (the placement
+  records 004 to 006). With the row reaching the north pool the overflow fell
+  to 3, none over a bank (runs/009). The row therefore extends past the west
+  half that the architecture gives it. The context pipeline and scanner sit
+  below the banks, and the ``seg_`` pins stop below them.
+- Steer is in the centre, with the packers east of it, lane 0 to the north.
+  The placer puts them; the floorplan fixes only each lane's pin band on the
+  east edge (about 49.7 um each, lane 0 at the north).
 - The staging pools sit near the east edge, lanes 0 and 1 in the north half
   and lanes 2 and 3 in the south half. Each pool is two columns of two macros
   with their pin edges facing a channel of at least 10 um, which holds the
@@ -482,13 +503,13 @@ Pins
    * - west
      - ``seg_``
      - 319
-     - M4
-     - 0.46 um (1 track in 9)
+     - M4, M6
+     - 0.354 um over 113 um
    * - east
      - ``lane_``, in lane order
      - 941
      - M4, M6
-     - 0.155 um
+     - 0.212 um
    * - south
      - ``desc_``
      - 66
@@ -498,7 +519,7 @@ Pins
      - clocks, resets, ``scan_``
      - 38
      - M5
-     - spread
+     - 0.861 um over 33 um
    * - total
      -
      - 1,364
@@ -507,21 +528,24 @@ Pins
 
 A lane has 235 pins (data 128, record sequence 64, flow 10, tag 9, completion
 tag 9, byte count 5, status 2 and eight single bits), and lane_flush adds one.
-The technology LEF gives M4 a pitch of 48 nm and M6 a pitch of 64 nm. On the
-146 um east edge the 941 pins need one pin every 0.155 um. Alternating the
-layers, each carries a pin every 0.31 um, which is 6.5 M4 tracks or 4.8 M6
-tracks. We use one M4 track in six (0.288 um) and one M6 track in four
-(0.256 um). A lane's 118 M4 pins then span 34.0 um and its 117 M6 pins 30.0 um,
-within its 36.5 um band, and five of six M4 tracks and three of four M6 tracks
-stay free for routing.
+The technology LEF gives M4 a pitch of 48 nm and M6 a pitch of 64 nm. The
+floorplan stage spreads each edge's pins evenly over the length it is given,
+alternating M4 and M6 on the west and east edges, and prints the pitch. On the
+frozen outline the 941 east pins stand 0.212 um apart over the 199 um edge,
+one lane to a band of about 49.7 um, so each layer carries a pin every 0.42 um,
+about one M4 track in nine and one M6 track in seven. The 319 ``seg_`` pins
+stop below the westernmost bank (y up to 115 um) and stand 0.354 um apart,
+0.71 um a layer. The 38 north pins lie between the bank row and the lane
+strip, 0.861 um apart on M5. The figures are those of the floorplan log of
+runs/009.
 
 Layers and the M7 channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Signals use M1 to M7. M7 is vertical with a 64 nm pitch, so the core width
-holds 3,203 M7 tracks, and 1,068 of them (a third, 68.3 um) are kept free for
-routing across the block. We reserve them as ten evenly spaced vertical
-channels of about 107 tracks (6.8 um), one every 20.5 um. The flow blocks the
+Signals use M1 to M7. M7 is vertical with a 64 nm pitch. The floorplan stage
+reserves the middle third of each of evenly spaced periods of about 21 um over
+the die width; on the frozen outline that is 13 channels, 1,469 of the die's
+4,421 M7 tracks (33.2%), one every 21.76 um (floorplan log of runs/009). The flow blocks the
 channels by script before the power grid is built, and the abstract is written
 from the real M7 shapes, so that the channels are open to the top level. The
 floorplan check fails on any supply shape in a channel.
@@ -535,8 +559,9 @@ M6 and M8 both run horizontally, so M7 straps join them, and only outside the
 channels.
 
 For IR analysis each 256x128 macro draws 6 mW and each other macro 2 mW at
-full rate, 44 mW for the 14 macros. The context banks put 24 mW of it in the
-north-west corner, so the straps over them are the first to check. Static drop
+full rate, 44 mW for the 14 macros. The densest macro load is the second bank
+pair with the north pool, 20 mW within x 145 to 230 um, so the straps over
+them are the first to check. Static drop
 must stay within 2% per rail, 14 mV at the 0.70 V typical supply. The block is
 one flat level and uses the whole 2%. Under a parent whose grid feeds these M9
 pins the two drops would add, and we would keep 1% for the block and leave 1%
@@ -715,7 +740,8 @@ respect.
      - synthesis of commit efda31e (placement record after the second RTL
        timing pass)
    * - cell area
-     - 20,633 um2 (8,193 um2 of macros)
+     - 20,632 um2 of cells (the cell report rounds it to 20,633), plus 8,193 um2
+       of macros
      - synthesis of commit efda31e
    * - logic-only worst core_clk arrival (buffers rebuilt, no wires)
      - 889 ps, against 1,166 ps at commit 830ec8f

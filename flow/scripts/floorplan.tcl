@@ -48,9 +48,9 @@ set core_width [expr { sqrt($core_area * $aspect_ratio) }]
 set core_height [expr { $core_area / $core_width }]
 
 # Frozen outline
-if { [info exists ::env(CORE_W)] && $::env(CORE_W) ne "" } {
-  set core_width $::env(CORE_W)
-  set core_height $::env(CORE_H)
+# From RTL freeze on, the core keeps the size that the frozen netlist gave.
+if { [info exists ::frozen_core] } {
+  lassign $::frozen_core core_width core_height
 }
 set core_width [expr { ceil($core_width / $site_width - 1e-6) * $site_width }]
 set core_height [expr { ceil($core_height / $row_height - 1e-6) * $row_height }]
@@ -140,28 +140,6 @@ proc macro_size { inst } {
 # Narrowest row piece that keeps its taps
 set min_row_channel 14.0
 set halo 2.0
-
-# Context banks along the north edge from the west: the first pair faces a pin
-# channel of its own, which opens south to the logic. Only M6 runs east-west
-# over a bank, and the store's logic lies east of the row, so the eastern bank
-# faces east into a channel of its own and only the third bank's pins cross it.
-set banks [macros_of fakeram_256x128]
-if { [llength $banks] != 4 } {
-  utl::error FLW 1 "Expected 4 context banks, found [llength $banks]."
-}
-lassign [macro_size [lindex $banks 0]] bank_width bank_height
-set ctx_channel 24.0
-set ctx_east_channel 12.0
-set bank_y [expr { $core_y1 - $bank_height }]
-lassign $banks bank0 bank1 bank2 bank3
-set x $core_x0
-place_at $bank0 $x $bank_y MY down
-place_at $bank1 [expr { $x + $bank_width + $ctx_channel }] $bank_y R0 down
-set x [expr { $x + 2 * $bank_width + $ctx_channel }]
-place_at $bank2 $x $bank_y MY down
-place_at $bank3 [expr { $x + $bank_width + $ctx_channel }] $bank_y MY down
-set x [expr { $x + 2 * $bank_width + $ctx_channel }]
-set ctx_x1 [expr { $x + $ctx_channel - $ctx_east_channel }]
 
 # Staging pools
 # Which pool feeds which lanes is read from the netlist, by following each
@@ -253,6 +231,27 @@ foreach pool [list $north_pool $south_pool] y_half [list $core_ymid $core_y0] {
   place_at [lindex $pool 0] $pool_x0 $y1 MY up
   place_at [lindex $pool 1] $pool_x1 $y1 R0 up
 }
+
+# Context banks along the north edge, as two pairs that each face a shared pin
+# channel, from the west corner to the north pool, so that no room is left east
+# of the row. Only M6 runs east-west over a bank, and store logic placed east
+# of the row sent the write words of three banks over the easternmost one. The
+# gap between the pairs holds the store's logic, so only one bank lies between
+# it and either channel.
+set banks [macros_of fakeram_256x128]
+if { [llength $banks] != 4 } {
+  utl::error FLW 1 "Expected 4 context banks, found [llength $banks]."
+}
+lassign [macro_size [lindex $banks 0]] bank_width bank_height
+set ctx_channel 24.0
+set bank_y [expr { $core_y1 - $bank_height }]
+lassign $banks bank0 bank1 bank2 bank3
+place_at $bank0 $core_x0 $bank_y MY down
+place_at $bank1 [expr { $core_x0 + $bank_width + $ctx_channel }] $bank_y R0 down
+set ctx_x1 [um [[[lindex $north_pool 2] getBBox] xMin]]
+set bank2_x [expr { $ctx_x1 - 2 * $bank_width - $ctx_channel }]
+place_at $bank2 $bank2_x $bank_y MY down
+place_at $bank3 [expr { $bank2_x + $bank_width + $ctx_channel }] $bank_y R0 down
 
 # Reorder macros: a facing pair on the south edge, west of the south pool
 set tag_macros [macros_of fakeram7_256x32]
@@ -385,7 +384,7 @@ lappend north_names core_clk core_rst_n scan_en scan_mode crypto_rst_n crypto_cl
 for { set chain 8 } { $chain < 16 } { incr chain } {
   lappend north_names scan_in\[$chain\] scan_out\[$chain\]
 }
-spread_pins $north_names north [expr { $ctx_x1 + $ctx_east_channel }] [expr { $core_x1 - $lane_strip }] {M5}
+spread_pins $north_names north [expr { $ctx_x1 + $halo }] [expr { $core_x1 - $lane_strip }] {M5}
 
 foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] eq "NONE" } {
@@ -492,9 +491,6 @@ proc facing_channel { west_macro east_macro } {
 
 facing_channel $bank0 $bank1
 facing_channel $bank2 $bank3
-set east_bank [$bank3 getBBox]
-channel_blockage [$east_bank xMax] [$east_bank yMin] [expr { [$east_bank xMax] + [dbu $ctx_channel] }] \
-  [$east_bank yMax]
 foreach pool [list $north_pool $south_pool] {
   facing_channel [lindex $pool 0] [lindex $pool 1]
   facing_channel [lindex $pool 2] [lindex $pool 3]

@@ -252,6 +252,11 @@ foreach stage {place cts grt drt} {
   append text "set ::guard_band($stage) $guard_band($stage)\n"
 }
 
+if { [info exists frozen_core] } {
+  append text "\n# FROZEN OUTLINE (um)\n"
+  append text "set ::frozen_core [tcl_list $frozen_core]\n"
+}
+
 append text "\n# PARASITICS\n"
 append text "set ::layer_rc_script $out/layer_rc.tcl\n"
 
