@@ -58,7 +58,7 @@
       "+test=workload",
       "+test=long",
       "+test=forward",
-      "+test=headers",
+      "+test=headers +carries +pairs",
       "+test=abort",
       "+test=rearm",
       "+test=malformed",

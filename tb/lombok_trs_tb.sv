@@ -2705,6 +2705,149 @@ module lombok_trs_tb;
     end
   endtask
 
+  // RECORD SEQUENCE CARRIES
+  // A flow is installed some 256 records below a carry out of one byte of its record
+  // sequence and sends short records back to back until a few records past it. A pass
+  // that follows the flow's previous pass closely is numbered from what the steer stage
+  // kept of that pass, so both carries out of the low byte and the all-ones flags behind
+  // them come from there. Two other flows go first, so that the first pass starts from
+  // the context.
+  function automatic bit [63:0] carry_point(int position, int pattern);
+    bit [63:0] upper;
+    upper = (position == 64) ? 64'd0 : {rng.next()} << position;
+    return (pattern == 0) ? upper : upper | (64'd1 << (position - 1));
+  endfunction
+
+  function automatic int bytes_to_record(trs_sender f, bit [63:0] record);
+    forever begin
+      foreach (f.header_records[i]) begin
+        if (f.header_records[i] == record) begin
+          return int'(f.header_positions[i] - f.position);
+        end
+      end
+      f.add_random_record();
+    end
+  endfunction
+
+  task automatic send_to_record(int flow, bit [63:0] record);
+    int length;
+    length = bytes_to_record(sender(flow), record);
+    while (length > 0) begin
+      int piece;
+      piece = (length > 1460) ? 1460 : length;
+      send(take(flow, piece));
+      length -= piece;
+    end
+  endtask
+
+  task automatic start_below_carry(int flow, bit [63:0] carry, int body_max);
+    trs_sender f;
+    f = sender(flow);
+    f.body_min = 0;
+    f.body_max = body_max;
+    f.stream.delete();
+    f.header_positions.delete();
+    f.header_records.delete();
+    f.next_record = carry - 64'd256 - 64'(rng.range(1, 20));
+    install(flow);
+  endtask
+
+  task automatic check_past_carry(int flow, bit [63:0] carry);
+    bit [63:0] past;
+    past = sb.model.flows[flow].rec_seq - carry;
+    if (past == 64'd0 || past > 64'd100) begin
+      bench_fail($sformatf("carries: flow %0d stopped at record %0d, carry at %0d", flow,
+                           sb.model.flows[flow].rec_seq, carry));
+    end
+  endtask
+
+  task automatic test_record_carries();
+    int flow;
+    flow = 700;
+    for (int position = 16; position <= 64; position += 8) begin
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        bit [63:0] carry;
+        carry = carry_point(position, pattern);
+        flow++;
+        start_below_carry(flow, carry, 2);
+        raw_unit(690, 1);
+        raw_unit(691, 1);
+        send_to_record(flow, carry + 64'd8);
+
+        // read back from the context
+        raw_unit(690, 1);
+        raw_unit(691, 1);
+        send_to_record(flow, carry + 64'd12);
+        wait_sent();
+        check_past_carry(flow, carry);
+      end
+
+      // two flows in turn, two whole records a segment, so that each pass follows the
+      // flow's own pass before last
+      if (position == 32 || position == 56) begin
+        bit [63:0] carry_a;
+        bit [63:0] carry_b;
+        carry_a = carry_point(position, 0);
+        carry_b = carry_point(position, 1);
+        start_below_carry(flow + 1, carry_a, 0);
+        start_below_carry(flow + 2, carry_b, 0);
+        raw_unit(690, 1);
+        raw_unit(691, 1);
+        for (int n = 0; n < 150; n++) begin
+          send_paced(take(flow + 1, 10));
+          send_paced(take(flow + 2, 10));
+        end
+        wait_sent();
+        check_past_carry(flow + 1, carry_a);
+        check_past_carry(flow + 2, carry_b);
+        flow += 2;
+      end
+    end
+    drain("carries");
+  endtask
+
+  // HEADER PAIRS
+  // The last beat of a segment holds the last a bytes of a record, a whole record
+  // ending at byte s and the first k bytes of the next header, whose other bytes open
+  // the next segment of the flow right behind it. The count of the second header's bytes
+  // is selected per pair of entries, so every a, s and k is sent. The segment has a full
+  // beat ahead of that one, so that the next segment follows without a bubble.
+  task automatic test_header_pairs();
+    int flow;
+    bit [31:0] seq;
+    flow = 760;
+    seq = rng.next();
+    send(cfg(10'(flow), OP_INSTALL, seq, {rng.next()}));
+    for (int s = 5; s < 32; s++) begin
+      for (int a = 0; a <= s - 5; a++) begin
+        for (int k = 1; k <= 4 && s + k <= 32; k++) begin
+          byte unsigned bytes[$];
+          byte unsigned rest[$];
+          int body;
+          body = 32 + a + rng.range(0, 20);
+          push_header(bytes, byte'(rng.range(20, 24)), 16'h0303, 16'(body));
+          random_bytes(bytes, body - 32 - a);
+          send_paced(bytes_segment(10'(flow), seq, bytes));
+          seq += 32'(bytes.size());
+          bytes.delete();
+          random_bytes(bytes, 32 + a);
+          good_record(bytes, s - a, byte'(rng.range(20, 24)));
+          body = rng.range(0, 40);
+          push_header(bytes, byte'(rng.range(20, 24)), 16'h0303, 16'(body));
+          while (bytes.size() > 32 + s + k) begin
+            rest.push_front(bytes.pop_back());
+          end
+          random_bytes(rest, body);
+          send_paced(bytes_segment(10'(flow), seq, bytes));
+          seq += 32'(bytes.size());
+          send_paced(bytes_segment(10'(flow), seq, rest));
+          seq += 32'(rest.size());
+        end
+      end
+    end
+    drain("header pairs");
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2745,6 +2888,12 @@ module lombok_trs_tb;
       "reset_mixed": test_reset(3);
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
+    if ($test$plusargs("carries")) begin
+      test_record_carries();
+    end
+    if ($test$plusargs("pairs")) begin
+      test_header_pairs();
+    end
 
     $display("NOTE %s: %0d segments, %0d beats, %0d words, %0d units, %0d completions, %0d descriptors, %0d resets",
              test_name, segments_accepted, beats_accepted, sb.words, sb.units, sb.completions, sb.descriptors,
