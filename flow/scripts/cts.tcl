@@ -8,6 +8,114 @@ set block [ord::get_db_block]
 # has 19, so the builder and repair see the trunk as it will be routed.
 set_wire_rc -clock -layer M5
 
+# CLOCK GATES
+# Synthesis gives one gate to each enable, and 34 gates drive 256 to 1,361
+# registers spread over up to 160 um, placed beside their enable logic. The
+# builder then puts a deep subtree below each, whose delay the gate's enable
+# check loses (166 ps at the worst, run 008). A gate with more than
+# icg_split_size registers is split into copies on the same enable, each
+# driving a compact group, and every gate moves to the middle of its loads.
+set icg_split_size 24
+
+proc sink_xy { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# Groups of at most size sinks, by halving along the longer side
+proc split_sinks { sinks size } {
+  set count [llength $sinks]
+  set parts [expr { ($count + $size - 1) / $size }]
+  if { $parts <= 1 } {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $sinks]
+  set first_parts [expr { $parts / 2 }]
+  set cut [expr { ($count * $first_parts) / $parts }]
+  return [concat [split_sinks [lrange $sorted 0 [expr { $cut - 1 }]] $size] \
+    [split_sinks [lrange $sorted $cut end] $size]]
+}
+
+proc move_to_middle { inst sinks } {
+  set sx 0
+  set sy 0
+  foreach sink $sinks {
+    set sx [expr { $sx + [lindex $sink 1] }]
+    set sy [expr { $sy + [lindex $sink 2] }]
+  }
+  set n [llength $sinks]
+  set master [$inst getMaster]
+  set x [expr { $sx / $n - [$master getWidth] / 2 }]
+  set y [expr { $sy / $n - [$master getHeight] / 2 }]
+  $inst setLocation [expr { int($x) }] [expr { int($y) }]
+  $inst setPlacementStatus PLACED
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach gate $gates {
+  set gclk [$gate findITerm GCLK]
+  set net [$gclk getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [sink_xy $iterm] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if { [llength $sinks] == 0 } {
+    continue
+  }
+  set groups [split_sinks $sinks $icg_split_size]
+  move_to_middle $gate [lindex $groups 0]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$index"]
+    foreach pin { CLK ENA SE } {
+      set input [[$gate findITerm $pin] getNet]
+      if { $input ne "NULL" } {
+        [$copy findITerm $pin] connect $input
+      }
+    }
+    set copy_net [odb::dbNet_create $block "[$net getName]_split$index"]
+    $copy_net setSigType [$net getSigType]
+    [$copy findITerm GCLK] connect $copy_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    move_to_middle $copy $group
+    incr copies
+  }
+}
+puts "CTS [llength $gates] clock gates, $copies copies added, each gate at the middle of its loads"
+detailed_placement
+# The copies share their gate's enable, which now needs buffering.
+repair_design
+puts "CTS clock gates placed after [elapsed]"
+
 # MACRO CLOCK PINS
 # The builder puts every SRAM of a clock net on a macro tree of its own, which
 # clocks them well ahead of the flops beside them, and hold repair then pays for
@@ -46,13 +154,131 @@ puts "CTS [llength $detached] macro clock pins detached for the build"
 # The builder's dummy loads fail to find their layout with two corners loaded
 # (CTS-0118), so the tree goes without them. The long-wire repair after the
 # build picks its own buffers, so SLVT is barred until the tree stands: it put
-# two SLVT buffers on clock nets otherwise.
+# two SLVT buffers on clock nets otherwise. With insertion delay on, the
+# builder put the clock gates on one tree and the free registers on another
+# behind a chain of eight delay buffers, whose estimate left those registers
+# up to 150 ps late (run 008); without it, one tree takes gates and free
+# registers alike, and the free registers are balanced below.
 set_dont_use $::slvt_cells
 repair_clock_inverters
-clock_tree_synthesis -buf_list $::clock_cells -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+clock_tree_synthesis -buf_list $::clock_cells -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -no_insertion_delay
 unset_dont_use $::slvt_cells
 set_dont_use $::dont_use
 puts "CTS tree built after [elapsed]"
+
+# FREE REGISTERS
+# A register behind no clock gate hangs on the tree beside the gates, so it
+# misses the gate's delay and the tree below it: about 90 ps early on each
+# clock. Its leaf net gets buffers, placed among its registers, until the
+# registers' mean arrival is within free_tolerance of the gated registers'
+# median at the slow corner.
+set free_buffer BUFx4_ASAP7_75t_L
+set free_tolerance 12.0
+set free_rounds 8
+
+proc leaf_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# The root net of a register's clock path, and whether a gate lies on it
+proc clock_path { net } {
+  set gated 0
+  while { 1 } {
+    set driver [leaf_driver $net]
+    if { $driver eq "NULL" } {
+      return [list [$net getName] $gated]
+    }
+    if { [string match ICG* [[$driver getMaster] getName]] } {
+      set gated 1
+      set input [$driver findITerm CLK]
+    } else {
+      set input [$driver findITerm A]
+    }
+    if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+      return [list [$net getName] $gated]
+    }
+    set net [$input getNet]
+  }
+}
+
+proc clock_arrival { inst } {
+  return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+}
+
+set_propagated_clock [all_clocks]
+set free_added 0
+for { set round 0 } { $round < $free_rounds } { incr round } {
+  estimate_parasitics -placement
+  set gated_arrivals [dict create]
+  set free_leaves [dict create]
+  foreach inst [$block getInsts] {
+    if { ![is_scan_flop $inst] && ![is_plain_flop $inst] } {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    lassign [clock_path $net] clock_name gated
+    if { $gated } {
+      dict lappend gated_arrivals $clock_name [clock_arrival $inst]
+    } else {
+      dict lappend free_leaves "$clock_name [$net getName]" $inst
+    }
+  }
+  set inserted 0
+  dict for { key insts } $free_leaves {
+    lassign $key clock_name net_name
+    set gated [lsort -real [dict get $gated_arrivals $clock_name]]
+    set target [lindex $gated [expr { [llength $gated] / 2 }]]
+    set sum 0.0
+    set sx 0
+    set sy 0
+    foreach inst $insts {
+      set sum [expr { $sum + [clock_arrival $inst] }]
+      lassign [$inst getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set count [llength $insts]
+    set short [expr { $target - $sum / $count }]
+    if { $short < $free_tolerance } {
+      if { $round == $free_rounds - 1 || $round == 0 } {
+        puts [format "CTS free registers on %s: %d, %.0f ps from the gated median" $net_name $count $short]
+      }
+      continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $free_buffer] "free_delay_[incr free_added]"]
+    set delayed [odb::dbNet_create $block "free_delay_net_$free_added"]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $net_name]
+    [$buffer findITerm Y] connect $delayed
+    foreach inst $insts {
+      set clk [$inst findITerm CLK]
+      $clk disconnect
+      $clk connect $delayed
+    }
+    $buffer setLocation [expr { $sx / $count }] [expr { $sy / $count }]
+    $buffer setPlacementStatus PLACED
+    incr inserted
+    if { $round == 0 } {
+      puts [format "CTS free registers on %s: %d, %.0f ps before the gated median" $net_name $count $short]
+    }
+  }
+  puts "CTS free register round $round: $inserted buffers"
+  if { $inserted == 0 } {
+    break
+  }
+}
+unset_propagated_clock [all_clocks]
+detailed_placement
+puts "CTS $free_added delay buffers for free registers after [elapsed]"
 
 # Root of a clock net, up through the buffers of the tree and of its repair
 proc is_buffer { master_name } {
@@ -139,6 +365,102 @@ foreach entry $detached {
 if { $unplaced > 0 } {
   utl::warn FLW 45 "$unplaced macro clock pins found no register leaf and went back to their root net."
 }
+
+# SCAN ORDER BY CLOCK LEAF
+# Every scan link is a shift-mode hold path, and links between flops on
+# different leaves of the tree carry the skew between them: on the clock tree
+# of run 008, 15,459 of the hold buffers drove scan inputs. Each chain keeps
+# its flops, its first pin and its last flop (never a synchronizer's first
+# stage), and visits them leaf by leaf, the leaves in the order in which the
+# chain met them.
+proc chain_load { net } {
+  set pending [list $net]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [[$iterm getMTerm] getName] eq "SI" && [is_scan_flop $inst] } {
+        return $inst
+      }
+      if { [is_buffer [[$inst getMaster] getName]] } {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return "NULL"
+}
+
+proc remove_dangling_buffers { net } {
+  while { $net ne "NULL" && [llength [$net getBTerms]] == 0 } {
+    set driver "NULL"
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if { $loads > 0 || $driver eq "NULL" || ![is_buffer [[$driver getMaster] getName]] } {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set hops_before 0
+set hops_after 0
+for { set index 0 } { [set port [$block findBTerm scan_in\[$index\]]] ne "NULL" } { incr index } {
+  set order {}
+  set flop [chain_load [$port getNet]]
+  while { $flop ne "NULL" } {
+    lappend order $flop
+    set flop [chain_load [[$flop findITerm QN] getNet]]
+  }
+  set last [lindex $order end]
+  set leaves [dict create]
+  foreach flop [lrange $order 0 end-1] {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set new_order {}
+  dict for { leaf flops } $leaves {
+    lappend new_order {*}$flops
+  }
+  lappend new_order $last
+  for { set i 1 } { $i < [llength $order] } { incr i } {
+    set previous_net [[[lindex $order [expr { $i - 1 }]] findITerm CLK] getNet]
+    if { $previous_net ne [[[lindex $order $i] findITerm CLK] getNet] } {
+      incr hops_before
+    }
+    set previous_net [[[lindex $new_order [expr { $i - 1 }]] findITerm CLK] getNet]
+    if { $previous_net ne [[[lindex $new_order $i] findITerm CLK] getNet] } {
+      incr hops_after
+    }
+  }
+  set first_net [$port getNet]
+  for { set i 0 } { $i < [llength $new_order] } { incr i } {
+    set si [[lindex $new_order $i] findITerm SI]
+    set old_net [$si getNet]
+    if { $i == 0 } {
+      set net $first_net
+    } else {
+      set net [[[lindex $new_order [expr { $i - 1 }]] findITerm QN] getNet]
+    }
+    if { $old_net ne $net } {
+      $si disconnect
+      $si connect $net
+      remove_dangling_buffers $old_net
+    }
+  }
+}
+puts "CTS scan chains reordered by clock leaf: $hops_before links between leaves before, $hops_after after"
 
 # SDC AGAIN
 # Clocks propagate from here, and the port budgets move to the mean register
