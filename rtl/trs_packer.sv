@@ -64,6 +64,7 @@ module trs_packer #(
   logic [4:0]   fill_next;
   logic         pending_sor_next;
   logic [4:0]   rotate_amount;
+  logic [31:0][4:0] rotate_source;
   logic [255:0] rotated_next;
   logic [31:0]  mask_next;
   logic [8:0]   a_flags_next;
@@ -104,9 +105,13 @@ module trs_packer #(
   // Byte i of the rotated beat is byte i + first - base of the piece's beat.
   assign rotate_amount = closing ? pk_first : pk_first - fill;
 
+  // The source byte is kept in five bits so that it wraps at the beat's end. Written inside
+  // the index, the sum widens to 32 bits and selects past the beat, which synthesis reads
+  // as zero.
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      rotated_next[8*i +: 8] = pk_data[8*(5'(i) + rotate_amount) +: 8];
+      rotate_source[i] = 5'(i) + rotate_amount;
+      rotated_next[8*i +: 8] = pk_data[8*rotate_source[i] +: 8];
       mask_next[i] = 5'(i) >= base;
     end
   end
