@@ -139,7 +139,7 @@ model:
 	bash model/run.sh
 
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff_bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 

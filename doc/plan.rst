@@ -438,14 +438,16 @@ so placement starts at about 56%. After the two RTL timing passes the netlist
 of commit efda31e has 157,436 cells in 20,632 um2 with 29,034 flops, and the
 core is 278.6 x 199.0 um.
 
-The RTL is frozen at commit f16e782, whose RTL equals that of commit efda31e
-(a third timing round placed 136 ps worse and was reverted, runs/009). The
-frozen netlist has 157,436 cells in 20,632 um2 and 8,193 um2 of macros, 28,825
-um2 in all; at 52% starting utilization and 1.4:1 that gives a core of
-278.586 x 198.990 um (55,437 um2) and, with 2.16 um of margin on each side, a
-die of 282.906 x 203.310 um (57,518 um2). The block data keep this outline
-from now on. From freeze on, an RTL change needs a reason from a report, a
-review finding or a failing test.
+The RTL is frozen at commit 42e7f00: the RTL of commit efda31e (a third
+timing round placed 136 ps worse and was reverted, runs/009) with the packer's
+rotation index fixed after gate-level simulation of the synthesized netlist
+failed (each packer gains about 1,000 cells). The frozen netlist has 161,341
+cells in 21,022 um2 and 8,193 um2 of macros, 29,214 um2 in all; at 52%
+starting utilization and 1.4:1 that gives a core of 280.476 x 200.340 um
+(56,191 um2) and, with 2.16 um of margin on each side, a die of 284.796 x
+204.660 um (58,286 um2). The block data keep this outline from now on. From
+freeze on, an RTL change needs a reason from a report, a review finding or a
+failing test.
 
 The estimate was low because the flops dominate. The 256-bit beat is carried
 through seven front-end stages, the context store holds three 1,024-bit flow

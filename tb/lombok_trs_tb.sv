@@ -684,7 +684,9 @@ module lombok_trs_tb;
 
   // RESET WINDOWS
   // Outputs are judged only where the synchronized reset is sure to be asserted: from the
-  // fifth edge after a pin falls until the third edge after both pins are high again.
+  // fifth edge after a pin falls until the third edge after both pins are high again. With
+  // scan_mode high the pins bypass the synchronizers, and the window runs from the third edge
+  // to the first.
   wire     pins_low = !core_rst_n || !crypto_rst_n;
   int      core_fall_edges = 0;
   int      core_rise_edges = 0;
@@ -796,7 +798,11 @@ module lombok_trs_tb;
       core_rise_edges++;
     end
     core_prev_low = pins_low;
-    core_in_reset = (core_fall_edges >= 5) && (core_rise_edges <= 3);
+    if (scan_mode) begin
+      core_in_reset = (core_fall_edges >= 3) && (core_rise_edges <= 1);
+    end else begin
+      core_in_reset = (core_fall_edges >= 5) && (core_rise_edges <= 3);
+    end
     if (core_in_reset) begin
       core_started = 1'b1;
     end
@@ -982,7 +988,11 @@ module lombok_trs_tb;
       crypto_rise_edges++;
     end
     crypto_prev_low = pins_low;
-    crypto_in_reset = (crypto_fall_edges >= 5) && (crypto_rise_edges <= 3);
+    if (scan_mode) begin
+      crypto_in_reset = (crypto_fall_edges >= 3) && (crypto_rise_edges <= 1);
+    end else begin
+      crypto_in_reset = (crypto_fall_edges >= 5) && (crypto_rise_edges <= 3);
+    end
     if (crypto_in_reset) begin
       crypto_started = 1'b1;
     end
@@ -2018,6 +2028,7 @@ module lombok_trs_tb;
     lane_choice_space();
     lane_choice_full();
     lane_choice_open();
+    lane_choice_spread();
   endtask
 
   // LANE CHOICE
@@ -2045,10 +2056,25 @@ module lombok_trs_tb;
     send(bytes_segment(10'(flow), rng.next(), bytes));
   endfunction
 
+  // Records left open by the cases above are retired first, so that every lane starts with none.
+  task automatic retire_open();
+    int count;
+    count = 0;
+    for (int flow = 0; flow < FLOW_COUNT; flow++) begin
+      if (sb.model.flows[flow].record != null) begin
+        send(cfg(10'(flow), OP_RETIRE));
+        count++;
+      end
+    end
+    drain("retire open records");
+    $display("NOTE abort: %0d open records retired before the lane choice", count);
+  endtask
+
   // Free space decides between lanes with no open unit. Lane 0 holds one beat more than lane 1
   // and lanes 2 and 3 hold more still, so the last unit goes to lane 1. The load steps through
   // eight sizes, so that the free space of lane 0 takes eight successive values.
   task automatic lane_choice_space();
+    retire_open();
     for (int load = 4; load < 12; load++) begin
       int flow;
       flow = 400 + 5 * (load - 4);
@@ -2144,6 +2170,89 @@ module lombok_trs_tb;
     expect_lane("lane choice by open records", flows[3], 3);
     expect_lane("lane choice by open records", flows[4], 0);
     expect_lane("lane choice by open records", flows[5], 1);
+  endtask
+
+  // Open counts far apart. Fourteen records are opened on each lane, and those on lanes 0 to 2
+  // end, so lane 3 leads the others by 14. The next 42 records must fill lanes 0 to 2 evenly.
+  // Retires then take lane 3 back to none while the others hold 14, and the next 14 records
+  // must all go to lane 3. Lanes are ready and drain between segments, so free space ties.
+  int spread_open[LANES];
+  int spread_lane[int];
+
+  task automatic open_on_fewest(int flow);
+    int lane;
+    lane = 0;
+    for (int k = 1; k < LANES; k++) begin
+      if (spread_open[k] < spread_open[lane]) begin
+        lane = k;
+      end
+    end
+    sender(flow).body_min = 300;
+    sender(flow).body_max = 300;
+    install(flow);
+    send(take(flow, 64));
+    quiet(24);
+    spread_lane[flow] = lane;
+    spread_open[lane]++;
+  endtask
+
+  task automatic expect_spread(string where, int first, int last);
+    quiet(200);
+    for (int flow = first; flow <= last; flow++) begin
+      expect_lane(where, flow, spread_lane[flow]);
+    end
+  endtask
+
+  task automatic lane_choice_spread();
+    foreach (spread_open[k]) spread_open[k] = 0;
+    hold_lanes(100);
+
+    // fourteen open on every lane
+    for (int flow = 600; flow < 656; flow++) begin
+      open_on_fewest(flow);
+    end
+    expect_spread("lane choice, 14 open records per lane", 600, 655);
+
+    // lane 3 ahead by 14
+    for (int flow = 600; flow < 656; flow++) begin
+      if (spread_lane[flow] != 3) begin
+        send(take(flow, sender(flow).to_next_header()));
+        spread_open[spread_lane[flow]]--;
+      end
+    end
+    quiet();
+    for (int flow = 656; flow < 698; flow++) begin
+      open_on_fewest(flow);
+    end
+    expect_spread("lane choice, lane 3 ahead by 14 open records", 656, 697);
+    if (spread_open[0] != 14 || spread_open[1] != 14 || spread_open[2] != 14) begin
+      bench_fail($sformatf("lane choice bench error: open records %p", spread_open));
+    end
+
+    // lane 3 behind by 14
+    for (int flow = 600; flow < 656; flow++) begin
+      if (spread_lane[flow] == 3) begin
+        send(cfg(10'(flow), OP_RETIRE));
+        spread_open[3]--;
+      end
+    end
+    quiet();
+    for (int flow = 698; flow < 712; flow++) begin
+      open_on_fewest(flow);
+    end
+    expect_spread("lane choice, lane 3 behind by 14 open records", 698, 711);
+    for (int flow = 698; flow < 712; flow++) begin
+      if (spread_lane[flow] != 3) begin
+        bench_fail($sformatf("lane choice bench error: flow %0d predicted on lane %0d", flow, spread_lane[flow]));
+      end
+    end
+
+    for (int flow = 600; flow < 712; flow++) begin
+      if (spread_lane[flow] != 3 || flow >= 698) begin
+        send(cfg(10'(flow), OP_RETIRE));
+      end
+    end
+    drain("lane choice with many open records");
   endtask
 
   task automatic test_rearm();
@@ -2599,6 +2708,41 @@ module lombok_trs_tb;
     end
   endtask
 
+  // One reset in mid-traffic with scan_mode high, where the domains follow the pins one edge
+  // later. The pins move just after a core edge, as a tester would move them, and scan_mode
+  // falls again only after the synchronizers have seen the pins high.
+  task automatic scan_mode_reset(bit core, bit crypto);
+    while (traffic_running) begin
+      @(posedge core_clk);
+    end
+    drain("before the scan mode reset");
+    @(posedge core_clk);
+    #(INPUT_SKEW);
+    scan_mode = 1'b1;
+    traffic_stop = 1'b0;
+    fork
+      random_traffic(100000, 150, 1'b1);
+    join_none
+    wait_cycles(rng.range(50, 200));
+    @(sop_accepted);
+    #(INPUT_SKEW);
+    traffic_stop = 1'b1;
+    pulse_reset(core, crypto, reset_minimum);
+    while (traffic_running) begin
+      @(posedge core_clk);
+    end
+
+    // install and data at once after the reset
+    for (int i = 0; i < 4; i++) begin
+      install(16 * i + 5);
+      send(take(16 * i + 5, rng.range(1, 64)));
+    end
+    drain("scan mode reset");
+    @(posedge core_clk);
+    #(INPUT_SKEW);
+    scan_mode = 1'b0;
+  endtask
+
   // Resets of the given kind (0 core, 1 crypto, 2 both, 3 mixed), each at the minimum length and
   // started at a swept offset from a segment's first beat.
   task automatic test_reset(int kind);
@@ -2684,6 +2828,7 @@ module lombok_trs_tb;
     while (traffic_running) begin
       @(posedge core_clk);
     end
+    scan_mode_reset(kind != 1, kind != 0);
     reset_sweep(kind != 1, kind != 0);
     for (int i = 0; i < 8; i++) begin
       install(16 * i);
