@@ -16,6 +16,19 @@ proc overflow_tiles { report } {
   return $count
 }
 
+# CLOCK NET RULES
+# The tree builder gives 3,649 clock nets a non-default rule, and with them the
+# first route stopped with GRT-0229 (a vertical edge used 3,610 against a limit
+# of 3,400). The clock nets route on the default rule.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "GRT $ndr_nets nets taken off their non-default rule"
+
 # GLOBAL ROUTE
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file [report_path congestion_first.rpt]
