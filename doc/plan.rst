@@ -285,6 +285,32 @@ Every crossing is bounded by ``set_max_delay 1.0 -ignore_clock_latency`` with
 Every register group with an enable sits behind ``trs_clock_gate``, with
 ``scan_en`` as its test enable.
 
+Clock trees
+~~~~~~~~~~~
+
+Both trees are built in LVT from the clock buffer list, with clock wires
+estimated on M5. Synthesis gives one ``trs_clock_gate`` to each enable, and a
+few enables drive hundreds of registers over up to 160 um (the gate of the
+scanner's ``d_`` stage drives 1,361). The clock tree stage therefore:
+
+- splits each gate with more than 24 registers into copies on the same
+  enable, one per compact group of its registers found by halving the group
+  along its longer side, and places every gate at the middle of its loads,
+  so that the tree below a gate is short and its enable check loses little;
+- builds one tree per clock with gates and free registers alike as sinks
+  (no insertion-delay balancing, whose delay chains left the free registers
+  up to 150 ps late);
+- buffers each free register's leaf until its registers' mean arrival is
+  within 12 ps of the gated median of their clock;
+- takes every SRAM clock pin off the tree for the build and hangs it on the
+  leaf of the nearest register of its clock afterwards;
+- reorders each scan chain leaf by leaf, keeping its first pin and its last
+  flop, so that few shift links cross between leaves.
+
+Run 010 gives the figures: the gated registers of core_clk arrive within
+47 ps of each other (1st to 99th percentile) at about 444 ps, and hold
+buffers fell from 21,678 to about 6,000.
+
 Reset
 -----
 

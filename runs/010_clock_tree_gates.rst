@@ -79,3 +79,26 @@ The last variant is the committed stage (commit b596e23). Without insertion
 delay the tree is about 90 ps shorter and the gated registers lie within
 47 ps (p1 to p99) of each other; the free registers, otherwise 90 ps early,
 are brought to the gated median by the added buffers.
+
+On the floorplan of run 009
+---------------------------
+
+``make cts`` at 8 threads (stage of commit b596e23, netlist of commit
+efda31e, placement of run 009) took 38.8 minutes::
+
+    CTS 972 clock gates, 853 copies added, each gate at the middle of its loads
+    CTS 511 delay buffers for free registers after 15.2 min
+    CTS scan chains reordered by clock leaf: 21454 links between leaves before, 4767 after
+    CTS before repair core_clk   setup WNS -335.4 ps, TNS -88.0 ns over 814 endpoints (slow); hold WNS -87.6 ps (fast)
+    CTS hold repair done after 36.0 min, 14593 hold buffers
+    CTS core_clk   setup WNS -11.7 ps, TNS -0.0 ns over 2 endpoints (slow); hold WNS -0.3 ps (fast)
+    CTS crypto_clk setup WNS 88.5 ps, TNS 0.0 ns over 0 endpoints (slow); hold WNS 3.6 ps (fast)
+    CTS max slew violations 1960
+    CTS SLVT 4169 of 181711 cells (2.3%, cap 25%)
+
+In the scratch runs the worst setup paths before repair ended at the split
+gates' enables (the copies of the scanner's ``d_`` gate, whose enable net fans
+out to 57 of them), which setup repair then buffers; the paths of this run
+before repair were not read. The stage misses its 50 ps band by 61.7 ps on core_clk.
+Hold at the fast corner is within 0.3 ps of met with the test pins held, and
+1,960 slew violations remain for the global-route stage's repair_design.

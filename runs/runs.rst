@@ -98,6 +98,33 @@ produce the figure.
      - -
      - -
      - 190,580 cells, 25,355 hold buffers
+   * - 009 third RTL round placed
+     - 598ca35 (reverted)
+     - detailed placement after repair_timing
+     - -124.9 (core_clk), +172 (crypto_clk)
+     - -20.5
+     - -
+     - not read
+     - -
+     - 57% utilization
+   * - 009 banks against the north pool
+     - efda31e, flow of b215517
+     - detailed placement after repair_timing
+     - +14.7 (core_clk), +200.7 (crypto_clk)
+     - 0
+     - -
+     - 3 (trial global route)
+     - -
+     - 57% utilization
+   * - 010 clock tree, gates split, free registers, scan order
+     - efda31e, flow of b596e23
+     - clock tree with setup and hold repair
+     - -11.7 (core_clk), +88.5 (crypto_clk)
+     - -0.0
+     - -0.3 ps (fast corner)
+     - -
+     - -
+     - 181,711 cells, 64% utilization, 14,593 hold buffers inserted
 
 The records:
 
@@ -109,8 +136,11 @@ The records:
 - 006_bank_channels.rst
 - 007_first_clock_tree.rst
 - 008_clock_tree_current.rst
+- 009_freeze_floorplan.rst
+- 010_clock_tree_gates.rst
 
-layout_place.png is the placed database of run 003: context banks along the
-north edge of the west half, staging pools at the east edge, tag macros at the
-south edge, core_clk flops in blue, crypto_clk flops in orange, and the M7
-channels as pale vertical bands.
+layout_place.png is the placed database of run 009 (floorplan of commit
+b215517, netlist of commit efda31e): the context banks in two pairs along the
+north edge, the second against the north staging pool, staging pools at the
+east edge, tag macros at the south edge, core_clk flops in blue, crypto_clk
+flops in orange, and the M7 channels as pale vertical bands.

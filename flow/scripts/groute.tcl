@@ -5,7 +5,13 @@ read_constraints 1
 set block [ord::get_db_block]
 set_global_routing_layer_adjustment $::routing_layers(signal) 0.25
 
-# Overflowed tiles of the last route, from its congestion report
+# Overflowed tiles of the last route, from its congestion report. The router
+# writes the report only when the route overflows, so reports of an earlier run
+# are removed first.
+foreach old_report [glob -nocomplain [report_path congestion*.rpt]] {
+  file delete $old_report
+}
+
 proc overflow_tiles { report } {
   if { ![file exists $report] } {
     return 0
