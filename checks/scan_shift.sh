@@ -23,7 +23,9 @@ repo=$(cd "$(dirname "$0")/.." && pwd)
 
 # NETLIST AND CHAIN ORDER
 # Each chain is traced from scan_in through SI and QN pins, and through any
-# buffer or inverter that repair put on the way, to its scan_out port.
+# buffer or inverter that repair put on the way, to its scan_out port. Hold
+# repair put up to 11 buffers in a row between a scan_in pin and its first
+# flop, so a link may hold up to 64.
 cat > "$work/chains.tcl" <<'EOF'
 source $::env(PLATFORM_TCL)
 read_db $::env(DATABASE)
@@ -61,7 +63,7 @@ proc is_scan_flop { inst } {
 proc successors { net } {
   set found {}
   set frontier [list [list $net 0]]
-  for { set level 0 } { $level < 8 && [llength $frontier] } { incr level } {
+  for { set level 0 } { $level < 64 && [llength $frontier] } { incr level } {
     set next {}
     foreach entry $frontier {
       lassign $entry net inversions

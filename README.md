@@ -11,36 +11,47 @@ stages from floorplan on are our own Tcl scripts.
 
 ![placed layout](runs/layout_place.png)
 
-The picture is the placed database of runs/006_bank_channels.rst (netlist of
-commit efda31e, floorplan of commit d6ad838): core_clk flops in blue,
+The picture is the placed database of runs/009_freeze_floorplan.rst (netlist
+of commit efda31e, floorplan of commit b215517): core_clk flops in blue,
 crypto_clk flops in orange, macros dark with their pin edge in red, the M7
 channels as pale bands.
 
-**Status: not signed off.** The RTL is complete at full size and passes its
-testbench, and the flow runs through placement, where both clocks now meet
-the period at the slow corner with ideal clocks. The stages after placement
-are written; on this block only the clock tree has run, and it loses about
-200 ps to skew between clock gates and their registers. Routing, GDS and the whole sign-off
-run are not built yet, and the trial global route over the placement
-overflows.
+**Status: not signed off.** The RTL is frozen at commit 42e7f00 (see below).
+The flow runs through the clock tree with both clocks close to the period,
+and the first pass through routing is under way on the netlist from just
+before the freeze. No routed database, GDS or whole sign-off run has landed.
+
+## RTL freeze
+
+The RTL is frozen at commit 42e7f00: the RTL of commit efda31e with one fix,
+the packer's byte rotation, which gate-level simulation of the synthesized
+netlist showed wrong in every run (synthesis read an index past the beat as
+zero where Verilator wrapped it). A third timing round placed 136 ps worse
+and was reverted (runs/009). From here on an RTL change needs a reason from a
+report, a review finding or a failing test. The frozen netlist has 161,341
+cells (21,022 um2) and 8,193 um2 of macros; 52% starting utilization at 1.4:1
+gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
+(58,286 um2), which flow/block/design.tcl keeps.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sustained input rate, 64-byte segments and records | 1,000 beats per 1,000 cycles | 998 (miss) | bench run `workload`, commit efda31e |
-| sustained input rate, 1,460-byte segments, 16 KB records | 1,000 beats per 1,000 cycles | 998 (miss) | bench run `long`, commit efda31e |
-| arrival to first staging write | at most 10 core cycles | 10 | tests/latency, commit efda31e |
-| bench runs | all pass | 12 of 12 | signoff `--only lock,design,bench`, commit 29e34b1 |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 (2 more proved equivalent) | signoff `--only mutants`, commit 29e34b1 |
-| size | about 50,000 instances (limit 150,000 logic cells) | 157,436 cells, 143,035 without buffers and ties | synthesis of commit efda31e (runs/005) |
-| core_clk setup, placed, slow corner | -50 ps or better at this stage | +11.4 ps | runs/006_bank_channels.rst, netlist of commit efda31e |
-| crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +176 ps | runs/006_bank_channels.rst, netlist of commit efda31e |
-| placement guard band | 80 ps | +11.4 ps (miss) | runs/006 |
-| clock tree guard band | 50 ps | -95.5 ps (miss), hold -122 ps at the fast corner | runs/008_clock_tree_current.rst, netlist of commit efda31e |
-| SLVT share | at most 25% of instances | 2.1% after placement | runs/006 |
-| outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (278.6 x 199.0 um core) | floorplan of runs/005 and 006 |
-| trial global route overflow | none before detailed routing | 1,476 (miss) | runs/006 |
+| sustained input rate, 64-byte segments and records | 1,000 beats per 1,000 cycles | 998 (miss) | bench run `workload`, RTL of commit 42e7f00 |
+| sustained input rate, 1,460-byte segments, 16 KB records | 1,000 beats per 1,000 cycles | 998 (miss) | bench run `long`, RTL of commit 42e7f00 |
+| arrival to first staging write | at most 10 core cycles | 10 | tests/latency, RTL of commit efda31e (the packer fix does not touch the path's cycle count; not rerun) |
+| bench runs | all pass | 12 of 12 (16 of 16 items) | signoff `--only lock,design,bench,coverage,mutants`, commit e142188 |
+| coverage | 90% of lines and branches | 100% and 100% | same run |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 (2 more proved equivalent) | same run |
+| gate-level simulation, synthesized netlist | all runs pass | 48 of 48 (12 runs, 4 starts) | signoff `--only gatesim` on a netlist of the packer fix (the final-netlist item needs a routed database) |
+| size | about 50,000 instances (limit 150,000 logic cells) | 161,341 cells, 146,775 without buffers and ties (miss) | synthesis of commit 42e7f00 |
+| core_clk setup, placed, slow corner | -50 ps or better at this stage | +16.1 ps | placement of the frozen netlist, flow of commit e142188 |
+| crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +160.5 ps | same |
+| placement guard band | 80 ps | +16.1 ps (miss) | same |
+| trial global route overflow | none before detailed routing | 0 | same |
+| clock tree guard band | 50 ps | -11.7 ps (miss), hold -0.3 ps at the fast corner | runs/010, netlist of commit efda31e |
+| SLVT share | at most 25% of instances | 2.3% after the clock tree | runs/010 |
+| outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | not run | |
 | routing, DRC, LVS | clean | not built | |
 
@@ -56,37 +67,49 @@ overflows.
   writes by word with the merge stage counted in the credit (998, taken), and
   lane choices that avoid the partner lane (up to 999 on workload, with the
   long run at 996 or lower).
+- The synthesized netlist has 161,341 cells against about 50,000 planned;
+  signoff's size check allows 1.5 times the limit file's 100,000 and fails.
+  The plan's cell estimate is rebuilt from the synthesized units in
+  doc/plan.rst.
 - The mutants check passes (27 of 30 over all modules, 15 of 20 in control
-  logic) after the bench gained directed lane-choice checks. The survivors are
-  argued, not proved, unobservable: 18 inverts an index bit that Verilator
-  drops as out of range, so the mutated netlist simulates the same; 20 is a
-  reset value of steer's recent-source valid bits that no pass after a reset
-  reads; 27 is a bit of the remaining segment length that is always clear in
-  a segment's last beat; control 94 rewrites the newest staging address with
-  its own data; 97 and 98 are reset values of steer's pair flags, which are
-  recomputed every cycle before any pass can use them; 105 stores the context
-  of a flow that is not installed, which an install overwrites; 111 needs an
-  in-sync flow with a pending re-arm, which no sequence produces.
-- The trial global route over the placement overflows by 1,476, over the
-  easternmost context bank, where only M6 runs east-west and the third bank's
-  nets cross it to the store's logic east of the bank row (runs/006). Thirty
-  congestion iterations on an earlier placement cut 2,320 to 221, not to 0.
-- Placement repair leaves 407 core_clk endpoints inside the 80 ps placement
-  band, worst the scanner loop into the context pipeline. A further RTL
-  change to that loop and to steer's sequence carry is on the branch
-  rtl-timing-round3, benched unit by unit but not together, not placed and
-  not run through mutants.
-- The clock tree builder puts about 200 ps of skew between clock gates and
-  their registers (runs/007 and 008). On the current netlist the tree stage
-  ends at -95.5 ps setup on core_clk and -122 ps hold at the fast corner,
-  with 25,355 hold buffers. The tree needs its own work before routing.
-- The synthesized design is 3.1 times the planned instance count. The plan's
-  cell estimate is rebuilt from the synthesized units in doc/plan.rst.
+  logic). The survivors are argued, not proved, unobservable: 18 inverts an
+  index bit that Verilator drops as out of range, so the mutated netlist
+  simulates the same; 20 is a reset value of steer's recent-source valid bits
+  that no pass after a reset reads; 27 is a bit of the remaining segment
+  length that is always clear in a segment's last beat; control 94 rewrites
+  the newest staging address with its own data; 97 and 98 are reset values of
+  steer's pair flags, which are recomputed every cycle before any pass can use
+  them; 105 stores the context of a flow that is not installed, which an
+  install overwrites; 111 needs an in-sync flow with a pending re-arm, which no
+  sequence produces.
+- The packer's rotation bug (commit 42e7f00) passed every RTL bench run
+  because Verilator wraps an index that the language and synthesis do not;
+  only gate-level simulation showed it. Survivor 18 is the same kind of
+  index.
+- The clock tree stage misses its 50 ps band (-11.7 ps on core_clk after
+  repair, runs/010), and placement leaves core_clk endpoints inside the
+  80 ps placement band, worst the scanner loop into the context pipeline and
+  steer's record sequence.
+- Hold repair puts 9 to 11 buffers between some scan_in pins and their first
+  flop: the scan ports' input budget in the func SDC is not moved to the
+  tree's latency as the other ports' are.
+- In scan mode lane_flush still follows the synchronized reset, two or three
+  crypto edges after the internal reset that the bypass gives; the
+  interface specification says that lane_flush is high whenever the crypto
+  internal reset is asserted. It matters only in scan mode, where lane_valid
+  is low, and the bench does not check it.
 - With a random start (Verilator's +verilator+rand+reset), the assertions in
   trs_packer.sv can fire before the first reset, because a unit's own reset
-  register can start released. The bench runs from zero and is not affected.
+  register can start released. The bench runs from zero and is not affected;
+  gate-level simulation from random starts passes.
+- The floorplan moved the second bank pair east of the west half that the
+  architecture gives the banks (runs/009); the plan records why, and the
+  design review's rows 17 to 23 come from a review of that change.
 - The own checks' self-test (checks/selftest.sh, about 19 minutes) is not in
   CI, and the RC and WNS correlation checks need a routed database.
+- A build folder's run-time platform names the checkout's path, so a stage
+  run from another checkout of the same commit reruns from the floorplan on;
+  the thread count is part of every stage's command as well.
 
 ## Building and testing
 
@@ -94,20 +117,24 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/lombok_trs.toml --only lock,design,bench,mutants`,
-synthesis, floorplan, scan flop swap, power grid and global placement with scan
-stitching, `signoff run --early` on the placed database, and the floorplan
-check (flow/scripts/fpcheck.tcl). A clean clone of commit c6d31b5 passed all
-six steps in 42 minutes at 8 threads (bench and mutants 11 minutes, synthesis
-11, global placement 12, the early sign-off run 6). Other targets:
+It runs `signoff run signoff/lombok_trs.toml --only lock,design,bench,coverage,mutants`,
+the latency check, synthesis with the SDC check, floorplan, scan flop swap,
+power grid and global placement with scan stitching, `signoff run --early` on
+the placed database, and the floorplan check (flow/scripts/fpcheck.tcl). A
+clean clone of commit c6d31b5, before coverage joined, passed all six steps in
+42 minutes at 8 threads; the bench with coverage and mutants now takes about
+24 minutes at 4 threads (commit e142188). Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth` | ORFS synthesis at the slow corner into build/synth |
 | `make place` | floorplan, scan swap, power grid, placement with repair |
 | `make model` | the Murphi models (needs the Debian package rumur) |
-| `make cts`, `groute`, `droute`, `eco`, `final`, `views` | the stages after placement, each saving a database (only `cts` has run on this block) |
-| `make signoff` | the whole flow, the whole sign-off run and the own checks (not run yet) |
+| `make cts`, `groute`, `droute`, `eco`, `final`, `views` | the stages after placement, each saving a database |
+| `make signoff` | the whole flow, the whole sign-off run and the own checks |
+
+The block is one flat level, so there is no script for flat timing across a
+hierarchy: signoff times the whole block at once.
 
 The project's own checks, each seen to fail once on a bad input:
 
