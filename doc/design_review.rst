@@ -191,37 +191,37 @@ model are the two Murphi models.
        requirements ask for.
      - serious
      - The plan's figures were stale; the floorplan stage sizes the channels
-       from the die width. The plan now gives its log: 13 channels, 1,469 of
-       4,421 tracks (33.2%).
-     - floorplan log and floorplan check of runs/009
+       from the die width. The plan now gives its log: on the frozen outline
+       14 channels, 1,484 of 4,450 tracks (33.3%).
+     - floorplan log and floorplan check of runs/011
    * - 18
      - With the westernmost bank flush with the west core edge the seg_ pins
        have about 115 um. 319 pins at the plan's 0.46 um on M4 need 147 um.
      - moderate
-     - The pins alternate M4 and M6 at 0.354 um (0.71 um a layer) from 2.16
-       to 115.15 um; the plan's table now gives that.
-     - floorplan log and floorplan check of runs/009
+     - The pins alternate M4 and M6 at 0.358 um (0.72 um a layer) from 2.16
+       to 116.50 um on the frozen outline; the plan's table now gives that.
+     - floorplan log and floorplan check of runs/011
    * - 19
      - The plan's packer bands of 36.5 um came from the first estimate's
        146 um east edge; four of them cannot all lie below the bank row.
      - moderate
-     - The floorplan fixes only each lane's pin band on the 199 um east edge
-       (about 49.7 um); the placer puts the packers. The plan says so.
-     - placement of runs/009
+     - The floorplan fixes only each lane's pin band on the 200 um east edge
+       (about 50 um); the placer puts the packers. The plan says so.
+     - placement of runs/011
    * - 20
      - The plan cited one run for the reverted RTL round and for the new
        bank row, with no placement of the frozen RTL on the new row.
      - moderate
-     - runs/009 places the frozen netlist on the new row and records WNS,
-       overflow and utilization.
-     - runs/009
+     - runs/011 places the frozen netlist on the new row and records WNS,
+       overflow and utilization (+16.1 ps, 0, 57%).
+     - runs/011
    * - 21
      - The east-edge pitch (0.155 um over 146 um) was that of the first
        estimate.
      - minor
-     - The plan gives the frozen edge's 0.212 um over 199 um from the
+     - The plan gives the frozen edge's 0.213 um over 200 um from the
        floorplan log.
-     - floorplan log of runs/009
+     - floorplan log of runs/011
    * - 22
      - The IR paragraph named the north-west corner as the densest macro
        load, which the new row no longer puts there.

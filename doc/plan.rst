@@ -506,7 +506,7 @@ without taps. Placement follows the data flow from west to east.
   below the banks, and the ``seg_`` pins stop below them.
 - Steer is in the centre, with the packers east of it, lane 0 to the north.
   The placer puts them; the floorplan fixes only each lane's pin band on the
-  east edge (about 49.7 um each, lane 0 at the north).
+  east edge (about 50 um each, lane 0 at the north).
 - The staging pools sit near the east edge, lanes 0 and 1 in the north half
   and lanes 2 and 3 in the south half. Each pool is two columns of two macros
   with their pin edges facing a channel of at least 10 um, which holds the
@@ -532,12 +532,12 @@ Pins
      - ``seg_``
      - 319
      - M4, M6
-     - 0.354 um over 113 um
+     - 0.358 um over 114 um
    * - east
      - ``lane_``, in lane order
      - 941
      - M4, M6
-     - 0.212 um
+     - 0.213 um
    * - south
      - ``desc_``
      - 66
@@ -559,21 +559,21 @@ tag 9, byte count 5, status 2 and eight single bits), and lane_flush adds one.
 The technology LEF gives M4 a pitch of 48 nm and M6 a pitch of 64 nm. The
 floorplan stage spreads each edge's pins evenly over the length it is given,
 alternating M4 and M6 on the west and east edges, and prints the pitch. On the
-frozen outline the 941 east pins stand 0.212 um apart over the 199 um edge,
-one lane to a band of about 49.7 um, so each layer carries a pin every 0.42 um,
+frozen outline the 941 east pins stand 0.213 um apart over the 200 um edge,
+one lane to a band of about 50 um, so each layer carries a pin every 0.43 um,
 about one M4 track in nine and one M6 track in seven. The 319 ``seg_`` pins
-stop below the westernmost bank (y up to 115 um) and stand 0.354 um apart,
-0.71 um a layer. The 38 north pins lie between the bank row and the lane
+stop below the westernmost bank (y up to 116.5 um) and stand 0.358 um apart,
+0.72 um a layer. The 38 north pins lie between the bank row and the lane
 strip, 0.861 um apart on M5. The figures are those of the floorplan log of
-runs/009.
+runs/011.
 
 Layers and the M7 channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Signals use M1 to M7. M7 is vertical with a 64 nm pitch. The floorplan stage
 reserves the middle third of each of evenly spaced periods of about 21 um over
-the die width; on the frozen outline that is 13 channels, 1,469 of the die's
-4,421 M7 tracks (33.2%), one every 21.76 um (floorplan log of runs/009). The flow blocks the
+the die width; on the frozen outline that is 14 channels, 1,484 of the die's
+4,450 M7 tracks (33.3%), one every 20.34 um (floorplan log of runs/011). The flow blocks the
 channels by script before the power grid is built, and the abstract is written
 from the real M7 shapes, so that the channels are open to the top level. The
 floorplan check fails on any supply shape in a channel.

@@ -125,6 +125,24 @@ produce the figure.
      - -
      - -
      - 181,711 cells, 64% utilization, 14,593 hold buffers inserted
+   * - 011 frozen netlist, placement
+     - 42e7f00, flow of e142188
+     - detailed placement after repair_timing
+     - +16.1 (core_clk), +160.5 (crypto_clk)
+     - 0
+     - -
+     - 0 (trial global route)
+     - -
+     - 21,022 um2 synthesized, 57% utilization
+   * - 011 frozen netlist, clock tree
+     - 42e7f00, flow of e142188
+     - clock tree with setup and hold repair
+     - -0.7 (core_clk), +106.5 (crypto_clk)
+     - -0.0
+     - -1.5 ps (fast corner)
+     - -
+     - -
+     - 185,242 cells, 64% utilization, 14,380 hold buffers inserted
 
 The records:
 
@@ -138,6 +156,7 @@ The records:
 - 008_clock_tree_current.rst
 - 009_freeze_floorplan.rst
 - 010_clock_tree_gates.rst
+- 011_frozen_netlist.rst
 
 layout_place.png is the placed database of run 009 (floorplan of commit
 b215517, netlist of commit efda31e): the context banks in two pairs along the

@@ -45,12 +45,12 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 (2 more proved equivalent) | same run |
 | gate-level simulation, synthesized netlist | all runs pass | 48 of 48 (12 runs, 4 starts) | signoff `--only gatesim` on a netlist of the packer fix (the final-netlist item needs a routed database) |
 | size | about 50,000 instances (limit 150,000 logic cells) | 161,341 cells, 146,775 without buffers and ties (miss) | synthesis of commit 42e7f00 |
-| core_clk setup, placed, slow corner | -50 ps or better at this stage | +16.1 ps | placement of the frozen netlist, flow of commit e142188 |
+| core_clk setup, placed, slow corner | -50 ps or better at this stage | +16.1 ps | runs/011, frozen netlist |
 | crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +160.5 ps | same |
 | placement guard band | 80 ps | +16.1 ps (miss) | same |
 | trial global route overflow | none before detailed routing | 0 | same |
-| clock tree guard band | 50 ps | -11.7 ps (miss), hold -0.3 ps at the fast corner | runs/010, netlist of commit efda31e |
-| SLVT share | at most 25% of instances | 2.3% after the clock tree | runs/010 |
+| clock tree guard band | 50 ps | -0.7 ps (miss), hold -1.5 ps at the fast corner | runs/011, frozen netlist |
+| SLVT share | at most 25% of instances | 2.2% after the clock tree | runs/011 |
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | not run | |
 | routing, DRC, LVS | clean | not built | |
@@ -86,10 +86,11 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   because Verilator wraps an index that the language and synthesis do not;
   only gate-level simulation showed it. Survivor 18 is the same kind of
   index.
-- The clock tree stage misses its 50 ps band (-11.7 ps on core_clk after
-  repair, runs/010), and placement leaves core_clk endpoints inside the
-  80 ps placement band, worst the scanner loop into the context pipeline and
-  steer's record sequence.
+- The clock tree stage misses its 50 ps band (-0.7 ps on core_clk after
+  repair on the frozen netlist, runs/011) and leaves 4,863 slew violations
+  for the global-route stage, and placement leaves core_clk endpoints inside
+  the 80 ps placement band, worst steer's record sequence and the context
+  pipeline's header counts.
 - Hold repair puts 9 to 11 buffers between some scan_in pins and their first
   flop: the scan ports' input budget in the func SDC is not moved to the
   tree's latency as the other ports' are.
