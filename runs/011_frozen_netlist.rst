@@ -55,3 +55,24 @@ Clock tree
 The stage took 33.6 minutes and ends with 64% utilization. It misses its
 50 ps band by 50.7 ps on core_clk. The 4,863 slew violations are left to the
 global-route stage's repair_design; which nets they are was not read.
+
+Own checks
+----------
+
+``make signoff-own CHECK_DB=build/lombok_trs/4_cts.odb`` on the clock-tree
+database::
+
+    PASS scan_shift: 16 chains of 1654 to 1838 flops, 29034 flops shifted through with no error
+    PASS reset_x: 360 samples after a 5 ns reset from an unknown start, none unknown (seg_ready 1 lane_valid 0000 lane_cpl_ready 1111 lane_flush 0 desc_valid 0)
+    PASS slvt_share: 2.2% SLVT (4099 of 185253 logic cells), cap 25%
+    PASS utilization: start 52.0% against 52% +- 1, now 63.4%, core 280.5 x 200.3 um
+    PASS pins_channels: pin sides: 1364 signal pins, lane pin order: 4 lanes, lane 0 at the north, M7 channels: 14 channels, 33.4% of the M7 tracks, even 1, full height 1, no supply in M7 channels: 0 shapes, no routed net yet
+    PASS clock_slew: not applicable, no mode's SDC sets set_max_transition -clock_path, so there is no limit to hold
+    FAIL guard_bands: place 16 ps against 80, cts -1 ps against 50; place core_clk 16 ps under its 80 ps band; cts core_clk -1 ps under its 50 ps band; groute: no report build/lombok_trs/reports/groute/grt_timing.rpt; droute: no report build/lombok_trs/reports/eco/eco_before.rpt
+    FAIL rc_correlation: no file build/lombok_trs/5_1_grt.odb
+    FAIL wns_correlation: no file build/lombok_trs/5_1_grt.odb
+
+The scan chains reordered by the clock tree stage shift through (the check's
+tracer was first limited to 8 buffers in a row and reported four chains
+broken, commit 1bb79ca). The three failures are the stage bands that are
+missed and the stages that have not run.
