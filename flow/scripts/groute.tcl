@@ -44,8 +44,13 @@ hold_test_pins 1
 report_stage_timing "GRT before repair" grt_before_repair.rpt
 
 # REPAIR
-# The scan enable's tree is repaired with the test pins free.
+# Slew, capacitance and hold are repaired on placement parasitics and setup on
+# the routes: on the routes' parasitics repair_design took 20 to 39 minutes,
+# and hold repair had not finished its first pass over 1,694 endpoints after
+# 35 minutes (run 012). The scan enable's tree is repaired with the test pins
+# free.
 hold_test_pins 0
+estimate_parasitics -placement
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -59,6 +64,7 @@ hold_test_pins 1
 repair_timing -setup -setup_margin [margin_ui $::guard_band(grt)] -repair_tns 100 -skip_buffer_removal \
   -max_iterations 300
 hold_test_pins 0
+estimate_parasitics -placement
 set_dont_use $::slvt_cells
 repair_timing -hold -hold_margin [margin_ui 0.010] -allow_setup_violations
 unset_dont_use $::slvt_cells
