@@ -143,6 +143,24 @@ produce the figure.
      - -
      - -
      - 185,242 cells, 64% utilization, 14,380 hold buffers inserted
+   * - 012 global route, netlist of efda31e
+     - efda31e, flow of 70af518
+     - global route, stopped in hold repair
+     - -23.6 (core_clk) after setup repair on the routes
+     - -2.1
+     - -65.4 ps (fast corner), not repaired
+     - 0
+     - -
+     - -
+   * - 012 global route, frozen netlist
+     - 42e7f00, flow of 579d1d3
+     - global route, stopped in setup repair
+     - -163.5 (core_clk) before repair
+     - -20.8
+     - -115.7 ps (fast corner)
+     - 0
+     - -
+     - -
 
 The records:
 
@@ -157,6 +175,7 @@ The records:
 - 009_freeze_floorplan.rst
 - 010_clock_tree_gates.rst
 - 011_frozen_netlist.rst
+- 012_global_route_attempts.rst
 
 layout_place.png is the placed database of run 009 (floorplan of commit
 b215517, netlist of commit efda31e): the context banks in two pairs along the
