@@ -17,9 +17,10 @@ crypto_clk flops in orange, macros dark with their pin edge in red, the M7
 channels as pale bands.
 
 **Status: not signed off.** The RTL is frozen at commit 42e7f00 (see below).
-The flow runs through the clock tree with both clocks close to the period,
-and the first pass through routing is under way on the netlist from just
-before the freeze. No routed database, GDS or whole sign-off run has landed.
+The frozen netlist is placed and through the clock tree with both clocks close
+to the period (runs/011). The first global-route attempts ended in repair
+(runs/012), and the global route with the reworked repair is running; there
+is no routed database, GDS or whole sign-off run yet.
 
 ## RTL freeze
 
@@ -48,11 +49,12 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | core_clk setup, placed, slow corner | -50 ps or better at this stage | +16.1 ps | runs/011, frozen netlist |
 | crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +160.5 ps | same |
 | placement guard band | 80 ps | +16.1 ps (miss) | same |
-| trial global route overflow | none before detailed routing | 0 | same |
+| global route overflow | none before detailed routing | 0 after the first route (trial route at placement also 0) | runs/011 and 012, frozen netlist |
 | clock tree guard band | 50 ps | -0.7 ps (miss), hold -1.5 ps at the fast corner | runs/011, frozen netlist |
 | SLVT share | at most 25% of instances | 2.2% after the clock tree | runs/011 |
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | not run | |
+| global route guard band | 25 ps | not reached: -163.5 ps before repair, stage stopped in repair | runs/012, frozen netlist |
 | routing, DRC, LVS | clean | not built | |
 
 ## Open items
@@ -91,6 +93,12 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   for the global-route stage, and placement leaves core_clk endpoints inside
   the 80 ps placement band, worst steer's record sequence and the context
   pipeline's header counts.
+- On the routes' parasitics core_clk reads 100 to 160 ps worse than the
+  placement estimate after the tree (-163.5 ps on the frozen netlist before
+  repair, runs/012), and repair there is slow at this size: hold repair did
+  not finish a pass in 35 minutes. The stage now repairs slew, capacitance
+  and hold on placement parasitics; whether the routes then close to the
+  25 ps band is not known yet. The layer RC is still the kit's, not fitted.
 - Hold repair puts 9 to 11 buffers between some scan_in pins and their first
   flop: the scan ports' input budget in the func SDC is not moved to the
   tree's latency as the other ports' are.
@@ -122,9 +130,10 @@ It runs `signoff run signoff/lombok_trs.toml --only lock,design,bench,coverage,m
 the latency check, synthesis with the SDC check, floorplan, scan flop swap,
 power grid and global placement with scan stitching, `signoff run --early` on
 the placed database, and the floorplan check (flow/scripts/fpcheck.tcl). A
-clean clone of commit c6d31b5, before coverage joined, passed all six steps in
-42 minutes at 8 threads; the bench with coverage and mutants now takes about
-24 minutes at 4 threads (commit e142188). Other targets:
+clean clone of commit 1bb79ca passed all six steps in 40.5 minutes at 8
+threads (bench with coverage and mutants 14.2, latency 0.8, synthesis with
+the SDC check 10.5, global placement 9.7, the early sign-off run 4.4, the
+floorplan check 0.9). Other targets:
 
 | target | what it does |
 |---|---|
