@@ -112,8 +112,12 @@ foreach gate $gates {
 }
 puts "CTS [llength $gates] clock gates, $copies copies added, each gate at the middle of its loads"
 detailed_placement
-# The copies share their gate's enable, which now needs buffering.
+# The copies share their gate's enable and the scan enable, which now need
+# buffering; the test pins are free so that the scan enable's tree is seen.
+estimate_parasitics -placement
+hold_test_pins 0
 repair_design
+hold_test_pins 1
 puts "CTS clock gates placed after [elapsed]"
 
 # MACRO CLOCK PINS

@@ -19,7 +19,11 @@ set domains [register_domains]
 # Placement closes setup in functional mode. Shift runs at a tenth of the clock
 # rate, so scan_en and scan_mode are held at 0, whatever the platform leaves
 # free, except while repair_design builds the scan enable's buffer tree.
+# repair_design reads wire parasitics only once they are estimated: without
+# them it saw pin loads alone and left the reset net of core_clk (17 loads over
+# 246 x 189 um) unbuffered, 1.5 ns of slew after the clock tree (run 012).
 buffer_ports
+estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
