@@ -261,9 +261,12 @@ append text "\n# PARASITICS\n"
 append text "set ::layer_rc_script $out/layer_rc.tcl\n"
 
 append text "\n# CONSTRAINTS\n"
+# Stages run from the repository's root, so the paths are relative to it: a
+# platform that named the checkout's path made every stage run again from
+# another checkout of the same commit.
 foreach sdc [lsort [glob $repo/constraints/$design.*.sdc]] {
   set mode [lindex [split [file tail $sdc] .] 1]
-  append text "set ::sdc($mode) $sdc\n"
+  append text "set ::sdc($mode) constraints/[file tail $sdc]\n"
 }
 append text "# The flow leaves scan_en and scan_mode free in the functional constraints,\n"
 append text "# so that it repairs the shift paths too. Sign-off holds them.\n"

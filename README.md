@@ -116,9 +116,9 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   design review's rows 17 to 23 come from a review of that change.
 - The own checks' self-test (checks/selftest.sh, about 19 minutes) is not in
   CI, and the RC and WNS correlation checks need a routed database.
-- A build folder's run-time platform names the checkout's path, so a stage
-  run from another checkout of the same commit reruns from the floorplan on;
-  the thread count is part of every stage's command as well.
+- The thread count is part of every stage's command, so a run with another
+  THREADS reruns the stages from synthesis on. Builds made before the
+  platform stopped naming the checkout's path rerun from the floorplan on.
 
 ## Building and testing
 
