@@ -76,3 +76,14 @@ The scan chains reordered by the clock tree stage shift through (the check's
 tracer was first limited to 8 buffers in a row and reported four chains
 broken, commit 1bb79ca). The three failures are the stage bands that are
 missed and the stages that have not run.
+
+Logic checks
+------------
+
+``signoff run signoff/lombok_trs.toml --only structure,crossings,equiv -D
+database=.../4_cts.odb`` on the clock-tree database, with its split clock
+gates, free-register buffers and reordered chains::
+
+    PASS  structure    6 of 6 items passed, 91 s
+    PASS  equiv        6 of 6 items passed, 141 s
+    PASS  crossings    7 of 7 items passed, 180 s
