@@ -47,12 +47,14 @@ report_stage_timing "GRT before repair" grt_before_repair.rpt
 # Slew, capacitance and hold are repaired on placement parasitics and setup on
 # the routes: on the routes' parasitics repair_design took 20 to 39 minutes,
 # and hold repair had not finished its first pass over 1,694 endpoints after
-# 35 minutes (run 012). The scan enable's tree is repaired with the test pins
-# free.
+# 35 minutes (run 012). The router follows those repairs incrementally from
+# before they start: started after repair_design, it crashed on the new
+# buffers' nets in detailed placement (run 012). The scan enable's tree is
+# repaired with the test pins free.
 hold_test_pins 0
+global_route -start_incremental
 estimate_parasitics -placement
 repair_design
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file [report_path congestion_repair_design.rpt]
@@ -63,18 +65,20 @@ puts "GRT repair_design done after [elapsed]"
 hold_test_pins 1
 repair_timing -setup -setup_margin [margin_ui $::guard_band(grt)] -repair_tns 100 -skip_buffer_removal \
   -max_iterations 300
+puts "GRT setup repair done after [elapsed]"
+
 hold_test_pins 0
+global_route -start_incremental
 estimate_parasitics -placement
 set_dont_use $::slvt_cells
 repair_timing -hold -hold_margin [margin_ui 0.010] -allow_setup_violations
 unset_dont_use $::slvt_cells
 set_dont_use $::dont_use
-puts "GRT repair_timing done after [elapsed], [rsz::hold_buffer_count] hold buffers"
-
-global_route -start_incremental
+puts "GRT hold repair done after [elapsed], [rsz::hold_buffer_count] hold buffers"
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file [report_path congestion.rpt]
+estimate_parasitics -global_routing
 check_placement -verbose
 puts "GRT incremental route done after [elapsed]"
 
