@@ -3,8 +3,9 @@ Global route: first attempts
 
 Runs: ``make groute`` at 8 threads, first on the clock-tree database of run
 010 (netlist of commit efda31e, stage scripts of commit b596e23 and then
-70af518), then on that of run 011 (frozen netlist, stage script of commit
-579d1d3). Neither stage finished; both were stopped in repair.
+70af518), then on that of run 011 (frozen netlist, stage scripts of commits
+579d1d3 and 8c9b7ae). None finished: two were stopped in repair, and the
+last crashed.
 
 Non-default rule on the clock nets
 ----------------------------------
@@ -65,3 +66,21 @@ for, so both stages were stopped; the stage now repairs slew, capacitance and
 hold on placement parasitics and setup on the routes (commit 8c9b7ae). The
 netlist of commit efda31e is not taken further: the frozen netlist replaces
 it.
+
+Repair on placement parasitics
+------------------------------
+
+With the stage of commit 8c9b7ae on the frozen netlist the first route again
+took 16.9 minutes with no overflow, and repair_design on placement parasitics
+found 390 slew and 29 capacitance violations and inserted 667 buffers in 395
+nets within a minute. The incremental router, started only after that, then
+crashed in detailed placement::
+
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+     3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+     4# odb::dbInst::setOrient(odb::dbOrientType) in /usr/local/bin/openroad.bin
+
+The router did not know the new buffers' nets. The stage now starts the
+incremental router before repair_design and before hold repair (commit
+fce4a21).

@@ -161,6 +161,15 @@ produce the figure.
      - 0
      - -
      - -
+   * - 013 placement, repair_design on estimated parasitics
+     - 42e7f00, flow of cd3d18d
+     - detailed placement after repair_timing
+     - +22.9 (core_clk), +160.5 (crypto_clk)
+     - 0
+     - -
+     - 57 (trial global route)
+     - -
+     - 57% utilization
 
 The records:
 
@@ -176,6 +185,7 @@ The records:
 - 010_clock_tree_gates.rst
 - 011_frozen_netlist.rst
 - 012_global_route_attempts.rst
+- 013_repair_design_fix.rst
 
 layout_place.png is the placed database of run 009 (floorplan of commit
 b215517, netlist of commit efda31e): the context banks in two pairs along the
