@@ -18,9 +18,10 @@ channels as pale bands.
 
 **Status: not signed off.** The RTL is frozen at commit 42e7f00 (see below).
 The frozen netlist is placed and through the clock tree with both clocks close
-to the period (runs/011). The first global-route attempts ended in repair
-(runs/012), and the global route with the reworked repair is running; there
-is no routed database, GDS or whole sign-off run yet.
+to the period (runs/011, 013). The first global-route attempts ended in
+repair or crashed (runs/012); the clock tree and global route with the
+reworked stages are running. There is no routed database, GDS or whole
+sign-off run yet.
 
 ## RTL freeze
 
@@ -46,11 +47,11 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 (2 more proved equivalent) | same run |
 | gate-level simulation, synthesized netlist | all runs pass | 48 of 48 (12 runs, 4 starts) | signoff `--only gatesim` on a netlist of the packer fix (the final-netlist item needs a routed database) |
 | size | about 50,000 instances (limit 150,000 logic cells) | 161,341 cells, 146,775 without buffers and ties (miss) | synthesis of commit 42e7f00 |
-| core_clk setup, placed, slow corner | -50 ps or better at this stage | +16.1 ps | runs/011, frozen netlist |
-| crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +160.5 ps | same |
-| placement guard band | 80 ps | +16.1 ps (miss) | same |
-| global route overflow | none before detailed routing | 0 after the first route (trial route at placement also 0) | runs/011 and 012, frozen netlist |
-| clock tree guard band | 50 ps | -0.7 ps (miss), hold -1.5 ps at the fast corner | runs/011, frozen netlist |
+| core_clk setup, placed, slow corner | -50 ps or better at this stage | +22.9 ps | runs/013, frozen netlist, flow of commit cd3d18d |
+| crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +160.5 ps | runs/013 |
+| placement guard band | 80 ps | +22.9 ps (miss) | runs/013 |
+| global route overflow | none before detailed routing | 0 after the first route of run 012; the trial route of run 013 leaves 57 | runs/012 and 013, frozen netlist |
+| clock tree guard band | 50 ps | -0.7 ps (miss), hold -1.5 ps at the fast corner | runs/011, frozen netlist on the placement before the repair_design fix |
 | SLVT share | at most 25% of instances | 2.2% after the clock tree | runs/011 |
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | not run | |
