@@ -718,13 +718,18 @@ interface document.
      - back-to-back segments of one flow, install then data at once, re-arm
        right behind a segment, a flow's segment right after its write lands
    * - headers
-     - headers split at each of their four inner points across segments
+     - headers split at each of their four inner points across segments;
+       with +carries, flows installed just below a carry into each byte of
+       the 64-bit record sequence, checked on every lane_rec_seq; with
+       +pairs, every split of a record end, a whole record and a partial
+       header over the last beat of a segment
    * - abort
      - jump and retire while a partial header or an open record is held,
        a jump right after a fragment end, then the lane choice with lanes
        held not ready: new flows sent one at a time against known free
-       space, full staging and open records, each lane predicted from the
-       rule
+       space, full staging and open records (the records left open by the
+       cases before retired first), and open counts 14 apart, each lane
+       predicted from the rule
    * - rearm
      - re-arm behind the expected sequence, re-arm passed inside a segment,
        and a sweep of all 1,024 flows through not installed, in sync and out
@@ -742,9 +747,9 @@ interface document.
      - each reset alone and both together in mid-traffic, at the minimum
        length, from a random start and in each cycle of a crossing transfer,
        with lane models that hold completions, and an access in the first
-       cycle after each reset; each run ends by installing every flow,
-       resetting at the minimum length and probing every flow as not
-       installed
+       cycle after each reset, and one reset in mid-traffic with scan_mode
+       high; each run ends by installing every flow, resetting at the
+       minimum length and probing every flow as not installed
 
 The latency limit is checked by a separate bench (tests/latency), which reads
 the staging macros' write enables inside the design and fails when a segment's
