@@ -19,5 +19,24 @@ core_clk improves from +16.1 to +22.9 ps. The trial global route (five
 congestion iterations) now leaves 57 overflowed tiles where run 011 had none;
 where they lie was not read. Utilization after placement is 57%.
 
-The clock tree and global route on this placement were running when this
-record was written.
+Clock tree
+----------
+
+``make cts`` (35.0 minutes)::
+
+    CTS scan chains reordered by clock leaf: 21454 links between leaves before, 4790 after
+    CTS before repair core_clk   setup WNS -262.5 ps, TNS -56.2 ns over 695 endpoints (slow); hold WNS -80.1 ps (fast)
+    CTS before repair max slew violations 2
+    CTS hold repair done after 31.5 min, 14397 hold buffers
+    CTS core_clk   setup WNS 24.4 ps, TNS 0.0 ns over 0 endpoints (slow); hold WNS -1.5 ps (fast)
+    CTS crypto_clk setup WNS 106.9 ps, TNS 0.0 ns over 0 endpoints (slow); hold WNS 8.0 ps (fast)
+    CTS max slew violations 2
+    CTS max capacitance violations 0
+    CTS SLVT 3987 of 185990 cells (2.1%, cap 25%)
+
+Against run 011 (the same netlist and tree, placement without the fix) the
+slew violations after the tree fell from 4,863 to 2 and core_clk setup went
+from -0.7 to +24.4 ps; the tree stage still misses its 50 ps band by 25.6 ps.
+Hold at the fast corner is 1.5 ps short on core_clk.
+
+The global route on this database was running when this record was written.

@@ -170,6 +170,15 @@ produce the figure.
      - 57 (trial global route)
      - -
      - 57% utilization
+   * - 013 clock tree after the repair_design fix
+     - 42e7f00, flow of cd3d18d
+     - clock tree with setup and hold repair
+     - +24.4 (core_clk), +106.9 (crypto_clk)
+     - 0
+     - -1.5 ps (fast corner)
+     - -
+     - -
+     - 185,990 cells, 14,397 hold buffers inserted, 2 slew violations
 
 The records:
 

@@ -17,10 +17,10 @@ crypto_clk flops in orange, macros dark with their pin edge in red, the M7
 channels as pale bands.
 
 **Status: not signed off.** The RTL is frozen at commit 42e7f00 (see below).
-The frozen netlist is placed and through the clock tree with both clocks close
-to the period (runs/011, 013). The first global-route attempts ended in
-repair or crashed (runs/012); the clock tree and global route with the
-reworked stages are running. There is no routed database, GDS or whole
+The frozen netlist is placed and through the clock tree with both clocks
+meeting the period at the slow corner and hold 1.5 ps short at the fast one
+(runs/013). The first global-route attempts ended in repair or crashed
+(runs/012); the global route with the reworked stage is running. There is no routed database, GDS or whole
 sign-off run yet.
 
 ## RTL freeze
@@ -51,8 +51,8 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +160.5 ps | runs/013 |
 | placement guard band | 80 ps | +22.9 ps (miss) | runs/013 |
 | global route overflow | none before detailed routing | 0 after the first route of run 012; the trial route of run 013 leaves 57 | runs/012 and 013, frozen netlist |
-| clock tree guard band | 50 ps | -0.7 ps (miss), hold -1.5 ps at the fast corner | runs/011, frozen netlist on the placement before the repair_design fix |
-| SLVT share | at most 25% of instances | 2.2% after the clock tree | runs/011 |
+| clock tree guard band | 50 ps | +24.4 ps (miss), hold -1.5 ps at the fast corner | runs/013, frozen netlist |
+| SLVT share | at most 25% of instances | 2.1% after the clock tree | runs/013 |
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | not run | |
 | global route guard band | 25 ps | not reached: -163.5 ps before repair, stage stopped in repair | runs/012, frozen netlist |
@@ -89,11 +89,11 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   because Verilator wraps an index that the language and synthesis do not;
   only gate-level simulation showed it. Survivor 18 is the same kind of
   index.
-- The clock tree stage misses its 50 ps band (-0.7 ps on core_clk after
-  repair on the frozen netlist, runs/011) and leaves 4,863 slew violations
-  for the global-route stage, and placement leaves core_clk endpoints inside
-  the 80 ps placement band, worst steer's record sequence and the context
-  pipeline's header counts.
+- The clock tree stage misses its 50 ps band (+24.4 ps on core_clk after
+  repair on the frozen netlist, runs/013), and placement leaves core_clk
+  endpoints inside the 80 ps placement band (+22.9 ps). Until commit
+  cd3d18d placement ran repair_design before estimating wire parasitics,
+  which left 4,863 slew violations after the tree (runs/011).
 - On the routes' parasitics core_clk reads 100 to 160 ps worse than the
   placement estimate after the tree (-163.5 ps on the frozen netlist before
   repair, runs/012), and repair there is slow at this size: hold repair did
@@ -131,10 +131,10 @@ It runs `signoff run signoff/lombok_trs.toml --only lock,design,bench,coverage,m
 the latency check, synthesis with the SDC check, floorplan, scan flop swap,
 power grid and global placement with scan stitching, `signoff run --early` on
 the placed database, and the floorplan check (flow/scripts/fpcheck.tcl). A
-clean clone of commit 1bb79ca passed all six steps in 40.5 minutes at 8
-threads (bench with coverage and mutants 14.2, latency 0.8, synthesis with
-the SDC check 10.5, global placement 9.7, the early sign-off run 4.4, the
-floorplan check 0.9). Other targets:
+clean clone of commit ac79a88 passed all six steps in 39.9 minutes at 8
+threads (bench with coverage and mutants 12.5, latency 0.6, synthesis with
+the SDC check 8.9, global placement 11.6, the early sign-off run 5.4, the
+floorplan check 1.0). Other targets:
 
 | target | what it does |
 |---|---|
