@@ -39,4 +39,33 @@ slew violations after the tree fell from 4,863 to 2 and core_clk setup went
 from -0.7 to +24.4 ps; the tree stage still misses its 50 ps band by 25.6 ps.
 Hold at the fast corner is 1.5 ps short on core_clk.
 
-The global route on this database was running when this record was written.
+Global route
+------------
+
+``make groute`` with the stage of commit fce4a21 (43.6 minutes)::
+
+    GRT first route done after 14.7 min, 0 tiles overflowed
+    GRT before repair core_clk   setup WNS -167.8 ps, TNS -19.7 ns over 486 endpoints (slow); hold WNS -78.9 ps (fast)
+    GRT before repair max slew violations 722
+    GRT repair_design done after 22.4 min
+        final |       0 |    1009 |       75 |      2 |    44 |    +0.0% |  -37.290 |    -1958.1 |     -278.2 |     75 | reorder/read_status\[0\]\[0\]$_DFF_P_/D
+    GRT setup repair done after 30.7 min
+        final |       0 |    6268 |            0 |    +1.3% |  10.002 |   0.000 | u_seg_in/skid_data[245]$_DFF_P_/D
+    GRT hold repair done after 38.4 min, 6268 hold buffers
+    GRT core_clk   setup WNS -68.0 ps, TNS -1.3 ns over 75 endpoints (slow); hold WNS -81.8 ps (fast)
+    GRT crypto_clk setup WNS 99.0 ps, TNS 0.0 ns over 0 endpoints (slow); hold WNS -14.1 ps (fast)
+    GRT max slew violations 861
+    GRT max capacitance violations 7
+    GRT SLVT 4698 of 192338 cells (2.4%, cap 25%)
+    GRT 0 tiles overflowed
+
+The stage ran through without a crash, and the route has no overflow. Its
+figures disagree with the placement estimate by much more than the 25 ps
+that the flow allows between stages: core_clk setup reads 192 ps worse on the
+first route than after the tree (+24.4 to -167.8 ps), and the hold repair,
+done on placement parasitics, closed to +10 ps there while the routes'
+parasitics then read -81.8 ps. The layer RC is still the kit's, not fitted to
+this block's extraction, and the placement estimate uses one average wire RC;
+which of the two is off was not measured, since no extraction exists yet.
+With setup 68 ps and hold 82 ps short on the routes, detailed routing was not
+started. Utilization is 65%.

@@ -179,6 +179,15 @@ produce the figure.
      - -
      - -
      - 185,990 cells, 14,397 hold buffers inserted, 2 slew violations
+   * - 013 global route after the repair_design fix
+     - 42e7f00, flow of fce4a21
+     - global route with repair
+     - -68.0 (core_clk), +99.0 (crypto_clk)
+     - -1.3
+     - -81.8 ps (fast corner)
+     - 0
+     - -
+     - 192,338 cells, 65% utilization, 861 slew violations
 
 The records:
 

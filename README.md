@@ -17,11 +17,11 @@ crypto_clk flops in orange, macros dark with their pin edge in red, the M7
 channels as pale bands.
 
 **Status: not signed off.** The RTL is frozen at commit 42e7f00 (see below).
-The frozen netlist is placed and through the clock tree with both clocks
-meeting the period at the slow corner and hold 1.5 ps short at the fast one
-(runs/013). The first global-route attempts ended in repair or crashed
-(runs/012); the global route with the reworked stage is running. There is no routed database, GDS or whole
-sign-off run yet.
+The frozen netlist is placed, through the clock tree with both clocks meeting
+the period at the slow corner, and globally routed with no overflow
+(runs/013). On the routes' parasitics core_clk misses setup by 68 ps and
+hold by 82 ps at the fast corner, so detailed routing has not started: there
+is no routed database, GDS, hand-off view or whole sign-off run yet.
 
 ## RTL freeze
 
@@ -50,12 +50,12 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | core_clk setup, placed, slow corner | -50 ps or better at this stage | +22.9 ps | runs/013, frozen netlist, flow of commit cd3d18d |
 | crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +160.5 ps | runs/013 |
 | placement guard band | 80 ps | +22.9 ps (miss) | runs/013 |
-| global route overflow | none before detailed routing | 0 after the first route of run 012; the trial route of run 013 leaves 57 | runs/012 and 013, frozen netlist |
+| global route overflow | none before detailed routing | 0 (the trial route at placement left 57) | runs/013, frozen netlist |
 | clock tree guard band | 50 ps | +24.4 ps (miss), hold -1.5 ps at the fast corner | runs/013, frozen netlist |
 | SLVT share | at most 25% of instances | 2.1% after the clock tree | runs/013 |
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | not run | |
-| global route guard band | 25 ps | not reached: -163.5 ps before repair, stage stopped in repair | runs/012, frozen netlist |
+| global route guard band | 25 ps | -68.0 ps (miss), hold -81.8 ps at the fast corner | runs/013, frozen netlist |
 | routing, DRC, LVS | clean | not built | |
 
 ## Open items
@@ -94,12 +94,14 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   endpoints inside the 80 ps placement band (+22.9 ps). Until commit
   cd3d18d placement ran repair_design before estimating wire parasitics,
   which left 4,863 slew violations after the tree (runs/011).
-- On the routes' parasitics core_clk reads 100 to 160 ps worse than the
-  placement estimate after the tree (-163.5 ps on the frozen netlist before
-  repair, runs/012), and repair there is slow at this size: hold repair did
-  not finish a pass in 35 minutes. The stage now repairs slew, capacitance
-  and hold on placement parasitics; whether the routes then close to the
-  25 ps band is not known yet. The layer RC is still the kit's, not fitted.
+- On the routes' parasitics core_clk reads 192 ps worse than after the tree
+  (+24.4 to -167.8 ps), and hold repaired on placement parasitics to +10 ps
+  reads -81.8 ps there (runs/013). Setup repair on the routes leaves -68 ps.
+  The layer RC is still the kit's, not fitted to this block's extraction,
+  and no extraction exists yet to tell which estimate is off. Repair on the
+  routes' parasitics is slow at this size (hold repair did not finish a pass
+  in 35 minutes, runs/012), so the stage repairs slew, capacitance and hold
+  on placement parasitics.
 - Hold repair puts 9 to 11 buffers between some scan_in pins and their first
   flop: the scan ports' input budget in the func SDC is not moved to the
   tree's latency as the other ports' are.
