@@ -205,8 +205,8 @@ The records:
 - 012_global_route_attempts.rst
 - 013_repair_design_fix.rst
 
-layout_place.png is the placed database of run 009 (floorplan of commit
-b215517, netlist of commit efda31e): the context banks in two pairs along the
-north edge, the second against the north staging pool, staging pools at the
-east edge, tag macros at the south edge, core_clk flops in blue, crypto_clk
-flops in orange, and the M7 channels as pale vertical bands.
+layout_place.png is the placed database of run 013 (frozen netlist, stage
+scripts of commit cd3d18d): the context banks in two pairs along the north
+edge, the second against the north staging pool, staging pools at the east
+edge, tag macros at the south edge, core_clk flops in blue, crypto_clk flops
+in orange, and the M7 channels as pale vertical bands.

@@ -11,10 +11,10 @@ stages from floorplan on are our own Tcl scripts.
 
 ![placed layout](runs/layout_place.png)
 
-The picture is the placed database of runs/009_freeze_floorplan.rst (netlist
-of commit efda31e, floorplan of commit b215517): core_clk flops in blue,
-crypto_clk flops in orange, macros dark with their pin edge in red, the M7
-channels as pale bands.
+The picture is the placed database of runs/013_repair_design_fix.rst (frozen
+netlist of commit 42e7f00, stage scripts of commit cd3d18d): core_clk flops
+in blue, crypto_clk flops in orange, macros dark with their pin edge in red,
+the M7 channels as pale bands.
 
 **Status: not signed off.** The RTL is frozen at commit 42e7f00 (see below).
 The frozen netlist is placed, through the clock tree with both clocks meeting
