@@ -69,3 +69,12 @@ this block's extraction, and the placement estimate uses one average wire RC;
 which of the two is off was not measured, since no extraction exists yet.
 With setup 68 ps and hold 82 ps short on the routes, detailed routing was not
 started. Utilization is 65%.
+
+The worst hold paths (grt_paths.rpt) point at the clock routes rather than the
+data: from ``u_ctx_store/g_entry[1].context_q[30]`` (clock arrival 271.5 ps at
+the fast corner) to ``u_ctx_store/g_bank[2].wdata_q[19]`` (470.0 ps), 198 ps
+of skew between registers that the tree had within about 47 ps on placement
+parasitics. The write registers of the third bank sit in the pin channel
+between the second pair's banks. How their clock nets were routed (layers,
+detours around the banks) was not read yet; that and the layer RC fit come
+first in the next pass.

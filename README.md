@@ -98,7 +98,10 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   (+24.4 to -167.8 ps), and hold repaired on placement parasitics to +10 ps
   reads -81.8 ps there (runs/013). Setup repair on the routes leaves -68 ps.
   The layer RC is still the kit's, not fitted to this block's extraction,
-  and no extraction exists yet to tell which estimate is off. Repair on the
+  and no extraction exists yet to tell which estimate is off. The worst
+  hold paths show 198 ps of clock skew on the routes into the third bank's
+  write registers, in the pin channel of the second bank pair, which the
+  tree had within about 47 ps on placement parasitics. Repair on the
   routes' parasitics is slow at this size (hold repair did not finish a pass
   in 35 minutes, runs/012), so the stage repairs slew, capacitance and hold
   on placement parasitics.
