@@ -75,6 +75,19 @@ data: from ``u_ctx_store/g_entry[1].context_q[30]`` (clock arrival 271.5 ps at
 the fast corner) to ``u_ctx_store/g_bank[2].wdata_q[19]`` (470.0 ps), 198 ps
 of skew between registers that the tree had within about 47 ps on placement
 parasitics. The write registers of the third bank sit in the pin channel
-between the second pair's banks. How their clock nets were routed (layers,
-detours around the banks) was not read yet; that and the layer RC fit come
-first in the next pass.
+between the second pair's banks. Their clock path on the routes, at the fast
+corner::
+
+    6   30.7   21.2  102.3  319.8 ^ clkbuf_leaf_97_core_clk/Y (BUFx24_ASAP7_75t_L)
+    1   19.2  114.1   49.4  369.2 ^ u_ctx_store/g_bank[2].wdata_gate/gate_split3/GCLK (ICGx1_ASAP7_75t_L)
+    2    7.1   13.6   49.5  418.7 ^ clkbuf_0_u_ctx_store/g_bank[2].wdata_gclk_split3/Y (BUFx24_ASAP7_75t_L)
+   13   22.4    8.3   18.5  437.2 ^ clkbuf_1_0__f_u_ctx_store/g_bank[2].wdata_gclk_split3/Y (BUFx24_ASAP7_75t_L)
+               98.7   32.7  470.0 ^ u_ctx_store/g_bank[2].wdata_q[19]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+(fanout, capacitance in fF, slew, delay and time in ps). The leaf buffer and
+the gate copy, an ICGx1 driving 19.2 fF at 114 ps of slew, take 150 ps
+between them, and the last net adds 32.7 ps of wire delay at 98.7 ps of
+slew. The gate copies keep the drive strength of the gate they copy, and the
+tree was built on M5 wire estimates that the routes in the channel do not
+keep. The gate copies' drive and the clock nets' layers, with the layer RC
+fit, come first in the next pass.
