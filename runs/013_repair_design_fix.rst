@@ -87,7 +87,7 @@ corner::
 (fanout, capacitance in fF, slew, delay and time in ps). The leaf buffer and
 the gate copy, an ICGx1 driving 19.2 fF at 114 ps of slew, take 150 ps
 between them, and the last net adds 32.7 ps of wire delay at 98.7 ps of
-slew. The gate copies keep the drive strength of the gate they copy, and the
-tree was built on M5 wire estimates that the routes in the channel do not
-keep. The gate copies' drive and the clock nets' layers, with the layer RC
+slew. The gate copies keep the drive strength of the gate they copy. The tree
+was built on M5 wire estimates; which layers these clock nets took on the
+routes was not read. The gate copies' drive and the clock nets' layers, with the layer RC
 fit, come first in the next pass.
