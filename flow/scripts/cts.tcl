@@ -48,6 +48,86 @@ proc split_sinks { sinks size } {
     [split_sinks [lrange $sorted $cut end] $size]]
 }
 
+# MACROS BETWEEN SINKS
+# The estimate runs each clock net straight over the SRAMs, but a leaf net
+# routes on the signal layers, around them: a gate copy with registers on both
+# sides of the third bank drove 19.2 fF on the routes against 6.4 estimated,
+# and its registers' clock came 133 ps later than the tree was built for
+# (run 013). Sinks on both sides of a macro, at heights that it spans (or the
+# same sideways), are parted at its middle before a gate is split by count,
+# and a tree buffer's loads across a macro from it get a buffer of their own.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# The first macro that parts the sinks, as {axis cut}, or an empty list
+proc parting_macro { sinks } {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    set low_x 0
+    set high_x 0
+    set low_y 0
+    set high_y 0
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      if { $y >= $y0 && $y <= $y1 } {
+        if { $x < $x0 } { set low_x 1 }
+        if { $x > $x1 } { set high_x 1 }
+      }
+      if { $x >= $x0 && $x <= $x1 } {
+        if { $y < $y0 } { set low_y 1 }
+        if { $y > $y1 } { set high_y 1 }
+      }
+    }
+    if { $low_x && $high_x } {
+      return [list 1 [expr { ($x0 + $x1) / 2 }]]
+    }
+    if { $low_y && $high_y } {
+      return [list 2 [expr { ($y0 + $y1) / 2 }]]
+    }
+  }
+  return {}
+}
+
+# Sinks parted by the macros between them
+proc macro_sides { sinks } {
+  set cut [parting_macro $sinks]
+  if { [llength $cut] == 0 } {
+    return [list $sinks]
+  }
+  lassign $cut axis at
+  set low {}
+  set high {}
+  foreach sink $sinks {
+    if { [lindex $sink $axis] < $at } {
+      lappend low $sink
+    } else {
+      lappend high $sink
+    }
+  }
+  return [concat [macro_sides $low] [macro_sides $high]]
+}
+
+# Whether a macro stands between two points, at heights (or sideways) that it spans for both
+proc across_macro { xa ya xb yb } {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if { $ya >= $y0 && $ya <= $y1 && $yb >= $y0 && $yb <= $y1 &&
+      (($xa < $x0 && $xb > $x1) || ($xb < $x0 && $xa > $x1)) } {
+      return 1
+    }
+    if { $xa >= $x0 && $xa <= $x1 && $xb >= $x0 && $xb <= $x1 &&
+      (($ya < $y0 && $yb > $y1) || ($yb < $y0 && $ya > $y1)) } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc move_to_middle { inst sinks } {
   set sx 0
   set sy 0
@@ -86,7 +166,10 @@ foreach gate $gates {
   if { [llength $sinks] == 0 } {
     continue
   }
-  set groups [split_sinks $sinks $icg_split_size]
+  set groups {}
+  foreach side [macro_sides $sinks] {
+    lappend groups {*}[split_sinks $side $icg_split_size]
+  }
   move_to_middle $gate [lindex $groups 0]
   set index 0
   foreach group [lrange $groups 1 end] {
@@ -170,6 +253,55 @@ clock_tree_synthesis -buf_list $::clock_cells -sink_clustering_enable -repair_cl
 unset_dont_use $::slvt_cells
 set_dont_use $::dont_use
 puts "CTS tree built after [elapsed]"
+
+# TREE NETS ACROSS MACROS
+# A buffer or gate of the tree whose loads include some across a macro from it
+# gets a copy of itself among those loads, on its own input.
+set side_copies 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if { [lsearch -exact $::clock_cells $master_name] < 0 && ![string match ICG* $master_name] } {
+    continue
+  }
+  set output [$inst findITerm [expr { [string match ICG* $master_name] ? "GCLK" : "Y" }]]
+  set net [$output getNet]
+  if { $net eq "NULL" || ![sta::is_clock [sta::find_pin [$output getName]]] } {
+    continue
+  }
+  lassign [sink_xy $output] xd yd
+  set across {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lassign [sink_xy $iterm] x y
+    if { [across_macro $xd $yd $x $y] } {
+      lappend across [list $iterm $x $y]
+    }
+  }
+  if { [llength $across] == 0 } {
+    continue
+  }
+  set copy [odb::dbInst_create $block $master "[$inst getName]_side"]
+  foreach iterm [$inst getITerms] {
+    set pin_net [$iterm getNet]
+    if { [$iterm isInputSignal] && $pin_net ne "NULL" } {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $pin_net
+    }
+  }
+  set copy_net [odb::dbNet_create $block "[$net getName]_side"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+  foreach sink $across {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  move_to_middle $copy $across
+  incr side_copies
+}
+puts "CTS $side_copies tree buffers and gates copied for their loads across a macro"
 
 # FREE REGISTERS
 # A register behind no clock gate hangs on the tree beside the gates, so it
