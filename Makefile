@@ -76,9 +76,16 @@ place: gplace
 RCX_RULES := $(KIT)/rcx_patterns.rules
 ROUTE_COMMON := flow/scripts/route_common.tcl
 
+# The detailed router's memory grew by 15 GB for every tenth of its first
+# pass under the C library's allocator (34 GB at a fifth, on 6 threads), so the
+# stages that route in detail run with jemalloc where the machine has it.
+JEMALLOC := $(firstword $(wildcard /lib/x86_64-linux-gnu/libjemalloc.so.2 /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
+STAGE_ENV_droute := $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC))
+STAGE_ENV_eco := $(STAGE_ENV_droute)
+
 define late_stage
 	@$(STEP) $(1) $(OUT)/$(1).log "$(OUT)/$(4)" "$(call STAGE_INPUTS,$(2)) $(3) $(5)" \
-	  env IN=$(3) OUT=$(OUT)/$(4) REPORT_DIR=$(OUT)/reports/$(1) PLATFORM_TCL=$(PLATFORM_TCL) RCX_RULES=$(RCX_RULES) \
+	  env $(STAGE_ENV_$(1)) IN=$(3) OUT=$(OUT)/$(4) REPORT_DIR=$(OUT)/reports/$(1) PLATFORM_TCL=$(PLATFORM_TCL) RCX_RULES=$(RCX_RULES) \
 	  $(OPENROAD) flow/scripts/$(2).tcl
 endef
 

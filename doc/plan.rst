@@ -297,9 +297,17 @@ scanner's ``d_`` stage drives 1,361). The clock tree stage therefore:
   enable, one per compact group of its registers found by halving the group
   along its longer side, and places every gate at the middle of its loads,
   so that the tree below a gate is short and its enable check loses little;
+  before that, a gate's registers on both sides of a macro, at heights that
+  the macro spans (or sideways), are parted at the macro's middle, so that no
+  gate drives across an SRAM;
 - builds one tree per clock with gates and free registers alike as sinks
   (no insertion-delay balancing, whose delay chains left the free registers
   up to 150 ps late);
+- gives each tree buffer or gate whose loads include some across a macro
+  from it a copy of itself among those loads, on the same input: a leaf net
+  routes on the signal layers, around the SRAM, while the estimate runs it
+  straight over (run 013: 133 ps later on the routes than estimated behind
+  a gate copy that crossed the third bank);
 - buffers each free register's leaf until its registers' mean arrival is
   within 12 ps of the gated median of their clock;
 - takes every SRAM clock pin off the tree for the build and hangs it on the
@@ -654,6 +662,12 @@ Each stage repairs setup against its own band and saves a database.
      - 25 ps
    * - detailed route
      - none
+
+At global route, slew and load are repaired on placement parasitics, and
+setup and hold on the routes' parasitics, which the estimate writes once as
+SPEF and both corners read; the nets that a repair changes are estimated from
+placement until the router redoes them. A leaf clock net routes on the signal
+layers, so the routes see clock skew that placement parasitics miss.
 
 Extracted WNS must land within 25 ps of the global-route prediction. With the
 fitted layer RC, global-route delay must be within 5% of extracted delay on 90%

@@ -58,18 +58,35 @@ repair_design
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file [report_path congestion_repair_design.rpt]
-estimate_parasitics -global_routing
 puts "GRT repair_design done after [elapsed]"
 
-# Without buffer removal and capped, as in the clock tree stage
+# ROUTED PARASITICS
+# Setup and hold are repaired on the routes' parasitics, written once as SPEF
+# and read for both corners; the nets that repair changes are estimated from
+# placement. Hold repaired on placement parasitics left -81.8 ps on the routes
+# (run 013): a leaf clock net routes on the signal layers, around the SRAMs,
+# and the registers behind one that crossed the third bank were clocked 133 ps
+# later than estimated. Estimated afresh, the routes' parasitics are redone
+# by the router after every move, which kept hold repair from finishing a
+# pass in 35 minutes (run 012).
+set routed_spef [report_path grt_routes.spef]
+estimate_parasitics -global_routing -spef_file $routed_spef
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+# The estimate writes one file a corner, named after the corner.
+foreach corner { slow fast } {
+  read_spef -corner $corner "[file rootname $routed_spef]_$corner.spef"
+}
 hold_test_pins 1
+report_stage_timing "GRT routes after repair_design" grt_after_repair_design.rpt
+
+global_route -start_incremental
+# Without buffer removal and capped, as in the clock tree stage
 repair_timing -setup -setup_margin [margin_ui $::guard_band(grt)] -repair_tns 100 -skip_buffer_removal \
   -max_iterations 300
 puts "GRT setup repair done after [elapsed]"
 
 hold_test_pins 0
-global_route -start_incremental
-estimate_parasitics -placement
 set_dont_use $::slvt_cells
 repair_timing -hold -hold_margin [margin_ui 0.010] -allow_setup_violations
 unset_dont_use $::slvt_cells
@@ -78,6 +95,9 @@ puts "GRT hold repair done after [elapsed], [rsz::hold_buffer_count] hold buffer
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file [report_path congestion.rpt]
+foreach corner { slow fast } {
+  file delete "[file rootname $routed_spef]_$corner.spef"
+}
 estimate_parasitics -global_routing
 check_placement -verbose
 puts "GRT incremental route done after [elapsed]"
