@@ -94,17 +94,17 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   endpoints inside the 80 ps placement band (+22.9 ps). Until commit
   cd3d18d placement ran repair_design before estimating wire parasitics,
   which left 4,863 slew violations after the tree (runs/011).
-- On the routes' parasitics core_clk reads 192 ps worse than after the tree
-  (+24.4 to -167.8 ps), and hold repaired on placement parasitics to +10 ps
-  reads -81.8 ps there (runs/013). Setup repair on the routes leaves -68 ps.
-  The layer RC is still the kit's, not fitted to this block's extraction,
-  and no extraction exists yet to tell which estimate is off. The worst
-  hold paths show 198 ps of clock skew on the routes into the third bank's
-  write registers, in the pin channel of the second bank pair, which the
-  tree had within about 47 ps on placement parasitics. Repair on the
-  routes' parasitics is slow at this size (hold repair did not finish a pass
-  in 35 minutes, runs/012), so the stage repairs slew, capacitance and hold
-  on placement parasitics.
+- Global route (runs/014): setup and hold are now repaired on the routes'
+  parasitics, written once as SPEF, and hold is met on the routes at the fast
+  corner (core_clk +6.8 ps, crypto_clk +10.1 ps; run 013 had -81.8 ps). A leaf
+  clock net routes on the signal layers, around the SRAMs, while the estimate
+  runs it straight over; the clock tree no longer lets a gate or tree buffer
+  drive across a macro. Setup still reads -166.8 ps over 556 endpoints on the
+  rerouted database, though repair reached -12.6 ps in its own view: a net
+  that repair touches is estimated from placement, which on the worst path
+  (the reorder buffer's status select) reads 253 ps better than its route.
+  1,008 slew violations remain on the routes, since repair_design runs on
+  placement parasitics. The layer RC is still the kit's.
 - Hold repair puts 9 to 11 buffers between some scan_in pins and their first
   flop: the scan ports' input budget in the func SDC is not moved to the
   tree's latency as the other ports' are.
