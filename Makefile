@@ -172,9 +172,11 @@ include checks/checks.mk
 
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks on the final database;
-# both run even when the first fails.
+# both run even when the first fails. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: views early fpcheck latency
-	@status=0; $(SIGNOFF) --out $(BUILD)/signoff || status=1; \
+	@status=0; $(SIGNOFF) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
