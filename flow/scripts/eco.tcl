@@ -31,15 +31,18 @@ report_stage_timing "ECO before" eco_before.rpt
 lassign [count_misses] setup_misses hold_misses drv_misses
 puts "ECO misses before: $setup_misses setup endpoints, $hold_misses hold endpoints, $drv_misses slew or load pins"
 
-# An ECO mends the last few misses. Setup misses past this count belong to the
-# RTL or an earlier stage, so the ECO leaves them and says so.
-set setup_limit 200
-set fix_setup [expr { $setup_misses > 0 && $setup_misses <= $setup_limit }]
-if { $setup_misses > $setup_limit } {
-  puts "ECO $setup_misses setup endpoints fail, more than the $setup_limit an ECO takes on: setup is left as it is"
+# An ECO mends the last few misses. Misses of a kind past this count belong to
+# the RTL or an earlier stage, so the ECO leaves them and says so: every
+# change here costs a detailed route of the whole block (about 40 minutes).
+set eco_limit 200
+foreach { kind misses } [list setup $setup_misses hold $hold_misses drv $drv_misses] {
+  set fix_$kind [expr { $misses > 0 && $misses <= $eco_limit }]
+  if { $misses > $eco_limit } {
+    puts "ECO $misses $kind misses, more than the $eco_limit an ECO takes on: $kind is left as it is"
+  }
 }
 
-if { !$fix_setup && $hold_misses == 0 && $drv_misses == 0 } {
+if { !$fix_setup && !$fix_hold && !$fix_drv } {
   puts "ECO nothing to fix"
   write_db $::env(OUT)
   puts "ECO done after [elapsed]"
@@ -73,14 +76,14 @@ foreach net [$block getNets] {
 # EDITS
 remove_fillers
 global_route -start_incremental
-if { $drv_misses > 0 } {
+if { $fix_drv } {
   repair_design
 }
 if { $fix_setup } {
   hold_test_pins 1
   repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "sizeup,swap"
 }
-if { $hold_misses > 0 } {
+if { $fix_hold } {
   hold_test_pins 0
   set_dont_use $::slvt_cells
   repair_timing -hold -hold_margin 0 -allow_setup_violations
