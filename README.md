@@ -18,10 +18,15 @@ the M7 channels as pale bands.
 
 **Status: not signed off.** The RTL is frozen at commit 42e7f00 (see below).
 The frozen netlist is placed, through the clock tree with both clocks meeting
-the period at the slow corner, and globally routed with no overflow
-(runs/013). On the routes' parasitics core_clk misses setup by 68 ps and
-hold by 82 ps at the fast corner, so detailed routing has not started: there
-is no routed database, GDS, hand-off view or whole sign-off run yet.
+the period at the slow corner, and globally routed with no overflow and hold
+met on the routes' parasitics at the fast corner (runs/014); core_clk misses
+setup there by 166.8 ps (run 014, which went on to detailed routing) or
+100.4 ps (the trial stage of run 015, not on main). The first detailed route
+of the whole block (run 014) had not finished when this was written: its
+first pass left about 72,000 router violations at 90%, and it needs up to
+46 GB, more than the machine's 48 GB allow beside anything else, so a swap
+file was added by hand. There is no routed database, GDS, hand-off view or
+whole sign-off run yet.
 
 ## RTL freeze
 
@@ -50,12 +55,12 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | core_clk setup, placed, slow corner | -50 ps or better at this stage | +22.9 ps | runs/013, frozen netlist, flow of commit cd3d18d |
 | crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +160.5 ps | runs/013 |
 | placement guard band | 80 ps | +22.9 ps (miss) | runs/013 |
-| global route overflow | none before detailed routing | 0 (the trial route at placement left 57) | runs/013, frozen netlist |
-| clock tree guard band | 50 ps | +24.4 ps (miss), hold -1.5 ps at the fast corner | runs/013, frozen netlist |
-| SLVT share | at most 25% of instances | 2.1% after the clock tree | runs/013 |
+| global route overflow | none before detailed routing | 0 (the trial route at placement left 57) | runs/014, frozen netlist |
+| clock tree guard band | 50 ps | +3.5 ps (miss), hold -4.4 ps at the fast corner | runs/014, frozen netlist |
+| SLVT share | at most 25% of instances | 2.5% after global route | runs/014 |
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | not run | |
-| global route guard band | 25 ps | -68.0 ps (miss), hold -81.8 ps at the fast corner | runs/013, frozen netlist |
+| global route guard band | 25 ps | -166.8 ps (miss), hold +6.8 ps at the fast corner; trial stage -100.4 ps, hold +6.6 ps | runs/014; runs/015 (branch grt-route-rounds) |
 | routing, DRC, LVS | clean | not built | |
 
 ## Open items
@@ -89,11 +94,16 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   because Verilator wraps an index that the language and synthesis do not;
   only gate-level simulation showed it. Survivor 18 is the same kind of
   index.
-- The clock tree stage misses its 50 ps band (+24.4 ps on core_clk after
-  repair on the frozen netlist, runs/013), and placement leaves core_clk
-  endpoints inside the 80 ps placement band (+22.9 ps). Until commit
-  cd3d18d placement ran repair_design before estimating wire parasitics,
-  which left 4,863 slew violations after the tree (runs/011).
+- The clock tree stage misses its 50 ps band (+3.5 ps on core_clk after
+  repair, runs/014; +24.4 ps in run 013 before the gates were parted at the
+  SRAMs), and placement leaves core_clk endpoints inside the 80 ps placement
+  band (+22.9 ps).
+- Detailed routing of the whole block needs up to 46 GB (run 014): the
+  router holds a quarter of the die's results at a time before it commits
+  them. On this 48 GB machine the first attempt was stopped at 43 GB with
+  nothing else left, and the run that followed went on with a 32 GB swap
+  file added by hand (not part of the flow). The routing stages preload
+  jemalloc, which did not change the peak.
 - Global route (runs/014): setup and hold are now repaired on the routes'
   parasitics, written once as SPEF, and hold is met on the routes at the fast
   corner (core_clk +6.8 ps, crypto_clk +10.1 ps; run 013 had -81.8 ps). A leaf
