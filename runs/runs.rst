@@ -188,6 +188,33 @@ produce the figure.
      - 0
      - -
      - 192,338 cells, 65% utilization, 861 slew violations
+   * - 014 clock tree, gates parted at the SRAMs
+     - 42e7f00, flow of cddcc8a
+     - clock tree with setup and hold repair
+     - +3.5 (core_clk), +108.4 (crypto_clk)
+     - 0
+     - -4.4 ps (fast corner)
+     - -
+     - -
+     - 186,847 cells, 15,124 hold buffers inserted, 2 slew violations
+   * - 014 global route, repair on the routes' parasitics
+     - 42e7f00, flow of 2b94945
+     - global route with repair
+     - -166.8 (core_clk), +88.7 (crypto_clk)
+     - -15.8
+     - +6.8 ps (fast corner)
+     - 0
+     - -
+     - 191,898 cells, 1,008 slew violations
+   * - 015 global route, repair rounds on the routes (trial)
+     - 42e7f00, flow of a3d92ea (branch grt-route-rounds)
+     - global route with two repair rounds
+     - -100.4 (core_clk), +88.7 (crypto_clk)
+     - -9.8
+     - +6.6 ps (fast corner)
+     - 0
+     - -
+     - 192,349 cells, 203 slew violations
 
 The records:
 
@@ -204,6 +231,8 @@ The records:
 - 011_frozen_netlist.rst
 - 012_global_route_attempts.rst
 - 013_repair_design_fix.rst
+- 014_routed_parasitics.rst
+- 015_route_rounds_trial.rst
 
 layout_place.png is the placed database of run 013 (frozen netlist, stage
 scripts of commit cd3d18d): the context banks in two pairs along the north
