@@ -803,3 +803,25 @@ respect.
    * - SLVT share
      - 1.9% of the cells after placement
      - placement record after the second RTL timing pass, commit efda31e
+   * - frozen netlist: cells, cell and macro area
+     - 161,341 cells, 21,021.6 um2 of cells, 8,192.8 um2 of macros
+     - synthesis of commit 42e7f00 (runs/011)
+   * - frozen outline
+     - core 280.476 x 200.340 um, die 284.796 x 204.660 um (58,286.3 um2)
+     - floorplan of the frozen netlist (runs/009, runs/011)
+   * - placed worst setup slack, frozen netlist
+     - +22.9 ps core_clk, +160.5 ps crypto_clk (ideal clocks), 57%
+       utilization
+     - runs/013, repeated exactly in runs/014
+   * - clock tree, frozen netlist
+     - core_clk +3.5 ps setup, -4.4 ps hold at the fast corner; 15,124 hold
+       buffers
+     - runs/014, flow of commit cddcc8a
+   * - global route, frozen netlist
+     - no overflow; core_clk -166.8 ps setup, hold +6.8 ps on the routes'
+       parasitics; 191,898 cells, 1,008 slew violations
+     - runs/014, flow of commit 2b94945
+   * - first pass of the detailed router
+     - 111,323 router violations after 68 minutes at 8 threads; up to
+       47.8 GB of memory
+     - runs/014
