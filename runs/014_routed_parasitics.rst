@@ -92,3 +92,41 @@ reads -166.8 ps over 556 endpoints. The worst path runs from
 last, a BUFx3, drives 47.7 fF at 127 ps slew) into the status registers.
 Slew violations on the routes (1,008) are not repaired at this stage, since
 repair_design runs on placement parasitics.
+
+Detailed route
+--------------
+
+``make views`` went on to the detailed route of this global route (commit
+2b94945, 8 threads, jemalloc preloaded), although core_clk setup was 167 ps
+short: this pass is to show what the later stages meet.
+
+The router's memory follows its batches: it routes a quarter of the die's
+regions before committing any of them, so its size climbs through each
+quarter and falls back after it (18.7 GB at a tenth of the first pass, 33 GB
+at a fifth, 38 GB at the first quarter's end). A first attempt on run 013's
+database (6 threads, glibc's allocator) was stopped at 34 GB with the machine
+nearly out of memory; with jemalloc the curve was the same, and the run was
+stopped by a memory guard of this session at 43 GB. The run recorded here
+went on with a 32 GB swap file added to the machine by hand (not part of the
+flow): peak 47.8 GB, of which at most about 5 GB in swap. The machine has
+48 GB. A glibc arena limit of 2 (MALLOC_ARENA_MAX) slowed pin access by more
+than half and was dropped.
+
+Pin access took 15.9 minutes, track assignment 1.4. The first pass::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 100% with 90542 violations.
+    [INFO DRT-0199]   Number of violations = 111323.
+    [INFO DRT-0267] cpu time = 08:38:58, elapsed time = 01:08:16, memory = 3873.75 (MB), peak = 47804.82 (MB)
+
+111,323 router violations after the first pass is many for 193,830 nets.
+The global route used a layer adjustment of 0.25 on M2 to M7, where the
+flow's default is 0.5, so the router's guides may ask for more of a tile's
+tracks than it can use.
+
+The second pass (ripping up where there are violations) ran slower: 10% in
+9.9 minutes, 48,166 violations at 90% after 99 minutes. The route had not
+finished when this record was written, so there is no routed database yet.
+A global route of the clock-tree database at the flow's default adjustment
+of 0.5 (scratch script, 4 threads) had not cleared its overflow after 20 of
+its 30 extra iterations, about 75 minutes.

@@ -23,9 +23,10 @@ met on the routes' parasitics at the fast corner (runs/014); core_clk misses
 setup there by 166.8 ps (run 014, which went on to detailed routing) or
 100.4 ps (the trial stage of run 015, not on main). The first detailed route
 of the whole block (run 014) had not finished when this was written: its
-first pass left about 72,000 router violations at 90%, and it needs up to
-46 GB, more than the machine's 48 GB allow beside anything else, so a swap
-file was added by hand. There is no routed database, GDS, hand-off view or
+first pass took 68 minutes and left 111,323 router violations, the second
+was at 48,166 at 90% after 99 minutes, and it needs up to 47.8 GB, more than
+the machine's 48 GB allow beside anything else, so a swap file was added by
+hand. There is no routed database, GDS, hand-off view or
 whole sign-off run yet.
 
 ## RTL freeze
@@ -61,7 +62,7 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | not run | |
 | global route guard band | 25 ps | -166.8 ps (miss), hold +6.8 ps at the fast corner; trial stage -100.4 ps, hold +6.6 ps | runs/014; runs/015 (branch grt-route-rounds) |
-| routing, DRC, LVS | clean | not built | |
+| routing, DRC, LVS | clean | not built; detailed route under way, 111,323 router violations after its first pass | runs/014 |
 
 ## Open items
 
