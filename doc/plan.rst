@@ -821,7 +821,7 @@ respect.
      - no overflow; core_clk -166.8 ps setup, hold +6.8 ps on the routes'
        parasitics; 191,898 cells, 1,008 slew violations
      - runs/014, flow of commit 2b94945
-   * - first pass of the detailed router
-     - 111,323 router violations after 68 minutes at 8 threads; up to
-       47.8 GB of memory
+   * - first passes of the detailed router
+     - 111,323 router violations after 68 minutes at 8 threads, 31,974
+       after the second pass (89 minutes); up to 47.8 GB of memory
      - runs/014

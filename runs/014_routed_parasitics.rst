@@ -124,9 +124,14 @@ The global route used a layer adjustment of 0.25 on M2 to M7, where the
 flow's default is 0.5, so the router's guides may ask for more of a tile's
 tracks than it can use.
 
-The second pass (ripping up where there are violations) ran slower: 10% in
-9.9 minutes, 48,166 violations at 90% after 99 minutes. The route had not
-finished when this record was written, so there is no routed database yet.
+The second pass (ripping up where there are violations) ran slower::
+
+    [INFO DRT-0199]   Number of violations = 31974.
+    [INFO DRT-0267] cpu time = 10:41:43, elapsed time = 01:28:45, memory = 3984.29 (MB), peak = 47804.82 (MB)
+    [INFO DRT-0195] Start 2nd optimization iteration.
+
+The route had not finished when this record was written (its third pass had
+just started), so there is no routed database yet.
 A global route of the clock-tree database at the flow's default adjustment
 of 0.5 (scratch script, 4 threads) had not cleared its overflow after 20 of
 its 30 extra iterations, about 75 minutes.

@@ -24,7 +24,7 @@ setup there by 166.8 ps (run 014, which went on to detailed routing) or
 100.4 ps (the trial stage of run 015, not on main). The first detailed route
 of the whole block (run 014) had not finished when this was written: its
 first pass took 68 minutes and left 111,323 router violations, the second
-was at 48,166 at 90% after 99 minutes, and it needs up to 47.8 GB, more than
+took 89 minutes and left 31,974, and it needs up to 47.8 GB, more than
 the machine's 48 GB allow beside anything else, so a swap file was added by
 hand. There is no routed database, GDS, hand-off view or
 whole sign-off run yet.
