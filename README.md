@@ -62,7 +62,7 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | not run | |
 | global route guard band | 25 ps | -166.8 ps (miss), hold +6.8 ps at the fast corner; trial stage -100.4 ps, hold +6.6 ps | runs/014; runs/015 (branch grt-route-rounds) |
-| routing, DRC, LVS | clean | not built; detailed route under way, 111,323 router violations after its first pass | runs/014 |
+| routing, DRC, LVS | clean | not built; detailed route unfinished, 111,323 router violations after its first pass and 31,974 after its second | runs/014 |
 
 ## Open items
 
