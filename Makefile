@@ -80,13 +80,23 @@ ROUTE_COMMON := flow/scripts/route_common.tcl
 # pass under the C library's allocator (34 GB at a fifth, on 6 threads), so the
 # stages that route in detail run with jemalloc where the machine has it.
 JEMALLOC := $(firstword $(wildcard /lib/x86_64-linux-gnu/libjemalloc.so.2 /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
-STAGE_ENV_droute := $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC))
-STAGE_ENV_eco := $(STAGE_ENV_droute)
+STAGE_ENV_droute = $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC)) DRT_END_ITER=$(DRT_END_ITER)
+STAGE_ENV_eco = $(STAGE_ENV_droute)
+
+# The detailed route needs most of the machine's memory, so nothing big runs
+# beside it and it takes more of the cores, at a count of its own that is
+# pinned like THREADS. Its passes stop after DRT_END_ITER (the router's own
+# limit is 64) so that a run ends inside a working day; the violations left
+# are counted by the stage and by the sign-off.
+ROUTE_THREADS ?= 12
+DRT_END_ITER ?= 5
+OPENROAD_droute := openroad -no_init -exit -threads $(ROUTE_THREADS)
+OPENROAD_eco := $(OPENROAD_droute)
 
 define late_stage
 	@$(STEP) $(1) $(OUT)/$(1).log "$(OUT)/$(4)" "$(call STAGE_INPUTS,$(2)) $(3) $(5)" \
 	  env $(STAGE_ENV_$(1)) IN=$(3) OUT=$(OUT)/$(4) REPORT_DIR=$(OUT)/reports/$(1) PLATFORM_TCL=$(PLATFORM_TCL) RCX_RULES=$(RCX_RULES) \
-	  $(OPENROAD) flow/scripts/$(2).tcl
+	  $(or $(OPENROAD_$(1)),$(OPENROAD)) flow/scripts/$(2).tcl
 endef
 
 cts: place

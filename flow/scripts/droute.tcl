@@ -25,7 +25,12 @@ proc drc_count { report } {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc [report_path droute_drc.rpt] -output_maze [report_path maze.log] -verbose 1
+set route_args [list -output_drc [report_path droute_drc.rpt] -output_maze [report_path maze.log] -verbose 1]
+if { [info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne "" } {
+  lappend route_args -droute_end_iter $::env(DRT_END_ITER)
+  puts "DRT passes end after iteration $::env(DRT_END_ITER)"
+}
+detailed_route {*}$route_args
 puts "DRT detailed route done after [elapsed]"
 
 set violations [drc_count [report_path droute_drc.rpt]]
