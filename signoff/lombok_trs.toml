@@ -1,15 +1,16 @@
 include = "signoff/lombok_trs.limits.toml"
 design = "design.json"
 
-# The final database by default; -D database=... checks an earlier stage's
-# database with the logic checks while the layout is being built.
+# The final database and GDS by default; -D database=... (and -D gds=...)
+# check an earlier stage's database while the layout is being built.
 [vars]
 database = "build/lombok_trs/6_final.odb"
+gds = "build/lombok_trs/6_final.gds"
 
 [files]
 synth = "build/synth/lombok_trs.synth.v"
 odb = "$database"
-gds = "build/lombok_trs/6_final.gds"
+gds = "$gds"
 
 # MODES
 [[mode]]

@@ -150,6 +150,9 @@ puts "ECO incremental global route done after [elapsed]"
 # the edits did not touch. That net's wires and its cell's nets go too, and the
 # route runs once more.
 set route_args [list -output_drc [report_path eco_drc.rpt] -verbose 1]
+if { [info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne "" } {
+  lappend route_args -droute_end_iter $::env(DRT_END_ITER)
+}
 if { [catch { detailed_route {*}$route_args } message] } {
   puts "ECO detailed route stopped: $message"
   set cleared 0
