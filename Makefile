@@ -125,6 +125,8 @@ final: eco
 	  $(PYTHON_EXE) flow/scripts/stream_gds.py --def $(OUT)/6_final.def --top $(DESIGN) \
 	  --tech $(KIT_LYT) --tech-lef $(BUILD)/platform/lef/asap7_tech_*.lef --lef $(BUILD)/platform/lef/*.lef \
 	  --gds $(KIT_GDS) --allow-empty 'fake.*' --copies $(OUT)/gds_kit --out $(OUT)/6_final.gds
+	@$(STEP) layout_png $(OUT)/layout_png.log "$(OUT)/6_final.png" "flow/scripts/layout_png.py $(OUT)/6_final.gds" \
+	  $(PYTHON_EXE) flow/scripts/layout_png.py --gds $(OUT)/6_final.gds --top $(DESIGN) --out $(OUT)/6_final.png
 
 # HAND-OFF VIEWS
 # Liberty and SPEF a corner, then the SDC a mode, each in a session of its own
