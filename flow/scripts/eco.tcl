@@ -42,6 +42,22 @@ foreach { kind misses } [list setup $setup_misses hold $hold_misses drv $drv_mis
   }
 }
 
+# An ECO mends timing on a finished route. While the router has left more
+# violations than this, the route is not finished: the wires that its next
+# passes move change the timing that an ECO would mend, and every edit here
+# reroutes the whole block. The ECO then leaves timing as it is and says so.
+set route_limit 1000
+set route_violations [block_figure drt_violations]
+if { $route_violations eq "" } {
+  utl::error FLW 61 "The routed database holds no router violation count."
+}
+if { $route_violations > $route_limit } {
+  puts "ECO [expr { int($route_violations) }] router violations, more than the $route_limit of a finished route: timing is left as it is"
+  set fix_setup 0
+  set fix_hold 0
+  set fix_drv 0
+}
+
 if { !$fix_setup && !$fix_hold && !$fix_drv } {
   puts "ECO nothing to fix"
   write_db $::env(OUT)
