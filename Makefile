@@ -85,9 +85,10 @@ STAGE_ENV_eco = $(STAGE_ENV_droute)
 
 # The detailed route needs most of the machine's memory, so nothing big runs
 # beside it and it takes more of the cores, at a count of its own that is
-# pinned like THREADS. Its passes stop after DRT_END_ITER (the router's own
-# limit is 64) so that a run ends inside a working day; the violations left
-# are counted by the stage and by the sign-off.
+# pinned like THREADS. Its passes are numbered from 0 and stop after pass
+# DRT_END_ITER (the router's own limit is 64), so that a run ends inside a
+# working day: DRT_END_ITER = 1 runs two passes. The violations left are
+# counted by the stage and by the sign-off.
 ROUTE_THREADS ?= 12
 DRT_END_ITER ?= 5
 OPENROAD_droute := openroad -no_init -exit -threads $(ROUTE_THREADS)
