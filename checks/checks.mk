@@ -61,7 +61,7 @@ signoff-own:
 # Each check seen to fail on a bad input, made from PLACED_DB
 PLACED_DB ?= $(OUT)/3_place.odb
 checks-selftest:
-	$(CHECK_ENV) NETLIST=$(NETLIST) PLACED_DB=$(PLACED_DB) BUILD=$(BUILD) bash checks/selftest.sh
+	$(CHECK_ENV) NETLIST=$(NETLIST) PLACED_DB=$(PLACED_DB) ROUTED_DB=$(ROUTED_DB) BUILD=$(BUILD) bash checks/selftest.sh
 
 # LAYER RC FIT
 # Rewrites flow/block/layer_rc.tcl from the extraction of the routed database.

@@ -231,19 +231,20 @@ expect_failure guard_bands "$work/bands_unparsed (GRT slack 'none')" \
   python3 checks/guard_bands.py flow/block/guard_bands.tcl "$work/bands_unparsed"
 
 # RC AND WNS CORRELATION: the global-route estimate with every layer's RC doubled
-if [ -f "$out/5_1_grt.odb" ] && [ -f "$out/5_route.odb" ]; then
+routed=${ROUTED_DB:-$out/5_2_route.odb}
+if [ -f "$out/5_1_grt.odb" ] && [ -f "$routed" ]; then
   awk '/^set_(layer|wire)_rc/ && !/-via/ {
          for (i = 1; i <= NF; i++) if ($i == "-resistance" || $i == "-capacitance") $(i + 1) = 2 * $(i + 1)
        } { print }' flow/block/layer_rc.tcl > "$work/layer_rc_doubled.tcl"
   sed "s#^set ::layer_rc_script .*#set ::layer_rc_script $work/layer_rc_doubled.tcl#" "$PLATFORM_TCL" \
     > "$work/platform_doubled.tcl"
   expect_failure rc_correlation "$work/layer_rc_doubled.tcl" env PLATFORM_TCL="$work/platform_doubled.tcl" \
-    bash checks/rc_correlation.sh "$out/5_1_grt.odb" "$out/5_route.odb" "$work/rc_correlation"
+    bash checks/rc_correlation.sh "$out/5_1_grt.odb" "$routed" "$work/rc_correlation"
   expect_failure wns_correlation "$work/layer_rc_doubled.tcl" env PLATFORM_TCL="$work/platform_doubled.tcl" \
-    bash checks/wns_correlation.sh "$out/5_1_grt.odb" "$out/5_route.odb" "$work/wns_correlation"
+    bash checks/wns_correlation.sh "$out/5_1_grt.odb" "$routed" "$work/wns_correlation"
 else
-  skip rc_correlation "no global-route and routed databases in $out"
-  skip wns_correlation "no global-route and routed databases in $out"
+  skip rc_correlation "no global-route database in $out or no routed database $routed"
+  skip wns_correlation "no global-route database in $out or no routed database $routed"
 fi
 
 echo "selftest: $expected failed as expected, $wrong did not, $not_run not run"

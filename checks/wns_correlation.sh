@@ -37,6 +37,12 @@ foreach file $::lib_files(slow) {
 source $::layer_rc_script
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+# Setup is judged with the test pins held at 0, as every stage's setup report
+# is (shift runs at a tenth of the clock rate).
+set test_pins [get_ports -quiet {scan_en scan_mode}]
+if { [llength $test_pins] } {
+  set_case_analysis 0 $test_pins
+}
 if { $::env(PARASITICS) eq "global_route" } {
   estimate_parasitics -global_routing
 } elseif { $::env(SPEF) ne "" } {
