@@ -30,7 +30,7 @@ platform:
 # SYNTHESIS
 synth: platform
 	@$(STEP) synth $(BUILD)/synth/synth.log "$(NETLIST)" \
-	  "rtl flow/synth/config.mk flow/synth/clock_gate.tcl flow/synth/clock_gate.v flow/synth/run.sh \
+	  "rtl flow/synth/config.mk flow/synth/canonicalize.tcl flow/synth/clock_gate.tcl flow/synth/clock_gate.v flow/synth/run.sh \
 	   flow/tech/dont_use.txt $(KIT_FILES)" \
 	  env BUILD=$(BUILD) THREADS=$(THREADS) bash flow/synth/run.sh
 	@$(STEP) cells $(BUILD)/synth/cells.log "$(BUILD)/synth/cells_by_unit.txt" \

@@ -40,5 +40,5 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # CLOCK GATES
-export SYNTH_CANONICALIZE_TCL = $(SYNTH_HOME)/clock_gate.tcl
+export SYNTH_CANONICALIZE_TCL = $(SYNTH_HOME)/canonicalize.tcl
 export CLOCK_GATE_MAP = $(SYNTH_HOME)/clock_gate.v
