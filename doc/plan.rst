@@ -483,6 +483,16 @@ starting utilization and 1.4:1 that gives a core of 280.476 x 200.340 um
 freeze on, an RTL change needs a reason from a report, a review finding or a
 failing test.
 
+Synthesis keeps the RTL's register names. Yosys reads each unpacked register
+array (the scanner's table, the steering unit's pair flags, the pools' entries)
+as a memory and, left to itself, joins words before mapping them to flops, so
+that a flop is named after the widened word (``table_q[0][100]`` for bit 1 of
+element 3) and the sign-off's RTL comparison pairs it with the wrong register.
+The synthesis hook maps every such array to flops per element first; the
+netlist then has 160,960 cells (20,955.6 um2) instead of 161,341, and the RTL
+comparison passes on its floorplan database (runs/016). The layout of
+runs/016 still carries the older netlist. The frozen outline stays as it is.
+
 The estimate was low because the flops dominate. The 256-bit beat is carried
 through seven front-end stages, the context store holds three 1,024-bit flow
 bitmaps and a flop next to every bank pin, the packers queue four 256-bit
@@ -825,3 +835,20 @@ respect.
      - 111,323 router violations after 68 minutes at 8 threads, 31,974
        after the second pass (89 minutes); up to 47.8 GB of memory
      - runs/014
+   * - global route, repeated on the same database
+     - core_clk -129.3 ps setup, hold +2.3 ps; 191,373 cells, 948 slew
+       violations (run 014 read -166.8 ps)
+     - runs/016, flow of commit b22800d
+   * - detailed route, two passes
+     - 108,837 router violations after the first pass (41 minutes at 12
+       threads), 31,283 after the second (56 minutes), 28,511 at the end;
+       seven in ten on M2 and M3; peak 47.8 GB
+     - runs/016
+   * - extracted timing of the two-pass route
+     - core_clk -176.7 ps over 989 endpoints, crypto_clk +110.0 ps; hold
+       -2.0 ps at the fast corner
+     - runs/016 (ECO stage's report before its edits)
+   * - fitted layer RC (least squares over 192,796 extracted nets)
+     - wire capacitance 12 to 41% above the kit's figures (M7 most),
+       resistance up to 36% below (M2); per-net RMS error 20% in capacitance
+     - runs/016, fitted on the two-pass route

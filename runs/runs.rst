@@ -215,6 +215,24 @@ produce the figure.
      - 0
      - -
      - 192,349 cells, 203 slew violations
+   * - 016 global route (repeat of run 014's stage and input)
+     - 42e7f00, flow of b22800d
+     - global route with repair
+     - -129.3 (core_clk), +87.5 (crypto_clk)
+     - -7.5
+     - +2.3 ps (fast corner)
+     - 0
+     - -
+     - 191,373 cells, 948 slew violations
+   * - 016 detailed route (two passes), ECO, fill, GDS
+     - 42e7f00, flow of b22800d, ``DRT_END_ITER=1``
+     - routed, filled GDS; hand-off views; whole sign-off run
+     - -176.7 (core_clk), +110.0 (crypto_clk), extracted
+     - -40.1
+     - -2.0 ps (fast corner)
+     - 0 going in
+     - 28,511 router violations; 1,302 shorts in signoff's LVS
+     - 191,373 cells, 2,039 slew violations
 
 The records:
 
@@ -233,7 +251,9 @@ The records:
 - 013_repair_design_fix.rst
 - 014_routed_parasitics.rst
 - 015_route_rounds_trial.rst
+- 016_first_full_pass.rst
 
+layout_route.png is M2 to M7 of run 016's GDS (flow/scripts/layout_png.py).
 layout_place.png is the placed database of run 013 (frozen netlist, stage
 scripts of commit cd3d18d): the context banks in two pairs along the north
 edge, the second against the north staging pool, staging pools at the east
