@@ -9,25 +9,26 @@ order. It is one flat block (`lombok_trs`) on ASAP7 with 14 SRAM macros, a
 SystemVerilog, synthesis runs through OpenROAD-flow-scripts, and the physical
 stages from floorplan on are our own Tcl scripts.
 
-![placed layout](runs/layout_place.png)
+![routed layout](runs/layout_route.png)
 
-The picture is the placed database of runs/013_repair_design_fix.rst (frozen
-netlist of commit 42e7f00, stage scripts of commit cd3d18d): core_clk flops
-in blue, crypto_clk flops in orange, macros dark with their pin edge in red,
-the M7 channels as pale bands.
+The picture is M2 to M7 of the GDS of runs/016_first_full_pass.rst (frozen
+netlist of commit 42e7f00, flow of commit b22800d, two detailed-route passes),
+drawn by flow/scripts/layout_png.py. runs/layout_place.png is the placed
+database of run 013 with the units coloured.
 
 **Status: not signed off.** The RTL is frozen at commit 42e7f00 (see below).
-The frozen netlist is placed, through the clock tree with both clocks meeting
-the period at the slow corner, and globally routed with no overflow and hold
-met on the routes' parasitics at the fast corner (runs/014); core_clk misses
-setup there by 166.8 ps (run 014, which went on to detailed routing) or
-100.4 ps (the trial stage of run 015, not on main). The first detailed route
-of the whole block (run 014) had not finished when this was written: its
-first pass took 68 minutes and left 111,323 router violations, the second
-took 89 minutes and left 31,974, and it needs up to 47.8 GB, more than
-the machine's 48 GB allow beside anything else, so a swap file was added by
-hand. There is no routed database, GDS, hand-off view or
-whole sign-off run yet.
+Run 016 took the frozen netlist from an empty build folder through every stage
+to a routed, filled GDS and the hand-off views, and started the whole
+sign-off run; the figures below come from the checks that it had finished
+when this was written. The detailed route was stopped after two passes (`DRT_END_ITER=1`) so
+that the sign-off run fitted in the same working day: it leaves 28,511 router
+violations, 1,302 shorts in the layout check and core_clk at -176.7 ps on
+extracted parasitics, so routing, DRC, LVS and slack fail, among others (see
+Targets and results, and signoff/pending). After that run two flow changes
+landed that the layout of run 016 does not carry yet: synthesis maps register
+arrays to flops per element (the RTL comparison passes on a floorplan database
+of that netlist, and failed on run 016's), and the layer RC is fitted to run
+016's extraction. Both make the next `make` rebuild every stage.
 
 ## RTL freeze
 
@@ -51,18 +52,23 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | bench runs | all pass | 12 of 12 (16 of 16 items) | signoff `--only lock,design,bench,coverage,mutants`, commit e142188 |
 | coverage | 90% of lines and branches | 100% and 100% | same run |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 (2 more proved equivalent) | same run |
-| gate-level simulation, synthesized netlist | all runs pass | 48 of 48 (12 runs, 4 starts) | signoff `--only gatesim` on a netlist of the packer fix (the final-netlist item needs a routed database) |
-| size | about 50,000 instances (limit 150,000 logic cells) | 161,341 cells, 146,775 without buffers and ties (miss) | synthesis of commit 42e7f00 |
+| gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 items | whole sign-off run of runs/016 |
+| size | at most 150,000 logic cells (1.5 times the limit file's 100,000; buffers and ties aside) | 146,775 logic cells of 161,341 (pass; the plan's about 50,000 instances was low) | whole sign-off run of runs/016 |
 | core_clk setup, placed, slow corner | -50 ps or better at this stage | +22.9 ps | runs/013, frozen netlist, flow of commit cd3d18d |
 | crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +160.5 ps | runs/013 |
 | placement guard band | 80 ps | +22.9 ps (miss) | runs/013 |
-| global route overflow | none before detailed routing | 0 (the trial route at placement left 57) | runs/014, frozen netlist |
+| global route overflow | none before detailed routing | 0 | runs/014 and runs/016 |
 | clock tree guard band | 50 ps | +3.5 ps (miss), hold -4.4 ps at the fast corner | runs/014, frozen netlist |
-| SLVT share | at most 25% of instances | 2.5% after global route | runs/014 |
+| SLVT share | at most 25% of instances | 2.5% of the final netlist (`make check-slvt`) | runs/016 |
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | not run | |
-| global route guard band | 25 ps | -166.8 ps (miss), hold +6.8 ps at the fast corner; trial stage -100.4 ps, hold +6.6 ps | runs/014; runs/015 (branch grt-route-rounds) |
-| routing, DRC, LVS | clean | not built; detailed route unfinished, 111,323 router violations after its first pass and 31,974 after its second | runs/014 |
+| global route guard band | 25 ps | -129.3 ps (miss), hold +2.3 ps at the fast corner (run 014: -166.8 ps on the same input); trial stage -100.4 ps | runs/016; runs/014; runs/015 (branch grt-route-rounds) |
+| routing, DRC, LVS | clean | two detailed-route passes leave 28,511 router violations; DRC markers in 14 judged rules on 122 of 609 windows; LVS 1,302 shorts, VDD to VSS among them (all miss) | whole sign-off run of runs/016 |
+| setup and hold, extracted, every mode and corner | no negative slack | core_clk setup -176.7 ps at the slow corner over 1,003 endpoints; hold -2.0 ps at the fast corner on 2 endpoints (miss) | whole sign-off run of runs/016 |
+| slew and load | Liberty's and the SDC's limits | 2,025 pins over the slew limit at the slow corner (worst 669 ps, the scan enable at a clock gate), 8 over the load limit (miss) | whole sign-off run of runs/016 |
+| RTL comparison of the final netlist | proved equal | 9,175 of 28,869 registers unpaired or differing (miss: register-array names, see Open items); passes on the floorplan database of the synthesis of commit 814fd2e | whole sign-off run of runs/016; trial in runs/016 |
+| extracted WNS against global route | within 25 ps | core_clk -176.7 against -164.1 ps (12.6 ps), crypto_clk +111.0 against +69.9 ps (41.0 ps, miss) | `checks/wns_correlation.sh` with the fitted layer RC, runs/016 |
+| global-route delay against extracted, 1,000 worst setup paths | 90% within 5% | 99.9% (worst 5.5%), with the layer RC fitted to the same extraction | `checks/rc_correlation.sh`, runs/016 |
 
 ## Open items
 
@@ -77,9 +83,17 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   lane choices that avoid the partner lane (up to 999 on workload, with the
   long run at 996 or lower).
 - The synthesized netlist has 161,341 cells against about 50,000 planned;
-  signoff's size check allows 1.5 times the limit file's 100,000 and fails.
-  The plan's cell estimate is rebuilt from the synthesized units in
-  doc/plan.rst.
+  signoff's size check counts 146,775 logic cells (buffers and ties aside)
+  against its 150,000 and passes (runs/016). The plan's cell estimate is
+  rebuilt from the synthesized units in doc/plan.rst.
+- The RTL comparison failed on run 016: Yosys read each unpacked register
+  array as a memory and widened its words before mapping them to flops, so a
+  flop was named after the widened word (`table_q[0][100]` for bit 1 of
+  element 3) and paired with the wrong RTL register; 9,175 registers and 56
+  macro inputs followed. The synthesis hook (flow/synth/canonicalize.tcl,
+  commit 814fd2e) now maps each array per element, and the comparison passes
+  on the floorplan database of that netlist (7 of 7 items, 25 of 90,946
+  points resting on random cycles). The layout has not been rebuilt from it.
 - The mutants check passes (27 of 30 over all modules, 15 of 20 in control
   logic). The survivors are argued, not proved, unobservable: 18 inverts an
   index bit that Verilator drops as out of range, so the mutated netlist
@@ -99,23 +113,33 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   repair, runs/014; +24.4 ps in run 013 before the gates were parted at the
   SRAMs), and placement leaves core_clk endpoints inside the 80 ps placement
   band (+22.9 ps).
-- Detailed routing of the whole block needs up to 46 GB (run 014): the
-  router holds a quarter of the die's results at a time before it commits
-  them. On this 48 GB machine the first attempt was stopped at 43 GB with
-  nothing else left, and the run that followed went on with a 32 GB swap
-  file added by hand (not part of the flow). The routing stages preload
-  jemalloc, which did not change the peak.
-- Global route (runs/014): setup and hold are now repaired on the routes'
-  parasitics, written once as SPEF, and hold is met on the routes at the fast
-  corner (core_clk +6.8 ps, crypto_clk +10.1 ps; run 013 had -81.8 ps). A leaf
-  clock net routes on the signal layers, around the SRAMs, while the estimate
-  runs it straight over; the clock tree no longer lets a gate or tree buffer
-  drive across a macro. Setup still reads -166.8 ps over 556 endpoints on the
-  rerouted database, though repair reached -12.6 ps in its own view: a net
-  that repair touches is estimated from placement, which on the worst path
-  (the reorder buffer's status select) reads 253 ps better than its route.
-  1,008 slew violations remain on the routes, since repair_design runs on
-  placement parasitics. The layer RC is still the kit's.
+- Detailed routing of the whole block needs up to 47.8 GB (runs 014 and
+  016): the router holds a quarter of the die's results at a time before it
+  commits them. On this 48 GB machine it runs with a 32 GB swap file added by
+  hand (not part of the flow); run 016 put up to 9 GB in it. Nothing big runs
+  beside the route.
+- The detailed route is unfinished: run 016 stopped it after two passes
+  (`DRT_END_ITER=1`), with 28,511 router violations, seven in ten on M2 and
+  M3, and 4,503 shorts among them. The next attempt raises the global
+  route's adjustment on M2 and M3 above the upper layers' and judges it at
+  global route. The pass limit is part of the route's command, like THREADS:
+  a later `make` that leaves it out reruns the route.
+- The global route does not repeat exactly: run 016 read -129.3 ps on
+  core_clk where run 014 read -166.8 ps, from the same stage, database and
+  thread count.
+- Timing after the route (runs/016, sign-off): core_clk misses setup by
+  176.7 ps at the slow corner over 1,003 endpoints, worst from the scanner's
+  byte count into its table; hold misses by 2.0 ps on 2 endpoints at the fast
+  corner; 2,025 pins break the slew limit at the slow corner, worst the
+  scan-enable pins of clock gates (669 ps against 320). The ECO stage leaves
+  all of it, since the route is unfinished. Repair at global route reads about
+  50 ps better than the extracted route; the layer RC is now fitted to run
+  016's extraction (wire capacitance 12 to 41% above the kit's figures), which
+  the next run's estimates use.
+- Extracted WNS against the global-route figure (own check, fitted RC):
+  core_clk within 12.6 ps, crypto_clk 41.0 ps apart, against 25 allowed. The
+  RC correlation passes (99.9% of the 1,000 worst paths within 5%), but the
+  RC was fitted to the same extraction, so that figure is in-sample.
 - Hold repair puts 9 to 11 buffers between some scan_in pins and their first
   flop: the scan ports' input budget in the func SDC is not moved to the
   tree's latency as the other ports' are.
@@ -131,8 +155,8 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 - The floorplan moved the second bank pair east of the west half that the
   architecture gives the banks (runs/009); the plan records why, and the
   design review's rows 17 to 23 come from a review of that change.
-- The own checks' self-test (checks/selftest.sh, about 19 minutes) is not in
-  CI, and the RC and WNS correlation checks need a routed database.
+- The own checks' self-test (checks/selftest.sh, about 30 minutes with the
+  correlation checks) is not in CI.
 - The thread count is part of every stage's command, so a run with another
   THREADS reruns the stages from synthesis on. Builds made before the
   platform stopped naming the checkout's path rerun from the floorplan on.
@@ -157,7 +181,8 @@ floorplan check 1.0). Other targets:
 | `make synth` | ORFS synthesis at the slow corner into build/synth |
 | `make place` | floorplan, scan swap, power grid, placement with repair |
 | `make model` | the Murphi models (needs the Debian package rumur) |
-| `make cts`, `groute`, `droute`, `eco`, `final`, `views` | the stages after placement, each saving a database |
+| `make cts`, `groute`, `droute`, `eco`, `final`, `views` | the stages after placement, each saving a database; `DRT_END_ITER=N` stops the detailed route after pass N (from 0; default 5), and must then be given to every later `make` |
+| `make fit-layer-rc` | fits flow/block/layer_rc.tcl to the extraction of the routed database (every stage reruns after it) |
 | `make signoff` | the whole flow, the whole sign-off run and the own checks |
 
 The block is one flat level, so there is no script for flat timing across a
@@ -176,7 +201,7 @@ The project's own checks, each seen to fail once on a bad input:
 | checks/pins_channels.sh (`make check-pins`) | pin sides, lane pin order, M7 channels free of supply and of signal wires | seg_valid moved to the east edge; an M7 wire in a channel |
 | checks/clock_slew.sh (`make check-clock-slew`) | clock-pin slew at each corner and mode against the SDC's clock-path limit | an SDC with a 60 ps limit; the project's SDC sets no such limit, so the check has nothing to hold |
 | checks/guard_bands.py (`make check-guard-bands`) | each stage's worst setup slack against its band | made-up stage reports, and an unparsed slack |
-| checks/rc_correlation.sh, checks/wns_correlation.sh | global-route against extracted delay on the 1,000 worst setup paths (90% within 5%), and extracted WNS within 25 ps of the global-route figure | not yet: they need a routed database, and fail while there is none |
+| checks/rc_correlation.sh, checks/wns_correlation.sh (`make check-rc-correlation`, `make check-wns`) | global-route against extracted delay on the 1,000 worst setup paths (90% within 5%), and extracted WNS within 25 ps of the global-route figure, with the fitted layer RC and the test pins held at 0 | the global-route estimate with every layer's fitted R and C doubled (rc: 0 of 1,000 paths within 5%); both also fail while the layer RC is the kit's |
 
 `make signoff-own` runs them all and fails if any fails; `make checks-selftest`
 feeds each its bad input (about 19 minutes, not in CI).
