@@ -65,7 +65,11 @@ if { [info exists ::env(SPEF)] && $::env(SPEF) ne "" } {
   read_spef $::env(SPEF)
   set source "SPEF"
 } elseif { $routed } {
+  # extract_parasitics fills the database only: the timer reads the result
+  # through SPEF.
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(WORK)/$::env(CORNER).spef
+  read_spef $::env(WORK)/$::env(CORNER).spef
   set source "extracted"
 } else {
   estimate_parasitics -placement
@@ -151,7 +155,7 @@ problems=""
 for mode in $modes; do
   for corner in $corners; do
     log=$work/$mode.$corner.log
-    env DATABASE="$database" CORNER="$corner" SDC="$sdc_dir/lombok_trs.$mode.sdc" RCX_RULES="$rules" \
+    env DATABASE="$database" CORNER="$corner" SDC="$sdc_dir/lombok_trs.$mode.sdc" RCX_RULES="$rules" WORK="$work" \
       timeout 3600 openroad -no_init -exit -threads "$threads" "$work/slew.tcl" > "$log" 2>&1 \
       || fail "openroad stopped on $mode at $corner, see $log"
     if grep -q '^LIMIT none' "$log"; then

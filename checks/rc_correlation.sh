@@ -53,7 +53,11 @@ if { [llength $test_pins] } {
 if { $::env(SPEF) ne "" } {
   read_spef $::env(SPEF)
 } else {
+  # extract_parasitics fills the database only: the timer reads the result
+  # through SPEF.
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(WORK)/routed.spef
+  read_spef $::env(WORK)/routed.spef
 }
 
 # Each path group gives its worst paths, and the worst of all of them are kept.

@@ -48,7 +48,11 @@ if { $::env(PARASITICS) eq "global_route" } {
 } elseif { $::env(SPEF) ne "" } {
   read_spef $::env(SPEF)
 } else {
+  # extract_parasitics fills the database only: the timer reads the result
+  # through SPEF.
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(WORK)/routed.spef
+  read_spef $::env(WORK)/routed.spef
 }
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
@@ -61,11 +65,11 @@ foreach clock [all_clocks] {
 }
 EOF
 
-env DATABASE="$routed" PARASITICS=extracted SDC="$sdc" SPEF="${SPEF:-}" \
+env DATABASE="$routed" PARASITICS=extracted SDC="$sdc" SPEF="${SPEF:-}" WORK="$work" \
   RCX_RULES="$FLOW_HOME/platforms/asap7/rcx_patterns.rules" \
   timeout 5400 openroad -no_init -exit -threads "$threads" "$work/wns.tcl" > "$work/extracted.log" 2>&1 \
   || fail "openroad stopped on the routed database, see $work/extracted.log"
-env DATABASE="$global_route" PARASITICS=global_route SDC="$sdc" SPEF="" \
+env DATABASE="$global_route" PARASITICS=global_route SDC="$sdc" SPEF="" WORK="$work" \
   timeout 5400 openroad -no_init -exit -threads "$threads" "$work/wns.tcl" > "$work/global_route.log" 2>&1 \
   || fail "openroad stopped on the global-route database, see $work/global_route.log"
 

@@ -115,3 +115,87 @@ Fill and GDS
 611,949 filler cells (31 s), the GDS streamed with the kit's cells in 35 s
 (380 MB; the fake SRAMs' cells stay empty), and the PNG of M2 to M7 in 15 s
 (runs/layout_route.png).
+
+Hand-off views
+--------------
+
+``make views THREADS=8 DRT_END_ITER=1``: Liberty and SPEF for the slow,
+typical and fast corners (one session each, about 8 minutes a corner), the
+netlist, the LEF abstract and the func and shift SDC (4 and 3 minutes), in
+build/lombok_trs/views. Their contents were not checked beyond the files'
+presence.
+
+RTL comparison: cause and trial fix
+-----------------------------------
+
+The sign-off's ``rtl`` check was run alone (``--only rtl -D database=...``)
+on the floorplan database of this build, before scan and repair: it failed
+as on run 014's global-route database (9,173 registers, 56 macro inputs), so
+the layout stages are not the cause. points.txt pairs registers by name, and
+the names of register arrays differ: the netlist has
+``u_scanner.table_q[0][100]`` where the RTL has ``table_q[3][1]``. Yosys reads
+each unpacked array as a memory, memory_share joins words, and the flops are
+named after the widened words; names that exist on both sides then pair bits
+of different elements (249 of the scanner table's registers "differ"), and
+every register fed by them is unmatched.
+
+A synthesis in a build of its own with ``memory_collect; memory_map`` in the
+canonicalize hook (before the coarse passes) gave 160,960 cells (20,955.6 um2)
+with the flops named per element, and on its floorplan database::
+
+    PASS  rtl          7 of 7 items passed, 2085 s
+            note: not a full proof: 25 of 90946 compare points rest on 20000 random cycles (u_ctx_pipe.a_offset[0], ...)
+
+The hook is commit 814fd2e (flow/synth/canonicalize.tcl), whose synthesis
+reproduced that netlist byte for byte. The layout of this run keeps the older
+netlist, so the whole run's ``rtl`` check fails; the next build rebuilds from
+synthesis.
+
+Own checks
+----------
+
+``make signoff-own THREADS=8`` on the final database::
+
+    PASS scan_shift: 16 chains of 1654 to 1838 flops, 29034 flops shifted through with no error
+    PASS reset_x: 360 samples after a 5 ns reset from an unknown start, none unknown (...)
+    PASS slvt_share: 2.5% SLVT (4730 of 191384 logic cells), cap 25%
+    PASS utilization: start 52.0% against 52% +- 1, now 64.5%, core 280.5 x 200.3 um
+    PASS pins_channels: pin sides: 1364 signal pins, lane pin order: 4 lanes, ... 0 signal shapes of 192796 routed nets in the channels
+    PASS clock_slew: not applicable, no mode's SDC sets set_max_transition -clock_path, so there is no limit to hold
+    FAIL guard_bands: place 23 ps against 80, cts 4 ps against 50, groute -129 ps against 25, droute -177 ps against 0
+    FAIL rc_correlation: the layer RC in '.../platform/layer_rc.tcl' is not fitted to this block yet
+    FAIL wns_correlation: core_clk extracted -1504.4 ps against -2954.7 ps at global route (...)
+
+The layer RC was then fitted to this route's extraction
+(flow/scripts/fit_layer_rc.py, 192,796 nets; per-net RMS error 20% in
+capacitance, 0.4% in resistance)::
+
+    FIT M2  R 0.04623 -> 0.02975  C 0.1845 -> 0.2115 fF/um
+    FIT M3  R 0.03633 -> 0.03128  C 0.154 -> 0.172 fF/um
+    FIT M4  R 0.02031 -> 0.01801  C 0.1894 -> 0.2184 fF/um
+    FIT M5  R 0.0193 -> 0.01898  C 0.1716 -> 0.1894 fF/um
+    FIT M6  R 0.01186 -> 0.01187  C 0.1761 -> 0.1979 fF/um
+    FIT M7  R 0.01253 -> 0.01254  C 0.147 -> 0.2074 fF/um
+
+The WNS figures above were far from the stages' own (-1504 ps extracted
+against -176.7 in the ECO stage's report). Two faults of the checks were
+read from their scripts: they timed with scan_en and scan_mode free, where
+every stage holds them at 0 for setup, and their own extraction filled only
+the database, which the timer does not read without SPEF (clock_slew.sh had
+the same fault). Both were mended (commit f87db75 and the commit after it);
+with the fitted RC in a scratch copy of the platform::
+
+    FAIL wns_correlation: core_clk extracted -176.7 ps against -164.1 ps at global route (-12.6), crypto_clk extracted 111.0 ps against 69.9 ps at global route (41.0); crypto_clk off by 41.0 ps, 25 ps allowed
+    PASS rc_correlation: 999 of 1000 worst setup paths (99.9%) within 5% of extracted delay, worst 5.5%, 0 not found
+
+(with the extraction stage's SPEF; the checks' own extraction reads core_clk
+-178.4 ps). The RC correlation is in-sample: the RC was fitted to the same
+extraction. The extracted core_clk figure equals the ECO stage's and the
+sign-off's.
+
+``make checks-selftest THREADS=4`` fed every own check its bad input,
+including the correlation checks with every fitted R and C doubled::
+
+    SELFTEST rc_correlation failed as expected on .../layer_rc_doubled.tcl: FAIL rc_correlation: 0 of 1000 worst setup paths (0.0%) within 5% of extracted delay, worst 71.5%, 0 not found, 90% needed
+    SELFTEST wns_correlation failed as expected on .../layer_rc_doubled.tcl: FAIL wns_correlation: core_clk extracted -178.4 ps against -979.3 ps at global route (800.9), ...
+    selftest: 11 failed as expected, 0 did not, 0 not run
