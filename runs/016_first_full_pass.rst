@@ -182,7 +182,7 @@ against -176.7 in the ECO stage's report). Two faults of the checks were
 read from their scripts: they timed with scan_en and scan_mode free, where
 every stage holds them at 0 for setup, and their own extraction filled only
 the database, which the timer does not read without SPEF (clock_slew.sh had
-the same fault). Both were mended (commit f87db75 and the commit after it);
+the same fault). Both were mended (commits f87db75 and the record's own commit);
 with the fitted RC in a scratch copy of the platform::
 
     FAIL wns_correlation: core_clk extracted -176.7 ps against -164.1 ps at global route (-12.6), crypto_clk extracted 111.0 ps against 69.9 ps at global route (41.0); crypto_clk off by 41.0 ps, 25 ps allowed
@@ -199,3 +199,31 @@ including the correlation checks with every fitted R and C doubled::
     SELFTEST rc_correlation failed as expected on .../layer_rc_doubled.tcl: FAIL rc_correlation: 0 of 1000 worst setup paths (0.0%) within 5% of extracted delay, worst 71.5%, 0 not found, 90% needed
     SELFTEST wns_correlation failed as expected on .../layer_rc_doubled.tcl: FAIL wns_correlation: core_clk extracted -178.4 ps against -979.3 ps at global route (800.9), ...
     selftest: 11 failed as expected, 0 did not, 0 not run
+
+Sign-off run
+------------
+
+``signoff run signoff/lombok_trs.toml -j 10 --out build/signoff --record``
+started at the end of the final stage, at 02:25 by the session's clock. Its
+printed lines up to the time of landing are in runs/016/signoff_excerpt.txt
+(the text of the pending rows that it quoted is shortened there). Finished
+checks::
+
+    PASS lock, design, structure, bench, equiv, coverage, placement, gatesim (24 of 24),
+         mutants, grid, parasitics, corners (11 of 11)
+    N/A  rebuilt (no view listed), frozen (nothing frozen), antenna (the kit has no rules)
+    FAIL size       the pending row had nothing under it: 146,775 logic cells pass
+    FAIL drc        14 judged rules on 122 of 609 windows (M4.S.2 537, M4.AUX.3 535, M4.S.1 330, ...)
+    FAIL rtl        9,175 of 28,869 registers, 56 of 1,794 macro inputs (register-array names, above)
+    FAIL lvs        1,302 shorts, VDD to VSS among them
+    FAIL electrical slew 2,025 pins over at SS (worst 669 ps against 320, scan enable at a clock gate),
+                    capacitance 8 pins over (32.6 fF against 23.0)
+    OPEN slack      setup -176.7 ps at func/SS over 1,003 of 61,135 endpoints; hold -2.0 ps at FF on 2
+
+At landing the run was still in its timing audit of func at SS (one
+process) and had the routing check's remaining strips to go: its first strip
+of the die (to x = 53.8 um) took about 50 minutes. The checks routing,
+macros, crossings, clocks, sdc, constrained, exceptions, power, ir, levels,
+goals, faults and record had not reported, so the run has no verdict and
+runs/signoff.csv was not written. signoff/pending now holds a row for every
+check above that failed; the size row is gone.
