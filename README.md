@@ -18,13 +18,16 @@ database of run 013 with the units coloured.
 
 **Status: not signed off.** The RTL is frozen at commit 42e7f00 (see below).
 Run 016 took the frozen netlist from an empty build folder through every stage
-to a routed, filled GDS and the hand-off views, and started the whole
-sign-off run; the figures below come from the checks that it had finished
-when this was written. The detailed route was stopped after two passes (`DRT_END_ITER=1`) so
-that the sign-off run fitted in the same working day: it leaves 28,511 router
-violations, 1,302 shorts in the layout check and core_clk at -176.7 ps on
-extracted parasitics, so routing, DRC, LVS and slack fail, among others (see
-Targets and results, and signoff/pending). After that run two flow changes
+to a routed, filled GDS and the hand-off views (stage scripts of commit
+b22800d), and started the whole sign-off run. That run had not finished when
+this was written: 21 of its checks had reported (runs/016 lists them), and
+routing, macros, crossings, clocks, sdc, constrained, exceptions, power, ir,
+levels, goals, faults and record had not, so it has no verdict yet and
+runs/signoff.csv does not exist. The detailed route was stopped after two passes (`DRT_END_ITER=1`) so
+that the sign-off run could start in the same session: it leaves 28,511
+router violations, 1,302 shorts in the layout check and core_clk at -176.7 ps
+on extracted parasitics, so DRC, LVS, slack and slew fail, as does the RTL
+comparison (see Targets and results, and signoff/pending). After that run two flow changes
 landed that the layout of run 016 does not carry yet: synthesis maps register
 arrays to flops per element (the RTL comparison passes on a floorplan database
 of that netlist, and failed on run 016's), and the layer RC is fitted to run
