@@ -20,9 +20,9 @@ database of run 013 with the units coloured.
 Run 016 took the frozen netlist from an empty build folder through every stage
 to a routed, filled GDS and the hand-off views (stage scripts of commit
 b22800d), and started the whole sign-off run. That run had not finished when
-this was written: 21 of its checks had reported (runs/016 lists them), and
-routing, macros, crossings, clocks, sdc, constrained, exceptions, power, ir,
-levels, goals, faults and record had not, so it has no verdict yet and
+this was written: 23 of its checks had reported (runs/016 lists them), and
+routing, clocks, sdc, constrained, exceptions, power, ir, levels, goals,
+faults and record had not, so it has no verdict yet and
 runs/signoff.csv does not exist. The detailed route was stopped after two passes (`DRT_END_ITER=1`) so
 that the sign-off run could start in the same session: it leaves 28,511
 router violations, 1,302 shorts in the layout check and core_clk at -176.7 ps
