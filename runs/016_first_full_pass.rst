@@ -210,7 +210,8 @@ printed lines up to the time of landing are in runs/016/signoff_excerpt.txt
 checks::
 
     PASS lock, design, structure, bench, equiv, coverage, placement, gatesim (24 of 24),
-         mutants, grid, parasitics, corners (11 of 11), macros (15 of 15), crossings (7 of 7)
+         mutants, grid, parasitics, corners (11 of 11), macros (15 of 15), crossings (7 of 7),
+         exceptions (3 of 3), constrained (19 of 19), sdc (23 of 23)
     N/A  rebuilt (no view listed), frozen (nothing frozen), antenna (the kit has no rules)
     FAIL size       the pending row had nothing under it: 146,775 logic cells pass
     FAIL drc        14 judged rules on 122 of 609 windows (M4.S.2 537, M4.AUX.3 535, M4.S.1 330, ...)
@@ -219,11 +220,14 @@ checks::
     FAIL electrical slew 2,025 pins over at SS (worst 669 ps against 320, scan enable at a clock gate),
                     capacitance 8 pins over (32.6 fF against 23.0)
     OPEN slack      setup -176.7 ps at func/SS over 1,003 of 61,135 endpoints; hold -2.0 ps at FF on 2
+    FAIL clocks     clock-pin slew 169.6 ps against 60 at TT, 161 of 29,034 pins over
 
-At landing the run was in its timing audit of the shift mode at SS (one
-process; the func mode's took about 31 minutes) and had the routing check's
-remaining strips to go: its first strip of the die (to x = 53.8 um) took
-about 50 minutes. The checks routing, clocks, sdc, constrained, exceptions,
-power, ir, levels, goals, faults and record had not reported, so the run has no verdict and
+At landing the run was in its power check (one process) and had the routing
+check's remaining strips to go: its first strip of the die (to x = 53.8 um)
+took about 50 minutes. The checks routing, power, ir, levels, goals, faults
+and record had not reported, so the run has no verdict and
 runs/signoff.csv was not written. signoff/pending now holds a row for every
-check above that failed; the size row is gone.
+check above that failed; the size row is gone. The own clock-slew check
+passed as not applicable, since it holds the SDC's clock-path limit and the
+SDC sets none, while the sign-off holds the specification's 60 ps: a
+weakness of that check, listed in the README.

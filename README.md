@@ -20,14 +20,13 @@ database of run 013 with the units coloured.
 Run 016 took the frozen netlist from an empty build folder through every stage
 to a routed, filled GDS and the hand-off views (stage scripts of commit
 b22800d), and started the whole sign-off run. That run had not finished when
-this was written: 23 of its checks had reported (runs/016 lists them), and
-routing, clocks, sdc, constrained, exceptions, power, ir, levels, goals,
-faults and record had not, so it has no verdict yet and
+this was written: 27 of its checks had reported (runs/016 lists them), and
+routing, power, ir, levels, goals, faults and record had not, so it has no verdict yet and
 runs/signoff.csv does not exist. The detailed route was stopped after two passes (`DRT_END_ITER=1`) so
 that the sign-off run could start in the same session: it leaves 28,511
 router violations, 1,302 shorts in the layout check and core_clk at -176.7 ps
-on extracted parasitics, so DRC, LVS, slack and slew fail, as does the RTL
-comparison (see Targets and results, and signoff/pending). After that run two flow changes
+on extracted parasitics, so DRC, LVS, slack, slew and clock slew fail, as
+does the RTL comparison (see Targets and results, and signoff/pending). After that run two flow changes
 landed that the layout of run 016 does not carry yet: synthesis maps register
 arrays to flops per element (the RTL comparison passes on a floorplan database
 of that netlist, and failed on run 016's), and the layer RC is fitted to run
@@ -160,6 +159,10 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   design review's rows 17 to 23 come from a review of that change.
 - The own checks' self-test (checks/selftest.sh, about 30 minutes with the
   correlation checks) is not in CI.
+- The own clock-slew check holds the SDC's clock-path transition limit, and
+  the SDC sets none, so it passes as not applicable; the sign-off holds the
+  specification's 60 ps at the typical corner and finds 161 clock pins over
+  it (worst 169.6 ps, runs/016).
 - The thread count is part of every stage's command, so a run with another
   THREADS reruns the stages from synthesis on. Builds made before the
   platform stopped naming the checkout's path rerun from the floorplan on.
@@ -173,7 +176,10 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/lombok_trs.toml --only lock,design,bench,coverage,mutants`,
 the latency check, synthesis with the SDC check, floorplan, scan flop swap,
 power grid and global placement with scan stitching, `signoff run --early` on
-the placed database, and the floorplan check (flow/scripts/fpcheck.tcl). A
+the placed database, and the floorplan check (flow/scripts/fpcheck.tcl). The
+same six steps passed on commit f66e5cf (synthesis with the per-element
+register arrays and the fitted layer RC) in a build folder of its own, not a
+clean clone, on the machine of run 016. A
 clean clone of commit ac79a88 passed all six steps in 39.9 minutes at 8
 threads (bench with coverage and mutants 12.5, latency 0.6, synthesis with
 the SDC check 8.9, global placement 11.6, the early sign-off run 5.4, the
