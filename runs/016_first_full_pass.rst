@@ -222,11 +222,17 @@ checks::
     OPEN slack      setup -176.7 ps at func/SS over 1,003 of 61,135 endpoints; hold -2.0 ps at FF on 2
     FAIL clocks     clock-pin slew 169.6 ps against 60 at TT, 161 of 29,034 pins over
 
-At landing the run was in its power check (one process) and had the routing
-check's remaining strips to go: its first strip of the die (to x = 53.8 um)
-took about 50 minutes. The checks routing, power, ir, levels, goals, faults
-and record had not reported, so the run has no verdict and
-runs/signoff.csv was not written. signoff/pending now holds a row for every
+The run ended after 3 hours 9 minutes (peak 23.3 GB)::
+
+    PASS power (4 of 4; 174.8 mW on the workload), ir (2 of 2)
+    FAIL routing    29,863 rule markers in 34 layer rules, 4,117 shorted net pairs; 0 opens
+    OPEN goals      bench_beats_per_kcycle 998 (pending row)
+    N/A  levels (no hardened block), faults (none listed), record (figures written)
+    SIGNOFF FAIL lombok_trs (not signed off): 19 passed; failed: size, rtl, routing, drc, lvs, clocks, electrical; open: slack, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``--record`` wrote runs/signoff.csv (20 figures: setup -0.176749 ns, hold
+-0.002042 ns, 161,341 synthesized cells, die 58,286.3 um2, 174.778 mW, ...).
+signoff/pending now holds a row for every
 check above that failed; the size row is gone. The own clock-slew check
 passed as not applicable, since it holds the SDC's clock-path limit and the
 SDC sets none, while the sign-off holds the specification's 60 ps: a

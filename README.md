@@ -19,10 +19,10 @@ database of run 013 with the units coloured.
 **Status: not signed off.** The RTL is frozen at commit 42e7f00 (see below).
 Run 016 took the frozen netlist from an empty build folder through every stage
 to a routed, filled GDS and the hand-off views (stage scripts of commit
-b22800d), and started the whole sign-off run. That run had not finished when
-this was written: 27 of its checks had reported (runs/016 lists them), and
-routing, power, ir, levels, goals, faults and record had not, so it has no verdict yet and
-runs/signoff.csv does not exist. The detailed route was stopped after two passes (`DRT_END_ITER=1`) so
+b22800d), and made the whole sign-off run: SIGNOFF FAIL, 19 checks
+passed, size, rtl, routing, drc, lvs, clocks and electrical failed, and
+slack and goals are open (runs/016, runs/signoff.csv; the size row was
+removed after it, since 146,775 logic cells pass). The detailed route was stopped after two passes (`DRT_END_ITER=1`) so
 that the sign-off run could start in the same session: it leaves 28,511
 router violations, 1,302 shorts in the layout check and core_clk at -176.7 ps
 on extracted parasitics, so DRC, LVS, slack, slew and clock slew fail, as
@@ -65,7 +65,7 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | not run | |
 | global route guard band | 25 ps | -129.3 ps (miss), hold +2.3 ps at the fast corner (run 014: -166.8 ps on the same input); trial stage -100.4 ps | runs/016; runs/014; runs/015 (branch grt-route-rounds) |
-| routing, DRC, LVS | clean | two detailed-route passes leave 28,511 router violations; DRC markers in 14 judged rules on 122 of 609 windows; LVS 1,302 shorts, VDD to VSS among them (all miss) | whole sign-off run of runs/016 |
+| routing, DRC, LVS | clean | two detailed-route passes leave 28,511 router violations (sign-off: 29,863 markers, 4,117 shorted net pairs, no opens); DRC markers in 14 judged rules on 122 of 609 windows; LVS 1,302 shorts, VDD to VSS among them (all miss) | whole sign-off run of runs/016 |
 | setup and hold, extracted, every mode and corner | no negative slack | core_clk setup -176.7 ps at the slow corner over 1,003 endpoints; hold -2.0 ps at the fast corner on 2 endpoints (miss) | whole sign-off run of runs/016 |
 | slew and load | Liberty's and the SDC's limits | 2,025 pins over the slew limit at the slow corner (worst 669 ps, the scan enable at a clock gate), 8 over the load limit (miss) | whole sign-off run of runs/016 |
 | RTL comparison of the final netlist | proved equal | 9,175 of 28,869 registers unpaired or differing (miss: register-array names, see Open items); passes on the floorplan database of the synthesis of commit 814fd2e | whole sign-off run of runs/016; trial in runs/016 |
