@@ -308,10 +308,14 @@ puts "CTS $side_copies tree buffers and gates copied for their loads across a ma
 # misses the gate's delay and the tree below it: about 90 ps early on each
 # clock. Its leaf net gets buffers, placed among its registers, until the
 # registers' mean arrival is within free_tolerance of the gated registers'
-# median at the slow corner.
-set free_buffer BUFx4_ASAP7_75t_L
+# median at the slow corner. A BUFx4 for all of a leaf's free registers (up to
+# 21) gave 161 clock pins a slew over the 60 ps that sign-off allows at the
+# typical corner, up to 169.6 ps (run 016); each buffer now drives at most
+# free_group_size registers that lie together, and is a BUFx8.
+set free_buffer BUFx8_ASAP7_75t_L
+set free_group_size 8
 set free_tolerance 12.0
-set free_rounds 8
+set free_rounds 12
 
 proc leaf_driver { net } {
   foreach iterm [$net getITerms] {
@@ -374,13 +378,8 @@ for { set round 0 } { $round < $free_rounds } { incr round } {
     set gated [lsort -real [dict get $gated_arrivals $clock_name]]
     set target [lindex $gated [expr { [llength $gated] / 2 }]]
     set sum 0.0
-    set sx 0
-    set sy 0
     foreach inst $insts {
       set sum [expr { $sum + [clock_arrival $inst] }]
-      lassign [$inst getLocation] x y
-      incr sx $x
-      incr sy $y
     }
     set count [llength $insts]
     set short [expr { $target - $sum / $count }]
@@ -390,19 +389,31 @@ for { set round 0 } { $round < $free_rounds } { incr round } {
       }
       continue
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $free_buffer] "free_delay_[incr free_added]"]
-    set delayed [odb::dbNet_create $block "free_delay_net_$free_added"]
-    $delayed setSigType CLOCK
-    [$buffer findITerm A] connect [$block findNet $net_name]
-    [$buffer findITerm Y] connect $delayed
+    set located {}
     foreach inst $insts {
-      set clk [$inst findITerm CLK]
-      $clk disconnect
-      $clk connect $delayed
+      lassign [$inst getLocation] x y
+      lappend located [list $inst $x $y]
     }
-    $buffer setLocation [expr { $sx / $count }] [expr { $sy / $count }]
-    $buffer setPlacementStatus PLACED
-    incr inserted
+    foreach group [split_sinks $located $free_group_size] {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $free_buffer] "free_delay_[incr free_added]"]
+      set delayed [odb::dbNet_create $block "free_delay_net_$free_added"]
+      $delayed setSigType CLOCK
+      [$buffer findITerm A] connect [$block findNet $net_name]
+      [$buffer findITerm Y] connect $delayed
+      set gx 0
+      set gy 0
+      foreach entry $group {
+        lassign $entry inst x y
+        set clk [$inst findITerm CLK]
+        $clk disconnect
+        $clk connect $delayed
+        incr gx $x
+        incr gy $y
+      }
+      $buffer setLocation [expr { $gx / [llength $group] }] [expr { $gy / [llength $group] }]
+      $buffer setPlacementStatus PLACED
+      incr inserted
+    }
     if { $round == 0 } {
       puts [format "CTS free registers on %s: %d, %.0f ps before the gated median" $net_name $count $short]
     }

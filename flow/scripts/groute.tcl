@@ -3,7 +3,17 @@ source [file join [file dirname [info script]] route_common.tcl]
 load_corners
 read_constraints 1
 set block [ord::get_db_block]
-set_global_routing_layer_adjustment $::routing_layers(signal) 0.25
+# LAYER ADJUSTMENTS
+# With 0.25 on every layer, M2 and M3 carried 53% and 52% of their derated
+# tracks and M7 6% (run 016), and seven in ten of the detailed router's
+# violations after two passes lay on M2 and M3. Trial routes of run 016's tree
+# database: 0.5 on M2, 0.4 on M3 and 0.2 above routed without overflow, with
+# 29% less demand on M2 and 17% less on M3, 2% more wire and 11% more vias;
+# 0.65, 0.5 and 0.15 above, and 0.6, 0.45, 0.25 on M4 and 0.15 above, still
+# overflowed after 30 rounds.
+foreach { layer adjustment } { M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2 } {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Overflowed tiles of the last route, from its congestion report. The router
 # writes the report only when the route overflows, so reports of an earlier run
@@ -81,6 +91,19 @@ hold_test_pins 1
 report_stage_timing "GRT routes after repair_design" grt_after_repair_design.rpt
 
 global_route -start_incremental
+# Slew and capacitance again, on the routes: the repair on placement
+# parasitics above found 2 slew misses where the routes then showed 810, the
+# scan enable's nets to the clock gates among them (669 ps at the typical
+# corner after detailed routing, run 016). The test pins are free, so that
+# the scan enable's tree is repaired too. On run 016's global route this took
+# 2 minutes and left 17 of 1,379 slew misses; the margin is for the detailed
+# route, which the extraction reads as longer.
+hold_test_pins 0
+repair_design -slew_margin 10 -cap_margin 10
+hold_test_pins 1
+puts "GRT repair_design on the routes done after [elapsed]"
+report_stage_timing "GRT routes after the second repair_design" grt_after_repair_design2.rpt
+
 # Without buffer removal and capped, as in the clock tree stage
 repair_timing -setup -setup_margin [margin_ui $::guard_band(grt)] -repair_tns 100 -skip_buffer_removal \
   -max_iterations 300
