@@ -309,7 +309,10 @@ scanner's ``d_`` stage drives 1,361). The clock tree stage therefore:
   straight over (run 013: 133 ps later on the routes than estimated behind
   a gate copy that crossed the third bank);
 - buffers each free register's leaf until its registers' mean arrival is
-  within 12 ps of the gated median of their clock;
+  within 12 ps of the gated median of their clock, with a BUFx8 for each group
+  of at most eight registers that lie together (one BUFx4 for a whole leaf
+  left 161 clock pins over the 60 ps clock slew limit at the typical corner
+  in run 016);
 - takes every SRAM clock pin off the tree for the build and hangs it on the
   leaf of the nearest register of its clock afterwards;
 - reorders each scan chain leaf by leaf, keeping its first pin and its last
@@ -673,11 +676,20 @@ Each stage repairs setup against its own band and saves a database.
    * - detailed route
      - none
 
-At global route, slew and load are repaired on placement parasitics, and
-setup and hold on the routes' parasitics, which the estimate writes once as
-SPEF and both corners read; the nets that a repair changes are estimated from
-placement until the router redoes them. A leaf clock net routes on the signal
-layers, so the routes see clock skew that placement parasitics miss.
+At global route, slew and load are repaired first on placement parasitics,
+then again, with setup and hold, on the routes' parasitics, which the estimate
+writes once as SPEF and both corners read; the nets that a repair changes are
+estimated from placement until the router redoes them. A leaf clock net routes
+on the signal layers, so the routes see clock skew that placement parasitics
+miss, and the scan enable's nets to the clock gates run longer on the routes
+than the estimate puts them (run 016: 2 slew misses on placement parasitics,
+810 on the routes).
+
+The global router derates M2 by 0.5, M3 by 0.4 and M4 to M7 by 0.2. With 0.25
+on every layer, M2 and M3 took the most of their tracks and M7 almost none,
+and seven in ten of the detailed router's violations lay on M2 and M3
+(run 016); trial routes of the same tree database with steeper M2 and M3
+derating than 0.5 and 0.4 overflowed.
 
 Extracted WNS must land within 25 ps of the global-route prediction. With the
 fitted layer RC, global-route delay must be within 5% of extracted delay on 90%
