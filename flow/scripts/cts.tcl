@@ -313,6 +313,7 @@ puts "CTS $side_copies tree buffers and gates copied for their loads across a ma
 # typical corner, up to 169.6 ps (run 016); each buffer now drives at most
 # free_group_size registers that lie together, and is a BUFx8.
 set free_buffer BUFx8_ASAP7_75t_L
+set macro_leaf_buffer BUFx16f_ASAP7_75t_L
 set free_group_size 8
 set free_tolerance 12.0
 set free_rounds 12
@@ -508,6 +509,14 @@ foreach entry $detached {
   }
   $iterm connect $best
   puts [format "CTS %-50s on %-40s register %.1f um away" [$iterm getName] [$best getName] [um $best_distance]]
+  # A free registers' delay buffer that takes an SRAM as well drives a wider
+  # net: two staging SRAMs on one BUFx8 left 10 clock pins over 60 ps at the
+  # typical corner on the tree's estimate (run 017). It becomes a BUFx16f.
+  set driver [leaf_driver $best]
+  if { $driver ne "NULL" && [[$driver getMaster] getName] eq $free_buffer } {
+    $driver swapMaster [[ord::get_db] findMaster $macro_leaf_buffer]
+    puts "CTS [$driver getName] drives an SRAM clock pin and becomes a $macro_leaf_buffer"
+  }
 }
 if { $unplaced > 0 } {
   utl::warn FLW 45 "$unplaced macro clock pins found no register leaf and went back to their root net."
