@@ -496,6 +496,14 @@ netlist then has 160,960 cells (20,955.6 um2) instead of 161,341, and the RTL
 comparison passes on its floorplan database (runs/016). The layout of
 runs/016 still carries the older netlist. The frozen outline stays as it is.
 
+The floorplan stage removes the 14,452 buffers that synthesis leaves. ABC
+buffers a net of high fanout as a chain, ten loads a buffer: the scanner's
+byte count reached its table through nine buffers in a row, and the ten worst
+core_clk paths at run 017's global route ran through five to ten buffers
+each. Placement's repair_design buffers those nets again as trees laid out
+over their loads (9,951 buffers in 1,890 nets in run 018), and the global
+route's worst core_clk slack went from -205.5 to -105.2 ps (runs/018).
+
 The estimate was low because the flops dominate. The 256-bit beat is carried
 through seven front-end stages, the context store holds three 1,024-bit flow
 bitmaps and a flop next to every bank pin, the packers queue four 256-bit
@@ -860,6 +868,13 @@ respect.
      - core_clk -176.7 ps over 989 endpoints, crypto_clk +110.0 ps; hold
        -2.0 ps at the fast corner
      - runs/016 (ECO stage's report before its edits)
+   * - placement, tree and global route with the per-element synthesis,
+       the fitted layer RC and the synthesis buffers removed
+     - placed +8.2 ps core_clk, +265.1 ps crypto_clk; tree -15.7 ps setup,
+       +2.3 ps hold, 13,282 hold buffers; global route -105.2 ps core_clk
+       (TNS -7.2 ns over 211 endpoints), hold +10.1 ps, no overflow;
+       180,795 cells
+     - runs/018, flow of commit d6aa579
    * - fitted layer RC (least squares over 192,796 extracted nets)
      - wire capacitance 12 to 41% above the kit's figures (M7 most),
        resistance up to 36% below (M2); per-net RMS error 20% in capacitance

@@ -56,15 +56,15 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 (2 more proved equivalent) | same run |
 | gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 items | whole sign-off run of runs/016 |
 | size | at most 150,000 logic cells (1.5 times the limit file's 100,000; buffers and ties aside) | 146,775 logic cells of 161,341 (pass; the plan's about 50,000 instances was low) | whole sign-off run of runs/016 |
-| core_clk setup, placed, slow corner | -50 ps or better at this stage | +22.9 ps | runs/013, frozen netlist, flow of commit cd3d18d |
-| crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +160.5 ps | runs/013 |
-| placement guard band | 80 ps | +22.9 ps (miss) | runs/013 |
-| global route overflow | none before detailed routing | 0 | runs/014 and runs/016 |
-| clock tree guard band | 50 ps | +3.5 ps (miss), hold -4.4 ps at the fast corner | runs/014, frozen netlist |
+| core_clk setup, placed, slow corner | -50 ps or better at this stage | +8.2 ps | runs/018, frozen RTL, flow of commit d6aa579 (run 013: +22.9 ps with the synthesis buffers kept) |
+| crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +265.1 ps | runs/018 |
+| placement guard band | 80 ps | +8.2 ps (miss) | runs/018 |
+| global route overflow | none before detailed routing | 0 | runs/014, 016, 017 and 018 |
+| clock tree guard band | 50 ps | -15.7 ps (miss), hold +2.3 ps at the fast corner | runs/018 |
 | SLVT share | at most 25% of instances | 2.5% of the final netlist (`make check-slvt`) | runs/016 |
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | not run | |
-| global route guard band | 25 ps | -129.3 ps (miss), hold +2.3 ps at the fast corner (run 014: -166.8 ps on the same input); trial stage -100.4 ps | runs/016; runs/014; runs/015 (branch grt-route-rounds) |
+| global route guard band | 25 ps | -105.2 ps (miss), hold +10.1 ps at the fast corner, with the fitted layer RC (run 017 with the synthesis buffers kept: -205.5 ps; run 016 with the kit's RC: -129.3 ps) | runs/018; runs/017; runs/016 |
 | routing, DRC, LVS | clean | two detailed-route passes leave 28,511 router violations (sign-off: 29,863 markers, 4,117 shorted net pairs, no opens); DRC markers in 14 judged rules on 122 of 609 windows; LVS 1,302 shorts, VDD to VSS among them (all miss) | whole sign-off run of runs/016 |
 | setup and hold, extracted, every mode and corner | no negative slack | core_clk setup -176.7 ps at the slow corner over 1,003 endpoints; hold -2.0 ps at the fast corner on 2 endpoints (miss) | whole sign-off run of runs/016 |
 | slew and load | Liberty's and the SDC's limits | 2,025 pins over the slew limit at the slow corner (worst 669 ps, the scan enable at a clock gate), 8 over the load limit (miss) | whole sign-off run of runs/016 |
@@ -111,10 +111,10 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   because Verilator wraps an index that the language and synthesis do not;
   only gate-level simulation showed it. Survivor 18 is the same kind of
   index.
-- The clock tree stage misses its 50 ps band (+3.5 ps on core_clk after
-  repair, runs/014; +24.4 ps in run 013 before the gates were parted at the
-  SRAMs), and placement leaves core_clk endpoints inside the 80 ps placement
-  band (+22.9 ps).
+- The clock tree stage misses its 50 ps band (-15.7 ps on core_clk after
+  repair, runs/018; +3.5 ps in run 014 with the synthesis buffers kept), and
+  placement leaves core_clk endpoints inside the 80 ps placement band
+  (+8.2 ps, runs/018).
 - Detailed routing of the whole block needs up to 47.8 GB (runs 014 and
   016): the router holds a quarter of the die's results at a time before it
   commits them. On this 48 GB machine it runs with a 32 GB swap file added by
