@@ -80,8 +80,11 @@ ROUTE_COMMON := flow/scripts/route_common.tcl
 # pass under the C library's allocator (34 GB at a fifth, on 6 threads), so the
 # stages that route in detail run with jemalloc where the machine has it.
 JEMALLOC := $(firstword $(wildcard /lib/x86_64-linux-gnu/libjemalloc.so.2 /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
+# The ECO stage runs with the C library's allocator: on run 018's route it
+# stopped twice with signal 11 under jemalloc, in the timer's first report
+# after reading the SPEF, and passed without it.
 STAGE_ENV_droute = $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC)) DRT_END_ITER=$(DRT_END_ITER)
-STAGE_ENV_eco = $(STAGE_ENV_droute)
+STAGE_ENV_eco = DRT_END_ITER=$(DRT_END_ITER)
 
 # The detailed route needs most of the machine's memory, so nothing big runs
 # beside it and it takes more of the cores, at a count of its own that is
