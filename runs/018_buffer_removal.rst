@@ -79,3 +79,48 @@ back to ``st_left[1]``, 25 cells between the registers, launched 68.6 ps later t
 Setup repair after the second repair_design, with the reroute that follows
 it, left core_clk 35 ps worse than before it (-70.0 to -105.2 ps) and 207
 slew misses; the repair reads the routes as they were before its own moves.
+
+Detailed route
+--------------
+
+Two passes (``DRT_END_ITER=1``, 12 threads), as in run 016::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 100% with 46449 violations.
+    [INFO DRT-0199]   Number of violations = 65957.
+    [INFO DRT-0267] cpu time = 04:56:21, elapsed time = 00:27:16, memory = 3795.62 (MB), peak = 47802.79 (MB)
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 100% with 12530 violations.
+    [INFO DRT-0199]   Number of violations = 13822.
+    [INFO DRT-0267] cpu time = 06:07:44, elapsed time = 00:35:29, memory = 3831.10 (MB), peak = 47820.32 (MB)
+    DRT detailed route done after 73.0 min
+    DRT 13822 router violations
+    DRT 0 signal nets without wires
+
+Against run 016 (kit RC, synthesis buffers kept, 0.25 on every layer):
+65,957 violations after the first pass instead of 108,837, 13,822 after the
+second instead of 28,511 (31,283 at the pass's end), in 73 minutes instead
+of 107. Shorts fell from 4,503 to 1,370, and M2 now holds 5,279 of the
+violations (eolKeepOut 3,336) and M3 5,338 (metal spacing 3,416). The peak
+memory did not change (47.8 GB), and the swap file took up to 1.7 GB.
+
+ECO stage, fill and GDS
+-----------------------
+
+The ECO stage stopped twice with signal 11 under jemalloc (once in the
+timer's delay calculation, once in its endpoint search, both in the first
+report after reading the SPEF); the same script passed at once with the C
+library's allocator, which the stage now uses (commit of the Makefile after
+d6aa579). Its report on the extracted route::
+
+    ECO before core_clk   setup WNS -111.1 ps, TNS -7.1 ns over 222 endpoints (slow); hold WNS 1.2 ps (fast)
+    ECO before crypto_clk setup WNS 116.7 ps, TNS 0.0 ns over 0 endpoints (slow); hold WNS -2.4 ps (fast)
+    ECO before max slew violations 361
+    ECO misses before: 222 setup endpoints, 2 hold endpoints, 361 slew or load pins
+    ECO 13822 router violations, more than the 1000 of a finished route: timing is left as it is
+    ECO nothing to fix
+
+The extracted core_clk slack is 5.9 ps from the global route's (-105.2 ps);
+crypto_clk is 35.4 ps better than the global route read (+81.3 ps). Run 016
+read -176.7 ps on core_clk here with 989 failing endpoints. Fill and the GDS
+stream (333 MB) followed; runs/layout_route.png is this run's GDS.
