@@ -11,26 +11,28 @@ stages from floorplan on are our own Tcl scripts.
 
 ![routed layout](runs/layout_route.png)
 
-The picture is M2 to M7 of the GDS of runs/016_first_full_pass.rst (frozen
-netlist of commit 42e7f00, flow of commit b22800d, two detailed-route passes),
-drawn by flow/scripts/layout_png.py. runs/layout_place.png is the placed
-database of run 013 with the units coloured.
+The picture is M2 to M7 of the GDS of runs/018_buffer_removal.rst (RTL of
+commit 42e7f00 synthesized with the per-element register arrays, flow of
+commit d6aa579 with the ECO stage's allocator fix after it, two
+detailed-route passes), drawn by flow/scripts/layout_png.py.
+runs/layout_place.png is the placed database of run 013 with the units
+coloured.
 
 **Status: not signed off.** The RTL is frozen at commit 42e7f00 (see below).
-Run 016 took the frozen netlist from an empty build folder through every stage
-to a routed, filled GDS and the hand-off views (stage scripts of commit
-b22800d), and made the whole sign-off run: SIGNOFF FAIL, 19 checks
-passed, size, rtl, routing, drc, lvs, clocks and electrical failed, and
-slack and goals are open (runs/016, runs/signoff.csv; the size row was
-removed after it, since 146,775 logic cells pass). The detailed route was stopped after two passes (`DRT_END_ITER=1`) so
-that the sign-off run could start in the same session: it leaves 28,511
-router violations, 1,302 shorts in the layout check and core_clk at -176.7 ps
-on extracted parasitics, so DRC, LVS, slack, slew and clock slew fail, as
-does the RTL comparison (see Targets and results, and signoff/pending). After that run two flow changes
-landed that the layout of run 016 does not carry yet: synthesis maps register
-arrays to flops per element (the RTL comparison passes on a floorplan database
-of that netlist, and failed on run 016's), and the layer RC is fitted to run
-016's extraction. Both make the next `make` rebuild every stage.
+Run 016 made the first whole sign-off run (SIGNOFF FAIL: 19 checks passed;
+size, rtl, routing, drc, lvs, clocks and electrical failed; slack and goals
+open; runs/016, runs/signoff.csv). Runs 017 and 018 changed the flow after
+it: the global router derates M2 and M3 more than the upper layers, slew is
+repaired a second time on the routes' parasitics, free registers' clock
+delay buffers drive small groups, and the floorplan removes the synthesis
+buffers, whose fanout chains made the worst paths. Run 018 took the layout
+from synthesis to a routed, filled GDS: the detailed route, stopped after two
+passes (`DRT_END_ITER=1`), leaves 13,822 router violations (run 016:
+28,511), and the extracted route reads core_clk at -111.1 ps over 222
+endpoints (run 016: -176.7 ps over 989). The sign-off checks on run 018's
+layout are recorded in runs/018 as they finish; the whole sign-off run of
+runs/signoff.csv is still run 016's. DRC, LVS and routing cannot pass while
+the route is unfinished, and setup misses.
 
 ## RTL freeze
 
