@@ -122,24 +122,28 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   commits them. On this 48 GB machine it runs with a 32 GB swap file added by
   hand (not part of the flow); run 016 put up to 9 GB in it. Nothing big runs
   beside the route.
-- The detailed route is unfinished: run 016 stopped it after two passes
-  (`DRT_END_ITER=1`), with 28,511 router violations, seven in ten on M2 and
-  M3, and 4,503 shorts among them. The next attempt raises the global
-  route's adjustment on M2 and M3 above the upper layers' and judges it at
-  global route. The pass limit is part of the route's command, like THREADS:
-  a later `make` that leaves it out reruns the route.
+- The detailed route is unfinished: run 018 stopped it after two passes
+  (`DRT_END_ITER=1`), with 13,822 router violations (run 016: 28,511), 1,370
+  shorts among them (4,503), M2 and M3 holding three quarters of them. The
+  pass limit is part of the route's command, like THREADS: a later `make`
+  that leaves it out reruns the route.
 - The global route does not repeat exactly: run 016 read -129.3 ps on
   core_clk where run 014 read -166.8 ps, from the same stage, database and
   thread count.
-- Timing after the route (runs/016, sign-off): core_clk misses setup by
-  176.7 ps at the slow corner over 1,003 endpoints, worst from the scanner's
-  byte count into its table; hold misses by 2.0 ps on 2 endpoints at the fast
-  corner; 2,025 pins break the slew limit at the slow corner, worst the
-  scan-enable pins of clock gates (669 ps against 320). The ECO stage leaves
-  all of it, since the route is unfinished. Repair at global route reads about
-  50 ps better than the extracted route; the layer RC is now fitted to run
-  016's extraction (wire capacitance 12 to 41% above the kit's figures), which
-  the next run's estimates use.
+- Timing after run 018's route, from the ECO stage's report on the
+  extracted route: core_clk misses setup by 111.1 ps at the slow corner over
+  222 endpoints (the worst at global route was a 25-cell path from the
+  context pipeline through the scanner and back); hold misses by 2.4 ps on
+  crypto_clk at the fast corner;
+  361 pins break the slew limit. The ECO stage leaves all of it, since the
+  route is unfinished. At global route, setup repair and the reroute after it
+  left core_clk 35 ps worse than before the repair (-70.0 to -105.2 ps), with
+  207 slew misses, since repair reads the routes as they were before its own
+  moves. Run 016's sign-off figures (setup -176.7 ps over 1,003 endpoints,
+  2,025 slew pins) are the last whole sign-off run's.
+- The ECO stage runs with the C library's allocator: under jemalloc it
+  stopped twice with signal 11 on run 018's route, in its first timing
+  report; without it, it passed at once. The cause was not found.
 - Extracted WNS against the global-route figure (own check, fitted RC):
   core_clk within 12.6 ps, crypto_clk 41.0 ps apart, against 25 allowed. The
   RC correlation passes (99.9% of the 1,000 worst paths within 5%), but the
