@@ -233,6 +233,24 @@ produce the figure.
      - 0 going in
      - 28,511 router violations; 1,302 shorts in signoff's LVS
      - 191,373 cells, 2,039 slew violations
+   * - 017 layer derating and slew repair on the routes
+     - 42e7f00 synthesized per element (814fd2e), fitted RC, flow of 4a913b8
+     - global route with repair; detailed route stopped in pin access
+     - -205.5 (core_clk), +19.0 (crypto_clk)
+     - -25.6
+     - +8.5 ps (fast corner)
+     - 0
+     - -
+     - 188,295 cells, 180 slew violations
+   * - 018 synthesis buffers removed at the floorplan
+     - as run 017, flow of d6aa579 (ECO allocator of the next commit)
+     - routed (two passes), filled GDS
+     - -105.2 at global route; -111.1 (core_clk), +116.7 (crypto_clk), extracted
+     - -7.2 at global route; -7.1 extracted
+     - +10.1 ps at global route; -2.4 ps extracted (fast corner)
+     - 0 going in
+     - 13,822 router violations
+     - 180,795 cells, 361 slew violations extracted
 
 The records:
 
@@ -252,8 +270,10 @@ The records:
 - 014_routed_parasitics.rst
 - 015_route_rounds_trial.rst
 - 016_first_full_pass.rst
+- 017_layer_derating.rst
+- 018_buffer_removal.rst
 
-layout_route.png is M2 to M7 of run 016's GDS (flow/scripts/layout_png.py).
+layout_route.png is M2 to M7 of run 018's GDS (flow/scripts/layout_png.py).
 layout_place.png is the placed database of run 013 (frozen netlist, stage
 scripts of commit cd3d18d): the context banks in two pairs along the north
 edge, the second against the north staging pool, staging pools at the east
