@@ -1,5 +1,5 @@
 Global-route layer derating, slew repair on the routes, and the buffer chains
-============================================================================
+=============================================================================
 
 Run: ``make place``, ``make cts`` and ``make groute`` with ``THREADS=8`` on
 the synthesis of commit 814fd2e (register arrays mapped per element), the
