@@ -124,3 +124,14 @@ The extracted core_clk slack is 5.9 ps from the global route's (-105.2 ps);
 crypto_clk is 35.4 ps better than the global route read (+81.3 ps). Run 016
 read -176.7 ps on core_clk here with 989 failing endpoints. Fill and the GDS
 stream (333 MB) followed; runs/layout_route.png is this run's GDS.
+
+Sign-off checks on this layout
+------------------------------
+
+The whole sign-off run was not repeated on this layout in this session.
+Groups of its checks ran, each with ``--only`` and an output folder of its
+own, while the session lasted:
+
+- ``--only drc,lvs`` (4 cores): LVS 6 of 7 items, failing on 484 shorts
+  (run 016: 1,302), VDD to VSS among them; the check traced the GDS's metal
+  to the cells' pins, since asap7 has no LVS deck.
