@@ -135,3 +135,13 @@ own, while the session lasted:
 - ``--only drc,lvs`` (4 cores): LVS 6 of 7 items, failing on 484 shorts
   (run 016: 1,302), VDD to VSS among them; the check traced the GDS's metal
   to the cells' pins, since asap7 has no LVS deck.
+- The same group's DRC on the deck's 122 of 609 windows: markers in 10
+  judged rules (run 016: 14), M4.S.2 178, M4.AUX.3 170, M4.S.1 132 (run 016:
+  537, 535, 330), V4.S.1-2-3 23, V3.S.2 8, V5.S.1-2-3 4, V6.S.1-2-3 4,
+  V3.S.1 2, V3.W.1 2, M5.S.2 8; 131,865 markers in 16 rules that stock
+  blocks break too are not judged. 2,061 s.
+- ``--only rtl`` (3 cores, 2,121 s): the final netlist against the RTL, 7
+  of 8 items passed; the eighth is the pending row for rtl, which nothing
+  fails any more, so the row was removed. 25 of 90,950 compare points rest
+  on 20,000 random cycles, the rest are proved; the comparison holds
+  scan_en and scan_mode at 0.

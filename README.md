@@ -67,10 +67,10 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | not run | |
 | global route guard band | 25 ps | -105.2 ps (miss), hold +10.1 ps at the fast corner, with the fitted layer RC (run 017 with the synthesis buffers kept: -205.5 ps; run 016 with the kit's RC: -129.3 ps) | runs/018; runs/017; runs/016 |
-| routing, DRC, LVS | clean | two detailed-route passes leave 28,511 router violations (sign-off: 29,863 markers, 4,117 shorted net pairs, no opens); DRC markers in 14 judged rules on 122 of 609 windows; LVS 1,302 shorts, VDD to VSS among them (all miss) | whole sign-off run of runs/016 |
+| routing, DRC, LVS | clean | two detailed-route passes leave 13,822 router violations; DRC markers in 10 judged rules on 122 of 609 windows; LVS 484 shorts, VDD to VSS among them (all miss; run 016: 28,511, 14 rules, 1,302 shorts) | `signoff run --only drc,lvs` on runs/018; stage log |
 | setup and hold, extracted, every mode and corner | no negative slack | core_clk setup -176.7 ps at the slow corner over 1,003 endpoints; hold -2.0 ps at the fast corner on 2 endpoints (miss) | whole sign-off run of runs/016 |
 | slew and load | Liberty's and the SDC's limits | 2,025 pins over the slew limit at the slow corner (worst 669 ps, the scan enable at a clock gate), 8 over the load limit (miss) | whole sign-off run of runs/016 |
-| RTL comparison of the final netlist | proved equal | 9,175 of 28,869 registers unpaired or differing (miss: register-array names, see Open items); passes on the floorplan database of the synthesis of commit 814fd2e | whole sign-off run of runs/016; trial in runs/016 |
+| RTL comparison of the final netlist | proved equal | 7 of 7 items (25 of 90,950 points rest on random cycles; scan_en and scan_mode held at 0); run 016's layout failed it on register-array names | `signoff run --only rtl` on runs/018 |
 | extracted WNS against global route | within 25 ps | core_clk -176.7 against -164.1 ps (12.6 ps), crypto_clk +111.0 against +69.9 ps (41.0 ps, miss) | `checks/wns_correlation.sh` with the fitted layer RC, runs/016 |
 | global-route delay against extracted, 1,000 worst setup paths | 90% within 5% | 99.9% (worst 5.5%), with the layer RC fitted to the same extraction | `checks/rc_correlation.sh`, runs/016 |
 
@@ -93,11 +93,10 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 - The RTL comparison failed on run 016: Yosys read each unpacked register
   array as a memory and widened its words before mapping them to flops, so a
   flop was named after the widened word (`table_q[0][100]` for bit 1 of
-  element 3) and paired with the wrong RTL register; 9,175 registers and 56
-  macro inputs followed. The synthesis hook (flow/synth/canonicalize.tcl,
-  commit 814fd2e) now maps each array per element, and the comparison passes
-  on the floorplan database of that netlist (7 of 7 items, 25 of 90,946
-  points resting on random cycles). The layout has not been rebuilt from it.
+  element 3) and paired with the wrong RTL register. The synthesis hook
+  (flow/synth/canonicalize.tcl, commit 814fd2e) maps each array per element,
+  and the comparison passes on run 018's final netlist (7 of 7 items; 25 of
+  90,950 points rest on random cycles rather than a proof).
 - The mutants check passes (27 of 30 over all modules, 15 of 20 in control
   logic). The survivors are argued, not proved, unobservable: 18 inverts an
   index bit that Verilator drops as out of range, so the mutated netlist
