@@ -600,7 +600,11 @@ for { set index 0 } { [set port [$block findBTerm scan_in\[$index\]]] ne "NULL" 
       incr hops_after
     }
   }
-  set first_net [$port getNet]
+  # The first flop of the new order takes the net that fed the old first
+  # flop, after the port's input buffer: joined to the port's own net, it left
+  # scan_in[1] unbuffered and 14.2 ps short of hold at the slow corner
+  # (run 018, sign-off).
+  set first_net [[[lindex $order 0] findITerm SI] getNet]
   for { set i 0 } { $i < [llength $new_order] } { incr i } {
     set si [[lindex $new_order $i] findITerm SI]
     set old_net [$si getNet]
