@@ -145,3 +145,18 @@ own, while the session lasted:
   fails any more, so the row was removed. 25 of 90,950 compare points rest
   on 20,000 random cycles, the rest are proved; the comparison holds
   scan_en and scan_mode at 0.
+- ``--only slack,clocks,electrical`` (6 cores): slack 29 of 36 items; setup
+  in func mode at the slow corner -109.7 ps over 210 of 61,144 endpoints
+  (TNS -6.86 ns), worst from ``u_ctx_pipe/st_hdr[0]`` to
+  ``u_ctx_pipe/st_left[1]``; hold -14.2 ps at the slow corner (and -5.2 ps
+  at the typical) from ``scan_in[1]`` to its chain's first flop, and
+  -2.2 ps at the fast corner on 3 read-address pins of a staging SRAM, in
+  both modes. Electrical 6 of 13 items: 301 slew pins at the slow corner,
+  129 at the typical and 163 at the fast (run 016: 2,025 at the slow),
+  worst the scan-enable pins of the scanner's ``d_gate`` copies (580 ps
+  against 320); no load misses; ``scan_in[1]`` meets logic with no port
+  buffer. Both scan_in findings come from the clock tree stage's scan
+  reorder, which joined each chain's new first flop to the port's own net
+  and dropped the input buffer (in the final database scan_in[1] drives the
+  flop's SI directly, the other 15 drive hold buffers that repair added
+  later); the stage keeps the buffer from the next run on.
