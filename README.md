@@ -68,8 +68,8 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | static IR drop | 2% per rail | not run | |
 | global route guard band | 25 ps | -105.2 ps (miss), hold +10.1 ps at the fast corner, with the fitted layer RC (run 017 with the synthesis buffers kept: -205.5 ps; run 016 with the kit's RC: -129.3 ps) | runs/018; runs/017; runs/016 |
 | routing, DRC, LVS | clean | two detailed-route passes leave 13,822 router violations; DRC markers in 10 judged rules on 122 of 609 windows; LVS 484 shorts, VDD to VSS among them (all miss; run 016: 28,511, 14 rules, 1,302 shorts) | `signoff run --only drc,lvs` on runs/018; stage log |
-| setup and hold, extracted, every mode and corner | no negative slack | core_clk setup -176.7 ps at the slow corner over 1,003 endpoints; hold -2.0 ps at the fast corner on 2 endpoints (miss) | whole sign-off run of runs/016 |
-| slew and load | Liberty's and the SDC's limits | 2,025 pins over the slew limit at the slow corner (worst 669 ps, the scan enable at a clock gate), 8 over the load limit (miss) | whole sign-off run of runs/016 |
+| setup and hold, extracted, every mode and corner | no negative slack | core_clk setup -109.7 ps at the slow corner over 210 endpoints (TNS -6.86 ns); hold -14.2 ps from scan_in[1] (scan reorder, fixed in the flow for the next run) and -2.2 ps on 3 SRAM address pins at the fast corner (miss; run 016: -176.7 ps over 1,003) | `signoff run --only slack,clocks,electrical` on runs/018 |
+| slew and load | Liberty's and the SDC's limits | 301 pins over the slew limit at the slow corner (worst 580 ps, the scan enable at the scanner's clock gates), no load misses; scan_in[1] without a port buffer (miss; run 016: 2,025 slew pins) | same run |
 | RTL comparison of the final netlist | proved equal | 7 of 7 items (25 of 90,950 points rest on random cycles; scan_en and scan_mode held at 0); run 016's layout failed it on register-array names | `signoff run --only rtl` on runs/018 |
 | extracted WNS against global route | within 25 ps | core_clk -176.7 against -164.1 ps (12.6 ps), crypto_clk +111.0 against +69.9 ps (41.0 ps, miss) | `checks/wns_correlation.sh` with the fitted layer RC, runs/016 |
 | global-route delay against extracted, 1,000 worst setup paths | 90% within 5% | 99.9% (worst 5.5%), with the layer RC fitted to the same extraction | `checks/rc_correlation.sh`, runs/016 |
