@@ -160,3 +160,12 @@ own, while the session lasted:
   and dropped the input buffer (in the final database scan_in[1] drives the
   flop's SI directly, the other 15 drive hold buffers that repair added
   later); the stage keeps the buffer from the next run on.
+
+Hand-off views
+--------------
+
+``make views THREADS=8 DRT_END_ITER=1`` wrote them again from this run's
+final database (about 23 minutes, one session a corner and a mode): Liberty
+and SPEF for the slow, typical and fast corners, the netlist, the LEF
+abstract with the 14 M7 channels open, and the func and shift SDC. They stay
+in the build folder.
