@@ -11,31 +11,6 @@ link_design lombok_trs
 
 set block [ord::get_db_block]
 
-# SYNTHESIS BUFFERS
-# ABC buffers a net of high fanout as a chain: the scanner's byte count
-# c_bytes[0] reached its table through nine buffers in a row, each driving ten
-# loads; the ten worst core_clk paths at global route in run 017 (-124 to
-# -205.5 ps) ran through five to ten buffers each.
-# The netlist loses every buffer here, and placement's repair_design buffers
-# the nets again as trees laid out over their loads.
-proc buffer_count { } {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master_name [[$inst getMaster] getName]
-    if { ![info exists ::is_buffer_master($master_name)] } {
-      set cell [lindex [get_lib_cells -quiet */$master_name] 0]
-      set ::is_buffer_master($master_name) [expr { $cell ne "" && [get_property $cell is_buffer] }]
-    }
-    incr count $::is_buffer_master($master_name)
-  }
-  return $count
-}
-set buffers_before [buffer_count]
-remove_buffers
-set buffers_after [buffer_count]
-puts "FLOORPLAN synthesis buffers: $buffers_before, $buffers_after left after removal"
-set_block_figure synthesis_buffers_removed [expr { $buffers_before - $buffers_after }]
-
 # SIZE FROM THE NETLIST
 set cell_area 0.0
 set macro_area 0.0
