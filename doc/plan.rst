@@ -496,13 +496,16 @@ netlist then has 160,960 cells (20,955.6 um2) instead of 161,341, and the RTL
 comparison passes on its floorplan database (runs/016). The layout of
 runs/016 still carries the older netlist. The frozen outline stays as it is.
 
-The floorplan stage removes the 14,452 buffers that synthesis leaves. ABC
+The scan stage first removes the 14,452 buffers that synthesis leaves. ABC
 buffers a net of high fanout as a chain, ten loads a buffer: the scanner's
 byte count reached its table through nine buffers in a row, and the ten worst
 core_clk paths at run 017's global route ran through five to ten buffers
 each. Placement's repair_design buffers those nets again as trees laid out
 over their loads (9,951 buffers in 1,890 nets in run 018), and the global
-route's worst core_clk slack went from -205.5 to -105.2 ps (runs/018).
+route's worst core_clk slack went from -205.5 to -105.2 ps (runs/018). Run
+018 removed them in the floorplan stage; they now go at the start of the scan
+stage, so that the floorplan database holds the synthesized netlist on which
+the starting utilization is measured.
 
 The estimate was low because the flops dominate. The 256-bit beat is carried
 through seven front-end stages, the context store holds three 1,024-bit flow

@@ -6,7 +6,8 @@ with ``THREADS=8``, on the synthesis of commit 814fd2e and the stage scripts
 of commit d6aa579: run 017's flow (layer derating, slew repair on the routes,
 free-register buffers by group) with the floorplan removing the synthesis
 buffers and a BUFx16f for a free-register delay buffer that also clocks an
-SRAM.
+SRAM. A later commit moves the buffer removal to the start of the scan stage
+(see the own checks below).
 
 The placement stage was started twice by mistake: a second ``make`` began
 the same stage while the first was writing its congestion estimate, and was

@@ -24,8 +24,9 @@ size, rtl, routing, drc, lvs, clocks and electrical failed; slack and goals
 open; runs/016, runs/signoff.csv). Runs 017 and 018 changed the flow after
 it: the global router derates M2 and M3 more than the upper layers, slew is
 repaired a second time on the routes' parasitics, free registers' clock
-delay buffers drive small groups, and the floorplan removes the synthesis
-buffers, whose fanout chains made the worst paths. Run 018 took the layout
+delay buffers drive small groups, and the synthesis buffers, whose fanout
+chains made the worst paths, are removed before placement (at the floorplan in
+run 018, at the start of the scan stage since). Run 018 took the layout
 from synthesis to a routed, filled GDS: the detailed route, stopped after two
 passes (`DRT_END_ITER=1`), leaves 13,822 router violations (run 016:
 28,511), and the extracted route reads core_clk at -111.1 ps over 222
