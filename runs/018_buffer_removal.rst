@@ -170,3 +170,25 @@ final database (about 23 minutes, one session a corner and a mode): Liberty
 and SPEF for the slow, typical and fast corners, the netlist, the LEF
 abstract with the 14 M7 channels open, and the func and shift SDC. They stay
 in the build folder.
+- The same group's clocks check (6,062 s): 16 of 16 items pass, so its
+  pending row was removed; clock-pin slew at the typical corner at most
+  54.2 ps (60 allowed; run 016: 169.6 ps with 161 pins over), port skew
+  32.0 ps on core_clk and 18.0 ps on crypto_clk at the slow corner.
+- ``--only routing`` was started at 12:31 with 8 cores; see the README for
+  whether it ended in the session.
+
+Own checks (``make signoff-own``) on this layout: scan_shift, reset_x,
+slvt_share (3.2%), pins_channels and rc_correlation (99.9% of the 1,000
+worst paths within 5%, worst 5.1%, with the layer RC fitted to run 016, so
+not in-sample here) pass; clock_slew passes as not applicable (no clock-path
+limit in the SDC). Three fail:
+
+- utilization: start 50.0% against 52% +- 1. The floorplan database had lost
+  the synthesis buffers, so it no longer held the synthesized netlist that
+  the check measures. The removal moved to the scan stage; a floorplan and
+  scan stage of that commit read 51.9% and pass.
+- guard_bands: place +8 ps against 80, tree -16 against 50, global route
+  -105 against 25, route -111 against 0.
+- wns_correlation: core_clk extracted -111.1 ps against -105.2 ps at global
+  route (5.9 apart), crypto_clk +116.7 against +81.3 (35.5 apart, 25
+  allowed).

@@ -166,9 +166,10 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 - The own checks' self-test (checks/selftest.sh, about 30 minutes with the
   correlation checks) is not in CI.
 - The own clock-slew check holds the SDC's clock-path transition limit, and
-  the SDC sets none, so it passes as not applicable; the sign-off holds the
-  specification's 60 ps at the typical corner and finds 161 clock pins over
-  it (worst 169.6 ps, runs/016).
+  the SDC sets none, so it passes as not applicable. The sign-off holds the
+  specification's 60 ps at the typical corner: run 016 had 161 clock pins
+  over it (169.6 ps); on run 018 the clocks check passes, worst 54.2 ps, with
+  the free registers' delay buffers driving small groups.
 - The thread count is part of every stage's command, so a run with another
   THREADS reruns the stages from synthesis on. Builds made before the
   platform stopped naming the checkout's path rerun from the floorplan on.
