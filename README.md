@@ -64,7 +64,7 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | placement guard band | 80 ps | +8.2 ps (miss) | runs/018 |
 | global route overflow | none before detailed routing | 0 | runs/014, 016, 017 and 018 |
 | clock tree guard band | 50 ps | -15.7 ps (miss), hold +2.3 ps at the fast corner | runs/018 |
-| SLVT share | at most 25% of instances | 2.5% of the final netlist (`make check-slvt`) | runs/016 |
+| SLVT share | at most 25% of instances | 3.2% of the final netlist (`make check-slvt`) | runs/018 |
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | not run | |
 | global route guard band | 25 ps | -105.2 ps (miss), hold +10.1 ps at the fast corner, with the fitted layer RC (run 017 with the synthesis buffers kept: -205.5 ps; run 016 with the kit's RC: -129.3 ps) | runs/018; runs/017; runs/016 |
@@ -72,8 +72,8 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | setup and hold, extracted, every mode and corner | no negative slack | core_clk setup -109.7 ps at the slow corner over 210 endpoints (TNS -6.86 ns); hold -14.2 ps from scan_in[1] (scan reorder, fixed in the flow for the next run) and -2.2 ps on 3 SRAM address pins at the fast corner (miss; run 016: -176.7 ps over 1,003) | `signoff run --only slack,clocks,electrical` on runs/018 |
 | slew and load | Liberty's and the SDC's limits | 301 pins over the slew limit at the slow corner (worst 580 ps, the scan enable at the scanner's clock gates), no load misses; scan_in[1] without a port buffer (miss; run 016: 2,025 slew pins) | same run |
 | RTL comparison of the final netlist | proved equal | 7 of 7 items (25 of 90,950 points rest on random cycles; scan_en and scan_mode held at 0); run 016's layout failed it on register-array names | `signoff run --only rtl` on runs/018 |
-| extracted WNS against global route | within 25 ps | core_clk -176.7 against -164.1 ps (12.6 ps), crypto_clk +111.0 against +69.9 ps (41.0 ps, miss) | `checks/wns_correlation.sh` with the fitted layer RC, runs/016 |
-| global-route delay against extracted, 1,000 worst setup paths | 90% within 5% | 99.9% (worst 5.5%), with the layer RC fitted to the same extraction | `checks/rc_correlation.sh`, runs/016 |
+| extracted WNS against global route | within 25 ps | core_clk -111.1 against -105.2 ps (5.9 ps), crypto_clk +116.7 against +81.3 ps (35.5 ps, miss) | `checks/wns_correlation.sh`, runs/018 |
+| global-route delay against extracted, 1,000 worst setup paths | 90% within 5% | 99.9% (worst 5.1%), layer RC fitted to run 016's extraction, measured on run 018 | `checks/rc_correlation.sh`, runs/018 |
 
 ## Open items
 
@@ -144,10 +144,10 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 - The ECO stage runs with the C library's allocator: under jemalloc it
   stopped twice with signal 11 on run 018's route, in its first timing
   report; without it, it passed at once. The cause was not found.
-- Extracted WNS against the global-route figure (own check, fitted RC):
-  core_clk within 12.6 ps, crypto_clk 41.0 ps apart, against 25 allowed. The
-  RC correlation passes (99.9% of the 1,000 worst paths within 5%), but the
-  RC was fitted to the same extraction, so that figure is in-sample.
+- Extracted WNS against the global-route figure (own check, fitted RC, run
+  018): core_clk within 5.9 ps, crypto_clk 35.5 ps apart, against 25
+  allowed. The RC correlation passes (99.9% of the 1,000 worst paths within
+  5%) with the layer RC fitted to run 016's extraction.
 - Hold repair puts 9 to 11 buffers between some scan_in pins and their first
   flop: the scan ports' input budget in the func SDC is not moved to the
   tree's latency as the other ports' are.
