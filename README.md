@@ -30,10 +30,15 @@ run 018, at the start of the scan stage since). Run 018 took the layout
 from synthesis to a routed, filled GDS: the detailed route, stopped after two
 passes (`DRT_END_ITER=1`), leaves 13,822 router violations (run 016:
 28,511), and the extracted route reads core_clk at -111.1 ps over 222
-endpoints (run 016: -176.7 ps over 989). The sign-off checks on run 018's
-layout are recorded in runs/018 as they finish; the whole sign-off run of
-runs/signoff.csv is still run 016's. DRC, LVS and routing cannot pass while
-the route is unfinished, and setup misses.
+endpoints (run 016: -176.7 ps over 989). Groups of sign-off checks ran on
+run 018's layout (`signoff run --only`, runs/018): the RTL comparison and
+the clocks check now pass and their pending rows are gone; slack (setup
+-109.7 ps over 210 endpoints), electrical (301 slew pins), DRC (10 judged
+rules) and LVS (484 shorts) stay open in signoff/pending with run 018's
+figures. The whole sign-off run of runs/signoff.csv is still run 016's, and
+the routing check on run 018 did not finish in the session, so its pending
+row keeps run 016's figure. DRC, LVS and routing cannot pass while the route
+is unfinished.
 
 ## RTL freeze
 
