@@ -174,8 +174,12 @@ in the build folder.
   pending row was removed; clock-pin slew at the typical corner at most
   54.2 ps (60 allowed; run 016: 169.6 ps with 161 pins over), port skew
   32.0 ps on core_clk and 18.0 ps on crypto_clk at the slow corner.
-- ``--only routing`` was started at 12:31 with 8 cores; see the README for
-  whether it ended in the session.
+- ``--only routing`` (8 cores, 3,226 s): 4 of 33 items pass (no opens,
+  nothing outside the die, nothing above M7 or M9); 12,517 rule markers in 28
+  layer rules (end-of-line keep-out 5,336, metal spacing 4,138, shorts 1,357,
+  end-of-line spacing 1,161, cut spacing 507, cut shorts 17, corner spacing
+  1) and 1,257 shorted net pairs (run 016: 29,863 markers in 34 rules, 4,117
+  pairs).
 
 Own checks (``make signoff-own``) on this layout: scan_shift, reset_x,
 slvt_share (3.2%), pins_channels and rc_correlation (99.9% of the 1,000

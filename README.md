@@ -35,10 +35,9 @@ run 018's layout (`signoff run --only`, runs/018): the RTL comparison and
 the clocks check now pass and their pending rows are gone; slack (setup
 -109.7 ps over 210 endpoints), electrical (301 slew pins), DRC (10 judged
 rules) and LVS (484 shorts) stay open in signoff/pending with run 018's
-figures. The whole sign-off run of runs/signoff.csv is still run 016's, and
-the routing check on run 018 did not finish in the session, so its pending
-row keeps run 016's figure. DRC, LVS and routing cannot pass while the route
-is unfinished.
+figures, as does routing (12,517 rule markers, 1,257 shorted net pairs, no
+opens). The whole sign-off run of runs/signoff.csv is still run 016's. DRC,
+LVS and routing cannot pass while the route is unfinished.
 
 ## RTL freeze
 
@@ -73,7 +72,7 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | not run | |
 | global route guard band | 25 ps | -105.2 ps (miss), hold +10.1 ps at the fast corner, with the fitted layer RC (run 017 with the synthesis buffers kept: -205.5 ps; run 016 with the kit's RC: -129.3 ps) | runs/018; runs/017; runs/016 |
-| routing, DRC, LVS | clean | two detailed-route passes leave 13,822 router violations; DRC markers in 10 judged rules on 122 of 609 windows; LVS 484 shorts, VDD to VSS among them (all miss; run 016: 28,511, 14 rules, 1,302 shorts) | `signoff run --only drc,lvs` on runs/018; stage log |
+| routing, DRC, LVS | clean | two detailed-route passes leave 13,822 router violations; routing check 12,517 markers in 28 rules, 1,257 shorted net pairs, no opens; DRC markers in 10 judged rules on 122 of 609 windows; LVS 484 shorts, VDD to VSS among them (all miss; run 016: 28,511 violations, 29,863 markers, 14 DRC rules, 1,302 shorts) | `signoff run --only drc,lvs` and `--only routing` on runs/018; stage log |
 | setup and hold, extracted, every mode and corner | no negative slack | core_clk setup -109.7 ps at the slow corner over 210 endpoints (TNS -6.86 ns); hold -14.2 ps from scan_in[1] (scan reorder, fixed in the flow for the next run) and -2.2 ps on 3 SRAM address pins at the fast corner (miss; run 016: -176.7 ps over 1,003) | `signoff run --only slack,clocks,electrical` on runs/018 |
 | slew and load | Liberty's and the SDC's limits | 301 pins over the slew limit at the slow corner (worst 580 ps, the scan enable at the scanner's clock gates), no load misses; scan_in[1] without a port buffer (miss; run 016: 2,025 slew pins) | same run |
 | RTL comparison of the final netlist | proved equal | 7 of 7 items (25 of 90,950 points rest on random cycles; scan_en and scan_mode held at 0); run 016's layout failed it on register-array names | `signoff run --only rtl` on runs/018 |
