@@ -187,8 +187,12 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/lombok_trs.toml --only lock,design,bench,coverage,mutants`,
 the latency check, synthesis with the SDC check, floorplan, scan flop swap,
 power grid and global placement with scan stitching, `signoff run --early` on
-the placed database, and the floorplan check (flow/scripts/fpcheck.tcl). The
-same six steps passed on commit f66e5cf (synthesis with the per-element
+the placed database, and the floorplan check (flow/scripts/fpcheck.tcl). On the flow
+with the synthesis buffers removed in the scan stage, synthesis, the stages to
+global placement, the early sign-off run (5 checks passed) and the floorplan
+check (start utilization 51.9%) passed in a fresh build folder of this
+checkout; bench, latency and the SDC check were not rerun there, and their
+inputs did not change. The same six steps passed on commit f66e5cf (synthesis with the per-element
 register arrays and the fitted layer RC) in a build folder of its own, not a
 clean clone, on the machine of run 016. A
 clean clone of commit ac79a88 passed all six steps in 39.9 minutes at 8
