@@ -41,6 +41,12 @@ foreach { kind misses } [list setup $setup_misses hold $hold_misses drv $drv_mis
     puts "ECO $misses $kind misses, more than the $eco_limit an ECO takes on: $kind is left as it is"
   }
 }
+# Past the limit, setup still takes swaps to the SLVT twin alone: they keep
+# every footprint and pin, so they reroute nothing.
+set swap_only [expr { $setup_misses > $eco_limit }]
+if { $swap_only } {
+  puts "ECO setup takes Vt swaps only"
+}
 
 # An ECO mends timing on a finished route. While the router has left more
 # violations than this, the route is not finished: the wires that its next
@@ -56,9 +62,10 @@ if { $route_violations > $route_limit } {
   set fix_setup 0
   set fix_hold 0
   set fix_drv 0
+  set swap_only 0
 }
 
-if { !$fix_setup && !$fix_hold && !$fix_drv } {
+if { !$fix_setup && !$fix_hold && !$fix_drv && !$swap_only } {
   puts "ECO nothing to fix"
   write_db $::env(OUT)
   puts "ECO done after [elapsed]"
@@ -95,9 +102,20 @@ global_route -start_incremental
 if { $fix_drv } {
   repair_design
 }
+# Setup takes Vt swaps first: a cell's SLVT twin has its footprint and pins,
+# so the swap moves no cell and reroutes no net (see below).
 if { $fix_setup } {
   hold_test_pins 1
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "sizeup,swap"
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "vt_swap,sizeup,swap"
+} elseif { $swap_only } {
+  hold_test_pins 1
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp
+}
+# Faster cells can break hold, so hold is counted again after setup.
+if { $fix_setup || $swap_only } {
+  lassign [count_misses] - hold_misses -
+  set fix_hold [expr { $hold_misses > 0 && $hold_misses <= $eco_limit }]
+  puts "ECO $hold_misses hold endpoints after the setup edits"
 }
 if { $fix_hold } {
   hold_test_pins 0
@@ -110,9 +128,16 @@ puts "ECO edits done after [elapsed]"
 
 # Only new and resized cells move, unless they find no room that way.
 set locked {}
+# A cell swapped to another Vt of itself keeps its footprint and pins (the
+# kit's LVT and SLVT layouts differ only in their Vt layer), so it counts as
+# unchanged here and below.
+proc footprint { master_name } {
+  return [regsub {_ASAP7_75t_(L|SL|R)$} $master_name ""]
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+  if { [dict exists $cells_before $name]
+    && [footprint [lindex [dict get $cells_before $name] 0]] eq [footprint [[$inst getMaster] getName]]
     && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -141,9 +166,12 @@ foreach net [$block getNets] {
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $cells_before $name] && [dict get $cells_before $name] eq
-    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
-    continue
+  if { [dict exists $cells_before $name] } {
+    lassign [dict get $cells_before $name] master_before location_before orient_before
+    if { [footprint $master_before] eq [footprint [[$inst getMaster] getName]]
+      && $location_before eq [$inst getLocation] && $orient_before eq [$inst getOrient] } {
+      continue
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -160,6 +188,10 @@ dict for { name net } $touched {
 puts "ECO [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file [report_path eco_congestion.rpt]
 puts "ECO incremental global route done after [elapsed]"
+set reroute [expr { [dict size $touched] > 0 }]
+if { !$reroute } {
+  puts "ECO no net changed, so the detailed route stands as it is"
+}
 
 # DETAILED ROUTE
 # The router can stop on a pin without an access point (DRT-1231) on a net that
@@ -169,7 +201,7 @@ set route_args [list -output_drc [report_path eco_drc.rpt] -verbose 1]
 if { [info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne "" } {
   lappend route_args -droute_end_iter $::env(DRT_END_ITER)
 }
-if { [catch { detailed_route {*}$route_args } message] } {
+if { $reroute && [catch { detailed_route {*}$route_args } message] } {
   puts "ECO detailed route stopped: $message"
   set cleared 0
   foreach { match inst_name } [regexp -all -inline {([^\s/]+(?:/[^\s/]+)*)/[A-Za-z0-9_]+} $message] {
@@ -191,13 +223,14 @@ if { [catch { detailed_route {*}$route_args } message] } {
   puts "ECO cleared $cleared nets, routing again"
   detailed_route {*}$route_args
 }
-puts "ECO detailed route done after [elapsed]"
-
-set channel [open [report_path eco_drc.rpt]]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-set_block_figure drt_violations $violations
-puts "ECO $violations router violations"
+if { $reroute } {
+  puts "ECO detailed route done after [elapsed]"
+  set channel [open [report_path eco_drc.rpt]]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  set_block_figure drt_violations $violations
+}
+puts "ECO [expr { int([block_figure drt_violations]) }] router violations"
 
 write_db $::env(OUT)
 

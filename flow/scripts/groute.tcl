@@ -125,6 +125,19 @@ estimate_parasitics -global_routing
 check_placement -verbose
 puts "GRT incremental route done after [elapsed]"
 
+# VT SWAP ON THE NEW ROUTES
+# Setup repair reads the nets that it changes as placement estimates until
+# the router redoes them, so the incremental route showed core_clk worse than
+# repair's own view (run 018: -23.4 ps in repair, -105.2 ps on the new
+# routes). A swap to a cell's SLVT twin keeps its footprint and pins, so it
+# needs neither legalization nor new routes, and it is timed on the routes as
+# they stand. Hold at the fast corner is reported after it.
+hold_test_pins 1
+report_stage_timing "GRT before the VT swap" grt_before_vt_swap.rpt
+repair_timing -setup -setup_margin [margin_ui $::guard_band(grt)] -sequence vt_swap -skip_last_gasp \
+  -repair_tns 100 -max_iterations 1000
+puts "GRT VT swap on the new routes done after [elapsed]"
+
 # ANTENNAS
 # ASAP7's technology LEF has no antenna rules, so this repairs only if a later
 # kit brings some.

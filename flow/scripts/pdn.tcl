@@ -12,10 +12,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
-# Rails, and straps at the pitches of the kit's grid for blocks with macros
+# Rails, M5 straps at the pitch of the kit's grid for plain blocks, and M6
+# straps at that of its grid for blocks with macros. Every M5 strap meets
+# every rail of its net through a stack of V2 to V4 with M3 and M4 pads: at a
+# pitch of 2.16 um these were about 96,000 stacks, and 38% of the detailed
+# router's violations after two passes touched a supply shape, 3,321 of them
+# M3 spacing to one (run 018). At 5.4 um there are 2.5 times fewer. Static IR
+# drop at 2.16 um read 1.66% at the worst SRAM pin and 0.80% at the worst
+# standard cell; along one sampled row the drop varied by under 0.3 mV across
+# two strap pitches (run 016 sign-off).
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
 
 # M7 straps between the channels
