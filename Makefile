@@ -80,11 +80,13 @@ ROUTE_COMMON := flow/scripts/route_common.tcl
 # pass under the C library's allocator (34 GB at a fifth, on 6 threads), so the
 # stages that route in detail run with jemalloc where the machine has it.
 JEMALLOC := $(firstword $(wildcard /lib/x86_64-linux-gnu/libjemalloc.so.2 /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
-# The ECO stage runs with the C library's allocator: on run 018's route it
-# stopped twice with signal 11 under jemalloc, in the timer's first report
-# after reading the SPEF, and passed without it.
+# The ECO's edits and its report run with the C library's allocator: on run
+# 018's route the ECO stage stopped twice with signal 11 under jemalloc, in
+# the timer's first report after reading the SPEF, and passed without it. Its
+# detailed route is a stage of its own with jemalloc: under the C allocator
+# it took 48 GB and 16 GB of swap within a fifth of its first pass (run 020).
 STAGE_ENV_droute = $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC)) DRT_END_ITER=$(DRT_END_ITER)
-STAGE_ENV_eco = DRT_END_ITER=$(DRT_END_ITER)
+STAGE_ENV_eco_route = $(STAGE_ENV_droute)
 
 # The detailed route needs most of the machine's memory, so nothing big runs
 # beside it and it takes more of the cores, at a count of its own that is
@@ -95,7 +97,7 @@ STAGE_ENV_eco = DRT_END_ITER=$(DRT_END_ITER)
 ROUTE_THREADS ?= 12
 DRT_END_ITER ?= 5
 OPENROAD_droute := openroad -no_init -exit -threads $(ROUTE_THREADS)
-OPENROAD_eco := $(OPENROAD_droute)
+OPENROAD_eco_route := $(OPENROAD_droute)
 
 define late_stage
 	@$(STEP) $(1) $(OUT)/$(1).log "$(OUT)/$(4)" "$(call STAGE_INPUTS,$(2)) $(3) $(5)" \
@@ -114,7 +116,9 @@ droute: groute
 
 eco: droute
 	$(call late_stage,extract,extract,$(OUT)/5_2_route.odb,5_2_route.spef,$(RCX_RULES))
-	$(call late_stage,eco,eco,$(OUT)/5_2_route.odb,5_3_eco.odb,$(ROUTE_COMMON) $(RCX_RULES) $(OUT)/5_2_route.spef)
+	$(call late_stage,eco,eco,$(OUT)/5_2_route.odb,5_3_eco_edit.odb,$(ROUTE_COMMON) flow/scripts/eco_common.tcl $(RCX_RULES) $(OUT)/5_2_route.spef)
+	$(call late_stage,eco_route,eco_route,$(OUT)/5_3_eco_edit.odb,5_3_eco.odb,$(ROUTE_COMMON))
+	$(call late_stage,eco_report,eco_report,$(OUT)/5_3_eco.odb,reports/eco_report/eco_after.rpt,$(ROUTE_COMMON) flow/scripts/eco_common.tcl $(RCX_RULES))
 
 # FILL AND GDS
 # The kit's fake SRAMs have no layout, so their cells stay empty in the GDS.

@@ -14,17 +14,7 @@ foreach corner { slow fast } {
   read_spef -corner $corner [file rootname $::env(IN)].spef
 }
 
-# MISSES
-proc count_misses { } {
-  hold_test_pins 1
-  set setup [llength [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 0]]
-  hold_test_pins 0
-  set hold [llength [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 0]]
-  set drv [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
-  return [list $setup $hold $drv]
-}
+source [file join [file dirname [info script]] eco_common.tcl]
 
 hold_test_pins 1
 report_stage_timing "ECO before" eco_before.rpt
@@ -67,6 +57,7 @@ if { $route_violations > $route_limit } {
 
 if { !$fix_setup && !$fix_hold && !$fix_drv && !$swap_only } {
   puts "ECO nothing to fix"
+  set_block_figure eco_reroute 0
   write_db $::env(OUT)
   puts "ECO done after [elapsed]"
   exit
@@ -188,64 +179,12 @@ dict for { name net } $touched {
 puts "ECO [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file [report_path eco_congestion.rpt]
 puts "ECO incremental global route done after [elapsed]"
+# The detailed route of the changed nets is a stage of its own (eco_route),
+# since the router needs jemalloc and the timer here the C allocator.
 set reroute [expr { [dict size $touched] > 0 }]
+set_block_figure eco_reroute $reroute
 if { !$reroute } {
   puts "ECO no net changed, so the detailed route stands as it is"
 }
-
-# DETAILED ROUTE
-# The router can stop on a pin without an access point (DRT-1231) on a net that
-# the edits did not touch. That net's wires and its cell's nets go too, and the
-# route runs once more.
-set route_args [list -output_drc [report_path eco_drc.rpt] -verbose 1]
-if { [info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne "" } {
-  lappend route_args -droute_end_iter $::env(DRT_END_ITER)
-}
-if { $reroute && [catch { detailed_route {*}$route_args } message] } {
-  puts "ECO detailed route stopped: $message"
-  set cleared 0
-  foreach { match inst_name } [regexp -all -inline {([^\s/]+(?:/[^\s/]+)*)/[A-Za-z0-9_]+} $message] {
-    set inst [$block findInst $inst_name]
-    if { $inst eq "NULL" } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] ni { POWER GROUND } && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
-  if { $cleared == 0 } {
-    utl::error FLW 60 "The ECO route stopped and named no cell to clear."
-  }
-  puts "ECO cleared $cleared nets, routing again"
-  detailed_route {*}$route_args
-}
-if { $reroute } {
-  puts "ECO detailed route done after [elapsed]"
-  set channel [open [report_path eco_drc.rpt]]
-  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-  set_block_figure drt_violations $violations
-}
-puts "ECO [expr { int([block_figure drt_violations]) }] router violations"
-
 write_db $::env(OUT)
-
-# REPORTS
-# Extraction drops the router's patches, so it follows the write.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [report_path eco_after.spef]
-foreach corner { slow fast } {
-  read_spef -corner $corner [report_path eco_after.spef]
-}
-hold_test_pins 1
-report_stage_timing "ECO after" eco_after.rpt
-report_worst_paths eco_paths.rpt
-lassign [count_misses] setup_misses hold_misses drv_misses
-puts "ECO misses after: $setup_misses setup endpoints, $hold_misses hold endpoints, $drv_misses slew or load pins"
-report_cells ECO
 puts "ECO done after [elapsed]"

@@ -15,7 +15,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 # Rails, M5 straps at the pitch of the kit's grid for plain blocks, and M6
 # straps at that of its grid for blocks with macros. Every M5 strap meets
 # every rail of its net through a stack of V2 to V4 with M3 and M4 pads: at a
-# pitch of 2.16 um these were about 96,000 stacks, and 38% of the detailed
+# pitch of 2.16 um these were about 96,000 stacks, and 35% of the detailed
 # router's violations after two passes touched a supply shape, 3,321 of them
 # M3 spacing to one (run 018). At 5.4 um there are 2.5 times fewer. Static IR
 # drop at 2.16 um read 1.66% at the worst SRAM pin and 0.80% at the worst

@@ -1,0 +1,14 @@
+# Shared by the ECO stage and its report: failing endpoints of setup at the
+# slow corner, of hold at the fast corner, and slew or load pins.
+
+# MISSES
+proc count_misses { } {
+  hold_test_pins 1
+  set setup [llength [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]]
+  hold_test_pins 0
+  set hold [llength [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]]
+  set drv [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+  return [list $setup $hold $drv]
+}
