@@ -87,6 +87,11 @@ JEMALLOC := $(firstword $(wildcard /lib/x86_64-linux-gnu/libjemalloc.so.2 /usr/l
 # it took 48 GB and 16 GB of swap within a fifth of its first pass (run 020).
 STAGE_ENV_droute = $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC)) DRT_END_ITER=$(DRT_END_ITER)
 STAGE_ENV_eco_route = $(STAGE_ENV_droute)
+# ECO_EDITS = 0 runs the ECO stages without edits, so that the routed
+# database goes on to fill and GDS as it is: run 020's ECO route stopped on a
+# pin without an access point (DRT-1231) that the stage could not name.
+ECO_EDITS ?= 1
+STAGE_ENV_eco = ECO_EDITS=$(ECO_EDITS)
 
 # The detailed route needs most of the machine's memory, so nothing big runs
 # beside it and it takes more of the cores, at a count of its own that is

@@ -618,6 +618,16 @@ unreserved two thirds only, and an M8 and M9 mesh with the supply pins on M9.
 M6 and M8 both run horizontally, so M7 straps join them, and only outside the
 channels.
 
+The M5 straps stand in pairs every 5.4 um, the pitch of the kit's grid for
+plain blocks, and the M6 straps every 4.32 um; the SRAMs have M5 straps of
+their own every 2.16 um. Each M5 strap meets every rail of its net through a
+V2 to V4 stack with M3 and M4 pads, so the M5 pitch sets how many of those
+pads the signal routes must pass. At 2.16 um (runs up to 018) there were about
+96,000 stacks, and 35% of the detailed router's violations after two passes
+touched a supply shape, 3,321 of them M3 spacing to one (run 018). The drop
+along a rail between straps was under 0.3 mV over two pitches in the sampled
+row, against 11.6 mV at the worst SRAM pin (run 016 sign-off).
+
 For IR analysis each 256x128 macro draws 6 mW and each other macro 2 mW at
 full rate, 44 mW for the 14 macros. The densest macro load is the second bank
 pair with the north pool, 20 mW within x 145 to 230 um, so the straps over
@@ -701,6 +711,23 @@ on every layer, M2 and M3 took the most of their tracks and M7 almost none,
 and seven in ten of the detailed router's violations lay on M2 and M3
 (run 016); trial routes of the same tree database with steeper M2 and M3
 derating than 0.5 and 0.4 overflowed.
+
+Setup repair at global route reads the nets that it changes as placement
+estimates until the router redoes them, so the incremental route after it
+reads worse than the repair's own view (run 018: -23.4 ps in repair, -105.2 ps
+on the new routes). After that route the stage swaps cells on failing paths
+to their SLVT twins only: the kit's LVT and SLVT layouts differ in their Vt
+layer alone, so a swap moves no cell and changes no route.
+
+The ECO stage mends timing only on a finished route (at most 1,000 router
+violations). Up to 200 failing endpoints of a kind it repairs in full, with
+Vt swaps first, then sizing and pin swaps for setup, buffers for hold, and
+reroutes the nets that changed; past 200 setup endpoints it makes Vt swaps
+alone. A Vt-swapped cell keeps its wires, and hold is counted again after the
+setup edits. The edits, the detailed route of the changed nets and the report
+on the new extraction are three stages: the router runs with jemalloc, which
+it needs at this size, and the timer with the C allocator, under which it
+passed on run 018's route where jemalloc stopped it twice.
 
 Extracted WNS must land within 25 ps of the global-route prediction. With the
 fitted layer RC, global-route delay must be within 5% of extracted delay on 90%

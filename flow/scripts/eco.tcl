@@ -55,6 +55,16 @@ if { $route_violations > $route_limit } {
   set swap_only 0
 }
 
+# ECO_EDITS = 0 leaves the routed database as it is, for a run whose ECO
+# route cannot finish (see the Makefile).
+if { [info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne "" && !$::env(ECO_EDITS) } {
+  puts "ECO edits are off (ECO_EDITS=0): timing is left as it is"
+  set fix_setup 0
+  set fix_hold 0
+  set fix_drv 0
+  set swap_only 0
+}
+
 if { !$fix_setup && !$fix_hold && !$fix_drv && !$swap_only } {
   puts "ECO nothing to fix"
   set_block_figure eco_reroute 0

@@ -16,20 +16,54 @@ if { $reroute eq "" } {
 }
 
 # The router can stop on a pin without an access point (DRT-1231) on a net that
-# the edits did not touch. That net's wires and its cell's nets go too, and the
-# route runs once more.
+# the edits did not touch; the error's text names no pin, so the pins come
+# from the stage's log. Every net of those pins' cells loses its wires, and
+# the route runs again, at most three times.
 set route_args [list -output_drc [report_path eco_drc.rpt] -verbose 1]
 if { [info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne "" } {
   lappend route_args -droute_end_iter $::env(DRT_END_ITER)
 }
+set log [file join [file dirname $::env(OUT)] eco_route.log]
+proc pins_without_access { log } {
+  if { ![file exists $log] } {
+    return {}
+  }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  foreach { match pin } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
 if { $reroute } {
-  if { [catch { detailed_route {*}$route_args } message] } {
+  set cleared_pins {}
+  set attempt 0
+  while { [catch { detailed_route {*}$route_args } message] } {
+    incr attempt
     puts "ECO detailed route stopped: $message"
+    set pins [pins_without_access $log]
+    set new_pins {}
+    foreach pin $pins {
+      if { $pin ni $cleared_pins } {
+        lappend new_pins $pin
+      }
+    }
+    if { $attempt > 3 || [llength $new_pins] == 0 } {
+      utl::error FLW 60 "The ECO route stopped and named no new pin to clear."
+    }
     set cleared 0
-    foreach { match inst_name } [regexp -all -inline {([^\s/]+(?:/[^\s/]+)*)/[A-Za-z0-9_]+} $message] {
-      set inst [$block findInst $inst_name]
+    foreach pin $new_pins {
+      lappend cleared_pins $pin
+      # The log writes names as the database holds them, with escaped
+      # brackets; a name without them is tried as well.
+      set inst [$block findInst [file dirname $pin]]
       if { $inst eq "NULL" } {
-        continue
+        set inst [$block findInst [string map {\\ ""} [file dirname $pin]]]
+      }
+      if { $inst eq "NULL" } {
+        utl::error FLW 63 "The ECO route named pin $pin of no cell in the database."
       }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -39,11 +73,7 @@ if { $reroute } {
         }
       }
     }
-    if { $cleared == 0 } {
-      utl::error FLW 60 "The ECO route stopped and named no cell to clear."
-    }
-    puts "ECO cleared $cleared nets, routing again"
-    detailed_route {*}$route_args
+    puts "ECO cleared $cleared nets of the cells of [join $new_pins {, }], routing again"
   }
   puts "ECO detailed route done after [elapsed]"
   set channel [open [report_path eco_drc.rpt]]
