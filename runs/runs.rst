@@ -251,6 +251,25 @@ produce the figure.
      - 0 going in
      - 13,822 router violations
      - 180,795 cells, 361 slew violations extracted
+   * - 019 scan reorder keeps the port buffer (reference for 020)
+     - as run 018, flow of e9e0591
+     - global route with repair
+     - -78.3 (core_clk), +78.4 (crypto_clk)
+     - -13.0
+     - +7.8 ps (fast corner)
+     - 0
+     - -
+     - 183,072 cells, 86 slew violations
+   * - 020 M5 straps at 5.4 um, Vt swap after the reroute
+     - as run 018, flow of 61bb2ed to the detailed route, ECO stages of
+       dc5b2d6 with ``ECO_EDITS=0``
+     - routed (five passes), filled GDS
+     - -95.9 at global route; -75.0 (core_clk), +137.0 (crypto_clk), extracted
+     - -8.2 at global route; -4.2 extracted
+     - +7.9 ps at global route; -2.8 ps extracted (fast corner)
+     - 0 going in
+     - 11 router violations
+     - 182,608 cells, 138 slew violations extracted
 
 The records:
 
@@ -272,8 +291,9 @@ The records:
 - 016_first_full_pass.rst
 - 017_layer_derating.rst
 - 018_buffer_removal.rst
+- 019_supply_straps.rst (runs 019 and 020)
 
-layout_route.png is M2 to M7 of run 018's GDS (flow/scripts/layout_png.py).
+layout_route.png is M2 to M7 of run 020's GDS (flow/scripts/layout_png.py).
 layout_place.png is the placed database of run 013 (frozen netlist, stage
 scripts of commit cd3d18d): the context banks in two pairs along the north
 edge, the second against the north staging pool, staging pools at the east

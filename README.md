@@ -11,33 +11,36 @@ stages from floorplan on are our own Tcl scripts.
 
 ![routed layout](runs/layout_route.png)
 
-The picture is M2 to M7 of the GDS of runs/018_buffer_removal.rst (RTL of
-commit 42e7f00 synthesized with the per-element register arrays, flow of
-commit d6aa579 with the ECO stage's allocator fix after it, two
-detailed-route passes), drawn by flow/scripts/layout_png.py.
+The picture is M2 to M7 of the GDS of run 020 (runs/019_supply_straps.rst:
+RTL of commit 42e7f00 synthesized with the per-element register arrays, stage
+scripts of commit 61bb2ed to the detailed route and the ECO stages of commit
+dc5b2d6 run without edits), drawn by flow/scripts/layout_png.py.
 runs/layout_place.png is the placed database of run 013 with the units
 coloured.
 
 **Status: not signed off.** The RTL is frozen at commit 42e7f00 (see below).
 Run 016 made the first whole sign-off run (SIGNOFF FAIL: 19 checks passed;
 size, rtl, routing, drc, lvs, clocks and electrical failed; slack and goals
-open; runs/016, runs/signoff.csv). Runs 017 and 018 changed the flow after
-it: the global router derates M2 and M3 more than the upper layers, slew is
-repaired a second time on the routes' parasitics, free registers' clock
-delay buffers drive small groups, and the synthesis buffers, whose fanout
-chains made the worst paths, are removed before placement (at the floorplan in
-run 018, at the start of the scan stage since). Run 018 took the layout
-from synthesis to a routed, filled GDS: the detailed route, stopped after two
-passes (`DRT_END_ITER=1`), leaves 13,822 router violations (run 016:
-28,511), and the extracted route reads core_clk at -111.1 ps over 222
-endpoints (run 016: -176.7 ps over 989). Groups of sign-off checks ran on
-run 018's layout (`signoff run --only`, runs/018): the RTL comparison and
-the clocks check now pass and their pending rows are gone; slack (setup
--109.7 ps over 210 endpoints), electrical (301 slew pins), DRC (10 judged
-rules) and LVS (484 shorts) stay open in signoff/pending with run 018's
-figures, as does routing (12,517 rule markers, 1,257 shorted net pairs, no
-opens). The whole sign-off run of runs/signoff.csv is still run 016's. DRC,
-LVS and routing cannot pass while the route is unfinished.
+open; runs/016, runs/signoff.csv); no whole run has been made since. Run 020
+is the current layout. Its power grid puts the M5 strap pairs every 5.4 um
+instead of 2.16 um, which cuts the V2 to V4 stacks under them 2.5 times
+(35% of run 018's router violations touched a supply shape), and the
+detailed route now comes to 11 router violations after five passes in 64
+minutes (run 018: 13,822 after two passes in 73). The extracted route reads
+core_clk at -75.0 ps over 165 endpoints (TNS -4.2 ns), hold -2.8 ps at the
+fast corner on 11 endpoints and 138 slew pins. The ECO stage's route stopped
+on a pin without an access point (DRT-1231), which its handler could not
+name; the handler was rewritten but has not run on that error yet, and run
+020 went to fill and GDS without the ECO's edits (`ECO_EDITS=0`). Groups
+of sign-off checks ran on run 020's layout (`signoff run --only`, runs/019
+and runs/020): DRC now passes on the windows that the deck drew (its pending
+row is gone), as do placement, grid, power and static IR drop; LVS finds one
+short (run 018: 484); setup misses by 74.2 ps over 164 endpoints and hold by
+6.4 ps at the fast corner; 112 pins break the slew limit. The RTL comparison,
+which run 018's layout passed, fails on run 020's: 8,730 of 29,107 registers'
+next states and 56 SRAM inputs differ; the cause is not found (see Open
+items). The clocks check passes again, and the routing check finds the
+router's one short and three keep-outs at one spot (run 018: 12,517 markers).
 
 ## RTL freeze
 
@@ -63,21 +66,21 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 (2 more proved equivalent) | same run |
 | gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 items | whole sign-off run of runs/016 |
 | size | at most 150,000 logic cells (1.5 times the limit file's 100,000; buffers and ties aside) | 146,775 logic cells of 161,341 (pass; the plan's about 50,000 instances was low) | whole sign-off run of runs/016 |
-| core_clk setup, placed, slow corner | -50 ps or better at this stage | +8.2 ps | runs/018, frozen RTL, flow of commit d6aa579 (run 013: +22.9 ps with the synthesis buffers kept) |
-| crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +265.1 ps | runs/018 |
-| placement guard band | 80 ps | +8.2 ps (miss) | runs/018 |
-| global route overflow | none before detailed routing | 0 | runs/014, 016, 017 and 018 |
-| clock tree guard band | 50 ps | -15.7 ps (miss), hold +2.3 ps at the fast corner | runs/018 |
-| SLVT share | at most 25% of instances | 3.2% of the final netlist (`make check-slvt`) | runs/018 |
+| core_clk setup, placed, slow corner | -50 ps or better at this stage | +10.5 ps (run 019 with the old grid: +8.2 ps) | run 020 (runs/019_supply_straps.rst), frozen RTL, flow of commit 61bb2ed (run 013: +22.9 ps with the synthesis buffers kept) |
+| crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +267.2 ps | run 020 |
+| placement guard band | 80 ps | +10.5 ps (miss) | run 020 |
+| global route overflow | none before detailed routing | 0 | runs/014, 016 to 020 |
+| clock tree guard band | 50 ps | -68.8 ps (miss), hold +3.7 ps at the fast corner (run 019: -26.5 ps, run 018: -15.7 ps) | run 020 |
+| SLVT share | at most 25% of instances | 3.2% of the final netlist (`make check-slvt`) | run 020 |
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
-| static IR drop | 2% per rail | not run | |
-| global route guard band | 25 ps | -105.2 ps (miss), hold +10.1 ps at the fast corner, with the fitted layer RC (run 017 with the synthesis buffers kept: -205.5 ps; run 016 with the kit's RC: -129.3 ps) | runs/018; runs/017; runs/016 |
-| routing, DRC, LVS | clean | two detailed-route passes leave 13,822 router violations; routing check 12,517 markers in 28 rules, 1,257 shorted net pairs, no opens; DRC markers in 10 judged rules on 122 of 609 windows; LVS 484 shorts, VDD to VSS among them (all miss; run 016: 28,511 violations, 29,863 markers, 14 DRC rules, 1,302 shorts) | `signoff run --only drc,lvs` and `--only routing` on runs/018; stage log |
-| setup and hold, extracted, every mode and corner | no negative slack | core_clk setup -109.7 ps at the slow corner over 210 endpoints (TNS -6.86 ns); hold -14.2 ps from scan_in[1] (scan reorder, fixed in the flow for the next run) and -2.2 ps on 3 SRAM address pins at the fast corner (miss; run 016: -176.7 ps over 1,003) | `signoff run --only slack,clocks,electrical` on runs/018 |
-| slew and load | Liberty's and the SDC's limits | 301 pins over the slew limit at the slow corner (worst 580 ps, the scan enable at the scanner's clock gates), no load misses; scan_in[1] without a port buffer (miss; run 016: 2,025 slew pins) | same run |
-| RTL comparison of the final netlist | proved equal | 7 of 7 items (25 of 90,950 points rest on random cycles; scan_en and scan_mode held at 0); run 016's layout failed it on register-array names | `signoff run --only rtl` on runs/018 |
-| extracted WNS against global route | within 25 ps | core_clk -111.1 against -105.2 ps (5.9 ps), crypto_clk +116.7 against +81.3 ps (35.5 ps, miss) | `checks/wns_correlation.sh`, runs/018 |
-| global-route delay against extracted, 1,000 worst setup paths | 90% within 5% | 99.9% (worst 5.1%), layer RC fitted to run 016's extraction, measured on run 018 | `checks/rc_correlation.sh`, runs/018 |
+| static IR drop | 2% per rail | pass (signoff `ir`, 2 of 2 items; static, with ideal supplies on the M9 pins) | `signoff run --only drc,lvs,grid,ir,power,placement` on run 020 |
+| global route guard band | 25 ps | -95.9 ps (miss), TNS -8.2 ns over 286 endpoints, hold +7.9 ps at the fast corner, with the fitted layer RC (run 019 with the old grid: -78.3 ps, TNS -13.0 ns over 522; run 018: -105.2 ps) | run 020; run 019; runs/018 |
+| routing, DRC, LVS | clean | five detailed-route passes leave 11 router violations; DRC: no marker in a judged rule on the 122 of 609 windows that the deck drew (pass); LVS: 1 short (miss); routing check 4 markers (three M2 end-of-line keep-outs and one M2 short, all at one spot) and 1 shorted net pair, no opens (miss) (run 018: 13,822 violations, 12,517 markers, 10 DRC rules, 484 shorts) | `signoff run --only drc,lvs,grid,ir,power,placement` and `--only routing` on run 020; stage log |
+| setup and hold, extracted, every mode and corner | no negative slack | core_clk setup -74.2 ps at the slow corner over 164 of 61,143 endpoints (TNS -4.02 ns); hold -6.4 ps at the fast corner over 23 endpoints (scan_in[1], seg_data[2] and [3], register paths to -2.8 ps), -0.5 ps at the typical corner (miss; run 018: -109.7 ps over 210) | `signoff run --only slack,clocks,electrical` on run 020 |
+| slew and load | Liberty's and the SDC's limits | 112 pins over the slew limit at the slow corner (worst 466 ps, the scan enable at the scanner's clock gates), no load misses (miss; run 018: 301 pins) | same run |
+| RTL comparison of the final netlist | proved equal | fail: 8,730 of 29,107 registers' next states and 56 of 1,794 macro inputs differ; the scan-stage and tree databases of runs 018 and 020 fail the same way, while run 018's final netlist passed (7 of 7 items when it was checked) | `signoff run --only rtl` on run 020, and with `-D database=` on its scan-stage database |
+| extracted WNS against global route | within 25 ps | core_clk -75.0 against -95.9 ps (20.9 ps), crypto_clk +137.0 against +79.9 ps (57.1 ps, miss) | `checks/wns_correlation.sh`, run 020 |
+| global-route delay against extracted, 1,000 worst setup paths | 90% within 5% | 92.3% (worst 5.8%), layer RC fitted to run 016's extraction, measured on run 020 (run 018: 99.9%) | `checks/rc_correlation.sh`, run 020 |
 
 ## Open items
 
@@ -117,41 +120,63 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   because Verilator wraps an index that the language and synthesis do not;
   only gate-level simulation showed it. Survivor 18 is the same kind of
   index.
-- The clock tree stage misses its 50 ps band (-15.7 ps on core_clk after
-  repair, runs/018; +3.5 ps in run 014 with the synthesis buffers kept), and
-  placement leaves core_clk endpoints inside the 80 ps placement band
-  (+8.2 ps, runs/018).
-- Detailed routing of the whole block needs up to 47.8 GB (runs 014 and
-  016): the router holds a quarter of the die's results at a time before it
-  commits them. On this 48 GB machine it runs with a 32 GB swap file added by
-  hand (not part of the flow); run 016 put up to 9 GB in it. Nothing big runs
-  beside the route.
-- The detailed route is unfinished: run 018 stopped it after two passes
-  (`DRT_END_ITER=1`), with 13,822 router violations (run 016: 28,511), 1,370
-  shorts among them (4,503), M2 and M3 holding three quarters of them. The
-  pass limit is part of the route's command, like THREADS: a later `make`
-  that leaves it out reruns the route.
+- The clock tree stage misses its 50 ps band (-68.8 ps on core_clk after
+  repair in run 020, -26.5 ps in run 019 from a placement 2 ps apart, -15.7 ps
+  in run 018), and placement leaves core_clk endpoints inside the 80 ps
+  placement band (+10.5 ps, run 020). The tree stage does not repeat closely
+  between runs whose placements differ little.
+- Detailed routing of the whole block needs up to 47.8 GB (runs 014, 016,
+  018 and 020): the router holds a quarter of the die's results at a time
+  before it commits them. On this 48 GB machine it runs with a 32 GB swap file
+  added by hand (not part of the flow); run 016 put up to 9 GB in it. Nothing
+  big runs beside the route.
+- The detailed route of run 020 ends with 11 router violations after five
+  passes (`DRT_END_ITER=4`): one short and three end-of-line keep-outs
+  between two nets on M2, and seven recheck markers on one net. The pass
+  limit is part of the route's command, like THREADS: a later `make` that
+  leaves it out reruns the route.
 - The global route does not repeat exactly: run 016 read -129.3 ps on
   core_clk where run 014 read -166.8 ps, from the same stage, database and
   thread count.
-- Timing after run 018's route, from the ECO stage's report on the
-  extracted route: core_clk misses setup by 111.1 ps at the slow corner over
-  222 endpoints (the worst at global route was a 25-cell path from the
-  context pipeline through the scanner and back); hold misses by 2.4 ps on
-  crypto_clk at the fast corner;
-  361 pins break the slew limit. The ECO stage leaves all of it, since the
-  route is unfinished. At global route, setup repair and the reroute after it
-  left core_clk 35 ps worse than before the repair (-70.0 to -105.2 ps), with
-  207 slew misses, since repair reads the routes as they were before its own
-  moves. Run 016's sign-off figures (setup -176.7 ps over 1,003 endpoints,
-  2,025 slew pins) are the last whole sign-off run's.
-- The ECO stage runs with the C library's allocator: under jemalloc it
-  stopped twice with signal 11 on run 018's route, in its first timing
-  report; without it, it passed at once. The cause was not found.
+- Timing after run 020's route, from the ECO stage's report on the
+  extracted route: core_clk misses setup by 75.0 ps at the slow corner over
+  165 endpoints (TNS -4.2 ns), hold by 2.8 ps on 11 endpoints at the fast
+  corner, and 138 pins break the slew limit. At global route the worst path
+  was -95.9 ps; the Vt swap after the reroute took TNS from -13.6 to -8.2 ns
+  and left the worst path as it was.
+- The ECO is three stages: edits and report with the C library's allocator
+  (under jemalloc the timer stopped twice with signal 11 on run 018's route),
+  and the detailed route of the changed nets with jemalloc (under the C
+  allocator it took 48 GB and 16 GB of swap within a fifth of its first pass,
+  run 020; held to two arenas it did not finish pin access in 7 minutes).
+  On run 020 the route of the ECO's 515 changed nets stopped on DRT-1231 (a
+  flop's scan enable pin without an access point), and the stage's handler found no pin in the error's text. The
+  handler now reads the pins from the stage's log and clears their cells'
+  nets, at most three times; it has not yet run on a real DRT-1231. Run 020
+  reached fill and GDS with `ECO_EDITS=0`, so its layout carries none of the
+  ECO's edits (setup repair had read -61.1 ps in its own view).
 - Extracted WNS against the global-route figure (own check, fitted RC, run
-  018): core_clk within 5.9 ps, crypto_clk 35.5 ps apart, against 25
-  allowed. The RC correlation passes (99.9% of the 1,000 worst paths within
-  5%) with the layer RC fitted to run 016's extraction.
+  020): core_clk within 20.9 ps, crypto_clk 57.1 ps apart, against 25
+  allowed; the worst crypto_clk path at global route runs from the port
+  lane_ready[2] through two cells with 141 and 224 ps of slew to a clock
+  gate's enable. The RC correlation passes (92.3% of the 1,000 worst paths
+  within 5%, run 018 99.9%) with the layer RC fitted to run 016's
+  extraction. The guard-band check fails at every stage (run 020: placement
+  +11 ps against 80, tree -69 against 50, global route -96 against 25,
+  detailed route -75 against 0).
+- The RTL comparison fails on run 020's final netlist (8,730 of 29,107
+  registers' next states and 56 of 1,794 SRAM inputs differ; 234 RTL
+  registers and 81 netlist registers have no partner), where run 018's
+  passed with the same synthesis. Run on run 020's scan-stage database it
+  fails the same way (8,737 registers), and so it does on a scan-stage
+  database built with the synthesis buffers removed in the floorplan as in
+  run 018, so the scan-stage databases do not separate the two flows and the
+  move of the buffer removal (commit fb4e171) is not shown to be the cause.
+  Neither database has a net with two drivers, and register names are the
+  same before and after the scan stage. Run 018's own tree database fails
+  the same way too (8,727 registers) although its final netlist passed, so
+  the check does not pass on the databases before routing, and they cannot
+  locate the change. The cause is not found.
 - Hold repair puts 9 to 11 buffers between some scan_in pins and their first
   flop: the scan ports' input budget in the func SDC is not moved to the
   tree's latency as the other ports' are.
@@ -172,8 +197,9 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 - The own clock-slew check holds the SDC's clock-path transition limit, and
   the SDC sets none, so it passes as not applicable. The sign-off holds the
   specification's 60 ps at the typical corner: run 016 had 161 clock pins
-  over it (169.6 ps); on run 018 the clocks check passes, worst 54.2 ps, with
-  the free registers' delay buffers driving small groups.
+  over it (169.6 ps); on runs 018 and 020 the clocks check passes (run 018
+  worst 54.2 ps), with the free registers' delay buffers driving small
+  groups.
 - The thread count is part of every stage's command, so a run with another
   THREADS reruns the stages from synthesis on. Builds made before the
   platform stopped naming the checkout's path rerun from the floorplan on.
@@ -187,7 +213,12 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/lombok_trs.toml --only lock,design,bench,coverage,mutants`,
 the latency check, synthesis with the SDC check, floorplan, scan flop swap,
 power grid and global placement with scan stitching, `signoff run --early` on
-the placed database, and the floorplan check (flow/scripts/fpcheck.tcl). On the flow
+the placed database, and the floorplan check (flow/scripts/fpcheck.tcl). With
+the M5 straps at 5.4 um (commit 61bb2ed), the power grid and global placement
+were rebuilt in run 020's build folder (synthesis, floorplan and scan stage
+taken from run 019's, same inputs), and the early sign-off run (5 checks
+passed) and the floorplan check passed on its placed database; no fresh build
+or clean clone has run the six steps on this commit. On the flow
 with the synthesis buffers removed in the scan stage, synthesis, the stages to
 global placement, the early sign-off run (5 checks passed) and the floorplan
 check (start utilization 51.9%) passed in a fresh build folder of this
@@ -205,7 +236,7 @@ floorplan check 1.0). Other targets:
 | `make synth` | ORFS synthesis at the slow corner into build/synth |
 | `make place` | floorplan, scan swap, power grid, placement with repair |
 | `make model` | the Murphi models (needs the Debian package rumur) |
-| `make cts`, `groute`, `droute`, `eco`, `final`, `views` | the stages after placement, each saving a database; `DRT_END_ITER=N` stops the detailed route after pass N (from 0; default 5), and must then be given to every later `make` |
+| `make cts`, `groute`, `droute`, `eco`, `final`, `views` | the stages after placement, each saving a database; `DRT_END_ITER=N` stops the detailed route after pass N (from 0; default 5), and must then be given to every later `make`; `ECO_EDITS=0` runs the ECO stages without edits |
 | `make fit-layer-rc` | fits flow/block/layer_rc.tcl to the extraction of the routed database (every stage reruns after it) |
 | `make signoff` | the whole flow, the whole sign-off run and the own checks |
 
