@@ -253,7 +253,13 @@ stage (checked on ``core_reset/hold``, the packer's ``head_hot`` and steer's
 ``held_close``). Run 018's own tree database (kept from that run) fails
 the check the same way, 8,727 of 29,101 registers, although run 018's final
 netlist passed it: the check does not pass on the databases before routing,
-so they cannot locate the change, and its cause is not found.
+so they cannot locate the change. Run on run 018's final database again
+(``-D database=`` on run 018's build), the check passes (7 of 8 items; the
+eighth says that the removed pending row has nothing left under it), so it
+repeats. The difference therefore comes from what run 020's flow does that
+run 018's did not: the tree's scan reorder keeping the port buffer, the Vt
+swap at global route, the split ECO stages (run without edits), or the power
+grid. Its cause is not found.
 
 Own checks (``make signoff-own``)::
 

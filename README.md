@@ -176,7 +176,12 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   same before and after the scan stage. Run 018's own tree database fails
   the same way too (8,727 registers) although its final netlist passed, so
   the check does not pass on the databases before routing, and they cannot
-  locate the change. The cause is not found.
+  locate the change. Checked again in this session, run 018's final netlist
+  passes (7 of 8 items, the eighth asking to remove a pending row that was
+  already gone), so the check repeats; the difference comes from what run
+  020's flow does after placement that run 018's did not (the tree's scan
+  reorder keeping the port buffer, the Vt swap at global route, the split ECO
+  stages without edits) or from the power grid. The cause is not found.
 - Hold repair puts 9 to 11 buffers between some scan_in pins and their first
   flop: the scan ports' input budget in the func SDC is not moved to the
   tree's latency as the other ports' are.
