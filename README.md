@@ -176,7 +176,7 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   same before and after the scan stage. Run 018's own tree database fails
   the same way too (8,727 registers) although its final netlist passed, so
   the check does not pass on the databases before routing, and they cannot
-  locate the change. Checked again in this session, run 018's final netlist
+  locate the change. Checked again, run 018's final netlist
   passes (7 of 8 items, the eighth asking to remove a pending row that was
   already gone), so the check repeats; the difference comes from what run
   020's flow does after placement that run 018's did not (the tree's scan
