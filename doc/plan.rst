@@ -720,12 +720,25 @@ to their SLVT twins only: the kit's LVT and SLVT layouts differ in their Vt
 layer alone, so a swap moves no cell and changes no route.
 
 The ECO stage mends timing only on a finished route (at most 1,000 router
-violations). Up to 200 failing endpoints of a kind it repairs in full, with
-Vt swaps first, then sizing and pin swaps for setup, buffers for hold, and
-reroutes the nets that changed; past 200 setup endpoints it makes Vt swaps
-alone. A Vt-swapped cell keeps its wires, and hold is counted again after the
-setup edits. The edits, the detailed route of the changed nets and the report
-on the new extraction are three stages: the router runs with jemalloc, which
+violations). Up to 200 failing endpoints of a kind it repairs in full, and
+reroutes the nets that changed. Past 200 setup endpoints it makes Vt swaps
+alone. The repairs come in this order:
+
+- useful skew: a free register that starts failing paths takes its clock from
+  further up its delay buffers (see Clock trees), one buffer at a time, while
+  its input paths keep 10 ps of setup and its paths to data pins 10 ps of hold,
+  until its own paths have 10 ps of setup (run 020: 126 of the 164 failing
+  endpoints started at lane 2's packer have_a, whose clock passed five delay
+  buffers, 124 ps, and ended in pool 1's write words, which arrive 123 ps
+  earlier);
+- Vt swaps, sizing and pin swaps for setup;
+- buffers for hold, to 5 ps of slack (run 020's worst fast-corner hold read
+  3.6 ps worse in sign-off's timing than in the flow's), counted again after
+  the setup edits; this also mends the scan path from a register moved by
+  useful skew.
+
+A Vt-swapped cell keeps its wires. The edits, the detailed route of the
+changed nets and the report on the new extraction are three stages: the router runs with jemalloc, which
 it needs at this size, and the timer with the C allocator, under which it
 passed on run 018's route where jemalloc stopped it twice.
 

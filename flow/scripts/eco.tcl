@@ -97,11 +97,153 @@ foreach net [$block getNets] {
   }
 }
 
+# USEFUL SKEW
+# The tree stage gives each leaf's free registers delay buffers until their
+# mean arrival meets the gated registers' median. A free register that
+# launches into a branch that arrives earlier then launches late: in run 020,
+# 126 of the 164 failing endpoints started at lane 2's packer have_a, whose
+# clock passed five delay buffers, and ended in pool 1's write words. Such a
+# register takes its clock from one buffer further up its delay chain at a
+# time, while its input paths keep skew_margin of setup and its output paths
+# to data pins skew_margin of hold, and stops once its output paths have
+# skew_margin of setup. A move that breaks either is undone. Delay buffers
+# left without a load are removed.
+set skew_margin 10.0
+set skew_limit 20
+
+proc slack_ps { args } {
+  set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    return 1e6
+  }
+  return [expr { [sta::time_ui_sta [get_property [lindex $paths 0] slack]] * 1e12 }]
+}
+
+# Nets up a register's clock path through the tree stage's delay buffers,
+# nearest first
+proc free_delay_chain { inst } {
+  set chain {}
+  set net [[$inst findITerm CLK] getNet]
+  while { $net ne "NULL" } {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "NULL" || ![string match free_delay_* [$driver getName]] } {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    lappend chain $net
+  }
+  return $chain
+}
+
+# Setup into the register and out of it, and hold out of it to data pins.
+# Hold on the scan path to the next register is left to the hold repair that
+# follows, which mends it on that path alone.
+proc register_slacks { name } {
+  set setup_in [slack_ps -to [get_pins $name/D] -path_delay max -scenes slow]
+  set setup_out [slack_ps -from [get_pins $name/CLK] -path_delay max -scenes slow]
+  set hold_out 1e6
+  foreach path [find_timing_paths -from [get_pins $name/CLK] -path_delay min -scenes fast \
+    -group_path_count 50 -endpoint_path_count 1] {
+    if { ![string match */SI [get_full_name [get_property $path endpoint]]] } {
+      set hold_out [expr { [sta::time_ui_sta [get_property $path slack]] * 1e12 }]
+      break
+    }
+  }
+  return [list $setup_in $setup_out $hold_out]
+}
+
+proc useful_skew { margin limit } {
+  hold_test_pins 1
+  set starts [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0] {
+    set iterm [sta::sta_to_db_pin [get_property $path startpoint]]
+    if { $iterm eq "NULL" || $iterm eq "" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { ![is_scan_flop $inst] && ![is_plain_flop $inst] } {
+      continue
+    }
+    dict incr starts [$inst getName]
+  }
+  set moved 0
+  set ranked [lsort -stride 2 -index 1 -integer -decreasing $starts]
+  foreach { db_name count } [lrange $ranked 0 [expr { 2 * $limit - 1 }]] {
+    set inst [[ord::get_db_block] findInst $db_name]
+    set name [$inst getName]
+    set chain [free_delay_chain $inst]
+    lassign [register_slacks $name] setup_in setup_out hold_out
+    set report [format "ECO skew %s (%d failing endpoints): setup in %.1f, out %.1f, hold out %.1f ps" \
+      $name $count $setup_in $setup_out $hold_out]
+    set clk [$inst findITerm CLK]
+    set steps 0
+    foreach net $chain {
+      if { $setup_out >= $margin } {
+        break
+      }
+      set previous [$clk getNet]
+      $clk disconnect
+      $clk connect $net
+      lassign [register_slacks $name] new_in new_out new_hold
+      if { $new_in < $margin || $new_hold < $margin } {
+        $clk disconnect
+        $clk connect $previous
+        break
+      }
+      lassign [list $new_in $new_out $new_hold] setup_in setup_out hold_out
+      incr steps
+    }
+    puts [format "%s; %d of %d delay buffers passed, then setup in %.1f, out %.1f, hold out %.1f ps" \
+      $report $steps [llength $chain] $setup_in $setup_out $hold_out]
+    if { $steps > 0 } {
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Delay buffers of the tree stage that drive nothing after the moves
+proc remove_idle_delay_buffers { } {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while { $again } {
+    set again 0
+    foreach inst [$block getInsts] {
+      if { ![string match free_delay_* [$inst getName]] } {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if { $out ne "NULL" && [llength [$out getITerms]] > 1 } {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if { $out ne "NULL" } {
+        odb::dbNet_destroy $out
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
 # EDITS
 remove_fillers
 global_route -start_incremental
 if { $fix_drv } {
   repair_design
+}
+if { $fix_setup } {
+  hold_test_pins 1
+  set moved [useful_skew $skew_margin $skew_limit]
+  puts "ECO $moved registers take their clock earlier, [remove_idle_delay_buffers] delay buffers removed"
 }
 # Setup takes Vt swaps first: a cell's SLVT twin has its footprint and pins,
 # so the swap moves no cell and reroutes no net (see below).
@@ -118,10 +260,12 @@ if { $fix_setup || $swap_only } {
   set fix_hold [expr { $hold_misses > 0 && $hold_misses <= $eco_limit }]
   puts "ECO $hold_misses hold endpoints after the setup edits"
 }
+# Hold is mended with 5 ps to spare: run 020's worst hold at the fast corner
+# read -2.8 ps here and -6.4 ps in sign-off's timing of the same database.
 if { $fix_hold } {
   hold_test_pins 0
   set_dont_use $::slvt_cells
-  repair_timing -hold -hold_margin 0 -allow_setup_violations
+  repair_timing -hold -hold_margin [margin_ui 0.005] -allow_setup_violations
   unset_dont_use $::slvt_cells
   set_dont_use $::dont_use
 }
