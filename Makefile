@@ -91,7 +91,7 @@ STAGE_ENV_eco_route = $(STAGE_ENV_droute)
 # database goes on to fill and GDS as it is: run 020's ECO route stopped on a
 # pin without an access point (DRT-1231) that the stage could not name.
 ECO_EDITS ?= 1
-STAGE_ENV_eco = ECO_EDITS=$(ECO_EDITS)
+STAGE_ENV_eco = ECO_EDITS=$(ECO_EDITS) ROUTE_DRC=$(OUT)/reports/droute/droute_drc.rpt
 
 # The detailed route needs most of the machine's memory, so nothing big runs
 # beside it and it takes more of the cores, at a count of its own that is
@@ -121,7 +121,7 @@ droute: groute
 
 eco: droute
 	$(call late_stage,extract,extract,$(OUT)/5_2_route.odb,5_2_route.spef,$(RCX_RULES))
-	$(call late_stage,eco,eco,$(OUT)/5_2_route.odb,5_3_eco_edit.odb,$(ROUTE_COMMON) flow/scripts/eco_common.tcl $(RCX_RULES) $(OUT)/5_2_route.spef)
+	$(call late_stage,eco,eco,$(OUT)/5_2_route.odb,5_3_eco_edit.odb,$(ROUTE_COMMON) flow/scripts/eco_common.tcl $(RCX_RULES) $(OUT)/5_2_route.spef $(OUT)/reports/droute/droute_drc.rpt)
 	$(call late_stage,eco_route,eco_route,$(OUT)/5_3_eco_edit.odb,5_3_eco.odb,$(ROUTE_COMMON))
 	$(call late_stage,eco_report,eco_report,$(OUT)/5_3_eco.odb,reports/eco_report/eco_after.rpt,$(ROUTE_COMMON) flow/scripts/eco_common.tcl $(RCX_RULES))
 

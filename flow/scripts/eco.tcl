@@ -65,7 +65,37 @@ if { [info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne "" && !$::env(ECO_ED
   set swap_only 0
 }
 
-if { !$fix_setup && !$fix_hold && !$fix_drv && !$swap_only } {
+# ROUTER VIOLATIONS
+# The nets named in the detailed route's last violations lose their wires, so
+# that the ECO route takes them again: run 020 kept an M2 short and three
+# end-of-line keep-outs at one spot through five passes.
+proc violation_nets { report } {
+  set block [ord::get_db_block]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets [dict create]
+  foreach { match sources } [regexp -all -line -inline {^\s*srcs:(.*)$} $text] {
+    foreach name $sources {
+      set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if { $net ne "NULL" && [$net getSigType] ni { POWER GROUND } } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+set route_nets [dict create]
+if { $route_violations > 0 && $route_violations <= $eco_limit
+  && !([info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne "" && !$::env(ECO_EDITS)) } {
+  set route_nets [violation_nets $::env(ROUTE_DRC)]
+  puts "ECO [dict size $route_nets] nets in the [expr { int($route_violations) }] router violations are routed again"
+}
+
+if { !$fix_setup && !$fix_hold && !$fix_drv && !$swap_only && [dict size $route_nets] == 0 } {
   puts "ECO nothing to fix"
   set_block_figure eco_reroute 0
   write_db $::env(OUT)
@@ -325,6 +355,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set touched [dict merge $touched $route_nets]
 dict for { name net } $touched {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
