@@ -13,7 +13,7 @@ CHECK_ENV := env PLATFORM_TCL=$(PLATFORM_TCL) THREADS=$(THREADS)
 OWN_CHECKS := check-scan-shift check-reset-x check-slvt check-utilization check-pins check-clock-slew \
   check-guard-bands check-rc-correlation check-wns
 
-.PHONY: signoff-own $(OWN_CHECKS) fit-layer-rc checks-selftest
+.PHONY: signoff-own $(OWN_CHECKS) check-netlist-equiv fit-layer-rc checks-selftest
 
 check-scan-shift:
 	@$(CHECK_ENV) bash checks/scan_shift.sh $(CHECK_DB) $(CHECK_OUT)/scan_shift
@@ -48,6 +48,10 @@ check-rc-correlation:
 
 check-wns:
 	@$(CHECK_ENV) SPEF=$(ROUTED_SPEF) bash checks/wns_correlation.sh $(GLOBAL_ROUTE_DB) $(ROUTED_DB) $(CHECK_OUT)/wns_correlation
+
+REFERENCE_DB ?= $(OUT)/4_cts.odb
+check-netlist-equiv:
+	@$(CHECK_ENV) bash checks/netlist_equiv.sh $(REFERENCE_DB) $(CHECK_DB) $(CHECK_OUT)/netlist_equiv
 
 # Every check runs, and the target fails if any one failed.
 signoff-own:

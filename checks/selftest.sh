@@ -135,6 +135,42 @@ switch $::env(MUTATION) {
     $encoder end
     puts "MUTATED an M7 wire of [$net getName] in the channel at x [$channel xMin]"
   }
+  gate_function {
+    set complements { NAND2 AND2 AND2 NAND2 NOR2 OR2 OR2 NOR2 XOR2 XNOR2 XNOR2 XOR2 INV BUF BUF INV }
+    set flops {}
+    foreach inst [$block getInsts] {
+      if { [string match SDFH* [[$inst getMaster] getName]] } {
+        lappend flops [$inst getName]
+      }
+    }
+    set flops [lsort -dictionary $flops]
+    set middle [expr { [llength $flops] / 2 }]
+    set mutated 0
+    foreach name [concat [lrange $flops $middle end] [lrange $flops 0 [expr { $middle - 1 }]]] {
+      set net [[[$block findInst $name] findITerm D] getNet]
+      if { $mutated || $net eq "NULL" } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isOutputSignal] } {
+          continue
+        }
+        set driver [$iterm getInst]
+        set master_name [[$driver getMaster] getName]
+        if { ![regexp {^([A-Z]+2?)x\w+_ASAP7_75t_(\w+)$} $master_name -> family vt]
+             || ![dict exists $complements $family] } {
+          continue
+        }
+        foreach size { xp33 xp5 xp67 x1 x2 x3 x4 } {
+          set twin [[ord::get_db] findMaster [dict get $complements $family]${size}_ASAP7_75t_$vt]
+          if { !$mutated && $twin ne "NULL" && [$driver swapMaster $twin] } {
+            set mutated 1
+            puts "MUTATED [$driver getName] swapped from $master_name to [$twin getName], the D logic of $name"
+          }
+        }
+      }
+    }
+  }
 }
 write_db $::env(OUT)
 EOF
@@ -192,6 +228,18 @@ if mutate "$PLACED_DB" "$work/channel_wire.odb" channel_wire; then
     bash checks/pins_channels.sh "$work/channel_wire.odb" "$work/pins_wire"
 else
   skip pins_channels "the bad database could not be made"
+fi
+
+# NETLIST EQUIVALENCE: the gate that drives one flop's D pin swapped to its complement
+if mutate "$PLACED_DB" "$work/gate_function.odb" gate_function; then
+  expect_failure netlist_equiv "$work/gate_function.odb" \
+    bash checks/netlist_equiv.sh "$PLACED_DB" "$work/gate_function.odb" "$work/netlist_equiv"
+  if ! grep -q '^differs' "$work/netlist_equiv/status.txt" 2> /dev/null; then
+    wrong=$((wrong + 1))
+    echo "SELFTEST netlist_equiv found no differing point, see $work/netlist_equiv"
+  fi
+else
+  skip netlist_equiv "the bad database could not be made, see $work/gate_function.odb.log"
 fi
 
 # CLOCK SLEW: functional constraints with a 60 ps clock-path limit, on a
