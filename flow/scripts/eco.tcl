@@ -76,7 +76,10 @@ proc violation_nets { report } {
   close $channel
   set nets [dict create]
   foreach { match sources } [regexp -all -line -inline {^\s*srcs:(.*)$} $text] {
-    foreach name $sources {
+    foreach source $sources {
+      if { ![regexp {^net:(.+)$} $source - name] } {
+        continue
+      }
       set net [$block findNet $name]
       if { $net eq "NULL" } {
         set net [$block findNet [string map {\\ ""} $name]]
