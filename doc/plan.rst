@@ -720,8 +720,8 @@ to their SLVT twins only: the kit's LVT and SLVT layouts differ in their Vt
 layer alone, so a swap moves no cell and changes no route.
 
 The ECO stage mends timing only on a finished route (at most 1,000 router
-violations). Up to 200 failing endpoints of a kind it repairs in full, and
-reroutes the nets that changed. Past 200 setup endpoints it makes Vt swaps
+violations). Up to 1,000 failing endpoints or pins of a kind it repairs in
+full, and reroutes the nets that changed; past that it makes Vt swaps
 alone. The repairs come in this order:
 
 - useful skew: a free register that starts failing paths takes its clock from
@@ -735,12 +735,19 @@ alone. The repairs come in this order:
 - buffers for hold, to 5 ps of slack (run 020's worst fast-corner hold read
   3.6 ps worse in sign-off's timing than in the flow's), counted again after
   the setup edits; this also mends the scan path from a register moved by
-  useful skew.
+  useful skew;
+- the nets named in the detailed route's remaining violations lose their
+  wires and are routed again with the changed nets.
+
+When the ECO's route stops on a pin without an access point (DRT-1231), the
+nets of that pin's cell lose their wires; if the same pin stops it again,
+every net with wires within 1 um of the cell does as well.
 
 A Vt-swapped cell keeps its wires. The edits, the detailed route of the
-changed nets and the report on the new extraction are three stages: the router runs with jemalloc, which
-it needs at this size, and the timer with the C allocator, under which it
-passed on run 018's route where jemalloc stopped it twice.
+changed nets and the report on the new extraction are three stages: the
+router runs with jemalloc, which it needs at this size, and the timer with
+the C allocator, under which it passed on run 018's route where jemalloc
+stopped it twice.
 
 Extracted WNS must land within 25 ps of the global-route prediction. With the
 fitted layer RC, global-route delay must be within 5% of extracted delay on 90%

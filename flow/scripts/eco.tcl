@@ -22,9 +22,11 @@ lassign [count_misses] setup_misses hold_misses drv_misses
 puts "ECO misses before: $setup_misses setup endpoints, $hold_misses hold endpoints, $drv_misses slew or load pins"
 
 # An ECO mends the last few misses. Misses of a kind past this count belong to
-# the RTL or an earlier stage, so the ECO leaves them and says so: every
-# change here costs a detailed route of the whole block (about 40 minutes).
-set eco_limit 200
+# the RTL or an earlier stage, so the ECO leaves them and says so. The counts
+# are of endpoints and pins, which a few registers and nets make up: in run
+# 020, 126 of 164 failing endpoints started at one register and one net
+# drove 47 of the slew pins, and run 021's route read 214 and 269.
+set eco_limit 1000
 foreach { kind misses } [list setup $setup_misses hold $hold_misses drv $drv_misses] {
   set fix_$kind [expr { $misses > 0 && $misses <= $eco_limit }]
   if { $misses > $eco_limit } {
