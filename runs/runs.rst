@@ -270,6 +270,16 @@ produce the figure.
      - 0 going in
      - 11 router violations
      - 182,608 cells, 138 slew violations extracted
+   * - 021 whole flow on a new machine, useful skew, full ECO
+     - flow as run 020 to the detailed route; ECO stages of 8727b72
+     - routed (five passes); ECO edits made, ECO route in progress
+     - -99.0 at global route; -83.5 extracted; -42.9 after the ECO's edits
+       (its own view, before their route)
+     - -9.9 at global route; -5.5 extracted
+     - +10.0 ps at global route; -9.5 ps extracted; +5.0 ps after the edits
+     - 0 going in
+     - 17 router violations
+     - 269 slew violations extracted, 32 buffers on 31 nets added
 
 The records:
 
@@ -292,6 +302,7 @@ The records:
 - 017_layer_derating.rst
 - 018_buffer_removal.rst
 - 019_supply_straps.rst (runs 019 and 020)
+- 021_useful_skew.rst
 
 layout_route.png is M2 to M7 of run 020's GDS (flow/scripts/layout_png.py).
 layout_place.png is the placed database of run 013 (frozen netlist, stage
