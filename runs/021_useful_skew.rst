@@ -66,8 +66,19 @@ that stopped run 020's ECO route) and u_ctx_store's g_row[2].oos_row[16].
 Each time the 5 nets of that flop lost their wires and the route started
 again from pin access; a try takes 15 to 25 minutes.
 
-At this commit the ECO route is in its fourth try, so there is no final
-database of run 021 yet and no sign-off check has run on it.
+The fourth try went through its first pass. The router's violation count
+carried over from try to try (it began the second, third and fourth tries
+at 3,212, 7,318 and 11,439), and the fourth try's first pass ended at
+12,484 violations, its second at 7,658, where the whole detailed route had
+8,538 after its second pass. Whether the stopped tries left partial routes
+in the database or only in the router's count was not looked into. A try
+that starts again from the edited database, read afresh, would keep them
+apart; so would finding the pins without access points before the route.
+
+The ECO route was still in its third pass when the session's time ran out,
+so run 021 has no final database, GDS or extracted figure after the ECO,
+and no sign-off check has run on its layout. Run 020 stays the current
+layout.
 
 Sign-off checks on earlier databases
 ------------------------------------
