@@ -188,7 +188,8 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   pairing of registers is taken as the cause; it was not looked into
   further, since the check is not the project's to audit. The netlist
   comparison of the final database with the tree stage's stands in for it
-  (`make check-netlist-equiv`).
+  (`make check-netlist-equiv`). It has not yet run on a final database: run
+  020's were on a machine that has since been replaced, and run 021 has none.
 - Hold repair puts 9 to 11 buffers between some scan_in pins and their first
   flop: the scan ports' input budget in the func SDC is not moved to the
   tree's latency as the other ports' are.
