@@ -75,7 +75,7 @@ in the database or only in the router's count was not looked into. A try
 that starts again from the edited database, read afresh, would keep them
 apart; so would finding the pins without access points before the route.
 
-The ECO route was still in its third pass when the session's time ran out,
+The ECO route was still in its third pass when this record was written,
 so run 021 has no final database, GDS or extracted figure after the ECO,
 and no sign-off check has run on its layout. Run 020 stays the current
 layout.

@@ -273,7 +273,7 @@ produce the figure.
    * - 021 whole flow on a new machine, useful skew, full ECO
      - flow as run 020 to the detailed route; ECO stages of 8727b72
      - routed (five passes); ECO edits made; the ECO route did not finish
-       in the session (7,658 violations after its second pass)
+       when this was written (7,658 violations after its second pass)
      - -99.0 at global route; -83.5 extracted; -42.9 after the ECO's edits
        (its own view, before their route)
      - -9.9 at global route; -5.5 extracted

@@ -38,7 +38,7 @@ skew and full repair up to 1,000 misses of a kind, took setup to -42.9 ps
 over 67 endpoints in its own view, hold to +5.0 ps and slew with 32 buffers;
 its route of the 657 changed nets stopped three times on DRT-1231 at flops'
 scan enable pins, and the fourth try was still in its third pass (7,658
-violations after its second) when the session's time ran out, so run 021
+violations after its second) when this was written, so run 021
 has no final database and no sign-off figure.
 
 The sign-off's RTL comparison passes run 021's tree database and fails its
@@ -160,7 +160,7 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   a flop's scan enable and each later in the first pass, but every try starts
   again from pin access and takes 15 to 25 minutes, and the router's
   violation count grew from try to try (12,484 after the fourth try's first
-  pass). The fourth try had not finished when the session ended.
+  pass). The fourth try had not finished when this was written.
 - Extracted WNS against the global-route figure (own check, fitted RC, run
   020): core_clk within 20.9 ps, crypto_clk 57.1 ps apart, against 25
   allowed; the worst crypto_clk path at global route runs from the port
