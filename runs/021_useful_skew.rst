@@ -66,19 +66,63 @@ that stopped run 020's ECO route) and u_ctx_store's g_row[2].oos_row[16].
 Each time the 5 nets of that flop lost their wires and the route started
 again from pin access; a try takes 15 to 25 minutes.
 
-The fourth try went through its first pass. The router's violation count
-carried over from try to try (it began the second, third and fourth tries
-at 3,212, 7,318 and 11,439), and the fourth try's first pass ended at
-12,484 violations, its second at 7,658, where the whole detailed route had
-8,538 after its second pass. Whether the stopped tries left partial routes
-in the database or only in the router's count was not looked into. A try
-that starts again from the edited database, read afresh, would keep them
-apart; so would finding the pins without access points before the route.
+The fourth try went through. The router's violation count carried over
+from try to try (it began the second, third and fourth tries at 3,212,
+7,318 and 11,439), and the fourth try ended its five passes at 7,318
+violations (12,484, 7,658, 7,503, 7,342, 7,318), where the whole detailed
+route had come down to 17. The stage took 166 minutes. The ECO route's
+report::
 
-The ECO route was still in its third pass when this record was written,
-so run 021 has no final database, GDS or extracted figure after the ECO,
-and no sign-off check has run on its layout. Run 020 stays the current
-layout.
+    3345 Short
+    2731 Lef58EolKeepOut
+     471 Metal Spacing
+     365 Lef58SpacingEndOfLine
+     339 Lef58CutSpacingTable
+      67 Cut Short
+
+Whether the stopped tries left partial routes in the database or only in
+the router's state was not looked into. A try that starts again from the
+edited database, read afresh, would keep them apart; so would finding the
+pins without access points before the route (every stop was at the scan
+enable pin of a flop that the edits did not touch).
+
+The extraction of that route, as the ECO report read it:
+
+::
+
+    ECO after core_clk   setup WNS -55.9 ps, TNS -2.1 ns over 119 endpoints (slow); hold WNS -9.5 ps (fast)
+    ECO after crypto_clk setup WNS 132.5 ps, TNS 0.0 ns over 0 endpoints (slow); hold WNS 5.5 ps (fast)
+    ECO after max slew violations 129
+
+With 3,345 shorts in the route these figures rest on wires that are not
+legal, so they show what the edits did and no more. Fill and GDS followed,
+so run 021 has a final database and GDS, but with 7,318 router violations
+it is not a candidate for sign-off and no sign-off check ran on it. Run 020
+stays the current layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 020 (ECO without edits)
+     - run 021 before the ECO
+     - run 021 after the ECO
+   * - core_clk setup, extracted
+     - -75.0 ps, 165 endpoints
+     - -83.5 ps, 214 endpoints
+     - -55.9 ps, 119 endpoints
+   * - hold, fast corner
+     - -2.8 ps, 11 endpoints
+     - -9.5 ps, 14 endpoints
+     - -9.5 ps, 1 endpoint
+   * - slew pins
+     - 138
+     - 269
+     - 129
+   * - router violations
+     - 11
+     - 17
+     - 7,318
 
 Sign-off checks on earlier databases
 ------------------------------------

@@ -272,15 +272,15 @@ produce the figure.
      - 182,608 cells, 138 slew violations extracted
    * - 021 whole flow on a new machine, useful skew, full ECO
      - flow as run 020 to the detailed route; ECO stages of 8727b72
-     - routed (five passes); ECO edits made; the ECO route did not finish
-       when this was written (7,658 violations after its second pass)
-     - -99.0 at global route; -83.5 extracted; -42.9 after the ECO's edits
-       (its own view, before their route)
-     - -9.9 at global route; -5.5 extracted
-     - +10.0 ps at global route; -9.5 ps extracted; +5.0 ps after the edits
+     - routed (five passes), ECO, filled GDS (not signed off)
+     - -99.0 at global route; -83.5 extracted; -55.9 after the ECO, on a
+       route with 7,318 violations
+     - -9.9 at global route; -5.5 extracted; -2.1 after the ECO
+     - +10.0 ps at global route; -9.5 ps extracted, and after the ECO on one
+       endpoint
      - 0 going in
-     - 17 router violations
-     - 269 slew violations extracted, 32 buffers on 31 nets added
+     - 17 router violations; 7,318 after the ECO route
+     - 269 slew violations extracted, 129 after the ECO
 
 The records:
 

@@ -37,9 +37,11 @@ endpoints, hold -9.5 ps and 269 slew pins. The ECO stage, now with useful
 skew and full repair up to 1,000 misses of a kind, took setup to -42.9 ps
 over 67 endpoints in its own view, hold to +5.0 ps and slew with 32 buffers;
 its route of the 657 changed nets stopped three times on DRT-1231 at flops'
-scan enable pins, and the fourth try was still in its third pass (7,658
-violations after its second) when this was written, so run 021
-has no final database and no sign-off figure.
+scan enable pins, and the fourth try ended its five passes at 7,318
+violations (3,345 shorts). The extracted route then read -55.9 ps over 119
+endpoints, hold -9.5 ps on one endpoint and 129 slew pins, on wires that
+are not legal. Run 021 reached fill and GDS, but no sign-off check ran on
+it, and run 020 stays the current layout.
 
 The sign-off's RTL comparison passes run 021's tree database and fails its
 scan-stage database, which the project's own netlist comparison proves
@@ -159,8 +161,9 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   within 1 um of its cell. On run 021 it went past three such pins, each on
   a flop's scan enable and each later in the first pass, but every try starts
   again from pin access and takes 15 to 25 minutes, and the router's
-  violation count grew from try to try (12,484 after the fourth try's first
-  pass). The fourth try had not finished when this was written.
+  violation count grew from try to try: the fourth try ended at 7,318
+  violations where the whole route had left 17. A retry must start from the
+  edited database read afresh, or the pins must be found before the route.
 - Extracted WNS against the global-route figure (own check, fitted RC, run
   020): core_clk within 20.9 ps, crypto_clk 57.1 ps apart, against 25
   allowed; the worst crypto_clk path at global route runs from the port
