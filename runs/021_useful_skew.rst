@@ -150,7 +150,14 @@ databases:
     3_place against 4_cts:  PASS netlist_equiv: 64521 of 64521 compare points proved, 0 differing, 0 undecided
 
 So the scan-stage netlist is equal to the tree's in functional mode, and the
-RTL comparison passes one and fails the other.
+RTL comparison passes one and fails the other. On the final database, whose
+netlist carries every ECO edit (the clock pins moved by useful skew
+included):
+
+::
+
+    4_cts against 6_final:  PASS netlist_equiv: 64521 of 64521 compare points proved, 0 differing, 0 undecided
+                            (61772 register functions, 1794 macro pins, 955 outputs); 30886 and 30886 registers
 
 The clean clone of commit 46c5f21 passed ``.ci/run`` (bench 16 of 16
 items, coverage 100% of lines and branches, mutants 27 of 30 and 15 of 20,

@@ -45,7 +45,9 @@ it, and run 020 stays the current layout.
 
 The sign-off's RTL comparison passes run 021's tree database and fails its
 scan-stage database, which the project's own netlist comparison proves
-equal to it; its pending row now starts with 'tool:' (see Open items).
+equal to it; its pending row now starts with 'tool:' (see Open items). The
+own comparison also proves run 021's final netlist equal to its tree
+database's.
 
 ## RTL freeze
 
@@ -191,8 +193,11 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   pairing of registers is taken as the cause; it was not looked into
   further, since the check is not the project's to audit. The netlist
   comparison of the final database with the tree stage's stands in for it
-  (`make check-netlist-equiv`). It has not yet run on a final database: run
-  020's were on a machine that has since been replaced, and run 021 has none.
+  (`make check-netlist-equiv`). On run 021's final database, whose route
+  is not legal but whose netlist carries every ECO edit, it proves all
+  64,521 points equal to the tree database's (30,886 registers on each
+  side). It has not run on run 020's final database, which was on a machine
+  that has since been replaced.
 - Hold repair puts 9 to 11 buffers between some scan_in pins and their first
   flop: the scan ports' input budget in the func SDC is not moved to the
   tree's latency as the other ports' are.
