@@ -159,6 +159,17 @@ included):
     4_cts against 6_final:  PASS netlist_equiv: 64521 of 64521 compare points proved, 0 differing, 0 undecided
                             (61772 register functions, 1794 macro pins, 955 outputs); 30886 and 30886 registers
 
+and the RTL comparison on the same final database (``--only rtl``, 1,379 s)
+fails as on the scan-stage database, under the pending row:
+
+::
+
+    OPEN  rtl  4 of 6 items passed
+          fail registers: 8731 of 29102 registers' next states differ from the RTL
+          fail macros: 56 of 1794 macro inputs differ from the RTL
+          note: 241 registers of the RTL have no partner: u_steer.pair_zero[1][0], u_steer.held_close[0][1], ...
+          note: 88 registers of the final netlist have no partner: core_reset.hold, g_lane[0].g_used.packer.head[0], ...
+
 The clean clone of commit 46c5f21 passed ``.ci/run`` (bench 16 of 16
 items, coverage 100% of lines and branches, mutants 27 of 30 and 15 of 20,
 latency 10 cycles, SDC check, global placement, early sign-off, floorplan

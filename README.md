@@ -196,7 +196,8 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   (`make check-netlist-equiv`). On run 021's final database, whose route
   is not legal but whose netlist carries every ECO edit, it proves all
   64,521 points equal to the tree database's (30,886 registers on each
-  side). It has not run on run 020's final database, which was on a machine
+  side), while the sign-off's check fails that final netlist (8,731 of
+  29,102 registers, 56 SRAM inputs) after passing the tree database. It has not run on run 020's final database, which was on a machine
   that has since been replaced.
 - Hold repair puts 9 to 11 buffers between some scan_in pins and their first
   flop: the scan ports' input budget in the func SDC is not moved to the
