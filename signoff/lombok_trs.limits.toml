@@ -76,3 +76,8 @@ output_pct = [0.0, 20.0]
 [[goal]]
 figure = "bench_beats_per_kcycle"  # segment beats accepted per 1,000 core cycles on the sustained workload
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 284.796 x 204.660 um from 52% starting utilization at 1.4:1
+min = 58280
+max = 58295
