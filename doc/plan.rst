@@ -216,7 +216,10 @@ no back-pressure.
 The header precompute works on the beat alongside stages 2 to 5 and gives the
 loop its 32 candidate next-header offsets. The loop itself is a 16-bit
 subtract, a compare against the beat width, a one-hot 32:1 select of the
-candidate and a 4:1 select of the case.
+candidate and a 4:1 select of the case. The loop starts from ``st_left`` and
+``st_hdr``, which feed the scanner alone. The context pipeline's open-record
+check reads copies of them that are loaded with the same values (run 021 at
+global route: ``st_left[4]`` started 67 failing endpoints, shared by both units).
 
 Forwarding
 ~~~~~~~~~~
@@ -252,6 +255,26 @@ fragment), record sequence (per record start) and tag (per record end) go
 through small FIFOs beside the pool (16 entries for flow, 8 for record
 sequence and 8 for tag) and count against the lane's credit. A FIFO's space
 check counts this cycle's push, so one slot is kept in reserve.
+
+The write arbiter lies between late packer registers and the selects of 256
+word bits, and we keep that path short as follows:
+
+- The backlog reaches the pool from a register. Its next value is the count
+  that the packer's credit already works out for each grant outcome, so no
+  adder sits in front of the arbiter.
+- The arbiter is built five times on equal inputs. One copy grants the packers
+  and enables the pairs. Each staging macro's 64-bit write word is selected by
+  a copy of its own.
+- Each packer sends every macro copy its own copies of ``have_a``, of the
+  queue's empty flag and of the backlog, with the head entry's size and abort
+  bits selected by that empty flag. Each copied register and each select net
+  then serves one macro's word. The head pointer and the stored flag bits
+  behind the flag select still reach all five copies.
+
+Run 021 at global route had 236 of its 325 failing endpoints starting at a
+packer's ``have_a`` and ending at a pool's write word. Simulation assertions
+check that every copy equals its original and that the registered backlog
+equals the queued entries plus those in the merge stage.
 
 On the crypto side a lane reads one 128-bit word a cycle from one macro pair
 (macros 0 and 1, or macros 2 and 3). The write side places each entry's first

@@ -102,6 +102,9 @@ module lombok_trs #(
   logic [SLOTS*256-1:0]   write_data;
   logic [SLOTS*9-1:0]     write_flags;
   logic [SLOTS*3-1:0]     write_backlog;
+  logic [SLOTS*4-1:0]     write_macro_valid;    // copies per staging macro
+  logic [SLOTS*8-1:0]     write_macro_flags;
+  logic [SLOTS*12-1:0]    write_macro_backlog;
   logic [SLOTS-1:0]       write_grant;
   logic [SLOTS*6-1:0]     pool_used;
   logic [SLOTS-1:0]       flow_push;
@@ -149,6 +152,9 @@ module lombok_trs #(
         .wr_data  (write_data[256*k +: 256]),
         .wr_flags (write_flags[9*k +: 9]),
         .wr_backlog(write_backlog[3*k +: 3]),
+        .wr_macro_valid(write_macro_valid[4*k +: 4]),
+        .wr_macro_flags(write_macro_flags[8*k +: 8]),
+        .wr_macro_backlog(write_macro_backlog[12*k +: 12]),
         .wr_grant (write_grant[k]),
         .pool_used(pool_used[6*k +: 6])
       );
@@ -173,6 +179,9 @@ module lombok_trs #(
       assign write_data[256*k +: 256] = '0;
       assign write_flags[9*k +: 9] = '0;
       assign write_backlog[3*k +: 3] = '0;
+      assign write_macro_valid[4*k +: 4] = '0;
+      assign write_macro_flags[8*k +: 8] = '0;
+      assign write_macro_backlog[12*k +: 12] = '0;
       assign flow_push[k] = 1'b0;
       assign seq_push[k] = 1'b0;
       assign tag_push[k] = 1'b0;
@@ -197,6 +206,9 @@ module lombok_trs #(
       .wr_data     (write_data[512*p +: 512]),
       .wr_flags    (write_flags[18*p +: 18]),
       .wr_backlog  (write_backlog[6*p +: 6]),
+      .wr_macro_valid(write_macro_valid[8*p +: 8]),
+      .wr_macro_flags(write_macro_flags[16*p +: 16]),
+      .wr_macro_backlog(write_macro_backlog[24*p +: 24]),
       .wr_grant    (write_grant[2*p +: 2]),
       .pool_used   (pool_used[12*p +: 12]),
       .flow_push   (flow_push[2*p +: 2]),

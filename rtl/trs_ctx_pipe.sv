@@ -350,6 +350,8 @@ module trs_ctx_pipe (
   logic        st_pend;
   logic [31:0] st_exp;
   logic [31:0] st_ra;
+  logic [15:0] open_left;   // st_left for this unit's own use
+  logic [2:0]  open_hdr;    // st_hdr for this unit's own use
 
   // next loop state, sequence part (shallow, also used by the merge below)
   logic        nx_inst;
@@ -679,10 +681,20 @@ module trs_ctx_pipe (
   assign st_take_progress = ~st_restart & ls_load;
   assign st_keep_progress = ~st_restart & ~ls_load;
 
+  // st_left and st_hdr go to the scanner only. This unit reads copies loaded with the same
+  // values, so that the registers that start the scanner's loop carry no other load.
+  logic [15:0] left_next;
+  logic [2:0]  hdr_next;
+
+  assign left_next = ({16{st_from_check}} & {1'b0, y_context[42:28]}) | ({16{st_take_pass}} & nx_left) | ({16{st_keep}} & ls_left);
+  assign hdr_next = ({3{st_from_check}} & y_context[12:10]) | ({3{st_take_pass}} & nx_hdr) | ({3{st_keep}} & ls_hdr);
+
   always_ff @(posedge st_gclk) begin
-    st_left <= ({16{st_from_check}} & {1'b0, y_context[42:28]}) | ({16{st_take_pass}} & nx_left) | ({16{st_keep}} & ls_left);
+    st_left <= left_next;
+    open_left <= left_next;
     st_tot <= ({15{st_from_check}} & y_context[27:13]) | ({15{st_from_pass}} & nx_tot) | ({15{st_keep}} & ls_tot);
-    st_hdr <= ({3{st_from_check}} & y_context[12:10]) | ({3{st_take_pass}} & nx_hdr) | ({3{st_keep}} & ls_hdr);
+    st_hdr <= hdr_next;
+    open_hdr <= hdr_next;
     st_lenhi <= ({8{st_from_check}} & y_context[9:2]) | ({8{st_from_pass}} & nx_lenhi) | ({8{st_keep}} & ls_lenhi);
     st_inst <= (st_from_check & y_context[173]) | (st_from_pass & ls_in_inst) | (st_keep & ls_inst);
     st_oos <= (st_from_check & y_context[172]) | (st_from_pass & ls_in_oos) | (st_keep & ls_oos);
@@ -711,7 +723,7 @@ module trs_ctx_pipe (
   assign seq_behind = d_seq_behind;
   assign ra_inside = d_ra_inside;
   assign ra_passed = seq_behind;
-  assign open_record = ~st_oos & ((st_hdr != 3'd0) | (st_left != 16'd0));
+  assign open_record = ~st_oos & ((open_hdr != 3'd0) | (open_left != 16'd0));
   assign data_start = dc_start & ~d_cfg;
   assign cfg_start = dc_start & d_cfg;
   assign dc_off = d_off;
@@ -868,5 +880,12 @@ module trs_ctx_pipe (
   assign e_again = ls_again;
   assign e_store = ls_store;
   assign e_context = ls_context;
+
+  // loop register copies
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (open_left == st_left && open_hdr == st_hdr);
+    end
+  end
 
 endmodule

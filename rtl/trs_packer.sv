@@ -27,6 +27,9 @@ module trs_packer #(
   output logic [255:0] wr_data,
   output logic [8:0]   wr_flags,   // abort, eor, sor, last of fragment, bytes - 1
   output logic [2:0]   wr_backlog, // entries waiting for the pool, merge stage included
+  output logic [3:0]   wr_macro_valid,   // copies of wr_valid, one per staging macro
+  output logic [7:0]   wr_macro_flags,   // copies of wr_flags[8] and [4], one pair per staging macro
+  output logic [11:0]  wr_macro_backlog, // copies of wr_backlog, one per staging macro
   input  logic         wr_grant,   // the head entry is in the pool
   input  logic [5:0]   pool_used
 );
@@ -219,6 +222,7 @@ module trs_packer #(
   logic [QUEUE_BITS-1:0] tail_pop;
   logic [QUEUE_BITS-1:0] tail_stay;
   logic [QUEUE_BITS-1:0] tail_b;
+  logic [2:0]            backlog;
   logic [264:0]          slot [QUEUE];
 
   // An entry that goes from the merge stage straight to the pool is still written into its
@@ -302,7 +306,7 @@ module trs_packer #(
   end
 
   assign wr_valid = ~queue_empty | have_a;
-  assign wr_backlog = 3'(queued) + 3'(have_a) + 3'(have_b);
+  assign wr_backlog = backlog;
   assign wr_flags = queue_empty ? a_flags : slot[head][264:256];
   assign wr_data = data_empty ? a_data : head_data;
 
@@ -320,11 +324,19 @@ module trs_packer #(
                      COUNT_BITS'(emit_b | (have_b & ~room_stay));
   assign free_next = 7'(CAPACITY) - 7'(queued) - 7'(have_a) - 7'(have_b) - 7'(pool_used);
 
+  // The backlog of the next cycle is the credit's count for the grant's outcome, so the
+  // pool's arbiter starts from a register and not from an adder.
+  logic [2:0] backlog_next;
+
+  assign backlog_next = 3'(pop ? held_pop : held_stay);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       space_q <= 1'b0;
+      backlog <= '0;
     end else begin
       space_q <= side_ok & (pop ? held_pop <= COUNT_BITS'(QUEUE) : held_stay <= COUNT_BITS'(QUEUE));
+      backlog <= backlog_next;
     end
   end
 
@@ -334,11 +346,47 @@ module trs_packer #(
 
   assign pk_space = space_q;
 
+  // COPIES FOR THE POOL'S WORD SELECTS
+  // Each staging macro's word is selected by its own copy of the pool's write arbiter. The
+  // registers that arrive late there are copied once per macro, so that none of them
+  // drives the select of more than one macro.
+  logic [3:0]      have_a_copy;
+  logic [3:0]      empty_copy;     // queue_empty, registered
+  logic [3:0][2:0] backlog_copy;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      have_a_copy <= '0;
+      empty_copy <= '1;
+      backlog_copy <= '0;
+    end else begin
+      have_a_copy <= {4{emit_a | a_wait}};
+      empty_copy <= {4{queued_next == '0}};
+      backlog_copy <= {4{backlog_next}};
+    end
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_macro_copy
+    assign wr_macro_valid[m] = ~empty_copy[m] | have_a_copy[m];
+    assign wr_macro_flags[2*m +: 2] = empty_copy[m] ? {a_flags[8], a_flags[4]} : {slot[head][264], slot[head][260]};
+    assign wr_macro_backlog[3*m +: 3] = backlog_copy[m];
+  end
+
   // An abort piece carries no bytes, and no piece comes while the merge stage waits.
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (!(take && pk_abort && pk_count != 6'd0));
       assert (!(take && (a_wait || b_wait)));
+    end
+  end
+
+  // backlog and copies
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (backlog == 3'(queued) + 3'(have_a) + 3'(have_b));
+      assert (have_a_copy == {4{have_a}});
+      assert (empty_copy == {4{queue_empty}});
+      assert (backlog_copy == {4{backlog}});
     end
   end
 

@@ -11,6 +11,9 @@ module trs_stage_pool (
   input  logic [511:0] wr_data,
   input  logic [17:0]  wr_flags,
   input  logic [5:0]   wr_backlog,
+  input  logic [7:0]   wr_macro_valid,   // per lane, copies of wr_valid for macros 0 to 3
+  input  logic [15:0]  wr_macro_flags,   // per lane and macro, copies of abort and bytes[4]
+  input  logic [23:0]  wr_macro_backlog, // per lane, copies of wr_backlog for macros 0 to 3
   output logic [1:0]   wr_grant,
   output logic [11:0]  pool_used,
   // SIDEBAND PUSHES (core_clk)
@@ -81,78 +84,113 @@ module trs_stage_pool (
   // puts both words of its entry in at once. When both lanes want the same pair, the lane
   // with more entries waiting goes first, so that neither runs out of credit while the
   // other has slack, and equal backlogs alternate.
-  logic [1:0] write_request;
-  logic [1:0] write_pair;      // pair of the lane's next word
-  logic [1:0] write_half;      // first word of a two-word entry already written
-  logic [1:0] write_two;       // two words of the head entry still to go
-  logic       write_clash;
-  logic       write_first;     // lane that goes first when both want one pair
-  logic       write_last;
-  logic [1:0] write_start;     // lane writes its next word
-  logic [1:0] write_both;      // lane writes both words of its entry
-  logic [1:0] pool_full;
-  logic [5:0] write_ptr [2];
+  //
+  // The arbiter is built five times on equal inputs. Copy 4 grants the packers and enables
+  // the pairs. Copy m (0 to 3) selects only the word of macro m, from its own copies of the
+  // packers' late registers, so that no select net spans more than one macro.
+  localparam int GRANT = 4;
 
-  // an abort or at most 16 bytes is one word, else two
-  for (genvar l = 0; l < 2; l++) begin : g_request
-    assign write_request[l] = wr_valid[l] & ~pool_full[l];
-    assign write_two[l] = ~write_half[l] & wr_flags[9*l + 4] & ~wr_flags[9*l + 8];
-  end
+  logic [4:0][1:0] arbiter_start;   // lane writes its next word
+  logic [4:0][1:0] arbiter_both;    // lane writes both words of its entry
+  logic [4:0][1:0] arbiter_two;     // two words of the head entry still to go
+  logic [4:0][1:0] arbiter_pair;    // pair of the lane's next word
+  logic [4:0][1:0] arbiter_half;    // first word of a two-word entry already written
+  logic [4:0]      arbiter_last;
+  logic [4:0][1:0] arbiter_full;
+  logic [1:0]      full_next;
+  logic [5:0]      write_ptr [2];
 
-  assign write_clash = (write_request == 2'b11) & (write_pair[0] == write_pair[1]);
+  for (genvar c = 0; c < 5; c++) begin : g_arbiter
+    logic [1:0] valid;
+    logic [5:0] backlog;
+    logic [1:0] size;       // bytes[4] of the head entry
+    logic [1:0] abort;
+    logic [1:0] request;
+    logic [1:0] full;
+    logic [1:0] pair;
+    logic [1:0] half;
+    logic       last;
+    logic [1:0] two;
+    logic       clash;
+    logic       first;      // lane that goes first when both want one pair
+    logic [1:0] start;
+    logic [1:0] both;
 
-  always_comb begin
-    if (wr_backlog[5:3] != wr_backlog[2:0]) begin
-      write_first = wr_backlog[5:3] > wr_backlog[2:0];
-    end else begin
-      write_first = ~write_last;
+    if (c == GRANT) begin : g_inputs
+      assign valid = wr_valid;
+      assign backlog = wr_backlog;
+      assign size = {wr_flags[13], wr_flags[4]};
+      assign abort = {wr_flags[17], wr_flags[8]};
+    end else begin : g_inputs
+      assign valid = {wr_macro_valid[4 + c], wr_macro_valid[c]};
+      assign backlog = {wr_macro_backlog[12 + 3*c +: 3], wr_macro_backlog[3*c +: 3]};
+      assign size = {wr_macro_flags[8 + 2*c], wr_macro_flags[2*c]};
+      assign abort = {wr_macro_flags[9 + 2*c], wr_macro_flags[2*c + 1]};
     end
-  end
 
-  assign write_start[0] = write_request[0] & ~(write_clash & write_first);
-  assign write_start[1] = write_request[1] & ~(write_clash & ~write_first);
-  assign write_both[0] = write_start[0] & write_two[0] & ~write_start[1];
-  assign write_both[1] = write_start[1] & write_two[1] & ~write_start[0];
-  assign wr_grant = write_start & (~write_two | write_both);
+    // an abort or at most 16 bytes is one word, else two
+    assign request = valid & ~full;
+    assign two = ~half & size & ~abort;
+    assign clash = (request == 2'b11) & (pair[0] == pair[1]);
 
-  // Each lane's words alternate between the two macro pairs in the order they are read, so
-  // an entry starts on the pair after its predecessor's last word, and the two lanes start
-  // on opposite pairs. Both lanes then read a word every cycle without meeting on a pair,
-  // even though many entries have only one word.
-  always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      write_last <= 1'b0;
-      write_pair <= 2'b10;
-      write_half <= 2'b00;
-    end else begin
-      write_last <= write_clash ? write_first : write_last;
-      for (int l = 0; l < 2; l++) begin
-        if (write_start[l]) begin
-          write_pair[l] <= write_pair[l] ^ ~write_both[l];
-          write_half[l] <= write_two[l] & ~write_both[l];
+    always_comb begin
+      if (backlog[5:3] != backlog[2:0]) begin
+        first = backlog[5:3] > backlog[2:0];
+      end else begin
+        first = ~last;
+      end
+    end
+
+    assign start[0] = request[0] & ~(clash & first);
+    assign start[1] = request[1] & ~(clash & ~first);
+    assign both[0] = start[0] & two[0] & ~start[1];
+    assign both[1] = start[1] & two[1] & ~start[0];
+
+    // Each lane's words alternate between the two macro pairs in the order they are read, so
+    // an entry starts on the pair after its predecessor's last word, and the two lanes start
+    // on opposite pairs. Both lanes then read a word every cycle without meeting on a pair,
+    // even though many entries have only one word.
+    always_ff @(posedge core_clk) begin
+      if (!core_reset_n) begin
+        full <= 2'b00;
+        last <= 1'b0;
+        pair <= 2'b10;
+        half <= 2'b00;
+      end else begin
+        full <= full_next;
+        last <= clash ? first : last;
+        for (int l = 0; l < 2; l++) begin
+          if (start[l]) begin
+            pair[l] <= pair[l] ^ ~both[l];
+            half[l] <= two[l] & ~both[l];
+          end
         end
       end
     end
+
+    assign arbiter_start[c] = start;
+    assign arbiter_both[c] = both;
+    assign arbiter_two[c] = two;
+    assign arbiter_pair[c] = pair;
+    assign arbiter_half[c] = half;
+    assign arbiter_last[c] = last;
+    assign arbiter_full[c] = full;
   end
+
+  assign wr_grant = arbiter_start[GRANT] & (~arbiter_two[GRANT] | arbiter_both[GRANT]);
 
   // MACRO PAIR WRITES
   // Pair p takes the word of the lane whose next word lies on p, or the second word of a
   // lane that writes both. The second word of an entry is its high half.
   for (genvar p = 0; p < 2; p++) begin : g_write
-    logic         hit_low;     // lane 0 writes on this pair
-    logic         hit_high;    // lane 1 writes on this pair
-    logic         lane;
-    logic         enable;
-    logic         second;
-    logic [255:0] entry;
-    logic         pair_clk;
+    logic hit_low;     // lane 0 writes on this pair
+    logic hit_high;    // lane 1 writes on this pair
+    logic enable;
+    logic pair_clk;
 
-    assign hit_low = write_start[0] & ((write_pair[0] == p[0]) | write_both[0]);
-    assign hit_high = write_start[1] & ((write_pair[1] == p[0]) | write_both[1]);
-    assign lane = hit_high;
+    assign hit_low = arbiter_start[GRANT][0] & ((arbiter_pair[GRANT][0] == p[0]) | arbiter_both[GRANT][0]);
+    assign hit_high = arbiter_start[GRANT][1] & ((arbiter_pair[GRANT][1] == p[0]) | arbiter_both[GRANT][1]);
     assign enable = hit_low | hit_high;
-    assign second = write_half[lane] | (write_pair[lane] != p[0]);
-    assign entry = wr_data[256*lane +: 256];
 
     always_ff @(posedge core_clk) begin
       if (!core_reset_n) begin
@@ -171,11 +209,24 @@ module trs_stage_pool (
       .gclk   (pair_clk)
     );
 
-    always_ff @(posedge pair_clk) begin
-      write_address[2*p] <= {lane, write_ptr[lane][4:0]};
-      write_address[2*p + 1] <= {lane, write_ptr[lane][4:0]};
-      write_word[2*p] <= second ? entry[191:128] : entry[63:0];
-      write_word[2*p + 1] <= second ? entry[255:192] : entry[127:64];
+    // word of each macro, selected by the macro's own arbiter copy
+    for (genvar h = 0; h < 2; h++) begin : g_word
+      localparam int MACRO = 2*p + h;
+
+      logic        lane;       // lane 1 writes on this pair
+      logic        second;
+      logic [63:0] low_word;
+      logic [63:0] high_word;
+
+      assign lane = arbiter_start[MACRO][1] & ((arbiter_pair[MACRO][1] == p[0]) | arbiter_both[MACRO][1]);
+      assign second = arbiter_half[MACRO][lane] | (arbiter_pair[MACRO][lane] != p[0]);
+      assign low_word = wr_data[256*lane + 64*h +: 64];
+      assign high_word = wr_data[256*lane + 128 + 64*h +: 64];
+
+      always_ff @(posedge pair_clk) begin
+        write_address[MACRO] <= {lane, write_ptr[lane][4:0]};
+        write_word[MACRO] <= second ? high_word : low_word;
+      end
     end
   end
 
@@ -241,15 +292,15 @@ module trs_stage_pool (
       if (!core_reset_n) begin
         write_ptr[l] <= '0;
         write_gray <= '0;
-        pool_full[l] <= 1'b0;
         pool_used[6*l +: 6] <= '0;
       end else begin
         write_ptr[l] <= write_ptr_next;
         write_gray <= write_ptr[l] ^ (write_ptr[l] >> 1);
-        pool_full[l] <= used_next[5];
         pool_used[6*l +: 6] <= used_next;
       end
     end
+
+    assign full_next[l] = used_next[5];
 
     // SIDEBAND WRITE SIDE
     logic [4:0] flow_wptr;
@@ -626,6 +677,18 @@ module trs_stage_pool (
     for (int p = 0; p < 2; p++) begin
       read_address[2*p] <= {pair_lane[p], read_ptr[pair_lane[p]][4:0]};
       read_address[2*p + 1] <= {pair_lane[p], read_ptr[pair_lane[p]][4:0]};
+    end
+  end
+
+  // arbiter copies
+  always_ff @(posedge core_clk) begin
+    if (core_reset_n) begin
+      for (int c = 0; c < 4; c++) begin
+        assert (arbiter_start[c] == arbiter_start[GRANT] && arbiter_both[c] == arbiter_both[GRANT] &&
+                arbiter_two[c] == arbiter_two[GRANT]);
+        assert (arbiter_pair[c] == arbiter_pair[GRANT] && arbiter_half[c] == arbiter_half[GRANT] &&
+                arbiter_last[c] == arbiter_last[GRANT] && arbiter_full[c] == arbiter_full[GRANT]);
+      end
     end
   end
 
