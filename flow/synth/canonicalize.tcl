@@ -14,3 +14,13 @@ source [file join [file dirname [info script]] clock_gate.tcl]
 memory_collect
 memory_map
 opt_clean
+
+# REGISTER NAMES
+# Yosys merges flops with equal inputs (the pool's paired write addresses, for
+# one) and recodes small state machines (the steering unit's held_close, the
+# packer's head), and the RTL comparison then finds registers without a
+# partner. FSM extraction is turned off and every flop is kept, so each RTL
+# register reaches the netlist under its own name. Duplicated select registers
+# stay apart for the same reason.
+setattr -set fsm_encoding {"none"} w:*
+setattr -set keep 1 {t:$*dff*}
