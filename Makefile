@@ -95,14 +95,21 @@ STAGE_ENV_eco = ECO_EDITS=$(ECO_EDITS) ROUTE_DRC=$(OUT)/reports/droute/droute_dr
 
 # The detailed route needs most of the machine's memory, so nothing big runs
 # beside it and it takes more of the cores, at a count of its own that is
-# pinned like THREADS. Its passes are numbered from 0 and stop after pass
-# DRT_END_ITER (the router's own limit is 64), so that a run ends inside a
-# working day: DRT_END_ITER = 1 runs two passes. The violations left are
-# counted by the stage and by the sign-off.
+# pinned like THREADS. Its memory does not follow the thread count: on run
+# 021's global route the first pass held 16.4 and 30.2 GB at a tenth and a
+# fifth with 4 threads, against 18.1 and 31.6 GB with 12. The router keeps
+# every worker of a batch until the batch ends, and the ECO route, which
+# reroutes a few hundred nets, peaked as high (47.5 GB) as the whole route
+# (47.8 GB), so the peak needs about 48 GB of memory and swap together.
+# Its passes are numbered from 0 and stop after pass DRT_END_ITER (the
+# router's own limit is 64), so that a run ends inside a working day:
+# DRT_END_ITER = 1 runs two passes. The violations left are counted by the
+# stage and by the sign-off.
 ROUTE_THREADS ?= 12
 DRT_END_ITER ?= 5
 OPENROAD_droute := openroad -no_init -exit -threads $(ROUTE_THREADS)
-OPENROAD_eco_route := $(OPENROAD_droute)
+# The ECO route runs each try in a process of its own (eco_route.sh).
+OPENROAD_eco_route := env ROUTE_THREADS=$(ROUTE_THREADS) bash flow/scripts/eco_route.sh
 
 define late_stage
 	@$(STEP) $(1) $(OUT)/$(1).log "$(OUT)/$(4)" "$(call STAGE_INPUTS,$(2)) $(3) $(5)" \
@@ -122,7 +129,7 @@ droute: groute
 eco: droute
 	$(call late_stage,extract,extract,$(OUT)/5_2_route.odb,5_2_route.spef,$(RCX_RULES))
 	$(call late_stage,eco,eco,$(OUT)/5_2_route.odb,5_3_eco_edit.odb,$(ROUTE_COMMON) flow/scripts/eco_common.tcl $(RCX_RULES) $(OUT)/5_2_route.spef $(OUT)/reports/droute/droute_drc.rpt)
-	$(call late_stage,eco_route,eco_route,$(OUT)/5_3_eco_edit.odb,5_3_eco.odb,$(ROUTE_COMMON))
+	$(call late_stage,eco_route,eco_route,$(OUT)/5_3_eco_edit.odb,5_3_eco.odb,$(ROUTE_COMMON) flow/scripts/eco_route.sh flow/scripts/eco_clear.tcl)
 	$(call late_stage,eco_report,eco_report,$(OUT)/5_3_eco.odb,reports/eco_report/eco_after.rpt,$(ROUTE_COMMON) flow/scripts/eco_common.tcl $(RCX_RULES))
 
 # FILL AND GDS
@@ -142,11 +149,12 @@ final: eco
 	  $(PYTHON_EXE) flow/scripts/layout_png.py --gds $(OUT)/6_final.gds --top $(DESIGN) --out $(OUT)/6_final.png
 
 # HAND-OFF VIEWS
-# Liberty and SPEF a corner, then the SDC a mode, each in a session of its own
+# Liberty and SPEF a corner, then the SDC a mode, each in a session of its own.
+# The filled GDS stays where the final stage wrote it, $(OUT)/6_final.gds.
 VIEWS := $(OUT)/views
 
 define corner_views
-	@$(STEP) views_$(1) $(OUT)/views_$(1).log "$(VIEWS)/$(DESIGN)_$(1).lib $(VIEWS)/$(DESIGN)_$(1).spef" \
+	@$(STEP) views_$(1) $(OUT)/views_$(1).log "$(VIEWS)/$(DESIGN)_$(1).lib $(VIEWS)/$(DESIGN)_$(1)_min.lib $(VIEWS)/$(DESIGN)_$(1).spef" \
 	  "$(call STAGE_INPUTS,views_timing) $(OUT)/6_final.odb $(RCX_RULES)" \
 	  env IN=$(OUT)/6_final.odb OUT=$(VIEWS) REPORT_DIR=$(OUT)/reports/views CORNER=$(1) \
 	  PLATFORM_TCL=$(PLATFORM_TCL) RCX_RULES=$(RCX_RULES) $(OPENROAD) flow/scripts/views_timing.tcl
@@ -163,7 +171,7 @@ views: final
 	$(call corner_views,slow)
 	$(call corner_views,typical)
 	$(call corner_views,fast)
-	$(call mode_views,func,$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef)
+	$(call mode_views,func,$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).physical.v $(VIEWS)/$(DESIGN).lef)
 	$(call mode_views,shift)
 
 # CHECKS

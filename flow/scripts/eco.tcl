@@ -270,24 +270,29 @@ proc remove_idle_delay_buffers { } {
 }
 
 # EDITS
+# Edits that keep every wire come first: a cell's SLVT twin has its footprint
+# and pins, so the swap moves no cell and reroutes no net (see below). The
+# stage's SLVT plan is spent on the failing paths, and only the misses left
+# after it take edits that reroute.
 remove_fillers
 global_route -start_incremental
-if { $fix_drv } {
-  repair_design
+if { $fix_setup || $swap_only } {
+  hold_test_pins 1
+  slvt_by_plan eco 0 -scenes slow
+  lassign [count_misses] setup_misses - -
+  set fix_setup [expr { $fix_setup && $setup_misses > 0 }]
+  puts "ECO $setup_misses setup endpoints after the Vt swaps"
 }
 if { $fix_setup } {
   hold_test_pins 1
   set moved [useful_skew $skew_margin $skew_limit]
   puts "ECO $moved registers take their clock earlier, [remove_idle_delay_buffers] delay buffers removed"
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "sizeup,swap"
 }
-# Setup takes Vt swaps first: a cell's SLVT twin has its footprint and pins,
-# so the swap moves no cell and reroutes no net (see below).
-if { $fix_setup } {
+if { $fix_drv } {
+  hold_test_pins 0
+  repair_design
   hold_test_pins 1
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "vt_swap,sizeup,swap"
-} elseif { $swap_only } {
-  hold_test_pins 1
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp
 }
 # Faster cells can break hold, so hold is counted again after setup.
 if { $fix_setup || $swap_only } {
@@ -299,10 +304,7 @@ if { $fix_setup || $swap_only } {
 # read -2.8 ps here and -6.4 ps in sign-off's timing of the same database.
 if { $fix_hold } {
   hold_test_pins 0
-  set_dont_use $::slvt_cells
   repair_timing -hold -hold_margin [margin_ui 0.005] -allow_setup_violations
-  unset_dont_use $::slvt_cells
-  set_dont_use $::dont_use
 }
 puts "ECO edits done after [elapsed]"
 
