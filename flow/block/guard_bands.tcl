@@ -3,3 +3,11 @@ set guard_band(place) 0.080
 set guard_band(cts) 0.050
 set guard_band(grt) 0.025
 set guard_band(drt) 0.0
+
+# SLVT CEILING PER STAGE (share of logic cells)
+# Each stage may bring SLVT up to its ceiling, which leaves the tree, the
+# global route and the ECO a share of their own under the 25% cap.
+set slvt_ceiling(place) 0.08
+set slvt_ceiling(cts) 0.12
+set slvt_ceiling(grt) 0.16
+set slvt_ceiling(eco) 0.20

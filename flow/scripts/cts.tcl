@@ -15,7 +15,18 @@ set_wire_rc -clock -layer M5
 # check loses (166 ps at the worst, run 008). A gate with more than
 # icg_split_size registers is split into copies on the same enable, each
 # driving a compact group, and every gate moves to the middle of its loads.
-set icg_split_size 24
+# Each gate then drives its registers itself, as an ICGx4 (see TREE).
+set icg_split_size 16
+set icg_master ICGx4_ASAP7_75t_L
+
+proc leaf_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
 
 proc sink_xy { iterm } {
   lassign [$iterm getAvgXY] found x y
@@ -25,28 +36,6 @@ proc sink_xy { iterm } {
   return [list $x $y]
 }
 
-# Groups of at most size sinks, by halving along the longer side
-proc split_sinks { sinks size } {
-  set count [llength $sinks]
-  set parts [expr { ($count + $size - 1) / $size }]
-  if { $parts <= 1 } {
-    return [list $sinks]
-  }
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    lappend xs [lindex $sink 1]
-    lappend ys [lindex $sink 2]
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
-  set sorted [lsort -integer -index $axis $sinks]
-  set first_parts [expr { $parts / 2 }]
-  set cut [expr { ($count * $first_parts) / $parts }]
-  return [concat [split_sinks [lrange $sorted 0 [expr { $cut - 1 }]] $size] \
-    [split_sinks [lrange $sorted $cut end] $size]]
-}
 
 # MACROS BETWEEN SINKS
 # The estimate runs each clock net straight over the SRAMs, but a leaf net
@@ -194,6 +183,12 @@ foreach gate $gates {
   }
 }
 puts "CTS [llength $gates] clock gates, $copies copies added, each gate at the middle of its loads"
+set icg_drive [[ord::get_db] findMaster $icg_master]
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    $inst swapMaster $icg_drive
+  }
+}
 detailed_placement
 # The copies share their gate's enable and the scan enable, which now need
 # buffering; the test pins are free so that the scan enable's tree is seen.
@@ -246,12 +241,35 @@ puts "CTS [llength $detached] macro clock pins detached for the build"
 # behind a chain of eight delay buffers, whose estimate left those registers
 # up to 150 ps late (run 008); without it, one tree takes gates and free
 # registers alike, and the free registers are balanced below.
-set_dont_use $::slvt_cells
+# The builder put two levels of BUFx24 below every gate copy, even for 11
+# registers, so each gate's clock came about 100 ps ahead of its registers and
+# its enable check lost that much: the tree stage's worst paths ended at the
+# packer's slot gates' enables (-125 ps before repair on run 021's placement).
+# The tree is built on the root nets alone, and each gate drives its group of
+# at most icg_split_size registers itself.
+set root_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [[$block findBTerm [get_full_name $source]] getNet]
+    while { 1 } {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend loads $iterm
+        }
+      }
+      if { [llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+        break
+      }
+      set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    lappend root_nets [$net getName]
+  }
+}
+puts "CTS tree on [llength $root_nets] root nets: [join $root_nets {, }]"
 repair_clock_inverters
 clock_tree_synthesis -buf_list $::clock_cells -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -no_insertion_delay
-unset_dont_use $::slvt_cells
-set_dont_use $::dont_use
+  -no_insertion_delay -clk_nets $root_nets
 puts "CTS tree built after [elapsed]"
 
 # TREE NETS ACROSS MACROS
@@ -302,47 +320,56 @@ foreach inst [$block getInsts] {
   incr side_copies
 }
 puts "CTS $side_copies tree buffers and gates copied for their loads across a macro"
+# The gate copies load their enable and scan enable nets as well.
+estimate_parasitics -placement
+hold_test_pins 0
+repair_design
+hold_test_pins 1
 
-# FREE REGISTERS
-# A register behind no clock gate hangs on the tree beside the gates, so it
-# misses the gate's delay and the tree below it: about 90 ps early on each
-# clock. Its leaf net gets buffers, placed among its registers, until the
-# registers' mean arrival is within free_tolerance of the gated registers'
-# median at the slow corner. A BUFx4 for all of a leaf's free registers (up to
-# 21) gave 161 clock pins a slew over the 60 ps that sign-off allows at the
-# typical corner, up to 169.6 ps (run 016); each buffer now drives at most
-# free_group_size registers that lie together, and is a BUFx8.
+# LEAF BALANCING
+# The builder balances the clock gates and the free registers as sinks of one
+# tree, but not what lies below them. In run 021 the registers of core_clk
+# arrived between 478 and 551 ps at the slow corner, and the tree stage's
+# worst paths lost 126 ps (lane 2's have_a, a free register behind five delay
+# buffers, into an early gate's write words) and 65 ps (two copies of the
+# state gate of the context pipeline) to skew that placement did not see. Every
+# group of registers, those below one clock gate or the free registers of one
+# leaf net, whose mean arrival lies more than balance_tolerance below its
+# clock's balance_percentile of register arrivals gets delay buffers: at the
+# gate's clock input for a gated group, so that its enable check moves with
+# its registers, and among the registers for free ones. A free group's buffer
+# drives at most free_group_size registers that lie together and is a BUFx8:
+# one BUFx4 for 21 registers gave 161 clock pins over the 60 ps slew limit at
+# the typical corner (run 016).
 set free_buffer BUFx8_ASAP7_75t_L
-set macro_leaf_buffer BUFx16f_ASAP7_75t_L
+set gate_buffer BUFx4_ASAP7_75t_L
 set free_group_size 8
-set free_tolerance 12.0
-set free_rounds 12
+set balance_percentile 0.90
+set balance_tolerance 8.0
+set balance_rounds 6
+# An SRAM behind a gate of its own (the context banks) counts as a register
+# that arrives macro_advance later than it does, so that its gate is padded
+# to clock it that much ahead of the registers (see MACRO CLOCK PINS).
+set macro_advance 50.0
 
-proc leaf_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getInst]
-    }
-  }
-  return "NULL"
-}
-
-# The root net of a register's clock path, and whether a gate lies on it
+# The root net of a register's clock path and the nearest gate above it
 proc clock_path { net } {
-  set gated 0
+  set gate "NULL"
   while { 1 } {
     set driver [leaf_driver $net]
     if { $driver eq "NULL" } {
-      return [list [$net getName] $gated]
+      return [list [$net getName] $gate]
     }
     if { [string match ICG* [[$driver getMaster] getName]] } {
-      set gated 1
+      if { $gate eq "NULL" } {
+        set gate $driver
+      }
       set input [$driver findITerm CLK]
     } else {
       set input [$driver findITerm A]
     }
     if { $input eq "NULL" || [$input getNet] eq "NULL" } {
-      return [list [$net getName] $gated]
+      return [list [$net getName] $gate]
     }
     set net [$input getNet]
   }
@@ -352,12 +379,35 @@ proc clock_arrival { inst } {
   return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
 }
 
-set_propagated_clock [all_clocks]
+# A chain of count buffers ahead of the pin, placed at xy
+proc insert_delay { pin count master_name xy prefix } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set net [$pin getNet]
+  $pin disconnect
+  for { set i 0 } { $i < $count } { incr i } {
+    set index [incr ::delay_added]
+    set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
+    set delayed [odb::dbNet_create $block "${prefix}_net_$index"]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation {*}$xy
+    $buffer setPlacementStatus PLACED
+    set net $delayed
+  }
+  $pin connect $net
+}
+
+set ::delay_added 0
 set free_added 0
-for { set round 0 } { $round < $free_rounds } { incr round } {
+set gate_added 0
+set targets [dict create]
+set_propagated_clock [all_clocks]
+for { set round 0 } { $round < $balance_rounds } { incr round } {
   estimate_parasitics -placement
-  set gated_arrivals [dict create]
-  set free_leaves [dict create]
+  set clock_arrivals [dict create]
+  set groups [dict create]
   foreach inst [$block getInsts] {
     if { ![is_scan_flop $inst] && ![is_plain_flop $inst] } {
       continue
@@ -366,67 +416,106 @@ for { set round 0 } { $round < $free_rounds } { incr round } {
     if { $net eq "NULL" } {
       continue
     }
-    lassign [clock_path $net] clock_name gated
-    if { $gated } {
-      dict lappend gated_arrivals $clock_name [clock_arrival $inst]
+    lassign [clock_path $net] root gate
+    set arrival [clock_arrival $inst]
+    dict lappend clock_arrivals $root $arrival
+    if { $gate ne "NULL" } {
+      dict lappend groups [list $root gate [$gate getName]] [list $inst $arrival]
     } else {
-      dict lappend free_leaves "$clock_name [$net getName]" $inst
+      dict lappend groups [list $root free [$net getName]] [list $inst $arrival]
     }
   }
-  set inserted 0
-  dict for { key insts } $free_leaves {
-    lassign $key clock_name net_name
-    set gated [lsort -real [dict get $gated_arrivals $clock_name]]
-    set target [lindex $gated [expr { [llength $gated] / 2 }]]
-    set sum 0.0
-    foreach inst $insts {
-      set sum [expr { $sum + [clock_arrival $inst] }]
-    }
-    set count [llength $insts]
-    set short [expr { $target - $sum / $count }]
-    if { $short < $free_tolerance } {
-      if { $round == $free_rounds - 1 || $round == 0 } {
-        puts [format "CTS free registers on %s: %d, %.0f ps from the gated median" $net_name $count $short]
-      }
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
       continue
     }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || ![sta::is_clock [sta::find_pin [$iterm getName]]] } {
+        continue
+      }
+      lassign [clock_path $net] root gate
+      if { $gate ne "NULL" } {
+        set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+        dict lappend groups [list $root gate [$gate getName]] [list $inst [expr { $arrival + $macro_advance }]]
+      }
+    }
+  }
+  # The targets are set once, from the tree as built, since every buffer
+  # added moves the percentile up.
+  dict for { root arrivals } $clock_arrivals {
+    set sorted [lsort -real $arrivals]
+    if { $round == 0 } {
+      dict set targets $root [lindex $sorted [expr { int($balance_percentile * ([llength $sorted] - 1)) }]]
+    }
+    puts [format "CTS round %d %s: %d registers from %.0f to %.0f ps, median %.0f, target %.0f" $round $root \
+      [llength $sorted] [lindex $sorted 0] [lindex $sorted end] [lindex $sorted [expr { [llength $sorted] / 2 }]] \
+      [dict get $targets $root]]
+  }
+  set inserted 0
+  set short_groups 0
+  dict for { key members } $groups {
+    lassign $key root kind name
+    set sum 0.0
+    foreach member $members {
+      set sum [expr { $sum + [lindex $member 1] }]
+    }
+    set short [expr { [dict get $targets $root] - $sum / [llength $members] }]
+    if { $short <= $balance_tolerance } {
+      continue
+    }
+    incr short_groups
+    # BUFx4 on a gate pin and BUFx8 on a few registers give about 18 and 24 ps
+    if { $kind eq "gate" } {
+      set count [expr { max(1, int($short / 18.0)) }]
+      set gate [$block findInst $name]
+      insert_delay [$gate findITerm CLK] $count $gate_buffer [$gate getLocation] gate_delay
+      incr gate_added $count
+      incr inserted $count
+      continue
+    }
+    set count [expr { max(1, int($short / 24.0)) }]
     set located {}
-    foreach inst $insts {
+    foreach member $members {
+      set inst [lindex $member 0]
       lassign [$inst getLocation] x y
       lappend located [list $inst $x $y]
     }
-    foreach group [split_sinks $located $free_group_size] {
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $free_buffer] "free_delay_[incr free_added]"]
-      set delayed [odb::dbNet_create $block "free_delay_net_$free_added"]
-      $delayed setSigType CLOCK
-      [$buffer findITerm A] connect [$block findNet $net_name]
-      [$buffer findITerm Y] connect $delayed
+    foreach part [split_sinks $located $free_group_size] {
+      set buffer_net [odb::dbNet_create $block "free_group_net_[incr free_added]"]
+      $buffer_net setSigType CLOCK
       set gx 0
       set gy 0
-      foreach entry $group {
+      foreach entry $part {
         lassign $entry inst x y
         set clk [$inst findITerm CLK]
+        set leaf [$clk getNet]
         $clk disconnect
-        $clk connect $delayed
+        $clk connect $buffer_net
         incr gx $x
         incr gy $y
       }
-      $buffer setLocation [expr { $gx / [llength $group] }] [expr { $gy / [llength $group] }]
-      $buffer setPlacementStatus PLACED
-      incr inserted
-    }
-    if { $round == 0 } {
-      puts [format "CTS free registers on %s: %d, %.0f ps before the gated median" $net_name $count $short]
+      set xy [list [expr { $gx / [llength $part] }] [expr { $gy / [llength $part] }]]
+      # The group net is driven from the leaf through count buffers
+      set first [odb::dbInst_create $block [[ord::get_db] findMaster $free_buffer] "free_delay_[incr ::delay_added]"]
+      [$first findITerm A] connect $leaf
+      [$first findITerm Y] connect $buffer_net
+      $first setLocation {*}$xy
+      $first setPlacementStatus PLACED
+      if { $count > 1 } {
+        insert_delay [$first findITerm A] [expr { $count - 1 }] $free_buffer $xy free_delay
+      }
+      incr inserted $count
     }
   }
-  puts "CTS free register round $round: $inserted buffers"
+  puts "CTS balancing round $round: $short_groups groups short of their target, $inserted buffers"
   if { $inserted == 0 } {
     break
   }
 }
 unset_propagated_clock [all_clocks]
 detailed_placement
-puts "CTS $free_added delay buffers for free registers after [elapsed]"
+puts "CTS $::delay_added delay buffers ($gate_added at gates) after [elapsed]"
 
 # Root of a clock net, up through the buffers of the tree and of its repair
 proc is_buffer { master_name } {
@@ -484,6 +573,23 @@ dict for { root registers } $leaves {
   }
 }
 
+# An SRAM's inputs hold for 50 ps after its clock. On the leaf of the
+# nearest register its clock came 40 to 70 ps after that register's (the
+# SRAM's pin load, and free registers' delay buffers), and hold repair put 2,830
+# buffers on SRAM inputs (run 021). The SRAM joins the tree up the nearest
+# register's clock path, at the first net whose arrival is macro_advance or
+# more ahead of that register's. Its inputs come from flops beside it, whose
+# setup has room for that.
+proc net_arrival { net } {
+  set driver [leaf_driver $net]
+  if { $driver eq "NULL" } {
+    return 0.0
+  }
+  set output [expr { [string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y" }]
+  return [get_property [get_pins "[$driver getName]/$output"] arrival_max_rise]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set unplaced 0
 foreach entry $detached {
   lassign $entry iterm root_name
@@ -507,17 +613,22 @@ foreach entry $detached {
     set best_distance 0
     incr unplaced
   }
-  $iterm connect $best
-  puts [format "CTS %-50s on %-40s register %.1f um away" [$iterm getName] [$best getName] [um $best_distance]]
-  # A free registers' delay buffer that takes an SRAM as well drives a wider
-  # net: two staging SRAMs on one BUFx8 left 10 clock pins over 60 ps at the
-  # typical corner on the tree's estimate (run 017). It becomes a BUFx16f.
-  set driver [leaf_driver $best]
-  if { $driver ne "NULL" && [[$driver getMaster] getName] eq $free_buffer } {
-    $driver swapMaster [[ord::get_db] findMaster $macro_leaf_buffer]
-    puts "CTS [$driver getName] drives an SRAM clock pin and becomes a $macro_leaf_buffer"
+  set register_arrival [net_arrival $best]
+  while { [$best getName] ne $root_name } {
+    set driver [leaf_driver $best]
+    if { $driver eq "NULL" || ![is_buffer [[$driver getMaster] getName]] } {
+      break
+    }
+    set best [[$driver findITerm A] getNet]
+    if { $register_arrival - [net_arrival $best] >= $macro_advance } {
+      break
+    }
   }
+  $iterm connect $best
+  puts [format "CTS %-50s on %-40s register %.1f um away, %.0f ps ahead of it" [$iterm getName] [$best getName] \
+    [um $best_distance] [expr { $register_arrival - [net_arrival $best] }]]
 }
+unset_propagated_clock [all_clocks]
 if { $unplaced > 0 } {
   utl::warn FLW 45 "$unplaced macro clock pins found no register leaf and went back to their root net."
 }
@@ -632,6 +743,10 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency -scenes slow
 report_stage_timing "CTS before repair" cts_before_repair.rpt
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1] {
+  puts [format "CTS before repair %.1f ps from %s to %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 puts "CTS timed after [elapsed]"
 
 # DETAILED PLACEMENT
@@ -643,20 +758,26 @@ estimate_parasitics -placement
 # whole design (RepairDesign::init), which kept an uncapped repair of the
 # 7,300 failing endpoints from finishing its first 100 moves in 30 minutes.
 # The repair stays capped while setup is missed in the RTL.
+puts "CTS [strengthen_worst_paths 100.0 200 -scenes slow] cells on the worst paths take a stronger drive"
+slvt_by_plan cts [margin_ui $::guard_band(cts)] -scenes slow
+estimate_parasitics -placement
 repair_timing -setup -setup_margin [margin_ui $::guard_band(cts)] -repair_tns 100 -skip_buffer_removal \
   -max_iterations 300
 puts "CTS setup repair done after [elapsed]"
 
 # HOLD REPAIR
-# Hold buffers stay LVT, so SLVT is barred while hold is repaired. Setup is
+# Hold buffers stay LVT, as SLVT is barred after the plan's swaps. Setup is
 # already missed on paths that the RTL still has to fix, so hold repair may
 # cut into it.
 hold_test_pins 0
-set_dont_use $::slvt_cells
 repair_timing -hold -hold_margin [margin_ui 0.010] -allow_setup_violations
-unset_dont_use $::slvt_cells
-set_dont_use $::dont_use
 puts "CTS hold repair done after [elapsed], [rsz::hold_buffer_count] hold buffers"
+
+# Slew and load misses that the repairs left, the scan enable's included
+estimate_parasitics -placement
+hold_test_pins 0
+repair_design
+hold_test_pins 1
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -4,6 +4,7 @@ load_stage slow
 source $::layer_rc_script
 read_sdc $::sdc(func)
 set_dont_use $::dont_use
+set_dont_use $::slvt_cells
 set_routing_layers -signal $::routing_layers(signal) -clock $::routing_layers(clock)
 set_global_routing_layer_adjustment $::routing_layers(signal) 0.25
 

@@ -104,16 +104,19 @@ hold_test_pins 1
 puts "GRT repair_design on the routes done after [elapsed]"
 report_stage_timing "GRT routes after the second repair_design" grt_after_repair_design2.rpt
 
-# Without buffer removal and capped, as in the clock tree stage
+# Drive on the worst paths first (see strengthen_worst_paths), then setup
+# without buffer removal and capped, as in the clock tree stage
+puts "GRT [strengthen_worst_paths 100.0 200 -scenes slow] cells on the worst paths take a stronger drive"
+estimate_parasitics -placement
+foreach corner { slow fast } {
+  read_spef -corner $corner "[file rootname $routed_spef]_$corner.spef"
+}
 repair_timing -setup -setup_margin [margin_ui $::guard_band(grt)] -repair_tns 100 -skip_buffer_removal \
   -max_iterations 300
 puts "GRT setup repair done after [elapsed]"
 
 hold_test_pins 0
-set_dont_use $::slvt_cells
 repair_timing -hold -hold_margin [margin_ui 0.010] -allow_setup_violations
-unset_dont_use $::slvt_cells
-set_dont_use $::dont_use
 puts "GRT hold repair done after [elapsed], [rsz::hold_buffer_count] hold buffers"
 detailed_placement
 global_route -end_incremental -allow_congestion \
@@ -129,13 +132,14 @@ puts "GRT incremental route done after [elapsed]"
 # Setup repair reads the nets that it changes as placement estimates until
 # the router redoes them, so the incremental route showed core_clk worse than
 # repair's own view (run 018: -23.4 ps in repair, -105.2 ps on the new
-# routes). A swap to a cell's SLVT twin keeps its footprint and pins, so it
-# needs neither legalization nor new routes, and it is timed on the routes as
-# they stand. Hold at the fast corner is reported after it.
+# routes). The stage's SLVT plan is spent here: a swap to a cell's SLVT twin
+# keeps its footprint and pins, so it needs neither legalization nor new
+# routes, and it is timed on the routes as they stand. Hold at the fast
+# corner is reported after it.
 hold_test_pins 1
 report_stage_timing "GRT before the VT swap" grt_before_vt_swap.rpt
-repair_timing -setup -setup_margin [margin_ui $::guard_band(grt)] -sequence vt_swap -skip_last_gasp \
-  -repair_tns 100 -max_iterations 1000
+slvt_by_plan grt [margin_ui $::guard_band(grt)] -scenes slow
+estimate_parasitics -global_routing
 puts "GRT VT swap on the new routes done after [elapsed]"
 
 # ANTENNAS

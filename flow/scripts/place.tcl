@@ -4,6 +4,7 @@ load_stage slow
 source $::layer_rc_script
 read_sdc $::sdc(func)
 set_dont_use $::dont_use
+set_dont_use $::slvt_cells
 set_routing_layers -signal $::routing_layers(signal) -clock $::routing_layers(clock)
 set_global_routing_layer_adjustment $::routing_layers(signal) 0.25
 
@@ -23,14 +24,41 @@ set domains [register_domains]
 # them it saw pin loads alone and left the reset net of core_clk (17 loads over
 # 246 x 189 um) unbuffered, 1.5 ns of slew after the clock tree (run 012).
 buffer_ports
+
+# SCAN ENABLE TREE
+# The scan enable reaches about 29,000 flops and every clock gate. Left to
+# repair_design it became a chain of up to 30 BUFx24 (1.6 ns from the port,
+# run 021), and each later stage that added a gate copy or moved a flop had to
+# repair it again. It is built here as a tree of depth four or five, with
+# BUFx4 leaves for at most 24 pins that lie together and BUFx8 and BUFx12f
+# above, ten to a buffer.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set port_loads [$scan_enable getITerms]
+if { [llength $port_loads] == 1 && [[[lindex $port_loads 0] getMTerm] getName] eq "A" } {
+  set scan_enable [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
+lassign [buffer_tree $scan_enable 24 10 {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} scan_en_tree] \
+  tree_buffers tree_levels
+puts "PLACE scan enable tree: $tree_buffers buffers in $tree_levels levels on [$scan_enable getName]"
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 estimate_parasitics -placement
-# Setup against the placement guard band, in the session's time unit
+# Setup against the placement guard band, in the session's time unit. The
+# netlist comes from global placement without any repair, so LVT repair goes
+# first and the SLVT plan is spent on what it leaves: spent first, it went to
+# paths that buffering would have mended, and repair without SLVT then ended
+# at -78 ps on run 021's global placement (+10.5 ps with SLVT free).
 set margin [sta::time_sta_ui [expr { $::guard_band(place) * 1e-9 }]]
+puts "PLACE [strengthen_worst_paths 100.0 200] cells on the worst paths take a stronger drive"
+repair_timing -setup -setup_margin $margin -repair_tns 100
+puts "PLACE LVT repair done after [elapsed]"
+slvt_by_plan place $margin
+# The swaps went through the database, so the estimate is made again
+# (EST-0104 in repair otherwise).
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $margin -repair_tns 100
 puts "PLACE repair done after [elapsed]"
 

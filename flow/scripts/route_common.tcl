@@ -16,7 +16,9 @@ proc load_corners { } {
     }
   }
   source $::layer_rc_script
+  # SLVT comes only from the stage's plan (slvt_by_plan)
   set_dont_use $::dont_use
+  set_dont_use $::slvt_cells
   set_routing_layers -signal $::routing_layers(signal) -clock $::routing_layers(clock)
 }
 

@@ -282,3 +282,208 @@ proc write_layout_png { file width { flop_colors {} } } {
   puts -nonewline $out [png_chunk IEND ""]
   close $out
 }
+
+# SLVT BY PLAN
+# A stage spends SLVT on the cells of the worst path to each endpoint inside
+# its guard band, worst endpoint first, until the share of logic cells
+# reaches the stage's ceiling. SLVT is then barred for the rest of the stage,
+# so that the share is the plan's and not what repair happens to pick. Flops,
+# latches, clock gates and the clock network stay LVT.
+proc slvt_count { } {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] ni { CORE CORE_TIEHIGH CORE_TIELOW } } {
+      continue
+    }
+    incr cells
+    if { [string match $::slvt_cells [$master getName]] } {
+      incr slvt
+    }
+  }
+  return [list $slvt $cells]
+}
+
+proc is_dont_use { name } {
+  foreach pattern $::dont_use {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc slvt_by_plan { stage margin args } {
+  lassign [slvt_count] slvt cells
+  set limit [expr { int($::slvt_ceiling($stage) * $cells) }]
+  set before $slvt
+  set endpoints 0
+  set paths [find_timing_paths -path_delay max {*}$args -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $margin -sort_by_slack]
+  foreach path $paths {
+    if { $slvt >= $limit } {
+      break
+    }
+    incr endpoints
+    foreach point [get_property $path points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if { $iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if { ![string match *_ASAP7_75t_L $name] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $name] } {
+        continue
+      }
+      set twin_name [regsub {_L$} $name _SL]
+      set twin [[ord::get_db] findMaster $twin_name]
+      if { $twin eq "NULL" || [is_dont_use $twin_name] } {
+        continue
+      }
+      $inst swapMaster $twin
+      incr slvt
+    }
+  }
+  set_dont_use $::slvt_cells
+  puts [format "%s SLVT by plan: %d cells on the paths of %d of %d endpoints within %.0f ps, %.1f%% of %d logic cells (ceiling %.0f%%)" \
+    [string toupper $stage] [expr { $slvt - $before }] $endpoints [llength $paths] $margin \
+    [expr { 100.0 * $slvt / $cells }] $cells [expr { 100 * $::slvt_ceiling($stage) }]]
+}
+
+# Groups of at most size sinks, by halving along the longer side
+proc split_sinks { sinks size } {
+  set count [llength $sinks]
+  set parts [expr { ($count + $size - 1) / $size }]
+  if { $parts <= 1 } {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $sinks]
+  set first_parts [expr { $parts / 2 }]
+  set cut [expr { ($count * $first_parts) / $parts }]
+  return [concat [split_sinks [lrange $sorted 0 [expr { $cut - 1 }]] $size] \
+    [split_sinks [lrange $sorted $cut end] $size]]
+}
+
+# BUFFER TREES
+# A net of many loads gets a tree: its loads in groups of at most leaf_size
+# that lie together, each group behind a buffer at its middle, then those
+# buffers in groups of at most branch, and so on up to the net's driver. The
+# masters are given by level, the last one serving the levels above.
+proc buffer_tree { net leaf_size branch masters prefix } {
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      if { !$found } {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set added 0
+  set level 0
+  while { [llength $sinks] > ($level == 0 ? $leaf_size : $branch) } {
+    set size [expr { $level == 0 ? $leaf_size : $branch }]
+    set master [[ord::get_db] findMaster [lindex $masters [expr { min($level, [llength $masters] - 1) }]]]
+    set next {}
+    foreach group [split_sinks $sinks $size] {
+      incr added
+      set buffer [odb::dbInst_create $block $master "${prefix}_$added"]
+      set out [odb::dbNet_create $block "${prefix}_net_$added"]
+      [$buffer findITerm Y] connect $out
+      set gx 0
+      set gy 0
+      foreach sink $group {
+        lassign $sink iterm x y
+        if { [$iterm getNet] ne "NULL" } {
+          $iterm disconnect
+        }
+        $iterm connect $out
+        incr gx $x
+        incr gy $y
+      }
+      set x [expr { $gx / [llength $group] }]
+      set y [expr { $gy / [llength $group] }]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend next [list [$buffer findITerm A] $x $y]
+    }
+    set sinks $next
+    incr level
+  }
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    if { [$iterm getNet] ne $net } {
+      $iterm connect $net
+    }
+  }
+  return [list $added $level]
+}
+
+# DRIVE ON THE WORST PATHS
+# The global route and the extraction read the same wires but not the same
+# slews where a small cell drives a long one: run 020's worst crypto_clk path
+# (lane_ready[2], an OR2x2 and an OA21x2 at 141 and 224 ps into a clock
+# gate's enable) read 57 ps worse once extracted. On the worst paths of each
+# clock, a cell whose output slew passes slew_limit takes the next drive
+# strength of its kind, until none is left.
+proc stronger_master { name } {
+  if { ![regexp {^(.*x)([0-9]+)(_ASAP7_75t_[A-Z]+)$} $name - stem drive suffix] } {
+    return ""
+  }
+  foreach size { 2 3 4 5 6 8 10 12 13 16 20 24 } {
+    if { $size <= $drive } {
+      continue
+    }
+    set candidate $stem$size$suffix
+    if { [[ord::get_db] findMaster $candidate] ne "NULL" && ![is_dont_use $candidate] } {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+proc strengthen_worst_paths { slew_limit path_count args } {
+  set resized 0
+  foreach clock [all_clocks] {
+    set paths [find_timing_paths -path_delay max -path_group [get_name $clock] {*}$args \
+      -group_path_count $path_count -endpoint_path_count 1]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if { [get_property $pin direction] ne "output" } {
+          continue
+        }
+        set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+        if { $slew <= $slew_limit } {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if { $iterm eq "" || $iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK" } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]] } {
+          continue
+        }
+        set stronger [stronger_master [[$inst getMaster] getName]]
+        if { $stronger ne "" } {
+          $inst swapMaster [[ord::get_db] findMaster $stronger]
+          incr resized
+        }
+      }
+    }
+  }
+  return $resized
+}

@@ -152,6 +152,16 @@ foreach stage {place cts grt drt} {
   }
   set previous $guard_band($stage)
 }
+set previous 0.0
+foreach stage {place cts grt eco} {
+  if { ![info exists slvt_ceiling($stage)] || ![string is double -strict $slvt_ceiling($stage)] } {
+    fail "flow/block/guard_bands.tcl gives no SLVT ceiling for $stage"
+  }
+  if { $slvt_ceiling($stage) < $previous || $slvt_ceiling($stage) > 0.25 } {
+    fail "SLVT ceiling for $stage ($slvt_ceiling($stage)) is below the stage before or over the 25% cap"
+  }
+  set previous $slvt_ceiling($stage)
+}
 
 set tech_layers [names_in [read_text $tech_lef] {^LAYER\s+(\S+)}]
 foreach line [split [read_text $layer_rc] \n] {
@@ -250,6 +260,10 @@ append text "set ::fill_cells [tcl_list $fill_cells]\n"
 append text "\n# GUARD BANDS (ns)\n"
 foreach stage {place cts grt drt} {
   append text "set ::guard_band($stage) $guard_band($stage)\n"
+}
+append text "\n# SLVT CEILING PER STAGE (share of logic cells)\n"
+foreach stage {place cts grt eco} {
+  append text "set ::slvt_ceiling($stage) $slvt_ceiling($stage)\n"
 }
 
 if { [info exists frozen_core] } {
