@@ -11,7 +11,7 @@ ROUTED_SPEF ?=
 CHECK_ENV := env PLATFORM_TCL=$(PLATFORM_TCL) THREADS=$(THREADS)
 
 OWN_CHECKS := check-scan-shift check-reset-x check-slvt check-utilization check-pins check-clock-slew \
-  check-guard-bands check-rc-correlation check-wns
+  check-guard-bands check-rc-correlation check-wns check-timing-model
 
 .PHONY: signoff-own $(OWN_CHECKS) check-netlist-equiv fit-layer-rc checks-selftest
 
@@ -34,8 +34,10 @@ check-utilization:
 	grep -E '^(PASS|FAIL) ' $(CHECK_OUT)/utilization.log || echo "FAIL utilization: no verdict, see $(CHECK_OUT)/utilization.log"; \
 	exit $$status
 
+# The written abstract is held too (make views); ABSTRACT_LEF= leaves it out.
+ABSTRACT_LEF ?= $(VIEWS)/$(DESIGN).lef
 check-pins:
-	@$(CHECK_ENV) bash checks/pins_channels.sh $(CHECK_DB) $(CHECK_OUT)/pins_channels
+	@$(CHECK_ENV) ABSTRACT_LEF=$(ABSTRACT_LEF) bash checks/pins_channels.sh $(CHECK_DB) $(CHECK_OUT)/pins_channels
 
 check-clock-slew:
 	@$(CHECK_ENV) SPEF=$(CHECK_SPEF) bash checks/clock_slew.sh $(CHECK_DB) $(CHECK_OUT)/clock_slew
@@ -48,6 +50,10 @@ check-rc-correlation:
 
 check-wns:
 	@$(CHECK_ENV) SPEF=$(ROUTED_SPEF) bash checks/wns_correlation.sh $(GLOBAL_ROUTE_DB) $(ROUTED_DB) $(CHECK_OUT)/wns_correlation
+
+# Each corner's Liberty model in a wrapper against the block on its SPEF
+check-timing-model:
+	@$(CHECK_ENV) bash checks/timing_model.sh $(CHECK_DB) $(VIEWS) $(CHECK_OUT)/timing_model
 
 REFERENCE_DB ?= $(OUT)/4_cts.odb
 check-netlist-equiv:

@@ -242,6 +242,71 @@ else
   skip netlist_equiv "the bad database could not be made, see $work/gate_function.odb.log"
 fi
 
+# ABSTRACT: the first two M7 obstructions of the written abstract joined over
+# the channel between them
+abstract=$out/views/lombok_trs.lef
+if [ -f "$abstract" ]; then
+  awk '/^[ \t]*LAYER M7 ;/ { m7 = 1; print; next }
+       m7 && /^[ \t]*RECT/ && first == "" { first = $0; next }
+       m7 && /^[ \t]*RECT/ && !joined { split(first, a); print "     RECT  " a[2] " " a[3] " " $4 " " $5 " ;"; joined = 1; next }
+       /^[ \t]*LAYER/ { m7 = 0 }
+       { print }' "$abstract" > "$work/channel_obstructed.lef"
+  log=$work/pins_channels.$((expected + wrong)).log
+  expect_failure pins_channels "$work/channel_obstructed.lef" env ABSTRACT_LEF="$work/channel_obstructed.lef" \
+    bash checks/pins_channels.sh "$PLACED_DB" "$work/pins_abstract"
+  if ! grep -q 'M7 obstructed in 1 of' "$log"; then
+    wrong=$((wrong + 1))
+    echo "SELFTEST pins_channels did not name the obstructed channel, see $log"
+  fi
+else
+  skip pins_channels "no abstract $abstract (make views writes it)"
+fi
+
+# TIMING MODEL: the slow model with every clock-to-output arc 10 ps slower,
+# beside the written minimum model and SPEF
+views=$out/views
+if [ -f "$views/lombok_trs_slow.lib" ] && [ -f "$views/lombok_trs_slow_min.lib" ] && [ -f "$views/lombok_trs_slow.spef" ] \
+  && [ -f "$out/6_final.odb" ]; then
+  mkdir -p "$work/views"
+  for file in lombok_trs_slow_min.lib lombok_trs_slow.spef; do
+    ln -sf "$(realpath "$views/$file")" "$work/views/$file"
+  done
+  python3 - "$views/lombok_trs_slow.lib" "$work/views/lombok_trs_slow.lib" <<'EOF'
+import re
+import sys
+
+lines = []
+edited = 0
+clocked = False
+table = False
+for line in open(sys.argv[1]):
+    if re.match(r"\s*timing\(\)\s*\{", line):
+        clocked = False
+    elif "timing_type : rising_edge;" in line:
+        clocked = True
+    elif re.match(r"\s*cell_(rise|fall)\(", line):
+        table = clocked
+    elif table and "values(" in line:
+        values = re.search(r'values\("([^"]*)"\)', line).group(1)
+        slower = ",".join(f"{float(value) + 10:.5f}" for value in values.split(","))
+        line = line.replace(values, slower)
+        table = False
+        edited += 1
+    lines.append(line)
+open(sys.argv[2], "w").write("".join(lines))
+print(f"MUTATED {edited} clock-to-output tables 10 ps slower")
+EOF
+  log=$work/timing_model.$((expected + wrong)).log
+  expect_failure timing_model "$work/views/lombok_trs_slow.lib" env CORNERS=slow \
+    bash checks/timing_model.sh "$out/6_final.odb" "$work/views" "$work/timing_model"
+  if ! grep -q '^FAIL timing_model: model and block differ' "$log"; then
+    wrong=$((wrong + 1))
+    echo "SELFTEST timing_model found no difference, see $log"
+  fi
+else
+  skip timing_model "no slow models or SPEF in $views, or no final database (make views writes them)"
+fi
+
 # CLOCK SLEW: functional constraints with a 60 ps clock-path limit, on a
 # database whose clocks have no tree yet
 mkdir -p "$work/sdc"
