@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] stage_common.tcl]
 load_stage slow
 source $::layer_rc_script
 read_sdc $::sdc(func)
+model_gate_latency
 set_dont_use $::dont_use
 set_dont_use $::slvt_cells
 set_routing_layers -signal $::routing_layers(signal) -clock $::routing_layers(clock)

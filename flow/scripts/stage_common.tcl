@@ -487,3 +487,19 @@ proc strengthen_worst_paths { slew_limit path_count args } {
   }
   return $resized
 }
+
+# CLOCK GATE LATENCY
+# Each gate drives its registers itself once the tree is built, and the tree
+# balances the registers, so a gate's clock arrives ahead of them by its own
+# delay and the derate on the branches between it and the launching
+# registers. Before the tree, the enable checks are timed with that much
+# latency taken off the gates' clocks: without it they lost about 100 ps at
+# the tree on run 021's placement, which no stage before it could see.
+proc model_gate_latency { } {
+  set pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] -filter "name == CLK"]
+  if { [llength $pins] == 0 } {
+    utl::error FLW 80 "No clock gate pins found for the gate latency model."
+  }
+  set_clock_latency [expr { -$::gate_advance }] $pins
+  puts "gate latency model: [llength $pins] clock gate pins at -$::gate_advance ps"
+}

@@ -261,6 +261,10 @@ append text "\n# GUARD BANDS (ns)\n"
 foreach stage {place cts grt drt} {
   append text "set ::guard_band($stage) $guard_band($stage)\n"
 }
+if { ![info exists gate_advance] || ![string is double -strict $gate_advance] || $gate_advance < 0 } {
+  fail "flow/block/guard_bands.tcl gives no clock gate advance"
+}
+append text "\n# CLOCK GATE ADVANCE (ps)\nset ::gate_advance $gate_advance\n"
 append text "\n# SLVT CEILING PER STAGE (share of logic cells)\n"
 foreach stage {place cts grt eco} {
   append text "set ::slvt_ceiling($stage) $slvt_ceiling($stage)\n"
