@@ -765,6 +765,14 @@ repair_timing -setup -setup_margin [margin_ui $::guard_band(cts)] -repair_tns 10
   -max_iterations 300
 puts "CTS setup repair done after [elapsed]"
 
+# Slew and load misses that setup repair left, the scan enable's included,
+# ahead of hold repair: run after it, its buffers left scan links in the
+# scanner 16 ps short of hold on the trial of run 021's placement.
+estimate_parasitics -placement
+hold_test_pins 0
+repair_design
+hold_test_pins 1
+
 # HOLD REPAIR
 # Hold buffers stay LVT, as SLVT is barred after the plan's swaps. Setup is
 # already missed on paths that the RTL still has to fix, so hold repair may
@@ -772,12 +780,6 @@ puts "CTS setup repair done after [elapsed]"
 hold_test_pins 0
 repair_timing -hold -hold_margin [margin_ui 0.010] -allow_setup_violations
 puts "CTS hold repair done after [elapsed], [rsz::hold_buffer_count] hold buffers"
-
-# Slew and load misses that the repairs left, the scan enable's included
-estimate_parasitics -placement
-hold_test_pins 0
-repair_design
-hold_test_pins 1
 
 # DETAILED PLACEMENT
 detailed_placement

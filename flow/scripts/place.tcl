@@ -54,11 +54,12 @@ estimate_parasitics -placement
 # at -78 ps on run 021's global placement (+10.5 ps with SLVT free).
 set margin [sta::time_sta_ui [expr { $::guard_band(place) * 1e-9 }]]
 puts "PLACE [strengthen_worst_paths 100.0 200] cells on the worst paths take a stronger drive"
+# The swaps went through the database, so the estimate is made again
+# (EST-0104 in repair otherwise).
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $margin -repair_tns 100
 puts "PLACE LVT repair done after [elapsed]"
 slvt_by_plan place $margin
-# The swaps went through the database, so the estimate is made again
-# (EST-0104 in repair otherwise).
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $margin -repair_tns 100
 puts "PLACE repair done after [elapsed]"
