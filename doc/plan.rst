@@ -316,34 +316,47 @@ estimated on M5. Synthesis gives one ``trs_clock_gate`` to each enable, and a
 few enables drive hundreds of registers over up to 160 um (the gate of the
 scanner's ``d_`` stage drives 1,361). The clock tree stage therefore:
 
-- splits each gate with more than 24 registers into copies on the same
+- splits each gate with more than 16 registers into copies on the same
   enable, one per compact group of its registers found by halving the group
-  along its longer side, and places every gate at the middle of its loads,
-  so that the tree below a gate is short and its enable check loses little;
+  along its longer side, and places every gate at the middle of its loads;
   before that, a gate's registers on both sides of a macro, at heights that
   the macro spans (or sideways), are parted at the macro's middle, so that no
   gate drives across an SRAM;
-- builds one tree per clock with gates and free registers alike as sinks
-  (no insertion-delay balancing, whose delay chains left the free registers
-  up to 150 ps late);
+- makes every gate an ICGx4 that drives its group itself, and builds the
+  tree on the two clocks' root nets alone, with gates and free registers
+  alike as sinks (no insertion-delay balancing, whose delay chains left the
+  free registers up to 150 ps late); built below the gates as well, the tree
+  put two levels of BUFx24 under each copy, and the gate's clock then led its
+  registers by about 100 ps, which every enable check lost (run 022's trials);
 - gives each tree buffer or gate whose loads include some across a macro
   from it a copy of itself among those loads, on the same input: a leaf net
   routes on the signal layers, around the SRAM, while the estimate runs it
   straight over (run 013: 133 ps later on the routes than estimated behind
   a gate copy that crossed the third bank);
-- buffers each free register's leaf until its registers' mean arrival is
-  within 12 ps of the gated median of their clock, with a BUFx8 for each group
-  of at most eight registers that lie together (one BUFx4 for a whole leaf
-  left 161 clock pins over the 60 ps clock slew limit at the typical corner
-  in run 016);
+- pads every group of registers, those of one gate or the free registers of
+  one leaf, whose mean arrival lies more than 8 ps below the 90th percentile
+  of its clock's register arrivals at the slow corner: BUFx4 delay buffers at
+  a gate's clock input, so that its enable check moves with its registers,
+  and BUFx8 buffers among free registers, each for at most eight that lie
+  together (one BUFx4 for a whole leaf left 161 clock pins over the 60 ps
+  clock slew limit at the typical corner in run 016); an SRAM behind a gate
+  of its own counts as a register 50 ps later than it is;
 - takes every SRAM clock pin off the tree for the build and hangs it on the
-  leaf of the nearest register of its clock afterwards;
+  nearest register's clock path at the first net at least 50 ps ahead of
+  that register, since every SRAM input holds for 50 ps (on the register's
+  own leaf, 40 to 70 ps after it, the SRAM inputs took 2,830 hold buffers in
+  run 021);
 - reorders each scan chain leaf by leaf, keeping its first pin and its last
   flop, so that few shift links cross between leaves.
 
-Run 010 gives the figures: the gated registers of core_clk arrive within
-47 ps of each other (1st to 99th percentile) at about 444 ps, and hold
-buffers fell from 21,678 to about 6,000.
+A gate's clock still leads its registers by the gate's own delay and the
+derate between it and the registers that launch its enable. Placement times
+the enable checks with the gates' clocks 50 ps ahead (``gate_advance`` in
+flow/block/guard_bands.tcl), so that repair before the tree sees them.
+
+On a trial of run 021's placement the registers of core_clk arrived between
+469 and 507 ps after padding (462 to 561 before), and hold repair put in
+6,235 buffers instead of 14,233 (runs/022_closure_flow.rst).
 
 Reset
 -----
@@ -738,15 +751,16 @@ derating than 0.5 and 0.4 overflowed.
 Setup repair at global route reads the nets that it changes as placement
 estimates until the router redoes them, so the incremental route after it
 reads worse than the repair's own view (run 018: -23.4 ps in repair, -105.2 ps
-on the new routes). After that route the stage swaps cells on failing paths
-to their SLVT twins only: the kit's LVT and SLVT layouts differ in their Vt
-layer alone, so a swap moves no cell and changes no route.
+on the new routes). After that route the stage spends its SLVT plan: the kit's
+LVT and SLVT layouts differ in their Vt layer alone, so a swap moves no cell
+and changes no route.
 
 The ECO stage mends timing only on a finished route (at most 1,000 router
 violations). Up to 1,000 failing endpoints or pins of a kind it repairs in
 full, and reroutes the nets that changed; past that it makes Vt swaps
-alone. The repairs come in this order:
+alone. The repairs come in this order, Vt swaps first:
 
+- Vt swaps by the stage's SLVT plan, which keep every wire;
 - useful skew: a free register that starts failing paths takes its clock from
   further up its delay buffers (see Clock trees), one buffer at a time, while
   its input paths keep 10 ps of setup and its paths to data pins 10 ps of hold,
@@ -754,7 +768,8 @@ alone. The repairs come in this order:
   endpoints started at lane 2's packer have_a, whose clock passed five delay
   buffers, 124 ps, and ended in pool 1's write words, which arrive 123 ps
   earlier);
-- Vt swaps, sizing and pin swaps for setup;
+- sizing and pin swaps for the setup misses left;
+- slew and load repair, with the test pins free;
 - buffers for hold, to 5 ps of slack (run 020's worst fast-corner hold read
   3.6 ps worse in sign-off's timing than in the flow's), counted again after
   the setup edits; this also mends the scan path from a register moved by
@@ -764,7 +779,8 @@ alone. The repairs come in this order:
 
 When the ECO's route stops on a pin without an access point (DRT-1231), the
 nets of that pin's cell lose their wires; if the same pin stops it again,
-every net with wires within 1 um of the cell does as well.
+every net with wires within 1 um of the cell does as well. Each try runs in
+a process of its own on a database read afresh, and the clearing in another.
 
 A Vt-swapped cell keeps its wires. The edits, the detailed route of the
 changed nets and the report on the new extraction are three stages: the
@@ -782,10 +798,17 @@ in, is within 5% of each period (worst setup slack -50 ps on core_clk and
 Vt
 ~~
 
-LVT is the main flavour, for flops, the clock tree and hold buffers. SLVT is
-left to setup repair alone and may reach at most 25% of instances. The
-don't-use list keeps it out of synthesis and hold repair, and each stage counts
-the SLVT share against the cap.
+LVT is the main flavour, for flops, the clock tree and hold buffers. SLVT may
+reach at most 25% of instances and is spent by plan. Each stage may bring it
+to a ceiling of its own, 8% at placement, 12% at the tree, 16% at the global
+route and 20% in the ECO (flow/block/guard_bands.tcl), on the cells of the
+worst path to each endpoint inside the stage's band, worst endpoint first.
+Repair never picks SLVT: the don't-use list holds it for the whole flow, and
+the plan swaps cells to their SLVT twins itself. Placement spends its share
+after a first LVT repair, since spent before any repair it went to paths
+that buffering would have mended (-78.1 ps against +10.5 ps on run 021's
+global placement). Each stage prints its share and the own check holds the
+final database to the cap.
 
 Scan
 ----

@@ -743,7 +743,7 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency -scenes slow
 report_stage_timing "CTS before repair" cts_before_repair.rpt
-foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -scenes slow -path_group core_clk -group_path_count 10 -endpoint_path_count 1] {
   puts [format "CTS before repair %.1f ps from %s to %s" [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
