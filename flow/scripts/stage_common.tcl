@@ -196,7 +196,7 @@ proc paint { canvas_name x0 y0 x1 y1 color } {
   }
 }
 
-proc write_layout_png { file width { flop_colors {} } } {
+proc write_layout_png { file width { flop_colors {} } { extra_palette {} } } {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set palette {
@@ -204,6 +204,7 @@ proc write_layout_png { file width { flop_colors {} } } {
     core_clk {40 90 200} crypto_clk {230 120 20} flop {80 80 80} macro {40 40 60}
     pin_edge {220 30 30} port {0 150 60}
   }
+  set palette [dict merge $palette $extra_palette]
   set canvas(colors) [dict keys $palette]
   set canvas(width) $width
   set canvas(scale) [expr { double($width) / [$die dx] }]
