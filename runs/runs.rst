@@ -304,6 +304,7 @@ The records:
 - 018_buffer_removal.rst
 - 019_supply_straps.rst (runs 019 and 020)
 - 021_useful_skew.rst
+- 022_closure_flow.rst (trials on run 021's databases, and run 022 to the global route)
 
 layout_route.png is M2 to M7 of run 020's GDS (flow/scripts/layout_png.py).
 layout_place.png is the placed database of run 013 (frozen netlist, stage

@@ -41,6 +41,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
 
+# CONSTANT REGISTERS
+# Synthesis replaces a register whose next state is a constant by that
+# constant, even with every flop kept: steer's piece 0 is always the abort
+# word (eof, eor, abort and seq_zero set), and the packer's byte mask always
+# takes its last byte.
+[[retimed]]
+registers = ["u_steer.f_pc_eof[0]", "u_steer.f_pc_eor[0]", "u_steer.f_pc_abort[0]", "u_steer.f_pc_seq_zero[0]", "g_lane[*].g_used.packer.mask[31]"]
+reason = "constant next state (trs_steer piece 0 is the abort word; trs_packer mask_next[31] compares 31 >= base), so synthesis ties the register's output to the constant"
+
 # CROSSINGS
 # Scan mode takes the reset pins past the synchronizers, so the reset scheme holds in func only.
 [[crossing]]

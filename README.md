@@ -9,45 +9,48 @@ order. It is one flat block (`lombok_trs`) on ASAP7 with 14 SRAM macros, a
 SystemVerilog, synthesis runs through OpenROAD-flow-scripts, and the physical
 stages from floorplan on are our own Tcl scripts.
 
-![routed layout](runs/layout_route.png)
+![placed layout by unit](runs/layout_units.png)
 
-The picture is M2 to M7 of the GDS of run 020 (runs/019_supply_straps.rst:
-RTL of commit 42e7f00 synthesized with the per-element register arrays, stage
-scripts of commit 61bb2ed to the detailed route and the ECO stages of commit
-dc5b2d6 run without edits), drawn by flow/scripts/layout_png.py.
-runs/layout_place.png is the placed database of run 013 with the units
-coloured.
+The picture is run 022's placed database (runs/022_closure_flow.rst), drawn
+by flow/scripts/unit_png.tcl: SRAM macros dark with their pin edge in red,
+the M7 channels as pale vertical bands, ports in green at the die edge, and
+every cell in its unit's colour.
 
-**Status: not signed off.** The RTL is frozen at commit 42e7f00 (see below).
-Run 016 made the first whole sign-off run (SIGNOFF FAIL: 19 checks passed;
-size, rtl, routing, drc, lvs, clocks and electrical failed; slack and goals
-open; runs/016, runs/signoff.csv); no whole run has been made since. Run 020
-is the current layout and GDS, and its figures below come from groups of
-sign-off checks (`signoff run --only`, runs/019): DRC, placement, grid,
-power, static IR drop and clocks pass; LVS finds one short; setup misses by
-74.2 ps over 164 endpoints and hold by 6.4 ps at the fast corner; 112 pins
-break the slew limit.
+| colour | unit | colour | unit |
+|---|---|---|---|
+| grey | seg_in | teal | steer |
+| blue | scanner | green | packers (four lanes) |
+| purple | ctx_pipe | orange | staging pools |
+| magenta | ctx_store | yellow | completion FIFOs |
+| brown | reorder | black | desc_out |
 
-Run 021 (runs/021_useful_skew.rst) rebuilt the whole flow on a freshly
-installed machine from an empty build folder. Placement and the clock tree
-gave run 020's figures to the digit; the global route did not (-99.0 ps
-against -95.9), and the detailed route left 17 violations after five passes
-in 113 minutes. Its extracted route read core_clk at -83.5 ps over 214
-endpoints, hold -9.5 ps and 269 slew pins. The ECO stage, now with useful
-skew and full repair up to 1,000 misses of a kind, took setup to -42.9 ps
-over 67 endpoints in its own view, hold to +5.0 ps and slew with 32 buffers;
-its route of the 657 changed nets stopped three times on DRT-1231 at flops'
-scan enable pins, and the fourth try ended its five passes at 7,318
-violations (3,345 shorts). The extracted route then read -55.9 ps over 119
-endpoints, hold -9.5 ps on one endpoint and 129 slew pins, on wires that
-are not legal. Run 021 reached fill and GDS, but no sign-off check ran on
-it, and run 020 stays the current layout.
+runs/layout_route.png is M2 to M7 of the GDS of run 020, the current routed
+layout (runs/019_supply_straps.rst), drawn by flow/scripts/layout_png.py.
 
-The sign-off's RTL comparison passes run 021's tree database and fails its
-scan-stage database, which the project's own netlist comparison proves
-equal to it; its pending row now starts with 'tool:' (see Open items). The
-own comparison also proves run 021's final netlist equal to its tree
-database's.
+**Status: not signed off.** Run 020 is still the current layout and GDS,
+and the figures of the sign-off checks below are its own (groups of checks
+with `signoff run --only`, runs/019): DRC, placement, grid, power, static IR
+drop and clocks pass; LVS finds one short; setup misses by 74.2 ps over 164
+endpoints and hold by 6.4 ps at the fast corner; 112 pins break the slew
+limit. Run 016 made the only whole sign-off run (SIGNOFF FAIL, runs/016).
+
+Since then (runs/022_closure_flow.rst) the RTL has taken one change that a
+failing-endpoint report asked for (commit bf25b88: per-macro copies of the
+staging write arbiter, a registered backlog, the scanner's own copy of the
+record length), synthesis keeps every register under its own name, and the
+flow has a designed scan-enable tree, a per-stage SLVT plan, a clock tree on
+the root nets with every gate driving its registers itself and every group
+padded to one arrival, SRAMs clocked 50 ps ahead of their registers, and an
+ECO route that runs each try in a process of its own. Trials of the new tree
+stage on run 021's placement took the tree stage from -68.8 ps over 144
+endpoints to -3.0 ps over 2 and its hold buffers from 14,233 to 6,235. Run
+022 took the new RTL and flow from synthesis to the global route
+(placement -26.2 ps against its 80 ps band, the tree -46.8 ps over 80
+endpoints after repair against 50, the global route -123.9 ps over 159
+endpoints against 25, with no overflow). It has no detailed route and no
+sign-off: every stage missed its band, and the worst paths from placement on
+are the context pipeline's record-length loop (st_hdr to st_left and
+st_tot, through the scanner).
 
 ## RTL freeze
 
@@ -56,7 +59,12 @@ the packer's byte rotation, which gate-level simulation of the synthesized
 netlist showed wrong in every run (synthesis read an index past the beat as
 zero where Verilator wrapped it). A third timing round placed 136 ps worse
 and was reverted (runs/009). From here on an RTL change needs a reason from a
-report, a review finding or a failing test. The frozen netlist has 161,341
+report, a review finding or a failing test. The one change since, commit
+bf25b88, has run 021's failing-endpoint report as its reason (236 of 325
+failing endpoints at the global route started at the packers' have_a, 67 at
+the context pipeline's st_left[4]); it copies registers and registers one
+exactly equal value, and leaves units, pipeline, latency and every output
+cycle as they were (runs/022_closure_flow.rst). The frozen netlist has 161,341
 cells (21,022 um2) and 8,193 um2 of macros; 52% starting utilization at 1.4:1
 gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 (58,286 um2), which flow/block/design.tcl keeps.
@@ -65,27 +73,27 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sustained input rate, 64-byte segments and records | 1,000 beats per 1,000 cycles | 998 (miss) | bench run `workload`, RTL of commit 42e7f00 |
-| sustained input rate, 1,460-byte segments, 16 KB records | 1,000 beats per 1,000 cycles | 998 (miss) | bench run `long`, RTL of commit 42e7f00 |
-| arrival to first staging write | at most 10 core cycles | 10 | tests/latency, RTL of commit efda31e (the packer fix does not touch the path's cycle count; not rerun) |
-| bench runs | all pass | 12 of 12 (16 of 16 items) | signoff `--only lock,design,bench,coverage,mutants` through `.ci/run` in a clean clone of commit 46c5f21 (the same figures as commit e142188) |
+| sustained input rate, 64-byte segments and records | 1,000 beats per 1,000 cycles | 998 (miss) | bench run `workload`, RTL of commits 42e7f00 and bf25b88 |
+| sustained input rate, 1,460-byte segments, 16 KB records | 1,000 beats per 1,000 cycles | 998 (miss) | bench run `long`, RTL of commits 42e7f00 and bf25b88 |
+| arrival to first staging write | at most 10 core cycles | 10 | tests/latency through `.ci/run`, clean clone of commit 9eb826d |
+| bench runs | all pass | 12 of 12 (16 of 16 items) | signoff `--only lock,design,bench,coverage,mutants` through `.ci/run` in a clean clone of commit 9eb826d (RTL of commit bf25b88) |
 | coverage | 90% of lines and branches | 100% and 100% | same run |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 (2 more proved equivalent) | same run |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20 (1 more proved equivalent) | same run |
 | gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 items | whole sign-off run of runs/016 |
-| size | at most 150,000 logic cells (1.5 times the limit file's 100,000; buffers and ties aside) | 146,775 logic cells of 161,341 (pass; the plan's about 50,000 instances was low) | whole sign-off run of runs/016 |
+| size | at most 150,000 logic cells (1.5 times the limit file's 100,000; buffers and ties aside) | 146,775 logic cells of 161,341 (pass; the plan's about 50,000 instances was low); 146,971 of 161,507 in run 022's synthesis (the synthesis report's count, not the sign-off's) | whole sign-off run of runs/016; run 022 |
 | core_clk setup, placed, slow corner | -50 ps or better at this stage | +10.5 ps (run 019 with the old grid: +8.2 ps) | run 020 (runs/019_supply_straps.rst), frozen RTL, flow of commit 61bb2ed (run 013: +22.9 ps with the synthesis buffers kept) |
 | crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +267.2 ps | run 020 |
-| placement guard band | 80 ps | +10.5 ps (miss) | run 020 |
+| placement guard band | 80 ps | -26.2 ps with the gates' clocks 50 ps ahead (miss; run 020: +10.5 ps with ideal gate clocks) | run 022; run 020 |
 | global route overflow | none before detailed routing | 0 | runs/014, 016 to 020 |
-| clock tree guard band | 50 ps | -68.8 ps (miss), hold +3.7 ps at the fast corner (run 019: -26.5 ps, run 018: -15.7 ps) | run 020 |
-| SLVT share | at most 25% of instances | 3.2% of the final netlist (`make check-slvt`) | run 020 |
+| clock tree guard band | 50 ps | -46.8 ps over 80 endpoints (miss), hold -6.2 ps at the fast corner, 5,902 hold buffers (run 020: -68.8 ps, 14,233 hold buffers in run 021) | run 022; run 020 |
+| SLVT share | at most 25% of instances | 3.2% of the final netlist (`make check-slvt`); 5.6% after run 022's global route by the stages' plan | run 020; run 022 |
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | pass (signoff `ir`, 2 of 2 items; static, with ideal supplies on the M9 pins) | `signoff run --only drc,lvs,grid,ir,power,placement` on run 020 |
-| global route guard band | 25 ps | -95.9 ps (miss), TNS -8.2 ns over 286 endpoints, hold +7.9 ps at the fast corner, with the fitted layer RC (run 019 with the old grid: -78.3 ps, TNS -13.0 ns over 522; run 018: -105.2 ps) | run 020; run 019; runs/018 |
+| global route guard band | 25 ps | run 022: -123.9 ps over 159 endpoints (TNS -8.3 ns), hold -11.7 ps, no overflow; run 020: -95.9 ps (miss), TNS -8.2 ns over 286 endpoints, hold +7.9 ps at the fast corner, with the fitted layer RC (run 019 with the old grid: -78.3 ps, TNS -13.0 ns over 522; run 018: -105.2 ps) | run 020; run 019; runs/018 |
 | routing, DRC, LVS | clean | five detailed-route passes leave 11 router violations; DRC: no marker in a judged rule on the 122 of 609 windows that the deck drew (pass); LVS: 1 short (miss); routing check 4 markers (three M2 end-of-line keep-outs and one M2 short, all at one spot) and 1 shorted net pair, no opens (miss) (run 018: 13,822 violations, 12,517 markers, 10 DRC rules, 484 shorts) | `signoff run --only drc,lvs,grid,ir,power,placement` and `--only routing` on run 020; stage log |
 | setup and hold, extracted, every mode and corner | no negative slack | core_clk setup -74.2 ps at the slow corner over 164 of 61,143 endpoints (TNS -4.02 ns); hold -6.4 ps at the fast corner over 23 endpoints (scan_in[1], seg_data[2] and [3], register paths to -2.8 ps), -0.5 ps at the typical corner (miss; run 018: -109.7 ps over 210) | `signoff run --only slack,clocks,electrical` on run 020 |
 | slew and load | Liberty's and the SDC's limits | 112 pins over the slew limit at the slow corner (worst 466 ps, the scan enable at the scanner's clock gates), no load misses (miss; run 018: 301 pins) | same run |
-| RTL comparison of the final netlist | proved equal | open ('tool:'): run 020's final netlist failed (8,730 of 29,107 registers' next states and 56 of 1,794 macro inputs differ); on run 021 the check passes the tree database and fails the scan-stage database, which the own netlist comparison proves equal to it | `signoff run --only rtl` on run 020, and with `-D database=` on run 021's tree and scan-stage databases; `checks/netlist_equiv.sh` |
+| RTL comparison of the final netlist | proved equal | open: run 022's scan-stage database, from the synthesis that keeps register names, passes (515 of 90,998 points on random cycles); no final netlist of it exists yet; run 020's final netlist failed (8,730 of 29,107 registers' next states and 56 of 1,794 macro inputs differ); on run 021 the check passes the tree database and fails the scan-stage database, which the own netlist comparison proves equal to it | `signoff run --only rtl` on run 020, and with `-D database=` on run 021's tree and scan-stage databases; `checks/netlist_equiv.sh` |
 | extracted WNS against global route | within 25 ps | core_clk -75.0 against -95.9 ps (20.9 ps), crypto_clk +137.0 against +79.9 ps (57.1 ps, miss) | `checks/wns_correlation.sh`, run 020 |
 | global-route delay against extracted, 1,000 worst setup paths | 90% within 5% | 92.3% (worst 5.8%), layer RC fitted to run 016's extraction, measured on run 020 (run 018: 99.9%) | `checks/rc_correlation.sh`, run 020 |
 
@@ -112,17 +120,18 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   (flow/synth/canonicalize.tcl, commit 814fd2e) maps each array per element,
   and the comparison passes on run 018's final netlist (7 of 7 items; 25 of
   90,950 points rest on random cycles rather than a proof).
-- The mutants check passes (27 of 30 over all modules, 15 of 20 in control
-  logic). The survivors are argued, not proved, unobservable: 18 inverts an
-  index bit that Verilator drops as out of range, so the mutated netlist
-  simulates the same; 20 is a reset value of steer's recent-source valid bits
-  that no pass after a reset reads; 27 is a bit of the remaining segment
-  length that is always clear in a segment's last beat; control 94 rewrites
-  the newest staging address with its own data; 97 and 98 are reset values of
-  steer's pair flags, which are recomputed every cycle before any pass can use
-  them; 105 stores the context of a flow that is not installed, which an
-  install overwrites; 111 needs an in-sync flow with a pending re-arm, which no
-  sequence produces.
+- The mutants check passes (28 of 30 over all modules, 15 of 20 in control
+  logic, clean clone of commit 9eb826d). The survivors are argued, not
+  proved, unobservable: 18 is a reset value of steer's recent-source valid
+  bits that no pass after a reset reads; 26 is a bit of the remaining segment
+  length that is always clear in a segment's last beat; control 93 holds a
+  staging write enable high, which rewrites the newest staging address with
+  its own data; 96 and 97 are reset values of steer's pair flags, which are
+  recomputed every cycle before any pass can use them; 103 stores the context
+  of a flow that is not installed, which an install overwrites; 109 needs an
+  in-sync flow with a pending re-arm, which no sequence produces. The earlier
+  survivor that Verilator dropped as an index out of range (the staging
+  write data select) went with the select's rewrite in commit bf25b88.
 - The packer's rotation bug (commit 42e7f00) passed every RTL bench run
   because Verilator wraps an index that the language and synthesis do not;
   only gate-level simulation showed it. Survivor 18 is the same kind of
@@ -133,10 +142,14 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   placement band (+10.5 ps, run 020). The tree stage does not repeat closely
   between runs whose placements differ little.
 - Detailed routing of the whole block needs up to 47.8 GB (runs 014, 016,
-  018 and 020): the router holds a quarter of the die's results at a time
-  before it commits them. On this 48 GB machine it runs with a 32 GB swap file
-  added by hand (not part of the flow); run 016 put up to 9 GB in it. Nothing
-  big runs beside the route.
+  018, 020 and 021). The memory does not follow the thread count: the first
+  pass on run 021's global route held 16.4 and 30.2 GB at a tenth and a fifth
+  with 4 threads, against 18.1 and 31.6 GB with 12, and the ECO route of a
+  few hundred nets peaked at 47.5 GB. The router keeps every worker of a
+  batch until the batch ends, and no setting of the flow that changes its
+  batches was found, so ROUTE_THREADS stays at 12. On this 48 GB machine the
+  route runs with a 32 GB swap file added by hand, which is not part of the
+  flow; a 48 GB machine without swap cannot run the detailed route (open).
 - The detailed route of run 020 ends with 11 router violations after five
   passes (`DRT_END_ITER=4`): one short and three end-of-line keep-outs
   between two nets on M2, and seven recheck markers on one net. The pass
@@ -153,19 +166,18 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   and left the worst path as it was.
 - The ECO is three stages: edits and report with the C library's allocator
   (under jemalloc the timer stopped twice with signal 11 on run 018's route),
-  and the detailed route of the changed nets with jemalloc (under the C
-  allocator it took 48 GB and 16 GB of swap within a fifth of its first pass,
-  run 020; held to two arenas it did not finish pin access in 7 minutes).
-  On run 020 the route of the ECO's 515 changed nets stopped on DRT-1231 (a
-  flop's scan enable pin without an access point), and run 020 reached fill
-  and GDS with `ECO_EDITS=0`. The stage now reads the pins from its log and
-  clears their cells' nets, and for a pin named twice every net with wires
-  within 1 um of its cell. On run 021 it went past three such pins, each on
-  a flop's scan enable and each later in the first pass, but every try starts
-  again from pin access and takes 15 to 25 minutes, and the router's
-  violation count grew from try to try: the fourth try ended at 7,318
-  violations where the whole route had left 17. A retry must start from the
-  edited database read afresh, or the pins must be found before the route.
+  and the detailed route of the changed nets with jemalloc. The edits start
+  with the stage's SLVT plan, which keeps every wire, and only the misses
+  left take edits that reroute. The route runs each try in a process of its
+  own on a database read afresh; a failed try's pin without an access point
+  (DRT-1231) has its cell's nets cleared by a separate process (and, for a
+  pin named twice, every net with wires within 1 um of the cell). Rerun that
+  way on run 021's edited database, the tries stopped on the same three scan
+  enable pins of untouched flops as run 021's in-process tries, and the second
+  try counted the same 1,795 and 3,212 violations during its first pass, so
+  the rising counts of run 021 were the pass's own, not a state carried over.
+  Open: the pins must be found before the route (all were scan enable pins of
+  flops whose scan enable nets the ECO's slew repair had rebuffered).
 - Extracted WNS against the global-route figure (own check, fitted RC, run
   020): core_clk within 20.9 ps, crypto_clk 57.1 ps apart, against 25
   allowed; the worst crypto_clk path at global route runs from the port
@@ -199,9 +211,11 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   side), while the sign-off's check fails that final netlist (8,731 of
   29,102 registers, 56 SRAM inputs) after passing the tree database. It has not run on run 020's final database, which was on a machine
   that has since been replaced.
-- Hold repair puts 9 to 11 buffers between some scan_in pins and their first
-  flop: the scan ports' input budget in the func SDC is not moved to the
-  tree's latency as the other ports' are.
+- Hold buffers at the input ports stay at about 1,400 (run 022's tree:
+  1,373 of 5,902): every port's minimum budget is 0 ns from the registers'
+  mean arrival, with 8 ps of hold uncertainty, as the specification sets.
+  The scan ports count from the same mean arrival in both SDCs; an earlier
+  note here said they did not, which was wrong.
 - In scan mode lane_flush still follows the synchronized reset, two or three
   crypto edges after the internal reset that the bypass gives; the
   interface specification says that lane_flush is high whenever the crypto
@@ -232,15 +246,19 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/lombok_trs.toml --only lock,design,bench,coverage,mutants`,
-the latency check, synthesis with the SDC check, floorplan, scan flop swap,
-power grid and global placement with scan stitching, `signoff run --early` on
-the placed database, and the floorplan check (flow/scripts/fpcheck.tcl). A
-clean clone of commit 46c5f21 passed all six steps through `.ci/run` with an
-empty HOME in 43.6 minutes at `THREADS=4`, on a freshly installed machine and
-beside run 021's flow (bench with coverage and mutants 17.0, latency 0.7,
-synthesis with the SDC check 8.6, global placement 12.4, the early sign-off
-run 4.2, the floorplan check 0.7). Other targets:
+It runs `signoff run signoff/lombok_trs.toml --only lock,design,bench,coverage,mutants`
+beside the flow's steps, which run in order: the latency check, synthesis
+with the SDC check, floorplan, scan flop swap, power grid and global
+placement with scan stitching, `signoff run --early` on the placed database,
+and the floorplan check (flow/scripts/fpcheck.tcl). `.ci/run` takes THREADS
+for the flow (8 by default) and BENCH_THREADS for the bench (6). A clean
+clone of commit 9eb826d passed all six steps through `.ci/run` with an empty
+HOME in 33.3 minutes at `THREADS=4 BENCH_THREADS=4`, beside run 022's flow
+and two other layout runs on the same machine (bench with coverage and
+mutants 20.2 beside latency 0.7, synthesis with the SDC check 10.9, global
+placement 14.6, the early sign-off run 6.2 and the floorplan check 0.8). It
+has not been timed on an idle machine, where 20 minutes is the aim.
+Other targets:
 
 | target | what it does |
 |---|---|
@@ -249,6 +267,7 @@ run 4.2, the floorplan check 0.7). Other targets:
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `make cts`, `groute`, `droute`, `eco`, `final`, `views` | the stages after placement, each saving a database; `DRT_END_ITER=N` stops the detailed route after pass N (from 0; default 5), and must then be given to every later `make`; `ECO_EDITS=0` runs the ECO stages without edits |
 | `make fit-layer-rc` | fits flow/block/layer_rc.tcl to the extraction of the routed database (every stage reruns after it) |
+| `make views` | the hand-off views of the final database into build/lombok_trs/views (below) |
 | `make signoff` | the whole flow, the whole sign-off run and the own checks |
 
 The block is one flat level, so there is no script for flat timing across a
@@ -264,7 +283,8 @@ The project's own checks, each seen to fail once on a bad input:
 | checks/reset_x.sh (`make check-reset-x`) | no control output is unknown after both resets at the minimum length, from an unknown start (Icarus, four-state) | one input of the cell driving desc_valid left floating |
 | checks/slvt_share.tcl (`make check-slvt`) | SLVT at most 25% of the logic cells | every third LVT cell swapped to SLVT |
 | checks/utilization.tcl (`make check-utilization`) | starting utilization 52% within a point, outline kept | a floorplan with every tenth cell removed |
-| checks/pins_channels.sh (`make check-pins`) | pin sides, lane pin order, M7 channels free of supply and of signal wires | seg_valid moved to the east edge; an M7 wire in a channel |
+| checks/pins_channels.sh (`make check-pins`) | pin sides, lane pin order, M7 channels free of supply and of signal wires; in the written abstract, M7 open in every channel and obstructed elsewhere, M1 to M6 obstructed, supply pins on M9 | seg_valid moved to the east edge; an M7 wire in a channel; an abstract with one channel obstructed |
+| checks/timing_model.sh (`make check-timing-model`) | each corner's Liberty models timed in a wrapper at the port budgets against the block on its SPEF, worst setup and hold per port group within 5 ps (run 021's final database: 24 slacks, largest difference 1.1 ps) | the slow model with every clock-to-output arc 10 ps slower |
 | checks/clock_slew.sh (`make check-clock-slew`) | clock-pin slew at each corner and mode against the SDC's clock-path limit | an SDC with a 60 ps limit; the project's SDC sets no such limit, so the check has nothing to hold |
 | checks/guard_bands.py (`make check-guard-bands`) | each stage's worst setup slack against its band | made-up stage reports, and an unparsed slack |
 | checks/rc_correlation.sh, checks/wns_correlation.sh (`make check-rc-correlation`, `make check-wns`) | global-route against extracted delay on the 1,000 worst setup paths (90% within 5%), and extracted WNS within 25 ps of the global-route figure, with the fitted layer RC and the test pins held at 0 | the global-route estimate with every layer's fitted R and C doubled (rc: 0 of 1,000 paths within 5%); both also fail while the layer RC is the kit's |
@@ -272,9 +292,35 @@ The project's own checks, each seen to fail once on a bad input:
 
 `make signoff-own` runs them all but the netlist comparison, which stands in
 for the sign-off's RTL comparison (see Open items), and fails if any fails;
-`make checks-selftest` feeds each its bad input (about 19 minutes before the
-netlist comparison joined it, not in CI; since then only its netlist section
-has run).
+`make checks-selftest` feeds each its bad input (not in CI). Its whole run
+with the checks of commit 7b020fc, the netlist comparison and the two new
+checks included, on run 021's databases and views: 14 checks failed as
+expected on their bad inputs, none did not, none was left out.
+
+## Hand-off views
+
+`make views` writes the views of the final database into
+build/lombok_trs/views. The filled GDS stays at build/lombok_trs/6_final.gds,
+where `make final` streams it. Each corner's models and SPEF, and each mode's
+SDC, are written in a session of their own. None of them is committed.
+
+| file | contents |
+|---|---|
+| lombok_trs.lef | abstract: outline, signal pins as placed, VDD and VSS pins on M9; M1 to M6 and M8 obstructed over the block, M7 only between the 14 reserved channels, which stay open for routing across the block |
+| lombok_trs_slow.lib, _typical.lib, _fast.lib | functional timing model (scan_en and scan_mode at 0) with the clock tree inside; nominal arcs, without the SDC's derates and uncertainty, and none on the reset pins |
+| lombok_trs_CORNER_min.lib | the same model with each clock-to-output arc on the earliest path to its output, for hold (`read_liberty -min`) |
+| lombok_trs_CORNER.spef | extracted parasitics |
+| lombok_trs.v, lombok_trs.physical.v | netlist without physical-only cells, and with every cell and the supply pins |
+| lombok_trs.func.sdc, lombok_trs.shift.sdc | each mode's constraints; port budgets count from a named register's clock pin |
+
+The block synchronizes both resets and closes their skew bound itself, so
+the top level treats them as asynchronous. A derate set on the model reaches
+its clock-to-output arcs but not its setup and hold arcs, so the top level
+must allow for the block's internal OCV itself. doc/integration.rst gives
+the pins, budgets, clocks, resets, channels and supplies for chip
+integration, and doc/flow.rst the flow as a deliverable: the technology
+set-up's changes to the kit, the cell lists, the SLVT plan, the layer RC
+fit, the guard bands and what a next block writes to adopt the flow.
 
 build/ is a scratch folder; every result is rebuilt from committed files.
 A stage reruns when the content of its inputs changes.
