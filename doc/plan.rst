@@ -314,15 +314,21 @@ Clock trees
 Both trees are built in LVT from the clock buffer list, with clock wires
 estimated on M5. Synthesis gives one ``trs_clock_gate`` to each enable, and a
 few enables drive hundreds of registers over up to 160 um (the gate of the
-scanner's ``d_`` stage drives 1,361). The clock tree stage therefore:
+scanner's ``d_`` stage drives 1,361). Placement splits each gate with more
+than 16 registers into copies on the same enable, one per compact group of
+its registers found by halving the group along its longer side, and places
+every gate at the middle of its loads. Before that, a gate's registers on
+both sides of a macro, at heights that the macro spans (or sideways), are
+parted at the macro's middle, so that no gate drives across an SRAM. Every
+gate becomes an ICGx4. Split at the tree stage instead, the copies loaded
+their enables after placement's repair: the packer's slot gate enables
+drove up to 17 copies unbuffered, and the tree stage read -128.4 ps before
+its repair (run 022) against -85.8 ps with the split at placement (a trial
+on run 022's global placement). The clock tree stage then:
 
-- splits each gate with more than 16 registers into copies on the same
-  enable, one per compact group of its registers found by halving the group
-  along its longer side, and places every gate at the middle of its loads;
-  before that, a gate's registers on both sides of a macro, at heights that
-  the macro spans (or sideways), are parted at the macro's middle, so that no
-  gate drives across an SRAM;
-- makes every gate an ICGx4 that drives its group itself, and builds the
+- splits the gates again on the placed registers, which only moves each gate
+  to the middle of its group;
+- lets every gate drive its group itself, and builds the
   tree on the two clocks' root nets alone, with gates and free registers
   alike as sinks (no insertion-delay balancing, whose delay chains left the
   free registers up to 150 ps late); built below the gates as well, the tree
@@ -747,6 +753,13 @@ on every layer, M2 and M3 took the most of their tracks and M7 almost none,
 and seven in ten of the detailed router's violations lay on M2 and M3
 (run 016); trial routes of the same tree database with steeper M2 and M3
 derating than 0.5 and 0.4 overflowed.
+
+Every global route is resistance aware (``-resistance_aware``). Without it
+the router took three upper nets of the core_clk tree round the scanner, one
+of them over 120 um of wire to a sink 22 um from its driver, and the
+registers behind them were clocked up to 100 ps later than estimated. On
+run 022's tree database the first route read -152.6 ps of setup and -62.8 ps
+of hold before repair, and -80.4 and -15.9 ps resistance aware.
 
 Setup repair at global route reads the nets that it changes as placement
 estimates until the router redoes them, so the incremental route after it

@@ -275,7 +275,7 @@ proc remove_idle_delay_buffers { } {
 # stage's SLVT plan is spent on the failing paths, and only the misses left
 # after it take edits that reroute.
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 if { $fix_setup || $swap_only } {
   hold_test_pins 1
   slvt_by_plan eco 0 -scenes slow
@@ -369,7 +369,7 @@ dict for { name net } $touched {
   }
 }
 puts "ECO [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file [report_path eco_congestion.rpt]
+global_route -end_incremental -resistance_aware -congestion_report_file [report_path eco_congestion.rpt]
 puts "ECO incremental global route done after [elapsed]"
 # The detailed route of the changed nets is a stage of its own (eco_route),
 # since the router needs jemalloc and the timer here the C allocator.

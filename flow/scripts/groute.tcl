@@ -46,7 +46,13 @@ foreach net [$block getNets] {
 puts "GRT $ndr_nets nets taken off their non-default rule"
 
 # GLOBAL ROUTE
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+# Every route is resistance aware. Without it the router took three upper
+# nets of the core_clk tree round the scanner (clknet_5_9_0: 120 um of wire
+# to a sink 22 um from its driver), their sinks' slews rose from 52 to 227 ps
+# against the estimate, and registers behind them were clocked up to 100 ps
+# late. On run 022's tree database the first route then read -152.6 ps of
+# setup and -62.8 ps of hold before repair, and -80.4 and -15.9 ps with it.
+global_route -congestion_iterations 30 -allow_congestion -resistance_aware -verbose \
   -congestion_report_file [report_path congestion_first.rpt]
 puts "GRT first route done after [elapsed], [overflow_tiles [report_path congestion_first.rpt]] tiles overflowed"
 estimate_parasitics -global_routing
@@ -62,11 +68,11 @@ report_stage_timing "GRT before repair" grt_before_repair.rpt
 # buffers' nets in detailed placement (run 012). The scan enable's tree is
 # repaired with the test pins free.
 hold_test_pins 0
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 estimate_parasitics -placement
 repair_design
 detailed_placement
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental -allow_congestion -resistance_aware \
   -congestion_report_file [report_path congestion_repair_design.rpt]
 puts "GRT repair_design done after [elapsed]"
 
@@ -90,7 +96,7 @@ foreach corner { slow fast } {
 hold_test_pins 1
 report_stage_timing "GRT routes after repair_design" grt_after_repair_design.rpt
 
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 # Slew and capacitance again, on the routes: the repair on placement
 # parasitics above found 2 slew misses where the routes then showed 810, the
 # scan enable's nets to the clock gates among them (669 ps at the typical
@@ -119,7 +125,7 @@ hold_test_pins 0
 repair_timing -hold -hold_margin [margin_ui 0.010] -allow_setup_violations
 puts "GRT hold repair done after [elapsed], [rsz::hold_buffer_count] hold buffers"
 detailed_placement
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental -allow_congestion -resistance_aware \
   -congestion_report_file [report_path congestion.rpt]
 foreach corner { slow fast } {
   file delete "[file rootname $routed_spef]_$corner.spef"

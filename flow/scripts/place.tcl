@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] stage_common.tcl]
 load_stage slow
 source $::layer_rc_script
 read_sdc $::sdc(func)
-model_gate_latency
 set_dont_use $::dont_use
 set_dont_use $::slvt_cells
 set_routing_layers -signal $::routing_layers(signal) -clock $::routing_layers(clock)
@@ -25,6 +24,11 @@ set domains [register_domains]
 # them it saw pin loads alone and left the reset net of core_clk (17 loads over
 # 246 x 189 um) unbuffered, 1.5 ns of slew after the clock tree (run 012).
 buffer_ports
+
+# CLOCK GATES
+lassign [split_clock_gates] gate_count copies
+puts "PLACE $gate_count clock gates, $copies copies added, each gate at the middle of its loads"
+model_gate_latency
 
 # SCAN ENABLE TREE
 # The scan enable reaches about 29,000 flops and every clock gate. Left to

@@ -504,3 +504,202 @@ proc model_gate_latency { } {
   set_clock_latency [expr { -$::gate_advance }] $pins
   puts "gate latency model: [llength $pins] clock gate pins at -$::gate_advance ps"
 }
+
+# CLOCK GATES
+# Synthesis gives one gate to each enable, and 34 gates drive 256 to 1,361
+# registers spread over up to 160 um, placed beside their enable logic. The
+# builder then puts a deep subtree below each, whose delay the gate's enable
+# check loses (166 ps at the worst, run 008). A gate with more than
+# icg_split_size registers is split into copies on the same enable, each
+# driving a compact group, and every gate moves to the middle of its loads.
+# Each gate then drives its registers itself, as an ICGx4, from the tree
+# stage on. The split is made at placement, so that placement's repair
+# buffers the enables for the copies: made at the tree stage, it left the
+# packer's slot gate enables driving up to 17 copies unbuffered, -128 ps
+# before the tree stage's repair (run 022).
+set icg_split_size 16
+set icg_master ICGx4_ASAP7_75t_L
+
+proc leaf_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc sink_xy { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# MACROS BETWEEN SINKS
+# The estimate runs each clock net straight over the SRAMs, but a leaf net
+# routes on the signal layers, around them: a gate copy with registers on both
+# sides of the third bank drove 19.2 fF on the routes against 6.4 estimated,
+# and its registers' clock came 133 ps later than the tree was built for
+# (run 013). Sinks on both sides of a macro, at heights that it spans (or the
+# same sideways), are parted at its middle before a gate is split by count,
+# and a tree buffer's loads across a macro from it get a buffer of their own.
+proc macro_boxes { } {
+  if { ![info exists ::macro_boxes] } {
+    set ::macro_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { [[$inst getMaster] isBlock] } {
+        set box [$inst getBBox]
+        lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $::macro_boxes
+}
+
+# The first macro that parts the sinks, as {axis cut}, or an empty list
+proc parting_macro { sinks } {
+  foreach box [macro_boxes] {
+    lassign $box x0 y0 x1 y1
+    set low_x 0
+    set high_x 0
+    set low_y 0
+    set high_y 0
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      if { $y >= $y0 && $y <= $y1 } {
+        if { $x < $x0 } { set low_x 1 }
+        if { $x > $x1 } { set high_x 1 }
+      }
+      if { $x >= $x0 && $x <= $x1 } {
+        if { $y < $y0 } { set low_y 1 }
+        if { $y > $y1 } { set high_y 1 }
+      }
+    }
+    if { $low_x && $high_x } {
+      return [list 1 [expr { ($x0 + $x1) / 2 }]]
+    }
+    if { $low_y && $high_y } {
+      return [list 2 [expr { ($y0 + $y1) / 2 }]]
+    }
+  }
+  return {}
+}
+
+# Sinks parted by the macros between them
+proc macro_sides { sinks } {
+  set cut [parting_macro $sinks]
+  if { [llength $cut] == 0 } {
+    return [list $sinks]
+  }
+  lassign $cut axis at
+  set low {}
+  set high {}
+  foreach sink $sinks {
+    if { [lindex $sink $axis] < $at } {
+      lappend low $sink
+    } else {
+      lappend high $sink
+    }
+  }
+  return [concat [macro_sides $low] [macro_sides $high]]
+}
+
+# Whether a macro stands between two points, at heights (or sideways) that it spans for both
+proc across_macro { xa ya xb yb } {
+  foreach box [macro_boxes] {
+    lassign $box x0 y0 x1 y1
+    if { $ya >= $y0 && $ya <= $y1 && $yb >= $y0 && $yb <= $y1 &&
+      (($xa < $x0 && $xb > $x1) || ($xb < $x0 && $xa > $x1)) } {
+      return 1
+    }
+    if { $xa >= $x0 && $xa <= $x1 && $xb >= $x0 && $xb <= $x1 &&
+      (($ya < $y0 && $yb > $y1) || ($yb < $y0 && $ya > $y1)) } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc move_to_middle { inst sinks } {
+  set sx 0
+  set sy 0
+  foreach sink $sinks {
+    set sx [expr { $sx + [lindex $sink 1] }]
+    set sy [expr { $sy + [lindex $sink 2] }]
+  }
+  set n [llength $sinks]
+  set master [$inst getMaster]
+  set x [expr { $sx / $n - [$master getWidth] / 2 }]
+  set y [expr { $sy / $n - [$master getHeight] / 2 }]
+  $inst setLocation [expr { int($x) }] [expr { int($y) }]
+  $inst setPlacementStatus PLACED
+}
+
+# Splits every gate into groups and returns {gates copies}. The copies and
+# moved gates are left unlegalized.
+proc split_clock_gates { } {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      lappend gates $inst
+    }
+  }
+  set copies 0
+  foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [sink_xy $iterm] x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if { [llength $sinks] == 0 } {
+      continue
+    }
+    set groups {}
+    foreach side [macro_sides $sinks] {
+      lappend groups {*}[split_sinks $side $::icg_split_size]
+    }
+    move_to_middle $gate [lindex $groups 0]
+    # copies of a gate split at an earlier stage are numbered on
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      while { [$block findInst "[$gate getName]_split$index"] ne "NULL" ||
+        [$block findNet "[$net getName]_split$index"] ne "NULL" } {
+        incr index
+      }
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$index"]
+      foreach pin { CLK ENA SE } {
+        set input [[$gate findITerm $pin] getNet]
+        if { $input ne "NULL" } {
+          [$copy findITerm $pin] connect $input
+        }
+      }
+      set copy_net [odb::dbNet_create $block "[$net getName]_split$index"]
+      $copy_net setSigType [$net getSigType]
+      [$copy findITerm GCLK] connect $copy_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      move_to_middle $copy $group
+      incr copies
+    }
+  }
+  set icg_drive [[ord::get_db] findMaster $::icg_master]
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      $inst swapMaster $icg_drive
+    }
+  }
+  return [list [llength $gates] $copies]
+}
