@@ -387,6 +387,22 @@ module lombok_trs #(
   logic [4:0]   nx_start;
   logic         nx_again;
   logic         scan_bad;
+  logic         st_from_check;
+  logic         st_from_pass;
+  logic         st_take_pass;
+  logic         st_keep;
+  logic [14:0]  ck_left;
+  logic [14:0]  ck_tot;
+  logic [2:0]   ck_hdr;
+  logic [7:0]   ck_lenhi;
+  logic [15:0]  ls_left;
+  logic [14:0]  ls_tot;
+  logic [2:0]   ls_hdr;
+  logic [7:0]   ls_lenhi;
+  logic [15:0]  left_next;
+  logic [14:0]  tot_next;
+  logic [2:0]   hdr_next;
+  logic [7:0]   lenhi_next;
   logic         e_again;
   logic         e_store;
   logic [173:0] e_context;
@@ -555,6 +571,22 @@ module lombok_trs #(
     .nx_start      (nx_start),
     .nx_again      (nx_again),
     .scan_bad      (scan_bad),
+    .st_from_check (st_from_check),
+    .st_from_pass  (st_from_pass),
+    .st_take_pass  (st_take_pass),
+    .st_keep       (st_keep),
+    .ck_left       (ck_left),
+    .ck_tot        (ck_tot),
+    .ck_hdr        (ck_hdr),
+    .ck_lenhi      (ck_lenhi),
+    .ls_left       (ls_left),
+    .ls_tot        (ls_tot),
+    .ls_hdr        (ls_hdr),
+    .ls_lenhi      (ls_lenhi),
+    .left_next     (left_next),
+    .tot_next      (tot_next),
+    .hdr_next      (hdr_next),
+    .lenhi_next    (lenhi_next),
     .e_again       (e_again),
     .e_store       (e_store),
     .e_context     (e_context),
@@ -617,6 +649,22 @@ module lombok_trs #(
     .nx_start   (nx_start),
     .nx_again   (nx_again),
     .scan_bad   (scan_bad),
+    .st_from_check(st_from_check),
+    .st_from_pass (st_from_pass),
+    .st_take_pass (st_take_pass),
+    .st_keep      (st_keep),
+    .ck_left      (ck_left),
+    .ck_tot       (ck_tot),
+    .ck_hdr       (ck_hdr),
+    .ck_lenhi     (ck_lenhi),
+    .ls_left      (ls_left),
+    .ls_tot       (ls_tot),
+    .ls_hdr       (ls_hdr),
+    .ls_lenhi     (ls_lenhi),
+    .left_next    (left_next),
+    .tot_next     (tot_next),
+    .hdr_next     (hdr_next),
+    .lenhi_next   (lenhi_next),
     .e_valid    (e_valid),
     .e_cfg      (e_cfg),
     .e_last     (e_last),

@@ -83,6 +83,23 @@ module trs_ctx_pipe (
   input  logic [4:0]     nx_start,
   input  logic           nx_again,
   input  logic           scan_bad,
+  // LOOP REGISTER SOURCES
+  output logic           st_from_check,
+  output logic           st_from_pass,
+  output logic           st_take_pass,
+  output logic           st_keep,
+  output logic [14:0]    ck_left,       // context after the TCP check
+  output logic [14:0]    ck_tot,
+  output logic [2:0]     ck_hdr,
+  output logic [7:0]     ck_lenhi,
+  output logic [15:0]    ls_left,
+  output logic [14:0]    ls_tot,
+  output logic [2:0]     ls_hdr,
+  output logic [7:0]     ls_lenhi,
+  input  logic [15:0]    left_next,
+  input  logic [14:0]    tot_next,
+  input  logic [2:0]     hdr_next,
+  input  logic [7:0]     lenhi_next,
   // TO STEER
   output logic           e_again,
   output logic           e_store,
@@ -326,10 +343,6 @@ module trs_ctx_pipe (
   logic        ls_pend;
   logic [31:0] ls_exp;
   logic [31:0] ls_ra;
-  logic [15:0] ls_left;
-  logic [14:0] ls_tot;
-  logic [2:0]  ls_hdr;
-  logic [7:0]  ls_lenhi;
   logic        ls_raw;
   logic        ls_pre;
   logic        ls_fresh;
@@ -658,8 +671,6 @@ module trs_ctx_pipe (
   // context from the TCP check) is picked ahead of the edge, so that the merge select
   // sits behind the loop and not in front of it.
   logic        dc_start;
-  logic        st_from_check;
-  logic        st_from_pass;
   logic        st_restart;
   logic        st_gclk;
 
@@ -671,8 +682,9 @@ module trs_ctx_pipe (
   trs_clock_gate st_gate (.clk(clk), .en(front_move | ls_load), .test_en(scan_en), .gclk(st_gclk));
 
   // The loop results come last in the cycle, so every select here is one AND-OR level.
-  logic        st_take_pass;
-  logic        st_keep;
+  // The selects of st_left, st_tot, st_hdr and st_lenhi are formed in the scanner beside
+  // the loop logic, because a select across the unit boundary is mapped as separate
+  // levels after the scanner's own output merge.
   logic        st_take_progress;
   logic        st_keep_progress;
 
@@ -681,21 +693,20 @@ module trs_ctx_pipe (
   assign st_take_progress = ~st_restart & ls_load;
   assign st_keep_progress = ~st_restart & ~ls_load;
 
+  assign ck_left = y_context[42:28];
+  assign ck_tot = y_context[27:13];
+  assign ck_hdr = y_context[12:10];
+  assign ck_lenhi = y_context[9:2];
+
   // st_left and st_hdr go to the scanner only. This unit reads copies loaded with the same
   // values, so that the registers that start the scanner's loop carry no other load.
-  logic [15:0] left_next;
-  logic [2:0]  hdr_next;
-
-  assign left_next = ({16{st_from_check}} & {1'b0, y_context[42:28]}) | ({16{st_take_pass}} & nx_left) | ({16{st_keep}} & ls_left);
-  assign hdr_next = ({3{st_from_check}} & y_context[12:10]) | ({3{st_take_pass}} & nx_hdr) | ({3{st_keep}} & ls_hdr);
-
   always_ff @(posedge st_gclk) begin
     st_left <= left_next;
     open_left <= left_next;
-    st_tot <= ({15{st_from_check}} & y_context[27:13]) | ({15{st_from_pass}} & nx_tot) | ({15{st_keep}} & ls_tot);
+    st_tot <= tot_next;
     st_hdr <= hdr_next;
     open_hdr <= hdr_next;
-    st_lenhi <= ({8{st_from_check}} & y_context[9:2]) | ({8{st_from_pass}} & nx_lenhi) | ({8{st_keep}} & ls_lenhi);
+    st_lenhi <= lenhi_next;
     st_inst <= (st_from_check & y_context[173]) | (st_from_pass & ls_in_inst) | (st_keep & ls_inst);
     st_oos <= (st_from_check & y_context[172]) | (st_from_pass & ls_in_oos) | (st_keep & ls_oos);
     st_pend <= (st_from_check & y_context[171]) | (st_from_pass & ls_in_pend) | (st_keep & ls_pend);

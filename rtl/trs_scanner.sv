@@ -51,6 +51,23 @@ module trs_scanner (
   output logic [4:0]     nx_start,
   output logic           nx_again,
   output logic           scan_bad,
+  // LOOP REGISTER SOURCES
+  input  logic           st_from_check,
+  input  logic           st_from_pass,
+  input  logic           st_take_pass,
+  input  logic           st_keep,
+  input  logic [14:0]    ck_left,
+  input  logic [14:0]    ck_tot,
+  input  logic [2:0]     ck_hdr,
+  input  logic [7:0]     ck_lenhi,
+  input  logic [15:0]    ls_left,
+  input  logic [14:0]    ls_tot,
+  input  logic [2:0]     ls_hdr,
+  input  logic [7:0]     ls_lenhi,
+  output logic [15:0]    left_next,
+  output logic [14:0]    tot_next,
+  output logic [2:0]     hdr_next,
+  output logic [7:0]     lenhi_next,
   // PASS RESULT
   output logic           e_valid,
   output logic           e_cfg,
@@ -614,6 +631,13 @@ module trs_scanner (
     pc_end[2] = ends_c ? c_entry[20:15] : n;
   end
 
+  // LOOP REGISTER SELECTS
+  // Formed here for the registers in trs_ctx_pipe, so that the pass results and the
+  // select are mapped together.
+  assign left_next = ({16{st_from_check}} & {1'b0, ck_left}) | ({16{st_take_pass}} & nx_left) | ({16{st_keep}} & ls_left);
+  assign tot_next = ({15{st_from_check}} & ck_tot) | ({15{st_from_pass}} & nx_tot) | ({15{st_keep}} & ls_tot);
+  assign hdr_next = ({3{st_from_check}} & ck_hdr) | ({3{st_take_pass}} & nx_hdr) | ({3{st_keep}} & ls_hdr);
+  assign lenhi_next = ({8{st_from_check}} & ck_lenhi) | ({8{st_from_pass}} & nx_lenhi) | ({8{st_keep}} & ls_lenhi);
 
   // PASS RESULT REGISTER
   logic e_gclk;
