@@ -10,7 +10,11 @@ concrete case shows, with the fix that the specification now carries and the
 run that covers it. Rows 1 to 12 come from the review of the first plan,
 rows 13 to 16 from a second reading of the fixed plan, and rows 17 to 23 from
 the review of the floorplan change that moved the second bank pair east
-against the north pool.
+against the north pool. Rows 24 to 28 come from the review of the two RTL
+changes after the freeze: the per-macro copies of the staging write arbiter
+with the registered backlog and the context pipeline's own copy of the record
+state, and the move of the loop registers' next-value selects into the
+scanner.
 
 Bench runs are named as in the plan. The messages model and the pipeline
 model are the two Murphi models.
@@ -235,3 +239,66 @@ model are the two Murphi models.
      - minor
      - It now gives 20,632 um2 of cells plus 8,193 um2 of macros.
      - synthesis of commit efda31e
+   * - 24
+     - Each packer is to send the four macro copies of the write arbiter
+       their own copies of have_a and the queue's empty flag. Both are
+       written as one 4-bit register loaded with a replicated value, and
+       synthesis cuts each to one flop whatever its keep attribute (Yosys:
+       "Removed top 3 bits (of 4)"). Run 022's netlist has one have_a_copy
+       and one empty_copy per packer, with wr_macro_valid[1] to [3] and
+       wr_macro_flags[2] to [7] buffered from copy 0, so the four macro
+       copies share one register and one select net again. The backlog
+       copies, one register per element, survive. No check sees this,
+       because the copies are equal in function.
+     - moderate
+     - open: each copy of have_a and of the empty flag becomes a register of
+       its own (declared per macro copy), and a check on the synthesized
+       netlist counts the copy registers of every packer and pool. The plan
+       now says that each copy must be a register of its own.
+     - run 022's synthesized netlist; Yosys on trs_packer of the current RTL
+   * - 25
+     - The plan gave the boundary-state merge at the loop input to the
+       context pipeline and said nothing of where the loop registers' next
+       values are formed. After the move they are selected in the scanner
+       from terms, checked context and loop register fields that the context
+       pipeline sends it, and the loop register ends in that AND-OR level.
+     - minor
+     - The plan's unit table and loop paragraph now say so, including the
+       install's clear of bytes left and header bytes.
+     - bench, all 16 items on the current RTL; latency 10 cycles
+   * - 26
+     - Flow 210 is retired with a record open, so its bank word keeps bytes
+       left. It is installed and data follows right behind. The install must
+       clear st_left and st_hdr in the select now in the scanner. A copy of
+       the scanner with that clear taken out (st_from_pass for st_take_pass
+       in left_next and hdr_next) passes all twelve bench runs, so the bench
+       and mutants do not guard the clear. By reading, the data would be
+       parsed with the stale bytes left. The RTL bench starts every SRAM at
+       zero, so it never shows a stale word from power-up either.
+     - moderate
+     - open: the bench sends data right behind an install of a flow whose
+       bank word holds an open record or a partial header (after a retire
+       with the record open), and checks the parse. The RTL is correct.
+     - bench with the cleared select removed (12 of 12 pass)
+   * - 27
+     - Two lanes of one pool that want one macro pair in the same core cycle
+       meet on a resource, and the arbiter decides between them by backlog.
+       The interface document lists the crypto-side case only, not this one.
+     - minor
+     - open: the interface document's table of meeting requests gets the
+       write-side case, in which one lane writes first and the order between
+       the lanes is free.
+     - not covered (timing only at the ports)
+   * - 28
+     - Worked with no fault: a header split across beats and across
+       segments through the moved select; a re-arm restart after an
+       out-of-sync segment; back-pressure on lane 0 with lane 1 of the same
+       pool writing; a reset in mid-record, where the copies reset with
+       their originals and the unreset open_left and open_hdr are loaded
+       on the same edge as st_left and st_hdr before any pass reads them;
+       scan shift, where the added flops join the core chains and the copies
+       may differ only until the reset that starts functional mode.
+     - none
+     - none needed: the copies are loaded on the same edges from the same
+       values, and the select is the old one moved
+     - bench 16 of 16 and latency 10 cycles on the current RTL

@@ -45,7 +45,8 @@ tracker, which releases descriptors in tag order at the south edge.
    * - trs_scanner
      - core
      - header precompute and the boundary loop, up to two header starts per
-       beat, partial headers across beats and segments
+       beat, partial headers across beats and segments, next values of the
+       context pipeline's loop registers
    * - trs_steer
      - core
      - fragments, lane choice, abort words, tag allocation. Every front-end
@@ -221,6 +222,15 @@ candidate and a 4:1 select of the case. The loop starts from ``st_left`` and
 check reads copies of them that are loaded with the same values (run 021 at
 global route: ``st_left[4]`` started 67 failing endpoints, shared by both units).
 
+The loop registers (``st_left``, ``st_tot``, ``st_hdr``, ``st_lenhi`` and the
+two copies) sit in the context pipeline, but their next values are selected in
+the scanner beside the loop logic, because synthesis keeps each unit apart and
+mapped a select across the boundary as extra levels (run 022). The select is
+one AND-OR level over the pass's results, the loop register and the context
+after the TCP check, with its terms sent by the context pipeline. An install
+clears bytes left and header bytes in it, since the bank word of a flow that is
+not installed may still hold an open record (after a retire, or from power-up).
+
 Forwarding
 ~~~~~~~~~~
 
@@ -269,7 +279,9 @@ word bits, and we keep that path short as follows:
   queue's empty flag and of the backlog, with the head entry's size and abort
   bits selected by that empty flag. Each copied register and each select net
   then serves one macro's word. The head pointer and the stored flag bits
-  behind the flag select still reach all five copies.
+  behind the flag select still reach all five copies. Each copy must be a
+  register of its own, because synthesis cuts a multi-bit register whose bits
+  share one input down to one bit, keep attribute or not.
 
 Run 021 at global route had 236 of its 325 failing endpoints starting at a
 packer's ``have_a`` and ending at a pool's write word. Simulation assertions
