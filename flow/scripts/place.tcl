@@ -45,6 +45,34 @@ if { [llength $port_loads] == 1 && [[[lindex $port_loads 0] getMTerm] getName] e
 lassign [buffer_tree $scan_enable 24 10 {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} scan_en_tree] \
   tree_buffers tree_levels
 puts "PLACE scan enable tree: $tree_buffers buffers in $tree_levels levels on [$scan_enable getName]"
+
+# HIGH-FANOUT NETS
+# Left to repair_design, a signal net of many loads became a chain: reorder's
+# check_tag[0] reached its compare logic through 21 BUFx12f in series (330 ps,
+# the tree stage's worst path in run 024). Every other signal net of more
+# than high_fanout loads gets a tree as the scan enable does.
+set high_fanout 48
+set fanout_trees 0
+set fanout_buffers 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "SIGNAL" || $net eq $scan_enable } {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  set driver [leaf_driver $net]
+  if { $loads <= $high_fanout || ($driver ne "NULL" && [string match TIE* [[$driver getMaster] getName]]) } {
+    continue
+  }
+  lassign [buffer_tree $net 16 8 {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} fanout_tree_$fanout_trees] added levels
+  incr fanout_trees
+  incr fanout_buffers $added
+}
+puts "PLACE $fanout_trees nets of more than $high_fanout loads get trees of $fanout_buffers buffers"
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
