@@ -751,6 +751,13 @@ Each stage repairs setup against its own band and saves a database.
    * - detailed route
      - none
 
+Placement builds buffer trees before any repair: one for the scan enable,
+which reaches about 29,000 flops and every clock gate, and one for every other
+signal net of more than 48 loads. Each tree puts its loads in groups that lie
+together, each behind a buffer at its middle, and so on up to the driver.
+Left to repair_design, such a net became a chain, and reorder's check_tag[0]
+reached its compare logic through 21 buffers in series (330 ps, run 024).
+
 At global route, slew and load are repaired first on placement parasitics,
 then again, with setup and hold, on the routes' parasitics, which the estimate
 writes once as SPEF and both corners read; the nets that a repair changes are
