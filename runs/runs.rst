@@ -305,6 +305,7 @@ The records:
 - 019_supply_straps.rst (runs 019 and 020)
 - 021_useful_skew.rst
 - 022_closure_flow.rst (trials on run 021's databases, and run 022 to the global route)
+- 023_resistance_aware_route.rst (run 023, the flow of run 022 rebuilt towards a detailed route; trials on run 022's databases; run 024 to the global route)
 
 layout_route.png is M2 to M7 of run 020's GDS (flow/scripts/layout_png.py).
 layout_place.png is the placed database of run 013 (frozen netlist, stage

@@ -24,8 +24,9 @@ every cell in its unit's colour.
 | magenta | ctx_store | yellow | completion FIFOs |
 | brown | reorder | black | desc_out |
 
-runs/layout_route.png is M2 to M7 of the GDS of run 020, the current routed
-layout (runs/019_supply_straps.rst), drawn by flow/scripts/layout_png.py.
+runs/layout_route.png is M2 to M7 of the GDS of run 023, the latest routed
+layout (runs/023_resistance_aware_route.rst), drawn by
+flow/scripts/layout_png.py.
 
 **Status: not signed off.** Run 020 is still the current layout and GDS,
 and the figures of the sign-off checks below are its own (groups of checks
@@ -41,16 +42,25 @@ record length), synthesis keeps every register under its own name, and the
 flow has a designed scan-enable tree, a per-stage SLVT plan, a clock tree on
 the root nets with every gate driving its registers itself and every group
 padded to one arrival, SRAMs clocked 50 ps ahead of their registers, and an
-ECO route that runs each try in a process of its own. Trials of the new tree
-stage on run 021's placement took the tree stage from -68.8 ps over 144
-endpoints to -3.0 ps over 2 and its hold buffers from 14,233 to 6,235. Run
-022 took the new RTL and flow from synthesis to the global route
-(placement -26.2 ps against its 80 ps band, the tree -46.8 ps over 80
-endpoints after repair against 50, the global route -123.9 ps over 159
-endpoints against 25, with no overflow). It has no detailed route and no
-sign-off: every stage missed its band, and the worst paths from placement on
-are the context pipeline's record-length loop (st_hdr to st_left and
-st_tot, through the scanner).
+ECO route that runs each try in a process of its own. Run 022 took the new
+RTL and flow to the global route, and every stage missed its band on the
+context pipeline's record-length loop (st_hdr to st_left and st_tot, through
+the scanner).
+
+The latest work (runs/023_resistance_aware_route.rst) found and fixed three
+causes. The global router took three upper core_clk tree nets round the
+scanner, and registers behind them were clocked up to 100 ps late: every
+global route is now resistance aware (first route -80.4 ps instead of -152.6
+ps, hold -15.9 instead of -62.8 ps). Clock gates are split at placement, so
+that its repair buffers their enables (tree stage before repair -85.8 ps
+instead of -128.4 ps). The loop registers' next-value selects moved into the
+scanner (commit 3a1f7d6, proved equal to the old RTL). Run 024 (that RTL and
+flow) read -30.1 ps at placement, -63.1 ps over 37 endpoints after the tree
+and -86.3 ps over 54 endpoints at the global route (hold +4.6 ps, no slew miss), worst now reorder's check_tag[0] behind a
+chain of 21 buffers; placement now builds a tree on every signal net of more
+than 48 loads (commit f68bb1b: -9.3 ps at placement on run 024's global
+placement and -35.6 ps over 32 endpoints after the tree, on trials of run
+024's global placement). No detailed route of the new flow has been made.
 
 ## RTL freeze
 
@@ -83,13 +93,13 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | size | at most 150,000 logic cells (1.5 times the limit file's 100,000; buffers and ties aside) | 146,775 logic cells of 161,341 (pass; the plan's about 50,000 instances was low); 146,971 of 161,507 in run 022's synthesis (the synthesis report's count, not the sign-off's) | whole sign-off run of runs/016; run 022 |
 | core_clk setup, placed, slow corner | -50 ps or better at this stage | +10.5 ps (run 019 with the old grid: +8.2 ps) | run 020 (runs/019_supply_straps.rst), frozen RTL, flow of commit 61bb2ed (run 013: +22.9 ps with the synthesis buffers kept) |
 | crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +267.2 ps | run 020 |
-| placement guard band | 80 ps | -26.2 ps with the gates' clocks 50 ps ahead (miss; run 020: +10.5 ps with ideal gate clocks) | run 022; run 020 |
+| placement guard band | 80 ps | -30.1 ps with the gates' clocks 50 ps ahead (miss); -9.3 ps on a trial with commit f68bb1b's fan-out trees; run 022: -26.2 ps | run 024; runs/023 trial; run 022 |
 | global route overflow | none before detailed routing | 0 | runs/014, 016 to 020 |
-| clock tree guard band | 50 ps | -46.8 ps over 80 endpoints (miss), hold -6.2 ps at the fast corner, 5,902 hold buffers (run 020: -68.8 ps, 14,233 hold buffers in run 021) | run 022; run 020 |
+| clock tree guard band | 50 ps | -63.1 ps over 37 endpoints (miss), hold -3.4 ps at the fast corner, 5,947 hold buffers; -35.6 ps over 32 on the trial with fan-out trees (hold -12.7 ps, 5,454 hold buffers); run 022: -46.8 ps over 80 (run 021: 14,233 hold buffers) | run 024; runs/023 trial; run 022 |
 | SLVT share | at most 25% of instances | 3.2% of the final netlist (`make check-slvt`); 5.6% after run 022's global route by the stages' plan | run 020; run 022 |
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | pass (signoff `ir`, 2 of 2 items; static, with ideal supplies on the M9 pins) | `signoff run --only drc,lvs,grid,ir,power,placement` on run 020 |
-| global route guard band | 25 ps | run 022: -123.9 ps over 159 endpoints (TNS -8.3 ns), hold -11.7 ps, no overflow; run 020: -95.9 ps (miss), TNS -8.2 ns over 286 endpoints, hold +7.9 ps at the fast corner, with the fitted layer RC (run 019 with the old grid: -78.3 ps, TNS -13.0 ns over 522; run 018: -105.2 ps) | run 020; run 019; runs/018 |
+| global route guard band | 25 ps | run 024: -86.3 ps over 54 endpoints (TNS -1.4 ns; miss), hold +4.6 ps at the fast corner, no slew miss, no overflow; run 023 (flow of run 022): -95.5 ps over 139, hold -18.1 ps; run 022: -123.9 ps; run 020: -95.9 ps | run 024; run 023; run 022; run 020 |
 | routing, DRC, LVS | clean | five detailed-route passes leave 11 router violations; DRC: no marker in a judged rule on the 122 of 609 windows that the deck drew (pass); LVS: 1 short (miss); routing check 4 markers (three M2 end-of-line keep-outs and one M2 short, all at one spot) and 1 shorted net pair, no opens (miss) (run 018: 13,822 violations, 12,517 markers, 10 DRC rules, 484 shorts) | `signoff run --only drc,lvs,grid,ir,power,placement` and `--only routing` on run 020; stage log |
 | setup and hold, extracted, every mode and corner | no negative slack | core_clk setup -74.2 ps at the slow corner over 164 of 61,143 endpoints (TNS -4.02 ns); hold -6.4 ps at the fast corner over 23 endpoints (scan_in[1], seg_data[2] and [3], register paths to -2.8 ps), -0.5 ps at the typical corner (miss; run 018: -109.7 ps over 210) | `signoff run --only slack,clocks,electrical` on run 020 |
 | slew and load | Liberty's and the SDC's limits | 112 pins over the slew limit at the slow corner (worst 466 ps, the scan enable at the scanner's clock gates), no load misses (miss; run 018: 301 pins) | same run |
@@ -136,13 +146,20 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   because Verilator wraps an index that the language and synthesis do not;
   only gate-level simulation showed it. Survivor 18 is the same kind of
   index.
-- The clock tree stage misses its 50 ps band (-68.8 ps on core_clk after
-  repair in run 020, -26.5 ps in run 019 from a placement 2 ps apart, -15.7 ps
-  in run 018), and placement leaves core_clk endpoints inside the 80 ps
-  placement band (+10.5 ps, run 020). The tree stage does not repeat closely
-  between runs whose placements differ little.
+- The clock tree stage misses its 50 ps band in every run (run 024: -63.1 ps
+  over 37 endpoints after repair; run 020: -68.8 ps), and placement misses
+  its 80 ps band (run 024: -30.1 ps). Run 023 repeated run 022 exactly to the
+  end of the tree stage (placement -26.2 ps, tree -46.8 ps, 5,902 hold
+  buffers) at the same thread count.
+- The design review of the two RTL changes after the freeze left three rows
+  open: synthesis cuts each packer's 4-bit have_a_copy and empty_copy
+  registers to one flop, so the four macro copies of the write arbiter share
+  one register again (row 24); the bench passes a scanner without the
+  install's clear of bytes left and header bytes, which the mutants check did
+  not draw either (row 26); and the interface document omits two lanes asking
+  for one macro pair in one core cycle (row 27).
 - Detailed routing of the whole block needs up to 47.8 GB (runs 014, 016,
-  018, 020 and 021). The memory does not follow the thread count: the first
+  018, 020 and 021; run 023's first pass peaked at 47.2 GB with 10 threads). The memory does not follow the thread count: the first
   pass on run 021's global route held 16.4 and 30.2 GB at a tenth and a fifth
   with 4 threads, against 18.1 and 31.6 GB with 12, and the ECO route of a
   few hundred nets peaked at 47.5 GB. The router keeps every worker of a
