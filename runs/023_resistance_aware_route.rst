@@ -211,7 +211,28 @@ minutes at 4 threads in run 024). That is 4.5 hours to the final database
 before the views and the sign-off, and the resistance-aware global route of
 run 024 took 10 minutes longer than run 023's.
 
-The sign-off groups on run 023's final database are recorded below when they end.
+Groups of sign-off checks on run 023's final database and GDS, each with
+its own ``--out`` (lines shortened)::
+
+    FAIL  rtl          7 of 8 items passed, 1798 s
+            fail pending/*: nothing fails under the pending row lombok_trs:rtl: remove the row
+            note: not a full proof: 523 of 91050 compare points rest on 20000 random cycles
+    FAIL  lvs          7 of 8 items passed, 393 s
+            fail pending/*: nothing fails under the pending row lombok_trs:lvs: remove the row
+    OPEN  electrical   7 of 13 items passed, 2512 s
+            fail slew/func/SS: 65 pins over; worst u_ctx_pipe/_10929_/B 0.3908 ns (at most 0.32)
+            fail slew/func/FF: 29 pins over; worst u_steer/_07295_/A2 0.3398 ns (at most 0.32)
+    OPEN  slack        31 of 36 items passed, 2517 s
+            fail setup/func/SS: -0.094894 ns, u_ctx_pipe/map_flow[1] to u_ctx_pipe/c_map_oos; 159 of 62126 endpoints miss
+            fail hold/func/FF: -0.022454 ns, u_scanner/c_data[44] to u_scanner/table_q[6][19]; 34 of 61986 endpoints miss
+
+The RTL comparison now passes a final netlist, from the synthesis that keeps
+register names, and LVS finds no short, so both pending rows are removed.
+The slack and electrical rows carry run 023's figures. The project's own
+checks (``make signoff-own`` in run 023's checkout) passed scan shift (16
+chains, 29,316 flops), reset X, SLVT share (5.6%), utilization (60.6%), pins
+and channels, and failed the guard bands (placement -26, tree -47, global
+route -96, detailed route -100 ps).
 
 Not done
 --------

@@ -28,12 +28,15 @@ runs/layout_route.png is M2 to M7 of the GDS of run 023, the latest routed
 layout (runs/023_resistance_aware_route.rst), drawn by
 flow/scripts/layout_png.py.
 
-**Status: not signed off.** Run 020 is still the current layout and GDS,
-and the figures of the sign-off checks below are its own (groups of checks
-with `signoff run --only`, runs/019): DRC, placement, grid, power, static IR
-drop and clocks pass; LVS finds one short; setup misses by 74.2 ps over 164
-endpoints and hold by 6.4 ps at the fast corner; 112 pins break the slew
-limit. Run 016 made the only whole sign-off run (SIGNOFF FAIL, runs/016).
+**Status: not signed off.** Run 023 (the RTL of commit bf25b88 with the
+flow of run 022, runs/023_resistance_aware_route.rst) is the latest routed
+layout: its detailed route ends with no violation, and groups of sign-off
+checks on it (`signoff run --only`) find LVS clean and the RTL comparison
+passing, with setup missed by 94.9 ps over 159 endpoints, hold by 22.5 ps at
+the fast corner and 65 pins over the slew limit. DRC, grid, power, IR and
+placement were last run on run 020 and passed there. No whole sign-off run
+has been made since run 016 (SIGNOFF FAIL), and release 1.0 has not been
+made.
 
 Since then (runs/022_closure_flow.rst) the RTL has taken one change that a
 failing-endpoint report asked for (commit bf25b88: per-macro copies of the
@@ -101,9 +104,9 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | static IR drop | 2% per rail | pass (signoff `ir`, 2 of 2 items; static, with ideal supplies on the M9 pins) | `signoff run --only drc,lvs,grid,ir,power,placement` on run 020 |
 | global route guard band | 25 ps | run 024: -86.3 ps over 54 endpoints (TNS -1.4 ns; miss), hold +4.6 ps at the fast corner, no slew miss, no overflow; run 023 (flow of run 022): -95.5 ps over 139, hold -18.1 ps; run 022: -123.9 ps; run 020: -95.9 ps | run 024; run 023; run 022; run 020 |
 | routing, DRC, LVS | clean | five detailed-route passes leave 11 router violations; DRC: no marker in a judged rule on the 122 of 609 windows that the deck drew (pass); LVS: 1 short (miss); routing check 4 markers (three M2 end-of-line keep-outs and one M2 short, all at one spot) and 1 shorted net pair, no opens (miss) (run 018: 13,822 violations, 12,517 markers, 10 DRC rules, 484 shorts) | `signoff run --only drc,lvs,grid,ir,power,placement` and `--only routing` on run 020; stage log |
-| setup and hold, extracted, every mode and corner | no negative slack | core_clk setup -74.2 ps at the slow corner over 164 of 61,143 endpoints (TNS -4.02 ns); hold -6.4 ps at the fast corner over 23 endpoints (scan_in[1], seg_data[2] and [3], register paths to -2.8 ps), -0.5 ps at the typical corner (miss; run 018: -109.7 ps over 210) | `signoff run --only slack,clocks,electrical` on run 020 |
-| slew and load | Liberty's and the SDC's limits | 112 pins over the slew limit at the slow corner (worst 466 ps, the scan enable at the scanner's clock gates), no load misses (miss; run 018: 301 pins) | same run |
-| RTL comparison of the final netlist | proved equal | open: run 022's scan-stage database, from the synthesis that keeps register names, passes (515 of 90,998 points on random cycles); no final netlist of it exists yet; run 020's final netlist failed (8,730 of 29,107 registers' next states and 56 of 1,794 macro inputs differ); on run 021 the check passes the tree database and fails the scan-stage database, which the own netlist comparison proves equal to it | `signoff run --only rtl` on run 020, and with `-D database=` on run 021's tree and scan-stage databases; `checks/netlist_equiv.sh` |
+| setup and hold, extracted, every mode and corner | no negative slack | run 023: core_clk setup -94.9 ps at the slow corner over 159 of 62,126 endpoints (TNS -5.67 ns); hold -22.5 ps at the fast corner over 34 endpoints, -7.3 ps at the typical corner over 4 (miss; run 020: -74.2 ps, hold -6.4 ps) | `signoff run --only slack,electrical,clocks` on run 023 |
+| slew and load | Liberty's and the SDC's limits | run 023: 65 pins over the slew limit at the slow corner (worst 391 ps), 29 at the fast, 2 at the typical; no load misses (miss; run 020: 112 pins) | same run |
+| RTL comparison of the final netlist | proved equal | pass on run 023's final netlist, from the synthesis that keeps register names (7 of 8 items, the eighth asking to remove the pending row, which is removed; 523 of 91,050 points rest on 20,000 random cycles); run 020's final netlist, from the old synthesis, failed | `signoff run --only rtl` on run 023 |
 | extracted WNS against global route | within 25 ps | core_clk -75.0 against -95.9 ps (20.9 ps), crypto_clk +137.0 against +79.9 ps (57.1 ps, miss) | `checks/wns_correlation.sh`, run 020 |
 | global-route delay against extracted, 1,000 worst setup paths | 90% within 5% | 92.3% (worst 5.8%), layer RC fitted to run 016's extraction, measured on run 020 (run 018: 99.9%) | `checks/rc_correlation.sh`, run 020 |
 
@@ -204,30 +207,14 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   extraction. The guard-band check fails at every stage (run 020: placement
   +11 ps against 80, tree -69 against 50, global route -96 against 25,
   detailed route -75 against 0).
-- The sign-off's RTL comparison gives opposite verdicts on netlists that
-  are equal, so its pending row's reason starts with 'tool:'. On run 021 it
-  passes the tree stage's database (7 of 8 items, the eighth asking to
-  remove the pending row; 25 of 90,950 points rest on random cycles) and
-  fails the scan stage's (8,737 of 29,101 registers' next states and 56 of
-  1,794 SRAM inputs differ; 240 RTL and 86 netlist registers have no
-  partner, among them the packer's head and head_hot and steer's held_close
-  and pair_zero). The project's netlist comparison proves the scan stage's
-  netlist equal to the placed one (62,761 points) and the placed one to the
-  tree's (64,521 points) in functional mode, with registers matched by
-  name. Earlier runs split the same way from one synthesis: run 018's final
-  netlist passed where its tree database failed, and run 020's tree
-  database passed where its scan-stage database and final netlist failed.
-  The registers without a partner are the same synthesis-named ones each
-  time, and every output is proved equal in every run, so the check's
-  pairing of registers is taken as the cause; it was not looked into
-  further, since the check is not the project's to audit. The netlist
-  comparison of the final database with the tree stage's stands in for it
-  (`make check-netlist-equiv`). On run 021's final database, whose route
-  is not legal but whose netlist carries every ECO edit, it proves all
-  64,521 points equal to the tree database's (30,886 registers on each
-  side), while the sign-off's check fails that final netlist (8,731 of
-  29,102 registers, 56 SRAM inputs) after passing the tree database. It has not run on run 020's final database, which was on a machine
-  that has since been replaced.
+- The sign-off's RTL comparison failed on final netlists of the old
+  synthesis, which merged and recoded registers (run 020: 8,730 of 29,107
+  registers; run 021's scan-stage database failed where its tree database
+  passed). Synthesis now keeps every register under its own name, and the
+  check passes run 023's final netlist (7 of 8 items, the eighth asking to
+  remove the pending row, which is removed). Eight registers that synthesis
+  ties to a constant are listed under [[retimed]], and 523 of 91,050 points
+  rest on random cycles, not a proof.
 - Hold buffers at the input ports stay at about 1,400 (run 022's tree:
   1,373 of 5,902): every port's minimum budget is 0 ns from the registers'
   mean arrival, with 8 ps of hold uncertainty, as the specification sets.
