@@ -226,13 +226,21 @@ its own ``--out`` (lines shortened)::
             fail setup/func/SS: -0.094894 ns, u_ctx_pipe/map_flow[1] to u_ctx_pipe/c_map_oos; 159 of 62126 endpoints miss
             fail hold/func/FF: -0.022454 ns, u_scanner/c_data[44] to u_scanner/table_q[6][19]; 34 of 61986 endpoints miss
 
+    OPEN  routing      5 of 7 items passed, 3363 s
+            fail rules/Lef58EolKeepOut/M4: 1: VDD and net4172 at 143.103 91.005 um
+            fail rules/Metal_Spacing/M4: 1: VDD and net4172 at 143.103 91.005 um
+
 The RTL comparison now passes a final netlist, from the synthesis that keeps
 register names, and LVS finds no short, so both pending rows are removed.
 The slack and electrical rows carry run 023's figures. The project's own
 checks (``make signoff-own`` in run 023's checkout) passed scan shift (16
 chains, 29,316 flops), reset X, SLVT share (5.6%), utilization (60.6%), pins
 and channels, and failed the guard bands (placement -26, tree -47, global
-route -96, detailed route -100 ps).
+route -96, detailed route -100 ps) and the RC correlation (81.5% of the 1,000
+worst setup paths within 5% of the extracted delay, worst 7.8%, against 90%
+needed; 92.3% on run 020 with the same layer fit). The WNS correlation and
+the timing-model check had not ended when this record was written, and the
+cause of the lower RC correlation was not looked into.
 
 Not done
 --------

@@ -103,12 +103,12 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | pass (signoff `ir`, 2 of 2 items; static, with ideal supplies on the M9 pins) | `signoff run --only drc,lvs,grid,ir,power,placement` on run 020 |
 | global route guard band | 25 ps | run 024: -86.3 ps over 54 endpoints (TNS -1.4 ns; miss), hold +4.6 ps at the fast corner, no slew miss, no overflow; run 023 (flow of run 022): -95.5 ps over 139, hold -18.1 ps; run 022: -123.9 ps; run 020: -95.9 ps | run 024; run 023; run 022; run 020 |
-| routing, DRC, LVS | clean | five detailed-route passes leave 11 router violations; DRC: no marker in a judged rule on the 122 of 609 windows that the deck drew (pass); LVS: 1 short (miss); routing check 4 markers (three M2 end-of-line keep-outs and one M2 short, all at one spot) and 1 shorted net pair, no opens (miss) (run 018: 13,822 violations, 12,517 markers, 10 DRC rules, 484 shorts) | `signoff run --only drc,lvs,grid,ir,power,placement` and `--only routing` on run 020; stage log |
+| routing, DRC, LVS | clean | run 023: six detailed-route passes leave no router violation, LVS finds no short (pass), the routing check finds 2 markers at one spot (an M4 end-of-line keep-out and an M4 spacing between VDD and net4172 at (143.1, 91.0) um; miss); run 020 (five passes): 11 router violations, DRC clean on the 122 of 609 windows drawn, LVS 1 short, routing check 4 markers (miss) | `signoff run --only routing,lvs` on run 023; `--only drc,lvs,grid,ir,power,placement` and `--only routing` on run 020; stage logs |
 | setup and hold, extracted, every mode and corner | no negative slack | run 023: core_clk setup -94.9 ps at the slow corner over 159 of 62,126 endpoints (TNS -5.67 ns); hold -22.5 ps at the fast corner over 34 endpoints, -7.3 ps at the typical corner over 4 (miss; run 020: -74.2 ps, hold -6.4 ps) | `signoff run --only slack,electrical,clocks` on run 023 |
 | slew and load | Liberty's and the SDC's limits | run 023: 65 pins over the slew limit at the slow corner (worst 391 ps), 29 at the fast, 2 at the typical; no load misses (miss; run 020: 112 pins) | same run |
 | RTL comparison of the final netlist | proved equal | pass on run 023's final netlist, from the synthesis that keeps register names (7 of 8 items, the eighth asking to remove the pending row, which is removed; 523 of 91,050 points rest on 20,000 random cycles); run 020's final netlist, from the old synthesis, failed | `signoff run --only rtl` on run 023 |
-| extracted WNS against global route | within 25 ps | core_clk -75.0 against -95.9 ps (20.9 ps), crypto_clk +137.0 against +79.9 ps (57.1 ps, miss) | `checks/wns_correlation.sh`, run 020 |
-| global-route delay against extracted, 1,000 worst setup paths | 90% within 5% | 92.3% (worst 5.8%), layer RC fitted to run 016's extraction, measured on run 020 (run 018: 99.9%) | `checks/rc_correlation.sh`, run 020 |
+| extracted WNS against global route | within 25 ps | run 023: core_clk -99.5 against -95.5 ps (4.0 ps), crypto_clk +188.0 against +152.8 ps (35.2 ps, miss); run 020: 20.9 and 57.1 ps | ECO stage report and global-route log of run 023; `checks/wns_correlation.sh` on run 020 |
+| global-route delay against extracted, 1,000 worst setup paths | 90% within 5% | run 023: 81.5% (worst 7.8%, miss); run 020: 92.3% (worst 5.8%), layer RC fitted to run 016's extraction | `checks/rc_correlation.sh` through `make signoff-own` on run 023; run 020 |
 
 ## Open items
 
