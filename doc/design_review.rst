@@ -285,9 +285,9 @@ model are the two Murphi models.
        meet on a resource, and the arbiter decides between them by backlog.
        The interface document lists the crypto-side case only, not this one.
      - minor
-     - open: the interface document's table of meeting requests gets the
+     - The interface document's table of meeting requests now has the
        write-side case, in which one lane writes first and the order between
-       the lanes is free.
+       the lanes is free, beside the read-side case.
      - not covered (timing only at the ports)
    * - 28
      - Worked with no fault: a header split across beats and across

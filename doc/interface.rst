@@ -750,7 +750,14 @@ Where requests meet
        computed until every read issued before its bank write has passed
        steer, so every read sees the latest context in stream order. Nothing
        is seen at the ports beyond back-pressure.
+   * - two lanes of a pool wanting one staging macro pair in one core cycle
+       (write side)
+     - one lane writes its word and the other waits a cycle. The order between
+       the lanes is free, and each lane's words enter the pool in its own
+       order. A lane that waits often fills its queue sooner, which is seen at
+       the ports only as seg_ready low.
    * - two lanes of a pool wanting one staging macro pair in one crypto cycle
+       (read side)
      - one lane gets the pair and the other waits. The order between them is
        free, and each lane keeps its own word order.
    * - completions from several lanes in one cycle
