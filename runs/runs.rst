@@ -281,6 +281,36 @@ produce the figure.
      - 0 going in
      - 17 router violations; 7,318 after the ECO route
      - 269 slew violations extracted, 129 after the ECO
+   * - 022 closure flow on the RTL of bf25b88 (copies, scan-enable tree)
+     - bf25b88, flow of 9eb826d
+     - global route with repair
+     - -26.2 placed, -46.8 after the tree, -123.9 at global route (core_clk)
+     - -
+     - 5,902 hold buffers at the tree
+     - 0
+     - -
+     - SLVT 5.6% after the global route
+   * - 023 flow of run 022 rebuilt, taken to the final database
+     - f2ccc4f (``THREADS=8``, ``ROUTE_THREADS=10``, ``ECO_EDITS=0``)
+     - routed (six passes), filled GDS, views; sign-off groups run one by one
+     - -95.5 at global route; -99.5 (core_clk), +188.0 (crypto_clk),
+       extracted; sign-off -94.9 over 159 endpoints
+     - sign-off -5.67
+     - -18.1 ps at global route; sign-off -22.5 ps (fast corner, 34
+       endpoints)
+     - 0 going in
+     - 0 router violations; 2 routing-check markers at one spot
+     - 65 slew pins at sign-off (slow corner)
+   * - 024 loop select in the scanner, resistance-aware routes, gates split
+       at placement
+     - 3a1f7d6 (``THREADS=4``)
+     - global route with repair
+     - -30.1 placed, -63.1 after the tree, -86.3 at global route (core_clk)
+     - -1.4 at global route
+     - +4.6 ps at global route; 5,947 hold buffers at the tree
+     - 0
+     - -
+     - 0 slew pins at global route
 
 The records:
 
@@ -307,7 +337,7 @@ The records:
 - 022_closure_flow.rst (trials on run 021's databases, and run 022 to the global route)
 - 023_resistance_aware_route.rst (run 023, the flow of run 022 rebuilt towards a detailed route; trials on run 022's databases; run 024 to the global route)
 
-layout_route.png is M2 to M7 of run 020's GDS (flow/scripts/layout_png.py).
+layout_route.png is M2 to M7 of run 023's GDS (flow/scripts/layout_png.py).
 layout_place.png is the placed database of run 013 (frozen netlist, stage
 scripts of commit cd3d18d): the context banks in two pairs along the north
 edge, the second against the north staging pool, staging pools at the east
