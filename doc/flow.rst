@@ -176,15 +176,15 @@ the remaining SLVT cells as well (see SLVT by plan).
        and gate copies
    * - hold cells (flow/tech/hold_cells.txt)
      - BUFx2, BUFx3 and BUFx4, all LVT
-     - written into the platform as ``::hold_cells``, but no stage passes
-       the list to hold repair (see below)
+     - hold repair in the tree, global-route and ECO stages (see below)
 
-Hold repair (``repair_timing -hold`` in the tree, global-route and ECO stages)
-takes its buffers from whatever the don't-use list and the SLVT bar leave,
-not from the hold list. In run 021's final database the 6,349 cells that
-carry hold repair's instance names (hold*) are all BUFx2, 6,348 in LVT and
-one in SLVT. Every hold repair of that run's flow barred SLVT, so a later
-Vt swap made the one. The list thus holds in practice but is not enforced.
+``repair_timing`` takes no buffer list, so hold repair (``repair_hold`` in
+the tree, global-route and ECO stages) bars every buffer and delay cell that
+is neither in the hold list nor barred already, repairs, and lifts that bar
+again. The SLVT bar and the don't-use list stay as they were. Before this,
+hold repair took its buffers from whatever the two lists left. In run 021's
+final database the 6,349 cells that carry hold repair's instance names
+(hold*) were all BUFx2, 6,348 in LVT and one that a later Vt swap made SLVT.
 
 SLVT by plan
 ~~~~~~~~~~~~

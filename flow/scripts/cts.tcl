@@ -97,6 +97,90 @@ clock_tree_synthesis -buf_list $::clock_cells -sink_clustering_enable -repair_cl
   -no_insertion_delay -clk_nets $root_nets
 puts "CTS tree built after [elapsed]"
 
+# GATE COPIES ON ONE NET
+# The builder takes each copy of a gate as a sink of its own, so copies that
+# lie together can part high in the tree. In a trial on run 024's placement
+# the copies of the context pipeline's state gate parted at its second level,
+# and the loop between their registers lost 20 ps of skew and 30 ps of
+# derating on 200 ps of tree that the two ends did not share (-35.6 ps after
+# the tree). Copies of one gate within family_span of each other take their
+# clock from the leaf net that most of them have.
+set family_span 60.0
+set family_loads 24
+set families [dict create]
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    dict lappend families [regsub {_split[0-9]+$} [$inst getName] ""] $inst
+  }
+}
+set families_joined 0
+set copies_moved 0
+dict for { family members } $families {
+  if { [llength $members] < 2 } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set counts [dict create]
+  foreach gate $members {
+    set clock_pin [$gate findITerm CLK]
+    lassign [sink_xy $clock_pin] x y
+    lappend xs $x
+    lappend ys $y
+    dict incr counts [[$clock_pin getNet] getName]
+  }
+  if { [dict size $counts] < 2 } {
+    continue
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  if { [um [expr { [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] }]] > $family_span } {
+    continue
+  }
+  set target ""
+  set most 0
+  dict for { name count } $counts {
+    if { $count > $most } {
+      set target $name
+      set most $count
+    }
+  }
+  set target_net [$block findNet $target]
+  set loads 0
+  foreach iterm [$target_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  if { $loads + [llength $members] - $most > $family_loads } {
+    continue
+  }
+  foreach gate $members {
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    if { $net eq $target_net } {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $target_net
+    incr copies_moved
+    # a leaf buffer left without loads goes
+    set left 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr left
+      }
+    }
+    set driver [leaf_driver $net]
+    if { $left == 0 && $driver ne "NULL" && [lsearch -exact $::clock_cells [[$driver getMaster] getName]] >= 0 } {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+  incr families_joined
+}
+puts "CTS $families_joined gate families on one leaf net, $copies_moved copies moved"
+
 # TREE NETS ACROSS MACROS
 # A buffer or gate of the tree whose loads include some across a macro from it
 # gets a copy of itself among those loads, on its own input.
@@ -603,7 +687,7 @@ hold_test_pins 1
 # already missed on paths that the RTL still has to fix, so hold repair may
 # cut into it.
 hold_test_pins 0
-repair_timing -hold -hold_margin [margin_ui 0.010] -allow_setup_violations
+repair_hold -hold_margin [margin_ui 0.010] -allow_setup_violations
 puts "CTS hold repair done after [elapsed], [rsz::hold_buffer_count] hold buffers"
 
 # DETAILED PLACEMENT

@@ -304,7 +304,7 @@ if { $fix_setup || $swap_only } {
 # read -2.8 ps here and -6.4 ps in sign-off's timing of the same database.
 if { $fix_hold } {
   hold_test_pins 0
-  repair_timing -hold -hold_margin [margin_ui 0.005] -allow_setup_violations
+  repair_hold -hold_margin [margin_ui 0.005] -allow_setup_violations
 }
 puts "ECO edits done after [elapsed]"
 

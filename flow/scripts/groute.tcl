@@ -122,7 +122,7 @@ repair_timing -setup -setup_margin [margin_ui $::guard_band(grt)] -repair_tns 10
 puts "GRT setup repair done after [elapsed]"
 
 hold_test_pins 0
-repair_timing -hold -hold_margin [margin_ui 0.010] -allow_setup_violations
+repair_hold -hold_margin [margin_ui 0.010] -allow_setup_violations
 puts "GRT hold repair done after [elapsed], [rsz::hold_buffer_count] hold buffers"
 detailed_placement
 global_route -end_incremental -allow_congestion -resistance_aware \

@@ -44,6 +44,37 @@ proc hold_test_pins { held } {
   }
 }
 
+# HOLD REPAIR
+# repair_timing has no buffer list of its own, so every buffer and delay cell
+# outside the hold list that is not barred already is barred for the repair.
+proc repair_hold { args } {
+  set barred {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if { ![string match BUF* $name] && ![string match HB* $name] } {
+        continue
+      }
+      if { $name in $::hold_cells || $name in $::slvt_cells } {
+        continue
+      }
+      set listed 0
+      foreach pattern $::dont_use {
+        if { [string match $pattern $name] } {
+          set listed 1
+          break
+        }
+      }
+      if { !$listed } {
+        lappend barred $name
+      }
+    }
+  }
+  set_dont_use $barred
+  repair_timing -hold {*}$args
+  unset_dont_use $barred
+}
+
 proc margin_ui { ns } {
   return [sta::time_sta_ui [expr { $ns * 1e-9 }]]
 }
