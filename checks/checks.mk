@@ -10,7 +10,7 @@ ROUTED_DB ?= $(firstword $(wildcard $(OUT)/5_route.odb $(OUT)/5_2_route.odb) $(O
 ROUTED_SPEF ?=
 CHECK_ENV := env PLATFORM_TCL=$(PLATFORM_TCL) THREADS=$(THREADS)
 
-OWN_CHECKS := check-scan-shift check-reset-x check-slvt check-utilization check-pins check-clock-slew \
+OWN_CHECKS := check-scan-shift check-reset-x check-copy-registers check-slvt check-utilization check-pins check-clock-slew \
   check-guard-bands check-rc-correlation check-wns check-timing-model
 
 .PHONY: signoff-own $(OWN_CHECKS) check-netlist-equiv fit-layer-rc checks-selftest
@@ -20,6 +20,9 @@ check-scan-shift:
 
 check-reset-x:
 	@$(CHECK_ENV) bash checks/reset_x.sh $(NETLIST) $(CHECK_OUT)/reset_x
+
+check-copy-registers:
+	@python3 checks/copy_registers.py $(NETLIST)
 
 check-slvt:
 	@mkdir -p $(CHECK_OUT)

@@ -202,6 +202,24 @@ print(f"MUTATED line {first + 1}: {lines[first].strip()}")
 EOF
 expect_failure reset_x "$work/floating.v" bash checks/reset_x.sh "$work/floating.v" "$work/reset_x"
 
+# COPY REGISTERS: one packer's have_a copy for macro 1 taken out, and no netlist at all
+if python3 - "$NETLIST" "$work/copy_removed.v" <<'EOF'
+import re
+import sys
+
+lines = open(sys.argv[1]).read().split("\n")
+start = next(i for i, line in enumerate(lines) if re.search(r"\\g_macro_copy\[1\]\.have_a_copy\$", line))
+end = next(i for i in range(start, len(lines)) if lines[i].strip().endswith(");"))
+print(f"MUTATED lines {start + 1} to {end + 1} removed: {lines[start].strip()}")
+open(sys.argv[2], "w").write("\n".join(lines[:start] + lines[end + 1:]))
+EOF
+then
+  expect_failure copy_registers "$work/copy_removed.v" python3 checks/copy_registers.py "$work/copy_removed.v"
+else
+  skip copy_registers "no have_a copy for macro 1 in $NETLIST"
+fi
+expect_failure copy_registers "$work/missing.v" python3 checks/copy_registers.py "$work/missing.v"
+
 # SLVT SHARE: every third LVT logic cell swapped to its SLVT twin
 if mutate "$PLACED_DB" "$work/slvt.odb" slvt; then
   expect_failure slvt_share "$work/slvt.odb" env IN="$work/slvt.odb" openroad -no_init -exit checks/slvt_share.tcl

@@ -251,11 +251,16 @@ model are the two Murphi models.
        copies, one register per element, survive. No check sees this,
        because the copies are equal in function.
      - moderate
-     - open: each copy of have_a and of the empty flag becomes a register of
-       its own (declared per macro copy), and a check on the synthesized
-       netlist counts the copy registers of every packer and pool. The plan
-       now says that each copy must be a register of its own.
-     - run 022's synthesized netlist; Yosys on trs_packer of the current RTL
+     - Each copy of have_a, of the empty flag and of the backlog is now a
+       register of its own, declared per macro copy, and each pool's write
+       and read enables, which synthesis had cut to two and three flops for
+       four macros in the same way, are one register a macro. The own check
+       of copy registers counts them per unit in the synthesized netlist and
+       fails on run 022's (have_a_copy 1 of 4 in every packer, write_enable
+       2 of 4 and read_enable 3 of 4 in every pool). Bench 16 of 16,
+       coverage, mutants (the same seven survivors, renumbered) and latency
+       (10 cycles) pass, with 146,963 logic cells.
+     - run 022's synthesized netlist; synthesis of the fixed RTL
    * - 25
      - The plan gave the boundary-state merge at the loop input to the
        context pipeline and said nothing of where the loop registers' next

@@ -349,27 +349,37 @@ module trs_packer #(
   // COPIES FOR THE POOL'S WORD SELECTS
   // Each staging macro's word is selected by its own copy of the pool's write arbiter. The
   // registers that arrive late there are copied once per macro, so that none of them
-  // drives the select of more than one macro.
-  logic [3:0]      have_a_copy;
-  logic [3:0]      empty_copy;     // queue_empty, registered
-  logic [3:0][2:0] backlog_copy;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      have_a_copy <= '0;
-      empty_copy <= '1;
-      backlog_copy <= '0;
-    end else begin
-      have_a_copy <= {4{emit_a | a_wait}};
-      empty_copy <= {4{queued_next == '0}};
-      backlog_copy <= {4{backlog_next}};
-    end
-  end
-
+  // drives the select of more than one macro. Each copy is a register of its own, because
+  // synthesis cuts a multi-bit register loaded with a replicated value down to one bit.
   for (genvar m = 0; m < 4; m++) begin : g_macro_copy
-    assign wr_macro_valid[m] = ~empty_copy[m] | have_a_copy[m];
-    assign wr_macro_flags[2*m +: 2] = empty_copy[m] ? {a_flags[8], a_flags[4]} : {slot[head][264], slot[head][260]};
-    assign wr_macro_backlog[3*m +: 3] = backlog_copy[m];
+    logic       have_a_copy;
+    logic       empty_copy;     // queue_empty, registered
+    logic [2:0] backlog_copy;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        have_a_copy <= 1'b0;
+        empty_copy <= 1'b1;
+        backlog_copy <= '0;
+      end else begin
+        have_a_copy <= emit_a | a_wait;
+        empty_copy <= queued_next == '0;
+        backlog_copy <= backlog_next;
+      end
+    end
+
+    assign wr_macro_valid[m] = ~empty_copy | have_a_copy;
+    assign wr_macro_flags[2*m +: 2] = empty_copy ? {a_flags[8], a_flags[4]} : {slot[head][264], slot[head][260]};
+    assign wr_macro_backlog[3*m +: 3] = backlog_copy;
+
+    // copy equals its original
+    always_ff @(posedge clk) begin
+      if (reset_n) begin
+        assert (have_a_copy == have_a);
+        assert (empty_copy == queue_empty);
+        assert (backlog_copy == backlog);
+      end
+    end
   end
 
   // An abort piece carries no bytes, and no piece comes while the merge stage waits.
@@ -380,13 +390,10 @@ module trs_packer #(
     end
   end
 
-  // backlog and copies
+  // backlog count
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (backlog == 3'(queued) + 3'(have_a) + 3'(have_b));
-      assert (have_a_copy == {4{have_a}});
-      assert (empty_copy == {4{queue_empty}});
-      assert (backlog_copy == {4{backlog}});
     end
   end
 

@@ -192,16 +192,6 @@ module trs_stage_pool (
     assign hit_high = arbiter_start[GRANT][1] & ((arbiter_pair[GRANT][1] == p[0]) | arbiter_both[GRANT][1]);
     assign enable = hit_low | hit_high;
 
-    always_ff @(posedge core_clk) begin
-      if (!core_reset_n) begin
-        write_enable[2*p] <= 1'b0;
-        write_enable[2*p + 1] <= 1'b0;
-      end else begin
-        write_enable[2*p] <= enable;
-        write_enable[2*p + 1] <= enable;
-      end
-    end
-
     trs_clock_gate pair_gate (
       .clk    (core_clk),
       .en     (enable),
@@ -222,6 +212,16 @@ module trs_stage_pool (
       assign second = arbiter_half[MACRO][lane] | (arbiter_pair[MACRO][lane] != p[0]);
       assign low_word = wr_data[256*lane + 64*h +: 64];
       assign high_word = wr_data[256*lane + 128 + 64*h +: 64];
+
+      // Each macro's enable is a register of its own, so synthesis does not cut the pair's
+      // enables to one flop.
+      always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+          write_enable[MACRO] <= 1'b0;
+        end else begin
+          write_enable[MACRO] <= enable;
+        end
+      end
 
       always_ff @(posedge pair_clk) begin
         write_address[MACRO] <= {lane, write_ptr[lane][4:0]};
@@ -663,12 +663,20 @@ module trs_stage_pool (
   always_ff @(posedge crypto_clk) begin
     if (!crypto_reset_n) begin
       pair_last <= '0;
-      read_enable <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         pair_last[p] <= pair_any[p] ? pair_lane[p] : pair_last[p];
-        read_enable[2*p] <= pair_any[p];
-        read_enable[2*p + 1] <= pair_any[p];
+      end
+    end
+  end
+
+  // one enable register per macro
+  for (genvar m = 0; m < 4; m++) begin : g_read_enable
+    always_ff @(posedge crypto_clk) begin
+      if (!crypto_reset_n) begin
+        read_enable[m] <= 1'b0;
+      end else begin
+        read_enable[m] <= pair_any[m / 2];
       end
     end
   end
