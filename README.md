@@ -154,13 +154,13 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   its 80 ps band (run 024: -30.1 ps). Run 023 repeated run 022 exactly to the
   end of the tree stage (placement -26.2 ps, tree -46.8 ps, 5,902 hold
   buffers) at the same thread count.
-- The design review of the two RTL changes after the freeze left three rows
-  open: synthesis cuts each packer's 4-bit have_a_copy and empty_copy
-  registers to one flop, so the four macro copies of the write arbiter share
-  one register again (row 24); the bench passes a scanner without the
-  install's clear of bytes left and header bytes, which the mutants check did
-  not draw either (row 26); and the interface document omits two lanes asking
-  for one macro pair in one core cycle (row 27).
+- The design review of the two RTL changes after the freeze left row 26
+  open: the bench passes a scanner without the install's clear of bytes left
+  and header bytes, which the mutants check did not draw either. Row 24 is
+  closed by commit 7b3528a (every macro copy a register of its own, counted
+  by an own check) and row 27 by the interface document's write-side case.
+  The timing gain of row 24's copies has not been measured: no placement of
+  that RTL has been run.
 - Detailed routing of the whole block needs up to 47.8 GB (runs 014, 016,
   018, 020 and 021; run 023's first pass peaked at 47.2 GB with 10 threads). The memory does not follow the thread count: the first
   pass on run 021's global route held 16.4 and 30.2 GB at a tenth and a fifth
@@ -285,6 +285,7 @@ The project's own checks, each seen to fail once on a bad input:
 | flow/scripts/fpcheck.tcl (`make fpcheck`) | utilization, aspect, macro orientation and keep-outs, taps, pin sides, scan chains, routing layers, M7 channels free of supply | a copy of the placed database with a context bank turned to R90, and one with a VDD strap in an M7 channel |
 | checks/scan_shift.sh (`make check-scan-shift`) | a pattern shifts through each of the 16 chains of the stitched netlist (Verilator, cells from Liberty) | one flop's scan enable tied low |
 | checks/reset_x.sh (`make check-reset-x`) | no control output is unknown after both resets at the minimum length, from an unknown start (Icarus, four-state) | one input of the cell driving desc_valid left floating |
+| checks/copy_registers.py (`make check-copy-registers`) | every macro copy of the packers' have_a, empty flag and backlog, and every pool macro's write and read enable, is a flop of its own in the synthesized netlist | run 022's netlist (have_a_copy 1 of 4 in every packer), and a netlist with one packer's have_a copy for macro 1 removed |
 | checks/slvt_share.tcl (`make check-slvt`) | SLVT at most 25% of the logic cells | every third LVT cell swapped to SLVT |
 | checks/utilization.tcl (`make check-utilization`) | starting utilization 52% within a point, outline kept | a floorplan with every tenth cell removed |
 | checks/pins_channels.sh (`make check-pins`) | pin sides, lane pin order, M7 channels free of supply and of signal wires; in the written abstract, M7 open in every channel and obstructed elsewhere, M1 to M6 obstructed, supply pins on M9 | seg_valid moved to the east edge; an M7 wire in a channel; an abstract with one channel obstructed |
