@@ -197,7 +197,7 @@ fpcheck: gplace
 	env IN=$(OUT)/3_1_gplace.odb REPORT_DIR=$(OUT)/reports/fpcheck PLATFORM_TCL=$(PLATFORM_TCL) \
 	  $(OPENROAD) flow/scripts/fpcheck.tcl
 
-ci: bench latency sdc gplace early fpcheck
+ci: bench latency sdc check-copy-registers gplace early fpcheck
 
 # OWN CHECKS
 # What signoff does not measure, one target each (checks/checks.mk).

@@ -218,6 +218,60 @@ then
 else
   skip copy_registers "no have_a copy for macro 1 in $NETLIST"
 fi
+
+# COPY REGISTERS: lane 0's loads of copies 1 to 3 moved onto copy 0, every flop kept
+if python3 - "$NETLIST" "$work/copy_shared.v" <<'EOF'
+import re
+import sys
+
+lines = open(sys.argv[1]).read().split("\n")
+start = next(i for i, line in enumerate(lines) if re.match(r"module \\trs_packer\$\S*g_lane\[0\]", line))
+end = next(i for i in range(start, len(lines)) if lines[i].startswith("endmodule"))
+outputs = {}
+owner = {}
+for i in range(start, end):
+    match = re.search(r"\\g_macro_copy\[(\d)\]\.(\S+?)\$", lines[i])
+    if match:
+        j = next(j for j in range(i, end) if re.search(r"\.QN?\(", lines[j]))
+        outputs[match.group(1), match.group(2)] = re.search(r"\.QN?\((\S+)\)", lines[j]).group(1)
+        owner[j] = True
+moved = 0
+for (copy, register), net in outputs.items():
+    if copy == "0":
+        continue
+    pattern = re.compile(r"(?<![\w$\\])" + re.escape(net) + r"(?![\w$])")
+    for i in range(start, end):
+        if i not in owner and re.match(r"\s*\.\w+\(", lines[i]) and pattern.search(lines[i]):
+            lines[i] = pattern.sub(outputs["0", register], lines[i])
+            moved += 1
+if len(outputs) != 20 or moved == 0:
+    sys.exit(f"{len(outputs)} copy flops and {moved} loads found in lane 0's packer")
+open(sys.argv[2], "w").write("\n".join(lines))
+print(f"MUTATED {moved} loads of lane 0's copies 1 to 3 moved onto copy 0")
+EOF
+then
+  expect_failure copy_registers "$work/copy_shared.v" python3 checks/copy_registers.py "$work/copy_shared.v"
+else
+  skip copy_registers "lane 0's copy loads could not be moved in $NETLIST"
+fi
+
+# COPY REGISTERS: one instance of lane 0's packer left unclosed
+if python3 - "$NETLIST" "$work/copy_unparsed.v" <<'EOF'
+import re
+import sys
+
+lines = open(sys.argv[1]).read().split("\n")
+start = next(i for i, line in enumerate(lines) if re.match(r"module \\trs_packer\$\S*g_lane\[0\]", line))
+close = next(i for i in range(start, len(lines)) if lines[i] == "  );")
+del lines[close]
+open(sys.argv[2], "w").write("\n".join(lines))
+print(f"MUTATED line {close + 1} removed")
+EOF
+then
+  expect_failure copy_registers "$work/copy_unparsed.v" python3 checks/copy_registers.py "$work/copy_unparsed.v"
+else
+  skip copy_registers "no packer for lane 0 in $NETLIST"
+fi
 expect_failure copy_registers "$work/missing.v" python3 checks/copy_registers.py "$work/missing.v"
 
 # SLVT SHARE: every third LVT logic cell swapped to its SLVT twin

@@ -243,8 +243,8 @@ model are the two Murphi models.
      - Each packer is to send the four macro copies of the write arbiter
        their own copies of have_a and the queue's empty flag. Both are
        written as one 4-bit register loaded with a replicated value, and
-       synthesis cuts each to one flop whatever its keep attribute (Yosys:
-       "Removed top 3 bits (of 4)"). Run 022's netlist has one have_a_copy
+       the wreduce pass of synthesis cuts each to one flop whatever its keep
+       attribute ("Removed top 3 bits (of 4)"). Run 022's netlist has one have_a_copy
        and one empty_copy per packer, with wr_macro_valid[1] to [3] and
        wr_macro_flags[2] to [7] buffered from copy 0, so the four macro
        copies share one register and one select net again. The backlog
@@ -256,11 +256,17 @@ model are the two Murphi models.
        and read enables, which synthesis had cut to two and three flops for
        four macros in the same way, are one register a macro. The own check
        of copy registers counts them per unit in the synthesized netlist and
-       fails on run 022's (have_a_copy 1 of 4 in every packer, write_enable
-       2 of 4 and read_enable 3 of 4 in every pool). Bench 16 of 16,
-       coverage, mutants (the same seven survivors, renumbered) and latency
-       (10 cycles) pass, with 146,963 logic cells.
-     - run 022's synthesized netlist; synthesis of the fixed RTL
+       traces their loads. Copy m may reach only macro m's bits of the
+       packer outputs, and each macro's enable pins must come from its own
+       enable register alone. It fails on run 022's netlist (have_a_copy 1
+       of 4 in every packer, write_enable 2 of 4 and read_enable 3 of 4 in
+       every pool) and on one in which lane 0's loads of copies 1 to 3 are
+       moved onto copy 0. Simulation assertions hold the enables of each
+       macro pair equal. Bench 16 of 16, coverage, mutants (the same seven
+       survivors, renumbered) and latency (10 cycles) pass, with 146,963
+       logic cells.
+     - run 022's synthesized netlist; synthesis of the fixed RTL; check
+       self-test
    * - 25
      - The plan gave the boundary-state merge at the loop input to the
        context pipeline and said nothing of where the loop registers' next

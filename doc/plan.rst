@@ -280,8 +280,9 @@ word bits, and we keep that path short as follows:
   bits selected by that empty flag. Each copied register and each select net
   then serves one macro's word. The head pointer and the stored flag bits
   behind the flag select still reach all five copies. Each copy must be a
-  register of its own, because synthesis cuts a multi-bit register whose bits
-  share one input down to one bit, keep attribute or not.
+  register of its own, because the Yosys wreduce pass trims a register from
+  the top while a bit has the same input and reset value as the bit below it
+  (``{4{have_a}}`` becomes one flop), keep attribute or not.
 
 Run 021 at global route had 236 of its 325 failing endpoints starting at a
 packer's ``have_a`` and ending at a pool's write word. Simulation assertions

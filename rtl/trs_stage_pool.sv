@@ -700,4 +700,19 @@ module trs_stage_pool (
     end
   end
 
+  // macro enables of each pair
+  always_ff @(posedge core_clk) begin
+    if (core_reset_n) begin
+      assert (write_enable[0] == write_enable[1]);
+      assert (write_enable[2] == write_enable[3]);
+    end
+  end
+
+  always_ff @(posedge crypto_clk) begin
+    if (crypto_reset_n) begin
+      assert (read_enable[0] == read_enable[1]);
+      assert (read_enable[2] == read_enable[3]);
+    end
+  end
+
 endmodule

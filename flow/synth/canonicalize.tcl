@@ -21,6 +21,9 @@ opt_clean
 # packer's head), and the RTL comparison then finds registers without a
 # partner. FSM extraction is turned off and every flop is kept, so each RTL
 # register reaches the netlist under its own name. Duplicated select registers
-# stay apart for the same reason.
+# stay apart for the same reason, as long as each copy is a register of its own.
+# The wreduce pass ignores keep and trims a register from the top while a bit
+# has the same D input and reset value as the bit below it, so {4{have_a}}
+# leaves one flop.
 setattr -set fsm_encoding {"none"} w:*
 setattr -set keep 1 {t:$*dff*}
