@@ -252,7 +252,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/lombok_trs.toml --only lock,design,bench,coverage,mutants`
 beside the flow's steps, which run in order: the latency check, synthesis
-with the SDC check, floorplan, scan flop swap, power grid and global
+with the SDC check, the copy-register check on the synthesized netlist,
+floorplan, scan flop swap, power grid and global
 placement with scan stitching, `signoff run --early` on the placed database,
 and the floorplan check (flow/scripts/fpcheck.tcl). `.ci/run` takes THREADS
 for the flow (8 by default) and BENCH_THREADS for the bench (6). A clean
@@ -285,7 +286,7 @@ The project's own checks, each seen to fail once on a bad input:
 | flow/scripts/fpcheck.tcl (`make fpcheck`) | utilization, aspect, macro orientation and keep-outs, taps, pin sides, scan chains, routing layers, M7 channels free of supply | a copy of the placed database with a context bank turned to R90, and one with a VDD strap in an M7 channel |
 | checks/scan_shift.sh (`make check-scan-shift`) | a pattern shifts through each of the 16 chains of the stitched netlist (Verilator, cells from Liberty) | one flop's scan enable tied low |
 | checks/reset_x.sh (`make check-reset-x`) | no control output is unknown after both resets at the minimum length, from an unknown start (Icarus, four-state) | one input of the cell driving desc_valid left floating |
-| checks/copy_registers.py (`make check-copy-registers`) | every macro copy of the packers' have_a, empty flag and backlog, and every pool macro's write and read enable, is a flop of its own in the synthesized netlist | run 022's netlist (have_a_copy 1 of 4 in every packer), and a netlist with one packer's have_a copy for macro 1 removed |
+| checks/copy_registers.py (`make check-copy-registers`) | every macro copy of the packers' have_a, empty flag and backlog, and every pool macro's write and read enable, is a flop of its own in the synthesized netlist and feeds only its own macro | run 022's netlist (have_a_copy 1 of 4 in every packer), and a netlist with one packer's have_a copy for macro 1 removed, and one in which lane 0's loads of copies 1 to 3 were moved onto copy 0 |
 | checks/slvt_share.tcl (`make check-slvt`) | SLVT at most 25% of the logic cells | every third LVT cell swapped to SLVT |
 | checks/utilization.tcl (`make check-utilization`) | starting utilization 52% within a point, outline kept | a floorplan with every tenth cell removed |
 | checks/pins_channels.sh (`make check-pins`) | pin sides, lane pin order, M7 channels free of supply and of signal wires; in the written abstract, M7 open in every channel and obstructed elsewhere, M1 to M6 obstructed, supply pins on M9 | seg_valid moved to the east edge; an M7 wire in a channel; an abstract with one channel obstructed |
