@@ -14,7 +14,7 @@ against the north pool. Rows 24 to 28 come from the review of the two RTL
 changes after the freeze: the per-macro copies of the staging write arbiter
 with the registered backlog and the context pipeline's own copy of the record
 state, and the move of the loop registers' next-value selects into the
-scanner.
+scanner. Rows 29 to 31 come from the review of the fix of row 24.
 
 Bench runs are named as in the plan. The messages model and the pipeline
 model are the two Murphi models.
@@ -313,3 +313,30 @@ model are the two Murphi models.
      - none needed: the copies are loaded on the same edges from the same
        values, and the select is the old one moved
      - bench 16 of 16 and latency 10 cycles on the current RTL
+   * - 29
+     - The copy-register check counted flops by name only. A netlist in which
+       lane 0's loads of copies 1 to 3 were moved onto copy 0, so that one
+       flop again drove every macro's valid, passed it.
+     - moderate
+     - The check now traces each copy forward and fails unless it reaches
+       only its own macro's bits, and each macro's enable pin comes only from
+       its own flop. It runs in CI after synthesis.
+     - the check's self-test: the rewired netlist, run 022's netlist, a
+       removed copy and an unparsed netlist all fail it
+   * - 30
+     - The pools' per-macro enables are equal in pairs, and no assertion
+       said so.
+     - minor
+     - Assertions compare each pair's write enables and read enables. The
+       simulator merges equal read-enable flops, so those two compile to
+       nothing until the RTL makes the enables differ.
+     - bench 16 of 16
+   * - 31
+     - Worked with no fault: reset values, next values, clocks and resets of
+       every copy and enable against the registers they replace, the pair
+       clocks' gating, scan, and the legality of one always_ff per bit of a
+       vector with constant indices (Verilator lint, slang). The timing gain
+       of the copies was not measured.
+     - none
+     - none needed
+     - netlist traces of the synthesized fixed RTL
