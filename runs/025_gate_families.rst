@@ -1,0 +1,130 @@
+Gate copies on one leaf net, and run 025
+========================================
+
+Run 025 was started as ``make signoff`` in a fresh clone of commit 5bb0532
+at the pinned thread counts (``THREADS=8``, ``ROUTE_THREADS=12``). Its
+placement repeated the trial of run 024 with fan-out trees exactly (-9.3 ps,
+SLVT 3.4%). It was stopped 17 minutes into the tree stage, the clone was
+moved to commit 9c68007, which changes only the stages from the tree on, and
+``make signoff`` was started again in the same clone. Synthesis to placement
+were kept, since their inputs had not changed. Run 025 is therefore not one
+run of ``make signoff`` from a clean clone, and its wall time is not a
+measure of the whole flow.
+
+The tree stage: copies of one gate parted high in the tree
+----------------------------------------------------------
+
+After the fan-out trees, the worst paths after the tree were the
+record-length loop, from st_hdr to st_tot and st_left in the context
+pipeline (-35.6 ps on the trial of run 024's placement). All of these
+registers sit behind one clock gate, st_gate, which placement split into
+nine copies. The clock paths of the worst one, on that trial's tree
+database (slow corner):
+
+::
+
+    launch  st_hdr[0]  clkbuf_2_1_1 (307.8) -> 3_2_0 -> 5_9_0 -> leaf_44 -> gate_delay_2643 -> gate_split1 -> 516.8 ps
+    capture st_tot[4]  clkbuf_2_1_1 (271.3) -> 3_3_0 -> 5_12_0 -> leaf_37 -> gate_split4             -> 430.7 ps
+    clock reconvergence pessimism 36.5 ps, slack -37.1 ps
+
+The two copies share the tree only to its second level. Below it, 200 ps of
+tree on each side carry about 20 ps of real skew (the copies' registers
+arrive at 516.8 and 496.3 ps) and about 30 ps of derating that the
+reconvergence credit does not return. The builder takes each copy as a sink
+of its own, so copies that lie together can land on different branches.
+
+Commit 9c68007 moves every copy of a gate whose copies lie within 60 um of
+each other onto the leaf net that most of them have, once the tree is built,
+and removes a leaf buffer left without loads. Families that would put more
+than 24 loads on one leaf stay as they are. On run 025 it joined 110 gate
+families and moved 258 copies. The leaf balancing that follows pads each
+copy's clock input as before.
+
+The same commit makes hold repair use only the hold-cell list: every buffer
+outside it that is not barred already is barred for the repair and freed
+after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage, core_clk, slow corner
+     - trial of run 024 with fan-out trees
+     - run 025
+     - band
+   * - placement (ideal clocks)
+     - -9.3
+     - -9.3
+     - 80
+   * - before repair (ps, endpoints)
+     - -67.4, 124
+     - -62.4, 124
+     -
+   * - after setup repair (repair's own figure)
+     - -36.3
+     - +1.7
+     -
+   * - end of stage (ps, endpoints)
+     - -35.6, 32
+     - +6.0, 0
+     - 50
+   * - hold, core_clk and crypto_clk (ps)
+     - -12.7 and +2.9
+     - -3.8 and +2.9
+     -
+   * - hold buffers
+     - 5,454
+     - 5,762
+     -
+   * - slew pins
+     - 21
+     - 21
+     -
+
+The tree stage now ends with positive setup slack for the first time, 44 ps
+short of its band. The worst paths before repair still run from the
+scanner's table registers into the loop registers (table_q[5][31] to
+st_tot[8], -62.4 ps), which lie behind other gates.
+
+Run 025 at the global route
+---------------------------
+
+The global route (34.3 minutes, no overflow) read -22.9 ps over 37
+endpoints on its first route, before repair, and ended at -36.2 ps over 18
+endpoints (TNS -0.2 ns), with hold +1.2 ps (core_clk) and +10.4 ps
+(crypto_clk), 714 hold buffers, no slew or load miss and SLVT at 3.6%. The
+incremental route after setup and hold repair lost 15 ps (-27.0 ps after the
+second repair_design, -42.0 ps before the Vt swap).
+
+::
+
+    GRT before repair core_clk   setup WNS -22.9 ps, TNS -0.3 ns over 37 endpoints (slow); hold WNS -16.9 ps (fast)
+    GRT core_clk   setup WNS -36.2 ps, TNS -0.2 ns over 18 endpoints (slow); hold WNS 1.2 ps (fast)
+    GRT crypto_clk setup WNS 123.1 ps, TNS 0.0 ns over 0 endpoints (slow); hold WNS 10.4 ps (fast)
+
+Every one of the ten worst endpoints starts at u_ctx_pipe/st_hdr[0] and
+ends at st_tot or ls_tot: the record-length loop is the block's worst path
+again, and the next step there is in the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk, slow corner (ps)
+     - run 024
+     - run 025
+     - band
+   * - placement
+     - -30.1
+     - -9.3
+     - 80
+   * - tree, end of stage
+     - -63.1
+     - +6.0
+     - 50
+   * - global route, first route
+     - -87.8
+     - -22.9
+     -
+   * - global route, end of stage
+     - -86.3
+     - -36.2
+     - 25
