@@ -63,7 +63,14 @@ and -86.3 ps over 54 endpoints at the global route (hold +4.6 ps, no slew miss),
 chain of 21 buffers; placement now builds a tree on every signal net of more
 than 48 loads (commit f68bb1b: -9.3 ps at placement on run 024's global
 placement and -35.6 ps over 32 endpoints after the tree, on trials of run
-024's global placement). No detailed route of the new flow has been made.
+024's global placement). The tree stage then lost about 50 ps on the loop
+because the builder put copies of one clock gate on branches that part at its
+second level; copies that lie together now share a leaf net (commit 9c68007,
+runs/025_gate_families.rst). Run 025 (the RTL of commit 3a1f7d6 with that
+flow) reads -9.3 ps at placement, +6.0 ps after the tree (hold -3.8 ps) and
+-36.2 ps over 18 endpoints at the global route (hold +1.2 ps, no slew miss,
+no overflow), the best figures so far at every stage, and every band is
+still missed. Its worst paths are the record-length loop from st_hdr[0].
 
 ## RTL freeze
 
@@ -96,13 +103,13 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | size | at most 150,000 logic cells (1.5 times the limit file's 100,000; buffers and ties aside) | 146,775 logic cells of 161,341 (pass; the plan's about 50,000 instances was low); 146,971 of 161,507 in run 022's synthesis (the synthesis report's count, not the sign-off's) | whole sign-off run of runs/016; run 022 |
 | core_clk setup, placed, slow corner | -50 ps or better at this stage | +10.5 ps (run 019 with the old grid: +8.2 ps) | run 020 (runs/019_supply_straps.rst), frozen RTL, flow of commit 61bb2ed (run 013: +22.9 ps with the synthesis buffers kept) |
 | crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +267.2 ps | run 020 |
-| placement guard band | 80 ps | -30.1 ps with the gates' clocks 50 ps ahead (miss); -9.3 ps on a trial with commit f68bb1b's fan-out trees; run 022: -26.2 ps | run 024; runs/023 trial; run 022 |
+| placement guard band | 80 ps | -9.3 ps (miss); run 024: -30.1 ps; RTL of commit 7b3528a (copy registers): -5.2 ps | run 025; run 024; trial of commit 6b24d44 to placement |
 | global route overflow | none before detailed routing | 0 | runs/014, 016 to 020 |
-| clock tree guard band | 50 ps | -63.1 ps over 37 endpoints (miss), hold -3.4 ps at the fast corner, 5,947 hold buffers; -35.6 ps over 32 on the trial with fan-out trees (hold -12.7 ps, 5,454 hold buffers); run 022: -46.8 ps over 80 (run 021: 14,233 hold buffers) | run 024; runs/023 trial; run 022 |
+| clock tree guard band | 50 ps | +6.0 ps, no failing endpoint (miss by 44 ps), hold -3.8 ps at the fast corner, 5,762 hold buffers, 21 slew pins; run 024: -63.1 ps over 37; run 022: -46.8 ps over 80 (run 021: 14,233 hold buffers) | run 025; run 024; run 022 |
 | SLVT share | at most 25% of instances | 3.2% of the final netlist (`make check-slvt`); 5.6% after run 022's global route by the stages' plan | run 020; run 022 |
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | pass (signoff `ir`, 2 of 2 items; static, with ideal supplies on the M9 pins) | `signoff run --only drc,lvs,grid,ir,power,placement` on run 020 |
-| global route guard band | 25 ps | run 024: -86.3 ps over 54 endpoints (TNS -1.4 ns; miss), hold +4.6 ps at the fast corner, no slew miss, no overflow; run 023 (flow of run 022): -95.5 ps over 139, hold -18.1 ps; run 022: -123.9 ps; run 020: -95.9 ps | run 024; run 023; run 022; run 020 |
+| global route guard band | 25 ps | run 025: -36.2 ps over 18 endpoints (TNS -0.2 ns; miss), hold +1.2 ps at the fast corner, no slew miss, no overflow; run 024: -86.3 ps over 54 endpoints (TNS -1.4 ns), hold +4.6 ps; run 023 (flow of run 022): -95.5 ps over 139, hold -18.1 ps; run 020: -95.9 ps | run 025; run 024; run 023; run 020 |
 | routing, DRC, LVS | clean | run 023: six detailed-route passes leave no router violation, LVS finds no short (pass), the routing check finds 2 markers at one spot (an M4 end-of-line keep-out and an M4 spacing between VDD and net4172 at (143.1, 91.0) um; miss); run 020 (five passes): 11 router violations, DRC clean on the 122 of 609 windows drawn, LVS 1 short, routing check 4 markers (miss) | `signoff run --only routing,lvs` on run 023; `--only drc,lvs,grid,ir,power,placement` and `--only routing` on run 020; stage logs |
 | setup and hold, extracted, every mode and corner | no negative slack | run 023: core_clk setup -94.9 ps at the slow corner over 159 of 62,126 endpoints (TNS -5.67 ns); hold -22.5 ps at the fast corner over 34 endpoints, -7.3 ps at the typical corner over 4 (miss; run 020: -74.2 ps, hold -6.4 ps) | `signoff run --only slack,electrical,clocks` on run 023 |
 | slew and load | Liberty's and the SDC's limits | run 023: 65 pins over the slew limit at the slow corner (worst 391 ps), 29 at the fast, 2 at the typical; no load misses (miss; run 020: 112 pins) | same run |
@@ -149,11 +156,10 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   because Verilator wraps an index that the language and synthesis do not;
   only gate-level simulation showed it. Survivor 18 is the same kind of
   index.
-- The clock tree stage misses its 50 ps band in every run (run 024: -63.1 ps
-  over 37 endpoints after repair; run 020: -68.8 ps), and placement misses
-  its 80 ps band (run 024: -30.1 ps). Run 023 repeated run 022 exactly to the
-  end of the tree stage (placement -26.2 ps, tree -46.8 ps, 5,902 hold
-  buffers) at the same thread count.
+- Every stage misses its band. Run 025: placement -9.3 ps against 80, the
+  tree +6.0 ps against 50, the global route -36.2 ps against 25, all on the
+  record-length loop. Runs repeat exactly at a pinned thread count: run 025's
+  placement and tree equal those of trials run at 4 threads.
 - The design review of the two RTL changes after the freeze left row 26
   open: the bench passes a scanner without the install's clear of bytes left
   and header bytes, which the mutants check did not draw either. Row 24 is
