@@ -287,10 +287,20 @@ model are the two Murphi models.
        parsed with the stale bytes left. The RTL bench starts every SRAM at
        zero, so it never shows a stale word from power-up either.
      - moderate
-     - open: the bench sends data right behind an install of a flow whose
-       bank word holds an open record or a partial header (after a retire
-       with the record open), and checks the parse. The RTL is correct.
-     - bench with the cleared select removed (12 of 12 pass)
+     - The abort run now retires 90 flows with a partial header or an open
+       record and installs each again, with data right behind the install
+       (9, 14 and 14 of 15 for installs of one, two and three beats) or a
+       few cycles later, checked against the model. With the context
+       pipeline's clear of its loop register taken out, it fails on its
+       first flow. The scanner copy without its clear still passes every
+       run: two first beats on one context bank always have a free cycle
+       between them, so the stale value that the install's pass loads is
+       replaced from the cleared loop register before any pass reads it
+       (traced over 363 such passes). That select's clear is kept, and its
+       mutant is recorded as equivalent at the ports, by that trace and by
+       reading, not by a proof. SRAM contents at power-up are not covered
+       by the RTL bench, which starts them at zero.
+     - bench 16 of 16 with the new step; the mutants of both clears
    * - 27
      - Two lanes of one pool that want one macro pair in the same core cycle
        meet on a resource, and the arbiter decides between them by backlog.

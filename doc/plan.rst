@@ -902,7 +902,9 @@ interface document.
        held not ready: new flows sent one at a time against known free
        space, full staging and open records (the records left open by the
        cases before retired first), and open counts 14 apart, each lane
-       predicted from the rule
+       predicted from the rule; then 90 flows retired with a partial header
+       or an open record and installed again, with data right behind the
+       install or a few cycles later
    * - rearm
      - re-arm behind the expected sequence, re-arm passed inside a segment,
        and a sweep of all 1,024 flows through not installed, in sync and out

@@ -721,6 +721,8 @@ module lombok_trs_tb;
   longint  measure_valid_cycles = 0;
   longint  measure_beats = 0;
   event    sop_accepted;
+  longint  sop_cycle = 0;          // cycle of the latest first beat accepted
+  longint  sop_spacing = 0;        // cycles between the latest two first beats
   realtime last_progress = 0.0;
   bit      watchdog_pause = 1'b0;
   longint  stall_cycles = 0;       // seg_valid high and seg_ready low
@@ -835,6 +837,8 @@ module lombok_trs_tb;
           if (seg_current.cfg) begin
             seg_current.dropped_low = sb.bogus_before($realtime - 100.0);
           end
+          sop_spacing = core_cycle - sop_cycle;
+          sop_cycle = core_cycle;
           ->sop_accepted;
         end
         beats_accepted++;
@@ -2020,6 +2024,7 @@ module lombok_trs_tb;
       send(take(flow, rng.range(1, 30)));
       send(cfg(10'(flow), OP_RETIRE));
     end
+    reinstall_open();
     drain("abort");
     if (sb.model.record_reasons[RECORD_JUMP] < 16 || sb.model.record_reasons[RECORD_RETIRE] < 12 ||
         sb.model.empty_aborts < 28) begin
@@ -2029,6 +2034,86 @@ module lombok_trs_tb;
     lane_choice_full();
     lane_choice_open();
     lane_choice_spread();
+  endtask
+
+  // REINSTALL AFTER AN OPEN RECORD
+  // A retire leaves the flow's old bytes left, or its header bytes seen, in the context word.
+  // The flow is installed again and data follows at once or a few cycles later, so a parse
+  // that starts from the old word instead of a clean one shows on the lanes. The retire is
+  // right behind the data that opened the record, or the context is let settle, or other
+  // flows pass in between.
+  // Installs of two and three beats are sent as well, so that the data also follows right
+  // behind the ignored beats of an install.
+  task automatic reinstall_open();
+    int install_beats[6];
+    int gaps[6];
+    int behind[4];
+    int late[4];
+    int retired;
+    install_beats = '{1, 2, 3, 2, 1, 3};
+    gaps = '{0, 0, 0, 1, 2, 4};
+    foreach (behind[i]) behind[i] = 0;
+    foreach (late[i]) late[i] = 0;
+    retired = sb.model.record_reasons[RECORD_RETIRE];
+    for (int route = 0; route < 3; route++) begin
+      for (int held = 1; held <= 5; held++) begin
+        int flow;
+        trs_sender f;
+        flow = 320 + 5 * route + held - 1;
+        f = sender(flow);
+        f.body_min = 40;
+        f.body_max = 160;
+        install(flow);
+        for (int step = 0; step < 6; step++) begin
+          int extra;
+
+          // open the record: 1 to 4 header bytes, or the whole header and up to 30 body bytes
+          if (held < 5) begin
+            send(take(flow, f.to_next_header() + held));
+          end else begin
+            send(take(flow, f.to_next_header() + 5 + rng.range(0, 30)));
+          end
+          if (sb.model.flows[flow].record == null ||
+              (held < 5 && sb.model.flows[flow].header_seen != held) ||
+              (held == 5 && sb.model.flows[flow].body_left == 0)) begin
+            bench_fail($sformatf("reinstall: flow %0d not left open as intended (%s)", flow,
+                                 sb.model.flow_state(10'(flow))));
+          end
+
+          send(cfg(10'(flow), OP_RETIRE));
+          if (route == 1) begin
+            wait_sent();
+            wait_cycles(30);
+          end else if (route == 2) begin
+            send(take(335 + step % 4, rng.range(1, 40)));
+            send(take(flow + 256, rng.range(1, 40)));
+          end
+
+          // install at the next header, data behind it
+          f.drop(f.to_next_header());
+          f.ensure(5);
+          send(cfg(10'(flow), OP_INSTALL, f.seq, f.header_records[0], 0, install_beats[step]));
+          send(take(flow, rng.range(1, 100), gaps[step]));
+          wait_sent();
+          extra = int'(sop_spacing) - install_beats[step] - gaps[step];
+          if (gaps[step] == 0 && extra == 0) begin
+            behind[install_beats[step]]++;
+          end else if (gaps[step] == 0) begin
+            late[install_beats[step]]++;
+          end
+          send(take(flow, rng.range(1, 80), rng.range(0, 3)));
+        end
+      end
+    end
+    drain("reinstall");
+
+    $display("NOTE abort: reinstall data right behind installs of 1/2/3 beats %0d/%0d/%0d, later %0d/%0d/%0d",
+             behind[1], behind[2], behind[3], late[1], late[2], late[3]);
+    retired = sb.model.record_reasons[RECORD_RETIRE] - retired;
+    if (retired != 90 || behind[1] < 5 || behind[2] < 10 || behind[3] < 10) begin
+      bench_fail($sformatf("reinstall: %0d of 90 records aborted by retire, data right behind %0d/%0d/%0d of 15 installs of 1/2/3 beats",
+                           retired, behind[1], behind[2], behind[3]));
+    end
   endtask
 
   // LANE CHOICE

@@ -160,9 +160,15 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   tree +6.0 ps against 50, the global route -36.2 ps against 25, all on the
   record-length loop. Runs repeat exactly at a pinned thread count: run 025's
   placement and tree equal those of trials run at 4 threads.
-- The design review of the two RTL changes after the freeze left row 26
-  open: the bench passes a scanner without the install's clear of bytes left
-  and header bytes, which the mutants check did not draw either. Row 24 is
+- Design review row 26: the abort run now installs 90 flows again after a
+  retire with a partial header or an open record, and fails when the context
+  pipeline's clear of its loop register is taken out. A scanner without its
+  own install clear still passes every run: by a trace of 363 installs and by
+  reading (no proof) that clear is redundant on this pipeline, and its
+  mutant is equivalent at the ports. The RTL bench starts every SRAM at zero
+  and cannot start them otherwise (Verilator's random reset stops at time 0
+  on a pool assertion that is not held off until reset), so power-up
+  contents are covered only by the sign-off's gate-level simulation. Row 24 is
   closed by commit 7b3528a (every macro copy a register of its own, counted
   by an own check) and row 27 by the interface document's write-side case.
   The timing gain of row 24's copies has not been measured: no placement of
