@@ -171,8 +171,9 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   contents are covered only by the sign-off's gate-level simulation. Row 24 is
   closed by commit 7b3528a (every macro copy a register of its own, counted
   by an own check) and row 27 by the interface document's write-side case.
-  The timing gain of row 24's copies has not been measured: no placement of
-  that RTL has been run.
+  On a trial of that RTL with the flow of run 025 (commit 6b24d44, 4
+  threads) placement read -5.2 ps against run 025's -9.3 ps, and the tree
+  stage +3.4 ps (hold -0.9 ps) against +6.0 ps (hold -3.8 ps).
 - Detailed routing of the whole block needs up to 47.8 GB (runs 014, 016,
   018, 020 and 021; run 023's first pass peaked at 47.2 GB with 10 threads). The memory does not follow the thread count: the first
   pass on run 021's global route held 16.4 and 30.2 GB at a tenth and a fifth
