@@ -128,3 +128,33 @@ again, and the next step there is in the RTL.
      - -86.3
      - -36.2
      - 25
+
+Trial: the copy registers of design review row 24
+-------------------------------------------------
+
+Commit 6b24d44 (the RTL of commit 7b3528a, every macro copy of the packers'
+have_a, empty flag and backlog a flop of its own, with the flow of run 025)
+was built from synthesis to the tree stage with ``THREADS=4`` in a checkout
+of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk, slow corner
+     - run 025
+     - trial
+   * - placement (ps)
+     - -9.3
+     - -5.2
+   * - tree before repair (ps, endpoints)
+     - -62.4, 124
+     - -48.0, 87
+   * - tree, end of stage (ps; hold ps)
+     - +6.0; -3.8
+     - +3.4; -0.9
+   * - hold buffers at the tree
+     - 5,762
+     - 5,968
+
+The copies gain 4 ps at placement and 14 ps before the tree's repair. After
+repair both end within 3 ps of each other, on the record-length loop.
