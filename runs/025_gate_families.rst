@@ -158,3 +158,54 @@ of its own.
 
 The copies gain 4 ps at placement and 14 ps before the tree's repair. After
 repair both end within 3 ps of each other, on the record-length loop.
+
+Trial: clock and port buffers for the correlation misses
+--------------------------------------------------------
+
+Run 023's global route read 81.5% of the 1,000 worst setup paths within 5%
+of their extracted delay, and crypto_clk's worst slack 35 ps away from the
+extracted one. A reading of run 023's databases found every miss on the
+slow side, by +3.4% on average, and most of it in the launch clock: the
+clock pins lie on the north edge, 106 and 114 um from the first buffers, and
+that wire, driven by the port alone, carried twice its extracted load at the
+global route (+23.1 ps on every core_clk path). The crypto_clk miss runs
+from lane_ready through the port's BUFx2 and 54 um of wire into an OR2x2 and
+an OA21x2 of a dozen loads each, whose slews grew on the global route (80
+against 46 ps at the buffer). The own check's figures, with the global route
+of run 023 recomputed without the clock port's wire, read 97.5% by
+arithmetic; no stage was rerun for that.
+
+A trial on the global placement of the copy-register trial put a BUFx24 at
+each clock pin in the tree stage and made the port buffers BUFx4 (the SDC's
+driving cell) instead of BUFx2. Its first try moved the SRAM clock pins'
+root to the new buffer's net, where the tree's leaf search did not find it,
+so they went back to the root and hold repair stopped on its buffer limit
+(-847 ps before repair); the buffer now goes in after the SRAM pins are
+detached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage, slow corner
+     - copy-register trial
+     - with clock and port buffers
+   * - crypto_clk placed (ps)
+     - +192.0
+     - +208.4
+   * - core_clk before repair (ps)
+     - -48.0
+     - -48.0
+   * - core_clk end of stage (ps; hold ps)
+     - +3.4; -0.9
+     - -4.8; -0.9
+   * - crypto_clk end of stage (ps; hold ps)
+     - +131.5; -0.7
+     - +151.4; +5.5
+   * - register clock arrivals, round 0 (median, ps)
+     - core 449, crypto 333 (run 025: 453 and 306)
+     - core 475, crypto 355
+
+The buffer at the pin adds a stage, so the clock arrives later, not
+earlier. Whether it closes the correlation misses needs a global route and
+an extraction, which this trial did not reach, so the change was not taken
+into the flow.
