@@ -209,3 +209,58 @@ The buffer at the pin adds a stage, so the clock arrives later, not
 earlier. Whether it closes the correlation misses needs a global route and
 an extraction, which this trial did not reach, so the change was not taken
 into the flow.
+
+Run 025: detailed route and extraction
+--------------------------------------
+
+The detailed route (``ROUTE_THREADS=12``) ended with no violation after
+five passes (54,871 after the first, then 7,195, 5,230, 185 and 0), in
+115.2 minutes, with the router's peak at 46.7 GB. The machine's 48 GB held
+it with up to 12.6 GB of the hand-made swap file in use, while two trials
+of the tree stage ran beside it.
+
+Extracted, at the start of the ECO stage (slow corner for setup, fast for
+hold):
+
+::
+
+    ECO before core_clk   setup WNS -34.6 ps, TNS -0.3 ns over 29 endpoints (slow); hold WNS -5.0 ps (fast)
+    ECO before crypto_clk setup WNS 146.0 ps, TNS 0.0 ns over 0 endpoints (slow); hold WNS 5.6 ps (fast)
+    ECO before max slew violations 64
+
+Against the global route (-36.2 and +123.1 ps) the two clocks stand 1.6 and
+22.9 ps apart, both inside the 25 ps of the correlation target; run 023 read
+-99.5 ps extracted.
+
+The ECO stage with its edits on (``ECO_EDITS=1``, the default, which no run
+since commit e026392 had used) stopped in its setup repair with
+``[ERROR EST-0104] inconsistent parasitics state``, after the Vt swaps had
+left 4 failing endpoints. So ``make signoff`` from the clean clone fails at
+that stage. The ECO stages were then run without edits (``make final
+ECO_EDITS=0``) to give a final database.
+
+Stage times of run 025 (the tree stage on from its second start):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+   * - platform, synthesis and cell report
+     - 9.6
+   * - floorplan, scan swap, power grid, global placement
+     - 11.2
+   * - placement
+     - 27.6
+   * - tree
+     - 32.6
+   * - global route
+     - 34.3
+   * - detailed route
+     - 115.2
+   * - extraction
+     - 2.0
+   * - ECO with edits (stopped)
+     - 8.7
+
+Synthesis to extraction took 232.5 minutes.
