@@ -236,7 +236,9 @@ The ECO stage with its edits on (``ECO_EDITS=1``, the default, which no run
 since commit e026392 had used) stopped in its setup repair with
 ``[ERROR EST-0104] inconsistent parasitics state``, after the Vt swaps had
 left 4 failing endpoints. So ``make signoff`` from the clean clone fails at
-that stage. The ECO stages were then run without edits (``make final
+that stage. The cause was not read. The only change to the stage since its
+last run with edits (run 021) is ``-resistance_aware`` on its incremental
+global routes. The ECO stages were then run without edits (``make final
 ECO_EDITS=0``) to give a final database.
 
 Stage times of run 025 (the tree stage on from its second start):
