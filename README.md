@@ -24,18 +24,18 @@ every cell in its unit's colour.
 | magenta | ctx_store | yellow | completion FIFOs |
 | brown | reorder | black | desc_out |
 
-runs/layout_route.png is M2 to M7 of the GDS of run 023, the latest routed
-layout (runs/023_resistance_aware_route.rst), drawn by
-flow/scripts/layout_png.py.
+runs/layout_route.png is M2 to M7 of the GDS of run 023
+(runs/023_resistance_aware_route.rst), drawn by flow/scripts/layout_png.py.
 
-**Status: not signed off.** Run 023 (the RTL of commit bf25b88 with the
-flow of run 022, runs/023_resistance_aware_route.rst) is the latest routed
-layout: its detailed route ends with no violation, and groups of sign-off
-checks on it (`signoff run --only`) find LVS clean and the RTL comparison
-passing, with setup missed by 94.9 ps over 159 endpoints, hold by 22.5 ps at
-the fast corner and 65 pins over the slew limit. DRC, grid, power, IR and
-placement were last run on run 020 and passed there. No whole sign-off run
-has been made since run 016 (SIGNOFF FAIL), and release 1.0 has not been
+**Status: not signed off.** Run 025 (runs/025_gate_families.rst: the RTL
+of commit 3a1f7d6, the flow of commit 9c68007) is the latest routed layout.
+Its detailed route ends with no violation after five passes, and extracted
+it reads -34.6 ps of setup over 29 endpoints on core_clk and -5.0 ps of hold,
+with 64 slew pins, against -99.5 ps in run 023. It was started as `make
+signoff` in a clean clone and restarted from the tree stage after a flow
+change, and its ECO stage with edits stopped on an error (EST-0104), so its
+final database comes from the ECO stages without edits. No whole sign-off
+run has been made since run 016 (SIGNOFF FAIL), and release 1.0 has not been
 made.
 
 Since then (runs/022_closure_flow.rst) the RTL has taken one change that a
