@@ -337,7 +337,7 @@ The records:
 - 022_closure_flow.rst (trials on run 021's databases, and run 022 to the global route)
 - 023_resistance_aware_route.rst (run 023, the flow of run 022 rebuilt towards a detailed route; trials on run 022's databases; run 024 to the global route)
 
-layout_route.png is M2 to M7 of run 023's GDS (flow/scripts/layout_png.py).
+layout_route.png is M2 to M7 of run 025's GDS (flow/scripts/layout_png.py).
 layout_place.png is the placed database of run 013 (frozen netlist, stage
 scripts of commit cd3d18d): the context banks in two pairs along the north
 edge, the second against the north staging pool, staging pools at the east

@@ -24,8 +24,8 @@ every cell in its unit's colour.
 | magenta | ctx_store | yellow | completion FIFOs |
 | brown | reorder | black | desc_out |
 
-runs/layout_route.png is M2 to M7 of the GDS of run 023
-(runs/023_resistance_aware_route.rst), drawn by flow/scripts/layout_png.py.
+runs/layout_route.png is M2 to M7 of the GDS of run 025
+(runs/025_gate_families.rst), drawn by flow/scripts/layout_png.py.
 
 **Status: not signed off.** Run 025 (runs/025_gate_families.rst: the RTL
 of commit 3a1f7d6, the flow of commit 9c68007) is the latest routed layout.
