@@ -174,6 +174,17 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   On a trial of that RTL with the flow of run 025 (commit 6b24d44, 4
   threads) placement read -5.2 ps against run 025's -9.3 ps, and the tree
   stage +3.4 ps (hold -0.9 ps) against +6.0 ps (hold -3.8 ps).
+- The copy assertions (context pipeline, pools, packers) are gated by
+  reset_n, which is itself a flop without reset. Started from random flop
+  values (Verilator's `+verilator+rand+reset+2`), the bench stops at 1 ns on
+  them in every one of 40 seeds tried, before any reset has acted. The RTL
+  bench therefore runs only from zeros; random starts are covered by the
+  sign-off's gate-level simulation only. The assertions need a simulation
+  bit set once reset has been seen.
+- The ECO stage with edits (the default, `ECO_EDITS=1`) stops in its setup
+  repair with EST-0104 (inconsistent parasitics state) on run 025, so a
+  clean-clone `make signoff` does not reach the final database. Its cause has
+  not been read.
 - Detailed routing of the whole block needs up to 47.8 GB (runs 014, 016,
   018, 020 and 021; run 023's first pass peaked at 47.2 GB with 10 threads). The memory does not follow the thread count: the first
   pass on run 021's global route held 16.4 and 30.2 GB at a tenth and a fifth
