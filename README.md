@@ -186,7 +186,7 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   clean-clone `make signoff` does not reach the final database. Its cause has
   not been read.
 - Detailed routing of the whole block needs up to 47.8 GB (runs 014, 016,
-  018, 020 and 021; run 023's first pass peaked at 47.2 GB with 10 threads). The memory does not follow the thread count: the first
+  018, 020 and 021; run 023's first pass peaked at 47.2 GB with 10 threads, run 025's at 46.7 GB with 12, with up to 12.6 GB of swap in use). The memory does not follow the thread count: the first
   pass on run 021's global route held 16.4 and 30.2 GB at a tenth and a fifth
   with 4 threads, against 18.1 and 31.6 GB with 12, and the ECO route of a
   few hundred nets peaked at 47.5 GB. The router keeps every worker of a
