@@ -266,3 +266,18 @@ Stage times of run 025 (the tree stage on from its second start):
      - 8.7
 
 Synthesis to extraction took 232.5 minutes.
+
+Own checks on run 025's final database (``make check-wns
+check-rc-correlation check-guard-bands``, ECO stages without edits):
+
+::
+
+    PASS wns_correlation: core_clk extracted -34.6 ps against -36.2 ps at global route (1.6), crypto_clk extracted 146.0 ps against 123.1 ps at global route (22.9)
+    PASS rc_correlation: 998 of 1000 worst setup paths (99.8%) within 5% of extracted delay, worst 5.6%, 0 not found
+    FAIL guard_bands: place -9 ps against 80, cts 6 ps against 50, groute -36 ps against 25, droute -35 ps against 0
+
+The RC correlation passes again (run 023: 81.5%). A reading of run 023
+found most of its misses in the clock ports' lone wires and in long nets
+of 73 and 85 loads, which run 025 no longer has (its high-fan-out nets get
+trees at placement); which of these made the difference was not separated.
+The SLVT, utilization and other own checks were not run on run 025.

@@ -114,8 +114,8 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | setup and hold, extracted, every mode and corner | no negative slack | run 023: core_clk setup -94.9 ps at the slow corner over 159 of 62,126 endpoints (TNS -5.67 ns); hold -22.5 ps at the fast corner over 34 endpoints, -7.3 ps at the typical corner over 4 (miss; run 020: -74.2 ps, hold -6.4 ps) | `signoff run --only slack,electrical,clocks` on run 023 |
 | slew and load | Liberty's and the SDC's limits | run 023: 65 pins over the slew limit at the slow corner (worst 391 ps), 29 at the fast, 2 at the typical; no load misses (miss; run 020: 112 pins) | same run |
 | RTL comparison of the final netlist | proved equal | pass on run 023's final netlist, from the synthesis that keeps register names (7 of 8 items, the eighth asking to remove the pending row, which is removed; 523 of 91,050 points rest on 20,000 random cycles); run 020's final netlist, from the old synthesis, failed | `signoff run --only rtl` on run 023 |
-| extracted WNS against global route | within 25 ps | run 023: core_clk -99.5 against -95.5 ps (4.0 ps), crypto_clk +188.0 against +152.8 ps (35.2 ps, miss); run 020: 20.9 and 57.1 ps | ECO stage report and global-route log of run 023; `checks/wns_correlation.sh` on run 020 |
-| global-route delay against extracted, 1,000 worst setup paths | 90% within 5% | run 023: 81.5% (worst 7.8%, miss); run 020: 92.3% (worst 5.8%), layer RC fitted to run 016's extraction | `checks/rc_correlation.sh` through `make signoff-own` on run 023; run 020 |
+| extracted WNS against global route | within 25 ps | run 025: core_clk -34.6 against -36.2 ps (1.6 ps), crypto_clk +146.0 against +123.1 ps (22.9 ps), pass; run 023: 4.0 and 35.2 ps | `make check-wns` on run 025 (final database of the ECO stages without edits); run 023 |
+| global-route delay against extracted, 1,000 worst setup paths | 90% within 5% | run 025: 99.8% (worst 5.6%, pass); run 023: 81.5% (miss), every miss on the slow side, most of it the clock ports' lone wires | `make check-rc-correlation` on run 025; run 023 |
 
 ## Open items
 
