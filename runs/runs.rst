@@ -311,6 +311,17 @@ produce the figure.
      - 0
      - -
      - 0 slew pins at global route
+   * - 025 gate copies on one leaf net, routed
+     - 5bb0532 to placement, 9c68007 from the tree (``THREADS=8``,
+       ``ROUTE_THREADS=12``); ECO stages without edits
+     - routed (five passes), filled GDS; sign-off groups run one by one
+     - -9.3 placed, +6.0 after the tree, -36.2 at global route; -34.6
+       (core_clk), +146.0 (crypto_clk) extracted
+     - -0.2 at global route; -0.3 extracted
+     - +1.2 ps at global route; -5.0 ps extracted (fast corner)
+     - 0
+     - 0 router violations
+     - 64 slew pins extracted
 
 The records:
 
@@ -336,6 +347,7 @@ The records:
 - 021_useful_skew.rst
 - 022_closure_flow.rst (trials on run 021's databases, and run 022 to the global route)
 - 023_resistance_aware_route.rst (run 023, the flow of run 022 rebuilt towards a detailed route; trials on run 022's databases; run 024 to the global route)
+- 025_gate_families.rst (run 025, routed; trials of the copy registers, of clock and port buffers, and of registered header decodes)
 
 layout_route.png is M2 to M7 of run 025's GDS (flow/scripts/layout_png.py).
 layout_place.png is the placed database of run 013 (frozen netlist, stage
