@@ -281,3 +281,24 @@ found most of its misses in the clock ports' lone wires and in long nets
 of 73 and 85 loads, which run 025 no longer has (its high-fan-out nets get
 trees at placement); which of these made the difference was not separated.
 The SLVT, utilization and other own checks were not run on run 025.
+
+Trial: registered decodes of st_hdr
+-----------------------------------
+
+Every worst path of run 025 starts at st_hdr[0]. A change kept outside the
+repository (a working copy of the scanner) gives the scanner 12 one-bit
+registers holding the decodes of st_hdr that the loop reads, loaded from
+the same decode of hdr_next on the same edges, behind a clock gate of the
+scanner whose enable a SAT proof found equal to the context pipeline's
+st_gate enable. A SAT miter proved the scanner equal to the old one with
+the copies tied to the decode (and failed on a wrong copy); bench 16 of 16,
+coverage, mutants and latency (10 cycles) pass; 147,511 logic cells. A
+design review found no functional fault but asked for three things before
+it lands: assertions that hold off until reset has been seen, the enable
+shared by port instead of proved equal, and the copies in the copy-register
+check. The new gate's registers also take no part in the tree stage's gate
+families, so their skew against st_gate's copies is open.
+
+On the flow of run 025 at 4 threads: placement +6.2 ps (the copy-register
+trial: -5.2 ps), the tree before repair -44.9 ps over 74 endpoints (-48.0
+ps over 87). The tree stage had not ended at the time of this record.
