@@ -302,3 +302,15 @@ families, so their skew against st_gate's copies is open.
 On the flow of run 025 at 4 threads: placement +6.2 ps (the copy-register
 trial: -5.2 ps), the tree before repair -44.9 ps over 74 endpoints (-48.0
 ps over 87). The tree stage had not ended at the time of this record.
+
+Sign-off's slack group on run 025's final database (``signoff run --only
+slack,electrical,clocks``, 2,868 s for the slack group):
+
+::
+
+    OPEN  slack        33 of 36 items passed
+    fail setup/func/SS: -0.033643 ns, u_ctx_pipe/st_hdr[0]$_DFF_P_/QN to u_ctx_pipe/st_tot[7]$_DFF_P_/D; 26 of 62125 endpoints miss
+    fail hold/func/FF: -0.004618 ns, g_lane[3].g_used.packer/g_slot[0].entry[38]$_DFF_P_/QN to g_lane[3].g_used.packer/g_slot[3].entry[164]$_DFF_P_/SI; 5 of 61985 endpoints miss
+
+The electrical and clocks groups, and a separate run of the routing and LVS
+groups, had not ended when this record was written.

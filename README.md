@@ -31,7 +31,9 @@ runs/layout_route.png is M2 to M7 of the GDS of run 025
 of commit 3a1f7d6, the flow of commit 9c68007) is the latest routed layout.
 Its detailed route ends with no violation after five passes, and extracted
 it reads -34.6 ps of setup over 29 endpoints on core_clk and -5.0 ps of hold,
-with 64 slew pins, against -99.5 ps in run 023. It was started as `make
+with 64 slew pins, against -99.5 ps in run 023. The sign-off's slack group
+on its final database gives -33.6 ps over 26 endpoints and hold -4.6 ps; its
+electrical, clocks, routing and LVS groups had not ended at this record. It was started as `make
 signoff` in a clean clone and restarted from the tree stage after a flow
 change, and its ECO stage with edits stopped on an error (EST-0104), so its
 final database comes from the ECO stages without edits. No whole sign-off
@@ -111,8 +113,8 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | static IR drop | 2% per rail | pass (signoff `ir`, 2 of 2 items; static, with ideal supplies on the M9 pins) | `signoff run --only drc,lvs,grid,ir,power,placement` on run 020 |
 | global route guard band | 25 ps | run 025: -36.2 ps over 18 endpoints (TNS -0.2 ns; miss), hold +1.2 ps at the fast corner, no slew miss, no overflow; run 024: -86.3 ps over 54 endpoints (TNS -1.4 ns), hold +4.6 ps; run 023 (flow of run 022): -95.5 ps over 139, hold -18.1 ps; run 020: -95.9 ps | run 025; run 024; run 023; run 020 |
 | routing, DRC, LVS | clean | run 023: six detailed-route passes leave no router violation, LVS finds no short (pass), the routing check finds 2 markers at one spot (an M4 end-of-line keep-out and an M4 spacing between VDD and net4172 at (143.1, 91.0) um; miss); run 020 (five passes): 11 router violations, DRC clean on the 122 of 609 windows drawn, LVS 1 short, routing check 4 markers (miss) | `signoff run --only routing,lvs` on run 023; `--only drc,lvs,grid,ir,power,placement` and `--only routing` on run 020; stage logs |
-| setup and hold, extracted, every mode and corner | no negative slack | run 023: core_clk setup -94.9 ps at the slow corner over 159 of 62,126 endpoints (TNS -5.67 ns); hold -22.5 ps at the fast corner over 34 endpoints, -7.3 ps at the typical corner over 4 (miss; run 020: -74.2 ps, hold -6.4 ps) | `signoff run --only slack,electrical,clocks` on run 023 |
-| slew and load | Liberty's and the SDC's limits | run 023: 65 pins over the slew limit at the slow corner (worst 391 ps), 29 at the fast, 2 at the typical; no load misses (miss; run 020: 112 pins) | same run |
+| setup and hold, extracted, every mode and corner | no negative slack | run 025: core_clk setup -33.6 ps at the slow corner over 26 of 62,125 endpoints (the record-length loop); hold -4.6 ps at the fast corner over 5 endpoints (miss); run 023: -94.9 ps over 159, hold -22.5 ps | `signoff run --only slack,electrical,clocks` on run 025 (slack group; the electrical and clocks groups had not ended at this record); run 023 |
+| slew and load | Liberty's and the SDC's limits | run 025: 64 slew pins by the ECO stage's own count (the sign-off's electrical group had not ended at this record); run 023: 65 pins over the limit at the slow corner (worst 391 ps), 29 at the fast, 2 at the typical; no load misses (miss) | ECO report of run 025; `signoff run --only slack,electrical,clocks` on run 023 |
 | RTL comparison of the final netlist | proved equal | pass on run 023's final netlist, from the synthesis that keeps register names (7 of 8 items, the eighth asking to remove the pending row, which is removed; 523 of 91,050 points rest on 20,000 random cycles); run 020's final netlist, from the old synthesis, failed | `signoff run --only rtl` on run 023 |
 | extracted WNS against global route | within 25 ps | run 025: core_clk -34.6 against -36.2 ps (1.6 ps), crypto_clk +146.0 against +123.1 ps (22.9 ps), pass; run 023: 4.0 and 35.2 ps | `make check-wns` on run 025 (final database of the ECO stages without edits); run 023 |
 | global-route delay against extracted, 1,000 worst setup paths | 90% within 5% | run 025: 99.8% (worst 5.6%, pass); run 023: 81.5% (miss), every miss on the slow side, most of it the clock ports' lone wires | `make check-rc-correlation` on run 025; run 023 |
