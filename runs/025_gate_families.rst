@@ -312,5 +312,6 @@ slack,electrical,clocks``, 2,868 s for the slack group):
     fail setup/func/SS: -0.033643 ns, u_ctx_pipe/st_hdr[0]$_DFF_P_/QN to u_ctx_pipe/st_tot[7]$_DFF_P_/D; 26 of 62125 endpoints miss
     fail hold/func/FF: -0.004618 ns, g_lane[3].g_used.packer/g_slot[0].entry[38]$_DFF_P_/QN to g_lane[3].g_used.packer/g_slot[3].entry[164]$_DFF_P_/SI; 5 of 61985 endpoints miss
 
-The electrical and clocks groups, and a separate run of the routing and LVS
-groups, had not ended when this record was written.
+In a separate run, LVS passed (7 of 7 items, 488 s, no short). The
+electrical and clocks groups, and the routing group, had not ended when
+this record was written.

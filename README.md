@@ -32,8 +32,9 @@ of commit 3a1f7d6, the flow of commit 9c68007) is the latest routed layout.
 Its detailed route ends with no violation after five passes, and extracted
 it reads -34.6 ps of setup over 29 endpoints on core_clk and -5.0 ps of hold,
 with 64 slew pins, against -99.5 ps in run 023. The sign-off's slack group
-on its final database gives -33.6 ps over 26 endpoints and hold -4.6 ps; its
-electrical, clocks, routing and LVS groups had not ended at this record. It was started as `make
+on its final database gives -33.6 ps over 26 endpoints and hold -4.6 ps, and
+LVS passes; its electrical, clocks and routing groups had not ended at this
+record. It was started as `make
 signoff` in a clean clone and restarted from the tree stage after a flow
 change, and its ECO stage with edits stopped on an error (EST-0104), so its
 final database comes from the ECO stages without edits. No whole sign-off
