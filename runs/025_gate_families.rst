@@ -314,4 +314,20 @@ slack,electrical,clocks``, 2,868 s for the slack group):
 
 In a separate run, LVS passed (7 of 7 items, 488 s, no short). The
 electrical and clocks groups, and the routing group, had not ended when
-this record was written.
+this record was first written. Both runs went on to these lines:
+
+::
+
+    OPEN  electrical   7 of 13 items passed, 2864 s
+    fail slew/func/SS: 63 pins over; worst u_scanner/table_q[0][24]$_DFF_P_/D 0.3633 ns (at most 0.32)
+    fail slew/func/TT: 9 pins over; worst u_scanner/table_q[0][24]$_DFF_P_/D 0.3718 ns (at most 0.32)
+    fail slew/func/FF: 9 pins over; worst u_scanner/table_q[0][24]$_DFF_P_/D 0.3852 ns (at most 0.32)
+    (the same three in shift mode; no load miss)
+    FAIL  routing      6 of 7 items passed, 2395 s
+    fail pending/*: nothing fails under the pending row lombok_trs:routing: remove the row
+
+The routing check finds no marker and no short on run 025, so the pending
+routing row is removed. The slew misses are the ones that the ECO's slew
+repair takes and that its stage without edits left. The timing run was
+stopped before its clocks group ended and wrote no verdict, so the clock
+checks of run 025 are not known.

@@ -113,9 +113,9 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | pass (signoff `ir`, 2 of 2 items; static, with ideal supplies on the M9 pins) | `signoff run --only drc,lvs,grid,ir,power,placement` on run 020 |
 | global route guard band | 25 ps | run 025: -36.2 ps over 18 endpoints (TNS -0.2 ns; miss), hold +1.2 ps at the fast corner, no slew miss, no overflow; run 024: -86.3 ps over 54 endpoints (TNS -1.4 ns), hold +4.6 ps; run 023 (flow of run 022): -95.5 ps over 139, hold -18.1 ps; run 020: -95.9 ps | run 025; run 024; run 023; run 020 |
-| routing, DRC, LVS | clean | run 023: six detailed-route passes leave no router violation, LVS finds no short (pass), the routing check finds 2 markers at one spot (an M4 end-of-line keep-out and an M4 spacing between VDD and net4172 at (143.1, 91.0) um; miss); run 020 (five passes): 11 router violations, DRC clean on the 122 of 609 windows drawn, LVS 1 short, routing check 4 markers (miss) | `signoff run --only routing,lvs` on run 023; `--only drc,lvs,grid,ir,power,placement` and `--only routing` on run 020; stage logs |
-| setup and hold, extracted, every mode and corner | no negative slack | run 025: core_clk setup -33.6 ps at the slow corner over 26 of 62,125 endpoints (the record-length loop); hold -4.6 ps at the fast corner over 5 endpoints (miss); run 023: -94.9 ps over 159, hold -22.5 ps | `signoff run --only slack,electrical,clocks` on run 025 (slack group; the electrical and clocks groups had not ended at this record); run 023 |
-| slew and load | Liberty's and the SDC's limits | run 025: 64 slew pins by the ECO stage's own count (the sign-off's electrical group had not ended at this record); run 023: 65 pins over the limit at the slow corner (worst 391 ps), 29 at the fast, 2 at the typical; no load misses (miss) | ECO report of run 025; `signoff run --only slack,electrical,clocks` on run 023 |
+| routing, DRC, LVS | clean | run 025: five detailed-route passes leave no router violation, the routing check passes (6 of 7 items, the seventh asking to remove the pending row, which is removed) and LVS passes (7 of 7); DRC not run on run 025; run 023: the routing check found 2 markers at one spot (an M4 end-of-line keep-out and an M4 spacing between VDD and net4172 at (143.1, 91.0) um; miss) | `signoff run --only routing,lvs` on run 025 and run 023; stage logs |
+| setup and hold, extracted, every mode and corner | no negative slack | run 025: core_clk setup -33.6 ps at the slow corner over 26 of 62,125 endpoints (the record-length loop); hold -4.6 ps at the fast corner over 5 endpoints (miss); run 023: -94.9 ps over 159, hold -22.5 ps | `signoff run --only slack,electrical` on run 025; run 023 |
+| slew and load | Liberty's and the SDC's limits | run 025: 63 pins over the slew limit at the slow corner (worst u_scanner table_q[0][24] D, 363 ps against 320), 9 at the typical and 9 at the fast corner, no load miss (miss; the ECO's slew repair did not run); run 023: 65, 29 and 2 pins | `signoff run --only slack,electrical` on run 025; run 023 |
 | RTL comparison of the final netlist | proved equal | pass on run 023's final netlist, from the synthesis that keeps register names (7 of 8 items, the eighth asking to remove the pending row, which is removed; 523 of 91,050 points rest on 20,000 random cycles); run 020's final netlist, from the old synthesis, failed | `signoff run --only rtl` on run 023 |
 | extracted WNS against global route | within 25 ps | run 025: core_clk -34.6 against -36.2 ps (1.6 ps), crypto_clk +146.0 against +123.1 ps (22.9 ps), pass; run 023: 4.0 and 35.2 ps | `make check-wns` on run 025 (final database of the ECO stages without edits); run 023 |
 | global-route delay against extracted, 1,000 worst setup paths | 90% within 5% | run 025: 99.8% (worst 5.6%, pass); run 023: 81.5% (miss), every miss on the slow side, most of it the clock ports' lone wires | `make check-rc-correlation` on run 025; run 023 |
