@@ -16,7 +16,7 @@ STEP := bash flow/step.sh
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
-.PHONY: all platform synth sdc floorplan scan pdn gplace place cts groute droute eco final views model bench latency early \
+.PHONY: all platform synth sdc floorplan scan pdn gplace place cts groute droute eco final views views-slow views-typical views-fast model bench latency early \
   fpcheck ci signoff clean
 
 all: place
@@ -167,12 +167,20 @@ define mode_views
 	  PLATFORM_TCL=$(PLATFORM_TCL) $(OPENROAD) flow/scripts/views.tcl
 endef
 
+# The three corners are independent sessions and run side by side (about 8
+# minutes each alone, runs/016); the modes follow, as they read the slow SPEF.
 views: final
-	$(call corner_views,slow)
-	$(call corner_views,typical)
-	$(call corner_views,fast)
+	@$(MAKE) --no-print-directory -j3 views-slow views-typical views-fast
 	$(call mode_views,func,$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).physical.v $(VIEWS)/$(DESIGN).lef)
 	$(call mode_views,shift)
+
+# Called by views once the final database is made.
+views-slow:
+	$(call corner_views,slow)
+views-typical:
+	$(call corner_views,typical)
+views-fast:
+	$(call corner_views,fast)
 
 # CHECKS
 model:
@@ -204,13 +212,18 @@ ci: bench latency sdc check-copy-registers gplace early fpcheck
 include checks/checks.mk
 
 # SIGN-OFF
-# The whole sign-off run, then the project's own checks on the final database;
-# both run even when the first fails. SIGNOFF_ARGS=--record renews
+# The whole sign-off run and the project's own checks on the final database,
+# side by side (neither reads what the other writes), and both run even when
+# the other fails. The own checks' lines follow the sign-off's verdict and are
+# kept in $(BUILD)/signoff_own.log. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: views early fpcheck latency
-	@status=0; $(SIGNOFF) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-own || status=1; \
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-own > $(BUILD)/signoff_own.log 2>&1 & own=$$!; \
+	$(SIGNOFF) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
+	wait $$own || status=1; \
+	cat $(BUILD)/signoff_own.log; \
 	exit $$status
 
 clean:

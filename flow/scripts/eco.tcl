@@ -275,7 +275,10 @@ proc remove_idle_delay_buffers { } {
 # stage's SLVT plan is spent on the failing paths, and only the misses left
 # after it take edits that reroute.
 remove_fillers
-global_route -start_incremental -resistance_aware
+# The ECO's incremental route is not resistance aware. With the flag, repair
+# on run 025's route built the trees of changed nets from global routes that
+# the routed database does not hold, and stopped on RSZ-0074.
+global_route -start_incremental
 if { $fix_setup || $swap_only } {
   hold_test_pins 1
   slvt_by_plan eco 0 -scenes slow
@@ -287,6 +290,14 @@ if { $fix_setup } {
   hold_test_pins 1
   set moved [useful_skew $skew_margin $skew_limit]
   puts "ECO $moved registers take their clock earlier, [remove_idle_delay_buffers] delay buffers removed"
+  # The swaps and clock moves above are not the resizer's own, and its first
+  # move then stopped on EST-0104 (inconsistent parasitics state; run 025's
+  # route). The parasitics are estimated and the SPEF read again after them,
+  # in the order of the global route stage, whose repair follows its own swaps.
+  estimate_parasitics -placement
+  foreach corner { slow fast } {
+    read_spef -corner $corner [file rootname $::env(IN)].spef
+  }
   repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "sizeup,swap"
 }
 if { $fix_drv } {
@@ -369,7 +380,7 @@ dict for { name net } $touched {
   }
 }
 puts "ECO [dict size $touched] nets to route again"
-global_route -end_incremental -resistance_aware -congestion_report_file [report_path eco_congestion.rpt]
+global_route -end_incremental -congestion_report_file [report_path eco_congestion.rpt]
 puts "ECO incremental global route done after [elapsed]"
 # The detailed route of the changed nets is a stage of its own (eco_route),
 # since the router needs jemalloc and the timer here the C allocator.

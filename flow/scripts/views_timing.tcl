@@ -27,7 +27,8 @@ set channel [open $::sdc(func)]
 set text [read $channel]
 close $channel
 regsub -all -line {^\s*(set_driving_cell|set_load)\s.*$} $text "" text
-set model_sdc [report_path ${::design}.func.model.sdc]
+# One file a corner, as the corners run side by side.
+set model_sdc [report_path ${::design}.func.model.$corner.sdc]
 set channel [open $model_sdc w]
 puts -nonewline $channel $text
 close $channel
