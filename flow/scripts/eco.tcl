@@ -269,16 +269,26 @@ proc remove_idle_delay_buffers { } {
   return $removed
 }
 
+# Each repair starts from the routed parasitics read afresh. The Vt swaps are
+# not the resizer's own, so its first move after them stopped on EST-0104
+# (inconsistent parasitics state), and after the setup repair the slew repair
+# took its trees from global routes, which the routed database does not hold
+# (RSZ-0074), both on run 025's route. A net that an earlier repair split
+# reads the SPEF of the net it came from.
+proc routed_parasitics { } {
+  estimate_parasitics -placement
+  foreach corner { slow fast } {
+    read_spef -corner $corner [file rootname $::env(IN)].spef
+  }
+}
+
 # EDITS
 # Edits that keep every wire come first: a cell's SLVT twin has its footprint
 # and pins, so the swap moves no cell and reroutes no net (see below). The
 # stage's SLVT plan is spent on the failing paths, and only the misses left
 # after it take edits that reroute.
 remove_fillers
-# The ECO's incremental route is not resistance aware. With the flag, repair
-# on run 025's route built the trees of changed nets from global routes that
-# the routed database does not hold, and stopped on RSZ-0074.
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 if { $fix_setup || $swap_only } {
   hold_test_pins 1
   slvt_by_plan eco 0 -scenes slow
@@ -290,18 +300,12 @@ if { $fix_setup } {
   hold_test_pins 1
   set moved [useful_skew $skew_margin $skew_limit]
   puts "ECO $moved registers take their clock earlier, [remove_idle_delay_buffers] delay buffers removed"
-  # The swaps and clock moves above are not the resizer's own, and its first
-  # move then stopped on EST-0104 (inconsistent parasitics state; run 025's
-  # route). The parasitics are estimated and the SPEF read again after them,
-  # in the order of the global route stage, whose repair follows its own swaps.
-  estimate_parasitics -placement
-  foreach corner { slow fast } {
-    read_spef -corner $corner [file rootname $::env(IN)].spef
-  }
+  routed_parasitics
   repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "sizeup,swap"
 }
 if { $fix_drv } {
   hold_test_pins 0
+  routed_parasitics
   repair_design
   hold_test_pins 1
 }
@@ -315,6 +319,7 @@ if { $fix_setup || $swap_only } {
 # read -2.8 ps here and -6.4 ps in sign-off's timing of the same database.
 if { $fix_hold } {
   hold_test_pins 0
+  routed_parasitics
   repair_hold -hold_margin [margin_ui 0.005] -allow_setup_violations
 }
 puts "ECO edits done after [elapsed]"
@@ -380,7 +385,7 @@ dict for { name net } $touched {
   }
 }
 puts "ECO [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file [report_path eco_congestion.rpt]
+global_route -end_incremental -resistance_aware -congestion_report_file [report_path eco_congestion.rpt]
 puts "ECO incremental global route done after [elapsed]"
 # The detailed route of the changed nets is a stage of its own (eco_route),
 # since the router needs jemalloc and the timer here the C allocator.
