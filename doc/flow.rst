@@ -234,9 +234,17 @@ stage calls once with its guard band.
 
 The ceilings are shares of the whole block, not increments, and the last one
 leaves 5 points of the cap unused. ``make check-slvt`` holds the final
-database to 25%. No run has used the plan yet. Runs 020 and 021 let setup
-repair pick SLVT directly, and run 020 ended at 3.2% SLVT (5,779 of 182,608
-cells).
+database to 25%. Runs 020 and 021 let setup repair pick SLVT directly, and
+run 020 ended at 3.2% SLVT (5,779 of 182,608 cells). The stages of run 025
+spend it by plan. Its ECO, tried with edits on the routed database, swapped
+103 cells on the paths of all 29 failing endpoints and reached 3.7% of
+172,092 logic cells, which left 4 failing endpoints for sizing.
+
+Every repair of the ECO starts from the routed SPEF read afresh. The Vt
+swaps are made outside the resizer, and its next repair then stopped on
+EST-0104 (inconsistent parasitics state). After the setup repair, the slew
+repair took its trees from global routes, which a routed database does not
+hold, and stopped on RSZ-0074. Both stops were seen on run 025's route.
 
 Layer RC
 --------

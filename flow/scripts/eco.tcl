@@ -273,8 +273,9 @@ proc remove_idle_delay_buffers { } {
 # not the resizer's own, so its first move after them stopped on EST-0104
 # (inconsistent parasitics state), and after the setup repair the slew repair
 # took its trees from global routes, which the routed database does not hold
-# (RSZ-0074), both on run 025's route. A net that an earlier repair split
-# reads the SPEF of the net it came from.
+# (RSZ-0074), both on run 025's route. A net that an earlier repair split, or
+# whose pins it swapped, reads the SPEF of the net as routed (STA-1651 for
+# each pin that moved), and the ECO report extracts the route afresh.
 proc routed_parasitics { } {
   estimate_parasitics -placement
   foreach corner { slow fast } {

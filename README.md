@@ -184,10 +184,17 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   bench therefore runs only from zeros; random starts are covered by the
   sign-off's gate-level simulation only. The assertions need a simulation
   bit set once reset has been seen.
-- The ECO stage with edits (the default, `ECO_EDITS=1`) stops in its setup
-  repair with EST-0104 (inconsistent parasitics state) on run 025, so a
-  clean-clone `make signoff` does not reach the final database. Its cause has
-  not been read.
+- The ECO stage with edits (the default, `ECO_EDITS=1`) stopped on run 025's
+  route, first in its setup repair with EST-0104 (inconsistent parasitics
+  state) after the Vt swaps, which are made outside the resizer, and then in
+  its slew repair with RSZ-0074 (trees from global routes that a routed
+  database does not hold). Each repair now starts from the routed SPEF read
+  afresh (commit aaf1fc6). On run 025's route the stage then ran through in
+  32.4 minutes at 4 threads: 103 Vt swaps left 4 failing endpoints, sizing 5
+  cells and swapping pins on 17 closed them by the stage's estimate (worst
+  +1.7 ps), 29 buffers mended 17 slew nets, 59 hold buffers brought 57 hold
+  endpoints to +5.0 ps at the fast corner, and 213 nets are routed again. Nets whose pins moved read the SPEF of the net as routed (STA-1651
+  warnings). Its ECO route and report were not run on that database.
 - Detailed routing of the whole block needs up to 47.8 GB (runs 014, 016,
   018, 020 and 021; run 023's first pass peaked at 47.2 GB with 10 threads, run 025's at 46.7 GB with 12, with up to 12.6 GB of swap in use). The memory does not follow the thread count: the first
   pass on run 021's global route held 16.4 and 30.2 GB at a tenth and a fifth
@@ -284,12 +291,15 @@ floorplan, scan flop swap, power grid and global
 placement with scan stitching, `signoff run --early` on the placed database,
 and the floorplan check (flow/scripts/fpcheck.tcl). `.ci/run` takes THREADS
 for the flow (8 by default) and BENCH_THREADS for the bench (6). A clean
-clone of commit 9eb826d passed all six steps through `.ci/run` with an empty
+clone of commit 9eb826d passed all six steps of the time (the copy-register
+check is the seventh) through `.ci/run` with an empty
 HOME in 33.3 minutes at `THREADS=4 BENCH_THREADS=4`, beside run 022's flow
 and two other layout runs on the same machine (bench with coverage and
 mutants 20.2 beside latency 0.7, synthesis with the SDC check 10.9, global
 placement 14.6, the early sign-off run 6.2 and the floorplan check 0.8). It
-has not been timed on an idle machine, where 20 minutes is the aim.
+has not been timed on an idle machine, where 20 minutes is the aim. The CI
+run of commit 4f9f54c passed all seven steps in 1,525 s (25.4 minutes), at
+the defaults, on the CI machine.
 Other targets:
 
 | target | what it does |
