@@ -200,8 +200,13 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   pass on run 021's global route held 16.4 and 30.2 GB at a tenth and a fifth
   with 4 threads, against 18.1 and 31.6 GB with 12, and the ECO route of a
   few hundred nets peaked at 47.5 GB. The router keeps every worker of a
-  batch until the batch ends, and no setting of the flow that changes its
-  batches was found, so ROUTE_THREADS stays at 12. On this 48 GB machine the
+  batch until the batch ends. Its memory log on run 025 falls back to about
+  4 GB at 30%, 60%, 80% and 100% of each pass, so a pass runs in four batches
+  and each holds about a quarter of the block's workers at once, whatever the
+  thread count (read from the log, not from the router's source). Of this OpenROAD build's commands only
+  the distributed route (detailed_route_distributed) takes a batch size, and
+  no other setting of the flow that changes the batches was found, so
+  ROUTE_THREADS stays at 12. On this 48 GB machine the
   route runs with a 32 GB swap file added by hand, which is not part of the
   flow; a 48 GB machine without swap cannot run the detailed route (open).
 - The detailed route of run 020 ends with 11 router violations after five
