@@ -348,6 +348,7 @@ The records:
 - 022_closure_flow.rst (trials on run 021's databases, and run 022 to the global route)
 - 023_resistance_aware_route.rst (run 023, the flow of run 022 rebuilt towards a detailed route; trials on run 022's databases; run 024 to the global route)
 - 025_gate_families.rst (run 025, routed; trials of the copy registers, of clock and port buffers, and of registered header decodes)
+- 026_eco_parasitics.rst (the ECO stage with edits on run 025's route: five tries, the fifth runs through)
 
 layout_route.png is M2 to M7 of run 025's GDS (flow/scripts/layout_png.py).
 layout_place.png is the placed database of run 013 (frozen netlist, stage

@@ -183,7 +183,13 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   them in every one of 40 seeds tried, before any reset has acted. The RTL
   bench therefore runs only from zeros; random starts are covered by the
   sign-off's gate-level simulation only. The assertions need a simulation
-  bit set once reset has been seen.
+  bit set once reset has been seen. A trial of that gating (block-local
+  simulation bits, armed from the fourth clock edge after reset was seen
+  low) passed 192 random-start runs (seeds 1 to 16) and failed on its three
+  bad inputs, but synthesis numbered the cells differently (161,720 against
+  162,015 cells, the same 29,346 registers), which would move the layout
+  away from the runs recorded here, so it was not taken before the release
+  run and is not in the repository.
 - The ECO stage with edits (the default, `ECO_EDITS=1`) stopped on run 025's
   route, first in its setup repair with EST-0104 (inconsistent parasitics
   state) after the Vt swaps, which are made outside the resizer, and then in
@@ -264,10 +270,6 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
   interface specification says that lane_flush is high whenever the crypto
   internal reset is asserted. It matters only in scan mode, where lane_valid
   is low, and the bench does not check it.
-- With a random start (Verilator's +verilator+rand+reset), the assertions in
-  trs_packer.sv can fire before the first reset, because a unit's own reset
-  register can start released. The bench runs from zero and is not affected;
-  gate-level simulation from random starts passes.
 - The floorplan moved the second bank pair east of the west half that the
   architecture gives the banks (runs/009); the plan records why, and the
   design review's rows 17 to 23 come from a review of that change.
@@ -338,9 +340,9 @@ The project's own checks, each seen to fail once on a bad input:
 | checks/rc_correlation.sh, checks/wns_correlation.sh (`make check-rc-correlation`, `make check-wns`) | global-route against extracted delay on the 1,000 worst setup paths (90% within 5%), and extracted WNS within 25 ps of the global-route figure, with the fitted layer RC and the test pins held at 0 | the global-route estimate with every layer's fitted R and C doubled (rc: 0 of 1,000 paths within 5%); both also fail while the layer RC is the kit's |
 | checks/netlist_equiv.sh (`make check-netlist-equiv`) | the final database's netlist equal in functional mode (scan_en and scan_mode at 0) to the tree stage's, which the sign-off's RTL comparison passed: every register's next state, clock, enable and clear, every SRAM input and every output, proved by ABC after cutting both netlists at registers and SRAM pins matched by name | a placed database with the gate that drives one flop's D swapped to its complement (4 points differ); by hand also two swapped inputs of an AO21, a flop moved to another clock gate and a tree buffer swapped to an inverter |
 
-`make signoff-own` runs them all but the netlist comparison, which stands in
-for the sign-off's RTL comparison (see Open items), and fails if any fails;
-`make checks-selftest` feeds each its bad input (not in CI). Its whole run
+`make signoff-own` runs all twelve, the netlist comparison included, and
+fails if any fails; `make signoff` runs it beside the sign-off run, with its
+log in build/signoff_own.log. `make checks-selftest` feeds each its bad input (not in CI). Its whole run
 with the checks of commit 7b020fc, the netlist comparison and the two new
 checks included, on run 021's databases and views: 14 checks failed as
 expected on their bad inputs, none did not, none was left out.
