@@ -349,8 +349,10 @@ The records:
 - 023_resistance_aware_route.rst (run 023, the flow of run 022 rebuilt towards a detailed route; trials on run 022's databases; run 024 to the global route)
 - 025_gate_families.rst (run 025, routed; trials of the copy registers, of clock and port buffers, and of registered header decodes)
 - 026_eco_parasitics.rst (the ECO stage with edits on run 025's route: five tries, the fifth runs through)
+- 027_clean_clone.rst (run 027: make signoff from a clean clone of commit 9cd341c, with its stage times, memory and sign-off)
 
-layout_route.png is M2 to M7 of run 025's GDS (flow/scripts/layout_png.py).
+layout_route.png is M2 to M7 of run 027's GDS (flow/scripts/layout_png.py), and
+layout_units.png run 027's final database by unit (flow/scripts/unit_png.tcl).
 layout_place.png is the placed database of run 013 (frozen netlist, stage
 scripts of commit cd3d18d): the context banks in two pairs along the north
 edge, the second against the north staging pool, staging pools at the east

@@ -65,8 +65,8 @@ reason = "Gray-coded staging entry pointers and sideband FIFO read pointers into
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_cpl[*].cpl_fifo.write_gray", "g_cpl[*].cpl_fifo.read_gray", "g_cpl[*].cpl_fifo.write_ptr", "g_cpl[*].cpl_fifo.read_ptr"]
-reason = "Gray-coded completion FIFO pointers into two-flop synchronizers. The top bit of a Gray pointer equals that of its binary pointer, so synthesis keeps one register for both."
+from = ["g_cpl[*].cpl_fifo.write_gray", "g_cpl[*].cpl_fifo.read_gray"]
+reason = "Gray-coded completion FIFO pointers into two-flop synchronizers. Synthesis keeps every register under its own name, so the top bit of each Gray pointer crosses from its own register, not from the binary pointer's."
 
 [[crossing]]
 scheme = "qualified"

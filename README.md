@@ -9,9 +9,9 @@ order. It is one flat block (`lombok_trs`) on ASAP7 with 14 SRAM macros, a
 SystemVerilog, synthesis runs through OpenROAD-flow-scripts, and the physical
 stages from floorplan on are our own Tcl scripts.
 
-![placed layout by unit](runs/layout_units.png)
+![final layout by unit](runs/layout_units.png)
 
-The picture is run 022's placed database (runs/022_closure_flow.rst), drawn
+The picture is run 027's final database (runs/027_clean_clone.rst), drawn
 by flow/scripts/unit_png.tcl: SRAM macros dark with their pin edge in red,
 the M7 channels as pale vertical bands, ports in green at the die edge, and
 every cell in its unit's colour.
@@ -24,56 +24,39 @@ every cell in its unit's colour.
 | magenta | ctx_store | yellow | completion FIFOs |
 | brown | reorder | black | desc_out |
 
-runs/layout_route.png is M2 to M7 of the GDS of run 025
-(runs/025_gate_families.rst), drawn by flow/scripts/layout_png.py.
+runs/layout_route.png is M2 to M7 of the GDS of run 027, drawn by
+flow/scripts/layout_png.py.
 
-**Status: not signed off.** Run 025 (runs/025_gate_families.rst: the RTL
-of commit 3a1f7d6, the flow of commit 9c68007) is the latest routed layout.
-Its detailed route ends with no violation after five passes, and extracted
-it reads -34.6 ps of setup over 29 endpoints on core_clk and -5.0 ps of hold,
-with 64 slew pins, against -99.5 ps in run 023. The sign-off's slack group
-on its final database gives -33.6 ps over 26 endpoints and hold -4.6 ps, and
-LVS passes; its electrical, clocks and routing groups had not ended at this
-record. It was started as `make
-signoff` in a clean clone and restarted from the tree stage after a flow
-change, and its ECO stage with edits stopped on an error (EST-0104), so its
-final database comes from the ECO stages without edits. No whole sign-off
-run has been made since run 016 (SIGNOFF FAIL), and release 1.0 has not been
-made.
+**Status: not signed off; release 1.0 not made.** Run 027
+(runs/027_clean_clone.rst) is one `make signoff` from a clean clone of
+commit 9cd341c (the RTL of commit ee13958), at the pinned thread counts, on
+a build machine whose build folder started empty. Synthesis to the views
+took 3 h 34 min. It needed one thing added to the machine by hand: a 32 GB
+swap file, since the detailed route took 47.8 GB resident and up to 6.9 GB
+of swap on this 48 GB machine (open). Its sign-off run fails on two items
+of the sign-off configuration, both corrected since (a crossing entry that
+named registers the current synthesis no longer has, and the electrical
+pending row, which nothing fails under any more), and is open on setup:
+-7.9 ps over 6 endpoints at the slow corner. Release 1.0 waits for a clean
+run of a commit that holds those corrections.
 
-Since then (runs/022_closure_flow.rst) the RTL has taken one change that a
-failing-endpoint report asked for (commit bf25b88: per-macro copies of the
-staging write arbiter, a registered backlog, the scanner's own copy of the
-record length), synthesis keeps every register under its own name, and the
-flow has a designed scan-enable tree, a per-stage SLVT plan, a clock tree on
-the root nets with every gate driving its registers itself and every group
-padded to one arrival, SRAMs clocked 50 ps ahead of their registers, and an
-ECO route that runs each try in a process of its own. Run 022 took the new
-RTL and flow to the global route, and every stage missed its band on the
-context pipeline's record-length loop (st_hdr to st_left and st_tot, through
-the scanner).
+Run 027 by stage (core_clk setup at the slow corner against each stage's
+guard band, hold at the fast corner; crypto_clk is above +99 ps at every
+stage):
 
-The latest work (runs/023_resistance_aware_route.rst) found and fixed three
-causes. The global router took three upper core_clk tree nets round the
-scanner, and registers behind them were clocked up to 100 ps late: every
-global route is now resistance aware (first route -80.4 ps instead of -152.6
-ps, hold -15.9 instead of -62.8 ps). Clock gates are split at placement, so
-that its repair buffers their enables (tree stage before repair -85.8 ps
-instead of -128.4 ps). The loop registers' next-value selects moved into the
-scanner (commit 3a1f7d6, proved equal to the old RTL). Run 024 (that RTL and
-flow) read -30.1 ps at placement, -63.1 ps over 37 endpoints after the tree
-and -86.3 ps over 54 endpoints at the global route (hold +4.6 ps, no slew miss), worst now reorder's check_tag[0] behind a
-chain of 21 buffers; placement now builds a tree on every signal net of more
-than 48 loads (commit f68bb1b: -9.3 ps at placement on run 024's global
-placement and -35.6 ps over 32 endpoints after the tree, on trials of run
-024's global placement). The tree stage then lost about 50 ps on the loop
-because the builder put copies of one clock gate on branches that part at its
-second level; copies that lie together now share a leaf net (commit 9c68007,
-runs/025_gate_families.rst). Run 025 (the RTL of commit 3a1f7d6 with that
-flow) reads -9.3 ps at placement, +6.0 ps after the tree (hold -3.8 ps) and
--36.2 ps over 18 endpoints at the global route (hold +1.2 ps, no slew miss,
-no overflow), the best figures so far at every stage, and every band is
-still missed. Its worst paths are the record-length loop from st_hdr[0].
+| stage | setup | band | hold | other |
+|---|---|---|---|---|
+| placement | -5.2 ps | 80 ps | | SLVT 4.1% |
+| clock tree | +3.4 ps | 50 ps | -0.9 ps | 5,968 hold buffers, 28 slew pins |
+| global route | -3.7 ps over 2 endpoints | 25 ps | -13.8 ps | no overflow, 11 slew pins |
+| detailed route, extracted | -23.4 ps over 35 endpoints | none | -11.6 ps | 3 router violations after six passes, 113 slew pins |
+| after the ECO (edits and route) | -8.7 ps over 6 endpoints | none | +1.7 ps | ECO route clean, 2 slew pins |
+| sign-off | -7.9 ps over 6 endpoints | none | met | no slew or load miss, DRC and LVS pass |
+
+Every stage still misses its band, and the worst paths are still the
+context pipeline's record-length loop from st_hdr through the scanner
+(runs/025_gate_families.rst). The history of the closure work is in
+runs/runs.rst and the records it lists.
 
 ## RTL freeze
 
@@ -94,31 +77,34 @@ gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 
 ## Targets and results
 
+Run 027 is `make signoff` from a clean clone of commit 9cd341c; a row
+that names no other run gives its figure.
+
 | target | specification | measured | from |
 |---|---|---|---|
 | sustained input rate, 64-byte segments and records | 1,000 beats per 1,000 cycles | 998 (miss) | bench run `workload`, RTL of commits 42e7f00 and bf25b88 |
 | sustained input rate, 1,460-byte segments, 16 KB records | 1,000 beats per 1,000 cycles | 998 (miss) | bench run `long`, RTL of commits 42e7f00 and bf25b88 |
 | arrival to first staging write | at most 10 core cycles | 10 | tests/latency through `.ci/run`, clean clone of commit 9eb826d |
-| bench runs | all pass | 12 of 12 (16 of 16 items) | signoff `--only lock,design,bench,coverage,mutants` through `.ci/run` in a clean clone of commit 9eb826d (RTL of commit bf25b88) |
-| coverage | 90% of lines and branches | 100% and 100% | same run |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20 (1 more proved equivalent) | same run |
-| gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 items | whole sign-off run of runs/016 |
+| bench runs | all pass | 16 of 16 items | whole sign-off run of run 027 (RTL of commit ee13958) |
+| coverage | 90% of lines and branches | pass (3 of 3 items); 100% and 100% in the clean clone of commit 9eb826d | whole sign-off run of run 027; `.ci/run` of commit 9eb826d |
+| mutants | 26 of 30, 14 of 20 control | pass (2 of 2 items): 28 of 30, 15 of 20, survivors 18 and 27, control 95, 96, 99, 104 and 110 | whole sign-off run of run 027 |
+| gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 items | whole sign-off run of run 027 |
 | size | at most 150,000 logic cells (1.5 times the limit file's 100,000; buffers and ties aside) | 146,775 logic cells of 161,341 (pass; the plan's about 50,000 instances was low); 146,971 of 161,507 in run 022's synthesis (the synthesis report's count, not the sign-off's) | whole sign-off run of runs/016; run 022 |
 | core_clk setup, placed, slow corner | -50 ps or better at this stage | +10.5 ps (run 019 with the old grid: +8.2 ps) | run 020 (runs/019_supply_straps.rst), frozen RTL, flow of commit 61bb2ed (run 013: +22.9 ps with the synthesis buffers kept) |
 | crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +267.2 ps | run 020 |
-| placement guard band | 80 ps | -9.3 ps (miss); run 024: -30.1 ps; RTL of commit 7b3528a (copy registers): -5.2 ps | run 025; run 024; trial of commit 6b24d44 to placement |
+| placement guard band | 80 ps | -5.2 ps (miss); run 025: -9.3 ps | run 027 (clean clone of commit 9cd341c); run 025 |
 | global route overflow | none before detailed routing | 0 | runs/014, 016 to 020 |
-| clock tree guard band | 50 ps | +6.0 ps, no failing endpoint (miss by 44 ps), hold -3.8 ps at the fast corner, 5,762 hold buffers, 21 slew pins; run 024: -63.1 ps over 37; run 022: -46.8 ps over 80 (run 021: 14,233 hold buffers) | run 025; run 024; run 022 |
-| SLVT share | at most 25% of instances | 3.2% of the final netlist (`make check-slvt`); 5.6% after run 022's global route by the stages' plan | run 020; run 022 |
+| clock tree guard band | 50 ps | +3.4 ps, no failing endpoint (miss by 46.6 ps), hold -0.9 ps at the fast corner, 5,968 hold buffers, 28 slew pins; run 025: +6.0 ps | run 027; run 025 |
+| SLVT share | at most 25% of instances | 4.3% of the final netlist (7,368 of 172,747 logic cells) | `make signoff-own` in run 027 |
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | pass (signoff `ir`, 2 of 2 items; static, with ideal supplies on the M9 pins) | `signoff run --only drc,lvs,grid,ir,power,placement` on run 020 |
-| global route guard band | 25 ps | run 025: -36.2 ps over 18 endpoints (TNS -0.2 ns; miss), hold +1.2 ps at the fast corner, no slew miss, no overflow; run 024: -86.3 ps over 54 endpoints (TNS -1.4 ns), hold +4.6 ps; run 023 (flow of run 022): -95.5 ps over 139, hold -18.1 ps; run 020: -95.9 ps | run 025; run 024; run 023; run 020 |
-| routing, DRC, LVS | clean | run 025: five detailed-route passes leave no router violation, the routing check passes (6 of 7 items, the seventh asking to remove the pending row, which is removed) and LVS passes (7 of 7); DRC not run on run 025; run 023: the routing check found 2 markers at one spot (an M4 end-of-line keep-out and an M4 spacing between VDD and net4172 at (143.1, 91.0) um; miss) | `signoff run --only routing,lvs` on run 025 and run 023; stage logs |
-| setup and hold, extracted, every mode and corner | no negative slack | run 025: core_clk setup -33.6 ps at the slow corner over 26 of 62,125 endpoints (the record-length loop); hold -4.6 ps at the fast corner over 5 endpoints (miss); run 023: -94.9 ps over 159, hold -22.5 ps | `signoff run --only slack,electrical` on run 025; run 023 |
-| slew and load | Liberty's and the SDC's limits | run 025: 63 pins over the slew limit at the slow corner (worst u_scanner table_q[0][24] D, 363 ps against 320), 9 at the typical and 9 at the fast corner, no load miss (miss; the ECO's slew repair did not run); run 023: 65, 29 and 2 pins | `signoff run --only slack,electrical` on run 025; run 023 |
-| RTL comparison of the final netlist | proved equal | pass on run 023's final netlist, from the synthesis that keeps register names (7 of 8 items, the eighth asking to remove the pending row, which is removed; 523 of 91,050 points rest on 20,000 random cycles); run 020's final netlist, from the old synthesis, failed | `signoff run --only rtl` on run 023 |
-| extracted WNS against global route | within 25 ps | run 025: core_clk -34.6 against -36.2 ps (1.6 ps), crypto_clk +146.0 against +123.1 ps (22.9 ps), pass; run 023: 4.0 and 35.2 ps | `make check-wns` on run 025 (final database of the ECO stages without edits); run 023 |
-| global-route delay against extracted, 1,000 worst setup paths | 90% within 5% | run 025: 99.8% (worst 5.6%, pass); run 023: 81.5% (miss), every miss on the slow side, most of it the clock ports' lone wires | `make check-rc-correlation` on run 025; run 023 |
+| global route guard band | 25 ps | -3.7 ps over 2 endpoints (miss), hold -13.8 ps at the fast corner, 11 slew pins, no overflow; run 025: -36.2 ps over 18 | run 027; run 025 |
+| routing, DRC, LVS | clean | run 027: the detailed route left 3 violations after six passes, which the ECO route cleared (no violation after five passes); sign-off DRC passes (3 of 3, 122 of 609 windows) and LVS passes (7 of 7); the sign-off's routing group had not ended at this record; run 025: routing check clean | whole sign-off run of run 027 (runs/027_clean_clone.rst); run 025 |
+| setup and hold, extracted, every mode and corner | no negative slack | run 027: core_clk setup -7.9 ps at the slow corner in func mode over 6 of 62,187 endpoints (the record-length loop; open), hold met at every corner; run 025: -33.6 ps over 26, hold -4.6 ps | whole sign-off run of run 027; run 025 |
+| slew and load | Liberty's and the SDC's limits | run 027: pass (electrical 13 of 14, the fourteenth asking to remove the pending row, which is removed); run 025: 63 pins over the slew limit | whole sign-off run of run 027; run 025 |
+| RTL comparison of the final netlist | proved equal | run 027: pass (7 of 7; 25 of 92,045 points rest on 20,000 random cycles); the own comparison of the tree and final netlists proves 65,985 points | whole sign-off run of run 027 |
+| extracted WNS against global route | within 25 ps | run 027: core_clk -23.4 against -3.7 ps (19.7 ps), crypto_clk +129.5 against +99.5 ps (29.9 ps, miss); run 025: 1.6 and 22.9 ps | `make signoff-own` in run 027; run 025 |
+| global-route delay against extracted, 1,000 worst setup paths | 90% within 5% | run 027: 99.8% (worst 5.8%, pass); run 025: 99.8% | `make signoff-own` in run 027; run 025 |
 
 ## Open items
 
