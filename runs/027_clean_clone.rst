@@ -168,7 +168,19 @@ macros         PASS    15 of 15
 lvs            PASS    7 of 7
 =============  ======  ====================================================
 
-@LATER@
+Later groups: exceptions PASS (3 of 3), constrained PASS (19 of 19), sdc
+PASS (23 of 23), ir PASS (2 of 2, static, ideal supplies on the M9 pins),
+and clocks FAIL (14 of 16): at the typical corner, in both modes, 126 of
+29,346 clock pins exceed the specification's 60 ps clock slew, worst 104.9
+ps at u_steer f_flow[8] CLK. Runs 018 and 020 passed this group (worst 54.2
+ps on run 018). The flow holds no clock-pin slew limit of its own: the SDC
+sets no clock-path transition, so neither the tree's repair nor the own
+clock-slew check (which passes as not applicable) holds one, and the
+regrouping of gate copies onto shared leaf nets (runs/025, up to 24 loads
+a leaf) came after run 020. Which drivers the 126 pins hang on was not
+read for this record.
+
+@LATER2@
 
 The crossings fail is in the sign-off configuration, not in the design.
 The completion FIFOs' entry listed the binary pointers write_ptr and
@@ -200,6 +212,7 @@ Not done
 - The crossings check was not rerun with the corrected entry on run 027's
   database before this record.
 - The memory class: the route ran only with the swap file.
+- The 126 clock pins over 60 ps: cause not traced (see above).
 - The global route still ends with 11 slew pins and -13.8 ps of hold, which
   the ECO mends; the class asks for no miss before the route.
 

@@ -37,7 +37,10 @@ of swap on this 48 GB machine (open). Its sign-off run fails on two items
 of the sign-off configuration, both corrected since (a crossing entry that
 named registers the current synthesis no longer has, and the electrical
 pending row, which nothing fails under any more), and is open on setup:
--7.9 ps over 6 endpoints at the slow corner. Release 1.0 waits for a clean
+-7.9 ps over 6 endpoints at the slow corner. Its clocks group fails: 126
+of 29,346 clock pins are over the specification's 60 ps of clock slew at
+the typical corner (worst 104.9 ps), which the flow does not hold, since
+the SDC sets no clock-path limit (open). Release 1.0 waits for a clean
 run of a commit that holds those corrections.
 
 Run 027 by stage (core_clk setup at the slow corner against each stage's
