@@ -180,30 +180,25 @@ that names no other run gives its figure.
   away from the runs recorded here, so it was not taken before the release
   run and is not in the repository.
 - The ECO stage with edits (the default, `ECO_EDITS=1`) stopped on run 025's
-  route, first in its setup repair with EST-0104 (inconsistent parasitics
-  state) after the Vt swaps, which are made outside the resizer, and then in
-  its slew repair with RSZ-0074 (trees from global routes that a routed
-  database does not hold). Each repair now starts from the routed SPEF read
-  afresh (commit aaf1fc6). On run 025's route the stage then ran through in
-  32.4 minutes at 4 threads: 103 Vt swaps left 4 failing endpoints, sizing 5
-  cells and swapping pins on 17 closed them by the stage's estimate (worst
-  +1.7 ps), 29 buffers mended 17 slew nets, 59 hold buffers brought 57 hold
-  endpoints to +5.0 ps at the fast corner, and 213 nets are routed again. Nets whose pins moved read the SPEF of the net as routed (STA-1651
-  warnings). Its ECO route and report were not run on that database.
-- Detailed routing of the whole block needs up to 47.8 GB (runs 014, 016,
-  018, 020 and 021; run 023's first pass peaked at 47.2 GB with 10 threads, run 025's at 46.7 GB with 12, with up to 12.6 GB of swap in use). The memory does not follow the thread count: the first
-  pass on run 021's global route held 16.4 and 30.2 GB at a tenth and a fifth
-  with 4 threads, against 18.1 and 31.6 GB with 12, and the ECO route of a
-  few hundred nets peaked at 47.5 GB. The router keeps every worker of a
-  batch until the batch ends. Its memory log on run 025 falls back to about
-  4 GB at 30%, 60%, 80% and 100% of each pass, so a pass runs in four batches
-  and each holds about a quarter of the block's workers at once, whatever the
-  thread count (read from the log, not from the router's source). Of this OpenROAD build's commands only
-  the distributed route (detailed_route_distributed) takes a batch size, and
-  no other setting of the flow that changes the batches was found, so
-  ROUTE_THREADS stays at 12. On this 48 GB machine the
-  route runs with a 32 GB swap file added by hand, which is not part of the
-  flow; a 48 GB machine without swap cannot run the detailed route (open).
+  route with EST-0104 and then RSZ-0074; each repair now starts from the
+  routed SPEF read afresh (commit aaf1fc6, runs/026_eco_parasitics.rst). In
+  run 027 the stage ran through in 18.0 minutes (96 Vt swaps, 4 sizings, 40
+  slew buffers, 14 hold buffers, 180 nets to route again), and its route
+  finished in one try with no violation after five passes (41.6 minutes).
+  Nets whose pins moved read the SPEF of the net as routed until the ECO
+  route (STA-1651 warnings).
+- Detailed routing of the whole block needs more memory than this 48 GB
+  machine has. In run 027 the router's own peak was 47.8 GB resident, with
+  up to 6.9 GB of a 32 GB swap file in use at the same time (about 54 GB in
+  all); the ECO route used the swap file again. The router keeps every
+  worker of a batch until the batch ends, in four batches a pass, one
+  thread or many: a trial on a small design showed the same build-up and
+  fall with one thread, and no change of more than 5% from the allocator,
+  the routing-layer range or the wrong-way tracks (runs/027_clean_clone.rst).
+  Of this OpenROAD build's commands only the distributed route takes a
+  batch size, so ROUTE_THREADS stays at 12. The swap file is added by hand
+  and is not part of the flow: a 48 GB machine without swap cannot run the
+  detailed route (open).
 - The detailed route of run 020 ends with 11 router violations after five
   passes (`DRT_END_ITER=4`): one short and three end-of-line keep-outs
   between two nets on M2, and seven recheck markers on one net. The pass
