@@ -177,8 +177,11 @@ ps on run 018). The flow holds no clock-pin slew limit of its own: the SDC
 sets no clock-path transition, so neither the tree's repair nor the own
 clock-slew check (which passes as not applicable) holds one, and the
 regrouping of gate copies onto shared leaf nets (runs/025, up to 24 loads
-a leaf) came after run 020. Which drivers the 126 pins hang on was not
-read for this record.
+a leaf) came after run 020. The worst pin's clock net is the output of a
+split copy of steer's f_flow clock gate (u_steer/f_gate/gate_split36, an
+ICGx4) with 14 flops on it, so the slew is made below the tree, on a gate
+copy's own net; the drivers of the other 125 pins were not read for this
+record.
 
 @LATER2@
 
@@ -189,7 +192,9 @@ register for a Gray pointer's top bit and the binary pointer's. Synthesis
 now keeps every register under its own name, and in run 027's crossing
 table every completion-FIFO pointer crossing starts at write_gray or
 read_gray (16 each), so the two names match nothing and the check fails on
-them. The entry now lists only the Gray pointers (commit after this run).
+them. The entry now lists only the Gray pointers (commit 822026d). With
+it, ``signoff run --only crossings`` on run 027's final database passes (7
+of 7 items, 206 s).
 
 Own checks
 ----------
@@ -209,10 +214,9 @@ was not traced to its paths in this record.
 Not done
 --------
 
-- The crossings check was not rerun with the corrected entry on run 027's
-  database before this record.
 - The memory class: the route ran only with the swap file.
-- The 126 clock pins over 60 ps: cause not traced (see above).
+- The 126 clock pins over 60 ps: only the worst pin's driver was read (a
+  split clock gate copy with 14 flops).
 - The global route still ends with 11 slew pins and -13.8 ps of hold, which
   the ECO mends; the class asks for no miss before the route.
 
