@@ -31,12 +31,15 @@ flow/scripts/layout_png.py.
 (runs/027_clean_clone.rst) is one `make signoff` from a clean clone of
 commit 9cd341c (the RTL of commit ee13958), at the pinned thread counts, on
 a build machine whose build folder started empty. Synthesis to the views
-took 3 h 34 min. It needed one thing added to the machine by hand: a 32 GB
+took 3 h 34 min and the whole run 5 h 36 min; it ended SIGNOFF FAIL (22
+groups passed; crossings, clocks, electrical and record failed; slack and
+goals open). It needed one thing added to the machine by hand: a 32 GB
 swap file, since the detailed route took 47.8 GB resident and up to 6.9 GB
 of swap on this 48 GB machine (open). Its sign-off run fails on two items
-of the sign-off configuration, both corrected since (a crossing entry that
-named registers the current synthesis no longer has, and the electrical
-pending row, which nothing fails under any more), and is open on setup:
+of the sign-off configuration and on its record of figures, all corrected
+since (a crossing entry that named registers the current synthesis no
+longer has, the electrical pending row, which nothing fails under any more,
+and runs/signoff.csv, which held run 016's figures), and is open on setup:
 -7.9 ps over 6 endpoints at the slow corner. Its clocks group fails: 126
 of 29,346 clock pins are over the specification's 60 ps of clock slew at
 the typical corner (worst 104.9 ps), which the flow does not hold, since
