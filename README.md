@@ -151,10 +151,16 @@ that names no other run gives its figure.
   because Verilator wraps an index that the language and synthesis do not;
   only gate-level simulation showed it. Survivor 18 is the same kind of
   index.
-- Every stage misses its band. Run 025: placement -9.3 ps against 80, the
-  tree +6.0 ps against 50, the global route -36.2 ps against 25, all on the
-  record-length loop. Runs repeat exactly at a pinned thread count: run 025's
-  placement and tree equal those of trials run at 4 threads.
+- Every stage misses its band. Run 027: placement -5.2 ps against 80, the
+  tree +3.4 ps against 50, the global route -3.7 ps against 25, all on the
+  record-length loop. Runs repeat exactly at a pinned thread count: run
+  027's placement and tree equal those of the trial of the same RTL at 4
+  threads (runs/025_gate_families.rst).
+- Clock slew: 126 clock pins over 60 ps at the typical corner in run 027
+  (worst 104.9 ps, on the net of a split clock-gate copy with 14 flops).
+  The SDC sets no clock-path transition, so no stage repairs it and the own
+  clock-slew check has no limit to hold; runs 018 and 020 passed the
+  sign-off's clocks group.
 - Design review row 26: the abort run now installs 90 flows again after a
   retire with a partial header or an open record, and fails when the context
   pipeline's clear of its loop register is taken out. A scanner without its
