@@ -227,6 +227,14 @@ route, 29.9 ps apart against 25 allowed (core_clk -23.4 against -3.7 ps,
 19.7 ps). The crypto_clk miss is on the optimistic side of the estimate and
 was not traced to its paths in this record.
 
+Self-test of the own checks
+---------------------------
+
+``make checks-selftest THREADS=8`` with the checks of commit 0e1a630 on run
+027's databases and views, 32.8 minutes: 18 bad inputs failed as expected,
+none did not, none was left out (the netlist comparison and the
+copy-register, timing-model and abstract checks included).
+
 Not done
 --------
 

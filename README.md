@@ -336,9 +336,10 @@ The project's own checks, each seen to fail once on a bad input:
 `make signoff-own` runs all twelve, the netlist comparison included, and
 fails if any fails; `make signoff` runs it beside the sign-off run, with its
 log in build/signoff_own.log. `make checks-selftest` feeds each its bad input (not in CI). Its whole run
-with the checks of commit 7b020fc, the netlist comparison and the two new
-checks included, on run 021's databases and views: 14 checks failed as
-expected on their bad inputs, none did not, none was left out.
+with the checks of commit 0e1a630 on run 027's databases and views
+(THREADS=8, 32.8 minutes): 18 bad inputs failed as expected across the
+twelve checks (copy_registers on four, pins_channels on three, guard_bands
+on two beside a pass on good reports), none did not, none was left out.
 
 ## Hand-off views
 
