@@ -48,6 +48,12 @@ Clocks and resets
      - 1
      - active low, asynchronous, resets the whole block (see Reset)
 
+The periods are nominal, and neither may be shorter. crypto_clk may run at
+any period above 2/3 and below 3/2 of core_clk's, the range that the plan's
+reset derivation needs. The minimum reset length (see Reset) is counted in
+cycles of the slower clock, and the rates in the plan hold at the nominal
+periods.
+
 Segment input (core_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -238,7 +244,9 @@ Scan
      - 16
      - chain outputs, tied low in the RTL
 
-In functional use scan_en and scan_mode are low. The flow replaces every flop by
+In functional use scan_en and scan_mode are low. With scan_mode high and
+scan_en low the block works as in functional use, except that the resets
+bypass the synchronizers (see Reset). The flow replaces every flop by
 a scan flop and stitches 16 chains between scan_in and scan_out.
 
 Handshakes
@@ -510,6 +518,11 @@ fragment boundaries. A flow has at most one open record at a time. A lane must
 accept the words of one record while other records on it are still open, and
 must never wait for a record's later words before accepting the next word.
 
+The block cuts each fragment into pieces at beat boundaries, and an abort word
+is a piece of its own. Pieces reach the lanes' staging in stream order, so a
+piece that waits for space on its lane holds back every later piece, on every
+lane, and the configuration responses behind them.
+
 Lane choice
 ~~~~~~~~~~~
 
@@ -585,7 +598,9 @@ two records, the input may also be held while one or two slots are still free.
 Configuration responses wait for their descriptor in an 8-entry queue, and the
 input is also held while that queue is full, so a run of configuration packets
 behind a record whose completion is slow can hold the input with only a few
-tags in flight.
+tags in flight. Both holds act at the input, so up to eight beats that were
+already taken, configuration packets included, wait inside the block for a
+slot or a queue entry. None of them is lost.
 
 desc_data holds while desc_valid is high and desc_ready low.
 
@@ -669,7 +684,8 @@ Configuration response
      - 0 done, 1 refused, 2 not installed, 3 unknown opcode
    * - 47:32
      - dropped
-     - dropped-completion count, read when the descriptor is first presented
+     - dropped-completion count, read when the tracker releases the response,
+       at a time between its making and its first presentation
    * - 31:0
      - expected
      - the flow's E after the operation, 0 if the flow is not installed then

@@ -695,11 +695,12 @@ to the parent.
 Timing
 ------
 
-Setup and hold are closed at SS (0.63 V, 100 C) with maximum RC, and hold
-also at FF (0.77 V, 0 C) with minimum RC. Cells and nets get 5% derates, early and late. The macros have
-only a typical view and get 10%, so their 218 ps clock to output is timed as
-240 ps. Both clocks have 30 ps setup uncertainty and 8 ps hold uncertainty.
-The shift mode runs both clocks at 10 ns.
+Setup and hold are closed at SS (0.63 V, 100 C), and hold also at FF (0.77 V,
+0 C), on the kit's single extraction, which has no RC corners. Cells and nets
+get 5% derates, early and late. The macros have only a typical view and get
+10%, so their 218 ps clock to output is timed as 240 ps. Both clocks have
+30 ps setup uncertainty and 8 ps hold uncertainty. The shift mode runs both
+clocks at 10 ns.
 
 Every port is registered next to its pin, so the part of the period left inside
 covers one flop and the wire to the pin.

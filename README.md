@@ -46,6 +46,11 @@ the typical corner (worst 104.9 ps), which the flow does not hold, since
 the SDC sets no clock-path limit (open). Release 1.0 waits for a clean
 run of a commit that holds those corrections.
 
+In every timing figure of this README, paths into and out of the 14 SRAM
+macros are timed on the macros' typical-only Liberty at every corner, with
+their clock to output derated by 10%, so the slacks of those paths are
+estimates.
+
 Run 027 by stage (core_clk setup at the slow corner against each stage's
 guard band, hold at the fast corner; crypto_clk is above +99 ps at every
 stage):
