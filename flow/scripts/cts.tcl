@@ -72,6 +72,13 @@ puts "CTS [llength $detached] macro clock pins detached for the build"
 # packer's slot gates' enables (-125 ps before repair on run 021's placement).
 # The tree is built on the root nets alone, and each gate drives its group of
 # at most icg_split_size registers itself.
+# The specification limits clock-pin slew to 60 ps at the typical corner.
+# The tree is built and repaired to that limit at the slow corner, where the
+# slews are about a third higher, so that routing has room: on run 027 the
+# tree left 126 register clock pins over the limit after routing, on leaf
+# nets of BUFx24 tree buffers with up to 25 loads and on ICGx4 gate copies
+# with 14 to 16 registers spread over up to 115 um.
+set clock_slew_limit 60.0
 set root_nets {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -93,6 +100,7 @@ foreach clock [all_clocks] {
 }
 puts "CTS tree on [llength $root_nets] root nets: [join $root_nets {, }]"
 repair_clock_inverters
+configure_cts_characterization -max_slew $clock_slew_limit
 clock_tree_synthesis -buf_list $::clock_cells -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -no_insertion_delay -clk_nets $root_nets
 puts "CTS tree built after [elapsed]"
@@ -234,6 +242,94 @@ estimate_parasitics -placement
 hold_test_pins 0
 repair_design
 hold_test_pins 1
+
+# CLOCK SLEW REPAIR
+# A gate copy over the limit becomes an ICGx8DC, and a tree buffer below
+# BUFx24 becomes one. A driver that is already the strongest of its kind
+# gets a copy on its own input, and the two share its loads by position.
+proc clock_net_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set pin [get_pins [$iterm getName]]
+      set worst [expr { max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+    }
+  }
+  return $worst
+}
+
+proc repair_clock_slew { limit rounds } {
+  set block [ord::get_db_block]
+  set strongest_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+  set strongest_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  set sized 0
+  set copied 0
+  set_propagated_clock [all_clocks]
+  for { set round 0 } { $round <= $rounds } { incr round } {
+    estimate_parasitics -placement
+    set over {}
+    foreach inst [$block getInsts] {
+      set master_name [[$inst getMaster] getName]
+      set gate [string match ICG* $master_name]
+      if { !$gate && [lsearch -exact $::clock_cells $master_name] < 0 } {
+        continue
+      }
+      set output [$inst findITerm [expr { $gate ? "GCLK" : "Y" }]]
+      set net [$output getNet]
+      if { $net eq "NULL" || ![sta::is_clock [sta::find_pin [$output getName]]] } {
+        continue
+      }
+      if { [clock_net_slew $net] > $limit } {
+        lappend over [list $inst $net $gate]
+      }
+    }
+    if { [llength $over] == 0 || $round == $rounds } {
+      break
+    }
+    foreach entry $over {
+      lassign $entry inst net gate
+      set strongest [expr { $gate ? $strongest_gate : $strongest_buffer }]
+      if { [$inst getMaster] ne $strongest } {
+        $inst swapMaster $strongest
+        incr sized
+        continue
+      }
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lassign [sink_xy $iterm] x y
+          lappend sinks [list $iterm $x $y]
+        }
+      }
+      if { [llength $sinks] < 2 } {
+        continue
+      }
+      lassign [split_sinks $sinks [expr { ([llength $sinks] + 1) / 2 }]] kept moved
+      set copy [odb::dbInst_create $block $strongest "[$inst getName]_slew[incr copied]"]
+      foreach iterm [$inst getITerms] {
+        set pin_net [$iterm getNet]
+        if { [$iterm isInputSignal] && $pin_net ne "NULL" } {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect $pin_net
+        }
+      }
+      set copy_net [odb::dbNet_create $block "[$net getName]_slew$copied"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm [expr { $gate ? "GCLK" : "Y" }]] connect $copy_net
+      foreach sink $moved {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      move_to_middle $inst $kept
+      move_to_middle $copy $moved
+    }
+  }
+  unset_propagated_clock [all_clocks]
+  return [list $sized $copied [llength $over]]
+}
+
+lassign [repair_clock_slew $clock_slew_limit 4] sized copied left
+puts "CTS clock slew repair: $sized drivers sized up, $copied copies, $left nets still over $clock_slew_limit ps"
 
 # LEAF BALANCING
 # The builder balances the clock gates and the free registers as sinks of one
@@ -538,6 +634,8 @@ foreach entry $detached {
     [um $best_distance] [expr { $register_arrival - [net_arrival $best] }]]
 }
 unset_propagated_clock [all_clocks]
+lassign [repair_clock_slew $clock_slew_limit 4] sized copied left
+puts "CTS clock slew repair after balancing: $sized drivers sized up, $copied copies, $left nets still over $clock_slew_limit ps"
 if { $unplaced > 0 } {
   utl::warn FLW 45 "$unplaced macro clock pins found no register leaf and went back to their root net."
 }
