@@ -28,8 +28,10 @@ module trs_reset_sync #(
   assign reset_any = ~local_sync[1] | ~remote_sync[1];
 
   // HOLD STRETCH
+  // Loaded from the domain reset rather than the synchronized pins, so that in scan
+  // mode the stretch starts and ends with the reset the units see.
   always_ff @(posedge clk) begin
-    if (reset_any) begin
+    if (!rst_n) begin
       hold_count <= COUNT_BITS'(HOLD);
       hold_q <= 1'b1;
     end else begin

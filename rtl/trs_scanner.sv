@@ -175,6 +175,10 @@ module trs_scanner (
     if (start + 2 >= 0 && have[2] && hb[2] != 8'd3) begin
       bad = 1'b1;
     end
+    // Byte 3 is judged on its own, so a header whose byte 3 ends the beat fails there.
+    if (start + 3 >= 0 && have[3] && hb[3] > 8'h48) begin
+      bad = 1'b1;
+    end
     if (have[4] && length > 16'd18432) begin
       bad = 1'b1;
     end

@@ -134,7 +134,7 @@ module trs_seg_in (
     end else begin
       hold_valid <= hold_load | (hold_valid & ~hold_consume);
       skid_valid <= skid_valid_next;
-      hold_ready <= ~skid_valid_next;
+      hold_ready <= ~skid_valid_next & rst_n;
     end
   end
 
