@@ -56,17 +56,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=long",
-      "+test=forward",
+      "+test=long +then=same",
+      "+test=mixed +segment=1460 +record=64 +seeds=1,2,3,4",
+      "+test=mixed +segment=1460 +record=1460 +seeds=1,2,3,4",
+      "+test=mixed +segment=256 +record=64 +seeds=3,9,15,17",
+      "+test=forward +then=abort",
       "+test=headers +carries +pairs",
-      "+test=abort",
-      "+test=rearm",
-      "+test=malformed",
+      "+test=rearm +then=malformed",
       "+test=pressure",
       "+test=reset_core +seed=1",
       "+test=reset_crypto +seed=2",
-      "+test=reset_both +seed=3",
-      "+test=reset_mixed +seed=4"
+      "+test=reset_both +then=reset_mixed +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

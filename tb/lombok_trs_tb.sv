@@ -705,6 +705,15 @@ module lombok_trs_tb;
   bit      flush_prev = 1'b0;
   int      held_at_reset = 0;
 
+  // Edges after the pin at which each domain's reset was seen to act: desc_valid falling
+  // while its descriptor waits, lane_cpl_ready falling with no completion taken.
+  int      core_reset_edge = 0;
+  bit      desc_wait_prev = 1'b0;
+  int      crypto_reset_edge = 0;
+  int      flush_rise_edge = 0;
+  int      flush_fall_edge = 0;
+  bit [3:0] cpl_free_prev = '0;
+
   // DRIVER STATE
   trs_segment seg_queue[$];
   trs_segment seg_current = null;
@@ -720,6 +729,7 @@ module lombok_trs_tb;
   bit      measuring = 1'b0;
   longint  measure_valid_cycles = 0;
   longint  measure_beats = 0;
+  longint  measure_cycles = 0;
   event    sop_accepted;
   longint  sop_cycle = 0;          // cycle of the latest first beat accepted
   longint  sop_spacing = 0;        // cycles between the latest two first beats
@@ -786,6 +796,13 @@ module lombok_trs_tb;
             lane_rec_seq[k*64 +: 64], lane_tag[k*9 +: 9], 17'd0};
   endfunction
 
+  function automatic string scan_note();
+    if (scan_mode) begin
+      return " (scan mode)";
+    end
+    return "";
+  endfunction
+
   // CORE DOMAIN: reset window, driver, descriptor sink
   always @(posedge core_clk) begin
     core_cycle++;
@@ -801,7 +818,7 @@ module lombok_trs_tb;
     end
     core_prev_low = pins_low;
     if (scan_mode) begin
-      core_in_reset = (core_fall_edges >= 3) && (core_rise_edges <= 1);
+      core_in_reset = (core_fall_edges >= 2) && (core_rise_edges <= 1);
     end else begin
       core_in_reset = (core_fall_edges >= 5) && (core_rise_edges <= 3);
     end
@@ -809,6 +826,30 @@ module lombok_trs_tb;
       core_started = 1'b1;
     end
     core_quiet = core_started && !pins_low && (core_rise_edges > 6);
+
+    // CORE RESET EDGE
+    // seg_ready must be low from the edge at which desc_valid drops, and no beat is taken
+    // until the domain leaves reset.
+    if (pins_low && core_fall_edges == 1) begin
+      core_reset_edge = 0;
+    end
+    if (desc_wait_prev && desc_valid === 1'b0 && core_reset_edge == 0 &&
+        (pins_low || core_rise_edges <= (scan_mode ? 1 : 4))) begin
+      core_reset_edge = core_fall_edges;
+      if (core_fall_edges < (scan_mode ? 2 : 4)) begin
+        bench_fail($sformatf("desc_valid fell at core edge %0d after the reset pin, before the core reset can act",
+                             core_fall_edges - 1));
+      end
+      if (seg_ready !== 1'b0) begin
+        bench_fail($sformatf("seg_ready still high after core edge %0d from the reset pin, at which desc_valid fell%s",
+                             core_fall_edges - 1, scan_note()));
+      end
+    end
+    if (core_reset_edge > 0 && (pins_low || core_rise_edges <= (scan_mode ? 1 : 3)) && seg_valid && seg_ready) begin
+      bench_fail($sformatf("beat accepted at core edge %0d after the reset pin, desc_valid having fallen at edge %0d",
+                           core_fall_edges, core_reset_edge - 1));
+    end
+    desc_wait_prev = core_started && desc_valid === 1'b1 && desc_ready === 1'b0;
 
     // RESET AND X CHECKS
     if (core_in_reset) begin
@@ -853,6 +894,7 @@ module lombok_trs_tb;
       stall_cycles++;
     end
     if (measuring) begin
+      measure_cycles++;
       if (seg_valid) begin
         measure_valid_cycles++;
       end
@@ -993,7 +1035,7 @@ module lombok_trs_tb;
     end
     crypto_prev_low = pins_low;
     if (scan_mode) begin
-      crypto_in_reset = (crypto_fall_edges >= 3) && (crypto_rise_edges <= 1);
+      crypto_in_reset = (crypto_fall_edges >= 2) && (crypto_rise_edges <= 1);
     end else begin
       crypto_in_reset = (crypto_fall_edges >= 5) && (crypto_rise_edges <= 3);
     end
@@ -1015,11 +1057,44 @@ module lombok_trs_tb;
       if ($isunknown(lane_valid) || $isunknown(lane_cpl_ready) || $isunknown(lane_flush)) begin
         bench_fail("lane_valid, lane_cpl_ready or lane_flush unknown after reset");
       end
-      if (crypto_fall_edges >= 5 && crypto_rise_edges <= 17 && lane_flush !== 1'b1) begin
-        bench_fail($sformatf("lane_flush low %0d crypto cycles after the reset pins rose", crypto_rise_edges));
+    end
+
+    // FLUSH WINDOW
+    // The crypto reset asserts and ends at the third or fourth edge after the pins (the first
+    // with scan_mode high), and lane_flush falls 16 cycles after its end.
+    if (pins_low && crypto_fall_edges == 1) begin
+      crypto_reset_edge = 0;
+      flush_rise_edge = 0;
+      flush_fall_edge = 0;
+    end
+    if (crypto_started) begin
+      if (crypto_fall_edges >= (scan_mode ? 2 : 5) && crypto_rise_edges <= (scan_mode ? 17 : 19) &&
+          lane_flush !== 1'b1) begin
+        bench_fail($sformatf("lane_flush low after crypto edge %0d from the reset pin's fall%s%s", crypto_fall_edges - 1,
+                             pins_low ? string'("") : $sformatf(" and %0d from the rise", crypto_rise_edges - 1),
+                             scan_note()));
       end
-      if (crypto_rise_edges >= 24 && lane_flush !== 1'b0) begin
-        bench_fail($sformatf("lane_flush still high %0d crypto cycles after the reset pins rose", crypto_rise_edges));
+      if (crypto_rise_edges >= (scan_mode ? 18 : 21) && lane_flush !== 1'b0) begin
+        bench_fail($sformatf("lane_flush still high after crypto edge %0d from the reset pins' rise%s",
+                             crypto_rise_edges - 1, scan_note()));
+      end
+      if ((cpl_free_prev & ~lane_cpl_ready) != '0 && crypto_reset_edge == 0 &&
+          (pins_low || crypto_rise_edges <= (scan_mode ? 1 : 4))) begin
+        crypto_reset_edge = crypto_fall_edges;
+        if (crypto_fall_edges < (scan_mode ? 2 : 4)) begin
+          bench_fail($sformatf("lane_cpl_ready %b fell at crypto edge %0d after the reset pin, before the crypto reset can act",
+                               lane_cpl_ready, crypto_fall_edges - 1));
+        end
+        if (lane_flush !== 1'b1) begin
+          bench_fail($sformatf("lane_flush still low after crypto edge %0d from the reset pin, at which lane_cpl_ready fell%s",
+                               crypto_fall_edges - 1, scan_note()));
+        end
+      end
+      if (lane_flush === 1'b1 && !flush_prev && flush_rise_edge == 0) begin
+        flush_rise_edge = crypto_fall_edges;
+      end
+      if (lane_flush === 1'b0 && flush_prev && !pins_low && flush_fall_edge == 0) begin
+        flush_fall_edge = crypto_rise_edges;
       end
     end
     // Lanes drop what they take while lane_flush is high, so no word may be offered then (checked
@@ -1103,6 +1178,9 @@ module lombok_trs_tb;
           lane_ready_next[k] = rng.chance(lane_ready_percent[k]);
         end
       end
+    end
+    for (int k = 0; k < LANES; k++) begin
+      cpl_free_prev[k] = crypto_started && lane_cpl_ready[k] === 1'b1 && lane_cpl_valid[k] !== 1'b1;
     end
     if (presented > 1) begin
       same_cycle_completions++;
@@ -1672,51 +1750,173 @@ module lombok_trs_tb;
     drain("workload");
   endtask
 
-  task automatic test_long();
-    int eight[8];
-    int four[4];
-    int segment_count;
-    longint beats0;
-    longint cycles0;
-    eight = '{100, 201, 302, 403, 504, 605, 706, 807};
-    four = '{900, 901, 902, 903};
-    segment_count = 96;
-    void'($value$plusargs("segments=%d", segment_count));
-    foreach (eight[i]) begin
-      sender(eight[i]).body_min = 16379;
-      sender(eight[i]).body_max = 16379;
-      install(eight[i]);
+  // SUSTAINED RATE
+  // Lanes and descriptors always ready, each completion 10 to 60 crypto cycles after its eor
+  // word, and seg_valid high in every cycle. Beats are counted over a window after a warm-up.
+  // Every window of the run prints its figure before a window below one beat a cycle fails it.
+  localparam int PICK_TURN = 0;
+  localparam int PICK_RANDOM = 1;
+  localparam int PICK_SAME = 2;     // the previous segment's flow again with 30% chance
+
+  int      rate_flows[$];
+  int      rate_pick = PICK_TURN;
+  int      rate_segment = 1460;
+  bit      rate_feeding = 1'b0;
+  bit      rate_feeder_done = 1'b1;
+  string   rate_misses[$];
+
+  task automatic rate_feeder();
+    int previous;
+    int n;
+    previous = 0;
+    n = 0;
+    rate_feeder_done = 1'b0;
+    while (rate_feeding) begin
+      int pick;
+      throttle(12);
+      if (!rate_feeding) begin
+        break;
+      end
+      case (rate_pick)
+        PICK_TURN: pick = n % rate_flows.size();
+        PICK_RANDOM: pick = rng.below(rate_flows.size());
+        default: begin
+          if (rng.chance(30)) begin
+            pick = previous;
+          end else begin
+            pick = (previous + 1 + rng.below(rate_flows.size() - 1)) % rate_flows.size();
+          end
+        end
+      endcase
+      send(take(rate_flows[pick], rate_segment));
+      previous = pick;
+      n++;
     end
-    foreach (four[i]) begin
-      sender(four[i]).body_min = 16379;
-      sender(four[i]).body_max = 16379;
-      install(four[i]);
+    rate_feeder_done = 1'b1;
+  endtask
+
+  // Flows 0 to flow_count - 1, installed at a record start and, with random_start, first sent
+  // a random part of a record.
+  task automatic rate_window(string name, int flow_count, int segment_bytes, int record_bytes, int pick,
+                             bit random_start, int warm_cycles, int window_cycles);
+    int units[LANES];
+    int figure;
+    cpl_delay_min = 10;
+    cpl_delay_max = 60;
+    hold_lanes(100);
+    desc_ready_percent = 100;
+    rate_flows.delete();
+    for (int flow = 0; flow < flow_count; flow++) begin
+      sender(flow).body_min = record_bytes - 5;
+      sender(flow).body_max = record_bytes - 5;
+      install(flow);
+      rate_flows.push_back(flow);
     end
-    // stagger the eight flows so that their records end at different times
-    foreach (eight[i]) begin
-      send(take(eight[i], 1460 * (i + 1) / 2));
+    if (random_start) begin
+      foreach (rate_flows[i]) begin
+        int part;
+        part = rng.below(record_bytes);
+        if (part > 0) begin
+          send_paced(take(rate_flows[i], part), 12);
+        end
+      end
     end
-    wait_sent();
+    rate_pick = pick;
+    rate_segment = segment_bytes;
+    rate_feeding = 1'b1;
+    fork
+      rate_feeder();
+    join_none
+    wait_cycles(warm_cycles);
+
+    foreach (units[k]) units[k] = sb.lane_units[k];
+    stalls_same_flow = 0;
+    stalls_other_flow = 0;
+    stalls_later = 0;
+    measure_cycles = 0;
+    measure_valid_cycles = 0;
+    measure_beats = 0;
     measuring = 1'b1;
-    for (int n = 0; n < segment_count; n++) begin
-      send_paced(take(eight[n % 8], 1460), 6);
+    while (measure_cycles < longint'(window_cycles)) begin
+      @(posedge core_clk);
     end
-    wait_sent();
-    beats0 = measure_beats;
-    cycles0 = measure_valid_cycles;
-    $display("FIGURE long8_beats_per_kcycle %0d", int'(measure_beats * 1000 / measure_valid_cycles));
-    for (int n = 0; n < segment_count; n++) begin
-      send_paced(take(four[n % 4], 1460), 6);
-    end
-    wait_sent();
     measuring = 1'b0;
-    $display("FIGURE long4_beats_per_kcycle %0d", int'((measure_beats - beats0) * 1000 / (measure_valid_cycles - cycles0)));
-    $display("FIGURE long_beats_per_kcycle %0d", int'(measure_beats * 1000 / measure_valid_cycles));
-    $display("NOTE long: %0d beats in %0d cycles with seg_valid high, units per lane %p", measure_beats,
-             measure_valid_cycles, sb.lane_units);
-    $display("NOTE long: stalls on a first beat of the same flow %0d, of another flow %0d, on later beats %0d",
-             stalls_same_flow, stalls_other_flow, stalls_later);
-    drain("long");
+    rate_feeding = 1'b0;
+    while (!rate_feeder_done) begin
+      @(posedge core_clk);
+    end
+
+    figure = int'(measure_beats * 1000 / measure_cycles);
+    $display("FIGURE %s_beats_per_kcycle %0d", name, figure);
+    $display("NOTE %s: %0d beats in %0d cycles; stalls on a first beat of the same flow %0d, of another flow %0d, on later beats %0d; units per lane %0d/%0d/%0d/%0d",
+             name, measure_beats, measure_cycles, stalls_same_flow, stalls_other_flow, stalls_later,
+             sb.lane_units[0] - units[0], sb.lane_units[1] - units[1], sb.lane_units[2] - units[2],
+             sb.lane_units[3] - units[3]);
+    if (measure_valid_cycles != measure_cycles) begin
+      bench_fail($sformatf("bench error: %s: seg_valid high in %0d of the %0d measured cycles", name,
+                           measure_valid_cycles, measure_cycles));
+    end
+    if (figure < 1000) begin
+      rate_misses.push_back($sformatf("%s %0d", name, figure));
+    end
+    drain(name);
+  endtask
+
+  // Between windows the block is reset and every flow starts afresh.
+  task automatic rate_restart();
+    pulse_reset(1'b1, 1'b1, reset_minimum);
+    senders.delete();
+    wait_cycles(40);
+  endtask
+
+  task automatic rate_verdict();
+    string text;
+    if (rate_misses.size() > 0) begin
+      text = rate_misses[0];
+      for (int i = 1; i < rate_misses.size(); i++) begin
+        text = {text, ", ", rate_misses[i]};
+      end
+      bench_fail($sformatf("below 1,000 beats per 1,000 cycles: %s", text));
+    end
+    rate_misses.delete();
+  endtask
+
+  // 1,460-byte segments of back-to-back 16,384-byte records, flows in turn
+  task automatic test_long();
+    rate_window("long8", 8, 1460, 16384, PICK_TURN, 1'b0, 5000, 40000);
+    rate_restart();
+    rate_window("long4", 4, 1460, 16384, PICK_TURN, 1'b0, 5000, 40000);
+  endtask
+
+  // 16 flows from random places in their records, the flow of each segment drawn at random,
+  // one window for each of four seeds (+seeds=a,b,c,d)
+  task automatic test_mixed();
+    int segment_bytes;
+    int record_bytes;
+    string seeds_text;
+    int seeds[4];
+    segment_bytes = 1460;
+    record_bytes = 64;
+    seeds_text = "1,2,3,4";
+    void'($value$plusargs("segment=%d", segment_bytes));
+    void'($value$plusargs("record=%d", record_bytes));
+    void'($value$plusargs("seeds=%s", seeds_text));
+    if ($sscanf(seeds_text, "%d,%d,%d,%d", seeds[0], seeds[1], seeds[2], seeds[3]) != 4) begin
+      bench_fail($sformatf("mixed: +seeds=%s is not four seeds", seeds_text));
+    end
+    foreach (seeds[i]) begin
+      if (i > 0) begin
+        rate_restart();
+      end
+      rng = new(64'(seeds[i]) * 64'd1000003 + 64'(segment_bytes) * 64'd65536 + 64'(record_bytes));
+      rate_window($sformatf("mixed%0dx%0d_seed%0d", segment_bytes, record_bytes, seeds[i]), 16, segment_bytes,
+                  record_bytes, PICK_RANDOM, 1'b1, 3000, 20000);
+    end
+  endtask
+
+  // 64-byte segments and records over 16 flows, runs of one flow
+  task automatic test_same();
+    rate_window("same64", 16, 64, 64, PICK_SAME, 1'b1, 3000, 30000);
   endtask
 
   task automatic test_forward();
@@ -2447,10 +2647,196 @@ module lombok_trs_tb;
     end
   endtask
 
+  // LENGTH HIGH BYTE AT THE END OF A BEAT
+  // Byte 3 above 0x48 fails by itself when it is the last byte of its beat, whether byte 4
+  // follows in the next beat, in the next segment or not at all. Layouts:
+  //   0  header in mid-segment, bytes 0 to 3 ending beat 0 or 1
+  //   1  bytes 0 to 3 ending the segment, all in its last beat (of 4, 32 or 20 bytes)
+  //   2  bytes 0 to 3 ending the segment, bytes 0 to split-1 in the beat before
+  //   3  bytes 0 to split-1 ending one segment, bytes split to 3 the whole next segment
+  // The model's outcome is checked against the bad-header rule as well: no record for
+  // layouts 0 and 1, a record of split bytes aborted for layouts 2 and 3.
+  function automatic void expect_bad_header(string where, trs_segment s, int carried, int unit_length,
+                                            bit [63:0] rec_seq);
+    trs_desc unit_desc;
+    trs_desc abort_desc;
+    trs_flow f;
+    f = sb.model.flows[s.flow];
+    unit_desc = (s.next_index > s.first_index) ? sb.model.descs[s.next_index - 1] : null;
+    abort_desc = (s.next_index - 1 > s.first_index) ? sb.model.descs[s.next_index - 2] : null;
+    if (unit_desc == null || unit_desc.unit == null || !unit_desc.unit.raw || unit_desc.unit.reason != PASS_BAD_HEADER ||
+        unit_desc.unit.bytes.size() != unit_length) begin
+      bench_fail($sformatf("bench error: %s: the model gives %s, expected a bad-header unit of %0d bytes", where,
+                           sb.model.describe_segment(s), unit_length));
+    end
+    if (carried < 0 && abort_desc != null && abort_desc.unit != null && abort_desc.unit.abort) begin
+      bench_fail($sformatf("bench error: %s: the model aborts a record (%s)", where, sb.model.describe_segment(s)));
+    end
+    if (carried >= 0 && (abort_desc == null || abort_desc.unit == null || !abort_desc.unit.abort ||
+                         abort_desc.unit.reason != RECORD_BAD_HEADER || abort_desc.unit.bytes.size() != carried)) begin
+      bench_fail($sformatf("bench error: %s: the model gives %s, expected a record of %0d bytes aborted", where,
+                           sb.model.describe_segment(s), carried));
+    end
+    if (f.in_sync || f.rec_seq != rec_seq) begin
+      bench_fail($sformatf("bench error: %s: model flow state %s, expected out of sync at record sequence %0d", where,
+                           sb.model.flow_state(s.flow), rec_seq));
+    end
+  endfunction
+
+  task automatic byte3_case(int flow, int layout, int split, byte unsigned high, bit rearm);
+    byte unsigned bytes[$];
+    byte unsigned rest[$];
+    bit [31:0] seq;
+    bit [63:0] record;
+    trs_segment s;
+    int start;
+    int carried;
+    int records;
+    string where;
+    where = $sformatf("byte 3 of %02x, layout %0d split %0d flow %0d", high, layout, split, flow);
+    seq = rng.next();
+    record = {rng.next()};
+    send(cfg(10'(flow), OP_INSTALL, seq, record));
+    records = 0;
+    case (layout)
+      0: start = 32 * split + 28;
+      1: start = (split == 0) ? 0 : ((split == 1) ? 60 : 80);
+      2: start = 32 - split;
+      default: start = rng.range(5, 60);
+    endcase
+    if (start > 0) begin
+      good_record(bytes, start);
+      records = 1;
+    end
+    bytes.push_back(8'd23);
+    bytes.push_back(8'h03);
+    bytes.push_back(8'h03);
+    bytes.push_back(high);
+    if (layout == 3) begin
+      repeat (4 - split) rest.push_front(bytes.pop_back());
+      send(bytes_segment(10'(flow), seq, bytes));
+      seq += 32'(bytes.size());
+      bytes = rest;
+    end else if (layout == 0) begin
+      random_bytes(bytes, rng.range(1, 40));
+    end
+    s = bytes_segment(10'(flow), seq, bytes);
+    send(s);
+    seq += 32'(bytes.size());
+    carried = (layout >= 2) ? split : -1;
+    expect_bad_header(where, s, carried, (layout >= 2) ? 4 - split : bytes.size() - start,
+                      record + 64'(records) + 64'(carried >= 0));
+
+    // the next segment, with or without a re-arm at its start
+    if (rearm) begin
+      send(cfg(10'(flow), OP_REARM, seq, record + 64'd100));
+      if (sb.model.descs[sb.model.next_index - 1].result != RESULT_DONE) begin
+        bench_fail($sformatf("bench error: %s: the model refuses the re-arm", where));
+      end
+    end
+    bytes.delete();
+    good_record(bytes, 40);
+    good_record(bytes, 9);
+    s = bytes_segment(10'(flow), seq, bytes);
+    send(s);
+    seq += 32'(bytes.size());
+    if (!rearm) begin
+      if (sb.model.descs[s.first_index].unit == null || sb.model.descs[s.first_index].unit.reason != PASS_OUT_OF_SYNC) begin
+        bench_fail($sformatf("bench error: %s: the model does not pass the next segment as out of sync", where));
+      end
+      send(cfg(10'(flow), OP_REARM, seq, record + 64'd200));
+      bytes.delete();
+      good_record(bytes, 30);
+      send(bytes_segment(10'(flow), seq, bytes));
+    end
+  endtask
+
+  task automatic test_byte3();
+    byte unsigned highs[3];
+    int flow;
+    highs = '{8'h49, 8'h80, 8'hFF};
+
+    // three beats: a 28-byte record, the header 16 03 03 49 00 from byte 28, 40 bytes of data
+    begin
+      byte unsigned bytes[$];
+      trs_segment s;
+      send(cfg(10'd9, OP_INSTALL, 32'd100, 64'd50));
+      push_header(bytes, 8'd23, 16'h0303, 16'd23);
+      random_bytes(bytes, 23);
+      push_header(bytes, 8'h16, 16'h0303, 16'h4900);
+      random_bytes(bytes, 40);
+      s = bytes_segment(10'd9, 32'd100, bytes);
+      send(s);
+      expect_bad_header("byte 3 ending beat 0, flow 9", s, -1, 45, 64'd51);
+      send(cfg(10'd9, OP_REARM, 32'd173, 64'd60));
+      bytes.delete();
+      good_record(bytes, 50);
+      send(bytes_segment(10'd9, 32'd173, bytes));
+    end
+
+    // byte 3 of 0x48 ending a beat: byte 4 decides, in the next beat or segment
+    begin
+      byte unsigned bytes[$];
+      byte unsigned rest[$];
+      trs_segment s;
+      send(cfg(10'd10, OP_INSTALL, 32'd500, 64'd7));
+      good_record(bytes, 28);
+      push_header(bytes, 8'd23, 16'h0303, 16'h4801);
+      random_bytes(bytes, 20);
+      s = bytes_segment(10'd10, 32'd500, bytes);
+      send(s);
+      expect_bad_header("byte 3 of 48 ending beat 0, byte 4 of 01", s, 4, bytes.size() - 32, 64'd9);
+
+      send(cfg(10'd11, OP_INSTALL, 32'd900, 64'd3));
+      bytes.delete();
+      good_record(bytes, 30);
+      push_header(bytes, 8'd21, 16'h0303, 16'h4801);
+      rest.push_back(bytes.pop_back());
+      rest.push_front(bytes.pop_back());
+      rest.push_front(bytes.pop_back());
+      send(bytes_segment(10'd11, 32'd900, bytes));
+      random_bytes(rest, 30);
+      bytes.delete();
+      bytes.push_back(rest.pop_front());
+      bytes.push_back(rest.pop_front());
+      send(bytes_segment(10'd11, 32'd932, bytes));
+      s = bytes_segment(10'd11, 32'd934, rest);
+      send(s);
+      expect_bad_header("byte 3 of 48 as the last byte of a segment, byte 4 of 01 opening the next", s, 4, rest.size(),
+                        64'd5);
+
+      send(cfg(10'd12, OP_INSTALL, 32'd0, 64'd0));
+      bytes.delete();
+      good_record(bytes, 28);
+      good_record(bytes, 18437);
+      good_record(bytes, 20);
+      send(bytes_segment(10'd12, 32'd0, bytes));
+      if (sb.model.flows[12].rec_seq != 64'd3 || !sb.model.flows[12].in_sync) begin
+        bench_fail($sformatf("bench error: longest record with byte 3 of 48 ending beat 0: model flow state %s",
+                             sb.model.flow_state(10'd12)));
+      end
+    end
+
+    flow = 880;
+    foreach (highs[h]) begin
+      for (int split = 0; split < 2; split++) begin
+        byte3_case(flow++, 0, split, highs[h], 1'b1);
+      end
+      for (int layout = 1; layout <= 3; layout++) begin
+        for (int split = (layout == 1) ? 0 : 1; split <= ((layout == 1) ? 2 : 3); split++) begin
+          byte3_case(flow++, layout, split, highs[h], 1'b0);
+          byte3_case(flow++, layout, split, highs[h], 1'b1);
+        end
+      end
+      wait_sent();
+    end
+  endtask
+
   task automatic test_malformed();
     int flow;
     later_junk = 1'b1;
     flow = 800;
+    test_byte3();
     for (int defect = 0; defect < 6; defect++) begin
       for (int place = 0; place < 6; place++) begin
         byte unsigned bytes[$];
@@ -2828,12 +3214,115 @@ module lombok_trs_tb;
     scan_mode = 1'b0;
   endtask
 
+  // RESET EDGES
+  // A configuration response waits with desc_ready low, beats go in with seg_ready high and
+  // every lane can take a completion. The pins then fall between edges of both clocks, and
+  // the edges at which desc_valid, seg_ready, lane_cpl_ready and lane_flush change are
+  // checked against the reset timing.
+  bit edge_feeding = 1'b0;
+
+  task automatic edge_feeder();
+    while (edge_feeding) begin
+      throttle(4);
+      if (edge_feeding) begin
+        raw_unit(1012 + rng.below(8), rng.range(2, 8));
+      end
+    end
+  endtask
+
+  task automatic reset_edges(bit core, bit crypto, bit scan);
+    string where;
+    bit ready;
+    int tries;
+    if (core && crypto) begin
+      where = "reset edges (both pins";
+    end else if (core) begin
+      where = "reset edges (core pin";
+    end else begin
+      where = "reset edges (crypto pin";
+    end
+    if (scan) begin
+      where = {where, ", scan mode"};
+    end
+    where = {where, ")"};
+    cpl_delay_min = 10;
+    cpl_delay_max = 60;
+    hold_lanes(100);
+    drain({where, ", before"});
+    @(posedge core_clk);
+    #(INPUT_SKEW);
+    scan_mode = scan;
+    desc_block = 1'b1;
+    send(cfg(10'd1011, 8'd99));
+    edge_feeding = 1'b1;
+    fork
+      edge_feeder();
+    join_none
+    wait_cycles(60);
+
+    // pins fall 0.35 ns after a core edge, at least 95 ps from every crypto edge
+    ready = 1'b0;
+    for (tries = 0; tries < 2000 && !ready; tries++) begin
+      @(posedge core_clk);
+      #(0.35);
+      ready = seg_valid === 1'b1 && seg_ready === 1'b1 && desc_valid === 1'b1 && desc_ready === 1'b0 &&
+              lane_cpl_ready === '1;
+    end
+    if (!ready) begin
+      bench_fail($sformatf("%s: descriptor waiting, beat offered and accepted, all lanes ready: never seen together",
+                           where));
+    end
+    edge_feeding = 1'b0;
+    pulse_reset(core, crypto, reset_minimum);
+    wait_cycles(40);
+    if (scan) begin
+      if (core_reset_edge != 2 || crypto_reset_edge != 2) begin
+        bench_fail($sformatf("%s: desc_valid fell at core edge %0d and lane_cpl_ready at crypto edge %0d after the pin, expected the first",
+                             where, core_reset_edge - 1, crypto_reset_edge - 1));
+      end
+      if (flush_fall_edge != 18) begin
+        bench_fail($sformatf("%s: lane_flush fell at crypto edge %0d after the pins rose, expected 17 (16 cycles after the reset ended)",
+                             where, flush_fall_edge - 1));
+      end
+    end else begin
+      if (core_reset_edge < 4 || core_reset_edge > 5 || crypto_reset_edge < 4 || crypto_reset_edge > 5) begin
+        bench_fail($sformatf("%s: desc_valid fell at core edge %0d and lane_cpl_ready at crypto edge %0d after the pin, expected the 3rd or 4th",
+                             where, core_reset_edge - 1, crypto_reset_edge - 1));
+      end
+      if (flush_fall_edge != crypto_reset_edge + 16) begin
+        bench_fail($sformatf("%s: lane_flush fell at crypto edge %0d after the pins rose, the reset took %0d edges to assert",
+                             where, flush_fall_edge - 1, crypto_reset_edge - 1));
+      end
+    end
+    if (flush_rise_edge != crypto_reset_edge) begin
+      bench_fail($sformatf("%s: lane_flush rose at crypto edge %0d after the pin, the crypto reset at edge %0d",
+                           where, flush_rise_edge - 1, crypto_reset_edge - 1));
+    end
+    desc_block = 1'b0;
+    @(posedge core_clk);
+    #(INPUT_SKEW);
+    scan_mode = 1'b0;
+    drain({where, ", after"});
+  endtask
+
   // Resets of the given kind (0 core, 1 crypto, 2 both, 3 mixed), each at the minimum length and
   // started at a swept offset from a segment's first beat.
   task automatic test_reset(int kind);
     int count;
     count = 24;
     void'($value$plusargs("resets=%d", count));
+    if (kind == 0 || kind == 3) begin
+      reset_edges(1'b1, 1'b0, 1'b0);
+      reset_edges(1'b1, 1'b0, 1'b1);
+    end
+    if (kind == 1 || kind == 3) begin
+      reset_edges(1'b0, 1'b1, 1'b0);
+      reset_edges(1'b0, 1'b1, 1'b1);
+    end
+    if (kind == 2) begin
+      reset_edges(1'b1, 1'b1, 1'b0);
+      reset_edges(1'b1, 1'b1, 1'b1);
+    end
     cpl_delay_min = 20;
     cpl_delay_max = 300;
     for (int n = 0; n < count; n++) begin
@@ -3079,6 +3568,55 @@ module lombok_trs_tb;
   endtask
 
   // MAIN
+  string then_name;
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "long": test_long();
+      "mixed": test_mixed();
+      "same": test_same();
+      "forward": test_forward();
+      "headers": test_headers();
+      "abort": test_abort();
+      "rearm": test_rearm();
+      "malformed": test_malformed();
+      "pressure": test_pressure();
+      "reset_core": test_reset(0);
+      "reset_crypto": test_reset(1);
+      "reset_both": test_reset(2);
+      "reset_mixed": test_reset(3);
+      default: bench_fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  function automatic void seed_rng(string name);
+    rng = new(64'(seed) * 64'd1000003 + 64'(name.len()));
+    foreach (name[i]) begin
+      void'(rng.next());
+      rng.state ^= 64'(name[i]) << (8 * (i % 8));
+    end
+  endfunction
+
+  function automatic void bench_defaults();
+    later_junk = 1'b0;
+    valid_idle_percent = 0;
+    desc_ready_percent = 100;
+    desc_stall_percent = 0;
+    desc_block = 1'b0;
+    cpl_delay_min = 4;
+    cpl_delay_max = 40;
+    cpl_hold = 1'b0;
+    lane_stall_percent = 0;
+    watchdog_pause = 1'b0;
+    traffic_stop = 1'b0;
+    traffic_flows.delete();
+    for (int k = 0; k < LANES; k++) begin
+      lane_hold[k] = 1'b0;
+      lane_ready_percent[k] = 100;
+    end
+  endfunction
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -3086,11 +3624,7 @@ module lombok_trs_tb;
     trace = $test$plusargs("trace");
     if ($value$plusargs("period_ns=%f", core_period)) begin
     end
-    rng = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
-    foreach (test_name[i]) begin
-      void'(rng.next());
-      rng.state ^= 64'(test_name[i]) << (8 * (i % 8));
-    end
+    seed_rng(test_name);
     reset_minimum = 4.0 * ((core_period > crypto_period) ? core_period : crypto_period);
 
     // power-on reset, both pins
@@ -3103,27 +3637,22 @@ module lombok_trs_tb;
       @(posedge core_clk);
     end
 
-    case (test_name)
-      "workload": test_workload();
-      "long": test_long();
-      "forward": test_forward();
-      "headers": test_headers();
-      "abort": test_abort();
-      "rearm": test_rearm();
-      "malformed": test_malformed();
-      "pressure": test_pressure();
-      "reset_core": test_reset(0);
-      "reset_crypto": test_reset(1);
-      "reset_both": test_reset(2);
-      "reset_mixed": test_reset(3);
-      default: bench_fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
     if ($test$plusargs("carries")) begin
       test_record_carries();
     end
     if ($test$plusargs("pairs")) begin
       test_header_pairs();
     end
+
+    // a second test from a reset block, with the stimulus it has when run alone
+    if ($value$plusargs("then=%s", then_name)) begin
+      rate_restart();
+      bench_defaults();
+      seed_rng(then_name);
+      run_test(then_name);
+    end
+    rate_verdict();
 
     $display("NOTE %s: %0d segments, %0d beats, %0d words, %0d units, %0d completions, %0d descriptors, %0d resets",
              test_name, segments_accepted, beats_accepted, sb.words, sb.units, sb.completions, sb.descriptors,
