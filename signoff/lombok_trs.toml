@@ -84,3 +84,65 @@ reason = "completion FIFO words are written on the edge that moves the Gray writ
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# SUSTAINED RATE
+# one beat per cycle on every steady-state window of the rate runs
+[[goal]]
+figure = "bench_long8_beats_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_long4_beats_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_same64_beats_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_mixed1460x64_seed1_beats_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_mixed1460x64_seed2_beats_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_mixed1460x64_seed3_beats_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_mixed1460x64_seed4_beats_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_mixed1460x1460_seed1_beats_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_mixed1460x1460_seed2_beats_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_mixed1460x1460_seed3_beats_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_mixed1460x1460_seed4_beats_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_mixed256x64_seed3_beats_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_mixed256x64_seed9_beats_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_mixed256x64_seed15_beats_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_mixed256x64_seed17_beats_per_kcycle"
+min = 1000
