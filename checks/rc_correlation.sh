@@ -32,9 +32,44 @@ mkdir -p "$work"
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 rules=$FLOW_HOME/platforms/asap7/rcx_patterns.rules
 
+# LAUNCH
+# A path's delay is its data-path delay: the arrival at the endpoint less the
+# launch clock's arrival at the startpoint's clock pin (for a port, less its
+# input delay), so clock-to-output is in and the launch clock tree, which both
+# databases share, is out.
+cat > "$work/launch.tcl" <<'EOF'
+# The path's own facts are read first: asking for a pin's arrival can update
+# the timing and free the path objects of an earlier search.
+proc path_facts { path } {
+  set points [get_property $path points]
+  set first [lindex $points 0]
+  set name [get_full_name [get_property $first pin]]
+  set port [llength [get_ports -quiet $name]]
+  return [list $name $port [get_property $first arrival] [get_property [lindex $points end] arrival]]
+}
+
+proc data_path_delay { facts } {
+  lassign $facts name port first_arrival end_arrival
+  set launch ""
+  if { $port } {
+    set launch $first_arrival
+  } else {
+    foreach input [get_pins -of_objects [get_cells -of_objects [get_pins $name]] -filter "direction == input"] {
+      if { [sta::is_clock [sta::find_pin [get_full_name $input]]] } {
+        set launch [get_property $input arrival_max_rise]
+        break
+      }
+    }
+  }
+  if { $launch eq "" } {
+    return none
+  }
+  return [expr { $end_arrival - $launch }]
+}
+EOF
+
 # EXTRACTED DELAY OF THE WORST SETUP PATHS
-# A path's delay is its data arrival at the endpoint, clock latency and
-# clock-to-output included, at the slow corner with the fitted layer RC.
+# at the slow corner with the fitted layer RC
 cat > "$work/extracted.tcl" <<'EOF'
 source $::env(PLATFORM_TCL)
 read_db $::env(DATABASE)
@@ -61,15 +96,16 @@ if { $::env(SPEF) ne "" } {
 }
 
 # Each path group gives its worst paths, and the worst of all of them are kept.
+source $::env(WORK)/launch.tcl
 set rows {}
 foreach end [find_timing_paths -path_delay max -group_path_count $::env(PATHS) -endpoint_path_count 1] {
-  set points [get_property $end points]
   lappend rows [list [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
-    [get_property [lindex $points end] arrival] [get_property $end slack]]
+    [path_facts $end] [get_property $end slack]]
 }
 set out [open $::env(WORK)/extracted.txt w]
 foreach row [lrange [lsort -real -index 3 $rows] 0 [expr { $::env(PATHS) - 1 }]] {
-  puts $out $row
+  lassign $row start end facts slack
+  puts $out [list $start $end [data_path_delay $facts] $slack]
 }
 close $out
 EOF
@@ -91,6 +127,7 @@ if { [llength $test_pins] } {
   set_case_analysis 0 $test_pins
 }
 estimate_parasitics -global_routing
+source $::env(WORK)/launch.tcl
 
 proc object_of { name } {
   set pin [get_pins -quiet $name]
@@ -110,7 +147,7 @@ while { [gets $in line] >= 0 } {
   if { [llength $from] && [llength $to] } {
     set found [find_timing_paths -path_delay max -from $from -to $to]
     if { [llength $found] } {
-      set delay [get_property [lindex [get_property [lindex $found 0] points] end] arrival]
+      set delay [data_path_delay [path_facts [lindex $found 0]]]
     }
   }
   puts $out [list $start $end $extracted $delay]
@@ -129,7 +166,8 @@ env DATABASE="$global_route" SDC="$sdc" WORK="$work" \
 
 # VERDICT
 # 90% of the paths must lie within 5% of their extracted delay. A path that
-# the global-route database lacks counts as a miss.
+# the global-route database lacks, or whose launch clock pin is not found,
+# counts as a miss.
 read -r compared within missing worst < <(tclsh <<EOF
 set compared 0
 set within 0
@@ -139,7 +177,7 @@ set in [open $work/global_route.txt]
 while { [gets \$in line] >= 0 } {
   lassign \$line start end extracted estimated
   incr compared
-  if { ![string is double -strict \$estimated] || \$extracted <= 0 } {
+  if { ![string is double -strict \$estimated] || ![string is double -strict \$extracted] || \$extracted <= 0 } {
     incr missing
     continue
   }
@@ -154,7 +192,7 @@ EOF
 )
 [ "${compared:-0}" -eq "$count" ] || fail "compared ${compared:-0} of $count paths"
 share=$(awk -v w="$within" -v c="$compared" 'BEGIN { printf "%.1f", 100 * w / c }')
-figure="$within of $compared worst setup paths ($share%) within 5% of extracted delay, worst $worst%, $missing not found"
+figure="$within of $compared worst setup paths ($share%) within 5% of extracted data-path delay, worst $worst%, $missing not found"
 [ "$compared" -ge "$paths" ] || figure="$figure, only $compared paths in the design"
 awk -v w="$within" -v c="$compared" 'BEGIN { exit !(w >= 0.9 * c) }' || fail "$figure, 90% needed"
 echo "PASS $name: $figure"

@@ -418,8 +418,10 @@ Correlation record
        - run 018: 99.9%, worst 5.1%
        - run 020: 92.3%, worst 5.8%
        - run 021: not run
-     - runs/016, runs/018 and runs/019 (which records run 020), each from
-       ``checks/rc_correlation.sh``
+       - run 028: 95.1%, worst 13.3%, on the data-path delay (the runs
+         above compared the endpoint arrival, launch clock included)
+     - runs/016, runs/018, runs/019 (which records run 020) and runs/028,
+       each from ``checks/rc_correlation.sh``
    * - extracted WNS against global route, 25 ps
      - - run 016: core_clk 12.6 ps, crypto_clk 41.0 ps
        - run 018: 5.9 and 35.5 ps

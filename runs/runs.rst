@@ -350,6 +350,7 @@ The records:
 - 025_gate_families.rst (run 025, routed; trials of the copy registers, of clock and port buffers, and of registered header decodes)
 - 026_eco_parasitics.rst (the ECO stage with edits on run 025's route: five tries, the fifth runs through)
 - 027_clean_clone.rst (run 027: make signoff from a clean clone of commit 9cd341c, with its stage times, memory and sign-off)
+- 028_clock_slew.rst (run 028: the tree stage with clock slew repair from run 027's placement, routed; the data-path RC correlation on it)
 
 layout_route.png is M2 to M7 of run 027's GDS (flow/scripts/layout_png.py), and
 layout_units.png run 027's final database by unit (flow/scripts/unit_png.tcl).

@@ -115,7 +115,7 @@ that names no other run gives its figure.
 | slew and load | Liberty's and the SDC's limits | run 027: pass (electrical 13 of 14, the fourteenth asking to remove the pending row, which is removed); run 025: 63 pins over the slew limit | whole sign-off run of run 027; run 025 |
 | RTL comparison of the final netlist | proved equal | run 027: pass (7 of 7; 25 of 92,045 points rest on 20,000 random cycles); the own comparison of the tree and final netlists proves 65,985 points | whole sign-off run of run 027 |
 | extracted WNS against global route | within 25 ps | run 027: core_clk -23.4 against -3.7 ps (19.7 ps), crypto_clk +129.5 against +99.5 ps (29.9 ps, miss); run 025: 1.6 and 22.9 ps | `make signoff-own` in run 027; run 025 |
-| global-route delay against extracted, 1,000 worst setup paths | 90% within 5% | run 027: 99.8% (worst 5.8%, pass); run 025: 99.8% | `make signoff-own` in run 027; run 025 |
+| global-route data-path delay against extracted, 1,000 worst setup paths | 90% within 5% | run 028 (tree with clock slew repair, routed, not signed off): 95.1%, worst 13.3% (49 paths estimated too slow: desc_ready into desc_out's port gate, and lane 2 and 3 packer paths); the new layout's figure is not measured yet | `checks/rc_correlation.sh` on run 028 (runs/028_clock_slew.rst) |
 
 ## Open items
 
@@ -161,11 +161,17 @@ that names no other run gives its figure.
   record-length loop. Runs repeat exactly at a pinned thread count: run
   027's placement and tree equal those of the trial of the same RTL at 4
   threads (runs/025_gate_families.rst).
-- Clock slew: 126 clock pins over 60 ps at the typical corner in run 027
-  (worst 104.9 ps, on the net of a split clock-gate copy with 14 flops).
-  The SDC sets no clock-path transition, so no stage repairs it and the own
-  clock-slew check has no limit to hold; runs 018 and 020 passed the
-  sign-off's clocks group.
+- Clock slew: run 027 left 126 register clock pins over the
+  specification's 60 ps at the typical corner (worst 104.9 ps, a split
+  clock-gate copy with 14 flops over 115 um), since no stage held a
+  clock-path limit. The tree stage now builds and repairs the tree to 60 ps
+  at the slow corner (flow/scripts/cts.tcl, CLOCK SLEW REPAIR). On a
+  restart of run 027's flow from the tree stage (run 028,
+  runs/028_clock_slew.rst) the pins over 60 ps at the typical corner on
+  global-route parasitics fell from 340 to 13, and on its detailed route
+  (extracted) 14 remain, the loads of two BUFx24 tree buffers (worst
+  81.6 ps), which the repair neither strengthens nor splits (open). No
+  sign-off has measured a layout with the repair yet.
 - Design review row 26: the abort run now installs 90 flows again after a
   retire with a partial header or an open record, and fails when the context
   pipeline's clear of its loop register is taken out. A scanner without its
@@ -263,22 +269,14 @@ that names no other run gives its figure.
   mean arrival, with 8 ps of hold uncertainty, as the specification sets.
   The scan ports count from the same mean arrival in both SDCs; an earlier
   note here said they did not, which was wrong.
-- In scan mode lane_flush still follows the synchronized reset, two or three
-  crypto edges after the internal reset that the bypass gives; the
-  interface specification says that lane_flush is high whenever the crypto
-  internal reset is asserted. It matters only in scan mode, where lane_valid
-  is low, and the bench does not check it.
 - The floorplan moved the second bank pair east of the west half that the
   architecture gives the banks (runs/009); the plan records why, and the
   design review's rows 17 to 23 come from a review of that change.
 - The own checks' self-test (checks/selftest.sh, about 30 minutes with the
   correlation checks) is not in CI.
 - The own clock-slew check holds the SDC's clock-path transition limit, and
-  the SDC sets none, so it passes as not applicable. The sign-off holds the
-  specification's 60 ps at the typical corner: run 016 had 161 clock pins
-  over it (169.6 ps); on runs 018 and 020 the clocks check passes (run 018
-  worst 54.2 ps), with the free registers' delay buffers driving small
-  groups.
+  the SDC sets none, so it passes as not applicable. The sign-off's clocks
+  group holds the specification's 60 ps at the typical corner.
 - The thread count is part of every stage's command, so a run with another
   THREADS reruns the stages from synthesis on. Builds made before the
   platform stopped naming the checkout's path rerun from the floorplan on.
@@ -335,7 +333,7 @@ The project's own checks, each seen to fail once on a bad input:
 | checks/timing_model.sh (`make check-timing-model`) | each corner's Liberty models timed in a wrapper at the port budgets against the block on its SPEF, worst setup and hold per port group within 5 ps (run 021's final database: 24 slacks, largest difference 1.1 ps) | the slow model with every clock-to-output arc 10 ps slower |
 | checks/clock_slew.sh (`make check-clock-slew`) | clock-pin slew at each corner and mode against the SDC's clock-path limit | an SDC with a 60 ps limit; the project's SDC sets no such limit, so the check has nothing to hold |
 | checks/guard_bands.py (`make check-guard-bands`) | each stage's worst setup slack against its band | made-up stage reports, and an unparsed slack |
-| checks/rc_correlation.sh, checks/wns_correlation.sh (`make check-rc-correlation`, `make check-wns`) | global-route against extracted delay on the 1,000 worst setup paths (90% within 5%), and extracted WNS within 25 ps of the global-route figure, with the fitted layer RC and the test pins held at 0 | the global-route estimate with every layer's fitted R and C doubled (rc: 0 of 1,000 paths within 5%); both also fail while the layer RC is the kit's |
+| checks/rc_correlation.sh, checks/wns_correlation.sh (`make check-rc-correlation`, `make check-wns`) | global-route against extracted data-path delay (endpoint arrival less the launch clock at the startpoint) on the 1,000 worst setup paths (90% within 5%), and extracted WNS within 25 ps of the global-route figure, with the fitted layer RC and the test pins held at 0 | the global-route estimate with every layer's fitted R and C doubled (rc: 0 of 1,000 paths within 5% on run 028); both also fail while the layer RC is the kit's |
 | checks/netlist_equiv.sh (`make check-netlist-equiv`) | the final database's netlist equal in functional mode (scan_en and scan_mode at 0) to the tree stage's, which the sign-off's RTL comparison passed: every register's next state, clock, enable and clear, every SRAM input and every output, proved by ABC after cutting both netlists at registers and SRAM pins matched by name | a placed database with the gate that drives one flop's D swapped to its complement (4 points differ); by hand also two swapped inputs of an AO21, a flop moved to another clock gate and a tree buffer swapped to an inverter |
 
 `make signoff-own` runs all twelve, the netlist comparison included, and
