@@ -172,7 +172,10 @@ model are the two Murphi models.
        cycles, 770 beats per 1,000 cycles (196 Gb/s).
      - serious
      - Lanes are ranked by open records first, then by free staging space,
-       then by index.
+       then by index. In steady state this case still falls short: the
+       bench's long run measures 897 beats per 1,000 cycles with four flows
+       and 871 with eight (RTL of commit 78876aa), because a new record
+       leaves the lane that takes its flow's ending piece (open).
      - long
    * - 16
      - Only crypto_rst_n is asserted while the core domain runs. The pin

@@ -532,7 +532,11 @@ the one with the fewest open records and units, then the one with the most free
 staging space, then, when another piece of the same beat continues on a lane,
 a lane outside that lane's staging pool (lanes 0 and 1 share one pool, lanes 2
 and 3 the other), then the lowest index. The record or unit stays on that
-lane.
+lane. Free staging space is counted in free 32-byte entries of the lane's 36
+(its staging half and its packer), where the up to four words that the lane
+has already read toward its port no longer count. A lane that takes another
+piece of the same beat, such as the end of the flow's previous record, is not
+ranked, so a new record never starts on it in that beat.
 Free space depends on the lanes' drain and on the clock crossing, so in
 general traffic the testbench does not predict the lane. It checks that every
 record and unit uses one lane and that the descriptor's lane field names it,

@@ -496,11 +496,17 @@ rate when no lane receives two of any three successive 1,460-byte segments.
 With 8 flows in turn and 16 KB records, the lane choice (fewest open records,
 then most free space, then lowest index) pairs flows f and f + 4 on one lane,
 four segments apart. The first four records each take an empty lane, and the
-next four each take the lane that has drained longest. When a flow's record
-ends and the next one starts, its old lane has the fewest open records, so the
-pairing holds. Choosing by credit
-alone put two neighbouring flows on one lane and gave about 770 beats per
-1,000 cycles.
+next four each take the lane that has drained longest. The pairing does not
+survive a record boundary. When a flow's record ends and its next starts in
+the same beat, the lane that takes the ending piece is not ranked (see the
+interface's Lane choice), so the new record moves to another lane and can
+join a neighbouring flow there. Two busy flows then feed one lane, whose
+staging half and packer queue fill and hold the input. The bench's long run
+measures 871 beats per 1,000 cycles with 8 flows and 897 with 4 (RTL of
+commit 78876aa), short of the requirement. Keeping the pairing needs the
+ending lane to take the new record in the same beat, which its packer cannot
+do today since it takes one piece a beat. Choosing by credit alone put two
+neighbouring flows on one lane and gave about 770 beats per 1,000 cycles.
 
 Lane count
 ~~~~~~~~~~

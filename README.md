@@ -42,9 +42,14 @@ longer has, the electrical pending row, which nothing fails under any more,
 and runs/signoff.csv, which held run 016's figures), and is open on setup:
 -7.9 ps over 6 endpoints at the slow corner. Its clocks group fails: 126
 of 29,346 clock pins are over the specification's 60 ps of clock slew at
-the typical corner (worst 104.9 ps), which the flow does not hold, since
-the SDC sets no clock-path limit (open). Release 1.0 waits for a clean
-run of a commit that holds those corrections.
+the typical corner (worst 104.9 ps), which its flow did not hold (open).
+Since run 027 the RTL has changed (commit 78876aa: a header byte 3 above
+0x48 fails in its own beat, and seg_ready and lane_flush follow the
+internal resets) and the tree stage repairs clock slew (commit f016544).
+Neither change has been laid out and signed off: every layout figure here
+is of run 027's RTL and flow, and the sustained-rate repair is still open
+(Open items). Release 1.0 waits for a clean run of a commit that holds
+those changes.
 
 In every timing figure of this README, paths into and out of the 14 SRAM
 macros are timed on the macros' typical-only Liberty at every corner, with
@@ -93,12 +98,13 @@ that names no other run gives its figure.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sustained input rate, 64-byte segments and records | 1,000 beats per 1,000 cycles | 998 (miss) | bench run `workload`, RTL of commits 42e7f00 and bf25b88 |
-| sustained input rate, 1,460-byte segments, 16 KB records | 1,000 beats per 1,000 cycles | 998 (miss) | bench run `long`, RTL of commits 42e7f00 and bf25b88 |
+| sustained input rate, 64-byte segments and records | 1,000 beats per 1,000 cycles | 998 on the workload run; 974 with 16 flows and the next segment from the same flow at probability 0.3 (miss) | bench runs `workload` and `same` as sign-off goals, RTL of commit 78876aa, `make bench` and `signoff run --only lock,design,bench,goals` at commit 1991a32 |
+| sustained input rate, 1,460-byte segments of 16 KB records | 1,000 beats per 1,000 cycles | 871 with 8 flows in turn, 897 with 4, 40,000-cycle windows (miss) | bench run `long`, the same |
+| sustained input rate, 16 flows in random order, 20,000-cycle windows | 1,000 beats per 1,000 cycles | 1,460-byte segments of 64-byte records 856 to 880 over seeds 1 to 4; 1,460-byte segments and records 822 to 902; 256-byte segments of 64-byte records 755, 765, 997 and 1,000 on seeds 15, 3, 17 and 9 (miss) | bench run `mixed`, the same |
 | arrival to first staging write | at most 10 core cycles | 10 | tests/latency through `.ci/run`, clean clone of commit 9eb826d |
-| bench runs | all pass | 16 of 16 items | whole sign-off run of run 027 (RTL of commit ee13958) |
-| coverage | 90% of lines and branches | pass (3 of 3 items); 100% and 100% in the clean clone of commit 9eb826d | whole sign-off run of run 027; `.ci/run` of commit 9eb826d |
-| mutants | 26 of 30, 14 of 20 control | pass (2 of 2 items): 28 of 30, 15 of 20, survivors 18 and 27, control 95, 96, 99, 104 and 110 | whole sign-off run of run 027 |
+| bench runs | all pass | 16 of 16 items (the rate windows print figures that the goals judge); run 027: 16 of 16 on the RTL of commit ee13958 | `make bench` at commit 1991a32 (RTL of commit 78876aa); whole sign-off run of run 027 |
+| coverage | 90% of lines and branches | pass (3 of 3 items) | `make bench` at commit 1991a32 |
+| mutants | 26 of 30, 14 of 20 control | pass (2 of 2 items): survivors 18 and 27, control 95, 96, 99 and 110 | `make bench` at commit 1991a32 |
 | gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 items | whole sign-off run of run 027 |
 | size | at most 150,000 logic cells (1.5 times the limit file's 100,000; buffers and ties aside) | 146,775 logic cells of 161,341 (pass; the plan's about 50,000 instances was low); 146,971 of 161,507 in run 022's synthesis (the synthesis report's count, not the sign-off's) | whole sign-off run of runs/016; run 022 |
 | core_clk setup, placed, slow corner | -50 ps or better at this stage | +10.5 ps (run 019 with the old grid: +8.2 ps) | run 020 (runs/019_supply_straps.rst), frozen RTL, flow of commit 61bb2ed (run 013: +22.9 ps with the synthesis buffers kept) |
@@ -119,16 +125,25 @@ that names no other run gives its figure.
 
 ## Open items
 
-- The sustained rate is 998 beats per 1,000 cycles on the 64-byte workload
-  and 998 on the long-segment run. At a record boundary the lane that just
-  closed one of the flow's records has the fewest open records, so a run of
-  one flow's segments alternates between the two lanes of one pool and asks
-  about 2.5 words a cycle of a write side that takes 2. Over seeds 1 to 8 the
-  workload run gives 995 to 1,000 (998 on the default seed). Three attempts
-  missed: an eight-entry packer queue (992 to 999, about 4,200 flops), staging
-  writes by word with the merge stage counted in the credit (998, taken), and
-  lane choices that avoid the partner lane (up to 999 on workload, with the
-  long run at 996 or lower).
+- The sustained rate misses the requirement on every rate window but one
+  (targets table; each window is a sign-off goal with an open row in
+  signoff/pending). Three causes were found from counts of the cycles in
+  which steer holds a piece. When a flow's record ends and its next starts
+  in the same beat, the lane that takes the ending piece gets no rank, so
+  the new record leaves its lane and two busy flows come to share one
+  (long). Lanes stop on sideband space with their staging nearly empty,
+  because an 8-entry tag or record-sequence FIFO entry is freed only after
+  its word has been loaded into the lane port register and the read
+  pointer has crossed back (short records in long segments, 64-byte
+  segments). Fewest open records counts the records that idle flows hold
+  open between segments, so with 256-byte segments one lane takes most
+  short records. A repair of all three reached 1,000 on every workload but
+  random 1,460-byte segments and records (789 to 879) in a separate
+  harness, but it hangs the bench's abort run and adds about 5,000 logic
+  cells, which would break the size limit; it is not in the RTL. On the
+  64-byte workload run alone, three earlier attempts missed (an
+  eight-entry packer queue, staging writes by word, lane choices that
+  avoid the partner lane).
 - The synthesized netlist has 161,341 cells against about 50,000 planned;
   signoff's size check counts 146,775 logic cells (buffers and ties aside)
   against its 150,000 and passes (runs/016). The plan's cell estimate is
@@ -140,18 +155,15 @@ that names no other run gives its figure.
   (flow/synth/canonicalize.tcl, commit 814fd2e) maps each array per element,
   and the comparison passes on run 018's final netlist (7 of 7 items; 25 of
   90,950 points rest on random cycles rather than a proof).
-- The mutants check passes (28 of 30 over all modules, 15 of 20 in control
-  logic, clean clone of commit 9eb826d). The survivors are argued, not
-  proved, unobservable: 18 is a reset value of steer's recent-source valid
-  bits that no pass after a reset reads; 26 is a bit of the remaining segment
-  length that is always clear in a segment's last beat; control 93 holds a
-  staging write enable high, which rewrites the newest staging address with
-  its own data; 96 and 97 are reset values of steer's pair flags, which are
-  recomputed every cycle before any pass can use them; 103 stores the context
-  of a flow that is not installed, which an install overwrites; 109 needs an
-  in-sync flow with a pending re-arm, which no sequence produces. The earlier
-  survivor that Verilator dropped as an index out of range (the staging
-  write data select) went with the select's rewrite in commit bf25b88.
+- The mutants check passes at commit 1991a32 (2 of 2 items). The survivors
+  are argued, not proved, unobservable: 18 is a reset value of steer's
+  recent-source valid bits that no pass after a reset reads; 27 is a bit of
+  the remaining segment length that is always clear where the comparison
+  that reads it is used; control 95 and 96 are reset values of steer's pair
+  flags, which are recomputed every cycle before any pass can use them; 99
+  holds a staging write enable high, which rewrites the newest staging
+  address with its own data; 110 needs an in-sync flow with a pending
+  re-arm, which no sequence produces.
 - The packer's rotation bug (commit 42e7f00) passed every RTL bench run
   because Verilator wraps an index that the language and synthesis do not;
   only gate-level simulation showed it. Survivor 18 is the same kind of
