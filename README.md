@@ -139,8 +139,13 @@ that names no other run gives its figure.
   open between segments, so with 256-byte segments one lane takes most
   short records. A repair of all three reached 1,000 on every workload but
   random 1,460-byte segments and records (789 to 879) in a separate
-  harness, but it hangs the bench's abort run and adds about 5,000 logic
-  cells, which would break the size limit; it is not in the RTL. On the
+  harness, but it is not in the RTL. It leaves short records held open by
+  idle flows out of the open-record count, which departs from the
+  interface's lane choice, so the bench's lane-choice case in the abort run
+  hangs on it. Without that part only the long runs reach 1,000 (short
+  records stay at 750 to 900). It also adds about 4,700 logic cells (a
+  second 256-bit input to each packer's partial entry), which would break
+  the size limit of 150,000. On the
   64-byte workload run alone, three earlier attempts missed (an
   eight-entry packer queue, staging writes by word, lane choices that
   avoid the partner lane).
