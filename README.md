@@ -137,18 +137,21 @@ that names no other run gives its figure.
   pointer has crossed back (short records in long segments, 64-byte
   segments). Fewest open records counts the records that idle flows hold
   open between segments, so with 256-byte segments one lane takes most
-  short records. A repair of all three reached 1,000 on every workload but
-  random 1,460-byte segments and records (789 to 879) in a separate
-  harness, but it is not in the RTL. It leaves short records held open by
-  idle flows out of the open-record count, which departs from the
-  interface's lane choice, so the bench's lane-choice case in the abort run
-  hangs on it. Without that part only the long runs reach 1,000 (short
-  records stay at 750 to 900). It also adds about 4,700 logic cells (a
-  second 256-bit input to each packer's partial entry), which would break
-  the size limit of 150,000. On the
-  64-byte workload run alone, three earlier attempts missed (an
-  eight-entry packer queue, staging writes by word, lane choices that
-  avoid the partner lane).
+  short records. A repair (runs/030_rate_trial.rst, kept as a patch
+  beside it) changes the interface's lane choice so that a record held open
+  between segments counts only when its length is 256 or more, lets the lane
+  that takes the end of a record of 2,048 bytes or more take the flow's next
+  record in the same beat, and ranks lanes with fewer than 16 free staging
+  entries behind the others. With the bench's lane-choice cases rewritten to the new rule
+  it passes bench, coverage and mutants and reaches 1,000 on every window
+  but random 1,460-byte segments and records (851 to 952, every stall a
+  lane out of staging entries). It is not in the RTL, because it adds 4,071
+  logic cells by the synthesis report (150,301), which puts the block over
+  the size limit of 150,000. A cheaper packer path (byte-wide clock gates)
+  failed on the model that the mutants check reads, for a cause not found.
+  On the 64-byte workload run alone, three earlier attempts missed (an
+  eight-entry packer queue, staging writes by word, lane choices that avoid
+  the partner lane).
 - The synthesized netlist has 161,341 cells against about 50,000 planned;
   signoff's size check counts 146,775 logic cells (buffers and ties aside)
   against its 150,000 and passes (runs/016). The plan's cell estimate is
