@@ -351,9 +351,10 @@ The records:
 - 026_eco_parasitics.rst (the ECO stage with edits on run 025's route: five tries, the fifth runs through)
 - 027_clean_clone.rst (run 027: make signoff from a clean clone of commit 9cd341c, with its stage times, memory and sign-off)
 - 028_clock_slew.rst (run 028: the tree stage with clock slew repair from run 027's placement, routed; the data-path RC correlation on it)
+- 029_rtl_repairs.rst (run 029: make signoff of commit 31aa1b4, the RTL of commit 78876aa with the clock slew flow; routed, setup -53.7 ps after the ECO)
 - 030_rate_trial.rst and 030_rate_trial.patch (run 030: a trial repair of the sustained rate in RTL, with the bench's lane-choice cases rewritten to its rule; 1,000 on every rate window but random 1,460-byte segments and records, over the size limit, not adopted; the patch is `git diff` against commit 31aa1b4)
 
-layout_route.png is M2 to M7 of run 027's GDS (flow/scripts/layout_png.py), and
+layout_route.png is M2 to M7 of run 029's GDS (flow/scripts/layout_png.py), and
 layout_units.png run 027's final database by unit (flow/scripts/unit_png.tcl).
 layout_place.png is the placed database of run 013 (frozen netlist, stage
 scripts of commit cd3d18d): the context banks in two pairs along the north

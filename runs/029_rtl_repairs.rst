@@ -1,0 +1,65 @@
+Run 029: make signoff of commit 31aa1b4 (RTL of commit 78876aa, clock slew flow)
+================================================================================
+
+Run 029 is ``make signoff THREADS=8 ROUTE_THREADS=12`` in a clean clone of
+commit 31aa1b4: the RTL of commit 78876aa (a header byte 3 above 0x48 fails
+in its own beat, seg_ready and lane_flush follow the internal resets) with
+the tree stage's clock slew repair of commit f016544. It started at 19:54
+with an empty build folder. The sustained-rate repair is not in this RTL
+(runs/030_rate_trial.rst).
+
+The first detailed route was stopped by the kernel's out-of-memory killer
+20 minutes in, when two bench runs of 16 GB (the mutants group's Yosys
+proofs) ran beside it on the 48 GB machine with its 32 GB swap file. A
+second swap file of 40 GB was added, and ``make signoff`` was started again
+at 21:52. It took every stage up to the global route as up to date (their
+inputs' content had not changed) and began again at the detailed route.
+
+Stage figures
+-------------
+
+Slow corner for setup, fast for hold, core_clk; crypto_clk stays above +99
+ps at every stage. From the stages' logs:
+
+====================  ===========================  =========  ===========================
+stage                 setup WNS                    hold WNS   other
+====================  ===========================  =========  ===========================
+placement             -13.0 ps                     --         SLVT 4.3%, 14.3 min
+tree, before repair   -60.4 ps over 119            -58.1 ps   44 slew pins
+tree                  -40.5 ps over 67             +5.3 ps    6,451 hold buffers, 29.9 min
+global route          -44.0 ps over 69             +4.2 ps    no overflow, 2 slew pins
+extracted (ECO input) -62.3 ps over 101            -6.6 ps    8 router violations after
+                                                              five passes (70.8 min)
+after the ECO         -53.7 ps over 85             -21.4 ps   1 router violation, 6 slew
+                                                   (1 end-    pins, SLVT 4.7%
+                                                   point)
+====================  ===========================  =========  ===========================
+
+Every figure is worse than run 027's (placement -5.2, tree +3.4, global
+route -3.7, after the ECO -8.7 ps) and run 028's tree (-5.0 ps). The worst
+paths are the same record-length loop (u_ctx_pipe st_hdr and st_left,
+u_scanner e_pc_len). The tree's setup repair reached -0.1 ps, and its hold
+repair (6,451 buffers) then left -40.5 ps. Which hold buffers sit on the
+loop was not read for this record. The tree's clock slew repair sized up 88
+drivers and made 37 copies, with no net left over 60 ps at the slow corner.
+
+The ECO stage cleared the 6 nets of the route's 8 violations, swapped 93
+cells to SLVT (84 setup endpoints left), found no useful-skew buffer and left
+527 nets to route again. Its route stopped three times on a scan enable pin
+without an access point (DRT-1231, pins of g_pool[0] write_word[235],
+reorder g_tag[322] state[2] and packer 3 partial[142]), and the fourth try
+ran through in 34.7 minutes with 1 violation left.
+
+Stage times (minutes): synthesis 6.2, floorplan to grid 3.0, global
+placement 5.0, placement 14.3, tree 29.9, global route 29.6, detailed route
+71.3, extraction 2.0, ECO edits 19.2, ECO route 93.6 (four tries), ECO
+report 4.8, fill and GDS 0.7, views 6.5. Synthesis gives 146,230 logic
+cells, the same as the trial synthesis of the same RTL.
+
+Sign-off
+--------
+
+The sign-off run and the own checks started at 01:13. At the time of this
+record the groups that had ended were lock, design, size, structure, equiv,
+bench (16 of 16), crossings (7 of 7), coverage (3 of 3) and placement, all
+passing, and exceptions, constrained and sdc (early run) passing.

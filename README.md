@@ -24,7 +24,7 @@ every cell in its unit's colour.
 | magenta | ctx_store | yellow | completion FIFOs |
 | brown | reorder | black | desc_out |
 
-runs/layout_route.png is M2 to M7 of the GDS of run 027, drawn by
+runs/layout_route.png is M2 to M7 of the GDS of run 029, drawn by
 flow/scripts/layout_png.py.
 
 **Status: not signed off; release 1.0 not made.** Run 027
@@ -43,13 +43,16 @@ and runs/signoff.csv, which held run 016's figures), and is open on setup:
 -7.9 ps over 6 endpoints at the slow corner. Its clocks group fails: 126
 of 29,346 clock pins are over the specification's 60 ps of clock slew at
 the typical corner (worst 104.9 ps), which its flow did not hold (open).
-Since run 027 the RTL has changed (commit 78876aa: a header byte 3 above
-0x48 fails in its own beat, and seg_ready and lane_flush follow the
-internal resets) and the tree stage repairs clock slew (commit f016544).
-Neither change has been laid out and signed off: every layout figure here
-is of run 027's RTL and flow, and the sustained-rate repair is still open
-(Open items). Release 1.0 waits for a clean run of a commit that holds
-those changes.
+Run 029 (runs/029_rtl_repairs.rst) is `make signoff` of commit 31aa1b4,
+which holds the RTL of commit 78876aa (a header byte 3 above 0x48 fails in
+its own beat, and seg_ready and lane_flush follow the internal resets) and
+the tree stage's clock slew repair. It is routed (1 router violation left
+after the ECO route) and misses setup by 53.7 ps over 85 endpoints at the
+slow corner and hold by 21.4 ps on one endpoint after its ECO, on the same
+record-length loop, so it cannot sign off. Its sign-off run had not ended
+when this was written; its figures below are from the stage reports. The
+sustained-rate repair is not in the RTL (Open items). Release 1.0 waits for
+a clean run.
 
 In every timing figure of this README, paths into and out of the 14 SRAM
 macros are timed on the macros' typical-only Liberty at every corner, with
