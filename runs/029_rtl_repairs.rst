@@ -63,3 +63,40 @@ The sign-off run and the own checks started at 01:13. At the time of this
 record the groups that had ended were lock, design, size, structure, equiv,
 bench (16 of 16), crossings (7 of 7), coverage (3 of 3) and placement, all
 passing, and exceptions, constrained and sdc (early run) passing.
+
+The sign-off's gate-level simulation fails 2 of 24 items: reset_both then
+reset_mixed at seed 3, on the synthesized netlist (from ones) and on the
+final netlist (from seeds 2, 3 and ones)::
+
+  BENCH FAIL 58995.755 ns: lane_flush still high after crypto edge 17 from
+  the reset pins' rise (scan mode)
+
+The RTL bench passes the same run. Run 027's netlists passed it with the
+earlier stretch, which was loaded from the synchronized pins in both modes.
+
+Own checks
+----------
+
+``make signoff-own`` beside the sign-off (build/signoff_own.log)::
+
+  PASS scan_shift: 16 chains of 1678 to 1857 flops, 29346 flops shifted
+  PASS reset_x: 360 samples after a 5 ns reset from an unknown start, none unknown
+  PASS copy_registers
+  PASS slvt_share: 4.7% SLVT (8006 of 171687 logic cells), cap 25%
+  PASS utilization: start 52.1% against 52% +- 1, now 60.4%
+  PASS pins_channels
+  PASS clock_slew: not applicable, no mode's SDC sets set_max_transition -clock_path
+  FAIL guard_bands: place -13 ps against 80, cts -40 ps against 50, groute
+       -44 ps against 25, droute -62 ps against 0
+  PASS rc_correlation: 949 of 1000 worst setup paths (94.9%) within 5% of
+       extracted data-path delay, worst 15.3%, 0 not found
+  FAIL wns_correlation: core_clk extracted -62.3 ps against -44.0 ps at
+       global route (-18.4), crypto_clk extracted 183.4 ps against 150.1 ps
+       (33.3); 25 ps allowed
+  FAIL timing_model: slow scan setup -12.19 ps, typical scan setup -30.57 ps,
+       fast scan setup -40.58 ps; 24 slacks over 3 corners
+  PASS netlist_equiv: 65975 of 65975 compare points proved
+
+The RC correlation passes on this layout with the data-path comparison, by
+a margin close to run 028's (95.1%, worst 13.3%). The timing-model miss is
+new; run 027 passed with 0.27 ps at most. It was not traced in this record.

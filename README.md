@@ -108,23 +108,23 @@ that names no other run gives its figure.
 | bench runs | all pass | 16 of 16 items (the rate windows print figures that the goals judge); run 027: 16 of 16 on the RTL of commit ee13958 | `make bench` at commit 1991a32 (RTL of commit 78876aa); whole sign-off run of run 027 |
 | coverage | 90% of lines and branches | pass (3 of 3 items) | `make bench` at commit 1991a32 |
 | mutants | 26 of 30, 14 of 20 control | pass (2 of 2 items): survivors 18 and 27, control 95, 96, 99 and 110 | `make bench` at commit 1991a32 |
-| gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 items | whole sign-off run of run 027 |
+| gate-level simulation, synthesized and final netlists | all runs pass | run 029: 22 of 24 items (miss): reset_both then reset_mixed at seed 3 leaves lane_flush high one crypto edge past the 16 cycles after the pins rise in scan mode, on both netlists (open); run 027: 24 of 24 | sign-off run of run 029; run 027 |
 | size | at most 150,000 logic cells (1.5 times the limit file's 100,000; buffers and ties aside) | 146,775 logic cells of 161,341 (pass; the plan's about 50,000 instances was low); 146,971 of 161,507 in run 022's synthesis (the synthesis report's count, not the sign-off's) | whole sign-off run of runs/016; run 022 |
 | core_clk setup, placed, slow corner | -50 ps or better at this stage | +10.5 ps (run 019 with the old grid: +8.2 ps) | run 020 (runs/019_supply_straps.rst), frozen RTL, flow of commit 61bb2ed (run 013: +22.9 ps with the synthesis buffers kept) |
 | crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +267.2 ps | run 020 |
-| placement guard band | 80 ps | -5.2 ps (miss); run 025: -9.3 ps | run 027 (clean clone of commit 9cd341c); run 025 |
+| placement guard band | 80 ps | run 029: -13.0 ps (miss); run 027: -5.2 ps | run 029 (runs/029_rtl_repairs.rst); run 027 |
 | global route overflow | none before detailed routing | 0 | runs/014, 016 to 020 |
-| clock tree guard band | 50 ps | +3.4 ps, no failing endpoint (miss by 46.6 ps), hold -0.9 ps at the fast corner, 5,968 hold buffers, 28 slew pins; run 025: +6.0 ps | run 027; run 025 |
+| clock tree guard band | 50 ps | run 029: -40.5 ps over 67 endpoints (miss), hold +5.3 ps, 6,451 hold buffers; run 027: +3.4 ps | run 029; run 027 |
 | SLVT share | at most 25% of instances | 4.3% of the final netlist (7,368 of 172,747 logic cells) | `make signoff-own` in run 027 |
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | pass (signoff `ir`, 2 of 2 items; static, with ideal supplies on the M9 pins) | `signoff run --only drc,lvs,grid,ir,power,placement` on run 020 |
-| global route guard band | 25 ps | -3.7 ps over 2 endpoints (miss), hold -13.8 ps at the fast corner, 11 slew pins, no overflow; run 025: -36.2 ps over 18 | run 027; run 025 |
+| global route guard band | 25 ps | run 029: -44.0 ps over 69 endpoints (miss), hold +4.2 ps, 2 slew pins, no overflow; run 027: -3.7 ps over 2 | run 029; run 027 |
 | routing, DRC, LVS | clean | run 027: the detailed route left 3 violations after six passes, which the ECO route cleared (no violation after five passes); sign-off DRC passes (3 of 3, 122 of 609 windows) and LVS passes (7 of 7); the sign-off's routing group had not ended at this record; run 025: routing check clean | whole sign-off run of run 027 (runs/027_clean_clone.rst); run 025 |
 | setup and hold, extracted, every mode and corner | no negative slack | run 027: core_clk setup -7.9 ps at the slow corner in func mode over 6 of 62,187 endpoints (the record-length loop; open), hold met at every corner; run 025: -33.6 ps over 26, hold -4.6 ps | whole sign-off run of run 027; run 025 |
 | slew and load | Liberty's and the SDC's limits | run 027: pass (electrical 13 of 14, the fourteenth asking to remove the pending row, which is removed); run 025: 63 pins over the slew limit | whole sign-off run of run 027; run 025 |
 | RTL comparison of the final netlist | proved equal | run 027: pass (7 of 7; 25 of 92,045 points rest on 20,000 random cycles); the own comparison of the tree and final netlists proves 65,985 points | whole sign-off run of run 027 |
-| extracted WNS against global route | within 25 ps | run 027: core_clk -23.4 against -3.7 ps (19.7 ps), crypto_clk +129.5 against +99.5 ps (29.9 ps, miss); run 025: 1.6 and 22.9 ps | `make signoff-own` in run 027; run 025 |
-| global-route data-path delay against extracted, 1,000 worst setup paths | 90% within 5% | run 028 (tree with clock slew repair, routed, not signed off): 95.1%, worst 13.3% (49 paths estimated too slow: desc_ready into desc_out's port gate, and lane 2 and 3 packer paths); the new layout's figure is not measured yet | `checks/rc_correlation.sh` on run 028 (runs/028_clock_slew.rst) |
+| extracted WNS against global route | within 25 ps | run 029: core_clk -62.3 against -44.0 ps (18.4 ps), crypto_clk +183.4 against +150.1 ps (33.3 ps, miss); run 027: 19.7 and 29.9 ps | `make signoff-own` in run 029; run 027 |
+| global-route data-path delay against extracted, 1,000 worst setup paths | 90% within 5% | run 029: 94.9%, worst 15.3% (pass); run 028: 95.1%, worst 13.3% | `checks/rc_correlation.sh` through `make signoff-own` in run 029 (runs/029_rtl_repairs.rst) |
 
 ## Open items
 
@@ -155,6 +155,22 @@ that names no other run gives its figure.
   On the 64-byte workload run alone, three earlier attempts missed (an
   eight-entry packer queue, staging writes by word, lane choices that avoid
   the partner lane).
+- Gate-level simulation of run 029 (RTL of commit 78876aa) fails one run
+  on the synthesized and the final netlist: in reset_both then
+  reset_mixed at seed 3, after the 28th reset, lane_flush is still high at
+  the 18th crypto edge after the reset pins rise in scan mode, one edge
+  later than the interface allows. The RTL bench passes the same run, and
+  run 027's netlists (whose stretch was loaded from the synchronized pins)
+  passed it. In scan mode the stretch register is now loaded from the pins
+  through the domain reset's mux, without synchronizers, so a pin edge close
+  to a crypto edge may be taken one edge later by the netlist than by the
+  RTL. That explanation has not been checked against the waveform (open).
+  The same message was seen in RTL simulation of an earlier trial of the
+  rate repair, also not diagnosed.
+- The own timing-model check fails on run 029: the scan-mode setup slack of
+  the Liberty models differs from the block's by 12.2, 30.6 and 40.6 ps at
+  the slow, typical and fast corners (5 ps allowed; run 027: 0.27 ps at
+  most). It was not traced in this run.
 - The synthesized netlist has 161,341 cells against about 50,000 planned;
   signoff's size check counts 146,775 logic cells (buffers and ties aside)
   against its 150,000 and passes (runs/016). The plan's cell estimate is
