@@ -420,14 +420,17 @@ Correlation record
        - run 021: not run
        - run 028: 95.1%, worst 13.3%, on the data-path delay (the runs
          above compared the endpoint arrival, launch clock included)
-     - runs/016, runs/018, runs/019 (which records run 020) and runs/028,
-       each from ``checks/rc_correlation.sh``
+       - run 029: 94.9%, worst 15.3%, on the data-path delay
+     - runs/016, runs/018, runs/019 (which records run 020), runs/028 and
+       runs/029, each from ``checks/rc_correlation.sh``
    * - extracted WNS against global route, 25 ps
      - - run 016: core_clk 12.6 ps, crypto_clk 41.0 ps
        - run 018: 5.9 and 35.5 ps
        - run 020: 20.9 and 57.1 ps
        - run 021, from the stage reports: 15.5 and 55.1 ps
-     - the same records (``checks/wns_correlation.sh``) and runs/021
+       - run 029: 18.4 and 33.3 ps
+     - the same records (``checks/wns_correlation.sh``), runs/021 and
+       runs/029
    * - WNS from stage to stage
      - every run from 001 on
      - the run table in runs/runs.rst (one row per stage reached), and the
