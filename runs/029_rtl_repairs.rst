@@ -59,10 +59,25 @@ cells, the same as the trial synthesis of the same RTL.
 Sign-off
 --------
 
-The sign-off run and the own checks started at 01:13. At the time of this
-record the groups that had ended were lock, design, size, structure, equiv,
-bench (16 of 16), crossings (7 of 7), coverage (3 of 3) and placement, all
-passing, and exceptions, constrained and sdc (early run) passing.
+``signoff run -j 8`` (signoff 1.6d, with the lock compared) and the own
+checks started at 01:13. Groups ended by 02:34, when this record was
+written: lock, design, size, structure, equiv, bench (16 of 16), crossings
+(7 of 7), coverage, placement, grid, rtl, mutants (2 of 2), drc (3 of 3),
+lvs (7 of 7), power, parasitics, corners and ir pass, and exceptions,
+constrained and sdc pass in the early run. Three do not:
+
+- gatesim fails, 22 of 24 (below).
+- electrical fails, 9 of 13: slew at the slow corner on 6 pins, worst
+  wire6524_slew37/A at 361.1 ps against 320 (1 pin at the typical corner),
+  in both modes. Run 027 had none.
+- slack is open on the pending row: setup -52.6 ps at the slow corner over
+  85 of 62,182 endpoints (1.614 ns in all), worst u_ctx_pipe st_hdr[0] to
+  u_scanner e_pc_len[42], and hold -14.2, -17.2 and -21.3 ps at the slow,
+  typical and fast corners on one endpoint, u_steer pk_count[17] to the
+  scan input of packer 3's partial[187].
+
+The macros, routing, clocks, goals and record groups and the verdict had
+not ended at that time (run 027's routing group took 6,942 s).
 
 The sign-off's gate-level simulation fails 2 of 24 items: reset_both then
 reset_mixed at seed 3, on the synthesized netlist (from ones) and on the

@@ -119,9 +119,9 @@ that names no other run gives its figure.
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | pass (signoff `ir`, 2 of 2 items; static, with ideal supplies on the M9 pins) | `signoff run --only drc,lvs,grid,ir,power,placement` on run 020 |
 | global route guard band | 25 ps | run 029: -44.0 ps over 69 endpoints (miss), hold +4.2 ps, 2 slew pins, no overflow; run 027: -3.7 ps over 2 | run 029; run 027 |
-| routing, DRC, LVS | clean | run 027: the detailed route left 3 violations after six passes, which the ECO route cleared (no violation after five passes); sign-off DRC passes (3 of 3, 122 of 609 windows) and LVS passes (7 of 7); the sign-off's routing group had not ended at this record; run 025: routing check clean | whole sign-off run of run 027 (runs/027_clean_clone.rst); run 025 |
-| setup and hold, extracted, every mode and corner | no negative slack | run 027: core_clk setup -7.9 ps at the slow corner in func mode over 6 of 62,187 endpoints (the record-length loop; open), hold met at every corner; run 025: -33.6 ps over 26, hold -4.6 ps | whole sign-off run of run 027; run 025 |
-| slew and load | Liberty's and the SDC's limits | run 027: pass (electrical 13 of 14, the fourteenth asking to remove the pending row, which is removed); run 025: 63 pins over the slew limit | whole sign-off run of run 027; run 025 |
+| routing, DRC, LVS | clean | run 029: the ECO route left 1 router violation after four tries (three stopped on DRT-1231); sign-off DRC passes (3 of 3) and LVS passes (7 of 7); the routing group had not ended when this was written; run 027: ECO route clean | sign-off run of run 029; run 027 |
+| setup and hold, extracted, every mode and corner | no negative slack | run 029: core_clk setup -52.6 ps at the slow corner in func mode over 85 of 62,182 endpoints (the record-length loop), hold -21.3 ps at the fast corner on one scan input (open); run 027: -7.9 ps over 6, hold met | sign-off run of run 029; run 027 |
+| slew and load | Liberty's and the SDC's limits | run 029: 6 pins over the slew limit at the slow corner, worst 361.1 ps against 320 (miss); run 027: pass | sign-off run of run 029; run 027 |
 | RTL comparison of the final netlist | proved equal | run 027: pass (7 of 7; 25 of 92,045 points rest on 20,000 random cycles); the own comparison of the tree and final netlists proves 65,985 points | whole sign-off run of run 027 |
 | extracted WNS against global route | within 25 ps | run 029: core_clk -62.3 against -44.0 ps (18.4 ps), crypto_clk +183.4 against +150.1 ps (33.3 ps, miss); run 027: 19.7 and 29.9 ps | `make signoff-own` in run 029; run 027 |
 | global-route data-path delay against extracted, 1,000 worst setup paths | 90% within 5% | run 029: 94.9%, worst 15.3% (pass); run 028: 95.1%, worst 13.3% | `checks/rc_correlation.sh` through `make signoff-own` in run 029 (runs/029_rtl_repairs.rst) |
