@@ -76,8 +76,11 @@ constrained and sdc pass in the early run. Three do not:
   typical and fast corners on one endpoint, u_steer pk_count[17] to the
   scan input of packer 3's partial[187].
 
-The macros, routing, clocks, goals and record groups and the verdict had
-not ended at that time (run 027's routing group took 6,942 s).
+By 03:11 the clocks group had passed (16 of 16): no clock pin over the
+specification's 60 ps at the typical corner in either mode, where run 027
+had 126. Macros (15 of 15), and exceptions, constrained and sdc of the whole
+run passed too. The routing, goals and record groups and the verdict had not
+ended then (run 027's routing group took 6,942 s).
 
 The sign-off's gate-level simulation fails 2 of 24 items: reset_both then
 reset_mixed at seed 3, on the synthesized netlist (from ones) and on the

@@ -49,8 +49,10 @@ its own beat, and seg_ready and lane_flush follow the internal resets) and
 the tree stage's clock slew repair. It is routed (1 router violation left
 after the ECO route) and misses setup by 53.7 ps over 85 endpoints at the
 slow corner and hold by 21.4 ps on one endpoint after its ECO, on the same
-record-length loop, so it cannot sign off. Its sign-off run had not ended
-when this was written; its figures below are from the stage reports. The
+record-length loop, so it cannot sign off. Its sign-off's clocks group
+passes (no clock pin over 60 ps of slew, where run 027 had 126). The
+sign-off run had not ended when this was written (routing, goals and the
+verdict outstanding; runs/029_rtl_repairs.rst lists the groups that had). The
 sustained-rate repair is not in the RTL (Open items). Release 1.0 waits for
 a clean run.
 
@@ -201,16 +203,10 @@ that names no other run gives its figure.
   027's placement and tree equal those of the trial of the same RTL at 4
   threads (runs/025_gate_families.rst).
 - Clock slew: run 027 left 126 register clock pins over the
-  specification's 60 ps at the typical corner (worst 104.9 ps, a split
-  clock-gate copy with 14 flops over 115 um), since no stage held a
-  clock-path limit. The tree stage now builds and repairs the tree to 60 ps
-  at the slow corner (flow/scripts/cts.tcl, CLOCK SLEW REPAIR). On a
-  restart of run 027's flow from the tree stage (run 028,
-  runs/028_clock_slew.rst) the pins over 60 ps at the typical corner on
-  global-route parasitics fell from 340 to 13, and on its detailed route
-  (extracted) 14 remain, the loads of two BUFx24 tree buffers (worst
-  81.6 ps), which the repair neither strengthens nor splits (open). No
-  sign-off has measured a layout with the repair yet.
+  specification's 60 ps at the typical corner. The tree stage now builds
+  and repairs the tree to 60 ps at the slow corner (flow/scripts/cts.tcl,
+  CLOCK SLEW REPAIR), and the sign-off's clocks group passes on run 029
+  (16 of 16).
 - Design review row 26: the abort run now installs 90 flows again after a
   retire with a partial header or an open record, and fails when the context
   pipeline's clear of its loop register is taken out. A scanner without its
