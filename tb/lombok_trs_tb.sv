@@ -688,6 +688,14 @@ module lombok_trs_tb;
   // scan_mode high the pins bypass the synchronizers, and the window runs from the third edge
   // to the first.
   wire     pins_low = !core_rst_n || !crypto_rst_n;
+
+  // A window is judged in the mode in which its pins fell, because scan_mode may be changed
+  // while the lane_flush window of a functional-mode reset is still open.
+  bit      reset_scan = 1'b0;
+
+  always @(negedge core_rst_n or negedge crypto_rst_n) begin
+    reset_scan = scan_mode;
+  end
   int      core_fall_edges = 0;
   int      core_rise_edges = 0;
   bit      core_prev_low = 1'b0;
@@ -797,7 +805,7 @@ module lombok_trs_tb;
   endfunction
 
   function automatic string scan_note();
-    if (scan_mode) begin
+    if (reset_scan) begin
       return " (scan mode)";
     end
     return "";
@@ -817,7 +825,7 @@ module lombok_trs_tb;
       core_rise_edges++;
     end
     core_prev_low = pins_low;
-    if (scan_mode) begin
+    if (reset_scan) begin
       core_in_reset = (core_fall_edges >= 2) && (core_rise_edges <= 1);
     end else begin
       core_in_reset = (core_fall_edges >= 5) && (core_rise_edges <= 3);
@@ -834,9 +842,9 @@ module lombok_trs_tb;
       core_reset_edge = 0;
     end
     if (desc_wait_prev && desc_valid === 1'b0 && core_reset_edge == 0 &&
-        (pins_low || core_rise_edges <= (scan_mode ? 1 : 4))) begin
+        (pins_low || core_rise_edges <= (reset_scan ? 1 : 4))) begin
       core_reset_edge = core_fall_edges;
-      if (core_fall_edges < (scan_mode ? 2 : 4)) begin
+      if (core_fall_edges < (reset_scan ? 2 : 4)) begin
         bench_fail($sformatf("desc_valid fell at core edge %0d after the reset pin, before the core reset can act",
                              core_fall_edges - 1));
       end
@@ -845,7 +853,7 @@ module lombok_trs_tb;
                              core_fall_edges - 1, scan_note()));
       end
     end
-    if (core_reset_edge > 0 && (pins_low || core_rise_edges <= (scan_mode ? 1 : 3)) && seg_valid && seg_ready) begin
+    if (core_reset_edge > 0 && (pins_low || core_rise_edges <= (reset_scan ? 1 : 3)) && seg_valid && seg_ready) begin
       bench_fail($sformatf("beat accepted at core edge %0d after the reset pin, desc_valid having fallen at edge %0d",
                            core_fall_edges, core_reset_edge - 1));
     end
@@ -1034,7 +1042,7 @@ module lombok_trs_tb;
       crypto_rise_edges++;
     end
     crypto_prev_low = pins_low;
-    if (scan_mode) begin
+    if (reset_scan) begin
       crypto_in_reset = (crypto_fall_edges >= 2) && (crypto_rise_edges <= 1);
     end else begin
       crypto_in_reset = (crypto_fall_edges >= 5) && (crypto_rise_edges <= 3);
@@ -1068,20 +1076,20 @@ module lombok_trs_tb;
       flush_fall_edge = 0;
     end
     if (crypto_started) begin
-      if (crypto_fall_edges >= (scan_mode ? 2 : 5) && crypto_rise_edges <= (scan_mode ? 17 : 19) &&
+      if (crypto_fall_edges >= (reset_scan ? 2 : 5) && crypto_rise_edges <= (reset_scan ? 17 : 19) &&
           lane_flush !== 1'b1) begin
         bench_fail($sformatf("lane_flush low after crypto edge %0d from the reset pin's fall%s%s", crypto_fall_edges - 1,
                              pins_low ? string'("") : $sformatf(" and %0d from the rise", crypto_rise_edges - 1),
                              scan_note()));
       end
-      if (crypto_rise_edges >= (scan_mode ? 18 : 21) && lane_flush !== 1'b0) begin
+      if (crypto_rise_edges >= (reset_scan ? 18 : 21) && lane_flush !== 1'b0) begin
         bench_fail($sformatf("lane_flush still high after crypto edge %0d from the reset pins' rise%s",
                              crypto_rise_edges - 1, scan_note()));
       end
       if ((cpl_free_prev & ~lane_cpl_ready) != '0 && crypto_reset_edge == 0 &&
-          (pins_low || crypto_rise_edges <= (scan_mode ? 1 : 4))) begin
+          (pins_low || crypto_rise_edges <= (reset_scan ? 1 : 4))) begin
         crypto_reset_edge = crypto_fall_edges;
-        if (crypto_fall_edges < (scan_mode ? 2 : 4)) begin
+        if (crypto_fall_edges < (reset_scan ? 2 : 4)) begin
           bench_fail($sformatf("lane_cpl_ready %b fell at crypto edge %0d after the reset pin, before the crypto reset can act",
                                lane_cpl_ready, crypto_fall_edges - 1));
         end
