@@ -527,16 +527,36 @@ Lane choice
 ~~~~~~~~~~~
 
 The lane is chosen when a record's first header byte, or a unit's first byte,
-is sent. Among the lanes that can take a piece in that cycle, the block takes
-the one with the fewest open records and units, then the one with the most free
-staging space, then, when another piece of the same beat continues on a lane,
-a lane outside that lane's staging pool (lanes 0 and 1 share one pool, lanes 2
-and 3 the other), then the lowest index. The record or unit stays on that
-lane. Free staging space is counted in free 32-byte entries of the lane's 36
-(its staging half and its packer), where the up to four words that the lane
-has already read toward its port no longer count. A lane that takes another
-piece of the same beat, such as the end of the flow's previous record, is not
-ranked, so a new record never starts on it in that beat.
+is sent, and the record or unit stays on that lane. The block ranks the lanes
+by these keys in turn and takes the first:
+
+1. lanes that can take a piece in that cycle
+2. lanes with at least 16 free staging entries
+3. fewest counted open records and units
+4. when another piece of the same beat continues on a lane, a lane other than
+   that lane's partner in its staging pool (lanes 0 and 1 share one pool,
+   lanes 2 and 3 the other)
+5. most free staging entries
+6. lowest index
+
+Free staging space is counted in free 32-byte entries of the lane's 36 (its
+staging half and its packer). The up to four words that the lane has already
+read toward its port no longer count.
+
+An open unit always counts, and so does an open record while its flow's
+segment is being sent. When a segment ends inside a record, the record keeps
+counting only if the high byte of its length has been seen and is not 0, that
+is, the length is 256 or more. A record that stopped counting counts again
+from the beat in which its flow's next segment continues it.
+
+A lane that takes another piece of the same beat, such as the end of the
+flow's previous record, is not ranked for a new record in that beat, with one
+exception. The lane that takes the last piece of a record of 2,048 bytes or
+more (header included) is ranked for the flow's next record in the same beat
+when the ending record's bytes in that segment began at a beat's first byte.
+That lane then counts one record fewer, the one that ends, and is exempt from
+the second key. Both pieces are then packed on that lane.
+
 Free space depends on the lanes' drain and on the clock crossing, so in
 general traffic the testbench does not predict the lane. It checks that every
 record and unit uses one lane and that the descriptor's lane field names it,

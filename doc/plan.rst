@@ -458,9 +458,11 @@ The input takes 32 bytes a core cycle, 256 Gb/s, against the port's 200 Gb/s.
 A lane drains one 16-byte word a crypto cycle, 12.8 bytes/ns (102 Gb/s), and
 writes one 32-byte entry a core cycle into its pool.
 
-The block sustains one beat per core cycle when segments and records are 64
-bytes or longer, the lanes are always ready and desc_ready is high. Beats with
-more than two header starts take extra cycles. The derivation follows.
+The block is to sustain one beat per core cycle when segments and records are
+64 bytes or longer, the lanes are always ready and desc_ready is high. Beats
+with more than two header starts take extra cycles. The derivation follows. It
+holds for every mix that the bench measures except random flows with records
+about as long as their segments, which fall short (see Long records).
 
 Short records
 ~~~~~~~~~~~~~
@@ -475,12 +477,21 @@ the two macro pairs, each pair carries about half of the 2.5 words/ns, well
 inside its one word per crypto cycle. The write side takes three entries per
 record in the five-word case, 2.5 words per core cycle and pool at worst,
 against two words a core cycle (one per macro pair). This is the smallest
-margin in the derivation. At a record boundary the lane that just closed one of
-the flow's records has the fewest open records, so a run of one flow's
-segments alternates between the two lanes of one pool, and that pool's write
-side is then short for a while. The four-entry packer queues absorb most of
-it. The workload run measures the result (bench run ``workload``, recorded in
-the README with its commit).
+margin in the derivation. A record that starts where another of its flow ends
+avoids the partner of the ending lane, so a run of one flow's segments moves
+between the pools, and the four-entry packer queues absorb what is left.
+
+Idle flows hold records open between segments. With 16 flows and short
+records, nearly every flow holds one between its segments. When every open
+record counted, the records of one long segment went back and forth between
+the two lanes that held the fewest such records, since the lane of the ending
+record is not ranked in its beat. Those two lanes then took about one record a
+beat between them, and their 8-entry record sequence and tag FIFOs filled
+while the staging stood nearly empty (1,460-byte segments). At 256-byte
+segments one lane took most short records. A record held open between
+segments therefore counts only when its length is known to be 256 or more (see
+the interface's Lane choice). Such a record brings its lane at least another
+segment's worth of bytes, and a shorter one hardly anything.
 
 Long records
 ~~~~~~~~~~~~
@@ -493,20 +504,50 @@ only if its backlog is down to 148 bytes. One segment time (46 ns) drains 589
 bytes, which leaves 287, and two drain it all. The input therefore runs at full
 rate when no lane receives two of any three successive 1,460-byte segments.
 
-With 8 flows in turn and 16 KB records, the lane choice (fewest open records,
-then most free space, then lowest index) pairs flows f and f + 4 on one lane,
-four segments apart. The first four records each take an empty lane, and the
-next four each take the lane that has drained longest. The pairing does not
-survive a record boundary. When a flow's record ends and its next starts in
-the same beat, the lane that takes the ending piece is not ranked (see the
-interface's Lane choice), so the new record moves to another lane and can
-join a neighbouring flow there. Two busy flows then feed one lane, whose
-staging half and packer queue fill and hold the input. The bench's long run
-measures 871 beats per 1,000 cycles with 8 flows and 897 with 4 (RTL of
-commit 78876aa), short of the requirement. Keeping the pairing needs the
-ending lane to take the new record in the same beat, which its packer cannot
-do today since it takes one piece a beat. Choosing by credit alone put two
-neighbouring flows on one lane and gave about 770 beats per 1,000 cycles.
+With 8 flows in turn and 16 KB records, the lane choice pairs flows f and f + 4
+on one lane, four segments apart. The first four records each take an empty
+lane, and the next four each take the lane that has drained longest. The
+pairing must survive a record boundary. There, the flow's record ends and its
+next starts in the same beat, and a new lane would join a neighbouring flow,
+so that two busy flows fill one lane. The lane that takes the ending piece of a
+record of 2,048 bytes or more therefore also ranks for the new record, counting
+one record fewer, and so keeps it. Its packer takes both pieces in one cycle.
+The ending record's bytes in the segment must have begun at a beat's first
+byte, so the packer holds no partial entry, and the ending record's last entry
+is the beat itself up to the new record. That beat is loaded whole into the
+partial entry while the new record's bytes are rotated as usual. A segment
+that starts inside a record always meets the condition. Shorter records still
+leave the lane, because a flow kept on one lane sends its whole segment there.
+
+Random flows with records about as long as their segments are the one mix
+that falls short. With 16 flows, 1,460-byte segments and 1,460-byte records,
+each segment ends a record on a lane that was chosen earlier and starts the
+next on a lane chosen now. The next segment's flow is unknown when that choice
+is made, so about one time in four its first piece goes to the lane that has
+just taken a new record. A lane holds 1,152 bytes (36 entries) and keeps 0.6 of
+every byte that it receives at full rate, so about 1,900 bytes in a row fill
+it, and two such pieces can bring up to 2,900. Every stall in this mix is a
+lane out of staging entries. Lanes with fewer than 16 free entries rank behind
+the others for a new record, which lowers the chance but cannot remove it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bench window
+     - beats per 1,000 cycles
+   * - long8, long4
+     - 1,000, 1,000
+   * - same64
+     - 1,000
+   * - mixed 1,460 x 64, seeds 1 to 4
+     - 1,000 each
+   * - mixed 256 x 64, seeds 3, 9, 15, 17
+     - 1,000 each
+   * - mixed 1,460 x 1,460, seeds 1 to 4
+     - 851, 912, 952, 913
+   * - workload (64-byte segments and records)
+     - 1,000
 
 Lane count
 ~~~~~~~~~~

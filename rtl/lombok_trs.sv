@@ -55,6 +55,7 @@ module lombok_trs #(
   logic [LANES-1:0]     pk_sor;
   logic [LANES-1:0]     pk_eor;
   logic [LANES-1:0]     pk_abort;
+  logic [LANES-1:0]     pk_tail;
   logic [LANES-1:0]     pk_raw;
   logic [LANES*10-1:0]  pk_flow;
   logic [LANES*64-1:0]  pk_rec_seq;
@@ -142,6 +143,7 @@ module lombok_trs #(
         .pk_sor   (pk_sor[k]),
         .pk_eor   (pk_eor[k]),
         .pk_abort (pk_abort[k]),
+        .pk_tail  (pk_tail[k]),
         .pk_space (pk_space[k]),
         .pk_free  (pk_free[6*k +: 6]),
         .flow_push(flow_push[k]),
@@ -735,6 +737,7 @@ module lombok_trs #(
     .pk_sor       (pk_sor),
     .pk_eor       (pk_eor),
     .pk_abort     (pk_abort),
+    .pk_tail      (pk_tail),
     .pk_raw       (pk_raw),
     .pk_flow      (pk_flow),
     .pk_rec_seq   (pk_rec_seq),

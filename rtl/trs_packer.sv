@@ -15,6 +15,7 @@ module trs_packer #(
   input  logic         pk_sor,
   input  logic         pk_eor,
   input  logic         pk_abort,
+  input  logic         pk_tail,    // bytes 0 to pk_first - 1 end the lane's open record
   output logic         pk_space,
   output logic [5:0]   pk_free,
   // SIDEBAND PUSHES
@@ -51,6 +52,8 @@ module trs_packer #(
   logic         space_q;
   logic         take;
   logic         flush;
+  logic         tail_take;
+  logic         restart;       // the piece's bytes start a new entry
   logic [4:0]   fill;
   logic         fill_nonzero;
   logic [5:0]   fill_needed;   // bytes that complete the partial entry
@@ -76,25 +79,32 @@ module trs_packer #(
   assign take = pk_valid & pk_space;
   assign flush = pk_eof | pk_eor | pk_abort;
   assign closing = fill_nonzero & (pk_sof | pk_abort);
-  assign base = closing ? 5'd0 : fill;
+  assign tail_take = take & pk_tail;
+  assign restart = closing | pk_tail;
+  assign base = restart ? 5'd0 : fill;
   assign total = {1'b0, base} + pk_count;
   assign stored_last = 5'(total - 6'd1);
 
   // The entry count is compared against the missing bytes rather than summed, to keep the
   // credit path short.
-  assign over = closing ? pk_count[5] : (pk_count >= fill_needed);
-  assign exact = closing ? pk_count[5] : (pk_count == fill_needed);
+  assign over = restart ? pk_count[5] : (pk_count >= fill_needed);
+  assign exact = restart ? pk_count[5] : (pk_count == fill_needed);
 
   // Bytes never share a word with an abort flag, so an open partial entry goes out first.
-  assign emit_a = take & (closing | over | flush);
-  assign emit_b = take & (closing ? (pk_count[5] | flush) : (over & flush & ~exact));
-  assign end_on_a = ~closing & flush & ~(over & ~exact);
+  // A tail is its record's last entry by itself: the steer sends one only while no partial
+  // entry is open, and the beat is loaded into the partial entry as it is taken.
+  assign emit_a = take & (restart | over | flush);
+  assign emit_b = take & (restart ? (pk_count[5] | flush) : (over & flush & ~exact));
+  assign end_on_a = ~restart & flush & ~(over & ~exact);
 
   assign fill_next = flush ? 5'd0 : total[4:0];
-  assign pending_sor_next = (fill_next != 5'd0) & (closing ? pk_sor : (~over & (pending_sor | pk_sor)));
+  assign pending_sor_next = (fill_next != 5'd0) & (restart ? pk_sor : (~over & (pending_sor | pk_sor)));
 
+  // The tail's entry is not the last of its fragment, so the new record's words keep its flow entry.
   always_comb begin
-    if (closing) begin
+    if (pk_tail) begin
+      a_flags_next = {4'b0100, 5'(pk_first - 5'd1)};
+    end else if (closing) begin
       a_flags_next = {2'b00, pending_sor, pk_sof, 5'(fill - 5'd1)};
     end else if (over) begin
       a_flags_next = {pk_abort & end_on_a, pk_eor & end_on_a, pending_sor | pk_sor, end_on_a, 5'd31};
@@ -103,7 +113,7 @@ module trs_packer #(
     end
   end
 
-  assign b_flags_next = {pk_abort, pk_eor, closing & pk_sor, flush, stored_last};
+  assign b_flags_next = {pk_abort, pk_eor, restart & pk_sor, flush, stored_last};
 
   // Byte i of the rotated beat is byte i + first - base of the piece's beat.
   assign rotate_amount = closing ? pk_first : pk_first - fill;
@@ -135,7 +145,7 @@ module trs_packer #(
 
   assign flow_push = take & pk_sof;
   assign seq_push = take & pk_sor;
-  assign tag_push = take & pk_eor;
+  assign tag_push = take & (pk_eor | pk_tail);
 
   // MERGE STAGE
   logic         rotated_clk;
@@ -148,7 +158,7 @@ module trs_packer #(
   logic [8:0]   b_flags;
   logic         partial_load;
   logic         partial_from_rotated;
-  logic         partial_clk;
+  logic [31:0]  partial_clk;
   logic [255:0] partial;
   logic [255:0] merged;
   logic [255:0] a_data;
@@ -163,8 +173,8 @@ module trs_packer #(
   always_ff @(posedge rotated_clk) begin
     rotated <= rotated_next;
     mask <= mask_next;
-    a_from_partial <= closing;
-    partial_from_rotated <= closing | over;
+    a_from_partial <= restart;
+    partial_from_rotated <= restart | over;
     a_flags <= a_flags_next;
     b_flags <= b_flags_next;
   end
@@ -191,17 +201,6 @@ module trs_packer #(
 
   assign a_data = a_from_partial ? partial : merged;
 
-  trs_clock_gate partial_gate (
-    .clk    (clk),
-    .en     (partial_load & ~a_wait),
-    .test_en(scan_en),
-    .gclk   (partial_clk)
-  );
-
-  always_ff @(posedge partial_clk) begin
-    partial <= partial_from_rotated ? rotated : merged;
-  end
-
   // QUEUE AHEAD OF THE POOL WRITE
   logic [QUEUE_BITS-1:0] head;
   logic [QUEUE_BITS-1:0] tail;
@@ -224,6 +223,37 @@ module trs_packer #(
   logic [QUEUE_BITS-1:0] tail_b;
   logic [2:0]            backlog;
   logic [264:0]          slot [QUEUE];
+
+  // PARTIAL ENTRY
+  // Each byte of the partial entry has a clock gate of its own, which opens when the byte
+  // takes the rotated beat (all bytes when the entry restarts from it, the masked bytes when
+  // it is merged) or when a tail is taken; a byte that is not loaded holds. The enables are
+  // formed here, after a_wait is declared, since a name used in a generate block before its
+  // declaration would be taken as an implicit net of that block.
+  logic [31:0] partial_en;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      partial_en[i] = (partial_load & ~a_wait & (partial_from_rotated | mask[i])) | tail_take;
+    end
+  end
+
+  for (genvar i = 0; i < 32; i++) begin : g_partial_byte
+    trs_clock_gate partial_gate (
+      .clk    (clk),
+      .en     (partial_en[i]),
+      .test_en(scan_en),
+      .gclk   (partial_clk[i])
+    );
+
+    logic [7:0] partial_byte;
+
+    always_ff @(posedge partial_clk[i]) begin
+      partial_byte <= tail_take ? pk_data[8*i +: 8] : rotated[8*i +: 8];
+    end
+
+    assign partial[8*i +: 8] = partial_byte;
+  end
 
   // An entry that goes from the merge stage straight to the pool is still written into its
   // slot and popped in the same cycle, so that the slot data never waits for the grant.
@@ -322,7 +352,7 @@ module trs_packer #(
                     COUNT_BITS'(emit_b | (have_b & ~room_pop));
   assign held_stay = COUNT_BITS'(queued_stay) + COUNT_BITS'(emit_a | (have_a & queue_full)) +
                      COUNT_BITS'(emit_b | (have_b & ~room_stay));
-  assign free_next = 7'(CAPACITY) - 7'(queued) - 7'(have_a) - 7'(have_b) - 7'(pool_used);
+  assign free_next = pop ? 7'(CAPACITY) - 7'(held_pop) - 7'(pool_used) - 7'd1 : 7'(CAPACITY) - 7'(held_stay) - 7'(pool_used);
 
   // The backlog of the next cycle is the credit's count for the grant's outcome, so the
   // pool's arbiter starts from a register and not from an adder.
@@ -382,11 +412,13 @@ module trs_packer #(
     end
   end
 
-  // An abort piece carries no bytes, and no piece comes while the merge stage waits.
+  // An abort piece carries no bytes, and no piece comes while the merge stage waits. A
+  // tail comes only while no partial entry is open or about to be loaded.
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (!(take && pk_abort && pk_count != 6'd0));
       assert (!(take && (a_wait || b_wait)));
+      assert (!(tail_take && (fill_nonzero || partial_load || !pk_sor || pk_eor || pk_first == 5'd0)));
     end
   end
 

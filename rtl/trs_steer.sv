@@ -52,6 +52,7 @@ module trs_steer #(
   output logic [LANES-1:0]     pk_sor,
   output logic [LANES-1:0]     pk_eor,
   output logic [LANES-1:0]     pk_abort,
+  output logic [LANES-1:0]     pk_tail,
   output logic [LANES-1:0]     pk_raw,
   output logic [LANES*10-1:0]  pk_flow,
   output logic [LANES*64-1:0]  pk_rec_seq,
@@ -208,48 +209,118 @@ module trs_steer #(
   logic [LANES-1:0]   pair_zero [LANES];         // the same, equal to 0
   logic [LANES-1:0]   pair_plus [LANES];         // the same, equal to +1
   logic [LANES-1:0]   pair_minus [LANES];        // the same, equal to -1
+  logic [LANES-1:0]   pair_plus2 [LANES];        // the same, equal to +2
+  logic [LANES-1:0]   pair_minus2 [LANES];       // the same, equal to -2
   logic [LANES-1:0]   held_open;
-  logic [2:0]         held_close [LANES];
+  logic signed [2:0]  held_close [LANES];
 
-  // closes of this pass that are not its own new records, all on the merged lane
-  logic [2:0] close_count;
+  // RECORDS HELD OPEN BETWEEN SEGMENTS
+  // A record that its flow holds open between segments counts only while its length field
+  // is known to be 256 or more, since a shorter one brings its lane little when the flow's
+  // next segment comes. Length, bytes left and the header bytes seen stay in the context
+  // while the record waits, so the pass that parks it and the pass that resumes or aborts
+  // it judge it alike.
+  logic              long_after;     // the flow's record after the pass would count if parked
+  logic              open_after;
+  logic              park;           // the segment ends inside a record that does not count
+  logic              resume;         // piece 0 continues a record from an earlier segment
+  logic              resume_long;    // the resumed record counted (for a body, from its length)
+  logic              resume_cancel;  // a resumed record that did not count ends here
+  logic              resume_open;    // a resumed record that did not count goes on past the pass
+  logic              park_through;   // piece 0 carries a counted record into the park
+  logic              abort_parked;   // the abort word closes a parked record that did not count
+  logic signed [2:0] close_count;    // closes that count, all on the merged lane
+
+  assign long_after = (e_context[12:10] == 3'd0) ? (e_context[27:13] >= 15'd261)
+                                                  : (e_context[12:10] == 3'd4) & (e_context[9:2] != 8'd0);
+  assign open_after = e_context[173] & ~e_context[172] & ((e_context[12:10] != 3'd0) | (e_context[42:28] != 15'd0));
+  assign park = e_last & ~e_again & ~e_cfg & open_after & ~long_after;
+  assign resume = e_pc_valid[0] & ~e_pc_sor[0] & e_pc_sof[0] & ~e_pc_raw[0];
+  assign resume_long = e_pc_len[15:0] >= 16'd261;
+  // A record that ends in the first beat of the segment and began its header in the earlier
+  // one is at most 36 bytes long, so the length alone judges every record that ends here.
+  assign resume_cancel = resume & e_pc_eor[0] & ~resume_long;
+  assign park_through = park & e_pc_valid[0] & ~e_pc_sor[0] & ~e_pc_eor[0] & ~resume;
+  assign abort_parked = e_ab_valid & e_ab_sof & ~long_after;
 
   always_comb begin
-    close_count = {2'd0, e_ab_valid};
+    close_count = 3'(e_ab_valid) - 3'(abort_parked) - 3'(resume_cancel) + 3'(park_through);
     for (int p = 0; p < 3; p++) begin
-      close_count = close_count + {2'd0, e_pc_valid[p] & ~e_pc_sor[p] & e_pc_eor[p]};
+      close_count = close_count + 3'(e_pc_valid[p] & ~e_pc_sor[p] & e_pc_eor[p]);
     end
   end
 
-  // open records relative to lane j, ahead of i
+  // A resumed record that goes on past the pass and did not count counts from here on,
+  // one cycle late like a record that the pass opens. A continued header shows length 0,
+  // and it counted only if all four bytes up to the length's high byte were seen and that
+  // byte was not 0, which is read back from the record's length and bytes left.
+  always_comb begin
+    logic [14:0] seen;
+    logic        header_long;
+    seen = e_context[27:13] - e_context[42:28] - 15'(e_pc_end[5:0] - {1'b0, e_pc_first[4:0]});
+    header_long = (e_context[12:10] == 3'd0) & (e_context[27:13] >= 15'd261) & (seen == 15'd4);
+    if (e_pc_len[15:0] != 16'd0) begin
+      resume_open = resume & ~e_pc_eor[0] & ~park & ~resume_long;
+    end else begin
+      resume_open = resume & ~e_pc_eor[0] & ~park & ~header_long;
+    end
+  end
+
+  // open records relative to lane j, ahead of i (less, same), and the same with
+  // lane j one lower (down) or with lane i one lower (up)
   logic [LANES-1:0] open_less [LANES];
   logic [LANES-1:0] open_same [LANES];
+  logic [LANES-1:0] less_down [LANES];
+  logic [LANES-1:0] same_down [LANES];
+  logic [LANES-1:0] less_up [LANES];
+  logic [LANES-1:0] same_up [LANES];
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       for (int i = 0; i < LANES; i++) begin
         open_less[i][j] = 1'b0;
         open_same[i][j] = 1'b0;
+        less_down[i][j] = 1'b0;
+        same_down[i][j] = 1'b0;
+        less_up[i][j] = 1'b0;
+        same_up[i][j] = 1'b0;
       end
     end
     for (int j = 0; j < LANES; j++) begin
       for (int i = j + 1; i < LANES; i++) begin
-        logic less;
-        logic same;
+        // open records of j less those of i, with the held pass: below 0, 0, +1, -1
+        logic below;
+        logic zero;
+        logic plus;
+        logic minus;
         if (held_open[j] && !held_open[i]) begin
-          less = pair_below[i][j] & ~pair_minus[i][j];
-          same = pair_minus[i][j];
+          below = pair_below[i][j] & ~pair_minus[i][j];
+          zero = pair_minus[i][j];
+          plus = pair_zero[i][j];
+          minus = pair_minus2[i][j];
         end else if (held_open[i] && !held_open[j]) begin
-          less = pair_below[i][j] | pair_zero[i][j];
-          same = pair_plus[i][j];
+          below = pair_below[i][j] | pair_zero[i][j];
+          zero = pair_plus[i][j];
+          plus = pair_plus2[i][j];
+          minus = pair_zero[i][j];
         end else begin
-          less = pair_below[i][j];
-          same = pair_zero[i][j];
+          below = pair_below[i][j];
+          zero = pair_zero[i][j];
+          plus = pair_plus[i][j];
+          minus = pair_minus[i][j];
         end
-        open_less[i][j] = less;
-        open_same[i][j] = same;
-        open_less[j][i] = ~less & ~same;
-        open_same[j][i] = same;
+        open_less[i][j] = below;
+        open_same[i][j] = zero;
+        open_less[j][i] = ~below & ~zero;
+        open_same[j][i] = zero;
+        less_down[i][j] = below | zero;
+        same_down[i][j] = plus;
+        less_down[j][i] = ~below;
+        same_down[j][i] = minus;
+        less_up[i][j] = below & ~minus;
+        same_up[i][j] = minus;
+        less_up[j][i] = ~below & ~zero & ~plus;
+        same_up[j][i] = plus;
       end
     end
   end
@@ -264,6 +335,8 @@ module trs_steer #(
   logic [LANES-1:0]   zero_next [LANES];
   logic [LANES-1:0]   plus_next [LANES];
   logic [LANES-1:0]   minus_next [LANES];
+  logic [LANES-1:0]   plus2_next [LANES];
+  logic [LANES-1:0]   minus2_next [LANES];
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
@@ -274,6 +347,8 @@ module trs_steer #(
         zero_next[i][j] = 1'b0;
         plus_next[i][j] = 1'b0;
         minus_next[i][j] = 1'b0;
+        plus2_next[i][j] = 1'b0;
+        minus2_next[i][j] = 1'b0;
       end
     end
     for (int j = 0; j < LANES; j++) begin
@@ -284,6 +359,8 @@ module trs_steer #(
         logic [2:0]         flag_zero;
         logic [2:0]         flag_plus;
         logic [2:0]         flag_minus;
+        logic [2:0]         flag_plus2;
+        logic [2:0]         flag_minus2;
         logic [2:0]         pick;
         held_step = 6'(held_open[j]) - 6'(held_open[i]) - 6'(held_close[j]) + 6'(held_close[i]);
         diff_next[j][i] = open_diff[j][i] + {{6{held_step[5]}}, held_step};
@@ -303,6 +380,8 @@ module trs_steer #(
           flag_zero[v] = flag_base[v] == 6'sd0;
           flag_plus[v] = flag_base[v] == 6'sd1;
           flag_minus[v] = flag_base[v] == -6'sd1;
+          flag_plus2[v] = flag_base[v] == 6'sd2;
+          flag_minus2[v] = flag_base[v] == -6'sd2;
         end
         pick[1] = step & merged_hot[i];
         pick[2] = step & merged_hot[j];
@@ -311,46 +390,94 @@ module trs_steer #(
         zero_next[i][j] = |(pick & flag_zero);
         plus_next[i][j] = |(pick & flag_plus);
         minus_next[i][j] = |(pick & flag_minus);
+        plus2_next[i][j] = |(pick & flag_plus2);
+        minus2_next[i][j] = |(pick & flag_minus2);
+      end
+    end
+  end
+
+  // A RECORD THAT STARTS WHERE THE FLOW'S LAST ONE ENDS
+  // The lane that takes the ending piece of a record of 2,048 bytes or more can take the
+  // flow's next record in the same beat, when the ending record's bytes in this segment
+  // began at a beat's first byte. That lane's packer then holds no partial entry, and the
+  // old record's last entry is the beat itself up to the new record, which the packer
+  // keeps while it rotates the new record's bytes. Shorter records leave the lane, since
+  // keeping a flow on one lane sends a whole segment there.
+  logic frag_aligned;   // the fragment left open by the last pass began at a beat's first byte
+  logic aligned_next;
+  logic combine;
+
+  assign combine = e_pc_valid[0] & ~e_pc_sor[0] & e_pc_eor[0] & ~e_pc_raw[0] & ~e_ab_valid &
+                   e_pc_valid[1] & ~e_pc_raw[1] & ~e_pc_eor[1] & (e_pc_len[15:11] != 5'd0) &
+                   (e_pc_sof[0] ? (e_pc_first[4:0] == 5'd0) : frag_aligned);
+
+  always_comb begin
+    aligned_next = frag_aligned;
+    for (int p = 0; p < 3; p++) begin
+      if (e_pc_valid[p] && e_pc_sof[p]) begin
+        aligned_next = (e_pc_first[p*5 +: 5] == 5'd0);
       end
     end
   end
 
   // LANE RANKING
-  // Fewest open records first, then most free staging entries, then the lowest index,
-  // with lanes that have space this cycle ahead of those that do not. A record that
-  // starts where another ends avoids the ending lane's pool partner, because the two
-  // lanes of a pair share one staging write port. The order is formed for every lane
-  // that a continuing piece can hold, and for none, and picked late by the merged lane.
+  // Lanes that have space this cycle first, then lanes with at least LOW_FREE free entries,
+  // then fewest open records, then, when a continuing piece of the beat holds a lane, any
+  // lane but its pool partner, because the two lanes of a pair share one staging write
+  // port, then most free staging entries, then the lowest index. A lane short of entries
+  // ranks late because the next segment may continue a record on it. The order is formed
+  // for every lane that a continuing piece can hold, and for none, and picked late by the
+  // merged lane. In the order of a held lane, that lane counts one record fewer, the one
+  // that ends here, ranks only if the new record can join it, and is never short of entries.
   localparam int CASES = LANES + 1;
+  localparam int LOW_FREE = 16;
 
-  logic [LANES-1:0] head_less [LANES];   // j ranks before i on space, open records and free space
-  logic [LANES-1:0] head_same [LANES];
   logic [LANES-1:0] order_hot [CASES][3];
   logic [1:0]       order_lane [CASES][3];
 
   always_comb begin
-    for (int j = 0; j < LANES; j++) begin
-      for (int i = 0; i < LANES; i++) begin
-        logic              space_less;
-        logic              space_same;
-        space_less = pk_space[j] & ~pk_space[i];
-        space_same = pk_space[j] == pk_space[i];
-        head_less[i][j] = space_less | (space_same & (open_less[i][j] | (open_same[i][j] & (pk_free[j*6 +: 6] > pk_free[i*6 +: 6]))));
-        head_same[i][j] = space_same & open_same[i][j] & (pk_free[j*6 +: 6] == pk_free[i*6 +: 6]);
-      end
-    end
     for (int c = 0; c < CASES; c++) begin
       logic [LANES-1:0] fixed;
+      logic [LANES-1:0] low;     // fewer than LOW_FREE free entries, the held lane aside
       logic [1:0]       rank [LANES];
       for (int k = 0; k < LANES; k++) begin
         fixed[k] = (c == k);
+        low[k] = ~fixed[k] & (pk_free[k*6 +: 6] < 6'(LOW_FREE));
       end
       for (int i = 0; i < LANES; i++) begin
         rank[i] = 2'd0;
         for (int j = 0; j < LANES; j++) begin
-          logic ahead;
-          ahead = head_less[i][j] | (head_same[i][j] & ((~fixed[j ^ 1] & fixed[i ^ 1]) | ((fixed[j ^ 1] == fixed[i ^ 1]) & (j < i))));
-          if (j != i && !fixed[j] && ahead) begin
+          logic space_less;
+          logic space_same;
+          logic free_more;
+          logic free_same;
+          logic part_less;   // j is outside the held lane's pool and i is not
+          logic part_same;
+          logic less;
+          logic same;
+          logic low_less;    // i is short of free entries and j is not
+          logic low_same;
+          logic ahead;       // j ranks before i
+          space_less = pk_space[j] & ~pk_space[i];
+          space_same = pk_space[j] == pk_space[i];
+          free_more = pk_free[j*6 +: 6] > pk_free[i*6 +: 6];
+          free_same = pk_free[j*6 +: 6] == pk_free[i*6 +: 6];
+          part_less = ~fixed[j ^ 1] & fixed[i ^ 1];
+          part_same = fixed[j ^ 1] == fixed[i ^ 1];
+          if (fixed[j]) begin
+            less = less_down[i][j];
+            same = same_down[i][j];
+          end else if (fixed[i]) begin
+            less = less_up[i][j];
+            same = same_up[i][j];
+          end else begin
+            less = open_less[i][j];
+            same = open_same[i][j];
+          end
+          low_less = ~low[j] & low[i];
+          low_same = low[j] == low[i];
+          ahead = space_less | (space_same & (low_less | (low_same & (less | (same & (part_less | (part_same & (free_more | (free_same & (j < i))))))))));
+          if (j != i && (!fixed[j] || combine) && ahead) begin
             rank[i] = rank[i] + 2'd1;
           end
         end
@@ -359,7 +486,7 @@ module trs_steer #(
       for (int o = 0; o < 3; o++) begin
         order_lane[c][o] = '0;
         for (int k = 0; k < LANES; k++) begin
-          order_hot[c][o][k] = !fixed[k] && rank[k] == o[1:0];
+          order_hot[c][o][k] = (!fixed[k] || combine) && rank[k] == o[1:0];
         end
         if (LANES < 4 && order_hot[c][o] == '0) begin
           order_hot[c][o] = fixed;
@@ -410,6 +537,7 @@ module trs_steer #(
   logic [PIECES-1:0] pc_eor;
   logic [PIECES-1:0] pc_abort;
   logic [PIECES-1:0] pc_raw;
+  logic [PIECES-1:0] pc_tail;
   logic [1:0]        pc_seq_step [PIECES];
   logic [PIECES-1:0] pc_seq_zero;
   logic [PIECES-1:0] pc_slot;
@@ -437,6 +565,7 @@ module trs_steer #(
     pc_eor[0] = 1'b1;
     pc_abort[0] = 1'b1;
     pc_raw[0] = 1'b0;
+    pc_tail = '0;
     pc_seq_step[0] = '0;
     pc_seq_zero[0] = 1'b1;
     entry_valid[0] = e_ab_valid;
@@ -473,6 +602,13 @@ module trs_steer #(
       entry[p+1] = {1'b0, e_pc_raw[p], e_pc_reason[p*2 +: 2], pc_lane[p+1], e_pc_len[p*16 +: 16], e_flow};
     end
     next_rec_seq = seq_after;
+
+    // The ending piece joins the new record's piece as its tail, and the pair takes one
+    // flow entry between them, pushed with the ending piece's first fragment.
+    pc_tail[1] = combine & |(chosen_hot[0] & merged_hot);
+    if (pc_tail[1]) begin
+      pc_sof[2] = e_pc_sof[0];
+    end
 
     // configuration response
     entry_valid[4] = e_cfg;
@@ -520,13 +656,14 @@ module trs_steer #(
   end
 
   // lanes on which this pass opens a record that stays open; new pieces of one
-  // pass always go to different lanes, so one bit per lane is enough
+  // pass always go to different lanes, so one bit per lane is enough. A record that the
+  // segment leaves open and that does not count is left out.
   logic [LANES-1:0] held_open_next;
 
   always_comb begin
-    held_open_next = '0;
+    held_open_next = resume_open ? merged_hot : '0;
     for (int p = 1; p < PIECES; p++) begin
-      if (pc_valid[p] && pc_sor[p] && !pc_eor[p]) begin
+      if (pc_valid[p] && pc_sor[p] && !pc_eor[p] && !park) begin
         held_open_next = held_open_next | pc_hot[p];
       end
     end
@@ -555,6 +692,7 @@ module trs_steer #(
   logic [PIECES-1:0] f_pc_eor;
   logic [PIECES-1:0] f_pc_abort;
   logic [PIECES-1:0] f_pc_raw;
+  logic [PIECES-1:0] f_pc_tail;
   logic [63:0]       f_seq_base;
   logic [1:0]        f_pc_seq_step [PIECES];
   logic [PIECES-1:0] f_pc_seq_zero;
@@ -570,6 +708,7 @@ module trs_steer #(
       recent_valid[0] <= 1'b0;
       recent_valid[1] <= 1'b0;
       held_open <= '0;
+      frag_aligned <= 1'b0;
       for (int k = 0; k < LANES; k++) begin
         held_close[k] <= '0;
         for (int i = 0; i < LANES; i++) begin
@@ -579,6 +718,8 @@ module trs_steer #(
           pair_zero[k][i] <= 1'b1;
           pair_plus[k][i] <= 1'b0;
           pair_minus[k][i] <= 1'b0;
+          pair_plus2[k][i] <= 1'b0;
+          pair_minus2[k][i] <= 1'b0;
         end
       end
     end else begin
@@ -591,6 +732,7 @@ module trs_steer #(
       if (step) begin
         recent_valid[0] <= 1'b1;
         recent_valid[1] <= recent_valid[0];
+        frag_aligned <= aligned_next;
       end
       for (int k = 0; k < LANES; k++) begin
         held_open[k] <= step & held_open_next[k];
@@ -602,6 +744,8 @@ module trs_steer #(
           pair_zero[i][k] <= zero_next[i][k];
           pair_plus[i][k] <= plus_next[i][k];
           pair_minus[i][k] <= minus_next[i][k];
+          pair_plus2[i][k] <= plus2_next[i][k];
+          pair_minus2[i][k] <= minus2_next[i][k];
         end
       end
     end
@@ -626,6 +770,7 @@ module trs_steer #(
     f_pc_eor <= pc_eor;
     f_pc_abort <= pc_abort;
     f_pc_raw <= pc_raw;
+    f_pc_tail <= pc_tail;
     f_pc_slot <= pc_slot;
     f_pc_seq_zero <= pc_seq_zero;
     f_seq_base <= seq_base;
@@ -674,7 +819,8 @@ module trs_steer #(
 
   trs_clock_gate out_gate (.clk(clk), .en(move & f_valid), .test_en(scan_en), .gclk(out_gclk));
 
-  // per-lane crossbar: at most one piece of a pass goes to each lane
+  // per-lane crossbar: at most one piece of a pass goes to each lane, besides the tail
+  // of a record that ends where the lane's new record starts
   logic [4:0]  lane_first [LANES];
   logic [5:0]  lane_count [LANES];
   logic [LANES-1:0] lane_sof;
@@ -683,6 +829,7 @@ module trs_steer #(
   logic [LANES-1:0] lane_eor;
   logic [LANES-1:0] lane_abort;
   logic [LANES-1:0] lane_raw;
+  logic [LANES-1:0] lane_tail;
   logic [63:0] lane_rec_seq [LANES];
   logic        lane_slot [LANES];
 
@@ -713,9 +860,14 @@ module trs_steer #(
       lane_eor[k] = 1'b0;
       lane_abort[k] = 1'b0;
       lane_raw[k] = 1'b0;
+      lane_tail[k] = 1'b0;
       lane_slot[k] = 1'b0;
       for (int q = 0; q < PIECES; q++) begin
         if (f_pc_valid[q] && f_pc_lane[q] == k[1:0]) begin
+          lane_tail[k] = lane_tail[k] | f_pc_tail[q];
+          lane_slot[k] = lane_slot[k] | f_pc_slot[q];
+        end
+        if (f_pc_valid[q] && !f_pc_tail[q] && f_pc_lane[q] == k[1:0]) begin
           lane_first[k] = lane_first[k] | f_pc_first[q];
           lane_count[k] = lane_count[k] | f_pc_count[q];
           lane_sof[k] = lane_sof[k] | f_pc_sof[q];
@@ -724,7 +876,6 @@ module trs_steer #(
           lane_eor[k] = lane_eor[k] | f_pc_eor[q];
           lane_abort[k] = lane_abort[k] | f_pc_abort[q];
           lane_raw[k] = lane_raw[k] | f_pc_raw[q];
-          lane_slot[k] = lane_slot[k] | f_pc_slot[q];
         end
       end
     end
@@ -738,6 +889,7 @@ module trs_steer #(
     pk_eor <= lane_eor;
     pk_abort <= lane_abort;
     pk_raw <= lane_raw;
+    pk_tail <= lane_tail;
     for (int k = 0; k < LANES; k++) begin
       pk_first[k*5 +: 5] <= lane_first[k];
       pk_count[k*6 +: 6] <= lane_count[k];

@@ -252,6 +252,7 @@ package trs_tb_pkg;
     int             lane_units[4];
     int             max_outstanding;
     int             start_lane[int];   // lane of each flow's latest lane_sor word
+    int             record_lane[bit [63:0]];   // lane of each record, by its sequence
 
     function new();
       epoch = 0;
@@ -310,6 +311,9 @@ package trs_tb_pkg;
       words++;
       if (sor) begin
         start_lane[int'(flow)] = lane;
+      end
+      if (sor && !raw) begin
+        record_lane[rec_seq] = lane;
       end
       if (count > WORD_BYTES) begin
         bench_fail($sformatf("lane %0d flow %0d: lane_bytes %0d above 16", lane, flow, count));
@@ -2244,6 +2248,9 @@ module lombok_trs_tb;
     lane_choice_full();
     lane_choice_open();
     lane_choice_spread();
+    lane_choice_short();
+    lane_choice_resume();
+    lane_choice_keys();
   endtask
 
   // REINSTALL AFTER AN OPEN RECORD
@@ -2328,8 +2335,9 @@ module lombok_trs_tb;
 
   // LANE CHOICE
   // Lanes are held not ready, so that what each holds is known and stays put, and units and
-  // records of new flows are sent one at a time. The lane of each follows from the rule alone:
-  // fewest open records, then most free staging space, then the lowest index.
+  // records of new flows are sent one at a time. The lane of each follows from the rule alone,
+  // whose keys are at least 16 free staging entries, fewest counted open records, a lane outside
+  // the staging pool of another piece of the same beat, most free entries and lowest index.
   task automatic expect_lane(string where, int flow, int lane);
     if (!sb.start_lane.exists(flow)) begin
       bench_fail($sformatf("%s: no unit of flow %0d reached a lane", where, flow));
@@ -2350,6 +2358,43 @@ module lombok_trs_tb;
     random_bytes(bytes, 32 * beats);
     send(bytes_segment(10'(flow), rng.next(), bytes));
   endfunction
+
+  // Lanes drain and are then held, so that every lane has all its staging space free.
+  task automatic settle_lanes();
+    hold_lanes(100);
+    wait_sent();
+    wait_cycles(30);
+    while (lanes_idle < 40) begin
+      @(posedge core_clk);
+    end
+    hold_lanes(0);
+  endtask
+
+  // A segment that a wrong lane choice leaves waiting on a held lane is let go after a while,
+  // so that the check names the lanes instead of the watchdog firing.
+  task automatic wait_sent_within(int cycles);
+    for (int i = 0; i < cycles && (seg_queue.size() > 0 || seg_current != null); i++) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  function automatic void install_records(int flow, int bodies[$]);
+    trs_sender f;
+    f = sender(flow);
+    foreach (bodies[i]) begin
+      f.add_record(bodies[i]);
+    end
+    install(flow);
+  endfunction
+
+  task automatic expect_record_lane(string where, bit [63:0] record, int lane);
+    if (!sb.record_lane.exists(record)) begin
+      bench_fail($sformatf("%s: record %0d reached no lane", where, record));
+    end else if (sb.record_lane[record] != lane) begin
+      bench_fail($sformatf("%s: record %0d started on lane %0d, expected lane %0d", where, record,
+                           sb.record_lane[record], lane));
+    end
+  endtask
 
   // Records left open by the cases above are retired first, so that every lane starts with none.
   task automatic retire_open();
@@ -2421,27 +2466,32 @@ module lombok_trs_tb;
     end
   endtask
 
-  // Open records decide. Lane 0 holds records A and E, lanes 1 to 3 hold B, C and D. B ends,
-  // then A ends right behind a long stretch of D that lane 3 takes slowly, so the pass that
-  // closes A waits in the pipeline. Lane 1 is then the only lane with no open record, and G
-  // takes it.
+  // Open records decide, and a short record only while its own segment is sent. A opens on
+  // lane 0 and stops counting at its segment end, and its words leave before the lanes are
+  // held, so B finds nothing counted and equal space everywhere and takes lane 0 as well. C, D
+  // and E take lanes 1 to 3. B ends, then A ends right behind a long stretch of D that lane 2
+  // takes slowly, so the pass that continues and closes A waits in the pipeline. Lane 0 is then
+  // the only lane with no counted record, and G takes it. Had A or B stayed counted, G would
+  // have gone to lane 3, which holds least.
   task automatic lane_choice_open();
     int flows[6];
     int bodies[6];
+    int lanes[6];
     trs_sender f;
     flows = '{470, 471, 472, 473, 474, 475};
-    bodies = '{99, 400, 2000, 4000, 2000, 59};
-    hold_lanes(0);
+    bodies = '{99, 300, 2000, 4000, 2000, 59};
+    lanes = '{0, 0, 1, 2, 3, 0};
     for (int i = 0; i < 6; i++) begin
       f = sender(flows[i]);
       f.body_min = bodies[i];
       f.body_max = bodies[i];
       install(flows[i]);
     end
-    quiet();
     send(take(flows[0], 64));
+    settle_lanes();
+    send(take(flows[1], 64));
     quiet();
-    for (int i = 1; i <= 3; i++) begin
+    for (int i = 2; i <= 3; i++) begin
       send(take(flows[i], 320));
       quiet();
     end
@@ -2449,22 +2499,20 @@ module lombok_trs_tb;
     quiet();
     send(take(flows[1], sender(flows[1]).to_next_header()));
     quiet();
-    lane_ready_percent[3] = 10;
+    lane_ready_percent[2] = 10;
     send(take(flows[3], 1400));
     send(take(flows[0], sender(flows[0]).to_next_header()));
     send(take(flows[5], 64));
-    quiet(400);
+    wait_sent_within(4000);
+    wait_cycles(400);
     hold_lanes(100);
     for (int i = 0; i < 6; i++) begin
       send(cfg(10'(flows[i]), OP_RETIRE));
     end
     drain("lane choice by open records");
-    expect_lane("lane choice by open records", flows[0], 0);
-    expect_lane("lane choice by open records", flows[1], 1);
-    expect_lane("lane choice by open records", flows[2], 2);
-    expect_lane("lane choice by open records", flows[3], 3);
-    expect_lane("lane choice by open records", flows[4], 0);
-    expect_lane("lane choice by open records", flows[5], 1);
+    for (int i = 0; i < 6; i++) begin
+      expect_lane("lane choice by open records", flows[i], lanes[i]);
+    end
   endtask
 
   // Open counts far apart. Fourteen records are opened on each lane, and those on lanes 0 to 2
@@ -2548,6 +2596,216 @@ module lombok_trs_tb;
       end
     end
     drain("lane choice with many open records");
+  endtask
+
+  // A record left open at its segment end keeps counting only when the high byte of its length
+  // has been seen and is not 0. The record opens on lane 0 of an idle block and its words leave.
+  // A unit sent with the lanes held then takes lane 0 if the record stopped counting and lane 1
+  // if it still counts. The rows cut the record inside its body, after one to three header
+  // bytes and after byte 3, at lengths of 255 and 256.
+  task automatic lane_choice_short();
+    int bodies[7];
+    int cut[7];
+    int lanes[7];
+    bodies = '{255, 256, 300, 300, 300, 255, 256};
+    cut = '{64, 64, 1, 2, 3, 4, 4};
+    lanes = '{0, 1, 0, 0, 0, 0, 1};
+    for (int i = 0; i < 7; i++) begin
+      int flow;
+      int records[$];
+      string where;
+      flow = 720 + 2 * i;
+      where = $sformatf("lane choice, length %0d cut after %0d bytes", bodies[i], cut[i]);
+      records = {bodies[i]};
+      install_records(flow, records);
+      send(take(flow, cut[i]));
+      settle_lanes();
+      raw_unit(flow + 1, 1);
+      quiet();
+      hold_lanes(100);
+      send(cfg(10'(flow), OP_RETIRE));
+      drain(where);
+      expect_lane(where, flow, 0);
+      expect_lane(where, flow + 1, lanes[i]);
+    end
+  endtask
+
+  // A record that stopped counting counts again from the beat in which its flow's next segment
+  // continues it, and goes on counting once that segment has shown a length high byte that is
+  // not 0. Each record opens on lane 0 with its header cut before the high byte, and a unit sent
+  // with the lanes held takes lane 0. The next segment of the flow brings the high byte. A unit
+  // right behind it takes lane 1, and so does a unit sent after the lanes have drained. In the
+  // last row the high byte is 0 and the record stays uncounted.
+  task automatic lane_choice_resume();
+    int bodies[4];
+    int cut[4];
+    int more[4];
+    bit counted[4];
+    bodies = '{300, 300, 256, 255};
+    cut = '{2, 3, 1, 1};
+    more = '{30, 1, 3, 3};
+    counted = '{1'b1, 1'b1, 1'b1, 1'b0};
+    for (int i = 0; i < 4; i++) begin
+      int flow;
+      int records[$];
+      string where;
+      flow = 740 + 4 * i;
+      where = $sformatf("lane choice, length %0d resumed after %0d header bytes", bodies[i], cut[i]);
+      records = {bodies[i]};
+      install_records(flow, records);
+      send(take(flow, cut[i]));
+      settle_lanes();
+      raw_unit(flow + 1, 1);
+      settle_lanes();
+
+      // resume, with a unit right behind
+      send(take(flow, more[i]));
+      if (counted[i]) begin
+        raw_unit(flow + 2, 1);
+      end
+      settle_lanes();
+      raw_unit(flow + 3, 1);
+      quiet();
+      hold_lanes(100);
+      send(cfg(10'(flow), OP_RETIRE));
+      drain(where);
+      expect_lane(where, flow, 0);
+      expect_lane({where, ", before"}, flow + 1, 0);
+      if (counted[i]) begin
+        expect_lane({where, ", right behind"}, flow + 2, 1);
+      end
+      expect_lane({where, ", after"}, flow + 3, counted[i] ? 1 : 0);
+    end
+  endtask
+
+  // Lanes 1 to 3 each hold one counted record, and lane 0 none.
+  task automatic lane_choice_base();
+    int records[$];
+    records = {300};
+    for (int k = 0; k < LANES; k++) begin
+      install_records(760 + k, records);
+      send(take(760 + k, 64));
+      settle_lanes();
+    end
+    send(cfg(10'd760, OP_RETIRE));
+    settle_lanes();
+  endtask
+
+  // Lanes with at least 16 free staging entries rank ahead of the open-record count. A unit of
+  // 20 or 23 beats takes lane 0, the only lane with no counted record, and stays there with the
+  // lanes held. The up to four words read toward the port no longer count, so lane 0 has 16 to
+  // 18 free entries after 20 beats and 13 to 15 after 23. A one-beat unit then takes lane 0, or
+  // lane 1 when lane 0 is under 16.
+  task automatic lane_choice_free();
+    int beats[2];
+    int lanes[2];
+    beats = '{20, 23};
+    lanes = '{0, 1};
+    for (int i = 0; i < 2; i++) begin
+      int flow;
+      string where;
+      flow = 764 + 2 * i;
+      where = $sformatf("lane choice behind a unit of %0d beats", beats[i]);
+      raw_unit(flow, beats[i]);
+      quiet();
+      raw_unit(flow + 1, 1);
+      quiet();
+      settle_lanes();
+      expect_lane(where, flow, 0);
+      expect_lane(where, flow + 1, lanes[i]);
+    end
+  endtask
+
+  // The lane that takes the last piece of a record of 2,048 bytes or more is ranked for the
+  // flow's next record in the same beat when the ending record's bytes in that segment began at
+  // a beat's first byte, and it then counts one record fewer. R opens on lane 0, the only lane
+  // with no counted record, and S starts in the beat where R ends. S stays on lane 0 when R
+  // qualifies. At 2,047 bytes R does not, and S goes to lane 2, because lane 1 shares lane 0's
+  // pool. R ends either in a short segment of its own after its earlier words have left, or in
+  // one long segment that lane 0 takes at a quarter of the rate, so that lane 0 is under 16
+  // free entries when S is placed.
+  task automatic lane_choice_same_beat();
+    int totals[4];
+    bit whole[4];
+    int lanes[4];
+    totals = '{2048, 2047, 2060, 2047};
+    whole = '{1'b0, 1'b0, 1'b1, 1'b1};
+    lanes = '{0, 2, 0, 2};
+    for (int i = 0; i < 4; i++) begin
+      int flow;
+      int records[$];
+      bit [63:0] ending;
+      bit [63:0] following;
+      longint stalls;
+      string where;
+      flow = 768 + i;
+      where = $sformatf("lane choice where a record of %0d bytes ends (%s)", totals[i],
+                        whole[i] ? string'("one segment") : string'("last piece alone"));
+      records = {totals[i] - 5, 35};
+      install_records(flow, records);
+      ending = sender(flow).header_records[0];
+      following = sender(flow).header_records[1];
+      if (whole[i]) begin
+        lane_ready_percent[0] = 25;
+        stalls = stall_cycles;
+        send(take(flow, totals[i] + 40));
+        wait_sent_within(4000);
+        if (stall_cycles - stalls < 100) begin
+          bench_fail($sformatf("%s: the input waited only %0d cycles, so lane 0 may never have been short of space",
+                               where, stall_cycles - stalls));
+        end
+      end else begin
+        hold_lanes(100);
+        send(take(flow, totals[i] - 20));
+        settle_lanes();
+        send(take(flow, 60));
+        wait_sent_within(4000);
+      end
+      wait_cycles(60);
+      settle_lanes();
+      expect_record_lane(where, ending, 0);
+      expect_record_lane(where, following, lanes[i]);
+    end
+  endtask
+
+  // The same with R starting at byte 20 of the segment, behind a whole record Q, while lanes 0
+  // and 1 hold no counted record. Q takes lane 0, and R, kept off lane 0 in that beat, takes
+  // lane 1. R does not qualify, so S goes to lane 0. Had lane 1 been ranked, it would have tied
+  // with lane 0 and won, since lane 0 is its pool partner.
+  task automatic lane_choice_unaligned();
+    int records[$];
+    bit [63:0] numbers[3];
+    string where;
+    where = "lane choice where a record of 2048 bytes from byte 20 ends";
+    send(cfg(10'd761, OP_RETIRE));
+    settle_lanes();
+    records = {15, 2043, 35};
+    install_records(772, records);
+    for (int i = 0; i < 3; i++) begin
+      numbers[i] = sender(772).header_records[i];
+    end
+    lane_ready_percent[1] = 25;
+    send(take(772, 20 + 2048 + 40));
+    wait_sent_within(4000);
+    wait_cycles(60);
+    settle_lanes();
+    expect_record_lane(where, numbers[0], 0);
+    expect_record_lane(where, numbers[1], 1);
+    expect_record_lane(where, numbers[2], 0);
+  endtask
+
+  task automatic lane_choice_keys();
+    lane_choice_base();
+    lane_choice_free();
+    lane_choice_same_beat();
+    lane_choice_unaligned();
+    hold_lanes(100);
+    send(cfg(10'd762, OP_RETIRE));
+    send(cfg(10'd763, OP_RETIRE));
+    drain("lane choice keys");
+    for (int k = 0; k < LANES; k++) begin
+      expect_lane("lane choice, one counted record per lane", 760 + k, k);
+    end
   endtask
 
   task automatic test_rearm();

@@ -781,11 +781,12 @@ repair_design
 hold_test_pins 1
 
 # HOLD REPAIR
-# Hold buffers stay LVT, as SLVT is barred after the plan's swaps. Setup is
-# already missed on paths that the RTL still has to fix, so hold repair may
-# cut into it.
+# Hold buffers stay LVT, as SLVT is barred after the plan's swaps. Hold repair
+# may not cut into setup here: allowed to, it took run 029's tree from -0.1 to
+# -40.5 ps with 6,451 buffers. The hold misses that it leaves go to the hold
+# repair of the global route and of the routed ECO.
 hold_test_pins 0
-repair_hold -hold_margin [margin_ui 0.010] -allow_setup_violations
+repair_hold -hold_margin [margin_ui 0.010]
 puts "CTS hold repair done after [elapsed], [rsz::hold_buffer_count] hold buffers"
 
 # DETAILED PLACEMENT

@@ -121,8 +121,10 @@ repair_timing -setup -setup_margin [margin_ui $::guard_band(grt)] -repair_tns 10
   -max_iterations 300
 puts "GRT setup repair done after [elapsed]"
 
+# Hold repair may not cut into setup here either (see the clock tree stage);
+# what it leaves goes to the routed ECO, whose hold repair may.
 hold_test_pins 0
-repair_hold -hold_margin [margin_ui 0.010] -allow_setup_violations
+repair_hold -hold_margin [margin_ui 0.010]
 puts "GRT hold repair done after [elapsed], [rsz::hold_buffer_count] hold buffers"
 detailed_placement
 global_route -end_incremental -allow_congestion -resistance_aware \
