@@ -171,11 +171,15 @@ model are the two Murphi models.
        feed lane 1 for about ten rounds. A round of 184 beats takes about 240
        cycles, 770 beats per 1,000 cycles (196 Gb/s).
      - serious
-     - Lanes are ranked by open records first, then by free staging space,
-       then by index. In steady state this case still falls short: the
-       bench's long run measures 897 beats per 1,000 cycles with four flows
-       and 871 with eight (RTL of commit 78876aa), because a new record
-       leaves the lane that takes its flow's ending piece (open).
+     - Lanes are ranked as the interface's Lane choice sets out: space this
+       cycle, then at least 16 free staging entries, then fewest counted open
+       records, then free staging space and index. The lane that takes the
+       last piece of a record of 2,048 bytes or more also ranks for the
+       flow's next record in the same beat, counting one record fewer, so
+       the new record stays on its flow's lane and its packer takes both
+       pieces in one cycle. The bench's long run measures 1,000 beats per
+       1,000 cycles with four flows and with eight, over 40,000-cycle windows
+       (RTL of commit 4b573ff).
      - long
    * - 16
      - Only crypto_rst_n is asserted while the core domain runs. The pin

@@ -50,11 +50,14 @@ the tree stage's clock slew repair. It is routed (1 router violation left
 after the ECO route) and misses setup by 53.7 ps over 85 endpoints at the
 slow corner and hold by 21.4 ps on one endpoint after its ECO, on the same
 record-length loop, so it cannot sign off. Its sign-off's clocks group
-passes (no clock pin over 60 ps of slew, where run 027 had 126). The
-sign-off run had not ended when this was written (routing, goals and the
-verdict outstanding; runs/029_rtl_repairs.rst lists the groups that had). The
-sustained-rate repair is not in the RTL (Open items). Release 1.0 waits for
-a clean run.
+passes (no clock pin over 60 ps of slew, where run 027 had 126). The RTL of
+commit 4b573ff adds the sustained-rate repair (1,000 beats per 1,000 cycles
+on every rate window of the bench but random 1,460-byte segments and
+records). Run 031 (runs/031_rate_repair.rst) is `make signoff` of that
+commit, with hold repair at the tree and the global route no longer allowed
+to cut into setup. It had not finished when this was written; a figure of
+this README comes from it only where its row names it. Release 1.0 waits
+for a clean run.
 
 In every timing figure of this README, paths into and out of the 14 SRAM
 macros are timed on the macros' typical-only Liberty at every corner, with
@@ -86,12 +89,26 @@ the packer's byte rotation, which gate-level simulation of the synthesized
 netlist showed wrong in every run (synthesis read an index past the beat as
 zero where Verilator wrapped it). A third timing round placed 136 ps worse
 and was reverted (runs/009). From here on an RTL change needs a reason from a
-report, a review finding or a failing test. The one change since, commit
-bf25b88, has run 021's failing-endpoint report as its reason (236 of 325
-failing endpoints at the global route started at the packers' have_a, 67 at
-the context pipeline's st_left[4]); it copies registers and registers one
-exactly equal value, and leaves units, pipeline, latency and every output
-cycle as they were (runs/022_closure_flow.rst). The frozen netlist has 161,341
+report, a review finding or a failing test. Three changes since have one:
+
+- commit bf25b88, run 021's failing-endpoint report (236 of 325 failing
+  endpoints at the global route started at the packers' have_a, 67 at the
+  context pipeline's st_left[4]); it copies registers and registers one
+  exactly equal value, and leaves units, pipeline, latency and every output
+  cycle as they were (runs/022_closure_flow.rst);
+- commit 78876aa, failing bench cases: a header byte 3 above 0x48 fails in
+  its own beat, seg_ready falls with the core internal reset, and lane_flush
+  follows the crypto internal reset in scan mode (runs/029_rtl_repairs.rst);
+- commit 4b573ff, the bench's rate windows (targets table): lane choice
+  counts a record held open between segments only when its length is 256 or
+  more, the lane that takes the end of a record of 2,048 bytes or more can
+  take the flow's next record in the same beat, lanes with fewer than 16
+  free staging entries rank last but one, and the packer loads its partial
+  entry through byte-wide clock gates (runs/030_rate_trial.rst for the
+  trial; 148,019 logic cells by the synthesis report, against 146,230 at
+  commit 78876aa). The latency stays 10 cycles.
+
+The frozen netlist has 161,341
 cells (21,022 um2) and 8,193 um2 of macros; 52% starting utilization at 1.4:1
 gives a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um
 (58,286 um2), which flow/block/design.tcl keeps.
@@ -103,15 +120,15 @@ that names no other run gives its figure.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sustained input rate, 64-byte segments and records | 1,000 beats per 1,000 cycles | 998 on the workload run; 974 with 16 flows and the next segment from the same flow at probability 0.3 (miss) | bench runs `workload` and `same` as sign-off goals, RTL of commit 78876aa, `make bench` and `signoff run --only lock,design,bench,goals` at commit 1991a32 |
-| sustained input rate, 1,460-byte segments of 16 KB records | 1,000 beats per 1,000 cycles | 871 with 8 flows in turn, 897 with 4, 40,000-cycle windows (miss) | bench run `long`, the same |
-| sustained input rate, 16 flows in random order, 20,000-cycle windows | 1,000 beats per 1,000 cycles | 1,460-byte segments of 64-byte records 856 to 880 over seeds 1 to 4; 1,460-byte segments and records 822 to 902; 256-byte segments of 64-byte records 755, 765, 997 and 1,000 on seeds 15, 3, 17 and 9 (miss) | bench run `mixed`, the same |
+| sustained input rate, 64-byte segments and records | 1,000 beats per 1,000 cycles | 1,000 on the workload run, and 1,000 with 16 flows and the next segment from the same flow at probability 0.3 over 30,000 cycles (pass); RTL of commit 78876aa: 998 and 974 | bench runs `workload` and `same` as sign-off goals, RTL of commit 4b573ff, `signoff run --only lock,design,bench,goals` on the RTL and bench of commit 4b573ff (12 of 17 goals pass; the four windows of random 1,460-byte segments and records fail, and the die area needs a layout) |
+| sustained input rate, 1,460-byte segments of 16 KB records | 1,000 beats per 1,000 cycles | 1,000 with 8 flows in turn and 1,000 with 4, 40,000-cycle windows (pass); RTL of commit 78876aa: 871 and 897 | bench run `long`, the same |
+| sustained input rate, 16 flows in random order, 20,000-cycle windows | 1,000 beats per 1,000 cycles | 1,460-byte segments of 64-byte records 1,000 on each of seeds 1 to 4; 256-byte segments of 64-byte records 1,000 on each of seeds 3, 9, 15 and 17; 1,460-byte segments and records 851, 912, 952 and 913 on seeds 1 to 4 (miss, after three repairs; Open items) | bench run `mixed`, the same |
 | arrival to first staging write | at most 10 core cycles | 10 | tests/latency through `.ci/run`, clean clone of commit 9eb826d |
-| bench runs | all pass | 16 of 16 items (the rate windows print figures that the goals judge); run 027: 16 of 16 on the RTL of commit ee13958 | `make bench` at commit 1991a32 (RTL of commit 78876aa); whole sign-off run of run 027 |
-| coverage | 90% of lines and branches | pass (3 of 3 items) | `make bench` at commit 1991a32 |
-| mutants | 26 of 30, 14 of 20 control | pass (2 of 2 items): survivors 18 and 27, control 95, 96, 99 and 110 | `make bench` at commit 1991a32 |
-| gate-level simulation, synthesized and final netlists | all runs pass | run 029: 22 of 24 items (miss): reset_both then reset_mixed at seed 3 leaves lane_flush high one crypto edge past the 16 cycles after the pins rise in scan mode, on both netlists (open); run 027: 24 of 24 | sign-off run of run 029; run 027 |
-| size | at most 150,000 logic cells (1.5 times the limit file's 100,000; buffers and ties aside) | 146,775 logic cells of 161,341 (pass; the plan's about 50,000 instances was low); 146,971 of 161,507 in run 022's synthesis (the synthesis report's count, not the sign-off's) | whole sign-off run of runs/016; run 022 |
+| bench runs | all pass | 16 of 16 items (the rate windows print figures that the goals judge); run 027: 16 of 16 on the RTL of commit ee13958 | `signoff run --only lock,design,bench,coverage,mutants` on the RTL and bench of commit 4b573ff; whole sign-off run of run 027 |
+| coverage | 90% of lines and branches | pass (3 of 3 items) | the same |
+| mutants | 26 of 30, 14 of 20 control | pass (2 of 2 items): survivors 19 and 27, control 95, 96, 99, 104 and 110 (Open items) | the same |
+| gate-level simulation, synthesized and final netlists | all runs pass | synthesized netlist of run 031: 12 of 12 runs pass from three random starts and from all ones; final netlist not yet run; run 029: 22 of 24 items, the miss a fault of the bench's reset monitor (Open items); run 027: 24 of 24 | `signoff run --only size,gatesim` on run 031's synthesis; sign-off run of run 029; run 027 |
+| size | at most 150,000 logic cells (1.5 times the limit file's 100,000; buffers and ties aside) | 148,019 logic cells of 162,604 (pass; the plan's about 50,000 instances was low); commit 78876aa: 146,230 by the synthesis report | `signoff run --only size,gatesim` on run 031's synthesis (commit 4b573ff); run 029 |
 | core_clk setup, placed, slow corner | -50 ps or better at this stage | +10.5 ps (run 019 with the old grid: +8.2 ps) | run 020 (runs/019_supply_straps.rst), frozen RTL, flow of commit 61bb2ed (run 013: +22.9 ps with the synthesis buffers kept) |
 | crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +267.2 ps | run 020 |
 | placement guard band | 80 ps | run 029: -13.0 ps (miss); run 027: -5.2 ps | run 029 (runs/029_rtl_repairs.rst); run 027 |
@@ -130,45 +147,31 @@ that names no other run gives its figure.
 
 ## Open items
 
-- The sustained rate misses the requirement on every rate window but one
-  (targets table; each window is a sign-off goal with an open row in
-  signoff/pending). Three causes were found from counts of the cycles in
-  which steer holds a piece. When a flow's record ends and its next starts
-  in the same beat, the lane that takes the ending piece gets no rank, so
-  the new record leaves its lane and two busy flows come to share one
-  (long). Lanes stop on sideband space with their staging nearly empty,
-  because an 8-entry tag or record-sequence FIFO entry is freed only after
-  its word has been loaded into the lane port register and the read
-  pointer has crossed back (short records in long segments, 64-byte
-  segments). Fewest open records counts the records that idle flows hold
-  open between segments, so with 256-byte segments one lane takes most
-  short records. A repair (runs/030_rate_trial.rst, kept as a patch
-  beside it) changes the interface's lane choice so that a record held open
-  between segments counts only when its length is 256 or more, lets the lane
-  that takes the end of a record of 2,048 bytes or more take the flow's next
-  record in the same beat, and ranks lanes with fewer than 16 free staging
-  entries behind the others. With the bench's lane-choice cases rewritten to the new rule
-  it passes bench, coverage and mutants and reaches 1,000 on every window
-  but random 1,460-byte segments and records (851 to 952, every stall a
-  lane out of staging entries). It is not in the RTL, because it adds 4,071
-  logic cells by the synthesis report (150,301), which puts the block over
-  the size limit of 150,000. A cheaper packer path (byte-wide clock gates)
-  failed on the model that the mutants check reads, for a cause not found.
-  On the 64-byte workload run alone, three earlier attempts missed (an
-  eight-entry packer queue, staging writes by word, lane choices that avoid
-  the partner lane).
-- Gate-level simulation of run 029 (RTL of commit 78876aa) fails one run
-  on the synthesized and the final netlist: in reset_both then
-  reset_mixed at seed 3, after the 28th reset, lane_flush is still high at
-  the 18th crypto edge after the reset pins rise in scan mode, one edge
-  later than the interface allows. The RTL bench passes the same run, and
-  run 027's netlists (whose stretch was loaded from the synchronized pins)
-  passed it. In scan mode the stretch register is now loaded from the pins
-  through the domain reset's mux, without synchronizers, so a pin edge close
-  to a crypto edge may be taken one edge later by the netlist than by the
-  RTL. That explanation has not been checked against the waveform (open).
-  The same message was seen in RTL simulation of an earlier trial of the
-  rate repair, also not diagnosed.
+- The sustained rate meets the requirement on every rate window of the
+  bench but random 1,460-byte segments and 1,460-byte records (16 flows,
+  20,000-cycle windows): 851, 912, 952 and 913 beats per 1,000 cycles on
+  seeds 1 to 4 (RTL of commit 4b573ff; a sign-off goal with an open row in
+  signoff/pending). Every stall in that window is a lane out of staging
+  entries. Each segment ends a record on a lane chosen earlier and starts
+  the next on a lane chosen now, without knowing the next segment's flow,
+  so about one time in four that flow's first piece goes to the lane that
+  has just taken a new record; a lane holds 1,152 bytes (36 entries) and two
+  such pieces can bring up to 2,900. Three repairs missed it: the lane-choice
+  rules of the RTL (open records counted only for long held records, the
+  same-beat record on the ending lane, the 16-free-entry key), ranking lanes
+  by free space first (about 940, but the long runs fell to 864 and 918),
+  and sideband entries freed early with a 16-deep tag FIFO (no change)
+  (runs/030_rate_trial.rst). Closing it needs more staging per lane.
+- Gate-level simulation of run 029 (RTL of commit 78876aa) failed one run
+  on the synthesized and the final netlist: in reset_both then reset_mixed
+  at seed 3, lane_flush was still high at the 18th crypto edge after the
+  reset pins rose, judged as a scan-mode reset. That reset was a
+  functional-mode one (the last random reset of reset_mixed), and the next
+  run raised scan_mode while its lane_flush window was still open; the
+  bench's monitors judged the window with the current scan_mode. They now
+  judge it in the mode in which the pins fell (commit aa3f448), so the miss
+  was the bench's, not the netlist's. The bench with that fix has not yet
+  run on a netlist of the current RTL (run 031's sign-off).
 - The own timing-model check fails on run 029: the scan-mode setup slack of
   the Liberty models differs from the block's by 12.2, 30.6 and 40.6 ps at
   the slow, typical and fast corners (5 ps allowed; run 027: 0.27 ps at
@@ -184,19 +187,20 @@ that names no other run gives its figure.
   (flow/synth/canonicalize.tcl, commit 814fd2e) maps each array per element,
   and the comparison passes on run 018's final netlist (7 of 7 items; 25 of
   90,950 points rest on random cycles rather than a proof).
-- The mutants check passes at commit 1991a32 (2 of 2 items). The survivors
-  are argued, not proved, unobservable: 18 is a reset value of steer's
+- The mutants check passes on the RTL and bench of commit 4b573ff (2 of 2
+  items). The survivors are argued, not proved, unobservable: 19 is a reset value of steer's
   recent-source valid bits that no pass after a reset reads; 27 is a bit of
   the remaining segment length that is always clear where the comparison
   that reads it is used; control 95 and 96 are reset values of steer's pair
   flags, which are recomputed every cycle before any pass can use them; 99
   holds a staging write enable high, which rewrites the newest staging
   address with its own data; 110 needs an in-sync flow with a pending
-  re-arm, which no sequence produces.
+  re-arm, which no sequence produces. Control 104 is new with this RTL's
+  mutant set: it makes every data pass store its context, that of a flow
+  that is not installed too; no bench run yet tells the two apart (open).
 - The packer's rotation bug (commit 42e7f00) passed every RTL bench run
   because Verilator wraps an index that the language and synthesis do not;
-  only gate-level simulation showed it. Survivor 18 is the same kind of
-  index.
+  only gate-level simulation showed it.
 - Every stage misses its band. Run 027: placement -5.2 ps against 80, the
   tree +3.4 ps against 50, the global route -3.7 ps against 25, all on the
   record-length loop. Runs repeat exactly at a pinned thread count: run
