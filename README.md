@@ -197,7 +197,19 @@ that names no other run gives its figure.
   address with its own data; 110 needs an in-sync flow with a pending
   re-arm, which no sequence produces. Control 104 is new with this RTL's
   mutant set: it makes every data pass store its context, that of a flow
-  that is not installed too; no bench run yet tells the two apart (open).
+  that is not installed too. That context keeps the installed bit at 0, and
+  an install rewrites every field that is read before a record opens, so
+  the flow behaves alike either way. In 133 rate windows of 3,000 to 8,000
+  cycles (segments of 64 to 1,460 bytes, 2 to 64 flows on one to four banks,
+  none, some or all installed) the mutant gave the same figures, stalls and
+  end cycles as the RTL. Only traffic in which back-pressure is allowed
+  (32-byte segments, resets, pressure) moves seg_ready timing, and every such
+  run still passes, so no bench case tells them apart. It is argued, not
+  proved, equivalent at the ports as the specification constrains them.
+- The bench's stimulus for `+test=rearm +then=malformed` fails at seeds 2
+  and 3 on the RTL ("bench error: data segment of flow 453 with length 0",
+  and flow 283 with length 26,949): the generator makes a segment that the
+  interface does not allow. The listed run uses seed 1, which passes (open).
 - The packer's rotation bug (commit 42e7f00) passed every RTL bench run
   because Verilator wraps an index that the language and synthesis do not;
   only gate-level simulation showed it.
