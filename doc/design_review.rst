@@ -206,7 +206,7 @@ model are the two Murphi models.
        14 channels, 1,484 of 4,450 tracks (33.3%).
      - floorplan log and floorplan check of runs/011
    * - 18
-     - With the westernmost bank flush with the west core edge the seg_ pins
+     - With the westernmost bank flush with the west core edge the ``seg_*`` pins
        have about 115 um. 319 pins at the plan's 0.46 um on M4 need 147 um.
      - moderate
      - The pins alternate M4 and M6 at 0.358 um (0.72 um a layer) from 2.16

@@ -322,6 +322,44 @@ produce the figure.
      - 0
      - 0 router violations
      - 64 slew pins extracted
+   * - 027 make signoff from a clean clone
+     - 9cd341c (RTL of ee13958)
+     - sign-off (SIGNOFF FAIL)
+     - -5.2 placed, +3.4 after the tree, -3.7 at global route, -23.4
+       extracted, -7.9 at sign-off
+     - see the record
+     - met at sign-off
+     - 0
+     - DRC and LVS pass
+     - see the record
+   * - 029 make signoff of the RTL repairs
+     - 31aa1b4 (RTL of 78876aa)
+     - sign-off groups (routing and verdict not recorded)
+     - -13.0 placed, -40.5 after the tree, -44.0 at global route, -62.3
+       extracted, -52.6 at sign-off
+     - -1.614 at sign-off
+     - -21.3 ps at sign-off (one scan input)
+     - 0
+     - 1 router violation; DRC and LVS pass
+     - 146,230 logic cells
+   * - 030 rate trial (RTL only)
+     - patch on 31aa1b4
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 150,301 logic cells
+   * - 031 make signoff of the rate repair
+     - 4b573ff
+     - see the record (running when written)
+     - +21.6 placed, +18.6 after the tree
+     - 0.0 after the tree
+     - +3.7 ps after the tree
+     - -
+     - -
+     - 148,019 logic cells
 
 The records:
 
@@ -353,6 +391,7 @@ The records:
 - 028_clock_slew.rst (run 028: the tree stage with clock slew repair from run 027's placement, routed; the data-path RC correlation on it)
 - 029_rtl_repairs.rst (run 029: make signoff of commit 31aa1b4, the RTL of commit 78876aa with the clock slew flow; routed, setup -53.7 ps after the ECO)
 - 030_rate_trial.rst and 030_rate_trial.patch (run 030: a trial repair of the sustained rate in RTL, with the bench's lane-choice cases rewritten to its rule; 1,000 on every rate window but random 1,460-byte segments and records, over the size limit, not adopted; the patch is `git diff` against commit 31aa1b4)
+- 031_rate_repair.rst and 031_place_units.png (run 031: make signoff of commit 4b573ff, the sustained-rate repair, with hold repair at the tree and global route kept from cutting into setup; a pilot of that flow on run 030's trial RTL)
 
 layout_route.png is M2 to M7 of run 029's GDS (flow/scripts/layout_png.py), and
 layout_units.png run 027's final database by unit (flow/scripts/unit_png.tcl).
