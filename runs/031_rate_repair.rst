@@ -37,7 +37,8 @@ global route    -2.5 ps over 2 endpoints    -2.6 ps     no overflow, 6 slew pins
 ==============  ==========================  ==========  ==============================
 
 Run 029 read -13.0, -40.5 and -44.0 ps at the same stages. Every figure
-still misses its guard band (80, 50 and 25 ps).
+still misses its guard band (80, 50 and 25 ps), and so do those of run 031
+below, although its global route has no failing endpoint.
 
 Synthesis
 ---------
@@ -72,6 +73,11 @@ repair                                                  the context banks' wdata
                                                         enables
 tree            +18.6 ps                    +3.7 ps     6,278 hold buffers, 4 slew
                                                         pins, SLVT 2.5%, 42.2 min
+global route,   -6.3 ps over 1              -7.6 ps     no overflow
+before repair
+global route    +17.4 ps                    -9.1 ps     no overflow, 265 hold buffers,
+                                                        17 slew pins, SLVT 2.7%,
+                                                        38.7 min
 ==============  ==========================  ==========  ==============================
 
 Not done when this record was written

@@ -354,10 +354,10 @@ produce the figure.
    * - 031 make signoff of the rate repair
      - 4b573ff
      - see the record (running when written)
-     - +21.6 placed, +18.6 after the tree
-     - 0.0 after the tree
-     - +3.7 ps after the tree
-     - -
+     - +21.6 placed, +18.6 after the tree, +17.4 at global route
+     - 0.0 at global route
+     - -9.1 ps at global route
+     - 0
      - -
      - 148,019 logic cells
 
