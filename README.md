@@ -59,6 +59,18 @@ to cut into setup. It had not finished when this was written; a figure of
 this README comes from it only where its row names it. Release 1.0 waits
 for a clean run.
 
+Run 031 by stage so far (core_clk setup at the slow corner, hold at the
+fast corner, from the stages' logs; crypto_clk stays above +125 ps):
+
+| stage | setup | band | hold | other |
+|---|---|---|---|---|
+| placement | +21.6 ps | 80 ps | | SLVT 2.2% |
+| clock tree | +18.6 ps | 50 ps | +3.7 ps | 6,278 hold buffers, 4 slew pins |
+| global route | +17.4 ps, no failing endpoint | 25 ps | -9.1 ps | no overflow, 17 slew pins |
+
+Each is the best figure of any run at its stage, and each still misses its
+guard band (runs/031_rate_repair.rst).
+
 In every timing figure of this README, paths into and out of the 14 SRAM
 macros are timed on the macros' typical-only Liberty at every corner, with
 their clock to output derated by 10%, so the slacks of those paths are
@@ -131,13 +143,13 @@ that names no other run gives its figure.
 | size | at most 150,000 logic cells (1.5 times the limit file's 100,000; buffers and ties aside) | 148,019 logic cells of 162,604 (pass; the plan's about 50,000 instances was low); commit 78876aa: 146,230 by the synthesis report | `signoff run --only size,gatesim` on run 031's synthesis (commit 4b573ff); run 029 |
 | core_clk setup, placed, slow corner | -50 ps or better at this stage | +10.5 ps (run 019 with the old grid: +8.2 ps) | run 020 (runs/019_supply_straps.rst), frozen RTL, flow of commit 61bb2ed (run 013: +22.9 ps with the synthesis buffers kept) |
 | crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +267.2 ps | run 020 |
-| placement guard band | 80 ps | run 029: -13.0 ps (miss); run 027: -5.2 ps | run 029 (runs/029_rtl_repairs.rst); run 027 |
+| placement guard band | 80 ps | run 031: +21.6 ps (miss); run 029: -13.0 ps; run 027: -5.2 ps | run 031 (runs/031_rate_repair.rst); run 029 (runs/029_rtl_repairs.rst); run 027 |
 | global route overflow | none before detailed routing | 0 | runs/014, 016 to 020 |
-| clock tree guard band | 50 ps | run 029: -40.5 ps over 67 endpoints (miss), hold +5.3 ps, 6,451 hold buffers; run 027: +3.4 ps | run 029; run 027 |
+| clock tree guard band | 50 ps | run 031: +18.6 ps (miss), hold +3.7 ps, 6,278 hold buffers; run 029: -40.5 ps over 67 endpoints, 6,451 hold buffers; run 027: +3.4 ps | run 031; run 029; run 027 |
 | SLVT share | at most 25% of instances | 4.3% of the final netlist (7,368 of 172,747 logic cells) | `make signoff-own` in run 027 |
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | pass (signoff `ir`, 2 of 2 items; static, with ideal supplies on the M9 pins) | `signoff run --only drc,lvs,grid,ir,power,placement` on run 020 |
-| global route guard band | 25 ps | run 029: -44.0 ps over 69 endpoints (miss), hold +4.2 ps, 2 slew pins, no overflow; run 027: -3.7 ps over 2 | run 029; run 027 |
+| global route guard band | 25 ps | run 031: +17.4 ps (miss), hold -9.1 ps, 17 slew pins, no overflow; run 029: -44.0 ps over 69 endpoints; run 027: -3.7 ps over 2 | run 031; run 029; run 027 |
 | routing, DRC, LVS | clean | run 029: the ECO route left 1 router violation after four tries (three stopped on DRT-1231); sign-off DRC passes (3 of 3) and LVS passes (7 of 7); the routing group had not ended when this was written; run 027: ECO route clean | sign-off run of run 029; run 027 |
 | setup and hold, extracted, every mode and corner | no negative slack | run 029: core_clk setup -52.6 ps at the slow corner in func mode over 85 of 62,182 endpoints (the record-length loop), hold -21.3 ps at the fast corner on one scan input (open); run 027: -7.9 ps over 6, hold met | sign-off run of run 029; run 027 |
 | slew and load | Liberty's and the SDC's limits | run 029: 6 pins over the slew limit at the slow corner, worst 361.1 ps against 320 (miss); run 027: pass | sign-off run of run 029; run 027 |
