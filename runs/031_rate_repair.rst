@@ -80,13 +80,26 @@ global route    +17.4 ps                    -9.1 ps     no overflow, 265 hold bu
                                                         38.7 min
 ==============  ==========================  ==========  ==============================
 
+Detailed route
+--------------
+
+The detailed route (12 threads) began at 08:29. Its first pass took 40.6
+minutes (7 h 33 min of CPU) and left 53,607 violations, with a peak of
+47.8 GB, the same peak as run 027's route; 2 GB of swap was in use during
+the second pass. Run 029's whole route of five passes took 70.8 minutes, so
+this route is slower. Why was not read: the byte clock gates add 128 gated
+clock nets, and the netlist has about 1,800 more logic cells than run 029's.
+
 Not done when this record was written
 -------------------------------------
 
-The later stages and the sign-off had not run. The run is too long for the
-time left in the session that started it (run 029 took 71 minutes for the
-detailed route and 118 for the ECO stages), so its databases stay in the
-build folder for a later session if the machine keeps them.
+At 09:45 the route was 30% into its second pass (39,021 violations). The
+extraction, the ECO stages, the views and the sign-off had not run; at run
+029's pace they need about four more hours, beyond the session that started
+the run, which ends every run. The stage databases up to the global route
+(5_1_grt.odb and before) stay in the run's build folder for a later session,
+if the machine keeps them; a later ``make signoff`` in the same clone takes
+them as up to date and starts again at the detailed route.
 
 031_place_units.png is the placed database by unit, drawn by
 flow/scripts/unit_png.tcl with the README's colours.

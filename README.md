@@ -55,9 +55,10 @@ commit 4b573ff adds the sustained-rate repair (1,000 beats per 1,000 cycles
 on every rate window of the bench but random 1,460-byte segments and
 records). Run 031 (runs/031_rate_repair.rst) is `make signoff` of that
 commit, with hold repair at the tree and the global route no longer allowed
-to cut into setup. It had not finished when this was written; a figure of
-this README comes from it only where its row names it. Release 1.0 waits
-for a clean run.
+to cut into setup. It reached the detailed route, whose second pass was
+running when this was written; no extracted, ECO or sign-off figure comes
+from it yet, and a figure of this README comes from it only where its row
+names it. Release 1.0 waits for a clean run.
 
 Run 031 by stage so far (core_clk setup at the slow corner, hold at the
 fast corner, from the stages' logs; crypto_clk stays above +125 ps):
