@@ -90,11 +90,17 @@ the second pass. Run 029's whole route of five passes took 70.8 minutes, so
 this route is slower. Why was not read: the byte clock gates add 128 gated
 clock nets, and the netlist has about 1,800 more logic cells than run 029's.
 
+Its sixth and last pass (``DRT_END_ITER=5``) ended at about 11:05 with 3
+violations (14 after the fifth), so the route took about 2 h 36 min.
+
+``signoff run --early`` on the run's placed database (3_1_gplace.odb, as CI
+runs it) passed placement, exceptions, constrained and sdc (4 groups), and
+flow/scripts/fpcheck.tcl passed every item on it.
+
 Not done when this record was written
 -------------------------------------
 
-At 09:45 the route was 30% into its second pass (39,021 violations). The
-extraction, the ECO stages, the views and the sign-off had not run; at run
+The extraction, the ECO stages, the views and the sign-off had not run; at run
 029's pace they need about four more hours, beyond the session that started
 the run, which ends every run. The stage databases up to the global route
 (5_1_grt.odb and before) stay in the run's build folder for a later session,

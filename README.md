@@ -55,8 +55,8 @@ commit 4b573ff adds the sustained-rate repair (1,000 beats per 1,000 cycles
 on every rate window of the bench but random 1,460-byte segments and
 records). Run 031 (runs/031_rate_repair.rst) is `make signoff` of that
 commit, with hold repair at the tree and the global route no longer allowed
-to cut into setup. It reached the detailed route, whose second pass was
-running when this was written; no extracted, ECO or sign-off figure comes
+to cut into setup. Its detailed route ended with 3 router violations after
+six passes; no extracted, ECO or sign-off figure comes
 from it yet, and a figure of this README comes from it only where its row
 names it. Release 1.0 waits for a clean run.
 
