@@ -1775,6 +1775,7 @@ module lombok_trs_tb;
   int      rate_segment = 1460;
   bit      rate_feeding = 1'b0;
   bit      rate_feeder_done = 1'b1;
+  int      rate_figure;
   string   rate_misses[$];
 
   task automatic rate_feeder();
@@ -1859,6 +1860,7 @@ module lombok_trs_tb;
     end
 
     figure = int'(measure_beats * 1000 / measure_cycles);
+    rate_figure = figure;
     $display("FIGURE %s_beats_per_kcycle %0d", name, figure);
     $display("NOTE %s: %0d beats in %0d cycles; stalls on a first beat of the same flow %0d, of another flow %0d, on later beats %0d; units per lane %0d/%0d/%0d/%0d",
              name, measure_beats, measure_cycles, stalls_same_flow, stalls_other_flow, stalls_later,
@@ -1902,30 +1904,72 @@ module lombok_trs_tb;
     rate_window("long4", 4, 1460, 16384, PICK_TURN, 1'b0, 5000, 40000);
   endtask
 
-  // 16 flows from random places in their records, the flow of each segment drawn at random,
-  // one window for each of four seeds (+seeds=a,b,c,d)
-  task automatic test_mixed();
-    int segment_bytes;
-    int record_bytes;
+  // One window for each of four seeds (+seeds=a,b,c,d) with a reset between, then the lowest of
+  // the four. The seed drives the completion delays and the random start points.
+  task automatic rate_seeds(string name, bit [63:0] salt, int flow_count, int segment_bytes, int record_bytes,
+                            int pick, bit random_start, int warm_cycles);
     string seeds_text;
     int seeds[4];
-    segment_bytes = 1460;
-    record_bytes = 64;
+    int lowest;
     seeds_text = "1,2,3,4";
-    void'($value$plusargs("segment=%d", segment_bytes));
-    void'($value$plusargs("record=%d", record_bytes));
     void'($value$plusargs("seeds=%s", seeds_text));
     if ($sscanf(seeds_text, "%d,%d,%d,%d", seeds[0], seeds[1], seeds[2], seeds[3]) != 4) begin
-      bench_fail($sformatf("mixed: +seeds=%s is not four seeds", seeds_text));
+      bench_fail($sformatf("%s: +seeds=%s is not four seeds", name, seeds_text));
     end
     foreach (seeds[i]) begin
       if (i > 0) begin
         rate_restart();
       end
-      rng = new(64'(seeds[i]) * 64'd1000003 + 64'(segment_bytes) * 64'd65536 + 64'(record_bytes));
-      rate_window($sformatf("mixed%0dx%0d_seed%0d", segment_bytes, record_bytes, seeds[i]), 16, segment_bytes,
-                  record_bytes, PICK_RANDOM, 1'b1, 3000, 20000);
+      rng = new(64'(seeds[i]) * 64'd1000003 + salt);
+      rate_window($sformatf("%s_seed%0d", name, seeds[i]), flow_count, segment_bytes, record_bytes, pick,
+                  random_start, warm_cycles, 20000);
+      if (i == 0 || rate_figure < lowest) begin
+        lowest = rate_figure;
+      end
     end
+    $display("FIGURE %s_beats_per_kcycle %0d", name, lowest);
+  endtask
+
+  // 16 flows from random places in their records, the flow of each segment drawn at random
+  task automatic test_mixed();
+    int segment_bytes;
+    int record_bytes;
+    int warm_cycles;
+    segment_bytes = 1460;
+    record_bytes = 64;
+    warm_cycles = 3000;
+    void'($value$plusargs("segment=%d", segment_bytes));
+    void'($value$plusargs("record=%d", record_bytes));
+    void'($value$plusargs("warm=%d", warm_cycles));
+    rate_seeds($sformatf("mixed%0dx%0d", segment_bytes, record_bytes),
+               64'(segment_bytes) * 64'd65536 + 64'(record_bytes), 16, segment_bytes, record_bytes, PICK_RANDOM,
+               1'b1, warm_cycles);
+  endtask
+
+  // 1,460-byte segments of back-to-back records of +record bytes, flows 0 to +flows - 1 in turn,
+  // each from a record start or, with +start=random, first sent a random part of a record
+  task automatic test_turn();
+    int flow_count;
+    int record_bytes;
+    string start;
+    bit random_start;
+    string name;
+    flow_count = 8;
+    record_bytes = 16384;
+    start = "record";
+    void'($value$plusargs("flows=%d", flow_count));
+    void'($value$plusargs("record=%d", record_bytes));
+    void'($value$plusargs("start=%s", start));
+    if (start != "record" && start != "random") begin
+      bench_fail($sformatf("turn: +start=%s is neither record nor random", start));
+    end
+    random_start = (start == "random");
+    name = $sformatf("turn%0dx%0d", flow_count, record_bytes);
+    if (random_start) begin
+      name = {name, "_random"};
+    end
+    rate_seeds(name, {31'(flow_count), 32'(record_bytes), random_start}, flow_count, 1460, record_bytes, PICK_TURN,
+               random_start, 8000);
   endtask
 
   // 64-byte segments and records over 16 flows, runs of one flow
@@ -3843,6 +3887,7 @@ module lombok_trs_tb;
       "workload": test_workload();
       "long": test_long();
       "mixed": test_mixed();
+      "turn": test_turn();
       "same": test_same();
       "forward": test_forward();
       "headers": test_headers();
