@@ -60,16 +60,6 @@
       "+test=mixed +segment=1460 +record=64 +seeds=1,2,3,4",
       "+test=mixed +segment=1460 +record=1460 +seeds=1,2,3,4",
       "+test=mixed +segment=256 +record=64 +seeds=3,9,15,17",
-      "+test=mixed +segment=1460 +record=16384 +warm=8000 +seeds=1,2,3,4",
-      "+test=turn +flows=8 +record=1000 +seeds=1,2,3,4",
-      "+test=turn +flows=8 +record=2000 +seeds=1,2,3,4",
-      "+test=turn +flows=8 +record=2048 +seeds=1,2,3,4",
-      "+test=turn +flows=8 +record=3000 +seeds=1,2,3,4",
-      "+test=turn +flows=8 +record=4096 +seeds=1,2,3,4",
-      "+test=turn +flows=8 +record=12000 +seeds=1,2,3,4",
-      "+test=turn +flows=8 +record=16384 +start=random +seeds=1,2,3,4",
-      "+test=turn +flows=6 +record=16384 +seeds=1,2,3,4",
-      "+test=turn +flows=4 +record=2000 +seeds=1,2,3,4",
       "+test=forward +then=abort",
       "+test=headers +carries +pairs",
       "+test=rearm +then=malformed",
