@@ -658,7 +658,8 @@ module lombok_trs_tb;
   real     core_period = 1.0;
   real     crypto_period = 1.25;
   real     reset_minimum = 5.0;
-  real     time_limit = 300000.0;   // ns of simulated time before the run is cut off
+  real     time_limit = 500000.0;   // ns of simulated time before the run is cut off
+  real     power_on_ns = 20.0;      // both reset pins low from time 0
   real     watchdog_ns = 20000.0;   // no transfer for this long while work is outstanding
 
   trs_rng        rng = new(64'd1);
@@ -1883,6 +1884,36 @@ module lombok_trs_tb;
     wait_cycles(40);
   endtask
 
+  // A reset as at power-on: both pins low for power_on_ns and released at the same phase of the
+  // two clocks, then two core edges. A window at full rate depends on that phase as much as on its
+  // seed, so the window that follows prints what the first window of a run of its own prints.
+  task automatic rate_restart_as_power_on();
+    longint core_ps;
+    longint crypto_ps;
+    longint divisor;
+    longint remainder;
+    longint common_ps;
+    longint now_ps;
+    core_ps = longint'(core_period * 1000.0);
+    crypto_ps = longint'(crypto_period * 1000.0);
+    common_ps = core_ps;
+    divisor = crypto_ps;
+    while (divisor != 0) begin
+      remainder = common_ps % divisor;
+      common_ps = divisor;
+      divisor = remainder;
+    end
+    common_ps = core_ps / common_ps * crypto_ps;
+
+    now_ps = longint'($realtime * 1000.0);
+    #(real'(common_ps - now_ps % common_ps) / 1000.0);
+    pulse_reset(1'b1, 1'b1, power_on_ns);
+    senders.delete();
+    while (core_rise_edges < 2) begin
+      @(posedge core_clk);
+    end
+  endtask
+
   // The rate itself is judged by the sign-off's goals on the printed figures, so that a
   // workload short of one beat per cycle still leaves its run to the functional checks.
   task automatic rate_verdict();
@@ -1897,25 +1928,58 @@ module lombok_trs_tb;
     rate_misses.delete();
   endtask
 
-  // 1,460-byte segments of back-to-back 16,384-byte records, flows in turn
+  // 1,460-byte segments of back-to-back 16,384-byte records, flows in turn, then seed 1 of each
+  // workload over long records
   task automatic test_long();
     rate_window("long8", 8, 1460, 16384, PICK_TURN, 1'b0, 5000, 40000);
     rate_restart();
     rate_window("long4", 4, 1460, 16384, PICK_TURN, 1'b0, 5000, 40000);
+
+    // flows in turn
+    rate_restart_as_power_on();
+    turn_windows(8, 1000, 1'b0, '{1});
+    rate_restart_as_power_on();
+    turn_windows(8, 2000, 1'b0, '{1});
+    rate_restart_as_power_on();
+    turn_windows(8, 2048, 1'b0, '{1});
+    rate_restart_as_power_on();
+    turn_windows(8, 3000, 1'b0, '{1});
+    rate_restart_as_power_on();
+    turn_windows(8, 4096, 1'b0, '{1});
+    rate_restart_as_power_on();
+    turn_windows(8, 12000, 1'b0, '{1});
+    rate_restart_as_power_on();
+    turn_windows(8, 16384, 1'b1, '{1});
+    rate_restart_as_power_on();
+    turn_windows(6, 16384, 1'b0, '{1});
+    rate_restart_as_power_on();
+    turn_windows(4, 2000, 1'b0, '{1});
+
+    // 16 random flows
+    rate_restart_as_power_on();
+    mixed_windows(1460, 16384, 8000, '{1});
   endtask
 
-  // One window for each of four seeds (+seeds=a,b,c,d) with a reset between, then the lowest of
-  // the four. The seed drives the completion delays and the random start points.
-  task automatic rate_seeds(string name, bit [63:0] salt, int flow_count, int segment_bytes, int record_bytes,
-                            int pick, bit random_start, int warm_cycles);
+  // Four seeds of a manual run (+seeds=a,b,c,d)
+  task automatic read_seeds(string name, output int seeds[$]);
     string seeds_text;
-    int seeds[4];
-    int lowest;
+    int values[4];
     seeds_text = "1,2,3,4";
     void'($value$plusargs("seeds=%s", seeds_text));
-    if ($sscanf(seeds_text, "%d,%d,%d,%d", seeds[0], seeds[1], seeds[2], seeds[3]) != 4) begin
+    if ($sscanf(seeds_text, "%d,%d,%d,%d", values[0], values[1], values[2], values[3]) != 4) begin
       bench_fail($sformatf("%s: +seeds=%s is not four seeds", name, seeds_text));
     end
+    seeds.delete();
+    foreach (values[i]) begin
+      seeds.push_back(values[i]);
+    end
+  endtask
+
+  // One window for each seed with a reset between, then the lowest when there are several. The
+  // seed drives the completion delays and the random start points.
+  task automatic rate_seeds(string name, int seeds[$], bit [63:0] salt, int flow_count, int segment_bytes,
+                            int record_bytes, int pick, bit random_start, int warm_cycles);
+    int lowest;
     foreach (seeds[i]) begin
       if (i > 0) begin
         rate_restart();
@@ -1927,33 +1991,50 @@ module lombok_trs_tb;
         lowest = rate_figure;
       end
     end
-    $display("FIGURE %s_beats_per_kcycle %0d", name, lowest);
+    if (seeds.size() > 1) begin
+      $display("FIGURE %s_beats_per_kcycle %0d", name, lowest);
+    end
   endtask
 
   // 16 flows from random places in their records, the flow of each segment drawn at random
+  task automatic mixed_windows(int segment_bytes, int record_bytes, int warm_cycles, int seeds[$]);
+    rate_seeds($sformatf("mixed%0dx%0d", segment_bytes, record_bytes), seeds,
+               64'(segment_bytes) * 64'd65536 + 64'(record_bytes), 16, segment_bytes, record_bytes, PICK_RANDOM,
+               1'b1, warm_cycles);
+  endtask
+
   task automatic test_mixed();
     int segment_bytes;
     int record_bytes;
     int warm_cycles;
+    int seeds[$];
     segment_bytes = 1460;
     record_bytes = 64;
     warm_cycles = 3000;
     void'($value$plusargs("segment=%d", segment_bytes));
     void'($value$plusargs("record=%d", record_bytes));
     void'($value$plusargs("warm=%d", warm_cycles));
-    rate_seeds($sformatf("mixed%0dx%0d", segment_bytes, record_bytes),
-               64'(segment_bytes) * 64'd65536 + 64'(record_bytes), 16, segment_bytes, record_bytes, PICK_RANDOM,
-               1'b1, warm_cycles);
+    read_seeds("mixed", seeds);
+    mixed_windows(segment_bytes, record_bytes, warm_cycles, seeds);
   endtask
 
-  // 1,460-byte segments of back-to-back records of +record bytes, flows 0 to +flows - 1 in turn,
-  // each from a record start or, with +start=random, first sent a random part of a record
+  // 1,460-byte segments of back-to-back records, flows 0 to flow_count - 1 in turn, each from a
+  // record start or, with random_start, first sent a random part of a record
+  task automatic turn_windows(int flow_count, int record_bytes, bit random_start, int seeds[$]);
+    string name;
+    name = $sformatf("turn%0dx%0d", flow_count, record_bytes);
+    if (random_start) begin
+      name = {name, "_random"};
+    end
+    rate_seeds(name, seeds, {31'(flow_count), 32'(record_bytes), random_start}, flow_count, 1460,
+               record_bytes, PICK_TURN, random_start, 8000);
+  endtask
+
   task automatic test_turn();
     int flow_count;
     int record_bytes;
     string start;
-    bit random_start;
-    string name;
+    int seeds[$];
     flow_count = 8;
     record_bytes = 16384;
     start = "record";
@@ -1963,13 +2044,8 @@ module lombok_trs_tb;
     if (start != "record" && start != "random") begin
       bench_fail($sformatf("turn: +start=%s is neither record nor random", start));
     end
-    random_start = (start == "random");
-    name = $sformatf("turn%0dx%0d", flow_count, record_bytes);
-    if (random_start) begin
-      name = {name, "_random"};
-    end
-    rate_seeds(name, {31'(flow_count), 32'(record_bytes), random_start}, flow_count, 1460, record_bytes, PICK_TURN,
-               random_start, 8000);
+    read_seeds("turn", seeds);
+    turn_windows(flow_count, record_bytes, start == "random", seeds);
   endtask
 
   // 64-byte segments and records over 16 flows, runs of one flow
@@ -3941,7 +4017,7 @@ module lombok_trs_tb;
     reset_minimum = 4.0 * ((core_period > crypto_period) ? core_period : crypto_period);
 
     // power-on reset, both pins
-    #(20.0);
+    #(power_on_ns);
     core_rst_n = 1'b1;
     crypto_rst_n = 1'b1;
     sb.start_epoch();
