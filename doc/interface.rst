@@ -551,11 +551,16 @@ from the beat in which its flow's next segment continues it.
 
 A lane that takes another piece of the same beat, such as the end of the
 flow's previous record, is not ranked for a new record in that beat, with one
-exception. The lane that takes the last piece of a record of 2,048 bytes or
+exception. The lane that takes the last piece of a record of 1,536 bytes or
 more (header included) is ranked for the flow's next record in the same beat
 when the ending record's bytes in that segment began at a beat's first byte.
 That lane then counts one record fewer, the one that ends, and is exempt from
 the second key. Both pieces are then packed on that lane.
+
+When a record of 1,536 bytes or more ends on the last byte of a beat and the
+segment goes on, the flow's next record starts at the next beat's first byte.
+The lane that took the ending record is then exempt from the second key for
+the new records of that next beat.
 
 Free space depends on the lanes' drain and on the clock crossing, so in
 general traffic the testbench does not predict the lane. It checks that every

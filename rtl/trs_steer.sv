@@ -397,18 +397,19 @@ module trs_steer #(
   end
 
   // A RECORD THAT STARTS WHERE THE FLOW'S LAST ONE ENDS
-  // The lane that takes the ending piece of a record of 2,048 bytes or more can take the
+  // The lane that takes the ending piece of a record of 1,536 bytes or more can take the
   // flow's next record in the same beat, when the ending record's bytes in this segment
   // began at a beat's first byte. That lane's packer then holds no partial entry, and the
   // old record's last entry is the beat itself up to the new record, which the packer
-  // keeps while it rotates the new record's bytes. Shorter records leave the lane, since
-  // keeping a flow on one lane sends a whole segment there.
+  // keeps while it rotates the new record's bytes. Such a record is longer than a segment of
+  // 1,460 bytes, so it ends in a fragment that began at a segment's first byte.
+  // Shorter records leave the lane, since keeping them sends whole segments to one lane.
   logic frag_aligned;   // the fragment left open by the last pass began at a beat's first byte
   logic aligned_next;
   logic combine;
 
   assign combine = e_pc_valid[0] & ~e_pc_sor[0] & e_pc_eor[0] & ~e_pc_raw[0] & ~e_ab_valid &
-                   e_pc_valid[1] & ~e_pc_raw[1] & ~e_pc_eor[1] & (e_pc_len[15:11] != 5'd0) &
+                   e_pc_valid[1] & ~e_pc_raw[1] & ~e_pc_eor[1] & (e_pc_len[15:0] >= 16'd1536) &
                    (e_pc_sof[0] ? (e_pc_first[4:0] == 5'd0) : frag_aligned);
 
   always_comb begin
@@ -418,6 +419,28 @@ module trs_steer #(
         aligned_next = (e_pc_first[p*5 +: 5] == 5'd0);
       end
     end
+  end
+
+  // A RECORD THAT STARTS AT THE BEAT AFTER THE FLOW'S LAST ONE ENDS
+  // When a record of 1,536 bytes or more ends on the last byte of a beat and the segment
+  // goes on, the next beat starts the flow's next record with no piece on the old lane.
+  // That lane is exempt from the free-entry key in the next pass, as a held lane is, so
+  // that the flow keeps it.
+  logic             edge_end_next;
+  logic [LANES-1:0] edge_keep;
+
+  always_comb begin
+    logic found;
+    edge_end_next = 1'b0;
+    found = 1'b0;
+    for (int p = 2; p >= 0; p--) begin
+      if (e_pc_valid[p] && !found) begin
+        edge_end_next = ~e_pc_sor[p] & e_pc_eor[p] & ~e_pc_raw[p] & (e_pc_end[p*6 +: 6] == 6'd32) &
+                        (e_pc_len[p*16 +: 16] >= 16'd1536);
+      end
+      found = found | e_pc_valid[p];
+    end
+    edge_end_next = edge_end_next & ~e_last & ~e_cfg & ~e_ab_valid;
   end
 
   // LANE RANKING
@@ -442,7 +465,7 @@ module trs_steer #(
       logic [1:0]       rank [LANES];
       for (int k = 0; k < LANES; k++) begin
         fixed[k] = (c == k);
-        low[k] = ~fixed[k] & (pk_free[k*6 +: 6] < 6'(LOW_FREE));
+        low[k] = ~fixed[k] & ~((c == LANES) & edge_keep[k]) & (pk_free[k*6 +: 6] < 6'(LOW_FREE));
       end
       for (int i = 0; i < LANES; i++) begin
         rank[i] = 2'd0;
@@ -709,6 +732,7 @@ module trs_steer #(
       recent_valid[1] <= 1'b0;
       held_open <= '0;
       frag_aligned <= 1'b0;
+      edge_keep <= '0;
       for (int k = 0; k < LANES; k++) begin
         held_close[k] <= '0;
         for (int i = 0; i < LANES; i++) begin
@@ -733,6 +757,7 @@ module trs_steer #(
         recent_valid[0] <= 1'b1;
         recent_valid[1] <= recent_valid[0];
         frag_aligned <= aligned_next;
+        edge_keep <= edge_end_next ? merged_hot : '0;
       end
       for (int k = 0; k < LANES; k++) begin
         held_open[k] <= step & held_open_next[k];
