@@ -174,12 +174,17 @@ model are the two Murphi models.
      - Lanes are ranked as the interface's Lane choice sets out: space this
        cycle, then at least 16 free staging entries, then fewest counted open
        records, then free staging space and index. The lane that takes the
-       last piece of a record of 2,048 bytes or more also ranks for the
+       last piece of a record of 1,536 bytes or more also ranks for the
        flow's next record in the same beat, counting one record fewer, so
        the new record stays on its flow's lane and its packer takes both
-       pieces in one cycle. The bench's long run measures 1,000 beats per
-       1,000 cycles with four flows and with eight, over 40,000-cycle windows
-       (RTL of commit 4b573ff).
+       pieces in one cycle. When such a record ends on a beat's last byte,
+       its lane is exempt from the free-entry key in the next beat, so the
+       flow keeps it there too. The bench's long run measures 1,000 beats
+       per 1,000 cycles with four flows and with eight over 40,000-cycle
+       windows, and 1,000 with eight flows in turn over 2,000 to 16,384-byte
+       records and four flows over 2,000-byte records. Eight flows over
+       1,000-byte records measure 995 and six flows over 16 KB records 969
+       (listed as misses).
      - long
    * - 16
      - Only crypto_rst_n is asserted while the core domain runs. The pin

@@ -460,9 +460,13 @@ writes one 32-byte entry a core cycle into its pool.
 
 The block is to sustain one beat per core cycle when segments and records are
 64 bytes or longer, the lanes are always ready and desc_ready is high. Beats
-with more than two header starts take extra cycles. The derivation follows. It
-holds for every mix that the bench measures except random flows with records
-about as long as their segments, which fall short (see Long records).
+with more than two header starts take extra cycles. The derivation follows.
+Four mixes that the bench measures fall short of it (see Long records):
+
+- random flows with records about as long as their segments
+- random flows with records of 16 KB
+- eight flows in turn with records shorter than 1,536 bytes
+- six flows in turn
 
 Short records
 ~~~~~~~~~~~~~
@@ -507,28 +511,59 @@ rate when no lane receives two of any three successive 1,460-byte segments.
 With 8 flows in turn and 16 KB records, the lane choice pairs flows f and f + 4
 on one lane, four segments apart. The first four records each take an empty
 lane, and the next four each take the lane that has drained longest. The
-pairing must survive a record boundary. There, the flow's record ends and its
-next starts in the same beat, and a new lane would join a neighbouring flow,
-so that two busy flows fill one lane. The lane that takes the ending piece of a
-record of 2,048 bytes or more therefore also ranks for the new record, counting
-one record fewer, and so keeps it. Its packer takes both pieces in one cycle.
-The ending record's bytes in the segment must have begun at a beat's first
-byte, so the packer holds no partial entry, and the ending record's last entry
-is the beat itself up to the new record. That beat is loaded whole into the
-partial entry while the new record's bytes are rotated as usual. A segment
-that starts inside a record always meets the condition. Shorter records still
-leave the lane, because a flow kept on one lane sends its whole segment there.
+pairing must survive every record boundary, wherever it falls in the beat. A
+new lane would join a neighbouring flow, so that two busy flows fill one lane.
 
-Random flows with records about as long as their segments are the one mix
-that falls short. With 16 flows, 1,460-byte segments and 1,460-byte records,
-each segment ends a record on a lane that was chosen earlier and starts the
-next on a lane chosen now. The next segment's flow is unknown when that choice
-is made, so about one time in four its first piece goes to the lane that has
-just taken a new record. A lane holds 1,152 bytes (36 entries) and keeps 0.6 of
-every byte that it receives at full rate, so about 1,900 bytes in a row fill
-it, and two such pieces can bring up to 2,900. Every stall in this mix is a
-lane out of staging entries. Lanes with fewer than 16 free entries rank behind
-the others for a new record, which lowers the chance but cannot remove it.
+When the flow's record ends inside a beat and its next starts in the same
+beat, the lane that takes the ending piece of a record of 1,536 bytes or more
+also ranks for the new record, counting one record fewer, and so keeps it. Its
+packer takes both pieces in one cycle. The ending record's bytes in the
+segment must have begun at a beat's first byte, so the packer holds no partial
+entry, and the ending record's last entry is the beat itself up to the new
+record. That beat is loaded whole into the partial entry while the new
+record's bytes are rotated as usual. A record of 1,536 bytes or more is longer
+than a 1,460-byte segment, so it always ends in a fragment that began at the
+segment's first byte, and the condition holds at each of its ends.
+
+When the record ends on the last byte of a beat, no piece of the next beat
+stays on the old lane. That lane has just taken most of the segment and would
+rank behind the others on free entries, so it is exempt from that key for the
+next beat, and the new record stays on it as before.
+
+Shorter records leave the lane at every boundary. A record that starts and
+ends in one segment leaves a partial entry open, and packing its end and the
+next record in one cycle would take a second rotator in each packer. Keeping
+only the records that end in an aligned fragment mixes the two cases, which
+costs more than it gains (860 beats per 1,000 cycles with eight flows in turn
+and 1,000-byte records when the limit was 256 bytes). With random flows and
+1,460-byte records the same limit sent whole segments to one lane (701 to 751).
+At 1,536 bytes the eight-flow 1,000-byte mix stays at 995, because its
+records still leave their lanes.
+
+Random flows with records about as long as their segments fall short. With
+16 flows, 1,460-byte segments and 1,460-byte records, each segment ends a
+record on a lane that was chosen earlier and starts the next on a lane chosen
+now. The next segment's flow is unknown when that choice is made, so about one
+time in four its first piece goes to the lane that has just taken a new
+record. A lane holds 1,152 bytes (36 entries) and keeps 0.6 of every byte that
+it receives at full rate, so about 1,900 bytes in a row fill it, and two such
+pieces can bring up to 2,900. Every stall in this mix is a lane out of staging
+entries. Lanes with fewer than 16 free entries rank behind the others for a
+new record, which lowers the chance but cannot remove it.
+
+Random flows with 16 KB records fall further short, to about 710 to 740
+beats per 1,000 cycles, below the 781 that the 200 Gb/s port needs. Each lane
+holds the open records of about four flows, so about one segment in four
+lands on the lane that took the one before it, and two segments in a row
+(2,920 bytes) exceed what a lane stages and drains meanwhile. Closing it
+needs more staging per lane than the two staging macros give.
+
+Six flows in turn stay at 969. Their pairs must be three segments apart,
+where eight flows need four. When the fifth flow's first record is placed, the
+two cases look alike to the lanes, and the lane that has drained longest pairs
+it two segments from its partner. Every lane-choice rule that the RTL has had
+measures 969 on this mix. Repairing it would need a rule that moves a flow
+whose lane was busy when its segment began, which we have not built.
 
 .. list-table::
    :header-rows: 1
@@ -548,6 +583,17 @@ the others for a new record, which lowers the chance but cannot remove it.
      - 851, 912, 952, 913
    * - workload (64-byte segments and records)
      - 1,000
+   * - 8 flows in turn, 2,000, 2,048, 3,000, 4,096 and 12,000-byte records,
+       and 16 KB from random points (long run, seed 1)
+     - 1,000 each
+   * - 4 flows in turn, 2,000-byte records (long run, seed 1)
+     - 1,000
+   * - 8 flows in turn, 1,000-byte records (long run, seed 1)
+     - 995
+   * - 6 flows in turn, 16 KB records (long run, seed 1)
+     - 969
+   * - 16 random flows, 16 KB records (long run, seed 1)
+     - 730
 
 Lane count
 ~~~~~~~~~~

@@ -11,8 +11,8 @@ stages from floorplan on are our own Tcl scripts.
 
 ![final layout by unit](runs/layout_units.png)
 
-The picture is run 027's final database (runs/027_clean_clone.rst), drawn
-by flow/scripts/unit_png.tcl: SRAM macros dark with their pin edge in red,
+The picture is run 031's final database (runs/031_rate_repair.rst, RTL of
+commit 4b573ff), drawn by flow/scripts/unit_png.tcl: SRAM macros dark with their pin edge in red,
 the M7 channels as pale vertical bands, ports in green at the die edge, and
 every cell in its unit's colour.
 
@@ -24,7 +24,7 @@ every cell in its unit's colour.
 | magenta | ctx_store | yellow | completion FIFOs |
 | brown | reorder | black | desc_out |
 
-runs/layout_route.png is M2 to M7 of the GDS of run 029, drawn by
+runs/layout_route.png is M2 to M7 of the GDS of run 031, drawn by
 flow/scripts/layout_png.py.
 
 **Status: not signed off; release 1.0 not made.** Run 027
@@ -51,16 +51,19 @@ after the ECO route) and misses setup by 53.7 ps over 85 endpoints at the
 slow corner and hold by 21.4 ps on one endpoint after its ECO, on the same
 record-length loop, so it cannot sign off. Its sign-off's clocks group
 passes (no clock pin over 60 ps of slew, where run 027 had 126). The RTL of
-commit 4b573ff adds the sustained-rate repair (1,000 beats per 1,000 cycles
-on every rate window of the bench but random 1,460-byte segments and
-records). Run 031 (runs/031_rate_repair.rst) is `make signoff` of that
-commit, with hold repair at the tree and the global route no longer allowed
-to cut into setup. Its detailed route ended with 3 router violations after
-six passes; no extracted, ECO or sign-off figure comes
-from it yet, and a figure of this README comes from it only where its row
-names it. Release 1.0 waits for a clean run.
+commit 4b573ff adds the sustained-rate repair, and commit 264d25f keeps a
+flow's lane at every boundary of a long record (1,000 beats per 1,000 cycles
+on every rate window of the bench but the four mixes of Open items). Run 031
+(runs/031_rate_repair.rst) is `make signoff` of commit 4b573ff, with hold
+repair at the tree and the global route no longer allowed to cut into
+setup. It is the best layout so far: after its ECO, core_clk setup is
++7.2 ps at the slow corner and hold +5.0 ps at the fast corner by the ECO
+stage's own extraction, with 20 pins over the slew limit and no router
+violation. Its sign-off run had not ended when this was written. No layout carries commit 264d25f yet; the block is
+to be laid out once more from it. A figure of this README comes from run 031
+only where its row names it. Release 1.0 waits for a clean run.
 
-Run 031 by stage so far (core_clk setup at the slow corner, hold at the
+Run 031 by stage (core_clk setup at the slow corner, hold at the
 fast corner, from the stages' logs; crypto_clk stays above +125 ps):
 
 | stage | setup | band | hold | other |
@@ -68,9 +71,11 @@ fast corner, from the stages' logs; crypto_clk stays above +125 ps):
 | placement | +21.6 ps | 80 ps | | SLVT 2.2% |
 | clock tree | +18.6 ps | 50 ps | +3.7 ps | 6,278 hold buffers, 4 slew pins |
 | global route | +17.4 ps, no failing endpoint | 25 ps | -9.1 ps | no overflow, 17 slew pins |
+| detailed route, extracted | +7.3 ps | none | -10.4 ps | 3 router violations after six passes, 48 slew pins |
+| after the ECO (edits and route) | +7.2 ps | none | +5.0 ps | ECO route clean (second try), 20 slew pins |
 
-Each is the best figure of any run at its stage, and each still misses its
-guard band (runs/031_rate_repair.rst).
+Each of the first three is the best figure of any run at its stage, and
+each still misses its guard band (runs/031_rate_repair.rst).
 
 In every timing figure of this README, paths into and out of the 14 SRAM
 macros are timed on the macros' typical-only Liberty at every corner, with
@@ -119,7 +124,12 @@ report, a review finding or a failing test. Three changes since have one:
   free staging entries rank last but one, and the packer loads its partial
   entry through byte-wide clock gates (runs/030_rate_trial.rst for the
   trial; 148,019 logic cells by the synthesis report, against 146,230 at
-  commit 78876aa). The latency stays 10 cycles.
+  commit 78876aa). The latency stays 10 cycles;
+- commit 264d25f, the bench's long-record rate windows: a flow keeps its
+  lane at every boundary of a record of 1,536 bytes or more, also when the
+  record ends on a beat's last byte (runs/032_lane_keep.rst; about 148,072
+  logic cells by a synthesis of this tree, not run through the sign-off's
+  size check).
 
 The frozen netlist has 161,341
 cells (21,022 um2) and 8,193 um2 of macros; 52% starting utilization at 1.4:1
@@ -134,8 +144,8 @@ that names no other run gives its figure.
 | target | specification | measured | from |
 |---|---|---|---|
 | sustained input rate, 64-byte segments and records | 1,000 beats per 1,000 cycles | 1,000 on the workload run, and 1,000 with 16 flows and the next segment from the same flow at probability 0.3 over 30,000 cycles (pass); RTL of commit 78876aa: 998 and 974 | bench runs `workload` and `same` as sign-off goals, RTL of commit 4b573ff, `signoff run --only lock,design,bench,goals` on the RTL and bench of commit 4b573ff (12 of 17 goals pass; the four windows of random 1,460-byte segments and records fail, and the die area needs a layout) |
-| sustained input rate, 1,460-byte segments of 16 KB records | 1,000 beats per 1,000 cycles | 1,000 with 8 flows in turn and 1,000 with 4, 40,000-cycle windows (pass); RTL of commit 78876aa: 871 and 897 | bench run `long`, the same |
-| sustained input rate, 16 flows in random order, 20,000-cycle windows | 1,000 beats per 1,000 cycles | 1,460-byte segments of 64-byte records 1,000 on each of seeds 1 to 4; 256-byte segments of 64-byte records 1,000 on each of seeds 3, 9, 15 and 17; 1,460-byte segments and records 851, 912, 952 and 913 on seeds 1 to 4 (miss, after three repairs; Open items) | bench run `mixed`, the same |
+| sustained input rate, flows in turn, 1,460-byte segments of long records | 1,000 beats per 1,000 cycles | 8 and 4 flows over 16 KB records from a record start 1,000 (40,000-cycle windows); 8 flows over 2,000, 2,048, 3,000, 4,096 and 12,000-byte records and over 16 KB records from random points, and 4 flows over 2,000-byte records 1,000 each (pass); 8 flows over 1,000-byte records 995 and 6 flows over 16 KB records 969 (miss; Open items); RTL of commit 4b573ff: 945 to 995 on the 8-flow windows, 967 on 4 flows | bench run `long` (seed-1 windows of 20,000 cycles after 8,000 of warm-up), RTL and bench of commit 264d25f, each run of the bench started by hand on a Verilator build (runs/032_lane_keep.rst) |
+| sustained input rate, 16 flows in random order, 20,000-cycle windows | 1,000 beats per 1,000 cycles | 1,460-byte segments of 64-byte records 1,000 on each of seeds 1 to 4; 256-byte segments of 64-byte records 1,000 on each of seeds 3, 9, 15 and 17; 1,460-byte segments and records 851, 912, 952 and 913 on seeds 1 to 4; 1,460-byte segments of 16 KB records 730 on seed 1 (misses; Open items) | bench runs `mixed` and `long`, RTL and bench of commit 264d25f, each run of the bench started by hand (runs/032_lane_keep.rst) |
 | arrival to first staging write | at most 10 core cycles | 10 | tests/latency through `.ci/run`, clean clone of commit 9eb826d |
 | bench runs | all pass | 16 of 16 items (the rate windows print figures that the goals judge); run 027: 16 of 16 on the RTL of commit ee13958 | `signoff run --only lock,design,bench,coverage,mutants` on the RTL and bench of commit 4b573ff; whole sign-off run of run 027 |
 | coverage | 90% of lines and branches | pass (3 of 3 items) | the same |
@@ -160,21 +170,31 @@ that names no other run gives its figure.
 
 ## Open items
 
-- The sustained rate meets the requirement on every rate window of the
-  bench but random 1,460-byte segments and 1,460-byte records (16 flows,
-  20,000-cycle windows): 851, 912, 952 and 913 beats per 1,000 cycles on
-  seeds 1 to 4 (RTL of commit 4b573ff; a sign-off goal with an open row in
-  signoff/pending). Every stall in that window is a lane out of staging
-  entries. Each segment ends a record on a lane chosen earlier and starts
-  the next on a lane chosen now, without knowing the next segment's flow,
-  so about one time in four that flow's first piece goes to the lane that
-  has just taken a new record; a lane holds 1,152 bytes (36 entries) and two
-  such pieces can bring up to 2,900. Three repairs missed it: the lane-choice
-  rules of the RTL (open records counted only for long held records, the
-  same-beat record on the ending lane, the 16-free-entry key), ranking lanes
-  by free space first (about 940, but the long runs fell to 864 and 918),
-  and sideband entries freed early with a 16-deep tag FIFO (no change)
-  (runs/030_rate_trial.rst). Closing it needs more staging per lane.
+- The sustained rate misses the requirement on four mixes of the bench
+  (sign-off goals with open rows in signoff/pending; RTL of commit 264d25f;
+  runs/032_lane_keep.rst and doc/plan.rst, Long records):
+  - 16 random flows, 1,460-byte segments and records: 851, 912, 952 and 913
+    beats per 1,000 cycles on seeds 1 to 4. Every stall is a lane out of
+    staging entries. Each segment ends a record on a lane chosen earlier and
+    starts the next on a lane chosen now, without knowing the next
+    segment's flow, so about one time in four that flow's first piece goes
+    to the lane that has just taken a new record. Three repairs missed it
+    (the lane-choice rules of the RTL, ranking by free space first, and
+    sideband entries freed early with a 16-deep tag FIFO;
+    runs/030_rate_trial.rst). Closing it needs more staging per lane.
+  - 16 random flows over 16 KB records: 730 on seed 1, below the 781 that
+    the 200 Gb/s port needs. Each lane holds the open records of about four
+    flows, and two segments in a row on one lane exceed its staging. It
+    needs more staging per lane.
+  - 8 flows in turn over 1,000-byte records: 995. A record that starts and
+    ends in one segment leaves its packer a partial entry, so the flow's
+    next record cannot join that lane in the same cycle, and the pairing of
+    flows is lost. Limits of 2,048, 256 and 1,536 bytes for keeping the lane
+    gave 995, 860 and 995.
+  - 6 flows in turn over 16 KB records: 969 with every lane-choice rule the
+    RTL has had. The fifth flow's first record pairs two segments from its
+    partner. A rule that moves a flow off a lane that was busy when its
+    segment began was not built.
 - Gate-level simulation of run 029 (RTL of commit 78876aa) failed one run
   on the synthesized and the final netlist: in reset_both then reset_mixed
   at seed 3, lane_flush was still high at the 18th crypto edge after the
