@@ -353,13 +353,23 @@ produce the figure.
      - 150,301 logic cells
    * - 031 make signoff of the rate repair
      - 4b573ff
-     - see the record (running when written)
-     - +21.6 placed, +18.6 after the tree, +17.4 at global route
-     - 0.0 at global route
-     - -9.1 ps at global route
+     - routed, filled, GDS; sign-off run started
+     - +21.6 placed, +18.6 after the tree, +17.4 at global route, +7.3
+       extracted, +7.2 after the ECO
+     - 0.0 after the ECO
+     - +5.0 ps after the ECO
      - 0
-     - -
+     - 0 after the ECO route (3 after the detailed route)
      - 148,019 logic cells
+   * - 032 lane kept across record boundaries (RTL only)
+     - 264d25f
+     - bench runs by hand, synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - about 148,072 logic cells
 
 The records:
 
@@ -392,6 +402,7 @@ The records:
 - 029_rtl_repairs.rst (run 029: make signoff of commit 31aa1b4, the RTL of commit 78876aa with the clock slew flow; routed, setup -53.7 ps after the ECO)
 - 030_rate_trial.rst and 030_rate_trial.patch (run 030: a trial repair of the sustained rate in RTL, with the bench's lane-choice cases rewritten to its rule; 1,000 on every rate window but random 1,460-byte segments and records, over the size limit, not adopted; the patch is `git diff` against commit 31aa1b4)
 - 031_rate_repair.rst and 031_place_units.png (run 031: make signoff of commit 4b573ff, the sustained-rate repair, with hold repair at the tree and global route kept from cutting into setup; a pilot of that flow on run 030's trial RTL)
+- 032_lane_keep.rst (run 032: a flow keeps its lane at every boundary of a record of 1,536 bytes or more; ten long-record rate windows in the bench's long run, before and after)
 
 layout_route.png is M2 to M7 of run 029's GDS (flow/scripts/layout_png.py), and
 layout_units.png run 027's final database by unit (flow/scripts/unit_png.tcl).
