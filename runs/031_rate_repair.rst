@@ -97,15 +97,28 @@ violations (14 after the fifth), so the route took about 2 h 36 min.
 runs it) passed placement, exceptions, constrained and sdc (4 groups), and
 flow/scripts/fpcheck.tcl passed every item on it.
 
-Not done when this record was written
--------------------------------------
+Extraction and ECO
+------------------
 
-The extraction, the ECO stages, the views and the sign-off had not run; at run
-029's pace they need about four more hours, beyond the session that started
-the run, which ends every run. The stage databases up to the global route
-(5_1_grt.odb and before) stay in the run's build folder for a later session,
-if the machine keeps them; a later ``make signoff`` in the same clone takes
-them as up to date and starts again at the detailed route.
+A later session resumed the run with the same ``make signoff`` in the same
+clone; the stamps took every stage to the detailed route as up to date.
+From the ECO stages' own extraction:
+
+=====================  ==================  ==========  ======================
+point                  core_clk setup WNS  hold WNS    other
+=====================  ==================  ==========  ======================
+before the ECO         +7.3 ps             -10.4 ps    48 slew pins, 2 hold
+                                                       endpoints
+after the ECO          +7.2 ps             +5.0 ps     20 slew pins, SLVT 2.7%
+=====================  ==================  ==========  ======================
+
+crypto_clk stays at +182.0 ps setup and +6.4 ps hold. The edits inserted 29
+slew buffers on 16 nets, repaired 32 hold endpoints and marked 110 nets to
+route again, in 21.4 minutes. The first ECO route stopped on DRT-1231 (no
+access point for an SE pin of a packer flop in lane 1) after 33 minutes; the
+handler cleared 5 nets at that pin and the second try ended with 0
+violations after 88 minutes, at a peak of 47.8 GB. The whole ECO route
+stage took 150 minutes, the report 12.4. Fill, GDS and the picture followed.
 
 031_place_units.png is the placed database by unit, drawn by
 flow/scripts/unit_png.tcl with the README's colours.
