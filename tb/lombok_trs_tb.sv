@@ -2836,20 +2836,23 @@ module lombok_trs_tb;
     end
   endtask
 
-  // The lane that takes the last piece of a record of 2,048 bytes or more is ranked for the
+  // The lane that takes the last piece of a record of 1,536 bytes or more is ranked for the
   // flow's next record in the same beat when the ending record's bytes in that segment began at
   // a beat's first byte, and it then counts one record fewer. R opens on lane 0, the only lane
   // with no counted record, and S starts in the beat where R ends. S stays on lane 0 when R
-  // qualifies. At 2,047 bytes R does not, and S goes to lane 2, because lane 1 shares lane 0's
-  // pool. R ends either in a short segment of its own after its earlier words have left, or in
-  // one long segment that lane 0 takes at a quarter of the rate, so that lane 0 is under 16
-  // free entries when S is placed.
+  // qualifies. At 1,535 bytes R does not, and S goes to lane 2, because lane 1 shares lane 0's
+  // pool. R's last piece comes in a segment of its own, either short and after R's earlier
+  // words have left, or long and taken by lane 0 at a tenth of the rate, so that lane 0 is
+  // under 16 free entries when S is placed.
+  // The long piece follows a 12-byte opening segment, because a record of exactly 1,536 bytes
+  // that starts on a beat's first byte in the segment where it ends also ends on a beat's last
+  // byte. Lane 0 then still holds a unit of 16 beats, so that R's last piece waits on it.
   task automatic lane_choice_same_beat();
     int totals[4];
-    bit whole[4];
+    bit long_piece[4];
     int lanes[4];
-    totals = '{2048, 2047, 2060, 2047};
-    whole = '{1'b0, 1'b0, 1'b1, 1'b1};
+    totals = '{1536, 1535, 1536, 1535};
+    long_piece = '{1'b0, 1'b0, 1'b1, 1'b1};
     lanes = '{0, 2, 0, 2};
     for (int i = 0; i < 4; i++) begin
       int flow;
@@ -2860,15 +2863,19 @@ module lombok_trs_tb;
       string where;
       flow = 768 + i;
       where = $sformatf("lane choice where a record of %0d bytes ends (%s)", totals[i],
-                        whole[i] ? string'("one segment") : string'("last piece alone"));
+                        long_piece[i] ? string'("long last piece") : string'("last piece alone"));
       records = {totals[i] - 5, 35};
       install_records(flow, records);
       ending = sender(flow).header_records[0];
       following = sender(flow).header_records[1];
-      if (whole[i]) begin
-        lane_ready_percent[0] = 25;
+      if (long_piece[i]) begin
+        raw_unit(780 + i, 16);
+        quiet();
+        send(take(flow, 12));
+        quiet();
+        lane_ready_percent[0] = 10;
         stalls = stall_cycles;
-        send(take(flow, totals[i] + 40));
+        send(take(flow, totals[i] - 12 + 40));
         wait_sent_within(4000);
         if (stall_cycles - stalls < 100) begin
           bench_fail($sformatf("%s: the input waited only %0d cycles, so lane 0 may never have been short of space",
@@ -2883,8 +2890,74 @@ module lombok_trs_tb;
       end
       wait_cycles(60);
       settle_lanes();
+      if (long_piece[i]) begin
+        expect_lane(where, 780 + i, 0);
+      end
       expect_record_lane(where, ending, 0);
       expect_record_lane(where, following, lanes[i]);
+    end
+  endtask
+
+  // When a record of 1,536 bytes or more ends on a beat's last byte and its segment goes on,
+  // its lane is exempt from the 16-entry key for the new records of the next beat. R opens on
+  // lane 0 and its first piece leaves. The lanes are then held, and 24 beats of R come in and
+  // settle, so that lane 0 has 12 to 14 free entries but still the fewest counted records. R's
+  // last beat and S follow in one segment, S from the next beat, and S stays on lane 0 when R
+  // qualifies. At 1,535 bytes, or when R's segment ends with R and S comes in the next one,
+  // lane 0 ranks behind the other lanes, which tie, and S goes to lane 1.
+  // The 24 beats settle before the last segment, because the count of free entries can trail
+  // the beats that have just been steered. The last row holds lane 0 as the first does, so its
+  // result also shows that lane 0 was under 16 free entries.
+  task automatic lane_choice_edge();
+    int totals[3];
+    bit split[3];
+    int lanes[3];
+    totals = '{1536, 1535, 1536};
+    split = '{1'b0, 1'b0, 1'b1};
+    lanes = '{0, 1, 1};
+    for (int i = 0; i < 3; i++) begin
+      int flow;
+      int records[$];
+      bit [63:0] ending;
+      bit [63:0] following;
+      string where;
+      flow = 773 + i;
+      where = $sformatf("lane choice where a record of %0d bytes ends on a beat's last byte (%s)", totals[i],
+                        split[i] ? string'("segment ends with it") : string'("segment goes on"));
+      records = {totals[i] - 5, 35};
+      install_records(flow, records);
+      ending = sender(flow).header_records[0];
+      following = sender(flow).header_records[1];
+
+      // first piece, drained
+      hold_lanes(100);
+      send(take(flow, totals[i] - 800));
+      settle_lanes();
+
+      // 24 beats held on lane 0
+      send(take(flow, 768));
+      quiet();
+      if (sender(flow).to_next_header() != 32) begin
+        bench_fail($sformatf("%s: bench error, %0d bytes of the record left instead of one beat", where,
+                             sender(flow).to_next_header()));
+      end
+
+      // last beat, then the next record
+      if (split[i]) begin
+        send(take(flow, 32));
+        send(take(flow, 40));
+      end else begin
+        send(take(flow, 32 + 40));
+      end
+      wait_sent_within(4000);
+      wait_cycles(60);
+      settle_lanes();
+      expect_record_lane(where, ending, 0);
+      expect_record_lane(where, following, lanes[i]);
+      if (split[i] && sb.record_lane.exists(following) && sb.record_lane[following] == 0) begin
+        bench_fail($sformatf("%s: lane 0 still had 16 free entries behind 24 held beats of R, %s", where,
+                             "so the rows with the segment going on may not test the exemption"));
+      end
     end
   endtask
 
@@ -2918,6 +2991,7 @@ module lombok_trs_tb;
     lane_choice_base();
     lane_choice_free();
     lane_choice_same_beat();
+    lane_choice_edge();
     lane_choice_unaligned();
     hold_lanes(100);
     send(cfg(10'd762, OP_RETIRE));
