@@ -59,7 +59,12 @@ repair at the tree and the global route no longer allowed to cut into
 setup. It is the best layout so far: after its ECO, core_clk setup is
 +7.2 ps at the slow corner and hold +5.0 ps at the fast corner by the ECO
 stage's own extraction, with 20 pins over the slew limit and no router
-violation. Its sign-off run had not ended when this was written. No layout carries commit 264d25f yet; the block is
+violation. Its sign-off run (still running when this was written) has passed design,
+size, structure, equiv, bench (16 of 16), coverage, gatesim (24 of 24),
+mutants, crossings, rtl, lvs, grid, drc, parasitics and corners; slack is
+open only on one scan-input hold path (-1.7 ps, setup met everywhere) and
+electrical fails on 18 to 20 slew pins; its verdict and the remaining groups
+(clocks, routing, goals and others) were not read. No layout carries commit 264d25f yet; the block is
 to be laid out once more from it. A figure of this README comes from run 031
 only where its row names it. Release 1.0 waits for a clean run.
 
@@ -147,10 +152,10 @@ that names no other run gives its figure.
 | sustained input rate, flows in turn, 1,460-byte segments of long records | 1,000 beats per 1,000 cycles | 8 and 4 flows over 16 KB records from a record start 1,000 (40,000-cycle windows); 8 flows over 2,000, 2,048, 3,000, 4,096 and 12,000-byte records and over 16 KB records from random points, and 4 flows over 2,000-byte records 1,000 each (pass); 8 flows over 1,000-byte records 995 and 6 flows over 16 KB records 969 (miss; Open items); RTL of commit 4b573ff: 945 to 995 on the 8-flow windows, 967 on 4 flows | bench run `long` (seed-1 windows of 20,000 cycles after 8,000 of warm-up), RTL and bench of commit 264d25f, each run of the bench started by hand on a Verilator build (runs/032_lane_keep.rst) |
 | sustained input rate, 16 flows in random order, 20,000-cycle windows | 1,000 beats per 1,000 cycles | 1,460-byte segments of 64-byte records 1,000 on each of seeds 1 to 4; 256-byte segments of 64-byte records 1,000 on each of seeds 3, 9, 15 and 17; 1,460-byte segments and records 851, 912, 952 and 913 on seeds 1 to 4; 1,460-byte segments of 16 KB records 730 on seed 1 (misses; Open items) | bench runs `mixed` and `long`, RTL and bench of commit 264d25f, each run of the bench started by hand (runs/032_lane_keep.rst) |
 | arrival to first staging write | at most 10 core cycles | 10 | tests/latency through `.ci/run`, clean clone of commit 9eb826d |
-| bench runs | all pass | 16 of 16 items (the rate windows print figures that the goals judge); run 027: 16 of 16 on the RTL of commit ee13958 | `signoff run --only lock,design,bench,coverage,mutants` on the RTL and bench of commit 4b573ff; whole sign-off run of run 027 |
-| coverage | 90% of lines and branches | pass (3 of 3 items) | the same |
-| mutants | 26 of 30, 14 of 20 control | pass (2 of 2 items): survivors 19 and 27, control 95, 96, 99, 104 and 110 (Open items) | the same |
-| gate-level simulation, synthesized and final netlists | all runs pass | synthesized netlist of run 031: 12 of 12 runs pass from three random starts and from all ones; final netlist not yet run; run 029: 22 of 24 items, the miss a fault of the bench's reset monitor (Open items); run 027: 24 of 24 | `signoff run --only size,gatesim` on run 031's synthesis; sign-off run of run 029; run 027 |
+| bench runs | all pass | RTL of commit 264d25f: the twelve runs started by hand on a Verilator build all end in BENCH PASS but forward then abort, whose lane-choice case still expected the 2,048-byte limit; with that case rewritten (commit bf40a8e) forward then abort and long then same pass on a separate build; `signoff run --only bench` not run on them (Open items); run 031's sign-off: 16 of 16 items on the RTL of commit 4b573ff | Verilator builds of the bench (runs/032_lane_keep.rst); whole sign-off run of run 031 |
+| coverage | 90% of lines and branches | run 031's sign-off: pass (3 of 3 items) on the RTL of commit 4b573ff; not run on commit 264d25f | whole sign-off run of run 031 |
+| mutants | 26 of 30, 14 of 20 control | run 031's sign-off: pass (2 of 2 items) on the RTL of commit 4b573ff; survivors 19 and 27, control 95, 96, 99, 104 and 110 (Open items); not run on commit 264d25f | whole sign-off run of run 031 |
+| gate-level simulation, synthesized and final netlists | all runs pass | run 031's sign-off: 24 of 24 items pass (RTL of commit 4b573ff); run 029: 22 of 24 | whole sign-off run of run 031; run 029 |
 | size | at most 150,000 logic cells (1.5 times the limit file's 100,000; buffers and ties aside) | 148,019 logic cells of 162,604 (pass; the plan's about 50,000 instances was low); commit 78876aa: 146,230 by the synthesis report | `signoff run --only size,gatesim` on run 031's synthesis (commit 4b573ff); run 029 |
 | core_clk setup, placed, slow corner | -50 ps or better at this stage | +10.5 ps (run 019 with the old grid: +8.2 ps) | run 020 (runs/019_supply_straps.rst), frozen RTL, flow of commit 61bb2ed (run 013: +22.9 ps with the synthesis buffers kept) |
 | crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +267.2 ps | run 020 |
@@ -162,9 +167,9 @@ that names no other run gives its figure.
 | static IR drop | 2% per rail | pass (signoff `ir`, 2 of 2 items; static, with ideal supplies on the M9 pins) | `signoff run --only drc,lvs,grid,ir,power,placement` on run 020 |
 | global route guard band | 25 ps | run 031: +17.4 ps (miss), hold -9.1 ps, 17 slew pins, no overflow; run 029: -44.0 ps over 69 endpoints; run 027: -3.7 ps over 2 | run 031; run 029; run 027 |
 | routing, DRC, LVS | clean | run 029: the ECO route left 1 router violation after four tries (three stopped on DRT-1231); sign-off DRC passes (3 of 3) and LVS passes (7 of 7); the routing group had not ended when this was written; run 027: ECO route clean | sign-off run of run 029; run 027 |
-| setup and hold, extracted, every mode and corner | no negative slack | run 029: core_clk setup -52.6 ps at the slow corner in func mode over 85 of 62,182 endpoints (the record-length loop), hold -21.3 ps at the fast corner on one scan input (open); run 027: -7.9 ps over 6, hold met | sign-off run of run 029; run 027 |
-| slew and load | Liberty's and the SDC's limits | run 029: 6 pins over the slew limit at the slow corner, worst 361.1 ps against 320 (miss); run 027: pass | sign-off run of run 029; run 027 |
-| RTL comparison of the final netlist | proved equal | run 027: pass (7 of 7; 25 of 92,045 points rest on 20,000 random cycles); the own comparison of the tree and final netlists proves 65,985 points | whole sign-off run of run 027 |
+| setup and hold, extracted, every mode and corner | no negative slack | run 031: setup met at every mode and corner; hold -1.7 ps at the fast corner on one scan input (scan_in[2] to a context bank's wdata_q[120] SI), func and shift (open); run 029: setup -52.6 ps over 85 endpoints, hold -21.3 ps | sign-off run of run 031 (RTL of commit 4b573ff); run 029 |
+| slew and load | Liberty's and the SDC's limits | run 031: 18 to 20 pins over the slew limit per corner, worst 0.509 ns against 0.32 at the fast corner (scanner table_q[33][21] and [35][21] D pins; miss); run 029: 6 pins; run 027: pass | sign-off run of run 031; run 029; run 027 |
+| RTL comparison of the final netlist | proved equal | run 031's sign-off: rtl 7 of 7 and equiv 6 of 6 pass; run 027: pass | whole sign-off run of run 031; run 027 |
 | extracted WNS against global route | within 25 ps | run 029: core_clk -62.3 against -44.0 ps (18.4 ps), crypto_clk +183.4 against +150.1 ps (33.3 ps, miss); run 027: 19.7 and 29.9 ps | `make signoff-own` in run 029; run 027 |
 | global-route data-path delay against extracted, 1,000 worst setup paths | 90% within 5% | run 029: 94.9%, worst 15.3% (pass); run 028: 95.1%, worst 13.3% | `checks/rc_correlation.sh` through `make signoff-own` in run 029 (runs/029_rtl_repairs.rst) |
 
