@@ -152,7 +152,18 @@ and on this change:
 Every bench run but one passes on the change (a Verilator build of the
 bench, each run started by hand with its plusargs): the lane-choice case for
 the same-beat exception still expected the 2,048-byte limit and failed on a
-2,047-byte record that now keeps its lane. It was rewritten to the new limit.
+2,047-byte record that now keeps its lane. The case was rewritten from the
+interface's new text to the 1,536-byte limit, with a new check for a record
+that ends on a beat's last byte (commit bf40a8e). On a separate build of the
+changed RTL, forward then abort and long then same pass with it; on the RTL
+of commit 4b573ff the three new checks fail::
+
+  lane choice where a record of 1536 bytes ends (last piece alone): record ... started on lane 2, expected lane 0
+  lane choice where a record of 1536 bytes ends (long last piece): record ... started on lane 2, expected lane 0
+  lane choice where a record of 1536 bytes ends on a beat's last byte (segment goes on): record ... started on lane 1, expected lane 0
+
+The latency test (``make latency``) gives 10 cycles on the changed RTL.
+Coverage, mutants and gate-level simulation were not run on it.
 
 Not done
 --------
