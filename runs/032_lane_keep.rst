@@ -162,7 +162,9 @@ of commit 4b573ff the three new checks fail::
   lane choice where a record of 1536 bytes ends (long last piece): record ... started on lane 2, expected lane 0
   lane choice where a record of 1536 bytes ends on a beat's last byte (segment goes on): record ... started on lane 1, expected lane 0
 
-The latency test (``make latency``) gives 10 cycles on the changed RTL.
+A build of commit 80cde65, which holds both bench changes, ends all twelve
+runs in BENCH PASS with the figures above. The latency test (``make
+latency``) gives 10 cycles on the changed RTL.
 Coverage, mutants and gate-level simulation were not run on it.
 
 Not done

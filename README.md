@@ -152,7 +152,7 @@ that names no other run gives its figure.
 | sustained input rate, flows in turn, 1,460-byte segments of long records | 1,000 beats per 1,000 cycles | 8 and 4 flows over 16 KB records from a record start 1,000 (40,000-cycle windows); 8 flows over 2,000, 2,048, 3,000, 4,096 and 12,000-byte records and over 16 KB records from random points, and 4 flows over 2,000-byte records 1,000 each (pass); 8 flows over 1,000-byte records 995 and 6 flows over 16 KB records 969 (miss; Open items); RTL of commit 4b573ff: 945 to 995 on the 8-flow windows, 967 on 4 flows | bench run `long` (seed-1 windows of 20,000 cycles after 8,000 of warm-up), RTL and bench of commit 264d25f, each run of the bench started by hand on a Verilator build (runs/032_lane_keep.rst) |
 | sustained input rate, 16 flows in random order, 20,000-cycle windows | 1,000 beats per 1,000 cycles | 1,460-byte segments of 64-byte records 1,000 on each of seeds 1 to 4; 256-byte segments of 64-byte records 1,000 on each of seeds 3, 9, 15 and 17; 1,460-byte segments and records 851, 912, 952 and 913 on seeds 1 to 4; 1,460-byte segments of 16 KB records 730 on seed 1 (misses; Open items) | bench runs `mixed` and `long`, RTL and bench of commit 264d25f, each run of the bench started by hand (runs/032_lane_keep.rst) |
 | arrival to first staging write | at most 10 core cycles | 10 | tests/latency through `.ci/run`, clean clone of commit 9eb826d |
-| bench runs | all pass | RTL of commit 264d25f: the twelve runs started by hand on a Verilator build all end in BENCH PASS but forward then abort, whose lane-choice case still expected the 2,048-byte limit; with that case rewritten (commit bf40a8e) forward then abort and long then same pass on a separate build; `signoff run --only bench` not run on them (Open items); run 031's sign-off: 16 of 16 items on the RTL of commit 4b573ff | Verilator builds of the bench (runs/032_lane_keep.rst); whole sign-off run of run 031 |
+| bench runs | all pass | commit 80cde65 (RTL of commit 264d25f, lane-choice cases of commit bf40a8e): all twelve runs end in BENCH PASS, each started by hand on a Verilator build, with the rate windows printing the figures that the goals judge; `signoff run --only bench` not run on it (Open items); run 031's sign-off: 16 of 16 items on the RTL of commit 4b573ff | Verilator build of the bench (runs/032_lane_keep.rst); whole sign-off run of run 031 |
 | coverage | 90% of lines and branches | run 031's sign-off: pass (3 of 3 items) on the RTL of commit 4b573ff; not run on commit 264d25f | whole sign-off run of run 031 |
 | mutants | 26 of 30, 14 of 20 control | run 031's sign-off: pass (2 of 2 items) on the RTL of commit 4b573ff; survivors 19 and 27, control 95, 96, 99, 104 and 110 (Open items); not run on commit 264d25f | whole sign-off run of run 031 |
 | gate-level simulation, synthesized and final netlists | all runs pass | run 031's sign-off: 24 of 24 items pass (RTL of commit 4b573ff); run 029: 22 of 24 | whole sign-off run of run 031; run 029 |
