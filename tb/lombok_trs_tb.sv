@@ -2907,7 +2907,7 @@ module lombok_trs_tb;
   // lane 0 ranks behind the other lanes, which tie, and S goes to lane 1.
   // The 24 beats settle before the last segment, because the count of free entries can trail
   // the beats that have just been steered. The last row holds lane 0 as the first does, so its
-  // result also shows that lane 0 was under 16 free entries.
+  // result also shows that lane 0 was ranked behind the others without the exemption.
   task automatic lane_choice_edge();
     int totals[3];
     bit split[3];
@@ -2955,8 +2955,8 @@ module lombok_trs_tb;
       expect_record_lane(where, ending, 0);
       expect_record_lane(where, following, lanes[i]);
       if (split[i] && sb.record_lane.exists(following) && sb.record_lane[following] == 0) begin
-        bench_fail($sformatf("%s: lane 0 still had 16 free entries behind 24 held beats of R, %s", where,
-                             "so the rows with the segment going on may not test the exemption"));
+        bench_fail($sformatf("%s: lane 0 was ranked for S behind 24 held beats of R, %s", where,
+                             "so the 1,536-byte row may have kept S there without the exemption"));
       end
     end
   endtask
