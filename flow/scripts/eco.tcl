@@ -18,8 +18,10 @@ source [file join [file dirname [info script]] eco_common.tcl]
 
 hold_test_pins 1
 report_stage_timing "ECO before" eco_before.rpt
-lassign [count_misses] setup_misses hold_misses drv_misses
-puts "ECO misses before: $setup_misses setup endpoints, $hold_misses hold endpoints, $drv_misses slew or load pins"
+# Hold counts endpoints with less than the hold repair's margin (below).
+set hold_margin 0.012
+lassign [count_misses $hold_margin] setup_misses hold_misses drv_misses
+puts "ECO misses before: $setup_misses setup endpoints, $hold_misses hold endpoints under [expr { $hold_margin * 1000 }] ps, $drv_misses slew or load pins"
 
 # An ECO mends the last few misses. Misses of a kind past this count belong to
 # the RTL or an earlier stage, so the ECO leaves them and says so. The counts
@@ -312,16 +314,18 @@ if { $fix_drv } {
 }
 # Faster cells can break hold, so hold is counted again after setup.
 if { $fix_setup || $swap_only } {
-  lassign [count_misses] - hold_misses -
+  lassign [count_misses $hold_margin] - hold_misses -
   set fix_hold [expr { $hold_misses > 0 && $hold_misses <= $eco_limit }]
   puts "ECO $hold_misses hold endpoints after the setup edits"
 }
-# Hold is mended with 5 ps to spare: run 020's worst hold at the fast corner
-# read -2.8 ps here and -6.4 ps in sign-off's timing of the same database.
+# Hold is mended with 12 ps to spare: run 020's worst hold at the fast corner
+# read -2.8 ps here and -6.4 ps in sign-off's timing of the same database, and
+# run 031's scan_in[2] path to a context-store register read +5.0 ps here
+# after a repair with 5 ps to spare and -1.7 ps in sign-off's timing.
 if { $fix_hold } {
   hold_test_pins 0
   routed_parasitics
-  repair_hold -hold_margin [margin_ui 0.005] -allow_setup_violations
+  repair_hold -hold_margin [margin_ui $hold_margin] -allow_setup_violations
 }
 puts "ECO edits done after [elapsed]"
 

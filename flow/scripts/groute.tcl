@@ -32,6 +32,18 @@ proc overflow_tiles { report } {
   return $count
 }
 
+# TIE FANOUT
+# Synthesis left one TIELO in the scanner driving 41 register D pins and an
+# AO222 input over 158 um of placement, and no repair reaches a tie net: run
+# 031's sign-off read up to 0.51 ns of slew at its far loads against 0.32 at
+# every corner. Before the first route, every load of a TIELO gets a tie cell
+# of its own beside it, and the new cells are legalised (on run 031's tree
+# database: 42 ties, at most 1.3 um of displacement). The TIEHI cells drive
+# only the write masks of their own staging macro, within 9 um, and stay.
+repair_tie_fanout -separation 0.5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+detailed_placement
+puts "GRT tie cells after the split: [llength [get_cells -hier -filter {ref_name =~ TIE*}]]"
+
 # CLOCK NET RULES
 # The tree builder gives 3,649 clock nets a non-default rule, and with them the
 # first route stopped with GRT-0229 (a vertical edge used 3,610 against a limit
