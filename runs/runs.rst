@@ -353,7 +353,8 @@ produce the figure.
      - 150,301 logic cells
    * - 031 make signoff of the rate repair
      - 4b573ff
-     - routed, filled, GDS; sign-off run started
+     - routed, filled, GDS; sign-off stopped before its verdict (slack open
+       on hold -1.7 ps, electrical failed on 20 slew pins)
      - +21.6 placed, +18.6 after the tree, +17.4 at global route, +7.3
        extracted, +7.2 after the ECO
      - 0.0 after the ECO
@@ -404,8 +405,8 @@ The records:
 - 031_rate_repair.rst and 031_place_units.png (run 031: make signoff of commit 4b573ff, the sustained-rate repair, with hold repair at the tree and global route kept from cutting into setup; a pilot of that flow on run 030's trial RTL)
 - 032_lane_keep.rst (run 032: a flow keeps its lane at every boundary of a record of 1,536 bytes or more; ten long-record rate windows in the bench's long run, before and after)
 
-layout_route.png is M2 to M7 of run 029's GDS (flow/scripts/layout_png.py), and
-layout_units.png run 027's final database by unit (flow/scripts/unit_png.tcl).
+layout_route.png is M2 to M7 of run 031's GDS (flow/scripts/layout_png.py), and
+layout_units.png run 031's final database by unit (flow/scripts/unit_png.tcl).
 layout_place.png is the placed database of run 013 (frozen netlist, stage
 scripts of commit cd3d18d): the context banks in two pairs along the north
 edge, the second against the north staging pool, staging pools at the east
