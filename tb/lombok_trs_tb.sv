@@ -208,18 +208,20 @@ package trs_tb_pkg;
     endfunction
 
     // Header at least min_ahead bytes ahead: its sequence and record number.
-    function bit header_ahead(int min_ahead, output bit [31:0] header_seq, output bit [63:0] record);
-      for (int attempt = 0; attempt < 4; attempt++) begin
-        foreach (header_positions[i]) begin
-          if (header_positions[i] - position >= min_ahead) begin
-            header_seq = seq + 32'(header_positions[i] - position);
-            record = header_records[i];
-            return 1'b1;
-          end
-        end
+    // Records are added until one starts that far ahead, because callers send data up to the
+    // header without a check. Every record adds at least its 5-byte header, so the loop ends.
+    function void header_ahead(int min_ahead, output bit [31:0] header_seq, output bit [63:0] record);
+      while (header_positions.size() == 0 || header_positions[$] - position < min_ahead) begin
         add_random_record();
       end
-      return 1'b0;
+
+      foreach (header_positions[i]) begin
+        if (header_positions[i] - position >= min_ahead) begin
+          header_seq = seq + 32'(header_positions[i] - position);
+          record = header_records[i];
+          return;
+        end
+      end
     endfunction
   endclass
 
@@ -1432,9 +1434,8 @@ module lombok_trs_tb;
         2, 3: begin
           bit [31:0] header_seq;
           bit [63:0] record;
-          if (f.header_ahead(rng.range(0, 400), header_seq, record)) begin
-            send(cfg(10'(flow), OP_REARM, header_seq, record));
-          end
+          f.header_ahead(rng.range(0, 400), header_seq, record);
+          send(cfg(10'(flow), OP_REARM, header_seq, record));
         end
         4: begin
           f.ensure(rng.range(1, 100));
@@ -1446,9 +1447,8 @@ module lombok_trs_tb;
         default: begin
           bit [31:0] header_seq;
           bit [63:0] record;
-          if (f.header_ahead(0, header_seq, record)) begin
-            send(cfg(10'(flow), OP_REARM, header_seq - 32'(rng.range(1, 100)), record));
-          end
+          f.header_ahead(0, header_seq, record);
+          send(cfg(10'(flow), OP_REARM, header_seq - 32'(rng.range(1, 100)), record));
         end
       endcase
     end else begin
@@ -1509,7 +1509,7 @@ module lombok_trs_tb;
       settle();
       send(take(flow, rng.range(1, 40)));
       settle();
-      void'(f.header_ahead(rng.range(0, 30), header_seq, record));
+      f.header_ahead(rng.range(0, 30), header_seq, record);
       send(cfg(10'(flow), OP_REARM, header_seq, record));
       settle();
       send(take(flow, int'(header_seq - f.seq) + rng.range(1, 40)));
@@ -1660,7 +1660,7 @@ module lombok_trs_tb;
     f.drop(10);
     send(take(flow, 30));
     f.ensure(400);
-    void'(f.header_ahead(200, header_seq, record));
+    f.header_ahead(200, header_seq, record);
     send(cfg(10'(flow), OP_REARM, header_seq, record));
     send(cfg(10'(flow), OP_RETIRE));
     drain("rate retire");
@@ -2129,7 +2129,7 @@ module lombok_trs_tb;
       send(take(flow, 40));
       f.drop(rng.range(1, 100));
       send(take(flow, 30));
-      void'(f.header_ahead((v % 2 == 0) ? 21 : 0, header_seq, record));
+      f.header_ahead((v % 2 == 0) ? 21 : 0, header_seq, record);
       if (v % 2 == 0) begin
         send(take(flow, 20));
         send(cfg(10'(flow), OP_REARM, header_seq, record));
@@ -3029,7 +3029,7 @@ module lombok_trs_tb;
       send(cfg(10'(flow), OP_REARM, f.seq - 32'd500, 64'd5));
 
       // reached at a segment start
-      void'(f.header_ahead(1, header_seq, record));
+      f.header_ahead(1, header_seq, record);
       send(cfg(10'(flow), OP_REARM, header_seq, record));
       send(take(flow, int'(header_seq - f.seq)));
       send(take(flow, 100));
@@ -3038,7 +3038,7 @@ module lombok_trs_tb;
       // reached inside a segment, the segment before R not reaching it
       f.drop(33);
       send(take(flow, 40));
-      void'(f.header_ahead(70, header_seq, record));
+      f.header_ahead(70, header_seq, record);
       send(cfg(10'(flow), OP_REARM, header_seq - 32'd10, record + 64'd100));
       send(cfg(10'(flow), OP_REARM, header_seq, record));
       send(take(flow, 30));
@@ -3048,7 +3048,7 @@ module lombok_trs_tb;
       // passed by a segment start, then plain pass-through
       f.drop(9);
       send(take(flow, 20));
-      void'(f.header_ahead(30, header_seq, record));
+      f.header_ahead(30, header_seq, record);
       send(cfg(10'(flow), OP_REARM, header_seq, record));
       f.drop(int'(header_seq - f.seq) + 1);
       send(take(flow, 40));
@@ -3060,7 +3060,7 @@ module lombok_trs_tb;
       send(take(flow, 30));
       f.drop(3);
       send(take(flow, 10));
-      void'(f.header_ahead(20, header_seq, record));
+      f.header_ahead(20, header_seq, record);
       send(cfg(10'(flow), OP_REARM, header_seq, record));
       send(take(flow, int'(header_seq - f.seq) + 1));
       send(take(flow, 80));
@@ -3075,7 +3075,7 @@ module lombok_trs_tb;
       send(take(flow, f.stream.size()));
       send(take(flow, 10));
       f.drop(100);
-      void'(f.header_ahead(10, header_seq, record));
+      f.header_ahead(10, header_seq, record);
       send(cfg(10'(flow), OP_REARM, header_seq, record));
       f.drop(3);
       send(take(flow, int'(header_seq - f.seq) + 40));
