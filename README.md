@@ -245,10 +245,12 @@ that names no other run gives its figure.
   (32-byte segments, resets, pressure) moves seg_ready timing, and every such
   run still passes, so no bench case tells them apart. It is argued, not
   proved, equivalent at the ports as the specification constrains them.
-- The bench's stimulus for `+test=rearm +then=malformed` fails at seeds 2
-  and 3 on the RTL ("bench error: data segment of flow 453 with length 0",
-  and flow 283 with length 26,949): the generator makes a segment that the
-  interface does not allow. The listed run uses seed 1, which passes (open).
+- Only seed 1 of `+test=rearm +then=malformed` is a listed run. Seeds 2
+  and 3 made segments that the interface does not allow (length 0, and
+  26,949 bytes against a longer stream) until commit 66cbd5d, whose header
+  search adds records until a header lies far enough ahead. On that commit
+  seeds 1 to 8 end in BENCH PASS, each started by hand on a Verilator
+  build, and so does seed 1 of every other listed run.
 - The packer's rotation bug (commit 42e7f00) passed every RTL bench run
   because Verilator wraps an index that the language and synthesis do not;
   only gate-level simulation showed it.
