@@ -246,8 +246,9 @@ that names no other run gives its figure.
   run still passes, so no bench case tells them apart. It is argued, not
   proved, equivalent at the ports as the specification constrains them.
 - Only seed 1 of `+test=rearm +then=malformed` is a listed run. Seeds 2
-  and 3 made segments that the interface does not allow (length 0, and
-  26,949 bytes against a longer stream) until commit 66cbd5d, whose header
+  and 3 made segments that the interface does not allow (length 0, and a
+  length past the 16-bit field, which wrapped to 26,949) until commit
+  66cbd5d, whose header
   search adds records until a header lies far enough ahead. On that commit
   seeds 1 to 8 end in BENCH PASS, each started by hand on a Verilator
   build, and so does seed 1 of every other listed run.
