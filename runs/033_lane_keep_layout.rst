@@ -1,0 +1,66 @@
+Run 033: make signoff of the lane-keeping RTL (commit 264d25f)
+==============================================================
+
+Run 033 is ``make signoff THREADS=8 ROUTE_THREADS=12`` in a clone of the
+project, first at commit 80cde65 and then moved forward to commit 87aa55d
+before its global route. Between those commits only the testbench, the
+documents and two flow scripts changed, and the stamps hash the content of
+each stage's inputs, so synthesis, floorplan, placement and the clock tree
+came from commit 80cde65's tree and were up to date at commit 87aa55d. The
+RTL is that of commit 264d25f: run 031's RTL with the lane kept at every
+boundary of a record of 1,536 bytes or more (run 032).
+
+Flow changes against run 031
+----------------------------
+
+- Tie fanout. Synthesis leaves one TIELOx1 in the scanner that drives 41
+  register D pins and an AO222 input, spread over 158 um of placement.
+  No repair reaches a tie net, so run 031's sign-off read 18 to 20 pins
+  over the slew limit at every corner, worst 0.509 ns against 0.32 on
+  u_scanner table_q[33][21] D, all on that one net. The global-route stage
+  now gives every load of a TIELO a tie cell of its own beside it before
+  the first route (repair_tie_fanout, then detailed placement). On run
+  031's tree database this made 42 ties, with at most 1.3 um of
+  displacement. The eight TIEHI cells drive the write masks of their own
+  staging macro, within 9 um, and stay.
+- ECO hold margin. Run 031's ECO repaired hold with 5 ps to spare and read
+  +5.0 ps after it, but sign-off read -1.7 ps on scan_in[2] to u_ctx_store
+  g_bank[1].wdata_q[120] SI at the fast corner. The ECO now counts and
+  repairs hold endpoints below 12 ps.
+
+Synthesis
+---------
+
+162,663 cells, of which 14,577 buffers or ties, so 148,086 logic cells
+(run 031: 148,019), and 21,150 um2 of cells.
+
+Stage figures
+-------------
+
+From the stages' logs, slow corner for setup, fast for hold:
+
+==============  ==========================  ==========  ==============================
+stage           core_clk setup WNS          hold WNS    other
+==============  ==========================  ==========  ==============================
+placement       -3.4 ps                     --          SLVT 3.1%, 20.1 min
+tree, before    -69.2 ps                    --          worst u_scanner table_q[24][16]
+repair                                                  to u_ctx_pipe ls_left[4]
+tree            -2.8 ps over 1              +5.8 ps     6,788 hold buffers, 2 slew
+                                                        pins, SLVT 3.4%, 51.6 min
+global route,   -33.7 ps over 52            -3.5 ps     no overflow, 1,285 slew pins
+before repair
+global route    -1.8 ps over 2              -6.9 ps     no overflow, 628 hold buffers,
+                                                        2 slew pins, SLVT 3.6%,
+                                                        44.0 min
+==============  ==========================  ==========  ==============================
+
+Every stage misses its guard band (80, 50 and 25 ps), by more than run 031
+did (+21.6, +18.6 and +17.4 ps). The tie split made the global-route
+stage's first route end after 16.9 minutes (run 031: 11.6).
+
+The split left 50 tie cells, against 11 before it.
+
+Detailed route
+--------------
+
+The detailed route (12 threads, six passes) began at 00:01.
