@@ -18,10 +18,18 @@ source [file join [file dirname [info script]] eco_common.tcl]
 
 hold_test_pins 1
 report_stage_timing "ECO before" eco_before.rpt
-# Hold counts endpoints with less than the hold repair's margin (below).
-set hold_margin 0.012
-lassign [count_misses $hold_margin] setup_misses hold_misses drv_misses
-puts "ECO misses before: $setup_misses setup endpoints, $hold_misses hold endpoints under [expr { $hold_margin * 1000 }] ps, $drv_misses slew or load pins"
+lassign [count_misses] setup_misses hold_misses drv_misses
+puts "ECO misses before: $setup_misses setup endpoints, $hold_misses hold endpoints, $drv_misses slew or load pins"
+
+# Hold is mended with 10 ps to spare: run 020's worst hold at the fast corner
+# read -2.8 ps here and -6.4 ps in sign-off's timing of the same database, and
+# run 031's scan_in[2] path to a context-store register read +5.0 ps here
+# after a repair with 5 ps to spare and -1.7 ps in sign-off's timing. Failing
+# endpoints decide whether the ECO takes hold on, and every endpoint under the
+# margin is then repaired.
+set hold_margin 0.010
+set hold_short [lindex [count_misses $hold_margin] 1]
+puts "ECO $hold_short hold endpoints under [expr { $hold_margin * 1000 }] ps"
 
 # An ECO mends the last few misses. Misses of a kind past this count belong to
 # the RTL or an earlier stage, so the ECO leaves them and says so. The counts
@@ -35,6 +43,7 @@ foreach { kind misses } [list setup $setup_misses hold $hold_misses drv $drv_mis
     puts "ECO $misses $kind misses, more than the $eco_limit an ECO takes on: $kind is left as it is"
   }
 }
+set fix_hold [expr { $hold_short > 0 && $hold_misses <= $eco_limit }]
 # Past the limit, setup still takes swaps to the SLVT twin alone: they keep
 # every footprint and pin, so they reroute nothing.
 set swap_only [expr { $setup_misses > $eco_limit }]
@@ -314,14 +323,11 @@ if { $fix_drv } {
 }
 # Faster cells can break hold, so hold is counted again after setup.
 if { $fix_setup || $swap_only } {
-  lassign [count_misses $hold_margin] - hold_misses -
-  set fix_hold [expr { $hold_misses > 0 && $hold_misses <= $eco_limit }]
-  puts "ECO $hold_misses hold endpoints after the setup edits"
+  lassign [count_misses] - hold_misses -
+  set hold_short [lindex [count_misses $hold_margin] 1]
+  set fix_hold [expr { $hold_short > 0 && $hold_misses <= $eco_limit }]
+  puts "ECO $hold_misses hold endpoints after the setup edits, $hold_short under the margin"
 }
-# Hold is mended with 12 ps to spare: run 020's worst hold at the fast corner
-# read -2.8 ps here and -6.4 ps in sign-off's timing of the same database, and
-# run 031's scan_in[2] path to a context-store register read +5.0 ps here
-# after a repair with 5 ps to spare and -1.7 ps in sign-off's timing.
 if { $fix_hold } {
   hold_test_pins 0
   routed_parasitics
