@@ -63,4 +63,48 @@ The split left 50 tie cells, against 11 before it.
 Detailed route
 --------------
 
-The detailed route (12 threads, six passes) began at 00:01.
+The detailed route (12 threads, six passes) began at 00:01 and took
+132.0 minutes (run 031: about 156), at a peak of 47.8 GB:
+
+=====  ==========  ===========
+pass   violations  minutes
+=====  ==========  ===========
+0      54,266      36.2
+1      8,493       43.9
+2      6,339       25.2
+3      154         11.6
+4      6           1.0
+5      1           0.1
+=====  ==========  ===========
+
+Extraction and ECO
+------------------
+
+From the ECO stage's own extraction of the routed database, before any
+edit: core_clk setup +7.3 ps at the slow corner with no failing endpoint,
+hold -28.8 ps at the fast corner, and 14 slew pins. crypto_clk reads
++189.1 ps setup and +3.9 ps hold. Hold endpoints by slack at the fast
+corner (the same with the test pins held or free):
+
+===============  =========
+slack below      endpoints
+===============  =========
+-20 ps           1
+-10 ps           10
+-5 ps            117
+0                412
++5 ps            714
++12 ps           2,112
+===============  =========
+
+By register group, the failing ones lie in the packers (155), the context
+banks (109), the staging pools (64), the reorder macros (33) and steer
+(31). The worst is g_lane[1] packer fill[4] to mask[18], whose capture
+clock arrives 91 ps after the launch clock. The global route had read
+-6.9 ps of hold (estimated parasitics).
+
+The first ECO counted hold endpoints under its 12 ps margin against the
+1,000 that an ECO takes on, so it left hold alone (2,112) and only
+repaired slew (16 buffers on 9 nets). Its ECO route was stopped. The ECO
+now decides by failing endpoints (412) and repairs every endpoint under a
+margin of 10 ps.
