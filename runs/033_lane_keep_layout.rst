@@ -98,8 +98,8 @@ slack below      endpoints
 ===============  =========
 
 By register group, the failing ones lie in the packers (155), the context
-banks (109), the staging pools (64), the reorder macros (33) and steer
-(31). The worst is g_lane[1] packer fill[4] to mask[18], whose capture
+banks (109), the staging pools (64), the reorder macros (33), steer
+(31), the context pipeline (15) and the context store's rows (5). The worst is g_lane[1] packer fill[4] to mask[18], whose capture
 clock arrives 91 ps after the launch clock. The global route had read
 -6.9 ps of hold (estimated parasitics).
 
