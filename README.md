@@ -64,9 +64,28 @@ size, structure, equiv, bench (16 of 16), coverage, gatesim (24 of 24),
 mutants, crossings, rtl, lvs, grid, drc, parasitics and corners; slack is
 open only on one scan-input hold path (-1.7 ps, setup met everywhere) and
 electrical fails on 18 to 20 slew pins; its verdict and the remaining groups
-(clocks, routing, goals and others) were not read. No layout carries commit 264d25f yet; the block is
-to be laid out once more from it. A figure of this README comes from run 031
-only where its row names it. Release 1.0 waits for a clean run.
+(clocks, routing, goals and others) were not read. Run 033
+(runs/033_lane_keep_layout.rst) is `make signoff` of the RTL of commit
+264d25f with the flow of commit 7c49837, which splits the scanner's tie net
+before the first route (run 031's slew pins all lay on it) and repairs hold
+in the ECO to 10 ps. It is routed with 1 router violation, and its ECO
+edits are made (hold from -28.8 ps over 412 endpoints to +10.0 ps in the
+hold repair's own view, with 139 buffers; setup +7.3 ps before them). Its ECO route,
+fill, GDS, views and sign-off had not run when this was written, so no
+layout of commit 264d25f is finished or signed off. A figure of this README
+comes from run 031 or run 033 only where its row names it. Release 1.0
+waits for a clean run.
+
+Run 033 by stage (core_clk setup at the slow corner, hold at the fast
+corner, from the stages' logs; crypto_clk stays above +150 ps):
+
+| stage | setup | band | hold | other |
+|---|---|---|---|---|
+| placement | -3.4 ps | 80 ps | | SLVT 3.1% |
+| clock tree | -2.8 ps over 1 endpoint | 50 ps | +5.8 ps | 6,788 hold buffers, 2 slew pins |
+| global route | -1.8 ps over 2 endpoints | 25 ps | -6.9 ps | no overflow, 628 hold buffers, 2 slew pins |
+| detailed route, extracted | +7.3 ps | none | -28.8 ps over 412 endpoints | 1 router violation after six passes, 14 slew pins |
+| ECO edits, before their route | not measured | none | +10.0 ps in the hold repair's own view | 123 hold and 16 slew buffers, 3,193 nets to route again; ECO route not finished |
 
 Run 031 by stage (core_clk setup at the slow corner, hold at the
 fast corner, from the stages' logs; crypto_clk stays above +125 ps):
@@ -159,13 +178,13 @@ that names no other run gives its figure.
 | size | at most 150,000 logic cells (1.5 times the limit file's 100,000; buffers and ties aside) | 148,019 logic cells of 162,604 (pass; the plan's about 50,000 instances was low); commit 78876aa: 146,230 by the synthesis report | `signoff run --only size,gatesim` on run 031's synthesis (commit 4b573ff); run 029 |
 | core_clk setup, placed, slow corner | -50 ps or better at this stage | +10.5 ps (run 019 with the old grid: +8.2 ps) | run 020 (runs/019_supply_straps.rst), frozen RTL, flow of commit 61bb2ed (run 013: +22.9 ps with the synthesis buffers kept) |
 | crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +267.2 ps | run 020 |
-| placement guard band | 80 ps | run 031: +21.6 ps (miss); run 029: -13.0 ps; run 027: -5.2 ps | run 031 (runs/031_rate_repair.rst); run 029 (runs/029_rtl_repairs.rst); run 027 |
+| placement guard band | 80 ps | run 033: -3.4 ps (miss); run 031: +21.6 ps (miss); run 029: -13.0 ps; run 027: -5.2 ps | run 033 (runs/033_lane_keep_layout.rst); run 031 (runs/031_rate_repair.rst); run 029 (runs/029_rtl_repairs.rst); run 027 |
 | global route overflow | none before detailed routing | 0 | runs/014, 016 to 020 |
-| clock tree guard band | 50 ps | run 031: +18.6 ps (miss), hold +3.7 ps, 6,278 hold buffers; run 029: -40.5 ps over 67 endpoints, 6,451 hold buffers; run 027: +3.4 ps | run 031; run 029; run 027 |
+| clock tree guard band | 50 ps | run 033: -2.8 ps over 1 endpoint (miss), hold +5.8 ps, 6,788 hold buffers; run 031: +18.6 ps (miss), hold +3.7 ps, 6,278 hold buffers; run 029: -40.5 ps over 67 endpoints, 6,451 hold buffers; run 027: +3.4 ps | run 033; run 031; run 029; run 027 |
 | SLVT share | at most 25% of instances | 4.3% of the final netlist (7,368 of 172,747 logic cells) | `make signoff-own` in run 027 |
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | pass (signoff `ir`, 2 of 2 items; static, with ideal supplies on the M9 pins) | `signoff run --only drc,lvs,grid,ir,power,placement` on run 020 |
-| global route guard band | 25 ps | run 031: +17.4 ps (miss), hold -9.1 ps, 17 slew pins, no overflow; run 029: -44.0 ps over 69 endpoints; run 027: -3.7 ps over 2 | run 031; run 029; run 027 |
+| global route guard band | 25 ps | run 033: -1.8 ps over 2 endpoints (miss), hold -6.9 ps, 2 slew pins, no overflow; run 031: +17.4 ps (miss), hold -9.1 ps, 17 slew pins, no overflow; run 029: -44.0 ps over 69 endpoints; run 027: -3.7 ps over 2 | run 033; run 031; run 029; run 027 |
 | routing, DRC, LVS | clean | run 029: the ECO route left 1 router violation after four tries (three stopped on DRT-1231); sign-off DRC passes (3 of 3) and LVS passes (7 of 7); the routing group had not ended when this was written; run 027: ECO route clean | sign-off run of run 029; run 027 |
 | setup and hold, extracted, every mode and corner | no negative slack | run 031: setup met at every mode and corner; hold -1.7 ps at the fast corner on one scan input (scan_in[2] to a context bank's wdata_q[120] SI), func and shift (open); run 029: setup -52.6 ps over 85 endpoints, hold -21.3 ps | sign-off run of run 031 (RTL of commit 4b573ff); run 029 |
 | slew and load | Liberty's and the SDC's limits | run 031: 18 to 20 pins over the slew limit per corner, worst 0.509 ns against 0.32 at the fast corner (scanner table_q[33][21] and [35][21] D pins; miss); run 029: 6 pins; run 027: pass | sign-off run of run 031; run 029; run 027 |
