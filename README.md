@@ -171,9 +171,9 @@ that names no other run gives its figure.
 | sustained input rate, flows in turn, 1,460-byte segments of long records | 1,000 beats per 1,000 cycles | 8 and 4 flows over 16 KB records from a record start 1,000 (40,000-cycle windows); 8 flows over 2,000, 2,048, 3,000, 4,096 and 12,000-byte records and over 16 KB records from random points, and 4 flows over 2,000-byte records 1,000 each (pass); 8 flows over 1,000-byte records 995 and 6 flows over 16 KB records 969 (miss; Open items); RTL of commit 4b573ff: 945 to 995 on the 8-flow windows, 967 on 4 flows | bench run `long` (seed-1 windows of 20,000 cycles after 8,000 of warm-up), RTL and bench of commit 264d25f, each run of the bench started by hand on a Verilator build (runs/032_lane_keep.rst) |
 | sustained input rate, 16 flows in random order, 20,000-cycle windows | 1,000 beats per 1,000 cycles | 1,460-byte segments of 64-byte records 1,000 on each of seeds 1 to 4; 256-byte segments of 64-byte records 1,000 on each of seeds 3, 9, 15 and 17; 1,460-byte segments and records 851, 912, 952 and 913 on seeds 1 to 4; 1,460-byte segments of 16 KB records 730 on seed 1 (misses; Open items) | bench runs `mixed` and `long`, RTL and bench of commit 264d25f, each run of the bench started by hand (runs/032_lane_keep.rst) |
 | arrival to first staging write | at most 10 core cycles | 10 | tests/latency through `.ci/run`, clean clone of commit 9eb826d |
-| bench runs | all pass | commit 87aa55d (RTL of commit 264d25f): 16 of 16 items pass, every goal figure as in the rate rows; the runs took 130 s in all (the sign-off notes that over 40 s slows gatesim and mutants); run 031's sign-off: 16 of 16 items on the RTL of commit 4b573ff | `make bench` (`signoff run --only lock,design,bench,coverage,mutants`) on commit 87aa55d; whole sign-off run of run 031 |
-| coverage | 90% of lines and branches | pass (3 of 3 items) on the RTL of commit 264d25f; run 031's sign-off: pass on the RTL of commit 4b573ff | `make bench` on commit 87aa55d; whole sign-off run of run 031 |
-| mutants | 26 of 30, 14 of 20 control | pass (2 of 2 items) on the RTL of commit 264d25f; survivors 19 and 27, control 95, 96, 99, 104 and 110, the same mutants as on the RTL of commit 4b573ff in run 031's sign-off (Open items) | `make bench` on commit 87aa55d; whole sign-off run of run 031 |
+| bench runs | all pass | commit 7c49837 (RTL of commit 264d25f, bench of commit 66cbd5d): 16 of 16 items pass, every goal figure as in the rate rows; the runs took 159 s in all (the sign-off notes that over 40 s slows gatesim and mutants); run 031's sign-off: 16 of 16 items on the RTL of commit 4b573ff | `make bench` (`signoff run --only lock,design,bench,coverage,mutants`) on commit 7c49837; whole sign-off run of run 031 |
+| coverage | 90% of lines and branches | pass (3 of 3 items) on the RTL of commit 264d25f; run 031's sign-off: pass on the RTL of commit 4b573ff | `make bench` on commit 7c49837; whole sign-off run of run 031 |
+| mutants | 26 of 30, 14 of 20 control | pass (2 of 2 items) on the RTL of commit 264d25f; survivors 19 and 27, control 95, 96, 99, 104 and 110, the same mutants as on the RTL of commit 4b573ff in run 031's sign-off (Open items) | `make bench` on commit 7c49837; whole sign-off run of run 031 |
 | gate-level simulation, synthesized and final netlists | all runs pass | run 031's sign-off: 24 of 24 items pass (RTL of commit 4b573ff); run 029: 22 of 24 | whole sign-off run of run 031; run 029 |
 | size | at most 150,000 logic cells (1.5 times the limit file's 100,000; buffers and ties aside) | 148,019 logic cells of 162,604 (pass; the plan's about 50,000 instances was low); commit 78876aa: 146,230 by the synthesis report | `signoff run --only size,gatesim` on run 031's synthesis (commit 4b573ff); run 029 |
 | core_clk setup, placed, slow corner | -50 ps or better at this stage | +10.5 ps (run 019 with the old grid: +8.2 ps) | run 020 (runs/019_supply_straps.rst), frozen RTL, flow of commit 61bb2ed (run 013: +22.9 ps with the synthesis buffers kept) |
@@ -245,7 +245,7 @@ that names no other run gives its figure.
   and the comparison passes on run 018's final netlist (7 of 7 items; 25 of
   90,950 points rest on random cycles rather than a proof).
 - The mutants check passes on the RTL and bench of commit 4b573ff (2 of 2
-  items), and on those of commit 87aa55d (RTL of commit 264d25f) with the
+  items), and on those of commit 7c49837 (RTL of commit 264d25f) with the
   same survivors. The survivors are argued, not proved, unobservable: 19 is a reset value of steer's
   recent-source valid bits that no pass after a reset reads; 27 is a bit of
   the remaining segment length that is always clear where the comparison
