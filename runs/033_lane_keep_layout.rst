@@ -108,3 +108,17 @@ The first ECO counted hold endpoints under its 12 ps margin against the
 repaired slew (16 buffers on 9 nets). Its ECO route was stopped. The ECO
 now decides by failing endpoints (412) and repairs every endpoint under a
 margin of 10 ps.
+
+The second ECO (22.6 minutes) repaired 1,295 hold endpoints under 10 ps
+with 123 hold buffers, to +10.0 ps in the repair's own view, and 9 slew
+nets with 16 buffers. Its legalisation moved 1,633 cells (at most 13.8 um,
+1,246 um in all), far more than the 139 new cells, and 3,193 nets are to be
+routed again (run 031's ECO: 61 cells, 110 nets). Why so many cells moved
+was not read.
+
+Not yet run
+-----------
+
+The ECO route, its report, fill, GDS, the views and the sign-off run had
+not run when this record was written. The stage stamps let ``make signoff``
+in the same clone resume at the ECO route.
