@@ -109,12 +109,14 @@ repaired slew (16 buffers on 9 nets). Its ECO route was stopped. The ECO
 now decides by failing endpoints (412) and repairs every endpoint under a
 margin of 10 ps.
 
-The second ECO (22.6 minutes) repaired 1,295 hold endpoints under 10 ps
-with 123 hold buffers, to +10.0 ps in the repair's own view, and 9 slew
-nets with 16 buffers. Its legalisation moved 1,633 cells (at most 13.8 um,
-1,246 um in all), far more than the 139 new cells, and 3,193 nets are to be
-routed again (run 031's ECO: 61 cells, 110 nets). Why so many cells moved
-was not read.
+The second ECO (22.6 minutes) repaired 1,295 hold endpoints under 10 ps,
+to +10.0 ps in the repair's own view, and 9 slew nets with 16 buffers and
+one resized cell. The repair's log reports 123 hold buffers, but a
+comparison of the databases before and after the edits finds 1,632 new
+cells (1,616 BUFx2, 15 BUFx6f and one BUFx12f) and no other cell moved.
+The legalisation placed the 1,633 new and resized cells (at most 13.8 um
+from where the repair put them), and 3,193 nets are to be routed again
+(run 031's ECO: 61 cells, 110 nets).
 
 Not yet run
 -----------

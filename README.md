@@ -70,7 +70,7 @@ electrical fails on 18 to 20 slew pins; its verdict and the remaining groups
 before the first route (run 031's slew pins all lay on it) and repairs hold
 in the ECO to 10 ps. It is routed with 1 router violation, and its ECO
 edits are made (hold from -28.8 ps over 412 endpoints to +10.0 ps in the
-hold repair's own view, with 139 buffers; setup +7.3 ps before them). Its ECO route,
+hold repair's own view, with 1,632 new buffers; setup +7.3 ps before them). Its ECO route,
 fill, GDS, views and sign-off had not run when this was written, so no
 layout of commit 264d25f is finished or signed off. A figure of this README
 comes from run 031 or run 033 only where its row names it. Release 1.0
@@ -85,7 +85,7 @@ corner, from the stages' logs; crypto_clk stays above +150 ps):
 | clock tree | -2.8 ps over 1 endpoint | 50 ps | +5.8 ps | 6,788 hold buffers, 2 slew pins |
 | global route | -1.8 ps over 2 endpoints | 25 ps | -6.9 ps | no overflow, 628 hold buffers, 2 slew pins |
 | detailed route, extracted | +7.3 ps | none | -28.8 ps over 412 endpoints | 1 router violation after six passes, 14 slew pins |
-| ECO edits, before their route | not measured | none | +10.0 ps in the hold repair's own view | 123 hold and 16 slew buffers, 3,193 nets to route again; ECO route not finished |
+| ECO edits, before their route | not measured | none | +10.0 ps in the hold repair's own view | 1,632 new buffers (hold and slew), 3,193 nets to route again; ECO route not finished |
 
 Run 031 by stage (core_clk setup at the slow corner, hold at the
 fast corner, from the stages' logs; crypto_clk stays above +125 ps):
