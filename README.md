@@ -271,6 +271,14 @@ that names no other run gives its figure.
   search adds records until a header lies far enough ahead. On that commit
   seeds 1 to 8 end in BENCH PASS, each started by hand on a Verilator
   build, and so does seed 1 of every other listed run.
+- Three weaknesses of the bench were seen while mending that stimulus and
+  are left as they are: `settle()` in the re-arm bitmap rows is empty,
+  though its comment says each step waits for the write buffer; the re-arm
+  case "at exactly the expected sequence" can read an empty queue of record
+  numbers when a segment ends on a record end, and then re-arms with record
+  sequence 0 (the segment stays legal and the model follows it); and in a
+  run with `+then`, the closing coverage note names the first test but
+  counts the second.
 - The packer's rotation bug (commit 42e7f00) passed every RTL bench run
   because Verilator wraps an index that the language and synthesis do not;
   only gate-level simulation showed it.
