@@ -59,12 +59,12 @@ repair at the tree and the global route no longer allowed to cut into
 setup. It is the best layout so far: after its ECO, core_clk setup is
 +7.2 ps at the slow corner and hold +5.0 ps at the fast corner by the ECO
 stage's own extraction, with 20 pins over the slew limit and no router
-violation. Its sign-off run (still running when this was written) has passed design,
+violation. Its sign-off run stopped before its verdict. It had passed design,
 size, structure, equiv, bench (16 of 16), coverage, gatesim (24 of 24),
-mutants, crossings, rtl, lvs, grid, drc, parasitics and corners; slack is
+mutants, crossings, rtl, lvs, grid, drc, parasitics and corners; slack was
 open only on one scan-input hold path (-1.7 ps, setup met everywhere) and
-electrical fails on 18 to 20 slew pins; its verdict and the remaining groups
-(clocks, routing, goals and others) were not read. Run 033
+electrical failed on 18 to 20 slew pins, all on one tie net; the remaining
+groups (clocks, routing, goals and others) did not run. Run 033
 (runs/033_lane_keep_layout.rst) is `make signoff` of the RTL of commit
 264d25f with the flow of commit 7c49837, which splits the scanner's tie net
 before the first route (run 031's slew pins all lay on it) and repairs hold
