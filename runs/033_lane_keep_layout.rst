@@ -15,9 +15,11 @@ Flow changes against run 031
 
 - Tie fanout. Synthesis leaves one TIELOx1 in the scanner that drives 41
   register D pins and an AO222 input, spread over 158 um of placement.
-  No repair reaches a tie net, so run 031's sign-off read 18 to 20 pins
-  over the slew limit at every corner, worst 0.509 ns against 0.32 on
-  u_scanner table_q[33][21] D, all on that one net. The global-route stage
+  No repair reaches a tie net, so run 031's sign-off read 18 pins on that
+  net over the slew limit at every corner, worst 0.509 ns against 0.32 on
+  u_scanner table_q[33][21] D. At the slow corner two more pins failed,
+  the B inputs of two OR3 cells in the context pipeline, whose nets the
+  ECO had changed. The global-route stage
   now gives every load of a TIELO a tie cell of its own beside it before
   the first route (repair_tie_fanout, then detailed placement). On run
   031's tree database this made 42 ties, with at most 1.3 um of

@@ -63,11 +63,11 @@ violation. Its sign-off run stopped before its verdict. It had passed design,
 size, structure, equiv, bench (16 of 16), coverage, gatesim (24 of 24),
 mutants, crossings, rtl, lvs, grid, drc, parasitics and corners; slack was
 open only on one scan-input hold path (-1.7 ps, setup met everywhere) and
-electrical failed on 18 to 20 slew pins, all on one tie net; the remaining
+electrical failed on 18 to 20 slew pins, 18 of them on one tie net; the remaining
 groups (clocks, routing, goals and others) did not run. Run 033
 (runs/033_lane_keep_layout.rst) is `make signoff` of the RTL of commit
 264d25f with the flow of commit 7c49837, which splits the scanner's tie net
-before the first route (run 031's slew pins all lay on it) and repairs hold
+before the first route (18 of run 031's 18 to 20 slew pins lay on it) and repairs hold
 in the ECO to 10 ps. It is routed with 1 router violation, and its ECO
 edits are made (hold from -28.8 ps over 412 endpoints to +10.0 ps in the
 hold repair's own view, with 1,632 new buffers; setup +7.3 ps before them). Its ECO route,
