@@ -18,8 +18,8 @@ Flow changes against run 031
   No repair reaches a tie net, so run 031's sign-off read 18 pins on that
   net over the slew limit at every corner, worst 0.509 ns against 0.32 on
   u_scanner table_q[33][21] D. At the slow corner two more pins failed,
-  the B inputs of two OR3 cells in the context pipeline, whose nets the
-  ECO had changed. The global-route stage
+  the B inputs of two OR3 cells in the context pipeline, whose cause was
+  not read. The global-route stage
   now gives every load of a TIELO a tie cell of its own beside it before
   the first route (repair_tie_fanout, then detailed placement). On run
   031's tree database this made 42 ties, with at most 1.3 um of

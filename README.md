@@ -63,7 +63,7 @@ violation. Its sign-off run stopped before its verdict. It had passed design,
 size, structure, equiv, bench (16 of 16), coverage, gatesim (24 of 24),
 mutants, crossings, rtl, lvs, grid, drc, parasitics and corners; slack was
 open only on one scan-input hold path (-1.7 ps, setup met everywhere) and
-electrical failed on 18 to 20 slew pins, 18 of them on one tie net; the remaining
+electrical failed on 18 to 20 slew pins, 18 of them on one tie net and two on context-pipeline gates at the slow corner; the remaining
 groups (clocks, routing, goals and others) did not run. Run 033
 (runs/033_lane_keep_layout.rst) is `make signoff` of the RTL of commit
 264d25f with the flow of commit 7c49837, which splits the scanner's tie net
