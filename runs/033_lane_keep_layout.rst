@@ -105,6 +105,11 @@ banks (109), the staging pools (64), the reorder macros (33), steer
 clock arrives 91 ps after the launch clock. The global route had read
 -6.9 ps of hold (estimated parasitics).
 
+The 14 slew pins lie on ordinary logic nets, most of them OR3 and AO22
+gates in the context pipeline (worst 0.378 ns on u_ctx_pipe _10364_ B).
+Every TIELO of the routed database drives one load, so the tie split
+removed the net behind run 031's slew failures.
+
 The first ECO counted hold endpoints under its 12 ps margin against the
 1,000 that an ECO takes on, so it left hold alone (2,112) and only
 repaired slew (16 buffers on 9 nets). Its ECO route was stopped. The ECO
