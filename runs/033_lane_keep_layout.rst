@@ -125,9 +125,19 @@ The legalisation placed the 1,633 new and resized cells (at most 13.8 um
 from where the repair put them), and 3,193 nets are to be routed again
 (run 031's ECO: 61 cells, 110 nets).
 
+ECO route
+---------
+
+The first ECO route began at 03:08. Its first pass left 2,226 violations
+after 25.2 minutes and its second 226 after 26.6, at a peak of 47.8 GB;
+it then stopped on DRT-1231 (no access point for the D pin of
+u_ctx_store g_row[25].valid_row[1]), as run 031's first ECO route did on
+another pin. The handler cleared 5 nets at that pin and started a second
+try at 04:12.
+
 Not yet run
 -----------
 
-The ECO route, its report, fill, GDS, the views and the sign-off run had
-not run when this record was written. The stage stamps let ``make signoff``
-in the same clone resume at the ECO route.
+The second ECO route, the ECO report, fill, GDS, the views and the
+sign-off run had not finished when this record was written. The stage
+stamps let ``make signoff`` in the same clone resume at the ECO route.
