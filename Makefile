@@ -15,6 +15,11 @@ export STAMPS := $(BUILD)/stamps
 STEP := bash flow/step.sh
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS)
+# Yosys 0.69 runs some passes on several threads. Reading the RTL four times
+# side by side with them, it crashed (SIGSEGV) in 4 of 12 reads and hung in 1;
+# with one thread it finished 16 of 16. Every Yosys run that make starts,
+# sign-off's own included, therefore runs on one thread.
+export YOSYS_MAX_THREADS := 1
 
 .PHONY: all platform synth sdc floorplan scan pdn gplace place cts groute droute eco final views views-slow views-typical views-fast model bench latency early \
   fpcheck ci signoff clean

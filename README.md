@@ -422,7 +422,14 @@ mutants 20.2 beside latency 0.7, synthesis with the SDC check 10.9, global
 placement 14.6, the early sign-off run 6.2 and the floorplan check 0.8). It
 has not been timed on an idle machine, where 20 minutes is the aim. The CI
 run of commit 4f9f54c passed all seven steps in 1,525 s (25.4 minutes), at
-the defaults, on the CI machine.
+the defaults, on the CI machine. The CI run of commit c8eb81a failed: the
+mutant check's Yosys read of the RTL stopped in its second opt_clean pass
+after 24 s. Yosys 0.69 runs some passes on several threads; reading the RTL
+four times side by side on this machine, it crashed (SIGSEGV) in 4 of 12
+reads and hung in 1, and with YOSYS_MAX_THREADS=1 it finished 16 of 16. The
+Makefile therefore exports YOSYS_MAX_THREADS=1 to every Yosys run that make
+starts, sign-off's own included.
+
 Other targets:
 
 | target | what it does |
