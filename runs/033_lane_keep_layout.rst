@@ -133,11 +133,22 @@ after 25.2 minutes and its second 226 after 26.6, at a peak of 47.8 GB;
 it then stopped on DRT-1231 (no access point for the D pin of
 u_ctx_store g_row[25].valid_row[1]), as run 031's first ECO route did on
 another pin. The handler cleared 5 nets at that pin and started a second
-try at 04:12.
+try at 04:12, which ended unfinished with the build machine's session.
+
+``make signoff`` in the same clone, started again the next day, found every
+stage through the ECO edits up to date by its stamps and ran the ECO route
+afresh at 04:50. Its first try repeated the earlier one exactly at the
+pinned 12 threads: 2,226 violations after the first pass, 226 after the
+second, and the same DRT-1231 stop on the same D pin at 06:03. The handler
+cleared the same 5 nets and started the second try at 06:05.
+
+While that try ran, the make process was stopped (the ECO route step ran on) and started again,
+once the ECO route step had finished, from commit 029f743, whose Makefile
+runs every Yosys on one thread (the sign-off's mutant check had crashed in
+Yosys in CI). No stage's script or input changed with it.
 
 Not yet run
 -----------
 
-The second ECO route, the ECO report, fill, GDS, the views and the
-sign-off run had not finished when this record was written. The stage
-stamps let ``make signoff`` in the same clone resume at the ECO route.
+The second ECO route try, the ECO report, fill, GDS, the views and the
+sign-off run had not finished when this record was written.
