@@ -143,12 +143,42 @@ second, and the same DRT-1231 stop on the same D pin at 06:03. The handler
 cleared the same 5 nets and started the second try at 06:05.
 
 While that try ran, the make process was stopped (the ECO route step ran on) and started again,
-once the ECO route step had finished, from commit 029f743, whose Makefile
+once the ECO route step had finished, from commit d4ebd51 (the Makefile of commit 029f743), whose Makefile
 runs every Yosys on one thread (the sign-off's mutant check had crashed in
 Yosys in CI). No stage's script or input changed with it.
 
-Not yet run
------------
+The second try routed the 3,193 nets clean: 2,252 violations after the
+first pass, then 221, 187, 6 and 0, in 73.6 minutes with pin access, at a
+peak of 47.8 GB (58.2 minutes of routing). The handler reported no signal
+net left without wires.
 
-The second ECO route try, the ECO report, fill, GDS, the views and the
-sign-off run had not finished when this record was written.
+ECO report
+----------
+
+The ECO report extracts the routed database and times it at each corner
+(9.8 minutes):
+
+================================  ==============================
+core_clk setup, slow corner       +7.2 ps, no failing endpoint
+core_clk hold, fast corner        +5.3 ps
+crypto_clk setup / hold           +189.1 ps / +10.0 ps
+slew pins over the limit          1 (no load miss)
+SLVT                              6,204 of 176,059 cells (3.5%)
+utilization                       34,487 um2 of cells, 61%
+================================  ==============================
+
+Setup is 0.1 ps below the extracted route's +7.3 ps, and hold rose from
+-28.8 ps over 412 endpoints to +5.3 ps, short of the 10 ps that the repair
+gave in its own view (estimated parasitics on the new buffers' nets). The
+14 slew pins of the extracted route are down to one.
+
+Fill (41 s), GDS (48 s), the layout picture and the views (6.2 minutes a
+corner, side by side, then 3.6 minutes for the functional mode's netlist,
+abstract and SDC) followed.
+
+Sign-off
+--------
+
+The whole sign-off run (``make signoff`` with ``SIGNOFF_ARGS=--record``,
+-j 8) started at 07:43 beside the project's own checks. It had not ended
+when this was written.

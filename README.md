@@ -11,8 +11,8 @@ stages from floorplan on are our own Tcl scripts.
 
 ![final layout by unit](runs/layout_units.png)
 
-The picture is run 031's final database (runs/031_rate_repair.rst, RTL of
-commit 4b573ff), drawn by flow/scripts/unit_png.tcl: SRAM macros dark with their pin edge in red,
+The picture is run 033's final database (runs/033_lane_keep_layout.rst, RTL of
+commit 264d25f), drawn by flow/scripts/unit_png.tcl: SRAM macros dark with their pin edge in red,
 the M7 channels as pale vertical bands, ports in green at the die edge, and
 every cell in its unit's colour.
 
@@ -24,7 +24,7 @@ every cell in its unit's colour.
 | magenta | ctx_store | yellow | completion FIFOs |
 | brown | reorder | black | desc_out |
 
-runs/layout_route.png is M2 to M7 of the GDS of run 031, drawn by
+runs/layout_route.png is M2 to M7 of the GDS of run 033, drawn by
 flow/scripts/layout_png.py.
 
 **Status: not signed off; release 1.0 not made.** Run 027
@@ -85,7 +85,8 @@ corner, from the stages' logs; crypto_clk stays above +150 ps):
 | clock tree | -2.8 ps over 1 endpoint | 50 ps | +5.8 ps | 6,788 hold buffers, 2 slew pins |
 | global route | -1.8 ps over 2 endpoints | 25 ps | -6.9 ps | no overflow, 628 hold buffers, 2 slew pins |
 | detailed route, extracted | +7.3 ps | none | -28.8 ps over 412 endpoints | 1 router violation after six passes, 14 slew pins |
-| ECO edits, before their route | not measured | none | +10.0 ps in the hold repair's own view | 1,632 new buffers (hold and slew), 3,193 nets to route again; ECO route not finished |
+| ECO edits, before their route | not measured | none | +10.0 ps in the hold repair's own view | 1,632 new buffers (hold and slew), 3,193 nets to route again |
+| after the ECO (edits and route) | +7.2 ps | none | +5.3 ps | ECO route clean (second try), 1 slew pin, SLVT 3.5%, 61% utilization |
 
 Run 031 by stage (core_clk setup at the slow corner, hold at the
 fast corner, from the stages' logs; crypto_clk stays above +125 ps):
