@@ -175,7 +175,8 @@ model are the two Murphi models.
        cycle, then at least 16 free staging entries, then fewest counted open
        records, then free staging space and index. The lane that takes the
        last piece of a record of 1,536 bytes or more also ranks for the
-       flow's next record in the same beat, counting one record fewer, so
+       flow's next record in the same beat when that record continues past
+       the beat, counting one record fewer, so
        the new record stays on its flow's lane and its packer takes both
        pieces in one cycle. When such a record ends on a beat's last byte,
        its lane is exempt from the free-entry key in the next beat, so the

@@ -553,7 +553,8 @@ A lane that takes another piece of the same beat, such as the end of the
 flow's previous record, is not ranked for a new record in that beat, with one
 exception. The lane that takes the last piece of a record of 1,536 bytes or
 more (header included) is ranked for the flow's next record in the same beat
-when the ending record's bytes in that segment began at a beat's first byte.
+when that record continues past the beat and the ending record's bytes in that
+segment began at a beat's first byte.
 That lane then counts one record fewer, the one that ends, and is exempt from
 the second key. Both pieces are then packed on that lane.
 

@@ -515,8 +515,9 @@ pairing must survive every record boundary, wherever it falls in the beat. A
 new lane would join a neighbouring flow, so that two busy flows fill one lane.
 
 When the flow's record ends inside a beat and its next starts in the same
-beat, the lane that takes the ending piece of a record of 1,536 bytes or more
-also ranks for the new record, counting one record fewer, and so keeps it. Its
+beat and continues past it, the lane that takes the ending piece of a record
+of 1,536 bytes or more also ranks for the new record, counting one record
+fewer, and so keeps it. Its
 packer takes both pieces in one cycle. The ending record's bytes in the
 segment must have begun at a beat's first byte, so the packer holds no partial
 entry, and the ending record's last entry is the beat itself up to the new
