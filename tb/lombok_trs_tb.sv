@@ -1954,6 +1954,8 @@ module lombok_trs_tb;
     turn_windows(6, 16384, 1'b0, '{1});
     rate_restart_as_power_on();
     turn_windows(4, 2000, 1'b0, '{1});
+    rate_restart_as_power_on();
+    turn_windows(4, 1000, 1'b0, '{1});
 
     // 16 random flows
     rate_restart_as_power_on();
