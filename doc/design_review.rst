@@ -183,8 +183,8 @@ model are the two Murphi models.
        flow keeps it there too. The bench's long run measures 1,000 beats
        per 1,000 cycles with four flows and with eight over 40,000-cycle
        windows, and 1,000 with eight flows in turn over 2,000 to 16,384-byte
-       records and four flows over 2,000-byte records. Eight flows over
-       1,000-byte records measure 995 and six flows over 16 KB records 969
+       records and four flows over 2,000-byte records. Eight and four flows
+       over 1,000-byte records measure 995 and six flows over 16 KB records 969
        (listed as misses).
      - long
    * - 16

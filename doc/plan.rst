@@ -465,7 +465,7 @@ Four mixes that the bench measures fall short of it (see Long records):
 
 - random flows with records about as long as their segments
 - random flows with records of 16 KB
-- eight flows in turn with records shorter than 1,536 bytes
+- flows in turn with records shorter than 1,536 bytes (four or eight flows)
 - six flows in turn
 
 Short records
@@ -538,8 +538,10 @@ only the records that end in an aligned fragment mixes the two cases, which
 costs more than it gains (860 beats per 1,000 cycles with eight flows in turn
 and 1,000-byte records when the limit was 256 bytes). With random flows and
 1,460-byte records the same limit sent whole segments to one lane (701 to 751).
-At 1,536 bytes the eight-flow 1,000-byte mix stays at 995, because its
-records still leave their lanes.
+At 1,536 bytes the 1,000-byte mixes stay at 995, with eight flows in turn
+and with four, because their records still leave their lanes. Two flows then
+meet on one lane within three successive segments, and that lane runs out of
+staging.
 
 Random flows with records about as long as their segments fall short. With
 16 flows, 1,460-byte segments and 1,460-byte records, each segment ends a
@@ -589,8 +591,8 @@ whose lane was busy when its segment began, which we have not built.
      - 1,000 each
    * - 4 flows in turn, 2,000-byte records (long run, seed 1)
      - 1,000
-   * - 8 flows in turn, 1,000-byte records (long run, seed 1)
-     - 995
+   * - 8 and 4 flows in turn, 1,000-byte records (long run, seed 1)
+     - 995, 995
    * - 6 flows in turn, 16 KB records (long run, seed 1)
      - 969
    * - 16 random flows, 16 KB records (long run, seed 1)

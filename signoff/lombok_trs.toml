@@ -185,5 +185,9 @@ figure = "bench_turn4x2000_seed1_beats_per_kcycle"
 min = 1000
 
 [[goal]]
+figure = "bench_turn4x1000_seed1_beats_per_kcycle"
+min = 1000
+
+[[goal]]
 figure = "bench_mixed1460x16384_seed1_beats_per_kcycle"
 min = 1000
