@@ -169,7 +169,7 @@ that names no other run gives its figure.
 | target | specification | measured | from |
 |---|---|---|---|
 | sustained input rate, 64-byte segments and records | 1,000 beats per 1,000 cycles | 1,000 on the workload run, and 1,000 with 16 flows and the next segment from the same flow at probability 0.3 over 30,000 cycles (pass); RTL of commit 78876aa: 998 and 974 | bench runs `workload` and `same` as sign-off goals, RTL of commit 4b573ff, `signoff run --only lock,design,bench,goals` on the RTL and bench of commit 4b573ff (12 of 17 goals pass; the four windows of random 1,460-byte segments and records fail, and the die area needs a layout) |
-| sustained input rate, flows in turn, 1,460-byte segments of long records | 1,000 beats per 1,000 cycles | 8 and 4 flows over 16 KB records from a record start 1,000 (40,000-cycle windows); 8 flows over 2,000, 2,048, 3,000, 4,096 and 12,000-byte records and over 16 KB records from random points, and 4 flows over 2,000-byte records 1,000 each (pass); 8 and 4 flows over 1,000-byte records 995 each and 6 flows over 16 KB records 969 (miss; Open items); RTL of commit 4b573ff: 945 to 995 on the 8-flow windows, 967 on 4 flows | bench run `long` (seed-1 windows of 20,000 cycles after 8,000 of warm-up), RTL and bench of commit 264d25f, each run of the bench started by hand on a Verilator build (runs/032_lane_keep.rst) |
+| sustained input rate, flows in turn, 1,460-byte segments of long records | 1,000 beats per 1,000 cycles | 8 and 4 flows over 16 KB records from a record start 1,000 (40,000-cycle windows); 8 flows over 2,000, 2,048, 3,000, 4,096 and 12,000-byte records and over 16 KB records from random points, and 4 flows over 2,000-byte records 1,000 each (pass); 8 and 4 flows over 1,000-byte records 995 each and 6 flows over 16 KB records 969 (miss; Open items); RTL of commit 4b573ff: 945 to 995 on the 8-flow windows, 967 on 4 flows | bench run `long` (seed-1 windows of 20,000 cycles after 8,000 of warm-up), RTL and bench of commit 264d25f, each run of the bench started by hand on a Verilator build (runs/032_lane_keep.rst); the window of 4 flows over 1,000-byte records from the same run on a Verilator build of commit a635ee5, whose other windows gave the same figures |
 | sustained input rate, 16 flows in random order, 20,000-cycle windows | 1,000 beats per 1,000 cycles | 1,460-byte segments of 64-byte records 1,000 on each of seeds 1 to 4; 256-byte segments of 64-byte records 1,000 on each of seeds 3, 9, 15 and 17; 1,460-byte segments and records 851, 912, 952 and 913 on seeds 1 to 4; 1,460-byte segments of 16 KB records 730 on seed 1 (misses; Open items) | bench runs `mixed` and `long`, RTL and bench of commit 264d25f, each run of the bench started by hand (runs/032_lane_keep.rst) |
 | arrival to first staging write | at most 10 core cycles | 10 | tests/latency through `.ci/run`, clean clone of commit 9eb826d |
 | bench runs | all pass | commit 7c49837 (RTL of commit 264d25f, bench of commit 66cbd5d): 16 of 16 items pass, every goal figure as in the rate rows; the runs took 159 s in all (the sign-off notes that over 40 s slows gatesim and mutants); run 031's sign-off: 16 of 16 items on the RTL of commit 4b573ff | `make bench` (`signoff run --only lock,design,bench,coverage,mutants`) on commit 7c49837; whole sign-off run of run 031 |
