@@ -1,6 +1,12 @@
 include = "signoff/lombok_trs.limits.toml"
 design = "design.json"
 
+# The bench's long run takes 442,770 cycles. On the final netlist of the
+# lane-keeping layout it had not ended after 20 minutes, the default time-out
+# (the final netlist of the rate-repair layout ran at 0.25 us of simulated
+# time a second, so the long run needs about 30 minutes there).
+patience = 3
+
 # The final database and GDS by default; -D database=... (and -D gds=...)
 # check an earlier stage's database while the layout is being built.
 [vars]
