@@ -180,5 +180,61 @@ Sign-off
 --------
 
 The whole sign-off run (``make signoff`` with ``SIGNOFF_ARGS=--record``,
--j 8) started at 07:43 beside the project's own checks. It had not ended
-when this was written.
+-j 8) started at 07:43 beside the project's own checks. Its groups, in the
+order they ended:
+
+==============  =============  ==================================================
+group           result         note
+==============  =============  ==================================================
+design          14 of 14
+size            2 of 2
+structure       6 of 6
+equiv           6 of 6         scan_en and scan_mode at 0
+bench           16 of 16       the runs took 161 s in all
+coverage        3 of 3
+gatesim         14 of 24       the long run on the final netlist had no verdict
+                               after 20 minutes; the other final-netlist runs
+                               were then not started
+crossings       7 of 7
+lvs             7 of 7
+grid            7 of 7
+placement       4 of 4
+drc             3 of 3
+rtl             7 of 7
+mutants         2 of 2
+power           4 of 4
+macros          15 of 15
+ir              2 of 2
+electrical      11 of 13 open  u_ctx_pipe _10360_ B 0.3216 ns against 0.32 at
+                               the slow corner, func and shift
+parasitics      3 of 3
+slack           34 of 36 open  hold -3.4 ps at the fast corner, func and shift,
+                               on four scan inputs (scan_in[10] to u_ctx_store
+                               g_bank[2].wdata_q[124] SI, 10.9 ps in all);
+                               setup met at every mode and corner
+corners         11 of 11
+==============  =============  ==================================================
+
+The bench's long run (with same64 after it) measures twelve rate windows in 414,060
+cycles (442,770 with the window added since). The synthesized netlist ran
+it in 217 s. Run 031's final netlist ran at 0.25 us of simulated time a
+second, so the final netlist needs about half an hour, beyond the default
+time-out. The sign-off configuration now sets ``patience = 3``, and
+``signoff run --only gatesim`` of commit ab60f85 (the same RTL, the bench
+with the 4 x 1,000 window) on run 033's build passed 24 of 24 items in
+4,606 s.
+
+The four hold misses run from scan-in ports to the first flop of their
+chains, as run 031's one miss did (-1.7 ps). The ECO's own view, which
+reads the same SPEF, put hold at +5.3 ps or better, so the ECO's model of
+the ports is not the sign-off's. It was not traced.
+
+The project's own checks (``make signoff-own``) passed 8 of 12. scan_shift,
+reset_x, copy_registers, slvt_share (3.5%), utilization (61.0% now),
+pins_channels, clock_slew (nothing to hold) and netlist_equiv (66,169 of
+66,169 points) passed. guard_bands, rc_correlation (89.2% within 5%, 90%
+needed), wns_correlation (crypto_clk 35.9 ps apart) and timing_model (scan
+setup 42 to 53 ps apart) failed.
+
+The routing, clocks, sdc, constrained, exceptions, levels, goals, faults
+and record groups and the verdict had not ended when this was written.

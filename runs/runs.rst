@@ -373,14 +373,15 @@ produce the figure.
      - about 148,072 logic cells
    * - 033 make signoff of the lane-keeping RTL
      - 264d25f (RTL), 7c49837 (flow)
-     - routed; ECO edits made, ECO route and sign-off not yet run
+     - routed, filled, GDS, views; sign-off slack open on hold -3.4 ps
+       (four scan inputs), electrical on one slew pin, gatesim timed out
+       (24 of 24 with patience 3)
      - -3.4 placed, -2.8 after the tree, -1.8 at global route, +7.3
-       extracted
-     - 0.0 extracted
-     - -28.8 ps extracted (412 endpoints); +10.0 ps in the ECO's hold
-       repair
+       extracted, +7.2 after the ECO, met at sign-off
+     - 0.0 after the ECO
+     - -3.4 ps at sign-off (four scan inputs); +5.3 ps after the ECO
      - 0
-     - 1 after the detailed route
+     - 0 after the ECO route (1 after the detailed route)
      - 148,086 logic cells
 
 The records:
@@ -415,7 +416,7 @@ The records:
 - 030_rate_trial.rst and 030_rate_trial.patch (run 030: a trial repair of the sustained rate in RTL, with the bench's lane-choice cases rewritten to its rule; 1,000 on every rate window but random 1,460-byte segments and records, over the size limit, not adopted; the patch is `git diff` against commit 31aa1b4)
 - 031_rate_repair.rst and 031_place_units.png (run 031: make signoff of commit 4b573ff, the sustained-rate repair, with hold repair at the tree and global route kept from cutting into setup; a pilot of that flow on run 030's trial RTL)
 - 032_lane_keep.rst (run 032: a flow keeps its lane at every boundary of a record of 1,536 bytes or more; ten long-record rate windows in the bench's long run, before and after)
-- 033_lane_keep_layout.rst (run 033: make signoff of the RTL of commit 264d25f with the tie split and the ECO's hold margin; routed and through the ECO edits)
+- 033_lane_keep_layout.rst (run 033: make signoff of the RTL of commit 264d25f with the tie split and the ECO's hold margin; routed clean after the ECO, signed-off groups and open items)
 
 layout_route.png is M2 to M7 of run 031's GDS (flow/scripts/layout_png.py), and
 layout_units.png run 031's final database by unit (flow/scripts/unit_png.tcl).

@@ -67,13 +67,24 @@ electrical failed on 18 to 20 slew pins, 18 of them on one tie net and two on co
 groups (clocks, routing, goals and others) did not run. Run 033
 (runs/033_lane_keep_layout.rst) is `make signoff` of the RTL of commit
 264d25f with the flow of commit 7c49837, which splits the scanner's tie net
-before the first route (18 of run 031's 18 to 20 slew pins lay on it) and repairs hold
-in the ECO to 10 ps. It is routed with 1 router violation, and its ECO
-edits are made (hold from -28.8 ps over 412 endpoints to +10.0 ps in the
-hold repair's own view, with 1,632 new buffers; setup +7.3 ps before them). Its ECO route,
-fill, GDS, views and sign-off had not run when this was written, so no
-layout of commit 264d25f is finished or signed off. A figure of this README
-comes from run 031 or run 033 only where its row names it. Release 1.0
+before the first route (18 of run 031's 18 to 20 slew pins lay on it) and
+repairs hold in the ECO to 10 ps. It is the layout of the current RTL and
+the best so far: routed with no router violation after its ECO route, and
+by the ECO stage's own extraction core_clk setup +7.2 ps at the slow corner,
+hold +5.3 ps at the fast corner and one pin over the slew limit. Its
+sign-off run (flow files of commit d4ebd51, which differ from 7c49837 only in
+the Makefile's single-thread Yosys and in records) passed design, size,
+structure, equiv, bench (16 of 16), coverage, crossings, lvs, grid,
+placement, drc, rtl, mutants, power, macros and ir. Its gatesim failed
+because the bench's long run had not ended on the final netlist within
+the default 20-minute time-out; the sign-off configuration now sets
+patience 3, and `signoff run --only gatesim` with it (commit ab60f85,
+whose bench adds one window) passed 24 of 24 on run 033's netlists. Its
+timing reports show hold missed by up to 3.4 ps at the fast corner on four
+scan-input paths (scan_in to a first chain flop), as in run 031. Its routing, clocks, sdc, constrained, exceptions, levels, goals, faults
+and record groups and its verdict had not ended when this was written.
+A figure of this README comes from run 031 or run 033 only where its row
+names it. Release 1.0
 waits for a clean run.
 
 Run 033 by stage (core_clk setup at the slow corner, hold at the fast
@@ -172,26 +183,26 @@ that names no other run gives its figure.
 | sustained input rate, flows in turn, 1,460-byte segments of long records | 1,000 beats per 1,000 cycles | 8 and 4 flows over 16 KB records from a record start 1,000 (40,000-cycle windows); 8 flows over 2,000, 2,048, 3,000, 4,096 and 12,000-byte records and over 16 KB records from random points, and 4 flows over 2,000-byte records 1,000 each (pass); 8 and 4 flows over 1,000-byte records 995 each and 6 flows over 16 KB records 969 (miss; Open items); RTL of commit 4b573ff: 945 to 995 on the 8-flow windows, 967 on 4 flows | bench run `long` (seed-1 windows of 20,000 cycles after 8,000 of warm-up), RTL and bench of commit 264d25f, each run of the bench started by hand on a Verilator build (runs/032_lane_keep.rst); the window of 4 flows over 1,000-byte records from the same run on a Verilator build of commit a635ee5, whose other windows gave the same figures |
 | sustained input rate, 16 flows in random order, 20,000-cycle windows | 1,000 beats per 1,000 cycles | 1,460-byte segments of 64-byte records 1,000 on each of seeds 1 to 4; 256-byte segments of 64-byte records 1,000 on each of seeds 3, 9, 15 and 17; 1,460-byte segments and records 851, 912, 952 and 913 on seeds 1 to 4; 1,460-byte segments of 16 KB records 730 on seed 1 (misses; Open items) | bench runs `mixed` and `long`, RTL and bench of commit 264d25f, each run of the bench started by hand (runs/032_lane_keep.rst) |
 | arrival to first staging write | at most 10 core cycles | 10 | tests/latency through `.ci/run`, clean clone of commit 9eb826d |
-| bench runs | all pass | commit 7c49837 (RTL of commit 264d25f, bench of commit 66cbd5d): 16 of 16 items pass, every goal figure as in the rate rows; the runs took 159 s in all (the sign-off notes that over 40 s slows gatesim and mutants); run 031's sign-off: 16 of 16 items on the RTL of commit 4b573ff | `make bench` (`signoff run --only lock,design,bench,coverage,mutants`) on commit 7c49837; whole sign-off run of run 031 |
-| coverage | 90% of lines and branches | pass (3 of 3 items) on the RTL of commit 264d25f; run 031's sign-off: pass on the RTL of commit 4b573ff | `make bench` on commit 7c49837; whole sign-off run of run 031 |
-| mutants | 26 of 30, 14 of 20 control | pass (2 of 2 items) on the RTL of commit 264d25f; survivors 19 and 27, control 95, 96, 99, 104 and 110, the same mutants as on the RTL of commit 4b573ff in run 031's sign-off (Open items) | `make bench` on commit 7c49837; whole sign-off run of run 031 |
-| gate-level simulation, synthesized and final netlists | all runs pass | run 031's sign-off: 24 of 24 items pass (RTL of commit 4b573ff); run 029: 22 of 24 | whole sign-off run of run 031; run 029 |
-| size | at most 150,000 logic cells (1.5 times the limit file's 100,000; buffers and ties aside) | 148,019 logic cells of 162,604 (pass; the plan's about 50,000 instances was low); commit 78876aa: 146,230 by the synthesis report | `signoff run --only size,gatesim` on run 031's synthesis (commit 4b573ff); run 029 |
+| bench runs | all pass | run 033's sign-off: 16 of 16 items (RTL of commit 264d25f, bench of commit 66cbd5d); commit 7c49837 (RTL of commit 264d25f, bench of commit 66cbd5d): 16 of 16 items pass, every goal figure as in the rate rows; the runs took 159 s in all (the sign-off notes that over 40 s slows gatesim and mutants); run 031's sign-off: 16 of 16 items on the RTL of commit 4b573ff | whole sign-off run of run 033; `make bench` (`signoff run --only lock,design,bench,coverage,mutants`) on commit 7c49837; whole sign-off run of run 031 |
+| coverage | 90% of lines and branches | pass (3 of 3 items) on the RTL of commit 264d25f in run 033's sign-off and in `make bench` on commit 7c49837; run 031's sign-off: pass on the RTL of commit 4b573ff | whole sign-off run of run 033; `make bench` on commit 7c49837; whole sign-off run of run 031 |
+| mutants | 26 of 30, 14 of 20 control | pass (2 of 2 items) on the RTL of commit 264d25f in run 033's sign-off and in `make bench` on commit 7c49837; survivors 19 and 27, control 95, 96, 99, 104 and 110, the same mutants as on the RTL of commit 4b573ff in run 031's sign-off (Open items) | `make bench` on commit 7c49837; whole sign-off run of run 031 |
+| gate-level simulation, synthesized and final netlists | all runs pass | run 033: 24 of 24 items pass with patience 3 (bench of commit ab60f85); its whole sign-off run failed 10 of 24, since the long run on the final netlist had not ended within the default 20 minutes and the other final-netlist runs were then not started; run 031's sign-off: 24 of 24 (RTL of commit 4b573ff) | `signoff run --only gatesim` of commit ab60f85 on run 033's netlists; whole sign-off run of run 033; whole sign-off run of run 031 |
+| size | at most 150,000 logic cells (1.5 times the limit file's 100,000; buffers and ties aside) | run 033: 148,086 logic cells of 162,663 by the synthesis report, size 2 of 2 items pass in its sign-off; run 031: 148,019 logic cells of 162,604 (pass; the plan's about 50,000 instances was low); commit 78876aa: 146,230 by the synthesis report | whole sign-off run of run 033; `signoff run --only size,gatesim` on run 031's synthesis (commit 4b573ff); run 029 |
 | core_clk setup, placed, slow corner | -50 ps or better at this stage | +10.5 ps (run 019 with the old grid: +8.2 ps) | run 020 (runs/019_supply_straps.rst), frozen RTL, flow of commit 61bb2ed (run 013: +22.9 ps with the synthesis buffers kept) |
 | crypto_clk setup, placed, slow corner | -62 ps or better at this stage | +267.2 ps | run 020 |
 | placement guard band | 80 ps | run 033: -3.4 ps (miss); run 031: +21.6 ps (miss); run 029: -13.0 ps; run 027: -5.2 ps | run 033 (runs/033_lane_keep_layout.rst); run 031 (runs/031_rate_repair.rst); run 029 (runs/029_rtl_repairs.rst); run 027 |
 | global route overflow | none before detailed routing | 0 | runs/014, 016 to 020 |
 | clock tree guard band | 50 ps | run 033: -2.8 ps over 1 endpoint (miss), hold +5.8 ps, 6,788 hold buffers; run 031: +18.6 ps (miss), hold +3.7 ps, 6,278 hold buffers; run 029: -40.5 ps over 67 endpoints, 6,451 hold buffers; run 027: +3.4 ps | run 033; run 031; run 029; run 027 |
-| SLVT share | at most 25% of instances | 4.3% of the final netlist (7,368 of 172,747 logic cells) | `make signoff-own` in run 027 |
+| SLVT share | at most 25% of instances | run 033: 3.5% of the final netlist (6,204 of 176,109 logic cells); run 027: 4.3% | `make signoff-own` in run 033; run 027 |
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
-| static IR drop | 2% per rail | pass (signoff `ir`, 2 of 2 items; static, with ideal supplies on the M9 pins) | `signoff run --only drc,lvs,grid,ir,power,placement` on run 020 |
+| static IR drop | 2% per rail | pass (signoff `ir`, 2 of 2 items; static, with ideal supplies on the M9 pins) | whole sign-off run of run 033; `signoff run --only drc,lvs,grid,ir,power,placement` on run 020 |
 | global route guard band | 25 ps | run 033: -1.8 ps over 2 endpoints (miss), hold -6.9 ps, 2 slew pins, no overflow; run 031: +17.4 ps (miss), hold -9.1 ps, 17 slew pins, no overflow; run 029: -44.0 ps over 69 endpoints; run 027: -3.7 ps over 2 | run 033; run 031; run 029; run 027 |
-| routing, DRC, LVS | clean | run 029: the ECO route left 1 router violation after four tries (three stopped on DRT-1231); sign-off DRC passes (3 of 3) and LVS passes (7 of 7); the routing group had not ended when this was written; run 027: ECO route clean | sign-off run of run 029; run 027 |
-| setup and hold, extracted, every mode and corner | no negative slack | run 031: setup met at every mode and corner; hold -1.7 ps at the fast corner on one scan input (scan_in[2] to a context bank's wdata_q[120] SI), func and shift (open); run 029: setup -52.6 ps over 85 endpoints, hold -21.3 ps | sign-off run of run 031 (RTL of commit 4b573ff); run 029 |
-| slew and load | Liberty's and the SDC's limits | run 031: 18 to 20 pins over the slew limit per corner, worst 0.509 ns against 0.32 at the fast corner (scanner table_q[33][21] and [35][21] D pins; miss); run 029: 6 pins; run 027: pass | sign-off run of run 031; run 029; run 027 |
-| RTL comparison of the final netlist | proved equal | run 031's sign-off: rtl 7 of 7 and equiv 6 of 6 pass; run 027: pass | whole sign-off run of run 031; run 027 |
-| extracted WNS against global route | within 25 ps | run 029: core_clk -62.3 against -44.0 ps (18.4 ps), crypto_clk +183.4 against +150.1 ps (33.3 ps, miss); run 027: 19.7 and 29.9 ps | `make signoff-own` in run 029; run 027 |
-| global-route data-path delay against extracted, 1,000 worst setup paths | 90% within 5% | run 029: 94.9%, worst 15.3% (pass); run 028: 95.1%, worst 13.3% | `checks/rc_correlation.sh` through `make signoff-own` in run 029 (runs/029_rtl_repairs.rst) |
+| routing, DRC, LVS | clean | run 033: the ECO route's second try ended with no violation (the first stopped on DRT-1231); sign-off DRC 3 of 3 and LVS 7 of 7 pass; the routing group had not ended when this was written; run 029: the ECO route left 1 router violation after four tries (three stopped on DRT-1231); sign-off DRC passes (3 of 3) and LVS passes (7 of 7); the routing group had not ended when this was written; run 027: ECO route clean | sign-off run of run 033; sign-off run of run 029; run 027 |
+| setup and hold, extracted, every mode and corner | no negative slack | run 033: setup met at every mode and corner; hold -3.4 ps at the fast corner, func and shift, on four scan inputs to first chain flops (scan_in[10] to a context bank's wdata_q[124] SI, and scan_in[11], [12] and [14]; open); run 031: setup met at every mode and corner; hold -1.7 ps at the fast corner on one scan input (scan_in[2] to a context bank's wdata_q[120] SI), func and shift (open); run 029: setup -52.6 ps over 85 endpoints, hold -21.3 ps | sign-off run of run 033 (RTL of commit 264d25f); sign-off run of run 031 (RTL of commit 4b573ff); run 029 |
+| slew and load | Liberty's and the SDC's limits | run 033: one pin at the slow corner, func and shift, u_ctx_pipe _10360_ B at 0.3216 ns against 0.32 (open); run 031: 18 to 20 pins over the slew limit per corner, worst 0.509 ns against 0.32 at the fast corner (scanner table_q[33][21] and [35][21] D pins; miss); run 029: 6 pins; run 027: pass | sign-off run of run 033; sign-off run of run 031; run 029; run 027 |
+| RTL comparison of the final netlist | proved equal | run 033's sign-off: rtl 7 of 7 and equiv 6 of 6 pass, and the own netlist comparison proves all 66,169 points; run 031's sign-off: rtl 7 of 7 and equiv 6 of 6 pass; run 027: pass | whole sign-off run of run 033; whole sign-off run of run 031; run 027 |
+| extracted WNS against global route | within 25 ps | run 033: core_clk +7.3 against -1.8 ps (9.0 ps), crypto_clk +189.4 against +153.5 ps (35.9 ps, miss); run 029: core_clk -62.3 against -44.0 ps (18.4 ps), crypto_clk +183.4 against +150.1 ps (33.3 ps, miss); run 027: 19.7 and 29.9 ps | `make signoff-own` in run 033; run 029; run 027 |
+| global-route data-path delay against extracted, 1,000 worst setup paths | 90% within 5% | run 033: 89.2%, worst 10.4% (miss); run 029: 94.9%, worst 15.3% (pass); run 028: 95.1%, worst 13.3% | `checks/rc_correlation.sh` through `make signoff-own` in run 033; run 029 (runs/029_rtl_repairs.rst) |
 
 ## Open items
 
@@ -232,10 +243,16 @@ that names no other run gives its figure.
   judge it in the mode in which the pins fell (commit aa3f448), so the miss
   was the bench's, not the netlist's. The bench with that fix has not yet
   run on a netlist of the current RTL (run 031's sign-off).
-- The own timing-model check fails on run 029: the scan-mode setup slack of
-  the Liberty models differs from the block's by 12.2, 30.6 and 40.6 ps at
-  the slow, typical and fast corners (5 ps allowed; run 027: 0.27 ps at
-  most). It was not traced in this run.
+- The own timing-model check fails on run 033: the scan-mode setup slack of
+  the Liberty models differs from the block's by 47.0, 53.2 and 42.0 ps at
+  the slow, typical and fast corners (5 ps allowed; run 029: 12.2, 30.6 and
+  40.6 ps; run 027: 0.27 ps at most). Every other port group is within
+  0.4 ps. The cause has not been traced.
+- Three more own checks fail on run 033 (`make signoff-own`, 8 of 12 pass):
+  the guard bands (every stage), the RC correlation (89.2% of the 1,000
+  worst setup paths within 5%, 90% needed; run 029: 94.9%) and the
+  extracted WNS against global route (crypto_clk 35.9 ps apart, 25
+  allowed; core_clk 9.0 ps). None of the three was traced in this run.
 - The synthesized netlist has 161,341 cells against about 50,000 planned;
   signoff's size check counts 146,775 logic cells (buffers and ties aside)
   against its 150,000 and passes (runs/016). The plan's cell estimate is
