@@ -213,6 +213,11 @@ slack           34 of 36 open  hold -3.4 ps at the fast corner, func and shift,
                                g_bank[2].wdata_q[124] SI, 10.9 ps in all);
                                setup met at every mode and corner
 corners         11 of 11
+exceptions      3 of 3
+constrained     19 of 19       core_rst_n and crypto_rst_n timed by
+                               set_max_delay alone
+clocks          16 of 16
+sdc             23 of 23
 ==============  =============  ==================================================
 
 The bench's long run (with same64 after it) measures twelve rate windows in 414,060
@@ -236,5 +241,7 @@ pins_channels, clock_slew (nothing to hold) and netlist_equiv (66,169 of
 needed), wns_correlation (crypto_clk 35.9 ps apart) and timing_model (scan
 setup 42 to 53 ps apart) failed.
 
-The routing, clocks, sdc, constrained, exceptions, levels, goals, faults
-and record groups and the verdict had not ended when this was written.
+The routing, levels, goals, faults and record groups and the verdict had
+not ended when this was written, 3 h 50 min into the run (the timing
+audits of the slow corner took 34 and 36 minutes a mode, and the routing
+group then checked tile by tile).

@@ -75,14 +75,18 @@ hold +5.3 ps at the fast corner and one pin over the slew limit. Its
 sign-off run (flow files of commit d4ebd51, which differ from 7c49837 only in
 the Makefile's single-thread Yosys and in records) passed design, size,
 structure, equiv, bench (16 of 16), coverage, crossings, lvs, grid,
-placement, drc, rtl, mutants, power, macros and ir. Its gatesim failed
+placement, drc, rtl, mutants, power, macros, ir, parasitics, corners,
+exceptions, constrained, clocks and sdc. Its gatesim failed
 because the bench's long run had not ended on the final netlist within
 the default 20-minute time-out; the sign-off configuration now sets
 patience 3, and `signoff run --only gatesim` with it (commit ab60f85,
-whose bench adds one window) passed 24 of 24 on run 033's netlists. Its
-timing reports show hold missed by up to 3.4 ps at the fast corner on four
-scan-input paths (scan_in to a first chain flop), as in run 031. Its routing, clocks, sdc, constrained, exceptions, levels, goals, faults
-and record groups and its verdict had not ended when this was written.
+whose bench adds one window) passed 24 of 24 on run 033's netlists. Slack is
+open on hold, missed by up to 3.4 ps at the fast corner on four scan-input
+paths (scan_in to a first chain flop) as in run 031, with setup met at
+every mode and corner, and electrical on one pin at 0.3216 ns against the
+0.32 ns slew limit at the slow corner; both have pending rows. Its routing,
+levels, goals, faults and record groups and its verdict had not ended when
+this was written, after 3 h 50 min of the run.
 A figure of this README comes from run 031 or run 033 only where its row
 names it. Release 1.0
 waits for a clean run.
