@@ -241,7 +241,23 @@ pins_channels, clock_slew (nothing to hold) and netlist_equiv (66,169 of
 needed), wns_correlation (crypto_clk 35.9 ps apart) and timing_model (scan
 setup 42 to 53 ps apart) failed.
 
-The routing, levels, goals, faults and record groups and the verdict had
-not ended when this was written, 3 h 50 min into the run (the timing
-audits of the slow corner took 34 and 36 minutes a mode, and the routing
-group then checked tile by tile).
+The timing audits of the slow corner took 34 and 36 minutes a mode, and
+the routing group then checked tile by tile. The last groups:
+
+==============  =============  ==================================================
+routing         6 of 6
+goals           21 of 28 open  the seven rate windows with pending rows (the
+                               4 x 1,000 window is not in this bench)
+record          N/A            45 figures written to runs/signoff.csv
+==============  =============  ==================================================
+
+::
+
+    SIGNOFF FAIL lombok_trs (not signed off): 23 passed; failed: gatesim;
+    open: slack, electrical, goals; not applicable: lock, frozen, antenna,
+    rebuilt, levels, faults, record
+
+The run took 3 h 54 min. Gatesim, the one failed group, passed 24 of 24
+under patience 3 in a run of its own, and every other group that did not
+pass is on the pending list. SIGNOFF PASS needs the four scan-input hold
+paths and the one slew pin mended by an ECO, and the rate windows met.

@@ -373,9 +373,10 @@ produce the figure.
      - about 148,072 logic cells
    * - 033 make signoff of the lane-keeping RTL
      - 264d25f (RTL), 7c49837 (flow)
-     - routed, filled, GDS, views; sign-off slack open on hold -3.4 ps
-       (four scan inputs), electrical on one slew pin, gatesim timed out
-       (24 of 24 with patience 3)
+     - routed, filled, GDS, views; SIGNOFF FAIL (23 groups pass; gatesim
+       timed out, 24 of 24 with patience 3; slack open on hold -3.4 ps over
+       four scan inputs, electrical on one slew pin, goals on seven rate
+       windows)
      - -3.4 placed, -2.8 after the tree, -1.8 at global route, +7.3
        extracted, +7.2 after the ECO, met at sign-off
      - 0.0 after the ECO

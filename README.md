@@ -84,9 +84,11 @@ whose bench adds one window) passed 24 of 24 on run 033's netlists. Slack is
 open on hold, missed by up to 3.4 ps at the fast corner on four scan-input
 paths (scan_in to a first chain flop) as in run 031, with setup met at
 every mode and corner, and electrical on one pin at 0.3216 ns against the
-0.32 ns slew limit at the slow corner; both have pending rows. Its routing,
-levels, goals, faults and record groups and its verdict had not ended when
-this was written, after 3 h 50 min of the run.
+0.32 ns slew limit at the slow corner; both have pending rows. Routing passed
+(6 of 6), and goals are open on the seven rate windows of Open items. The
+run ended SIGNOFF FAIL after 3 h 54 min (23 groups passed; failed:
+gatesim; open: slack, electrical, goals), and it renewed runs/signoff.csv
+(setup +7.6 ps, hold -3.4 ps, 172.0 mW).
 A figure of this README comes from run 031 or run 033 only where its row
 names it. Release 1.0
 waits for a clean run.
@@ -201,7 +203,7 @@ that names no other run gives its figure.
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0% (280.476 x 200.340 um core) | floorplan of the frozen netlist |
 | static IR drop | 2% per rail | pass (signoff `ir`, 2 of 2 items; static, with ideal supplies on the M9 pins) | whole sign-off run of run 033; `signoff run --only drc,lvs,grid,ir,power,placement` on run 020 |
 | global route guard band | 25 ps | run 033: -1.8 ps over 2 endpoints (miss), hold -6.9 ps, 2 slew pins, no overflow; run 031: +17.4 ps (miss), hold -9.1 ps, 17 slew pins, no overflow; run 029: -44.0 ps over 69 endpoints; run 027: -3.7 ps over 2 | run 033; run 031; run 029; run 027 |
-| routing, DRC, LVS | clean | run 033: the ECO route's second try ended with no violation (the first stopped on DRT-1231); sign-off DRC 3 of 3 and LVS 7 of 7 pass; the routing group had not ended when this was written; run 029: the ECO route left 1 router violation after four tries (three stopped on DRT-1231); sign-off DRC passes (3 of 3) and LVS passes (7 of 7); the routing group had not ended when this was written; run 027: ECO route clean | sign-off run of run 033; sign-off run of run 029; run 027 |
+| routing, DRC, LVS | clean | run 033: the ECO route's second try ended with no violation (the first stopped on DRT-1231); sign-off routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass; run 029: the ECO route left 1 router violation after four tries (three stopped on DRT-1231); sign-off DRC passes (3 of 3) and LVS passes (7 of 7); the routing group had not ended when this was written; run 027: ECO route clean | sign-off run of run 033; sign-off run of run 029; run 027 |
 | setup and hold, extracted, every mode and corner | no negative slack | run 033: setup met at every mode and corner; hold -3.4 ps at the fast corner, func and shift, on four scan inputs to first chain flops (scan_in[10] to a context bank's wdata_q[124] SI, and scan_in[11], [12] and [14]; open); run 031: setup met at every mode and corner; hold -1.7 ps at the fast corner on one scan input (scan_in[2] to a context bank's wdata_q[120] SI), func and shift (open); run 029: setup -52.6 ps over 85 endpoints, hold -21.3 ps | sign-off run of run 033 (RTL of commit 264d25f); sign-off run of run 031 (RTL of commit 4b573ff); run 029 |
 | slew and load | Liberty's and the SDC's limits | run 033: one pin at the slow corner, func and shift, u_ctx_pipe _10360_ B at 0.3216 ns against 0.32 (open); run 031: 18 to 20 pins over the slew limit per corner, worst 0.509 ns against 0.32 at the fast corner (scanner table_q[33][21] and [35][21] D pins; miss); run 029: 6 pins; run 027: pass | sign-off run of run 033; sign-off run of run 031; run 029; run 027 |
 | RTL comparison of the final netlist | proved equal | run 033's sign-off: rtl 7 of 7 and equiv 6 of 6 pass, and the own netlist comparison proves all 66,169 points; run 031's sign-off: rtl 7 of 7 and equiv 6 of 6 pass; run 027: pass | whole sign-off run of run 033; whole sign-off run of run 031; run 027 |
