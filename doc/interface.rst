@@ -539,9 +539,21 @@ by these keys in turn and takes the first:
 5. most free staging entries
 6. lowest index
 
-Free staging space is counted in free 32-byte entries of the lane's 36 (its
-staging half and its packer). The up to four words that the lane has already
-read toward its port no longer count.
+Staging is shared within a pool. A pool's 64 entries of 32 bytes serve
+whichever of its two lanes needs them, and 8 stay free for a lane that holds
+fewer than 8, so that a lane whose port has stopped never stops its partner.
+A lane can therefore hold up to 56 entries (1,792 bytes) in its pool, plus 4
+in its packer. An entry counts as held from the cycle its address is taken
+for the lane's next entry until the lane's read of it is seen on the core
+side.
+
+Free staging space is counted in 32-byte entries. A lane's free entries are
+the fewer of two counts: 36 less the entries that it has written and not yet
+read and those in its packer (a fixed share of 32 and its packer's 4), or the
+entries that it can still take in its pool plus its packer's free ones. With
+its pool not short, a lane therefore counts as if it had a half of its own.
+The up to four words that the lane has already read toward its port no
+longer count.
 
 An open unit always counts, and so does an open record while its flow's
 segment is being sent. When a segment ends inside a record, the record keeps

@@ -19,7 +19,8 @@ context pipeline merges forwarded state, checks the TCP sequence and applies
 configuration operations. The scanner's one-cycle loop walks the record
 boundaries, and steer cuts the beat into pieces, picks a lane for each new
 record or unit and allocates tags. Each lane's packer packs its pieces into
-256-bit entries and writes them into its half of a dual-clock staging pool. On
+256-bit entries and writes them into a dual-clock staging pool that it shares
+with one other lane. On
 the crypto side each lane reads 128-bit words out of its pool to the lane
 ports. Completions come back through one flop FIFO per lane to the reorder
 tracker, which releases descriptors in tag order at the south edge.
@@ -253,8 +254,26 @@ while the previous one is still in the pipeline. We forward as follows.
 Staging and lanes
 ~~~~~~~~~~~~~~~~~
 
-Each lane owns half of its pool's address space, 32 entries of 256 bits
-(1,024 bytes), with its own Gray-coded pointers. Each macro pair takes one
+A pool's 64 entries of 256 bits serve whichever of its two lanes needs them.
+Each lane holds the address of its next entry, taken from the free ones as
+its last entry is written (lane 0 takes the lowest free address, lane 1 the
+highest), and keeps its written entries' addresses in write order in 64
+slots of flops. The crypto side reads a lane's entries in that order behind
+the lane's own Gray-coded pointers, and the core side frees an address once
+the synchronized read pointer has passed its slot. Eight entries stay free
+for a lane that holds fewer than eight, so a lane whose port stops cannot
+take its partner's last entries, and a lane holds up to 56 entries (1,792
+bytes). A freed address reaches a macro write port again at the earliest five
+core cycles after the crypto side issued the read of its last word, and the
+macro performs that read one crypto cycle after the issue. Entry flags are
+kept by address.
+
+A lane's credit counts its written entries against a share of 32, or the
+entries that it can still take, whichever leaves it fewer. While the pool is
+not short, lane choice therefore sees the counts of a fixed half, and a lane
+whose partner fills the pool ranks behind the others.
+
+Each macro pair takes one
 128-bit word a core cycle. Two lanes whose next words lie on different pairs
 write together, a lane writing alone puts both words of an entry in at once,
 and when both lanes want one pair the lane with more entries waiting goes

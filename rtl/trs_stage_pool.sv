@@ -15,7 +15,7 @@ module trs_stage_pool (
   input  logic [15:0]  wr_macro_flags,   // per lane and macro, copies of abort and bytes[4]
   input  logic [23:0]  wr_macro_backlog, // per lane, copies of wr_backlog for macros 0 to 3
   output logic [1:0]   wr_grant,
-  output logic [11:0]  pool_used,
+  output logic [11:0]  pool_used,        // per lane, entries counted against its credit
   // SIDEBAND PUSHES (core_clk)
   input  logic [1:0]   flow_push,
   input  logic [19:0]  push_flow,
@@ -98,7 +98,8 @@ module trs_stage_pool (
   logic [4:0]      arbiter_last;
   logic [4:0][1:0] arbiter_full;
   logic [1:0]      full_next;
-  logic [5:0]      write_ptr [2];
+  logic [6:0]      write_ptr [2];
+  logic [5:0]      entry_addr [2];   // address of the lane's next entry, taken from the shared free entries
 
   for (genvar c = 0; c < 5; c++) begin : g_arbiter
     logic [1:0] valid;
@@ -224,14 +225,171 @@ module trs_stage_pool (
       end
 
       always_ff @(posedge pair_clk) begin
-        write_address[MACRO] <= {lane, write_ptr[lane][4:0]};
+        write_address[MACRO] <= entry_addr[lane];
         write_word[MACRO] <= second ? high_word : low_word;
       end
     end
   end
 
+  // SHARED ENTRIES (core_clk)
+  // The pair's 64 entry addresses serve whichever lane needs them. Each lane holds the
+  // address of its next entry, taken from the free ones when its last entry is written, and
+  // keeps the addresses of its written entries in write order, so that the crypto side reads
+  // them in that order and the core side frees each one once the synchronized read pointer
+  // has passed it. RESERVE entries of the pair stay free for a lane that holds fewer than
+  // RESERVE, so that either lane goes on when the other's port stops. A lane's count holds
+  // its next entry's address and its written entries that are not yet freed.
+  localparam int ENTRIES = 64;
+  localparam int RESERVE = 8;
+  localparam int SHARE = 32;   // entries counted for a lane's credit when the pair is not short
+
+  logic [63:0] busy;           // address held by a lane
+  logic [6:0]  free_count;
+  logic [6:0]  taken [2];
+  logic [1:0]  entry_ok;       // entry_addr holds an address
+  logic [5:0]  order_slot [2][ENTRIES];
+  logic [8:0]  entry_flags [ENTRIES];
+  logic [1:0]  free_now;
+  logic [5:0]  free_addr [2];
+
+  // lowest and highest free address, for lanes 0 and 1
+  logic [63:0] vacant;
+  logic [63:0] vacant_rev;
+  logic [63:0] low_rev;
+  logic [63:0] low_hot;
+  logic [63:0] high_hot;
+  logic [5:0]  low_addr;
+  logic [5:0]  high_addr;
+
+  assign vacant = ~busy;
+  assign low_hot = vacant & (~vacant + 64'd1);
+
+  for (genvar i = 0; i < 64; i++) begin : g_reverse
+    assign vacant_rev[i] = vacant[63 - i];
+    assign high_hot[i] = low_rev[63 - i];
+  end
+
+  assign low_rev = vacant_rev & (~vacant_rev + 64'd1);
+
+  always_comb begin
+    low_addr = '0;
+    high_addr = '0;
+    for (int i = 0; i < 64; i++) begin
+      low_addr = low_addr | (low_hot[i] ? 6'(i) : 6'd0);
+      high_addr = high_addr | (high_hot[i] ? 6'(i) : 6'd0);
+    end
+  end
+
+  logic [1:0] need;
+  logic [1:0] under;           // lane holds fewer than RESERVE
+  logic [6:0] kept [2];        // entries kept free for the lane
+  logic [1:0] allow;
+  logic [1:0] want;
+  logic       two_free;
+  logic       low_first;       // lane 0 takes the last free address when both want it
+  logic [1:0] take;
+  logic [1:0] entry_ok_next;
+  logic [6:0] free_count_next;
+  logic [6:0] taken_next [2];
+  logic [63:0] busy_next;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      need[l] = ~entry_ok[l] | wr_grant[l];
+      under[l] = taken[l] < 7'(RESERVE);
+      kept[l] = under[l] ? 7'(RESERVE) - taken[l] : 7'd0;
+    end
+    allow[0] = under[0] | (free_count > kept[1]);
+    allow[1] = under[1] | (free_count > kept[0]);
+    want = need & allow & {2{free_count != 7'd0}};
+    two_free = free_count > 7'd1;
+    low_first = taken[0] <= taken[1];
+    take[0] = want[0] & (~want[1] | two_free | low_first);
+    take[1] = want[1] & (~want[0] | two_free | ~low_first);
+    for (int l = 0; l < 2; l++) begin
+      entry_ok_next[l] = take[l] | (entry_ok[l] & ~wr_grant[l]);
+      taken_next[l] = taken[l] + 7'(take[l]) - 7'(free_now[l]);
+    end
+    free_count_next = free_count + 7'(free_now[0]) + 7'(free_now[1]) - 7'(take[0]) - 7'(take[1]);
+    busy_next = busy;
+    for (int l = 0; l < 2; l++) begin
+      if (free_now[l]) begin
+        busy_next[free_addr[l]] = 1'b0;
+      end
+    end
+    busy_next = busy_next | (take[0] ? low_hot : 64'd0) | (take[1] ? high_hot : 64'd0);
+  end
+
+  // A lane's credit counts its written entries against a share of SHARE, or the entries it
+  // can still take, whichever leaves it less: with the pair not short, a lane's free entries
+  // are those of a fixed share, and with the pair short, those it can still have.
+  logic [7:0] credit_used [2];
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      logic [7:0] written;
+      logic [7:0] room;
+      logic [6:0] kept_other;
+      kept_other = (taken_next[1 - l] < 7'(RESERVE)) ? 7'(RESERVE) - taken_next[1 - l] : 7'd0;
+      written = 8'(taken_next[l]) - 8'(entry_ok_next[l]);
+      room = 8'(entry_ok_next[l]) + 8'(free_count_next) - 8'(kept_other);
+      credit_used[l] = ($signed(written) > $signed(8'(SHARE) - room)) ? written : 8'(SHARE) - room;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      busy <= '0;
+      free_count <= 7'(ENTRIES);
+      entry_ok <= '0;
+      for (int l = 0; l < 2; l++) begin
+        taken[l] <= '0;
+        entry_addr[l] <= '0;
+        pool_used[6*l +: 6] <= '0;
+      end
+    end else begin
+      busy <= busy_next;
+      free_count <= free_count_next;
+      entry_ok <= entry_ok_next;
+      for (int l = 0; l < 2; l++) begin
+        taken[l] <= taken_next[l];
+        pool_used[6*l +: 6] <= 6'(credit_used[l]);
+      end
+      if (take[0]) begin
+        entry_addr[0] <= low_addr;
+      end
+      if (take[1]) begin
+        entry_addr[1] <= high_addr;
+      end
+    end
+  end
+
+  assign full_next = ~entry_ok_next;
+
+  // Entry flags by address, written with the entry's last word.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_flags
+    logic       flags_clk;
+    logic [1:0] here;
+    logic [8:0] flags;
+
+    assign here[0] = wr_grant[0] && entry_addr[0] == 6'(e);
+    assign here[1] = wr_grant[1] && entry_addr[1] == 6'(e);
+
+    trs_clock_gate flags_gate (
+      .clk    (core_clk),
+      .en     (here != 2'b00),
+      .test_en(scan_en),
+      .gclk   (flags_clk)
+    );
+
+    always_ff @(posedge flags_clk) begin
+      flags <= here[1] ? wr_flags[17:9] : wr_flags[8:0];
+    end
+
+    assign entry_flags[e] = flags;
+  end
+
   // PER LANE
-  logic [8:0]  entry_flags [2][32];
   logic [10:0] flow_slot [2][FLOW_SIDE];
   logic [63:0] seq_slot [2][SIDE];
   logic [8:0]  tag_slot [2][SIDE];
@@ -240,67 +398,68 @@ module trs_stage_pool (
   logic [1:0]  read_half;
   logic [1:0]  read_pair;    // macro pair that holds the lane's next word
   logic [1:0]  read_grant;
-  logic [5:0]  read_ptr [2];
-  logic [5:0]  read_gray [2];
+  logic [6:0]  read_ptr [2];
+  logic [6:0]  read_gray [2];
+  logic [5:0]  head_addr [2];  // address of the lane's entry at read_ptr
+  logic [6:0]  free_ptr [2];   // next written entry to free
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
 
     // ENTRY WRITE SIDE
     logic       write_this;
-    logic [5:0] write_ptr_next;
-    logic [5:0] write_gray;
-    logic [5:0] read_gray_sync;
-    logic [5:0] read_ptr_seen;
+    logic [6:0] write_ptr_next;
+    logic [6:0] write_gray;
+    logic [6:0] read_gray_sync;
+    logic [6:0] read_ptr_seen;
 
     assign write_this = wr_grant[l];
-    assign write_ptr_next = write_ptr[l] + 6'(write_this);
+    assign write_ptr_next = write_ptr[l] + 7'(write_this);
 
-    for (genvar e = 0; e < 32; e++) begin : g_flags
-      logic       flags_clk;
-      logic [8:0] flags;
+    // the lane's entry addresses in write order
+    for (genvar s = 0; s < ENTRIES; s++) begin : g_order
+      logic       order_clk;
+      logic [5:0] order_entry;
 
-      trs_clock_gate flags_gate (
+      trs_clock_gate order_gate (
         .clk    (core_clk),
-        .en     (write_this && write_ptr[l][4:0] == 5'(e)),
+        .en     (write_this && write_ptr[l][5:0] == 6'(s)),
         .test_en(scan_en),
-        .gclk   (flags_clk)
+        .gclk   (order_clk)
       );
 
-      always_ff @(posedge flags_clk) begin
-        flags <= wr_flags[9*l +: 9];
+      always_ff @(posedge order_clk) begin
+        order_entry <= entry_addr[l];
       end
 
-      assign entry_flags[l][e] = flags;
+      assign order_slot[l][s] = order_entry;
     end
 
-    trs_sync #(.WIDTH(6)) read_sync (
+    trs_sync #(.WIDTH(7)) read_sync (
       .clk(core_clk),
       .d  (read_gray[l]),
       .q  (read_gray_sync)
     );
 
-    for (genvar b = 0; b < 6; b++) begin : g_read_bin
-      assign read_ptr_seen[b] = ^read_gray_sync[5:b];
+    for (genvar b = 0; b < 7; b++) begin : g_read_bin
+      assign read_ptr_seen[b] = ^read_gray_sync[6:b];
     end
 
-    logic [5:0] used_next;
-
-    assign used_next = write_ptr_next - read_ptr_seen;
+    // An entry's address is freed once the synchronized read pointer has passed it, one a cycle.
+    assign free_now[l] = free_ptr[l] != read_ptr_seen;
+    assign free_addr[l] = order_slot[l][free_ptr[l][5:0]];
 
     // The Gray pointer follows the binary one by a cycle, so it moves at the macro's write edge.
     always_ff @(posedge core_clk) begin
       if (!core_reset_n) begin
         write_ptr[l] <= '0;
         write_gray <= '0;
-        pool_used[6*l +: 6] <= '0;
+        free_ptr[l] <= '0;
       end else begin
         write_ptr[l] <= write_ptr_next;
         write_gray <= write_ptr[l] ^ (write_ptr[l] >> 1);
-        pool_used[6*l +: 6] <= used_next;
+        free_ptr[l] <= free_ptr[l] + 7'(free_now[l]);
       end
     end
-
-    assign full_next[l] = used_next[5];
 
     // SIDEBAND WRITE SIDE
     logic [4:0] flow_wptr;
@@ -411,30 +570,31 @@ module trs_stage_pool (
     end
 
     // READ ISSUE (crypto_clk)
-    logic [5:0] write_gray_sync;
-    logic [5:0] write_ptr_seen;
+    logic [6:0] write_gray_sync;
+    logic [6:0] write_ptr_seen;
     logic [8:0] head_flags;
     logic       two_words;
     logic       last_word;
     logic [4:0] word_bytes;
     logic [2:0] in_flight;
     logic       issue_done;
-    logic [5:0] read_ptr_next;
+    logic [6:0] read_ptr_next;
+    logic [5:0] after_slot;
     logic       half_next;
     logic       consume;
 
-    trs_sync #(.WIDTH(6)) write_sync (
+    trs_sync #(.WIDTH(7)) write_sync (
       .clk(crypto_clk),
       .d  (write_gray),
       .q  (write_gray_sync)
     );
 
-    for (genvar b = 0; b < 6; b++) begin : g_write_bin
-      assign write_ptr_seen[b] = ^write_gray_sync[5:b];
+    for (genvar b = 0; b < 7; b++) begin : g_write_bin
+      assign write_ptr_seen[b] = ^write_gray_sync[6:b];
     end
 
     // Entry flags: [8] abort, [7] eor, [6] sor, [5] last of fragment, [4:0] bytes - 1.
-    assign head_flags = entry_flags[l][read_ptr[l][4:0]];
+    assign head_flags = entry_flags[head_addr[l]];
     assign two_words = head_flags[4] & ~head_flags[8];
     assign last_word = read_half[l] | ~two_words;
 
@@ -453,7 +613,8 @@ module trs_stage_pool (
     // Words wait while the lanes flush, since a lane would drop them.
     assign read_want[l] = read_ptr[l] != write_ptr_seen && in_flight < 3'(SKID + 1) && !lane_flush;
     assign issue_done = read_grant[l] & last_word;
-    assign read_ptr_next = read_ptr[l] + 6'(issue_done);
+    assign read_ptr_next = read_ptr[l] + 7'(issue_done);
+    assign after_slot = read_ptr[l][5:0] + 6'd1;
     assign half_next = read_grant[l] ? ~last_word : read_half[l];
     assign consume = port_valid[l] & lane_ready[l];
 
@@ -464,12 +625,16 @@ module trs_stage_pool (
         read_half[l] <= 1'b0;
         read_pair[l] <= 1'(l);
         in_flight <= '0;
+        head_addr[l] <= '0;
       end else begin
         read_ptr[l] <= read_ptr_next;
         read_gray[l] <= read_ptr_next ^ (read_ptr_next >> 1);
         read_half[l] <= half_next;
         read_pair[l] <= read_pair[l] ^ read_grant[l];
         in_flight <= in_flight + 3'(read_grant[l]) - 3'(consume);
+        // The head's address is read again every cycle, from the slot that read_ptr_next
+        // names, so it is current in the cycle the synchronized write pointer shows the entry.
+        head_addr[l] <= issue_done ? order_slot[l][after_slot] : order_slot[l][read_ptr[l][5:0]];
       end
     end
 
@@ -683,8 +848,8 @@ module trs_stage_pool (
 
   always_ff @(posedge crypto_clk) begin
     for (int p = 0; p < 2; p++) begin
-      read_address[2*p] <= {pair_lane[p], read_ptr[pair_lane[p]][4:0]};
-      read_address[2*p + 1] <= {pair_lane[p], read_ptr[pair_lane[p]][4:0]};
+      read_address[2*p] <= head_addr[pair_lane[p]];
+      read_address[2*p + 1] <= head_addr[pair_lane[p]];
     end
   end
 
@@ -697,6 +862,21 @@ module trs_stage_pool (
         assert (arbiter_pair[c] == arbiter_pair[GRANT] && arbiter_half[c] == arbiter_half[GRANT] &&
                 arbiter_last[c] == arbiter_last[GRANT] && arbiter_full[c] == arbiter_full[GRANT]);
       end
+    end
+  end
+
+  // shared entries: every address is free or held by one lane, and the reserve is kept
+  always_ff @(posedge core_clk) begin
+    if (core_reset_n) begin
+      assert (free_count == 7'($countones(~busy)));
+      assert (7'(taken[0] + taken[1]) + free_count == 7'(ENTRIES));
+      assert (free_count >= kept[0] + kept[1]);
+      for (int l = 0; l < 2; l++) begin
+        assert (!entry_ok[l] || busy[entry_addr[l]]);
+        assert (!arbiter_start[GRANT][l] || entry_ok[l]);
+        assert (7'(write_ptr[l] - free_ptr[l]) + 7'(entry_ok[l]) == taken[l]);
+      end
+      assert (entry_ok != 2'b11 || entry_addr[0] != entry_addr[1]);
     end
   end
 

@@ -398,8 +398,8 @@ module trs_steer #(
 
   // A RECORD THAT STARTS WHERE THE FLOW'S LAST ONE ENDS
   // The lane that takes the ending piece of a record of 1,536 bytes or more can take the
-  // flow's next record in the same beat, when the ending record's bytes in this segment
-  // began at a beat's first byte. That lane's packer then holds no partial entry, and the
+  // flow's next record in the same beat, when that record continues past the beat and the
+  // ending record's bytes in this segment began at a beat's first byte. That lane's packer then holds no partial entry, and the
   // old record's last entry is the beat itself up to the new record, which the packer
   // keeps while it rotates the new record's bytes. Such a record is longer than a segment of
   // 1,460 bytes, so it ends in a fragment that began at a segment's first byte.
