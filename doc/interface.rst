@@ -539,21 +539,22 @@ by these keys in turn and takes the first:
 5. most free staging entries
 6. lowest index
 
-Staging is shared within a pool. A pool's 64 entries of 32 bytes serve
-whichever of its two lanes needs them, and 8 stay free for a lane that holds
-fewer than 8, so that a lane whose port has stopped never stops its partner.
-A lane can therefore hold up to 56 entries (1,792 bytes) in its pool, plus 4
-in its packer. An entry counts as held from the cycle its address is taken
-for the lane's next entry until the lane's read of it is seen on the core
-side.
+Staging is shared within a pool. A pool's 64 entries of 32 bytes form 16
+blocks of four, which serve whichever of its two lanes needs them. A lane
+fills one block at a time in entry order and takes a free block as it starts
+the next. A block is freed once the lane has read its last entry and the core
+side has seen that read. Two blocks stay free for a lane that holds fewer
+than two, so that a lane whose port has stopped never stops its partner. A
+lane can therefore hold up to 14 blocks (56 entries, 1,792 bytes) in its
+pool, plus 4 entries in its packer.
 
 Free staging space is counted in 32-byte entries. A lane's free entries are
 the fewer of two counts: 36 less the entries that it has written and not yet
-read and those in its packer (a fixed share of 32 and its packer's 4), or the
-entries that it can still take in its pool plus its packer's free ones. With
-its pool not short, a lane therefore counts as if it had a half of its own.
-The up to four words that the lane has already read toward its port no
-longer count.
+read and those in its packer, or the entries that it can still write in its
+pool (those left in its current block and four for each free block that it
+may take) plus its packer's free ones. While its pool is not short, a lane
+therefore counts as if it had 32 entries of its own. The up to four words
+that the lane has already read toward its port no longer count.
 
 An open unit always counts, and so does an open record while its flow's
 segment is being sent. When a segment ends inside a record, the record keeps

@@ -254,24 +254,36 @@ while the previous one is still in the pipeline. We forward as follows.
 Staging and lanes
 ~~~~~~~~~~~~~~~~~
 
-A pool's 64 entries of 256 bits serve whichever of its two lanes needs them.
-Each lane holds the address of its next entry, taken from the free ones as
-its last entry is written (lane 0 takes the lowest free address, lane 1 the
-highest), and keeps its written entries' addresses in write order in 64
-slots of flops. The crypto side reads a lane's entries in that order behind
-the lane's own Gray-coded pointers, and the core side frees an address once
-the synchronized read pointer has passed its slot. Eight entries stay free
-for a lane that holds fewer than eight, so a lane whose port stops cannot
-take its partner's last entries, and a lane holds up to 56 entries (1,792
-bytes). A freed address reaches a macro write port again at the earliest five
-core cycles after the crypto side issued the read of its last word, and the
-macro performs that read one crypto cycle after the issue. Entry flags are
-kept by address.
+A pool's 64 entries of 256 bits form 16 blocks of four, which serve
+whichever of its two lanes needs them. A lane writes its entries in order
+through its current block and takes a free block as it starts the next (lane
+0 the lowest free block, lane 1 the highest), so an entry's address is its
+block and the low two bits of the lane's write pointer. Each lane keeps its
+blocks in write order in 16 slots of flops, and the crypto side reads its
+entries in that order behind the lane's own Gray-coded pointers. The core
+side frees a block once the synchronized read pointer has passed its last
+entry. Two blocks stay free for a lane that holds fewer than two, so a lane
+whose port stops cannot take its partner's last blocks, and a lane holds up
+to 14 blocks (56 entries, 1,792 bytes). A freed block reaches a macro write
+port again at the earliest five core cycles after the crypto side issued the
+read of its last word, and the macro performs that read one crypto cycle
+after the issue. Entry flags are kept by address, and each block's flags are
+written through the lane that owns it.
 
-A lane's credit counts its written entries against a share of 32, or the
-entries that it can still take, whichever leaves it fewer. While the pool is
-not short, lane choice therefore sees the counts of a fixed half, and a lane
-whose partner fills the pool ranks behind the others.
+Blocks of four keep the allocation small. Allocation by entry, with a
+64-slot order list per lane, synthesized to 164,737 logic cells, past the
+size limit of 150,000, and blocks of two to about 2,700 more than blocks of
+four. Blocks cost a lane up to three entries at each end of its list: the
+read part of its oldest block and the unwritten part of its newest. The
+pool's flop arrays (entry flags, block lists and the flow, record sequence
+and tag FIFOs) are read through one-hot AND-OR trees, which synthesis builds
+in about half the cells of a mux tree. The block with shared staging
+synthesizes to 147,977 logic cells, against 148,086 with fixed halves.
+
+A lane's credit counts its written and unread entries against a share of 32,
+or the entries that it can still write, whichever leaves it fewer. While the
+pool is not short, lane choice therefore sees the counts of a fixed half, and
+a lane whose partner fills the pool ranks behind the others.
 
 Each macro pair takes one
 128-bit word a core cycle. Two lanes whose next words lie on different pairs

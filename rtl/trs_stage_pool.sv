@@ -231,108 +231,114 @@ module trs_stage_pool (
     end
   end
 
-  // SHARED ENTRIES (core_clk)
-  // The pair's 64 entry addresses serve whichever lane needs them. Each lane holds the
-  // address of its next entry, taken from the free ones when its last entry is written, and
-  // keeps the addresses of its written entries in write order, so that the crypto side reads
-  // them in that order and the core side frees each one once the synchronized read pointer
-  // has passed it. RESERVE entries of the pair stay free for a lane that holds fewer than
-  // RESERVE, so that either lane goes on when the other's port stops. A lane's count holds
-  // its next entry's address and its written entries that are not yet freed.
-  localparam int ENTRIES = 64;
-  localparam int RESERVE = 8;
-  localparam int SHARE = 32;   // entries counted for a lane's credit when the pair is not short
+  // SHARED BLOCKS (core_clk)
+  // The pair's 64 entries form 16 blocks of four, which serve whichever lane needs them. A
+  // lane writes its entries in order through its block and takes a free block as it starts
+  // the next (lane 0 the lowest, lane 1 the highest), keeping its blocks in write order for
+  // the crypto side. A block is freed once the synchronized read pointer has passed its last
+  // entry. RESERVE blocks stay free for a lane that holds fewer, so that either lane goes on
+  // when the other's port stops.
+  localparam int BLOCKS = 16;
+  localparam int RESERVE = 2;
+  localparam int SHARE = 32;   // entries counted for a lane's credit while the pair is not short
 
-  logic [63:0] busy;           // address held by a lane
-  logic [6:0]  free_count;
-  logic [6:0]  taken [2];
-  logic [1:0]  entry_ok;       // entry_addr holds an address
-  logic [5:0]  order_slot [2][ENTRIES];
-  logic [8:0]  entry_flags [ENTRIES];
+  logic [15:0] busy;              // block held by a lane
+  logic [4:0]  free_count;
+  logic [4:0]  taken [2];         // blocks held, the current one included
+  logic [1:0]  have_block;        // the current block has room for the next entry
+  logic [3:0]  write_block [2];
+  logic [3:0]  order_block [2][BLOCKS];
+  logic [8:0]  entry_flags [64];
+  logic [6:0]  write_next [2];
+  logic [6:0]  read_ptr_seen [2];
+  logic [4:0]  free_ptr [2];      // next block to free, with a wrap bit
   logic [1:0]  free_now;
-  logic [5:0]  free_addr [2];
+  logic [3:0]  free_block [2];
 
-  // lowest and highest free address, for lanes 0 and 1
-  logic [63:0] vacant;
-  logic [63:0] vacant_rev;
-  logic [63:0] low_rev;
-  logic [63:0] low_hot;
-  logic [63:0] high_hot;
-  logic [5:0]  low_addr;
-  logic [5:0]  high_addr;
+  // lowest and highest free block, for lanes 0 and 1
+  logic [15:0] vacant;
+  logic [15:0] vacant_rev;
+  logic [15:0] low_rev;
+  logic [15:0] low_hot;
+  logic [15:0] high_hot;
+  logic [3:0]  low_block;
+  logic [3:0]  high_block;
 
   assign vacant = ~busy;
-  assign low_hot = vacant & (~vacant + 64'd1);
+  assign low_hot = vacant & (~vacant + 16'd1);
 
-  for (genvar i = 0; i < 64; i++) begin : g_reverse
-    assign vacant_rev[i] = vacant[63 - i];
-    assign high_hot[i] = low_rev[63 - i];
+  for (genvar i = 0; i < 16; i++) begin : g_reverse
+    assign vacant_rev[i] = vacant[15 - i];
+    assign high_hot[i] = low_rev[15 - i];
   end
 
-  assign low_rev = vacant_rev & (~vacant_rev + 64'd1);
+  assign low_rev = vacant_rev & (~vacant_rev + 16'd1);
 
   always_comb begin
-    low_addr = '0;
-    high_addr = '0;
-    for (int i = 0; i < 64; i++) begin
-      low_addr = low_addr | (low_hot[i] ? 6'(i) : 6'd0);
-      high_addr = high_addr | (high_hot[i] ? 6'(i) : 6'd0);
+    low_block = '0;
+    high_block = '0;
+    for (int i = 0; i < 16; i++) begin
+      low_block = low_block | (low_hot[i] ? 4'(i) : 4'd0);
+      high_block = high_block | (high_hot[i] ? 4'(i) : 4'd0);
     end
   end
 
-  logic [1:0] need;
-  logic [1:0] under;           // lane holds fewer than RESERVE
-  logic [6:0] kept [2];        // entries kept free for the lane
-  logic [1:0] allow;
-  logic [1:0] want;
-  logic       two_free;
-  logic       low_first;       // lane 0 takes the last free address when both want it
-  logic [1:0] take;
-  logic [1:0] entry_ok_next;
-  logic [6:0] free_count_next;
-  logic [6:0] taken_next [2];
-  logic [63:0] busy_next;
+  logic [1:0]  block_done;        // the grant writes the block's last entry
+  logic [1:0]  need;
+  logic [1:0]  under;
+  logic [4:0]  kept [2];          // blocks kept free for the lane
+  logic [1:0]  allow;
+  logic [1:0]  want;
+  logic        two_free;
+  logic        low_first;         // lane 0 takes the last free block when both want it
+  logic [1:0]  take;
+  logic [1:0]  have_block_next;
+  logic [4:0]  free_count_next;
+  logic [4:0]  taken_next [2];
+  logic [15:0] busy_next;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      need[l] = ~entry_ok[l] | wr_grant[l];
-      under[l] = taken[l] < 7'(RESERVE);
-      kept[l] = under[l] ? 7'(RESERVE) - taken[l] : 7'd0;
+      write_next[l] = write_ptr[l] + 7'(wr_grant[l]);
+      block_done[l] = wr_grant[l] & (write_ptr[l][1:0] == 2'd3);
+      need[l] = ~have_block[l] | block_done[l];
+      under[l] = taken[l] < 5'(RESERVE);
+      kept[l] = under[l] ? 5'(RESERVE) - taken[l] : 5'd0;
     end
     allow[0] = under[0] | (free_count > kept[1]);
     allow[1] = under[1] | (free_count > kept[0]);
-    want = need & allow & {2{free_count != 7'd0}};
-    two_free = free_count > 7'd1;
+    want = need & allow & {2{free_count != 5'd0}};
+    two_free = free_count > 5'd1;
     low_first = taken[0] <= taken[1];
     take[0] = want[0] & (~want[1] | two_free | low_first);
     take[1] = want[1] & (~want[0] | two_free | ~low_first);
     for (int l = 0; l < 2; l++) begin
-      entry_ok_next[l] = take[l] | (entry_ok[l] & ~wr_grant[l]);
-      taken_next[l] = taken[l] + 7'(take[l]) - 7'(free_now[l]);
+      have_block_next[l] = take[l] | (have_block[l] & ~block_done[l]);
+      taken_next[l] = taken[l] + 5'(take[l]) - 5'(free_now[l]);
     end
-    free_count_next = free_count + 7'(free_now[0]) + 7'(free_now[1]) - 7'(take[0]) - 7'(take[1]);
+    free_count_next = free_count + 5'(free_now[0]) + 5'(free_now[1]) - 5'(take[0]) - 5'(take[1]);
     busy_next = busy;
     for (int l = 0; l < 2; l++) begin
       if (free_now[l]) begin
-        busy_next[free_addr[l]] = 1'b0;
+        busy_next[free_block[l]] = 1'b0;
       end
     end
-    busy_next = busy_next | (take[0] ? low_hot : 64'd0) | (take[1] ? high_hot : 64'd0);
+    busy_next = busy_next | (take[0] ? low_hot : 16'd0) | (take[1] ? high_hot : 16'd0);
   end
 
-  // A lane's credit counts its written entries against a share of SHARE, or the entries it
-  // can still take, whichever leaves it less: with the pair not short, a lane's free entries
-  // are those of a fixed share, and with the pair short, those it can still have.
+  // A lane's credit counts its entries written and not yet read against a share of SHARE, or
+  // the entries it can still write, whichever leaves it fewer.
   logic [7:0] credit_used [2];
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       logic [7:0] written;
       logic [7:0] room;
-      logic [6:0] kept_other;
-      kept_other = (taken_next[1 - l] < 7'(RESERVE)) ? 7'(RESERVE) - taken_next[1 - l] : 7'd0;
-      written = 8'(taken_next[l]) - 8'(entry_ok_next[l]);
-      room = 8'(entry_ok_next[l]) + 8'(free_count_next) - 8'(kept_other);
+      logic [4:0] kept_other;
+      kept_other = (taken_next[1 - l] < 5'(RESERVE)) ? 5'(RESERVE) - taken_next[1 - l] : 5'd0;
+      written = 8'(7'(write_next[l] - read_ptr_seen[l]));
+      room = (have_block_next[l] ? 8'd4 - 8'(write_next[l][1:0]) : 8'd0) +
+             {1'b0, 5'(free_count_next - kept_other), 2'b00};
       credit_used[l] = ($signed(written) > $signed(8'(SHARE) - room)) ? written : 8'(SHARE) - room;
     end
   end
@@ -340,34 +346,56 @@ module trs_stage_pool (
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       busy <= '0;
-      free_count <= 7'(ENTRIES);
-      entry_ok <= '0;
+      free_count <= 5'(BLOCKS);
+      have_block <= '0;
       for (int l = 0; l < 2; l++) begin
         taken[l] <= '0;
-        entry_addr[l] <= '0;
+        write_block[l] <= '0;
         pool_used[6*l +: 6] <= '0;
       end
     end else begin
       busy <= busy_next;
       free_count <= free_count_next;
-      entry_ok <= entry_ok_next;
+      have_block <= have_block_next;
       for (int l = 0; l < 2; l++) begin
         taken[l] <= taken_next[l];
         pool_used[6*l +: 6] <= 6'(credit_used[l]);
       end
       if (take[0]) begin
-        entry_addr[0] <= low_addr;
+        write_block[0] <= low_block;
       end
       if (take[1]) begin
-        entry_addr[1] <= high_addr;
+        write_block[1] <= high_block;
       end
     end
   end
 
-  assign full_next = ~entry_ok_next;
+  assign full_next = ~have_block_next;
+
+  for (genvar l = 0; l < 2; l++) begin : g_address
+    assign entry_addr[l] = {write_block[l], write_ptr[l][1:0]};
+  end
+
+  // Each block's entries take the flags of the lane that owns it.
+  logic [15:0] owner;
+  logic [8:0]  block_flags [16];
+
+  always_ff @(posedge core_clk) begin
+    for (int b = 0; b < 16; b++) begin
+      if (take[0] && low_block == 4'(b)) begin
+        owner[b] <= 1'b0;
+      end else if (take[1] && high_block == 4'(b)) begin
+        owner[b] <= 1'b1;
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 16; b++) begin : g_block_flags
+    assign block_flags[b] = owner[b] ? wr_flags[17:9] : wr_flags[8:0];
+  end
 
   // Entry flags by address, written with the entry's last word.
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_flags
+  for (genvar e = 0; e < 64; e++) begin : g_flags
     logic       flags_clk;
     logic [1:0] here;
     logic [8:0] flags;
@@ -383,7 +411,7 @@ module trs_stage_pool (
     );
 
     always_ff @(posedge flags_clk) begin
-      flags <= here[1] ? wr_flags[17:9] : wr_flags[8:0];
+      flags <= block_flags[e / 4];
     end
 
     assign entry_flags[e] = flags;
@@ -401,37 +429,30 @@ module trs_stage_pool (
   logic [6:0]  read_ptr [2];
   logic [6:0]  read_gray [2];
   logic [5:0]  head_addr [2];  // address of the lane's entry at read_ptr
-  logic [6:0]  free_ptr [2];   // next written entry to free
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
 
     // ENTRY WRITE SIDE
-    logic       write_this;
-    logic [6:0] write_ptr_next;
     logic [6:0] write_gray;
     logic [6:0] read_gray_sync;
-    logic [6:0] read_ptr_seen;
 
-    assign write_this = wr_grant[l];
-    assign write_ptr_next = write_ptr[l] + 7'(write_this);
-
-    // the lane's entry addresses in write order
-    for (genvar s = 0; s < ENTRIES; s++) begin : g_order
+    // the lane's blocks in write order
+    for (genvar s = 0; s < BLOCKS; s++) begin : g_order
       logic       order_clk;
-      logic [5:0] order_entry;
+      logic [3:0] order_entry;
 
       trs_clock_gate order_gate (
         .clk    (core_clk),
-        .en     (write_this && write_ptr[l][5:0] == 6'(s)),
+        .en     (take[l] && write_next[l][5:2] == 4'(s)),
         .test_en(scan_en),
         .gclk   (order_clk)
       );
 
       always_ff @(posedge order_clk) begin
-        order_entry <= entry_addr[l];
+        order_entry <= (l == 0) ? low_block : high_block;
       end
 
-      assign order_slot[l][s] = order_entry;
+      assign order_block[l][s] = order_entry;
     end
 
     trs_sync #(.WIDTH(7)) read_sync (
@@ -441,12 +462,17 @@ module trs_stage_pool (
     );
 
     for (genvar b = 0; b < 7; b++) begin : g_read_bin
-      assign read_ptr_seen[b] = ^read_gray_sync[6:b];
+      assign read_ptr_seen[l][b] = ^read_gray_sync[6:b];
     end
 
-    // An entry's address is freed once the synchronized read pointer has passed it, one a cycle.
-    assign free_now[l] = free_ptr[l] != read_ptr_seen;
-    assign free_addr[l] = order_slot[l][free_ptr[l][5:0]];
+    // A block is freed once the synchronized read pointer has passed its last entry.
+    assign free_now[l] = free_ptr[l] != read_ptr_seen[l][6:2];
+    always_comb begin
+      free_block[l] = '0;
+      for (int b = 0; b < BLOCKS; b++) begin
+        free_block[l] = free_block[l] | (order_block[l][b] & {4{free_ptr[l][3:0] == 4'(b)}});
+      end
+    end
 
     // The Gray pointer follows the binary one by a cycle, so it moves at the macro's write edge.
     always_ff @(posedge core_clk) begin
@@ -455,9 +481,9 @@ module trs_stage_pool (
         write_gray <= '0;
         free_ptr[l] <= '0;
       end else begin
-        write_ptr[l] <= write_ptr_next;
+        write_ptr[l] <= write_next[l];
         write_gray <= write_ptr[l] ^ (write_ptr[l] >> 1);
-        free_ptr[l] <= free_ptr[l] + 7'(free_now[l]);
+        free_ptr[l] <= free_ptr[l] + 5'(free_now[l]);
       end
     end
 
@@ -579,7 +605,6 @@ module trs_stage_pool (
     logic [2:0] in_flight;
     logic       issue_done;
     logic [6:0] read_ptr_next;
-    logic [5:0] after_slot;
     logic       half_next;
     logic       consume;
 
@@ -594,7 +619,26 @@ module trs_stage_pool (
     end
 
     // Entry flags: [8] abort, [7] eor, [6] sor, [5] last of fragment, [4:0] bytes - 1.
-    assign head_flags = entry_flags[head_addr[l]];
+    logic [3:0] head_block;
+
+    // head entry
+    always_comb begin
+      head_block = '0;
+      for (int b = 0; b < BLOCKS; b++) begin
+        head_block = head_block | (order_block[l][b] & {4{read_ptr[l][5:2] == 4'(b)}});
+      end
+    end
+
+    assign head_addr[l] = {head_block, read_ptr[l][1:0]};
+
+    // The reads of the pool's flop arrays are one-hot AND-OR trees, which synthesis builds in
+    // about half the cells of a mux tree.
+    always_comb begin
+      head_flags = '0;
+      for (int e = 0; e < 64; e++) begin
+        head_flags = head_flags | (entry_flags[e] & {9{head_addr[l] == 6'(e)}});
+      end
+    end
     assign two_words = head_flags[4] & ~head_flags[8];
     assign last_word = read_half[l] | ~two_words;
 
@@ -614,7 +658,6 @@ module trs_stage_pool (
     assign read_want[l] = read_ptr[l] != write_ptr_seen && in_flight < 3'(SKID + 1) && !lane_flush;
     assign issue_done = read_grant[l] & last_word;
     assign read_ptr_next = read_ptr[l] + 7'(issue_done);
-    assign after_slot = read_ptr[l][5:0] + 6'd1;
     assign half_next = read_grant[l] ? ~last_word : read_half[l];
     assign consume = port_valid[l] & lane_ready[l];
 
@@ -625,16 +668,12 @@ module trs_stage_pool (
         read_half[l] <= 1'b0;
         read_pair[l] <= 1'(l);
         in_flight <= '0;
-        head_addr[l] <= '0;
       end else begin
         read_ptr[l] <= read_ptr_next;
         read_gray[l] <= read_ptr_next ^ (read_ptr_next >> 1);
         read_half[l] <= half_next;
         read_pair[l] <= read_pair[l] ^ read_grant[l];
         in_flight <= in_flight + 3'(read_grant[l]) - 3'(consume);
-        // The head's address is read again every cycle, from the slot that read_ptr_next
-        // names, so it is current in the cycle the synchronized write pointer shows the entry.
-        head_addr[l] <= issue_done ? order_slot[l][after_slot] : order_slot[l][read_ptr[l][5:0]];
       end
     end
 
@@ -776,6 +815,34 @@ module trs_stage_pool (
       .gclk   (tag_port_clk)
     );
 
+    // SIDEBAND READS
+    logic [63:0] seq_pick;
+
+    always_comb begin
+      seq_pick = '0;
+      for (int i = 0; i < SIDE; i++) begin
+        seq_pick = seq_pick | (seq_slot[l][i] & {64{seq_rptr[2:0] == 3'(i)}});
+      end
+    end
+
+    logic [10:0] flow_pick;
+
+    always_comb begin
+      flow_pick = '0;
+      for (int i = 0; i < FLOW_SIDE; i++) begin
+        flow_pick = flow_pick | (flow_slot[l][i] & {11{flow_rptr[3:0] == 4'(i)}});
+      end
+    end
+
+    logic [8:0] tag_pick;
+
+    always_comb begin
+      tag_pick = '0;
+      for (int i = 0; i < SIDE; i++) begin
+        tag_pick = tag_pick | (tag_slot[l][i] & {9{tag_rptr[2:0] == 3'(i)}});
+      end
+    end
+
     logic [135:0] port_word;
     logic [10:0]  port_flow;
     logic [63:0]  port_seq;
@@ -783,15 +850,15 @@ module trs_stage_pool (
 
     always_ff @(posedge port_clk) begin
       port_word <= port_next[135:0];
-      port_flow <= flow_slot[l][flow_rptr[3:0]];
+      port_flow <= flow_pick;
     end
 
     always_ff @(posedge seq_port_clk) begin
-      port_seq <= seq_slot[l][seq_rptr[2:0]];
+      port_seq <= seq_pick;
     end
 
     always_ff @(posedge tag_port_clk) begin
-      port_tag <= tag_slot[l][tag_rptr[2:0]];
+      port_tag <= tag_pick;
     end
 
     // The port shows nothing from the first cycle of reset.
@@ -865,18 +932,19 @@ module trs_stage_pool (
     end
   end
 
-  // shared entries: every address is free or held by one lane, and the reserve is kept
+  // shared blocks: every block is free or held by one lane, and the reserve is kept
   always_ff @(posedge core_clk) begin
     if (core_reset_n) begin
-      assert (free_count == 7'($countones(~busy)));
-      assert (7'(taken[0] + taken[1]) + free_count == 7'(ENTRIES));
+      assert (free_count == 5'($countones(~busy)));
+      assert (taken[0] + taken[1] + free_count == 5'(BLOCKS));
       assert (free_count >= kept[0] + kept[1]);
       for (int l = 0; l < 2; l++) begin
-        assert (!entry_ok[l] || busy[entry_addr[l]]);
-        assert (!arbiter_start[GRANT][l] || entry_ok[l]);
-        assert (7'(write_ptr[l] - free_ptr[l]) + 7'(entry_ok[l]) == taken[l]);
+        assert (!have_block[l] || busy[write_block[l]]);
+        assert (!arbiter_start[GRANT][l] || have_block[l]);
+        assert (have_block[l] || write_ptr[l][1:0] == 2'd0);
+        assert (5'(write_ptr[l][6:2] - free_ptr[l]) + 5'(have_block[l]) == taken[l]);
       end
-      assert (entry_ok != 2'b11 || entry_addr[0] != entry_addr[1]);
+      assert (have_block != 2'b11 || write_block[0] != write_block[1]);
     end
   end
 
