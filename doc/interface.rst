@@ -541,12 +541,15 @@ by these keys in turn and takes the first:
 
 Staging is shared within a pool. A pool's 64 entries of 32 bytes form 16
 blocks of four, which serve whichever of its two lanes needs them. A lane
-fills one block at a time in entry order and takes a free block as it starts
-the next. A block is freed once the lane has read its last entry and the core
-side has seen that read. Two blocks stay free for a lane that holds fewer
-than two, so that a lane whose port has stopped never stops its partner. A
-lane can therefore hold up to 14 blocks (56 entries, 1,792 bytes) in its
-pool, plus 4 entries in its packer.
+fills one block at a time in entry order. It takes its first block right
+after reset and its next one in the cycle in which it writes the last entry
+of its current block, so it holds a block with room whenever the pool can
+give one. A block is freed once the lane has read its last entry and the core
+side has seen that read. A lane that holds fewer than two blocks has blocks
+kept free for it, two less those it holds, so that a lane whose port has
+stopped never stops its partner. Since each lane holds at least its current
+block, a lane can hold up to 14 blocks (56 entries, 1,792 bytes) in its pool,
+plus 4 entries in its packer.
 
 Free staging space is counted in 32-byte entries. A lane's free entries are
 the fewer of two counts: 36 less the entries that it has written and not yet
@@ -815,6 +818,10 @@ Where requests meet
        the lanes is free, and each lane's words enter the pool in its own
        order. A lane that waits often fills its queue sooner, which is seen at
        the ports only as seg_ready low.
+   * - two lanes of a pool wanting the pool's last free staging block in one
+       core cycle
+     - the lane that holds fewer blocks takes it, and lane 0 of the pool when
+       both hold as many. The other lane waits for the next free block.
    * - two lanes of a pool wanting one staging macro pair in one crypto cycle
        (read side)
      - one lane gets the pair and the other waits. The order between them is

@@ -2373,6 +2373,7 @@ module lombok_trs_tb;
     lane_choice_short();
     lane_choice_resume();
     lane_choice_keys();
+    shared_staging();
   endtask
 
   // REINSTALL AFTER AN OPEN RECORD
@@ -2532,6 +2533,12 @@ module lombok_trs_tb;
     $display("NOTE abort: %0d open records retired before the lane choice", count);
   endtask
 
+  // A reset leaves each lane one fresh block and 14 free blocks in each pool.
+  task automatic fresh_pools();
+    rate_restart();
+    settle_lanes();
+  endtask
+
   // Free space decides between lanes with no open unit. Lane 0 holds one beat more than lane 1
   // and lanes 2 and 3 hold more still, so the last unit goes to lane 1. The load steps through
   // eight sizes, so that the free space of lane 0 takes eight successive values.
@@ -2561,30 +2568,34 @@ module lombok_trs_tb;
     end
   endtask
 
-  // The same with full staging. Lanes 0, 2 and 3 take 1,152 bytes, more than the 1,024 that a
-  // lane stages, so some wait ahead of the staging buffer, and lane 1 takes one to four beats less.
+  // The same with full pools, from a reset, so that each lane starts a fresh block. Units of
+  // 36, 36, 28 - less and 26 beats go to lanes 0, 2, 1 and 3. Each partner of a loaded lane
+  // counts 28 (its current block, the five free blocks and its packer), and the third and fourth
+  // units leave each pool with no free block. Lanes 0 and 2 then count 2 (36 less 34), lane 3
+  // counts its packer's 2 free entries and lane 1 its packer's less, though it holds only 22
+  // unread entries. The last unit therefore takes lane 0 while less is 1 or 2 and lane 1 after.
   task automatic lane_choice_full();
+    int lanes[5];
     for (int less = 1; less <= 4; less++) begin
       int flow;
       flow = 440 + 5 * (less - 1);
-      hold_lanes(0);
+      lanes = '{0, 2, 1, 3, (less > 2) ? 1 : 0};
+      fresh_pools();
       raw_unit(flow, 36);
       quiet();
-      raw_unit(flow + 1, 36 - less);
+      raw_unit(flow + 1, 36);
       quiet();
-      raw_unit(flow + 2, 36);
+      raw_unit(flow + 2, 28 - less);
       quiet();
-      raw_unit(flow + 3, 36);
+      raw_unit(flow + 3, 26);
       quiet();
       raw_unit(flow + 4, 1);
       quiet();
       hold_lanes(100);
       drain("lane choice with full pools");
-      expect_lane("lane choice with full pools", flow, 0);
-      expect_lane("lane choice with full pools", flow + 1, 1);
-      expect_lane("lane choice with full pools", flow + 2, 2);
-      expect_lane("lane choice with full pools", flow + 3, 3);
-      expect_lane("lane choice with full pools", flow + 4, 1);
+      for (int i = 0; i < 5; i++) begin
+        expect_lane("lane choice with full pools", flow + i, lanes[i]);
+      end
     end
   endtask
 
@@ -2845,10 +2856,10 @@ module lombok_trs_tb;
   // qualifies. At 1,535 bytes R does not, and S goes to lane 2, because lane 1 shares lane 0's
   // pool. R's last piece comes in a segment of its own, either short and after R's earlier
   // words have left, or long and taken by lane 0 at a tenth of the rate, so that lane 0 is
-  // under 16 free entries when S is placed.
+  // under 16 free entries when S is placed. A unit right behind S must then avoid lane 0.
   // The long piece follows a 12-byte opening segment, because a record of exactly 1,536 bytes
   // that starts on a beat's first byte in the segment where it ends also ends on a beat's last
-  // byte. Lane 0 then still holds a unit of 16 beats, so that R's last piece waits on it.
+  // byte. Lane 0 then still holds a unit of 16 beats, so that R's last piece fills it further.
   task automatic lane_choice_same_beat();
     int totals[4];
     bit long_piece[4];
@@ -2861,7 +2872,6 @@ module lombok_trs_tb;
       int records[$];
       bit [63:0] ending;
       bit [63:0] following;
-      longint stalls;
       string where;
       flow = 768 + i;
       where = $sformatf("lane choice where a record of %0d bytes ends (%s)", totals[i],
@@ -2876,13 +2886,9 @@ module lombok_trs_tb;
         send(take(flow, 12));
         quiet();
         lane_ready_percent[0] = 10;
-        stalls = stall_cycles;
         send(take(flow, totals[i] - 12 + 40));
+        raw_unit(790 + i, 1);
         wait_sent_within(4000);
-        if (stall_cycles - stalls < 100) begin
-          bench_fail($sformatf("%s: the input waited only %0d cycles, so lane 0 may never have been short of space",
-                               where, stall_cycles - stalls));
-        end
       end else begin
         hold_lanes(100);
         send(take(flow, totals[i] - 20));
@@ -2894,6 +2900,10 @@ module lombok_trs_tb;
       settle_lanes();
       if (long_piece[i]) begin
         expect_lane(where, 780 + i, 0);
+        if (sb.start_lane.exists(790 + i) && sb.start_lane[790 + i] == 0) begin
+          bench_fail($sformatf("%s: a unit right behind S took lane 0, so lane 0 may never have been short of space",
+                               where));
+        end
       end
       expect_record_lane(where, ending, 0);
       expect_record_lane(where, following, lanes[i]);
@@ -2966,7 +2976,8 @@ module lombok_trs_tb;
   // The same with R starting at byte 20 of the segment, behind a whole record Q, while lanes 0
   // and 1 hold no counted record. Q takes lane 0, and R, kept off lane 0 in that beat, takes
   // lane 1. R does not qualify, so S goes to lane 0. Had lane 1 been ranked, it would have tied
-  // with lane 0 and won, since lane 0 is its pool partner.
+  // with lane 0 and won, since lane 0 is its pool partner. The input is paced to about lane 1's
+  // rate, so that R holds few blocks of the pool and lane 0 keeps 16 free entries for S.
   task automatic lane_choice_unaligned();
     int records[$];
     bit [63:0] numbers[3];
@@ -2979,9 +2990,11 @@ module lombok_trs_tb;
     for (int i = 0; i < 3; i++) begin
       numbers[i] = sender(772).header_records[i];
     end
-    lane_ready_percent[1] = 25;
+    lane_ready_percent[1] = 100;
+    valid_idle_percent = 60;
     send(take(772, 20 + 2048 + 40));
     wait_sent_within(4000);
+    valid_idle_percent = 0;
     wait_cycles(60);
     settle_lanes();
     expect_record_lane(where, numbers[0], 0);
@@ -3002,6 +3015,171 @@ module lombok_trs_tb;
     for (int k = 0; k < LANES; k++) begin
       expect_lane("lane choice, one counted record per lane", 760 + k, k);
     end
+  endtask
+
+  // SHARED STAGING
+  // From a reset, a held lane takes 14 blocks of its pool (56 entries) and 4 entries in its
+  // packer, 60 beats of 32 bytes, while its partner holds one block. The words that it reads
+  // toward its port free nothing, because its first block is not read to the end. The input
+  // takes up to 10 more beats behind a waiting piece, a depth of the pipeline and not of the
+  // pool, so the stop is compared between rows and only bounded by itself.
+  localparam int LANE_TAKES = 60;
+  localparam int INPUT_SLACK = 10;
+
+  // Beats taken since start, once the input has been stopped for 200 cycles.
+  task automatic beats_at_stop(string where, longint start, output longint beats);
+    int stopped;
+    stopped = 0;
+    for (int i = 0; i < 20000 && stopped < 200; i++) begin
+      @(posedge core_clk);
+      stopped = (seg_valid && !seg_ready) ? stopped + 1 : 0;
+    end
+    beats = beats_accepted - start;
+    if (stopped < 200) begin
+      bench_fail($sformatf("%s: the input did not stop (%0d beats taken)", where, beats));
+    end
+  endtask
+
+  // All lanes are held. A unit of 80 beats goes to lane 0 of a fresh pool, or to lane 1 behind
+  // 22 beats on lane 0, which then holds six blocks. Lane 0 holds two or more and keeps no
+  // reserve, so lane 1 can take only the nine free blocks besides its current one, and the
+  // second stop comes 16 beats earlier.
+  task automatic shared_stop(output longint alone);
+    longint stops[2];
+    string where;
+    where = "shared staging, one lane held to its stop";
+    watchdog_pause = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      int flow;
+      longint start;
+      flow = 800 + 2 * i;
+      fresh_pools();
+      if (i == 1) begin
+        raw_unit(flow, 22);
+        quiet();
+      end
+      start = beats_accepted;
+      raw_unit(flow + 1, 80);
+      beats_at_stop(where, start, stops[i]);
+      hold_lanes(100);
+      drain(where);
+      if (i == 1) begin
+        expect_lane(where, flow, 0);
+      end
+      expect_lane(where, flow + 1, i);
+    end
+    watchdog_pause = 1'b0;
+    $display("NOTE shared staging: a held lane stopped the input after %0d beats alone and %0d beside six blocks",
+             stops[0], stops[1]);
+    if (stops[0] < LANE_TAKES || stops[0] > LANE_TAKES + INPUT_SLACK) begin
+      bench_fail($sformatf("%s: input stopped after %0d beats, expected %0d to %0d", where, stops[0], LANE_TAKES,
+                           LANE_TAKES + INPUT_SLACK));
+    end
+    if (stops[0] - stops[1] != 16) begin
+      bench_fail($sformatf("%s: input stopped after %0d beats beside a loaded partner and %0d alone, expected 16 fewer",
+                           where, stops[1], stops[0]));
+    end
+    alone = stops[0];
+  endtask
+
+  // From a reset, lane 0 is held with record A open while lane 1 drains. Lanes 2 and 3 each
+  // hold a counted record and 25 beats of it, so that they rank behind lane 1 on both the
+  // 16-entry key and the open count. A opens with two entries of lane 0's first block, and the
+  // four words that held lane 0 reads toward its port are the block's other two, so the block
+  // is freed and A stops the input two beats later than a held lane alone. A's segments of 8
+  // beats alternate with two-beat units, and the seven units ahead of A's first waiting piece
+  // must take lane 1 and leave it.
+  task automatic shared_partner(longint alone);
+    int records[$];
+    int units;
+    longint start;
+    longint beats;
+    string where;
+    where = "shared staging, partner of a held lane";
+    records = {12000};
+    fresh_pools();
+    for (int k = 0; k < LANES; k++) begin
+      install_records(810 + k, records);
+      send(take(810 + k, 64));
+      settle_lanes();
+    end
+    send(cfg(10'd811, OP_RETIRE));
+    settle_lanes();
+    send(take(812, 800));
+    send(take(813, 800));
+    quiet();
+
+    // A against units
+    watchdog_pause = 1'b1;
+    lane_ready_percent[1] = 100;
+    start = beats_accepted;
+    units = sb.lane_units[1];
+    for (int i = 0; i < 10; i++) begin
+      send(take(810, 256));
+      raw_unit(820 + i, 2);
+    end
+    beats_at_stop(where, start, beats);
+    units = sb.lane_units[1] - units;
+    beats -= 2 * units;
+    if (units != (LANE_TAKES + 2) / 8) begin
+      bench_fail($sformatf("%s: %0d units left lane 1 while lane 0 was held, expected %0d", where, units,
+                           (LANE_TAKES + 2) / 8));
+    end
+    if (beats != alone + 2) begin
+      bench_fail($sformatf("%s: input stopped with %0d beats that had not left, expected %0d", where, beats,
+                           alone + 2));
+    end
+    watchdog_pause = 1'b0;
+
+    hold_lanes(100);
+    send(cfg(10'd810, OP_RETIRE));
+    send(cfg(10'd812, OP_RETIRE));
+    send(cfg(10'd813, OP_RETIRE));
+    drain(where);
+    for (int i = 0; i < (LANE_TAKES + 2) / 8; i++) begin
+      expect_lane(where, 820 + i, 1);
+    end
+  endtask
+
+  // From a reset, with every lane held, lane 0 takes a unit of n beats and lanes 2 and 3 one of
+  // 8 beats each, so that lanes 2 and 3 count 30 free entries. Lane 1 would count 36 on its
+  // share, but lane 0 holds n / 4 + 1 blocks (rounded down), and lane 1 can write only its
+  // current block, the 14 - n / 4 free ones and its packer, 64 - 4 * (n / 4) entries. A
+  // one-beat unit takes lane 1 at n = 35, where it counts 32, and lane 2 at n = 36, where it
+  // counts 28.
+  task automatic shared_choice();
+    int loads[2];
+    int lanes[2];
+    loads = '{35, 36};
+    lanes = '{1, 2};
+    for (int i = 0; i < 2; i++) begin
+      int flow;
+      string where;
+      flow = 830 + 4 * i;
+      where = $sformatf("shared staging, lane choice beside %0d beats on the partner", loads[i]);
+      fresh_pools();
+      raw_unit(flow, loads[i]);
+      quiet();
+      raw_unit(flow + 1, 8);
+      quiet();
+      raw_unit(flow + 2, 8);
+      quiet();
+      raw_unit(flow + 3, 1);
+      quiet();
+      hold_lanes(100);
+      drain(where);
+      expect_lane(where, flow, 0);
+      expect_lane(where, flow + 1, 2);
+      expect_lane(where, flow + 2, 3);
+      expect_lane(where, flow + 3, lanes[i]);
+    end
+  endtask
+
+  task automatic shared_staging();
+    longint alone;
+    shared_stop(alone);
+    shared_partner(alone);
+    shared_choice();
   endtask
 
   task automatic test_rearm();
