@@ -76,8 +76,8 @@ reason = "Gray-coded completion FIFO pointers into two-flop synchronizers. Synth
 
 [[crossing]]
 scheme = "qualified"
-from = ["g_pool[*].pool.g_lane[*].g_flags[*].flags", "g_pool[*].pool.g_lane[*].g_flow[*].flow_entry", "g_pool[*].pool.g_lane[*].g_side[*].seq_entry", "g_pool[*].pool.g_lane[*].g_side[*].tag_entry"]
-reason = "staging entry flags and the flow, record sequence and tag FIFO words are written before the entry's Gray write pointer moves, and read only after the synchronized copy of that pointer shows the entry"
+from = ["g_pool[*].pool.g_flags[*].flags", "g_pool[*].pool.g_lane[*].g_order[*].order_entry", "g_pool[*].pool.g_lane[*].g_flow[*].flow_entry", "g_pool[*].pool.g_lane[*].g_side[*].seq_entry", "g_pool[*].pool.g_lane[*].g_side[*].tag_entry"]
+reason = "staging entry flags, a lane's list of staging blocks and the flow, record sequence and tag FIFO words are written before the entry's Gray write pointer moves (a block's list slot when the block is taken, before its first entry), and read only after the synchronized copy of that pointer shows the entry"
 
 [[crossing]]
 scheme = "qualified"
