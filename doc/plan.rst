@@ -492,11 +492,10 @@ writes one 32-byte entry a core cycle into its pool.
 The block is to sustain one beat per core cycle when segments and records are
 64 bytes or longer, the lanes are always ready and desc_ready is high. Beats
 with more than two header starts take extra cycles. The derivation follows.
-Four mixes that the bench measures fall short of it (see Long records):
+Three mixes that the bench measures fall short of it (see Long records):
 
 - random flows with records about as long as their segments
 - random flows with records of 16 KB
-- flows in turn with records shorter than 1,536 bytes (four or eight flows)
 - six flows in turn
 
 Short records
@@ -534,10 +533,14 @@ Long records
 A record never uses more than one lane, so a single flow with long records
 moves at 12.8 bytes/ns and is held by seg_ready. A 1,460-byte segment inside
 one record arrives in 46 cycles and leaves 1,460 x (1 - 12.8/32) = 876 bytes in
-its lane's 1,024. The lane takes the next such segment without back-pressure
-only if its backlog is down to 148 bytes. One segment time (46 ns) drains 589
-bytes, which leaves 287, and two drain it all. The input therefore runs at full
-rate when no lane receives two of any three successive 1,460-byte segments.
+its lane's staging, and one segment time (46 ns) drains 589 bytes. With fixed
+halves of 1,024 bytes a lane took the next such segment without back-pressure
+only if its backlog was down to 148 bytes, so the input ran at full rate only
+when no lane received two of any three successive segments. With shared
+staging a lane whose partner is idle holds up to 1,792 bytes in its pool and
+128 in its packer, enough for two segments in a row (1,752 bytes) but not for
+three, and two lanes of one pool that are both busy have about 1,024 bytes
+each.
 
 With 8 flows in turn and 16 KB records, the lane choice pairs flows f and f + 4
 on one lane, four segments apart. The first four records each take an empty
@@ -569,35 +572,44 @@ only the records that end in an aligned fragment mixes the two cases, which
 costs more than it gains (860 beats per 1,000 cycles with eight flows in turn
 and 1,000-byte records when the limit was 256 bytes). With random flows and
 1,460-byte records the same limit sent whole segments to one lane (701 to 751).
-At 1,536 bytes the 1,000-byte mixes stay at 995, with eight flows in turn
-and with four, because their records still leave their lanes. Two flows then
-meet on one lane within three successive segments, and that lane runs out of
-staging.
+At 1,536 bytes the 1,000-byte mixes still move records between lanes, with
+eight flows in turn and with four, and two flows meet on one lane within
+three successive segments. With fixed halves that lane ran out of staging
+(995); with shared staging it takes blocks from its pool partner, and both
+mixes reach 1,000.
 
 Random flows with records about as long as their segments fall short. With
 16 flows, 1,460-byte segments and 1,460-byte records, each segment ends a
 record on a lane that was chosen earlier and starts the next on a lane chosen
 now. The next segment's flow is unknown when that choice is made, so about one
 time in four its first piece goes to the lane that has just taken a new
-record. A lane holds 1,152 bytes (36 entries) and keeps 0.6 of every byte that
-it receives at full rate, so about 1,900 bytes in a row fill it, and two such
-pieces can bring up to 2,900. Every stall in this mix is a lane out of staging
-entries. Lanes with fewer than 16 free entries rank behind the others for a
-new record, which lowers the chance but cannot remove it.
+record. A lane keeps 0.6 of every byte that it receives at full rate. With
+fixed halves it held 1,152 bytes (36 entries), so about 1,900 bytes in a row
+filled it, and the mix measured 851 to 952. With shared staging a lane whose
+partner is idle holds 1,920 bytes, about 3,200 in a row, and the mix measures
+980 to 999 on seeds 1 to 4. In most of the cycles in which the input still
+stops, the lane without space holds 12 to 13 of its pool's 16 blocks beside a
+partner with fewer than two, so the run of segments exceeded a whole pool.
+Lanes with fewer than 16 free entries rank behind the others for a new
+record, which lowers the chance but cannot remove it.
 
-Random flows with 16 KB records fall further short, to about 710 to 740
-beats per 1,000 cycles, below the 781 that the 200 Gb/s port needs. Each lane
-holds the open records of about four flows, so about one segment in four
-lands on the lane that took the one before it, and two segments in a row
-(2,920 bytes) exceed what a lane stages and drains meanwhile. Closing it
-needs more staging per lane than the two staging macros give.
+Random flows with 16 KB records fall further short, to 818 to 851 beats per
+1,000 cycles on seeds 1 to 8, above the 781 that the 200 Gb/s port needs
+(about 710 to 740 with fixed halves). Each lane holds the open records of
+about four flows, so each segment lands on the lane that took the one before
+it about one time in four, and runs of three or more segments to one lane
+exceed a whole pool and what the lane drains meanwhile. In the cycles in
+which the input stops, the lane without space holds on average 13.1 to 13.4
+of the 14 blocks a lane may hold. Closing it needs more staging than the two
+staging macros per lane give.
 
-Six flows in turn stay at 969. Their pairs must be three segments apart,
-where eight flows need four. When the fifth flow's first record is placed, the
-two cases look alike to the lanes, and the lane that has drained longest pairs
-it two segments from its partner. Every lane-choice rule that the RTL has had
-measures 969 on this mix. Repairing it would need a rule that moves a flow
-whose lane was busy when its segment began, which we have not built.
+Six flows in turn reach 987 (969 with fixed halves). Their pairs must be three
+segments apart, where eight flows need four. When the fifth flow's first
+record is placed, the two cases look alike to the lanes, and the lane that
+has drained longest pairs it two segments from its partner. With shared
+staging that lane borrows its partner's blocks, and the input stops only
+where the busy flows sit on both lanes of one pool and fill it. Allocation by
+entry measured 1,000 on this mix, so blocks of four cost the rest.
 
 .. list-table::
    :header-rows: 1
@@ -614,7 +626,7 @@ whose lane was busy when its segment began, which we have not built.
    * - mixed 256 x 64, seeds 3, 9, 15, 17
      - 1,000 each
    * - mixed 1,460 x 1,460, seeds 1 to 4
-     - 851, 912, 952, 913
+     - 980, 999, 999, 996
    * - workload (64-byte segments and records)
      - 1,000
    * - 8 flows in turn, 2,000, 2,048, 3,000, 4,096 and 12,000-byte records,
@@ -623,11 +635,11 @@ whose lane was busy when its segment began, which we have not built.
    * - 4 flows in turn, 2,000-byte records (long run, seed 1)
      - 1,000
    * - 8 and 4 flows in turn, 1,000-byte records (long run, seed 1)
-     - 995, 995
+     - 1,000, 1,000
    * - 6 flows in turn, 16 KB records (long run, seed 1)
-     - 969
+     - 987
    * - 16 random flows, 16 KB records (long run, seed 1)
-     - 730
+     - 851
 
 Lane count
 ~~~~~~~~~~
