@@ -14,7 +14,8 @@ against the north pool. Rows 24 to 28 come from the review of the two RTL
 changes after the freeze: the per-macro copies of the staging write arbiter
 with the registered backlog and the context pipeline's own copy of the record
 state, and the move of the loop registers' next-value selects into the
-scanner. Rows 29 to 31 come from the review of the fix of row 24.
+scanner. Rows 29 to 31 come from the review of the fix of row 24, and rows
+32 to 35 from working concrete cases through the shared staging.
 
 Bench runs are named as in the plan. The messages model and the pipeline
 model are the two Murphi models.
@@ -363,3 +364,44 @@ model are the two Murphi models.
      - none
      - none needed
      - netlist traces of the synthesized fixed RTL
+   * - 32
+     - One lane's port is held not ready while records keep arriving for its
+       pool partner. With a shared pool the held lane takes every free block,
+       and the input stops on the partner's next piece although that lane
+       drains.
+     - major
+     - Blocks stay free for a lane that holds fewer than two, two less those
+       it holds (interface, Lane choice), so each lane always reaches two
+       blocks.
+     - bench forward run: the partner's units leave while its partner is
+       held, and the stop point moves by exactly 16 beats beside a partner
+       holding six blocks
+   * - 33
+     - Both lanes of a pool finish a block in the same cycle and one block is
+       free. The specification did not say which lane takes it, so no test
+       could hold the choice.
+     - minor
+     - The lane that holds fewer blocks takes it, lane 0 on a tie (interface,
+       Where requests meet).
+     - bench stop-point case for lane 1's side; lane 0's side is reached
+       only by chance (Open items)
+   * - 34
+     - A freed block is taken again and written while the macro still reads
+       the last word of its previous entry.
+     - major
+     - A block is freed only once the synchronized read pointer has passed
+       its last entry, so a write port reaches it again at the earliest five
+       core cycles after the read of its last word was issued, and the macro
+       performs that read one crypto cycle after the issue (plan, Staging and
+       lanes).
+     - the bench's lane data checks in every run, at the specification's
+       clock periods; no run varies the clock ratio
+   * - 35
+     - The specification said a lane takes its next block as it starts it,
+       and the RTL takes it when the current block is full. A lane's free
+       count, and so lane choice, differs between the two readings.
+     - minor
+     - The interface now says that a lane takes its first block after reset
+       and its next in the cycle it writes its current block's last entry.
+     - bench lane-choice case with a short pool, whose 36-beat row changes
+       lane under the other reading
