@@ -384,6 +384,16 @@ produce the figure.
      - 0
      - 0 after the ECO route (1 after the detailed route)
      - 148,086 logic cells
+   * - 034 shared staging
+     - e31c8b5 (RTL), 029f743 (flow)
+     - global route; stopped there (too far from timing for a detailed
+       route)
+     - -58.4 placed, -29.9 after the tree, -43.6 at global route
+     - -1.5 at global route
+     - -14.4 ps at global route
+     - 0
+     - -
+     - 147,977 logic cells, 21,398.7 um2 synthesized
 
 The records:
 
@@ -418,9 +428,10 @@ The records:
 - 031_rate_repair.rst and 031_place_units.png (run 031: make signoff of commit 4b573ff, the sustained-rate repair, with hold repair at the tree and global route kept from cutting into setup; a pilot of that flow on run 030's trial RTL)
 - 032_lane_keep.rst (run 032: a flow keeps its lane at every boundary of a record of 1,536 bytes or more; ten long-record rate windows in the bench's long run, before and after)
 - 033_lane_keep_layout.rst (run 033: make signoff of the RTL of commit 264d25f with the tie split and the ECO's hold margin; routed clean after the ECO, signed-off groups and open items)
+- 034_shared_staging.rst (run 034: staging shared in blocks of four, the three pools tried with their sizes and rates, where the input still stops, and the layout of commit e31c8b5's RTL to the global route)
 
-layout_route.png is M2 to M7 of run 031's GDS (flow/scripts/layout_png.py), and
-layout_units.png run 031's final database by unit (flow/scripts/unit_png.tcl).
+layout_route.png is M2 to M7 of run 033's GDS (flow/scripts/layout_png.py), and
+layout_units.png run 033's final database by unit (flow/scripts/unit_png.tcl).
 layout_place.png is the placed database of run 013 (frozen netlist, stage
 scripts of commit cd3d18d): the context banks in two pairs along the north
 edge, the second against the north staging pool, staging pools at the east
