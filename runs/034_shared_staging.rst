@@ -116,7 +116,11 @@ scanner to st_left[5] (-43.6 ps) and ls_left[7] (-41.5 ps). The worst path
 spends 114 ps in six buffers in a row inside the scanner (rebuffer5766 and
 wire1643 to wire1647), a long net. The RTL of the loop is the same as run
 033's, so the difference lies in where placement put the loop's cells; run
-033's path was not compared with it, and the cause was not read further. crypto_clk's worst path at
+033's path was not compared with it. The path's cells lie at x 93.6 um
+(u_scanner _29242_), then 32.3 and 30.1 um (_29291_, _30219_), then back east
+through 40 to 90 um and north from y 70 to 112.6 um at its last gate
+(_39960_): the loop crosses about 60 um of the scanner and back within one
+cycle. crypto_clk's worst path at
 the tree, +65.4 ps, runs from a pool's read pointer through the head block's
 list slot and the entry flags to the Gray read pointer, on a read pointer
 flop with 311 ps of output slew.
