@@ -3175,11 +3175,49 @@ module lombok_trs_tb;
     end
   endtask
 
+  // From a reset, with every lane held, lane 0 takes 22 beats and holds six blocks, and lane 1
+  // takes 20 and holds six more. Each has read two entries toward its port, so lane 1 counts
+  // 36 - 18 = 18 on its unread entries and 20 + 4 = 24 on its room. Unread entries and room add
+  // up to 38, only a little above the share of 32, and the lower count must still decide.
+  // Lanes 2 and 3 then take n beats each. A one-beat unit takes lane 2 at n = 17, where lanes 2
+  // and 3 count 21, and lane 1 at n = 21, where they count 17.
+  task automatic shared_credit();
+    int loads[2];
+    int lanes[2];
+    loads = '{17, 21};
+    lanes = '{2, 1};
+    for (int i = 0; i < 2; i++) begin
+      int flow;
+      string where;
+      flow = 840 + 5 * i;
+      where = $sformatf("shared staging, lane choice with 18 unread entries beside %0d beats on lanes 2 and 3",
+                        loads[i]);
+      fresh_pools();
+      raw_unit(flow, 22);
+      quiet();
+      raw_unit(flow + 1, 20);
+      quiet();
+      raw_unit(flow + 2, loads[i]);
+      quiet();
+      raw_unit(flow + 3, loads[i]);
+      quiet();
+      raw_unit(flow + 4, 1);
+      quiet();
+      hold_lanes(100);
+      drain(where);
+      for (int k = 0; k < LANES; k++) begin
+        expect_lane(where, flow + k, k);
+      end
+      expect_lane(where, flow + 4, lanes[i]);
+    end
+  endtask
+
   task automatic shared_staging();
     longint alone;
     shared_stop(alone);
     shared_partner(alone);
     shared_choice();
+    shared_credit();
   endtask
 
   task automatic test_rearm();
