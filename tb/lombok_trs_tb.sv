@@ -3180,22 +3180,25 @@ module lombok_trs_tb;
   // 36 - 18 = 18 on its unread entries and 20 + 4 = 24 on its room. Unread entries and room add
   // up to 38, only a little above the share of 32, and the lower count must still decide.
   // Lanes 2 and 3 then take n beats each. A one-beat unit takes lane 2 at n = 17, where lanes 2
-  // and 3 count 21, and lane 1 at n = 21, where they count 17.
+  // and 3 count 21, and lane 1 at n = 21, where they count 17. The last two rows swap the loads
+  // of lanes 0 and 1. Lane 0 then counts 18 against 24 on its room and takes the unit at n = 21.
   task automatic shared_credit();
-    int loads[2];
-    int lanes[2];
-    loads = '{17, 21};
-    lanes = '{2, 1};
-    for (int i = 0; i < 2; i++) begin
+    int pair[4][2];
+    int loads[4];
+    int lanes[4];
+    pair = '{'{22, 20}, '{22, 20}, '{20, 22}, '{20, 22}};
+    loads = '{17, 21, 17, 21};
+    lanes = '{2, 1, 2, 0};
+    for (int i = 0; i < 4; i++) begin
       int flow;
       string where;
       flow = 840 + 5 * i;
-      where = $sformatf("shared staging, lane choice with 18 unread entries beside %0d beats on lanes 2 and 3",
-                        loads[i]);
+      where = $sformatf("shared staging, lane choice beside %0d and %0d beats on lanes 0 and 1, %0d on lanes 2 and 3",
+                        pair[i][0], pair[i][1], loads[i]);
       fresh_pools();
-      raw_unit(flow, 22);
+      raw_unit(flow, pair[i][0]);
       quiet();
-      raw_unit(flow + 1, 20);
+      raw_unit(flow + 1, pair[i][1]);
       quiet();
       raw_unit(flow + 2, loads[i]);
       quiet();
