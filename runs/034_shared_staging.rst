@@ -82,7 +82,13 @@ with a wrong reserve and a free count by written entries only hung on the
 bench's watchdog. ``make bench`` on commit 8275efb passed bench (16 of 16),
 coverage (3 of 3, nothing unreached) and mutants (2 of 2; survivors 17, 24
 and 25, control 95, 96, 99, 104 and 110). Survivors 17 and 25 are new with
-this RTL (README, Open items). ``make latency`` gives 10 cycles.
+this RTL. Four credit rows were then added (lanes 0 and 1 at 22 and 20
+beats and swapped, lanes 2 and 3 at 17 and 21), each seen failing on a wrong
+expected lane, and ``make bench`` on commit 7c69022 passed the same five
+groups with the same survivors. Survivor 25 lies on lane 0's room-based
+result path (traced in the mutated netlist), which those rows never make
+the lower count; the row that would reach it is in the README's Open items.
+Survivor 17 is argued equivalent there. ``make latency`` gives 10 cycles.
 
 Layout
 ------
