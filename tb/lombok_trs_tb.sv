@@ -3180,16 +3180,19 @@ module lombok_trs_tb;
   // 36 - 18 = 18 on its unread entries and 20 + 4 = 24 on its room. Unread entries and room add
   // up to 38, only a little above the share of 32, and the lower count must still decide.
   // Lanes 2 and 3 then take n beats each. A one-beat unit takes lane 2 at n = 17, where lanes 2
-  // and 3 count 21, and lane 1 at n = 21, where they count 17. The last two rows swap the loads
+  // and 3 count 21, and lane 1 at n = 21, where they count 17. Rows three and four swap the loads
   // of lanes 0 and 1. Lane 0 then counts 18 against 24 on its room and takes the unit at n = 21.
+  // In the fifth row lane 0 takes 4 beats and lane 1 takes 36, so they hold two and ten blocks.
+  // Lane 0 counts 34 on its unread entries but only 4 + 16 + 4 = 24 on its room, and lane 1
+  // counts 2. Lanes 2 and 3 count 22 at n = 16, so the unit takes lane 0.
   task automatic shared_credit();
-    int pair[4][2];
-    int loads[4];
-    int lanes[4];
-    pair = '{'{22, 20}, '{22, 20}, '{20, 22}, '{20, 22}};
-    loads = '{17, 21, 17, 21};
-    lanes = '{2, 1, 2, 0};
-    for (int i = 0; i < 4; i++) begin
+    int pair[5][2];
+    int loads[5];
+    int lanes[5];
+    pair = '{'{22, 20}, '{22, 20}, '{20, 22}, '{20, 22}, '{4, 36}};
+    loads = '{17, 21, 17, 21, 16};
+    lanes = '{2, 1, 2, 0, 0};
+    for (int i = 0; i < 5; i++) begin
       int flow;
       string where;
       flow = 840 + 5 * i;
