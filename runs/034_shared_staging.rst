@@ -87,8 +87,12 @@ beats and swapped, lanes 2 and 3 at 17 and 21), each seen failing on a wrong
 expected lane, and ``make bench`` on commit 7c69022 passed the same five
 groups with the same survivors. Survivor 25 lies on lane 0's room-based
 result path (traced in the mutated netlist), which those rows never make
-the lower count; the row that would reach it is in the README's Open items.
-Survivor 17 is argued equivalent there. ``make latency`` gives 10 cycles.
+the lower count. A fifth row (lane 0 at 4 beats, lane 1 at 36, lanes 2 and 3
+at 16, the unit on lane 0) makes it the lower count, and ``make bench`` on
+commit 49d6713 catches survivor 25 in the run ``forward +then=abort``
+(bench 16 of 16, coverage 3 of 3, mutants 2 of 2; survivors 17 and 24,
+control 95, 96, 99, 104 and 110). Survivor 17 is argued equivalent in the
+README's Open items. ``make latency`` gives 10 cycles.
 
 Layout
 ------

@@ -31,7 +31,7 @@ flow/scripts/layout_png.py.
 **Not signed off; release 1.0 not made.**
 
 The RTL is that of commit e31c8b5. Each staging pool's 64 entries are shared
-by its two lanes in blocks of four (doc/plan.rst, Staging and lanes). `make bench` (`signoff run --only lock,design,bench,coverage,mutants`) on commit 7c69022 passed all five groups: bench 16 of 16, coverage 3 of 3 and mutants 2 of 2. `make latency` gives 10 cycles from arrival to the first staging write. The synthesis of run 034 has 147,977 logic cells, within the size limit of 150,000 (size 2 of 2). Every rate window of the bench reaches 1,000 beats per 1,000 cycles except three mixes of random or six flows (Open items).
+by its two lanes in blocks of four (doc/plan.rst, Staging and lanes). `make bench` (`signoff run --only lock,design,bench,coverage,mutants`) on commit 49d6713 passed all five groups: bench 16 of 16, coverage 3 of 3 and mutants 2 of 2. `make latency` gives 10 cycles from arrival to the first staging write. The synthesis of run 034 has 147,977 logic cells, within the size limit of 150,000 (size 2 of 2). Every rate window of the bench reaches 1,000 beats per 1,000 cycles except three mixes of random or six flows (Open items).
 
 Run 034 (runs/034_shared_staging.rst) is the layout of this RTL with the flow
 of commit 029f743, at the pinned thread counts. It reached the global route
@@ -118,13 +118,13 @@ The arrival to the first staging write stays 10 core cycles.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sustained input rate, 64-byte segments and records | 1,000 beats per 1,000 cycles | 1,000 on the workload run and on 16 flows with the next segment from the same flow at probability 0.3 (30,000-cycle window) | bench runs `workload` and `long +then=same`, RTL of commit e31c8b5, on a Verilator build run by hand; the sign-off goals by `make bench` (commit 7c69022) |
+| sustained input rate, 64-byte segments and records | 1,000 beats per 1,000 cycles | 1,000 on the workload run and on 16 flows with the next segment from the same flow at probability 0.3 (30,000-cycle window) | bench runs `workload` and `long +then=same`, RTL of commit e31c8b5, on a Verilator build run by hand; the sign-off goals by `make bench` (commit 49d6713) |
 | sustained input rate, flows in turn, 1,460-byte segments | 1,000 beats per 1,000 cycles | 8 and 4 flows over 16 KB records from a record start 1,000 (40,000-cycle windows); 8 flows over 1,000, 2,000, 2,048, 3,000, 4,096 and 12,000-byte records and over 16 KB from random points, and 4 flows over 1,000 and 2,000-byte records, 1,000 each; 6 flows over 16 KB records 987 (miss; Open items) | bench run `long` (seed-1 windows of 20,000 cycles after 8,000 of warm-up), RTL of commit e31c8b5; 1,000 on seeds 1 to 4 of the 4 and 8-flow 1,000-byte windows and 987 on each of seeds 1 to 4 of the 6-flow window by the bench's `turn` run |
 | sustained input rate, 16 flows in random order, 20,000-cycle windows | 1,000 beats per 1,000 cycles | 1,460-byte segments of 64-byte records 1,000 on each of seeds 1 to 4; 256-byte segments of 64-byte records 1,000 on each of seeds 3, 9, 15 and 17; 1,460-byte segments and records 980, 999, 999 and 996 on seeds 1 to 4 (miss); 1,460-byte segments of 16 KB records 851 on seed 1, 818 to 851 on seeds 1 to 8, above the port's 781 (miss; Open items) | bench runs `mixed` and `long`, RTL of commit e31c8b5, on a Verilator build run by hand |
 | arrival to first staging write | at most 10 core cycles | 10 | `make latency` on the RTL of commit e31c8b5 |
-| bench runs | all pass | 16 of 16 items; the runs took 151 s in all (the sign-off notes that over 40 s slows gatesim and mutants) | `make bench` (`signoff run --only lock,design,bench,coverage,mutants`) on commit 7c69022 |
-| coverage | 90% of lines and branches | pass (3 of 3 items), nothing listed as unreached | `make bench` on commit 7c69022 |
-| mutants | 26 of 30, 14 of 20 control | pass (2 of 2 items); survivors 17, 24 and 25 of the 30, and control 95, 96, 99, 104 and 110 of the 20 (Open items) | `make bench` on commit 7c69022 |
+| bench runs | all pass | 16 of 16 items; the runs took 149 s in all (the sign-off notes that over 40 s slows gatesim and mutants) | `make bench` (`signoff run --only lock,design,bench,coverage,mutants`) on commit 49d6713 |
+| coverage | 90% of lines and branches | pass (3 of 3 items), nothing listed as unreached | `make bench` on commit 49d6713 |
+| mutants | 26 of 30, 14 of 20 control | pass (2 of 2 items); survivors 17 and 24 of the 30, and control 95, 96, 99, 104 and 110 of the 20 (Open items) | `make bench` on commit 49d6713 |
 | gate-level simulation, synthesized and final netlists | all runs pass | not run on a netlist of the current RTL; run 033 (RTL of commit 264d25f): 24 of 24 items with patience 3 | `signoff run --only gatesim` of commit ab60f85 on run 033's netlists |
 | size | at most 150,000 logic cells (1.5 times the limit file's 100,000; buffers and ties aside) | 147,977 logic cells of 162,607 (pass, size 2 of 2 items) | `signoff run --only size,structure` on run 034's synthesis (structure needs the final database) |
 | outline | about 1.4:1 at 52% starting utilization | 1.40:1 at 52.0%: a core of 280.476 x 200.340 um and a die of 284.796 x 204.660 um (58,286 um2), sized from the frozen netlist (161,341 cells, 21,022 um2 and 8,193 um2 of macros) and kept by flow/block/design.tcl | floorplan of the frozen netlist |
@@ -175,23 +175,13 @@ The arrival to the first staging write stays 10 core cycles.
   (crypto_clk 35.9 ps apart, 25 allowed) and the timing model (scan-mode
   setup of the Liberty models 47.0, 53.2 and 42.0 ps from the block's at the
   slow, typical and fast corners, 5 ps allowed). None was traced.
-- Mutant survivors of `make bench` on commit 7c69022, argued and not
+- Mutant survivors of `make bench` on commit 49d6713, argued and not
   proved unobservable unless said otherwise. 17 changes a bit of lane 1's
   block count in the choice of the lane that takes a pool's last free block.
   That choice only acts when exactly one of the 16 blocks is free, so the two
   lanes hold 15 between them, and for every such pair the mutant picks the
   same lane. 24 is a reset value of steer's recent-source valid bits that no
-  pass after a reset reads. 25 inverts bit 3 of the share of 32 in the subtraction
-  `8'(SHARE) - room` of pool 0's free-entry count (Yosys's $sub, pin A, bit 3
-  of 6). Traced in the mutated netlist, it sits on lane 0's 6-bit result
-  path, not on the comparison, so lane 0 of pool 0 counts 8 entries fewer
-  only when its room-based count is the lower of its two counts. The credit
-  rows of the bench make the fixed-share count the lower one, so they leave
-  it alive. A row that kills it, worked out but not written or run: lane 0
-  takes 4 beats and lane 1 takes 36 in pool 0, so that lane 0 counts 24 on
-  its room against 34, and lanes 2 and 3 take 16 beats each (22 free); a
-  one-beat unit must then take lane 0, where the mutant sends it to lane 2
-  (open). Control 95 and 96 are
+  pass after a reset reads. Control 95 and 96 are
   reset values of steer's pair flags, recomputed every cycle before any pass
   uses them. 99 holds a staging write enable high, which rewrites the newest
   staging address with its own data. 104 makes every data pass store its
