@@ -31,7 +31,7 @@ flow/scripts/layout_png.py.
 **Not signed off; release 1.0 not made.**
 
 The RTL is that of commit e31c8b5. Each staging pool's 64 entries are shared
-by its two lanes in blocks of four (doc/plan.rst, Staging and lanes). `make bench` (`signoff run --only lock,design,bench,coverage,mutants`) on commit 49d6713 passed all five groups: bench 16 of 16, coverage 3 of 3 and mutants 2 of 2. `make latency` gives 10 cycles from arrival to the first staging write. The synthesis of run 034 has 147,977 logic cells, within the size limit of 150,000 (size 2 of 2). Every rate window of the bench reaches 1,000 beats per 1,000 cycles except three mixes of random or six flows (Open items).
+by its two lanes in blocks of four (the plan, Staging and lanes). `make bench` (`signoff run --only lock,design,bench,coverage,mutants`) on commit 49d6713 passed all five groups: bench 16 of 16, coverage 3 of 3 and mutants 2 of 2. `make latency` gives 10 cycles from arrival to the first staging write. The synthesis of run 034 has 147,977 logic cells, within the size limit of 150,000 (size 2 of 2). Every rate window of the bench reaches 1,000 beats per 1,000 cycles except three mixes of random or six flows (Open items).
 
 Run 034 (runs/034_shared_staging.rst) is the layout of this RTL with the flow
 of commit 029f743, at the pinned thread counts. It reached the global route
@@ -144,7 +144,7 @@ The arrival to the first staging write stays 10 core cycles.
 
 - The sustained rate misses the requirement on three mixes of the bench
   (sign-off goals with open rows in signoff/pending; RTL of commit e31c8b5;
-  runs/034_shared_staging.rst and doc/plan.rst, Long records):
+  runs/034_shared_staging.rst and the plan, Long records):
   - 16 random flows over 16 KB records: 851 beats per 1,000 cycles on seed 1
     and 818 to 851 on seeds 1 to 8, above the 781 that the 200 Gb/s port
     needs. Each lane holds the open records of about four flows and takes
