@@ -190,6 +190,12 @@ The arrival to the first staging write stays 10 core cycles.
   record opens (133 rate windows gave the same figures, stalls and end
   cycles with and without it). 110 needs an in-sync flow with a pending
   re-arm, which no sequence produces.
+- The credit row in which lane 0's room-based count is the lower (4 and 36
+  beats on lanes 0 and 1, 16 on lanes 2 and 3) checks only that this count
+  is not too low. Lane 0 would take the unit even with the room count
+  ignored, so a design that drops the room count passes it. A companion
+  row with 12 beats on lanes 2 and 3 (26 free, so lane 2) would catch that;
+  it was worked out but not written or run.
 - The bench reaches lane 0's side of the rule for the pool's last free block
   (the lane holding fewer blocks takes it, lane 0 on a tie) only by chance;
   no case is aimed at it.
